@@ -1,0 +1,367 @@
+DSRX specification
+==================
+
+DSRX is the downstream pseudowire receiver of the Remote PHY node. It takes L2TPv3 frames from
+the Ethernet MAC at line rate, finds the channel of each session, stores the payload in a shared
+cell buffer, puts each channel's packets back in sequence order and plays them out at a paced
+rate to 30 SC-QAM modulators and 2 OFDM modulators. The block is flat, one level ``dsrx``, in
+IHP SG13G2 at 122.88 MHz, with about 32,000 cells and ten SRAM macros. What is seen at the ports
+and registers is in the interface note. This note describes the units, how a packet moves
+between them, the clocks and resets, the memories and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - job
+   * - ``u_clkrst``
+     - ``dsrx_clkrst``
+     - clk_core
+     - dividers, scan clock muxes, reset synchronizers, load strobes
+   * - ``u_parser``
+     - ``dsrx_parser``
+     - clk_core
+     - header checks, session ID and sequence, payload realignment
+   * - ``u_lookup``
+     - ``dsrx_lookup``
+     - clk_core
+     - two-way session table in ``u_session``, inserts and deletes
+   * - ``u_config``
+     - ``dsrx_config``
+     - clk_core
+     - configuration commands, register bus, reply buffer, global counters
+   * - ``u_reorder``
+     - ``dsrx_reorder``
+     - clk_core
+     - channel-state pipeline on ``u_rstate``, admission, slot descriptors in ``u_rdesc``,
+       handover, timeout scan
+   * - ``u_bufmgr``
+     - ``dsrx_bufmgr``
+     - clk_core
+     - payload FIFO, cell writer, free list and links in ``u_link``, cell accounting, bank
+       arbitration, banks ``u_bank0`` to ``u_bank5`` and their read mux
+   * - ``u_queue``
+     - ``dsrx_queue``
+     - clk_core
+     - per-channel output queues, word service for both release units, cell frees
+   * - ``u_scq_release``
+     - ``dsrx_scq_release``
+     - clk_d4
+     - SC-QAM pacing, null TS insertion, SC-QAM port
+   * - ``u_ofdm_release``
+     - ``dsrx_ofdm_release``
+     - clk_d2
+     - OFDM start and packet selection, OFDM port
+
+Wrappers hold every macro and kit cell that the RTL names: ``dsrx_sram_512x64``,
+``dsrx_sram_512x32``, ``dsrx_sram_256x48``, ``dsrx_sram_64x64``, ``dsrx_sram_2p_512x16``,
+``dsrx_clock_gate``, ``dsrx_clock_mux``, ``dsrx_sync`` and ``dsrx_reset_sync``.
+
+Packet flow
+-----------
+
+1. The parser checks the frame and emits one header record (session, sequence, payload length,
+   payload type unknown yet) and then the payload, realigned so that payload byte 0 is in lane
+   0. Payload words go into the payload FIFO of the buffer manager (32 words). The parser
+   emits at most one header in any 8 cycles, because the shortest accepted frame is 43 bytes.
+2. The lookup unit reads both ways of the session table and gives hit and channel, or marks
+   the header as configuration. Every header, a miss or configuration too, goes on to the
+   reorder unit in order.
+3. The buffer manager computes from channel and length whether the cells fit (``room``, see
+   cell quotas in the interface note), one cycle ahead of the reorder update stage.
+4. The reorder unit runs the header through the channel-state pipeline. The update stage
+   decides admission, sets the slot bit, moves the head, and commits. On commit the buffer
+   manager reserves the cells. The decision (store, drop or configuration) goes to the buffer
+   manager, which then writes the payload to cells, drops it, or passes it to the
+   configuration unit.
+5. When the cell writer has stored the last payload word of a stored packet, it reports the
+   packet's first cell, last cell, length and whether it was truncated. The reorder unit
+   writes that descriptor to the packet's slot.
+6. Release decisions (head present, window jump, timeout, resynchronization) are turned into
+   slot reads of ``u_rdesc``. Each descriptor read out is handed over to the queue unit in
+   sequence order.
+7. The queue unit appends the packet's cell chain to its channel, or frees it at once when the
+   packet is truncated or its domain is in reset. Release units request words of a channel,
+   the queue reads them from the banks, and frees each cell after its last word is read.
+
+Slot descriptor order
+~~~~~~~~~~~~~~~~~~~~~
+
+Descriptor writes and slot reads go through one ordered queue in the reorder unit (16
+entries). At commit, a header pushes a write entry for its slot (the descriptor itself comes
+later from the cell writer) and then, if the update released slots, a release entry (channel,
+start slot, 16-bit mask of slots to read in order). The consumer takes one entry at a time. A
+write entry waits at the head of the queue until the cell writer's report for that packet
+arrives (reports come in commit order). A release entry reads one masked slot per cycle and
+hands each descriptor over. A new packet's write can therefore never overtake the read of an
+older packet in the same slot, and no packet is handed over before its last word is stored.
+A full ordered queue at commit cannot occur (each header adds at most two entries, headers are
+8 cycles apart, and the consumer takes a write entry within a packet time and a release entry
+in at most 16 cycles). An assertion checks it.
+
+Channel-state pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+``u_rstate`` has one port, so headers, the timeout scan and configuration accesses (state
+reads, resynchronization) enter one pipeline. Stage 0 presents the address, stage 1 is the
+SRAM access, stage 2 captures the word at the macro pins, stage 3 updates it (modular sequence
+compare, window test, bitmap set, head advance by the count of contiguous held slots) and stage
+4 writes it back. A new entry may enter only in a cycle whose SRAM cycle is not taken by a
+write-back. Each entry's channel is compared with every entry ahead of it whose write-back
+comes after its own read, and the newest matching result is forwarded into the update stage in
+place of the stale word. Priority at entry: header, configuration, scan. The timeout scan
+offers one channel every 8 cycles, so each channel is visited every 256 cycles.
+
+Cell storage
+------------
+
+Cells are 64 bytes, eight 64-bit words. Word ``w`` of cell ``c`` lives at global word index
+``g = 8c + w``, in bank ``g mod 6`` at address ``g div 6``. The six banks hold 3,072 words, so
+there are 384 cells and cell pointers are 9 bits. The 16-bit link word of cell ``c`` holds
+``{next[8:0], last, bytes_minus_one[5:0]}``: the next cell of its chain, whether it is the last
+cell of a packet, and its valid byte count less one. An MPT packet is stored as 24 words for
+each TS packet, the 24th word holding 4 bytes, so every TS takes exactly 3 cells.
+
+After reset, free cells are handed out from a counter of never-used cells (0 to 383) before the
+free list, so the link SRAM needs no initialization. Freed cells and chains are appended to the
+free list tail. A free list pop reads the link of its head.
+
+Every bank port is arbitrated every cycle. The ingress write always wins its bank. Reads
+compete by fixed priority: OFDM, then SC-QAM. The weighted read/write time split of the second
+level of two-level arbitration (reference paper on parallel memory access, section on
+two-level arbitration) is not used, because any share given to reads would cost ingress beats.
+A read waits at most one cycle, since consecutive writes never use the same bank (within a cell
+the bank steps by one, and the last word of a cell is in an odd bank while the first word of
+any cell is in an even bank).
+
+Packing and depth targets
+-------------------------
+
+The 24 KiB buffer cannot hold one 7-TS packet (21 cells) on each of 30 SC-QAM channels. The
+quotas are guaranteed minimums and the rest is shared. The defaults give every channel 10
+cells (320 in all, 64 shared). The depth targets that the quotas support are about a third of
+a channel's guaranteed cells: 2 TS packets (6 cells) of an SC-QAM channel and 64 words (8
+cells) of an OFDM channel by default. A deployment that sends 7-TS packets on every SC-QAM
+channel must lower the packing (fewer TS packets per DEPI packet) or serve fewer channels, and
+such a channel's excess is dropped and counted, never stalling the ingress.
+
+Internal interfaces
+-------------------
+
+All are in ``clk_core`` unless named otherwise. ``valid`` signals are single-cycle pulses
+unless a ``ready`` is given.
+
+Parser to lookup and buffer manager:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``header_valid``
+     - 1
+     - one header record
+   * - ``header_session``
+     - 32
+     - L2TPv3 session ID
+   * - ``header_sequence``
+     - 16
+     - DEPI sequence number
+   * - ``header_length``
+     - 11
+     - payload bytes, 1 to 1,472
+   * - ``payload_valid``
+     - 1
+     - one payload word
+   * - ``payload_data``
+     - 64
+     - realigned payload word
+   * - ``payload_bytes``
+     - 4
+     - valid bytes in the word, 1 to 8, from lane 0
+   * - ``payload_last``
+     - 1
+     - last word of the payload (stated length reached, or frame ended early)
+   * - ``payload_short``
+     - 1
+     - with ``payload_last``: the frame ended before the stated length
+
+Every header is followed by exactly one payload that ends with ``payload_last``. The header
+comes before the first payload word.
+
+Lookup to reorder (``lookup_*``): ``lookup_valid``, ``lookup_kind[1:0]`` (0 miss, 1 hit,
+2 configuration, 3 malformed MPT length), ``lookup_channel[4:0]``, ``lookup_sequence[15:0]``,
+``lookup_cells[5:0]`` (cells needed: ``3n`` for MPT, ``ceil(L/64)`` for PSP),
+``lookup_length[10:0]``. The lookup unit checks MPT lengths (multiple of 188, at most 1,316).
+
+Buffer manager room check: ``room_channel[4:0]`` and ``room_cells[5:0]`` from reorder, valid
+with ``room_query``; ``room_ok`` from the buffer manager in the next cycle.
+
+Reorder to buffer manager (decisions, in header order): ``decision_valid``,
+``decision_kind[1:0]`` (0 drop, 1 store, 2 configuration), ``decision_channel[4:0]``,
+``decision_cells[5:0]``, ``decision_mpt``. A store decision reserves the cells at once.
+
+Buffer manager to reorder (stored packets, in the order of store decisions): ``stored_valid``,
+``stored_first[8:0]``, ``stored_last[8:0]``, ``stored_length[10:0]``, ``stored_truncated``.
+A truncated packet has already returned its reserved cells that were never written; its
+written cells stay chained from first to last.
+
+Buffer manager to configuration: ``command_valid``, ``command_data[63:0]`` (one whole
+8-byte command from a configuration payload).
+
+Reorder to queue (handover): ``handover_valid``, ``handover_ready``, ``handover_channel[4:0]``,
+``handover_first[8:0]``, ``handover_last[8:0]``, ``handover_length[10:0]``,
+``handover_truncated``. A truncated handover has no cells when ``handover_length`` is 0
+(``stored_length`` counts the bytes written).
+
+Queue to buffer manager (frees): ``free_valid``, ``free_ready``, ``free_channel[4:0]``,
+``free_first[8:0]``, ``free_last[8:0]``, ``free_count[5:0]``. The chain from first to last is
+already linked.
+
+Queue and buffer manager (reads and links): ``read_request``, ``read_ready``, ``read_tag[1:0]``
+(requester), ``read_cell[8:0]``, ``read_word[2:0]``; data returns as ``read_data_valid``,
+``read_data_tag``, ``read_data[63:0]``, in request order for each tag. Link accesses go through
+``link_*`` ports of the buffer manager (read a link, write the next pointer alone). The queue
+and the buffer manager share the link SRAM through the buffer manager's arbiter.
+
+Register bus from configuration to the core units: ``register_write``, ``register_read``,
+``register_address[15:0]``, ``register_write_data[31:0]`` (one-cycle pulses). Each unit answers
+a read at an address it owns with ``register_ack`` and ``register_read_data[31:0]`` within 8
+cycles, and answers nothing elsewhere. A read that no unit answers within 8 cycles returns 0.
+Channel resynchronization requests go from configuration to reorder as ``resync_valid``,
+``resync_channel[4:0]``.
+
+Register owners: ``u_config`` holds ``ID``, ``INSERT``, ``REFUSED``, ``UNKNOWN`` and
+``MALFORMED`` (counted from the pulses ``parser_malformed``, ``lookup_malformed`` and
+``lookup_unknown``). ``u_bufmgr`` holds ``FREE``, ``TRUNCATED``, ``QUOTA`` and ``CELLS``.
+``u_reorder`` holds ``RESYNC``, ``TIMEOUT``, ``DROPS``, ``LOST`` and ``STATE``. ``u_queue``
+holds ``TARGET`` and ``DEPTH``. ``u_scq_release`` holds ``RATE`` and ``UNDERFLOWS`` of the
+SC-QAM channels, reached through the SC-QAM configuration bridge below.
+
+Session table commands from configuration to lookup: ``table_valid``, ``table_ready``,
+``table_insert`` (1 insert, 0 delete), ``table_session[31:0]``, ``table_channel[4:0]``; back
+``table_done`` with ``table_result[1:0]`` (as in ``INSERT``; for a delete 0 when found, 2 when
+not), ``table_old_valid`` and ``table_old_channel[4:0]`` (the channel the session had before,
+if it was in the table). Configuration then resynchronizes the old and the new channel. Table
+commands use the SRAM only in cycles that no header needs.
+
+Queue and release units (boundary registers on both sides):
+
+- SC-QAM (``clk_d4`` side registered in ``u_scq_release``, core side in ``u_queue``):
+  ``scq_request_valid``, ``scq_request_channel[4:0]``, ``scq_request_start``; back
+  ``scq_response_valid``, ``scq_response_null``, ``scq_response_data[63:0]``, and the status
+  ``scq_level[31:0]`` (channel's queue holds at least ``TARGET`` TS packets). Each request gets
+  one response, in order. A start request opens the channel's next TS and returns its first
+  word, or ``null`` when no whole TS is queued. A later request returns the next word of the
+  open TS, or ``null`` when none is open. The release unit asks for the 24 words of a TS and
+  never more.
+- OFDM (``clk_d2`` side in ``u_ofdm_release``, core side in ``u_queue``): ``ofdm_request_valid``,
+  ``ofdm_request_channel``, ``ofdm_request_start``; back ``ofdm_response_valid``,
+  ``ofdm_response_null``, ``ofdm_response_data[63:0]``, ``ofdm_response_keep[7:0]``,
+  ``ofdm_response_first``, ``ofdm_response_last``, and status ``ofdm_level[1:0]`` (at least
+  ``TARGET`` words of whole packets queued) and ``ofdm_ready_packet[1:0]`` (a whole packet
+  queued). The same rules apply with a packet in place of a TS. Requests made after the last
+  word of a packet, before the release unit sees ``ofdm_response_last``, return ``null``.
+- SC-QAM configuration (core side in ``u_config``, ``clk_d4`` side in ``u_scq_release``):
+  ``scq_config_write``, ``scq_config_read``, ``scq_config_address[8:0]`` (channel and register),
+  ``scq_config_data[31:0]``, back ``scq_config_read_data[31:0]``.
+
+A core register that feeds a ``clk_d4`` register is loaded only at the core edge right after a
+coincident edge (``d4_load``), and one that feeds a ``clk_d2`` register only at the core edge
+right after a ``clk_d2`` edge (``d2_load``). A core register that samples a divided-domain
+register does so with the same strobes. Every such transfer is therefore a one-cycle path, and
+each value is seen exactly once by the other side.
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` enters on the west edge. In ``dsrx_clkrst`` two flops clocked by ``clk_core`` make
+the divided clocks with coincident rising edges (``d2 <= ~d2``, ``d4 <= d4 ^ ~d2``), so that
+``clk_d2`` and ``clk_d4`` rise together on every fourth core edge. The dividers have no
+asynchronous reset. A core reset, seen through a two-flop synchronizer, stops them at the end
+of a whole ``clk_d4`` period with both clocks low, and its release restarts them on a
+coincident edge, so no clock pulse is ever cut short and the phase to ``clk_core`` is the same
+after every reset. Each of the three functional clocks then passes a scan clock mux that
+selects ``scan_clk`` when ``scan_mode`` is high. The core branch carries a matched delay, so
+that all three trees start together. ``ofdm_clk`` and ``scq_clk`` are driven from the
+``clk_d2`` and ``clk_d4`` trees.
+
+``d2_load`` is high in the core cycle that starts at a ``clk_d2`` rising edge, and ``d4_load``
+in the core cycle that starts at a coincident edge. Both are registered outputs of
+``dsrx_clkrst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it resets
+     - how
+   * - ``rst_core_n``
+     - the whole block
+     - asserted asynchronously, released through a two-flop synchronizer on ``clk_core``
+       (``core_reset_n``). Divided-domain registers take ``core_reset_n`` as their asynchronous
+       reset. The dividers stop while it is asserted.
+   * - ``rst_d2_n``
+     - ``dsrx_ofdm_release``
+     - synchronized on both edges by two ``clk_d2`` flops and applied as a synchronous reset
+       (``d2_reset``)
+   * - ``rst_d4_n``
+     - ``dsrx_scq_release``
+     - synchronized on both edges by two ``clk_d4`` flops and applied as a synchronous reset
+       (``d4_reset``)
+
+The divided-domain resets are synchronous because an asynchronous clear of a boundary register
+would reach the running core domain at an arbitrary time. The queue sees them as
+``d2_reset_core`` and ``d4_reset_core``, core registers loaded with ``d2_load`` and
+``d4_load``. In ``shift`` mode every synchronizer is bypassed so that the tester controls the
+resets.
+
+The two modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``scan_mode`` =
+1, ``scan_en`` = 1, dividers bypassed, every register on ``scan_clk`` at 25 MHz). There are
+eight scan chains, each inside one functional clock domain and balanced in length, stitched by
+location after the first global placement. Clock gates are ``sg13g2_slgcp_1`` with the test
+enable on ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low until
+stitching.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - wrapper
+     - use
+   * - ``u_bank0`` to ``u_bank5``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``dsrx_sram_512x64``
+     - payload cells
+   * - ``u_link``
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - ``dsrx_sram_2p_512x16``
+     - links and byte counts, free list
+   * - ``u_session``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - ``dsrx_sram_256x48``
+     - two-way session table
+   * - ``u_rstate``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - ``dsrx_sram_64x64``
+     - channel state
+   * - ``u_rdesc``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - ``dsrx_sram_512x32``
+     - slot descriptors, 32 channels by 16 slots
+
+Every wrapper ties ``A_DLY`` (and ``B_DLY``) high and holds the BIST inputs off. Its inputs are
+driven straight from registers of the unit, and its output ``read_data`` is a register placed
+at the macro pins with no logic in between. A read presented in cycle ``t`` shows on
+``read_data`` in cycle ``t + 2``. The byte masks are tied to all ones, except on the link SRAM,
+where a chain append writes the next pointer alone.
