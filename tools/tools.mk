@@ -1,0 +1,36 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW_LIB := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# SYNTHESIS
+$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(SDC_FUNC) $(RTL)
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	    $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+	@# A constraint that synthesis cannot apply leaves paths untimed, so the netlist is not accepted.
+	@if grep -E 'SDC-00[23]' $(SYNTH_DIR)/synth.log; then rm -f $@; exit 1; fi
+	test -s $@
+
+# CONSTRAINT REPORTS
+$(SYNTH_DIR)/sdc_%.rpt: constraints/report_sdc.tcl constraints/dsrx_%.sdc $(NETLIST)
+	MACROS="$(MACROS)" NETLIST=$(NETLIST) TOP=$(TOP) SDC=constraints/dsrx_$*.sdc \
+	    $(LAYPNR) -exit -no_init constraints/report_sdc.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
+
+# EQUIVALENCE
+EQ_CLOCKS := clk_core scan_clk
+EQ_REMOVED_PORTS := scan_out
+EQ_BUDGET_S ?= 1800
+
+eqcheck-run: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
+	TOP=$(TOP) LIBS="$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" CLOCKS="$(EQ_CLOCKS)" \
+	    REMOVED_PORTS="$(EQ_REMOVED_PORTS)" THREADS=$(THREADS) BUDGET_S=$(EQ_BUDGET_S) \
+	    tools/eqcheck.sh $(EQ_DIR) $(NETLIST) $(SYNTH_DIR)/stages $(RTL)
+
+.PHONY: eqcheck-run
