@@ -1,0 +1,16 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $::env(MACROS) {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+
+# Clocks stay ideal here, because the netlist has no clock tree yet.
+set ::clock_tree_built 0
+read_sdc $::env(SDC)
+
+report_clock_properties
+check_setup -verbose
+report_checks -path_delay min_max -group_path_count 2 -format end
+report_checks -path_delay max -fields {slew cap fanout}

@@ -1,0 +1,48 @@
+include = "signoff/dsrx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/dsrx.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsrx_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "block reset, asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_d2_n", "rst_d4_n"]
+modes = ["func"]
+reason = "divided-domain resets, synchronized on both edges in their own domain"
