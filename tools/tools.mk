@@ -34,3 +34,14 @@ eqcheck-run: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
 	    tools/eqcheck.sh $(EQ_DIR) $(NETLIST) $(SYNTH_DIR)/stages $(RTL)
 
 .PHONY: eqcheck-run
+
+# FLOORPLAN AND PLACEMENT
+# The layout stages run as batch scripts of OpenROAD commands in the place-and-route tool.
+FLOW_RUN = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
+
+# CLOCK TREE, ROUTING AND FINISHING
+# The tree builder otherwise spends skew on data paths, which stretched the core tree of a stub netlist to over 4 ns
+# of insertion. It builds for skew alone here, bounded to half the specification's 0.6 ns.
+CTS_TOOL_ARGS := -no_timing -max_skew 0.3
+BACKEND_RUN = $(LAYPNR) -exit -no_init -threads $(BACKEND_THREADS)
+CLOCK_REPORT_RUN = $(LAYPNR) -exit -no_init
