@@ -34,3 +34,188 @@ clean-synth:
 
 # EQUIVALENCE
 eqcheck: eqcheck-run
+
+# FLOORPLAN AND PLACEMENT
+FLOW_DIR := build/flow
+FLOW_THREADS ?= 6
+FLOW_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+FLOW_SDC ?= $(SDC_FUNC)
+OPENROAD ?= openroad
+FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
+FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl
+FLOORPLAN_INPUTS := $(FLOW_LIBRARY) flow/2_floorplan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+                    flow/scan_replace.tcl flow/pdn.tcl $(FLOW_NETLIST) $(FLOW_SDC)
+PLACE_INPUTS := $(FLOW_LIBRARY) flow/3_place.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) \
+                $(FLOW_DIR)/2_floorplan.odb
+
+.PHONY: floorplan place check-floorplan test-check-floorplan flow-picture flow-force
+
+floorplan: $(FLOW_DIR)/2_floorplan.stamp
+place: $(FLOW_DIR)/3_place.stamp
+
+# A stage reruns when the content of one of its inputs changes, not its date. The .inputs file is rewritten only
+# when the hashes differ, and the stamp is written only after the stage succeeds.
+flow-force:
+
+$(FLOW_DIR)/2_floorplan.inputs: $(FLOORPLAN_INPUTS) flow-force
+	@mkdir -p $(@D)
+	@sha256sum $(FLOORPLAN_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_DIR)/3_place.inputs: $(PLACE_INPUTS) flow-force
+	@mkdir -p $(@D)
+	@sha256sum $(PLACE_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_DIR)/%.stamp: $(FLOW_DIR)/%.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	rm -f $@
+	$(FLOW_ENV) $(FLOW_RUN) flow/$*.tcl > $(FLOW_DIR)/logs/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$*.log; exit 1; }
+	cp $< $@
+
+$(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.stamp ;
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/3_place.stamp ;
+
+# CHECKS
+check-floorplan: $(FLOW_DIR)/3_place.stamp
+	CHECK_DEF=$(FLOW_DIR)/3_place.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|NOTE|CHECK_FLOORPLAN)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
+
+# The bad case holds a macro turned R90 and a cell in the notch, and the check must reject both.
+test-check-floorplan:
+	@mkdir -p $(FLOW_DIR)/logs
+	CHECK_DEF=tests/cases/check_floorplan_bad.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|CHECK_FLOORPLAN)' $(FLOW_DIR)/logs/check_floorplan_bad.log; \
+	    test $$status -ne 0 \
+	    && grep -q '^FAIL macro u_bufmgr.u_bank0.u_macro is turned R90' $(FLOW_DIR)/logs/check_floorplan_bad.log \
+	    && grep -q '^FAIL instance notch_cell lies in the notch' $(FLOW_DIR)/logs/check_floorplan_bad.log \
+	    && echo "test-check-floorplan: the bad case was rejected as expected"
+
+# PICTURE
+flow-picture: $(FLOW_DIR)/3_place.png
+
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -gui -no_init flow/picture.tcl \
+	    > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	test -s $@
+
+# CLOCK TREE, ROUTING AND FINISHING
+BACKEND_DIR := build/backend
+BACKEND_THREADS ?= 4
+BACKEND_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) BACKEND_THREADS=$(BACKEND_THREADS) \
+              CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+BACKEND_LIBRARY := flow/settings.tcl flow/backend.tcl $(FLOW_SDC)
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+            $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+# The SRAM layouts of the kit hold these placeholder cells empty.
+GDS_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$$[0-9]+)?
+
+.PHONY: cts global-route route finish gds backend-picture backend views clock-report clock-report-cts test-clock-report
+
+cts: $(FLOW_DIR)/4_cts.stamp
+global-route: $(FLOW_DIR)/5_1_grt.stamp
+route: $(FLOW_DIR)/5_route.stamp
+finish: $(FLOW_DIR)/6_final.stamp
+gds: $(FLOW_DIR)/6_final.gds
+backend-picture: $(FLOW_DIR)/6_final.png
+backend: gds backend-picture views clock-report
+
+# Each stage hashes its inputs like the placement stages, and logs its run time.
+define backend_inputs
+$(FLOW_DIR)/$(1).inputs: $(2) flow-force
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+define backend_stage
+	@mkdir -p $(BACKEND_DIR)/logs
+	rm -f $@
+	@start=$$(date +%s); $(BACKEND_ENV) $(BACKEND_RUN) flow/$(1).tcl > $(BACKEND_DIR)/logs/$(2).log 2>&1 \
+	    || { tail -30 $(BACKEND_DIR)/logs/$(2).log; exit 1; }; \
+	    echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BACKEND_DIR)/times.txt
+	grep -E '^(tree|SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|GLOBAL|DETAILED|FINAL)' $(BACKEND_DIR)/logs/$(2).log || true
+	cp $< $@
+endef
+
+$(eval $(call backend_inputs,4_1_cts,$(BACKEND_LIBRARY) tools/tools.mk flow/cts.tcl $(FLOW_DIR)/3_place.odb))
+$(eval $(call backend_inputs,4_cts,$(BACKEND_LIBRARY) flow/cts_repair.tcl $(FLOW_DIR)/4_1_cts.odb))
+$(eval $(call backend_inputs,5_1_grt,$(BACKEND_LIBRARY) flow/global_route.tcl $(FLOW_DIR)/4_cts.odb))
+$(eval $(call backend_inputs,5_route,$(BACKEND_LIBRARY) flow/route.tcl $(FLOW_DIR)/5_1_grt.odb))
+$(eval $(call backend_inputs,6_final,$(BACKEND_LIBRARY) flow/finish.tcl $(FLOW_DIR)/5_route.odb))
+
+$(FLOW_DIR)/4_1_cts.stamp: $(FLOW_DIR)/4_1_cts.inputs
+	$(call backend_stage,cts,4_1_cts)
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/4_cts.inputs
+	$(call backend_stage,cts_repair,4_cts)
+$(FLOW_DIR)/5_1_grt.stamp: $(FLOW_DIR)/5_1_grt.inputs
+	$(call backend_stage,global_route,5_1_grt)
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_route.inputs
+	$(call backend_stage,route,5_route)
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_final.inputs
+	$(call backend_stage,finish,6_final)
+
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/4_1_cts.stamp ;
+$(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.stamp ;
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.stamp ;
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp ;
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.stamp ;
+
+# GDS AND PICTURE
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.stamp flow/gds.py
+	@mkdir -p $(BACKEND_DIR)/logs
+	@start=$$(date +%s); $(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW_DIR)/6_final.def --top $(TOP) \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --map $(PLATFORM_DIR)/sg13g2.map \
+	    --empty '$(GDS_EMPTY_CELLS)' --output $@ > $(BACKEND_DIR)/logs/6_gds.log 2>&1 \
+	    || { cat $(BACKEND_DIR)/logs/6_gds.log; rm -f $@; exit 1; }; \
+	    echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(BACKEND_DIR)/times.txt
+	cat $(BACKEND_DIR)/logs/6_gds.log
+
+# Metal1 rails and the TopMetal1 straps are left out of the picture.
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.gds flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py --layout $< --layers $(PLATFORM_DIR)/sg13g2.lyp \
+	    --hide 8/0 --hide 126/0 --width 800 --output $@
+
+# CLOCK REPORT
+# One corner per session, on the extracted final layout, or on the tree stage with placement estimates.
+clock-report: $(FLOW_DIR)/6_final.stamp
+	@mkdir -p $(BACKEND_DIR)/logs
+	status=0; for corner in slow fast; do \
+	    CLOCK_REPORT_DEF=$(FLOW_DIR)/6_final.def CLOCK_REPORT_SPEF=$(FLOW_DIR)/6_final.spef \
+	    CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_FILE=$(FLOW_DIR)/6_final_clock_$$corner.txt $(BACKEND_ENV) \
+	    $(CLOCK_REPORT_RUN) scripts/clock_report.tcl > $(BACKEND_DIR)/logs/6_clock_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|CLOCK REPORT)|Error' $(BACKEND_DIR)/logs/6_clock_$$corner.log; \
+	done; exit $$status
+
+clock-report-cts: $(FLOW_DIR)/4_cts.stamp
+	@mkdir -p $(BACKEND_DIR)/logs
+	status=0; for corner in slow fast; do \
+	    CLOCK_REPORT_DEF=$(FLOW_DIR)/4_cts.def CLOCK_REPORT_CORNER=$$corner \
+	    CLOCK_REPORT_FILE=$(FLOW_DIR)/4_cts_clock_$$corner.txt $(BACKEND_ENV) \
+	    $(CLOCK_REPORT_RUN) scripts/clock_report.tcl > $(BACKEND_DIR)/logs/4_clock_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|CLOCK REPORT)|Error' $(BACKEND_DIR)/logs/4_clock_$$corner.log; \
+	done; exit $$status
+
+# A skew limit of 1 ps lies below any measured tree, so the report must fail on it.
+test-clock-report: $(FLOW_DIR)/4_cts.stamp
+	@mkdir -p $(BACKEND_DIR)/logs
+	CLOCK_REPORT_DEF=$(FLOW_DIR)/4_cts.def CLOCK_SKEW_LIMIT=0.001 CLOCK_REPORT_FILE=$(BACKEND_DIR)/clock_bad.txt \
+	    $(BACKEND_ENV) $(CLOCK_REPORT_RUN) scripts/clock_report.tcl > $(BACKEND_DIR)/logs/clock_bad.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|CLOCK REPORT)' $(BACKEND_DIR)/logs/clock_bad.log; \
+	    test $$status -ne 0 && grep -q '^FAIL skew within clk_core' $(BACKEND_DIR)/clock_bad.txt \
+	    && grep -q '^CLOCK REPORT FAIL' $(BACKEND_DIR)/clock_bad.txt \
+	    && echo "test-clock-report: the report failed on the tight limit as expected"
+
+# TIMING VIEWS
+views: $(FLOW_DIR)/6_final_slow.lib $(FLOW_DIR)/6_final_fast.lib
+
+$(FLOW_DIR)/6_final_%.lib: $(FLOW_DIR)/6_final.stamp flow/views.tcl
+	@mkdir -p $(BACKEND_DIR)/logs
+	VIEW_CORNER=$* $(BACKEND_ENV) $(BACKEND_RUN) flow/views.tcl > $(BACKEND_DIR)/logs/6_view_$*.log 2>&1 \
+	    || { tail -20 $(BACKEND_DIR)/logs/6_view_$*.log; exit 1; }
+	test -s $@

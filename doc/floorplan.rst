@@ -1,0 +1,276 @@
+Floorplan
+=========
+
+DSRX is an L-shaped block. Its bounding box is W wide and H high, and the north-east notch of 0.4 W by 0.45 H
+is left to the OFDM modulator, which abuts the notch edges. The die itself is the L (a six-corner DEF die
+polygon), so the notch edges are die edges and carry the OFDM pins. Nothing of ours lies in the notch: no row,
+cell, pin, wire or strap.
+
+The flow scripts in ``flow/`` derive every size below from the netlist they read and from the LEF sizes of the
+macros, so the numbers change with the netlist. The figures in this note come from the floorplan and placement
+run on the trial netlist (real ports, clock structure and macro instances, 31,833 cells of registered logic),
+made while the RTL was being completed. They will be replaced by those of the first full synthesis.
+
+Outline
+-------
+
+The L core must hold the standard cells, the growth from the scan swap and the macros at the starting
+utilization of 53%:
+
+    A_core = (A_cells + A_scan + A_macros) / 0.53
+
+``A_scan`` is measured, not estimated. For every register with a scan twin the script adds the difference of the
+two masters' areas (``sg13g2_dfrbpq_1`` is 48.99 um2 and ``sg13g2_sdfrbpq_1`` 63.50 um2).
+
+The core is the die less a margin (9.6 um in x, 11.34 um in y, whole sites and rows). With H = 0.894 W (the
+aspect of the architecture estimate of 2,260 by 2,020 um), a notch corner at x_n = 0.6 W and y_n = 0.55 H
+(snapped outwards so the notch is never smaller), the L core is
+
+    A_L(W) = (W - 2 m_x) (y_n - 2 m_y) + (x_n - 2 m_x) (H - y_n)
+
+and the script finds the smallest W with A_L(W) >= A_core by bisection.
+
+The north-west leg must also take ``u_rstate`` and ``u_rdesc`` side by side with their 40 um halos, which
+gives a second lower bound on W:
+
+    0.6 W >= 784.48 + 416.64 + 4 x 40 = 1361.12 um, so W >= 2268.53 um
+
+The larger of the two widths is used.
+
+.. list-table:: Outline of the trial netlist run
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells (A_cells)
+     - 692,143 um2
+   * - scan growth (A_scan, 8,368 registers)
+     - 121,463 um2
+   * - macros (A_macros)
+     - 1,190,155 um2
+   * - L core needed (A_core)
+     - 3,780,681 um2
+   * - W from area
+     - 2,285.37 um
+   * - W from the north macro row
+     - 2,268.53 um
+   * - die W x H
+     - 2,285.76 x 2,067.66 um
+   * - notch corner (x_n, y_n)
+     - (1,371.36, 1,134.00) um
+   * - notch
+     - 914.40 x 933.66 um
+   * - L core
+     - 3,781,331 um2
+   * - utilization after placement, scan and repair
+     - 54.5%
+
+Area sets the width here, with 17 um to spare over the macro row. A smaller netlist makes the macro row bind.
+
+Keep-out of the notch
+---------------------
+
+The rows follow the L core, so none is made in the notch. A placement blockage covers the notch, and a routing
+obstruction covers it on every layer from Metal1 to TopMetal2. The obstructions start one minimum spacing of
+their layer inside the notch, so that the OFDM pins on the notch edges keep their spacing. The power grid is
+built on the L core and stays out of the notch.
+
+Macros
+------
+
+Every macro is placed by ``flow/macros.tcl`` from its LEF size, in R0 or MX only, on the site and row grid
+(which lies on the manufacturing grid), with a 40 um halo. The SRAMs have all their signal pins on the bottom
+edge, so R0 faces the pins south and MX faces them north.
+
+.. list-table:: Macro placement of the trial netlist run (lower-left corner)
+   :header-rows: 1
+
+   * - instance
+     - size (um)
+     - orientation
+     - position (um)
+     - pins face
+   * - ``u_bank0``
+     - 784.48 x 191.34
+     - MX
+     - (9.60, 11.34)
+     - north, to the west capture channel
+   * - ``u_bank1``
+     - 784.48 x 191.34
+     - R0
+     - (9.60, 313.74)
+     - south, to the west capture channel
+   * - ``u_bank2``
+     - 784.48 x 191.34
+     - MX
+     - (9.60, 585.90)
+     - north, to the parser and lookup
+   * - ``u_bank3``
+     - 784.48 x 191.34
+     - MX
+     - (1,491.36, 11.34)
+     - north, to the east capture channel
+   * - ``u_bank4``
+     - 784.48 x 191.34
+     - R0
+     - (1,491.36, 313.74)
+     - south, to the east capture channel
+   * - ``u_bank5``
+     - 784.48 x 191.34
+     - MX
+     - (1,491.36, 585.90)
+     - north, to the OFDM release
+   * - ``u_link``
+     - 402.61 x 219.77
+     - R0
+     - (941.28, 899.64)
+     - south, to the queue band
+   * - ``u_session``
+     - 596.48 x 118.78
+     - R0
+     - (9.60, 1,787.94)
+     - south, to the lookup
+   * - ``u_rstate``
+     - 784.48 x 64.36
+     - R0
+     - (9.60, 1,988.28)
+     - south, to the reorder unit
+   * - ``u_rdesc``
+     - 416.64 x 191.34
+     - R0
+     - (874.08, 1,863.54)
+     - south, to the reorder unit
+
+The rules behind these positions:
+
+- The banks stand in two columns in the south leg, flush with the west and east core edges and with the south
+  edge. In each column the lower two banks face each other across a channel of two halos and eight rows
+  (110.24 um), which holds their capture registers. The top bank faces north.
+- The band between the columns (about 617 um wide) holds the bank read mux, the queue and the SC-QAM release,
+  above the SC-QAM pins.
+- ``u_link`` is centred over that band with its top at the height where the legs meet, between the write side
+  and the queue.
+- ``u_rstate`` and ``u_rdesc`` run along the north edge of the north-west leg, and ``u_session`` sits under
+  ``u_rstate`` at the west edge. The reorder, parser and lookup logic fills the leg below them.
+- Positions hanging from the north edge are snapped down to the row grid, which leaves up to one row height
+  (3.78 um) between a macro and the core edge.
+- Rows are cut around every macro and its halo, and a row piece under 14 um is removed.
+
+No placement region, group or fence is used. The macro and pin positions alone pull each unit to its place,
+and the picture of the placed design shows the logic where the data flow puts it.
+
+Pins
+----
+
+Pins are placed by interface from the port names. Signal pins use Metal3 on the west edge and Metal2 on the
+south edge and the notch floor. The west notch side uses Metal3.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - where
+   * - west
+     - ``s_axis_*``
+     - 74
+     - from the top of the west bank column to 40 um below the leg junction, behind the parser
+   * - west
+     - ``clk_core``, ``rst_*``
+     - 4
+     - within 40 um of the leg junction, beside ``u_clkrst``
+   * - west
+     - ``rsp_*``
+     - 35
+     - from 40 um above the junction to the bottom of ``u_session``
+   * - west
+     - ``scan_*``
+     - 19
+     - beside the west bank column
+   * - south
+     - ``scq_*``
+     - 74
+     - between the bank columns, clear of their halos
+   * - notch floor and west side
+     - ``ofdm_*``
+     - 78
+     - from 20 um off the inner corner, four tracks apart, half on each edge
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, horizontal Metal5 straps and vertical TopMetal1 straps. The
+TopMetal1 straps are the block's supply pins. TopMetal2 is left empty for the chip.
+
+.. list-table:: Core grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+   * - Metal1
+     - horizontal rails
+     - 0.44
+     - row height
+   * - Metal5
+     - horizontal
+     - 1.2
+     - 75.6
+   * - TopMetal1
+     - vertical
+     - 2.2
+     - 75.6
+
+The rails connect to TopMetal1 by stacked vias. Each Metal5 strap runs along the middle of a row, clear of both
+rails, because a strap over a rail of the other net blocks the stacked vias of that rail along its whole
+length. A 2.2 um strap did not fit between the rails with those vias, so the core Metal5 straps are 1.2 um wide.
+
+The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run on Metal4 in bands of the macro height, and
+``VDDARRAY!`` covers only the upper part (45.465 um up to the top in R0). Every macro therefore gets its own
+grid of 2.2 um Metal5 straps, placed from that instance's placed pin shapes so that every band of every supply
+pin is crossed by a strap of its net. The straps connect down to the Metal4 pins and up to TopMetal1. With the
+current sizes this gives two ``VDD`` straps and one ``VSS`` strap on every macro.
+
+Scan
+----
+
+After the floorplan every register is rebuilt on its scan twin (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``
+and likewise for the other drive strengths and the ``dfrbp`` types), with the scan enable on ``SCE``. After
+the first global placement the registers are stitched into eight chains:
+
+- each register's domain is found by tracing its clock pin back to the ``clk_core``, ``clk_d2`` or ``clk_d4``
+  scan mux output,
+- every domain gets one chain and each further chain goes to the domain with the longest chains,
+- each domain's registers are ordered along a serpentine of 37.8 um bands and cut into chains of equal length,
+- a chain never ends on the first stage of a synchronizer.
+
+The chain order is written to ``build/flow/scan_chains.txt`` for the scan shift simulation.
+
+.. list-table:: Scan chains of the trial netlist run
+   :header-rows: 1
+
+   * - domain
+     - chains
+     - length
+   * - ``clk_core``
+     - 5
+     - 1,195 to 1,196
+   * - ``clk_d2``
+     - 1
+     - 462
+   * - ``clk_d4``
+     - 2
+     - 965
+
+Checks
+------
+
+The placement stage fails on an unconstrained endpoint, on any warning while the constraints are read, on an
+illegal macro (off grid, outside the core, in the notch, turned, or within two halos of another macro), on an
+unconnected supply pin and on a supply net that is not connected throughout. ``make check-floorplan`` then holds
+the placed DEF to the floorplan and scan rules: utilization within 3 points of 53%, the notch empty, halos clear,
+pins on the edge of their interface, macros in R0 or MX, eight single-domain chains balanced within each domain,
+and no wire above Metal5 except the grid on TopMetal1. ``make test-check-floorplan`` runs the same check on a
+bad case in ``tests/cases`` and expects it to fail.

@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# DESIGN
+read_db $build_dir/2_floorplan.odb
+read_constraints $sdc_file
+
+# STEPS
+source [file join [file dirname [info script]] place.tcl]
+
+# CHECKS
+check_macros
+check_supplies
+
+save_stage 3_place
+if {[llength $stage_faults]} {
+    error "stage 3_place failed: [join $stage_faults {; }]"
+}

@@ -1,0 +1,97 @@
+# CELL AREA
+set block [ord::get_db_block]
+set db [ord::get_db]
+set cell_area 0.0
+set scan_growth 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $scan_swap_map [$master getName]]} {
+        set twin [$db findMaster [dict get $scan_swap_map [$master getName]]]
+        set twin_area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+        set scan_growth [expr {$scan_growth + $twin_area - $area}]
+    }
+}
+set needed_core [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
+puts [format "FLOORPLAN cells %.0f um2, scan growth %.0f um2, macros %.0f um2, L core needed %.0f um2" \
+    $cell_area $scan_growth $macro_area $needed_core]
+
+# OUTLINE
+foreach lib [$db getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set margin_x $core_margin
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+
+# Die of width W and height aspect_ratio * W with the notch corner snapped outwards, so the notch is never smaller.
+proc outline {width} {
+    global aspect_ratio notch_width_fraction notch_height_fraction site_width row_height margin_x margin_y
+    set width [expr {ceil($width / $site_width) * $site_width}]
+    set height [expr {ceil($aspect_ratio * $width / $row_height) * $row_height + 2 * $margin_y}]
+    set notch_x [expr {floor((1.0 - $notch_width_fraction) * $width / $site_width) * $site_width}]
+    set notch_y [expr {floor((1.0 - $notch_height_fraction) * $height / $row_height) * $row_height}]
+    set core_area [expr {($width - 2 * $margin_x) * ($notch_y - 2 * $margin_y) \
+        + ($notch_x - 2 * $margin_x) * ($height - $notch_y)}]
+    return [list $width $height $notch_x $notch_y $core_area]
+}
+
+set low 100.0
+set high 20000.0
+while {$high - $low > $site_width} {
+    set middle [expr {($low + $high) / 2.0}]
+    if {[lindex [outline $middle] 4] < $needed_core} {
+        set low $middle
+    } else {
+        set high $middle
+    }
+}
+set width_for_area $high
+
+# The north-west leg carries u_rstate and u_rdesc side by side with their halos.
+set north_row 0.0
+foreach key {rstate rdesc} {
+    set master [[find_macro [dict get $macro_patterns $key]] getMaster]
+    set north_row [expr {$north_row + [microns [$master getWidth]] + 2 * $macro_halo}]
+}
+set width_for_macros [expr {$north_row / $north_row_fraction}]
+
+lassign [outline [expr {max($width_for_area, $width_for_macros)}]] die_width die_height notch_x notch_y core_l_area
+puts [format "FLOORPLAN width for area %.2f um, width for north macro row %.2f um (row %.2f um)" \
+    $width_for_area $width_for_macros $north_row]
+puts [format "FLOORPLAN die %.2f x %.2f um, notch corner (%.2f, %.2f), L core %.0f um2" \
+    $die_width $die_height $notch_x $notch_y $core_l_area]
+
+set die_polygon [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+set core_right [expr {$die_width - $margin_x}]
+set core_top [expr {$die_height - $margin_y}]
+set core_notch_x [expr {$notch_x - $margin_x}]
+set core_notch_y [expr {$notch_y - $margin_y}]
+set core_polygon [list $margin_x $margin_y $core_right $margin_y $core_right $core_notch_y \
+    $core_notch_x $core_notch_y $core_notch_x $core_top $margin_x $core_top]
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site_name
+make_tracks
+
+# NOTCH KEEP-OUT
+# Rows follow the L already. The blockages keep later steps (repair, fill, routing) out of the notch as well. Each
+# starts one spacing of its layer inside the notch, so that the OFDM pins on the notch edges stay legal.
+lassign [notch_box] notch_x0 notch_y0 notch_x1 notch_y1
+set tech [ord::get_db_tech]
+foreach layer_name $blocked_layers {
+    set layer [$tech findLayer $layer_name]
+    set spacing [$layer getSpacing]
+    odb::dbObstruction_create $block $layer [expr {$notch_x0 + $spacing}] [expr {$notch_y0 + $spacing}] $notch_x1 $notch_y1
+}
+odb::dbBlockage_create $block $notch_x0 $notch_y0 $notch_x1 $notch_y1
+
+set_routing_layers -signal $signal_layers
