@@ -1,4 +1,4 @@
-// SC-QAM release: per-channel pacing, null TS insertion and the SC-QAM output port.
+// SC-QAM release: shared pacing engine, null TS insertion and the SC-QAM output port.
 module dsrx_scq_release #(
     parameter NUM_CHANNELS = 32
 ) (
@@ -29,20 +29,24 @@ module dsrx_scq_release #(
 );
 
     localparam CHANNELS = NUM_CHANNELS - 2;     // SC-QAM channels 0 to NUM_CHANNELS-3
-    localparam FIFO_DEPTH = 8;
+    localparam [5:0] CHANNEL_LIMIT = NUM_CHANNELS[5:0] - 6'd2;
+    localparam ENTRIES = 32;                    // ring length, one visit per cycle
+    localparam FIFO_DEPTH = 6;
+    localparam [2:0] FIFO_LAST = FIFO_DEPTH - 1;
     localparam LAST_WORD = 5'd23;
     localparam REGISTER_RATE = 4'd3;
     localparam REGISTER_UNDERFLOWS = 4'd6;
 
     // BOUNDARY REGISTERS
+    // The write channel and data are held for a write that waits one cycle for its entry.
     reg        response_valid;
     reg        response_null;
     reg [63:0] response_data;
     reg [31:0] level;
     reg        config_write;
-    reg        config_read;
     reg [8:0]  config_address;
-    reg [23:0] config_data;
+    reg [4:0]  write_channel;
+    reg [23:0] write_data;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -50,17 +54,19 @@ module dsrx_scq_release #(
             response_null <= 1'b0;
             level <= 32'd0;
             config_write <= 1'b0;
-            config_read <= 1'b0;
             config_address <= 9'd0;
-            config_data <= 24'd0;
+            write_channel <= 5'd0;
+            write_data <= 24'd0;
         end else begin
             response_valid <= scq_response_valid;
             response_null <= scq_response_null;
             level <= scq_level;
             config_write <= scq_config_write;
-            config_read <= scq_config_read;
             config_address <= scq_config_address;
-            config_data <= scq_config_data[23:0];
+            if (scq_config_write) begin
+                write_channel <= scq_config_address[8:4];
+                write_data <= scq_config_data[23:0];
+            end
         end
     end
 
@@ -68,156 +74,241 @@ module dsrx_scq_release #(
         response_data <= scq_response_data;
     end
 
-    wire [4:0] config_channel = config_address[8:4];
-    wire [3:0] config_register = config_address[3:0];
+    // VISIT COUNTER
+    // The channel rings below turn by one entry every cycle, so entry 0 always holds the visited
+    // channel and entry k holds channel visit + k. The counter and the rings therefore ignore
+    // domain_reset.
+    reg [4:0] visit;
 
-    // CHANNEL REGISTERS
-    reg [23:0] rate [0:CHANNELS-1];
-    reg [15:0] underflows [0:CHANNELS-1];
-
-    // Start responses report underflows one clk_d4 cycle after entry.
-    reg        underflow_event;
-    reg [4:0]  underflow_channel;
-    reg [15:0] underflow_count;
-
-    always @(posedge clk or negedge reset_n) begin : register_update
-        integer i;
-
+    always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            for (i = 0; i < CHANNELS; i = i + 1) begin
-                rate[i] <= 24'd0;
-                underflows[i] <= 16'd0;
-            end
+            visit <= 5'd0;
         end else begin
-            for (i = 0; i < CHANNELS; i = i + 1) begin
-                if (config_write && config_register == REGISTER_RATE &&
-                    config_channel == i[4:0]) begin
-                    rate[i] <= config_data;
-                end
-                if (underflow_event && underflow_channel == i[4:0]) begin
-                    underflows[i] <= underflow_count;
-                end
-            end
+            visit <= visit + 5'd1;
         end
     end
 
-    reg [23:0] selected_rate;
-    reg [15:0] selected_underflows;
+    // RATE RING
+    // Writes land in even entries only, which leaves the odd entries without a write path. A
+    // channel that sits at an odd entry is written one cycle later. This relies on the
+    // configuration side leaving at least one idle cycle between accesses, as it always does.
+    reg [23:0] rate [0:ENTRIES-1];
+    reg        rate_waiting;
 
-    always @(*) begin : config_select
+    wire [3:0] config_register = config_address[3:0];
+    wire       rate_request = config_write && (config_register == REGISTER_RATE) &&
+                              ({1'b0, write_channel} < CHANNEL_LIMIT);
+    wire [4:0] rate_entry = write_channel - visit - 5'd1;    // entry after the coming edge
+    wire       rate_load = (rate_request || rate_waiting) && !rate_entry[0];
+    wire [23:0] visit_rate = rate[0];
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            rate_waiting <= 1'b0;
+        end else begin
+            rate_waiting <= rate_request && rate_entry[0];
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin : rate_ring
         integer i;
 
-        selected_rate = 24'd0;
-        selected_underflows = 16'd0;
-        for (i = 0; i < CHANNELS; i = i + 1) begin
-            if (config_channel == i[4:0]) begin
-                selected_rate = rate[i];
-                selected_underflows = underflows[i];
+        if (!reset_n) begin
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                rate[i] <= 24'd0;
             end
+        end else begin
+            for (i = 0; i < ENTRIES - 1; i = i + 1) begin
+                if (i % 2 == 1) begin
+                    rate[i] <= rate[i + 1];
+                end else if (rate_load && rate_entry == i[4:0]) begin
+                    rate[i] <= write_data;
+                end else begin
+                    rate[i] <= rate[i + 1];
+                end
+            end
+            rate[ENTRIES-1] <= visit_rate;
+        end
+    end
+
+    // CONFIGURATION READS
+    // Read data is combinational from the boundary registers, because the configuration side
+    // takes it one core cycle after the clk_d4 edge that captured the read. The path from here
+    // to that core register is therefore a one-core-cycle path.
+    reg [15:0] underflows [0:ENTRIES-1];
+
+    wire [4:0] read_entry = config_address[8:4] - visit;
+
+    always @(*) begin
+        if (config_register == REGISTER_RATE) begin
+            scq_config_read_data = {8'd0, rate[read_entry]};
+        end else if (config_register == REGISTER_UNDERFLOWS) begin
+            scq_config_read_data = {16'd0, underflows[read_entry]};
+        end else begin
+            scq_config_read_data = 32'd0;
+        end
+    end
+
+    // CHANNEL STATE
+    reg [CHANNELS-1:0] pending;
+    reg [CHANNELS-1:0] started;
+
+    wire [31:0] pending_all = {{(32 - CHANNELS){1'b0}}, pending};
+    wire [31:0] started_all = {{(32 - CHANNELS){1'b0}}, started};
+
+    // Start responses report underflows one cycle after entry.
+    reg        underflow_event;
+    reg [4:0]  underflow_channel;
+
+    // PACING
+    // Each step is a multiple of 32, so the accumulators keep only bits 23:5.
+    reg [18:0] accumulator [0:ENTRIES-1];
+    reg        clear_active;             // accumulators read as zero at entry 0
+    reg [4:0]  clear_count;              // cycles of clearing left after a domain reset
+
+    wire        clearing = domain_reset || clear_active;
+    wire [17:0] rate_step = visit_rate[23:6];
+    wire        visit_started = started_all[visit];
+    wire        visit_level = level[visit];
+
+    // RATE - floor(RATE/64) is formed as RATE + ~step + 1, so that one adder serves all three cases.
+    reg [24:0] trim_operand;
+    reg        trim_carry;
+
+    always @(*) begin
+        if (!visit_started) begin
+            trim_operand = 25'd0;
+            trim_carry = 1'b0;
+        end else if (visit_level) begin
+            trim_operand = {7'd0, rate_step};
+            trim_carry = 1'b0;
+        end else begin
+            trim_operand = {7'h7F, ~rate_step};
+            trim_carry = 1'b1;
+        end
+    end
+
+    wire [24:0] trimmed_rate = {1'b0, visit_rate} + trim_operand + {24'd0, trim_carry};
+    wire [18:0] visit_accumulator = clearing ? 19'd0 : accumulator[0];
+    wire [25:0] pacing_sum = {7'd0, visit_accumulator} + {1'b0, trimmed_rate};
+    wire        slot_due = (pacing_sum[25:19] != 7'd0);
+
+    always @(posedge clk or negedge reset_n) begin : accumulator_ring
+        integer i;
+
+        if (!reset_n) begin
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                accumulator[i] <= 19'd0;
+            end
+        end else begin
+            for (i = 0; i < ENTRIES - 1; i = i + 1) begin
+                accumulator[i] <= accumulator[i + 1];
+            end
+            accumulator[ENTRIES-1] <= pacing_sum[18:0];
+        end
+    end
+
+    // Accumulators read as zero at entry 0 during a domain reset and for the whole lap after
+    // it, so that every channel starts again from zero at its first visit after the release.
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            clear_active <= 1'b0;
+            clear_count <= 5'd0;
+        end else if (domain_reset) begin
+            clear_active <= 1'b1;
+            clear_count <= 5'd31;
+        end else if (clear_active) begin
+            clear_active <= (clear_count != 5'd0);
+            clear_count <= clear_count - 5'd1;
+        end
+    end
+
+    // UNDERFLOW RING
+    // An underflow waits in one of two holding slots until its channel reaches entry 0. Between
+    // two start responses come the other 23 responses of a TS, and a slot empties within 32
+    // cycles, so no third underflow can arrive while both slots are held.
+    reg [1:0] underflow_held;
+    reg [4:0] held_channel [0:1];
+
+    wire [1:0] underflow_hit = {underflow_held[1] && (held_channel[1] == visit),
+                                underflow_held[0] && (held_channel[0] == visit)};
+    wire [1:0] underflow_kept = underflow_held & ~underflow_hit;
+
+    wire [16:0] underflow_sum = {1'b0, underflows[0]} + {16'd0, underflow_hit[0]} +
+                                {16'd0, underflow_hit[1]};
+    wire [15:0] underflow_next = underflow_sum[16] ? 16'hFFFF : underflow_sum[15:0];
+
+    always @(posedge clk or negedge reset_n) begin : underflow_ring
+        integer i;
+
+        if (!reset_n) begin
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                underflows[i] <= 16'd0;
+            end
+        end else begin
+            for (i = 0; i < ENTRIES - 1; i = i + 1) begin
+                underflows[i] <= underflows[i + 1];
+            end
+            underflows[ENTRIES-1] <= underflow_next;
         end
     end
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            scq_config_read_data <= 32'd0;
-        end else if (config_read) begin
-            if (config_register == REGISTER_RATE) begin
-                scq_config_read_data <= {8'd0, selected_rate};
-            end else if (config_register == REGISTER_UNDERFLOWS) begin
-                scq_config_read_data <= {16'd0, selected_underflows};
-            end else begin
-                scq_config_read_data <= 32'd0;
+            underflow_held <= 2'b00;
+            held_channel[0] <= 5'd0;
+            held_channel[1] <= 5'd0;
+        end else begin
+            underflow_held <= underflow_kept;
+            if (underflow_event && !underflow_kept[0]) begin
+                underflow_held[0] <= 1'b1;
+                held_channel[0] <= underflow_channel;
+            end else if (underflow_event) begin
+                underflow_held[1] <= 1'b1;
+                held_channel[1] <= underflow_channel;
             end
         end
     end
 
-    // PACING
-    reg [23:0]         accumulator [0:CHANNELS-1];
-    reg [CHANNELS-1:0] pending;
-    reg [CHANNELS-1:0] started;
-    reg [CHANNELS-1:0] slot_due;
-    reg [25:0]         trim [0:CHANNELS-1];
-    reg [25:0]         sum [0:CHANNELS-1];
+    // ROUND-ROBIN SEARCH
+    // The search pointer steps one channel per cycle and stops on a pending slot until it is
+    // taken. It runs ahead while a TS is being sent, so back-to-back slots lose no cycle.
+    reg  [4:0] search;
+    wire       pick_valid = pending_all[search];
+    wire       pick_go = started_all[search] || level[search];
+    reg        pick_take;
 
-    reg                pick_valid;
-    reg [4:0]          pick_channel;
-    reg                pick_take;        // engine takes the picked slot this cycle
-    reg                pick_go;          // the picked channel asks its queue
-
-    // The trim of RATE/64 enters as a third operand, negated by inversion and a carry in, so
-    // that each channel has a single three-input adder.
-    always @(*) begin : pacing_sum
-        integer i;
-
-        for (i = 0; i < CHANNELS; i = i + 1) begin
-            if (!started[i]) begin
-                trim[i] = 26'd0;
-            end else if (level[i]) begin
-                trim[i] = {8'd0, rate[i][23:6]};
-            end else begin
-                trim[i] = ~{8'd0, rate[i][23:6]};
-            end
-            sum[i] = {2'b00, accumulator[i]} + {2'b00, rate[i]} + trim[i] +
-                     {25'd0, started[i] && !level[i]};
-            slot_due[i] = (sum[i][25:24] != 2'b00);
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            search <= 5'd0;
+        end else if (domain_reset) begin
+            search <= 5'd0;
+        end else if (!pick_valid || pick_take) begin
+            search <= search + 5'd1;
         end
     end
 
-    always @(posedge clk or negedge reset_n) begin : pacing_update
+    always @(posedge clk or negedge reset_n) begin : channel_update
         integer i;
 
         if (!reset_n) begin
-            for (i = 0; i < CHANNELS; i = i + 1) begin
-                accumulator[i] <= 24'd0;
-            end
             pending <= {CHANNELS{1'b0}};
             started <= {CHANNELS{1'b0}};
         end else if (domain_reset) begin
-            for (i = 0; i < CHANNELS; i = i + 1) begin
-                accumulator[i] <= 24'd0;
-            end
             pending <= {CHANNELS{1'b0}};
             started <= {CHANNELS{1'b0}};
         end else begin
             for (i = 0; i < CHANNELS; i = i + 1) begin
-                accumulator[i] <= sum[i][23:0];
-                if (slot_due[i]) begin
+                if (slot_due && visit == i[4:0]) begin
                     pending[i] <= 1'b1;
-                end else if (pick_take && pick_channel == i[4:0]) begin
+                end else if (pick_take && search == i[4:0]) begin
                     pending[i] <= 1'b0;
                 end
-                if (pick_take && pick_go && pick_channel == i[4:0]) begin
+                if (pick_take && pick_go && search == i[4:0]) begin
                     started[i] <= 1'b1;
                 end else if (underflow_event && underflow_channel == i[4:0]) begin
                     started[i] <= 1'b0;
                 end
-            end
-        end
-    end
-
-    // ROUND-ROBIN SELECTION
-    reg [4:0] last_channel;
-
-    always @(*) begin : round_robin
-        integer i;
-
-        pick_valid = 1'b0;
-        pick_channel = 5'd0;
-        for (i = CHANNELS - 1; i >= 0; i = i - 1) begin
-            if (pending[i]) begin
-                pick_valid = 1'b1;
-                pick_channel = i[4:0];
-            end
-        end
-        for (i = CHANNELS - 1; i >= 0; i = i - 1) begin
-            if (pending[i] && i > last_channel) begin
-                pick_channel = i[4:0];
-            end
-        end
-        pick_go = 1'b0;
-        for (i = 0; i < CHANNELS; i = i + 1) begin
-            if (pick_channel == i[4:0]) begin
-                pick_go = started[i] || level[i];
             end
         end
     end
@@ -229,12 +320,18 @@ module dsrx_scq_release #(
     reg [4:0]  ts_count;
     reg [2:0]  drain_count;        // cycles left to drop responses after a domain reset
     reg [3:0]  outstanding;
-    reg [3:0]  fifo_count;
+    reg [2:0]  fifo_count;
+    wire       port_take;
 
-    wire credit = ({1'b0, fifo_count} + {1'b0, outstanding}) < FIFO_DEPTH;
-    wire issue = busy && !local_null && credit;
-    wire local_write = busy && local_null && (outstanding == 4'd0) && (fifo_count < FIFO_DEPTH);
-    wire ts_done = (issue || local_write) && (ts_count == LAST_WORD);
+    // A word taken by the port frees its credit in the same cycle, and a word reaches the port
+    // in the cycle it arrives when the FIFO is empty. The request loop is then six cycles long,
+    // and six entries carry one word per cycle.
+    wire [3:0] committed = {1'b0, fifo_count} + outstanding - {3'd0, port_take};
+    wire       credit = committed < FIFO_DEPTH;
+    wire       issue = busy && !local_null && credit;
+    wire       local_write = busy && local_null && (outstanding == 4'd0) &&
+                             (fifo_count < FIFO_DEPTH);
+    wire       ts_done = (issue || local_write) && (ts_count == LAST_WORD);
 
     wire discard = (drain_count != 3'd0);
 
@@ -248,19 +345,16 @@ module dsrx_scq_release #(
             local_null <= 1'b0;
             ts_channel <= 5'd0;
             ts_count <= 5'd0;
-            last_channel <= 5'd0;
         end else if (domain_reset) begin
             busy <= 1'b0;
             local_null <= 1'b0;
             ts_channel <= 5'd0;
             ts_count <= 5'd0;
-            last_channel <= 5'd0;
         end else if (pick_take) begin
             busy <= 1'b1;
             local_null <= !pick_go;
-            ts_channel <= pick_channel;
+            ts_channel <= search;
             ts_count <= 5'd0;
-            last_channel <= pick_channel;
         end else if (ts_done) begin
             busy <= 1'b0;
         end else if (issue || local_write) begin
@@ -281,36 +375,13 @@ module dsrx_scq_release #(
         end
     end
 
-    // REQUEST TAGS
-    reg [4:0] tag_channel [0:FIFO_DEPTH-1];
-    reg       tag_start [0:FIFO_DEPTH-1];
-    reg [2:0] tag_write_pointer;
-    reg [2:0] tag_read_pointer;
-
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            tag_write_pointer <= 3'd0;
-            tag_read_pointer <= 3'd0;
             outstanding <= 4'd0;
         end else if (domain_reset || discard) begin
-            tag_write_pointer <= 3'd0;
-            tag_read_pointer <= 3'd0;
             outstanding <= 4'd0;
         end else begin
-            if (issue && !domain_reset) begin
-                tag_write_pointer <= tag_write_pointer + 3'd1;
-            end
-            if (response_valid) begin
-                tag_read_pointer <= tag_read_pointer + 3'd1;
-            end
-            outstanding <= outstanding + {3'd0, issue && !domain_reset} - {3'd0, response_valid};
-        end
-    end
-
-    always @(posedge clk) begin
-        if (issue && !domain_reset) begin
-            tag_channel[tag_write_pointer] <= ts_channel;
-            tag_start[tag_write_pointer] <= (ts_count == 5'd0);
+            outstanding <= outstanding + {3'd0, issue} - {3'd0, response_valid};
         end
     end
 
@@ -327,44 +398,29 @@ module dsrx_scq_release #(
     end
 
     // RESPONSES
-    reg [4:0]  response_index;
-    wire [4:0] response_channel = tag_channel[tag_read_pointer];
-    wire       response_start = tag_start[tag_read_pointer];
-    wire [4:0] word_index = response_start ? 5'd0 : response_index + 5'd1;
+    // Every TS asks for exactly 24 words and responses come in order, so a word counter replaces
+    // per-request tags.
+    reg  [4:0] response_index;
+    wire       response_start = (response_index == 5'd0);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             response_index <= 5'd0;
+        end else if (domain_reset || discard) begin
+            response_index <= 5'd0;
+        end else if (response_valid) begin
+            response_index <= (response_index == LAST_WORD) ? 5'd0 : response_index + 5'd1;
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             underflow_event <= 1'b0;
             underflow_channel <= 5'd0;
         end else begin
-            if (response_valid) begin
-                response_index <= word_index;
-            end
             underflow_event <= response_valid && response_start && response_null && !discard &&
                                !domain_reset;
-            underflow_channel <= response_channel;
-        end
-    end
-
-    reg [15:0] response_underflows;
-
-    always @(*) begin : underflow_select
-        integer i;
-
-        response_underflows = 16'd0;
-        for (i = 0; i < CHANNELS; i = i + 1) begin
-            if (response_channel == i[4:0]) begin
-                response_underflows = underflows[i];
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (response_underflows == 16'hFFFF) begin
-            underflow_count <= 16'hFFFF;
-        end else begin
-            underflow_count <= response_underflows + 16'd1;
+            underflow_channel <= ts_channel;
         end
     end
 
@@ -383,72 +439,85 @@ module dsrx_scq_release #(
     endfunction
 
     // OUTPUT FIFO
+    // Entries hold data alone. Words of different TS never interleave, so the port counts sop
+    // and eop itself. Credits keep at most six words of a TS between the engine and the port, so
+    // the engine is still on a TS while its first word arrives and leaves, and ts_channel names
+    // the channel of that word and of an underflow it reports.
     reg [63:0] fifo_data [0:FIFO_DEPTH-1];
-    reg [4:0]  fifo_channel [0:FIFO_DEPTH-1];
-    reg        fifo_sop [0:FIFO_DEPTH-1];
-    reg        fifo_eop [0:FIFO_DEPTH-1];
     reg [2:0]  fifo_write_pointer;
     reg [2:0]  fifo_read_pointer;
+    reg [4:0]  output_index;
 
-    wire       response_write = response_valid && !discard && !domain_reset;
-    wire       fifo_write = response_write || local_write;
-    wire [4:0] write_index = response_write ? word_index : ts_count;
-    wire [4:0] write_channel = response_write ? response_channel : ts_channel;
-    wire [63:0] write_data = (response_write && !response_null) ? response_data :
+    wire        response_write = response_valid && !discard && !domain_reset;
+    wire        word_arrives = response_write || local_write;
+    wire [4:0]  write_index = response_write ? response_index : ts_count;
+    wire [63:0] write_word = (response_write && !response_null) ? response_data :
                              null_word(write_index);
-    wire       fifo_read = (fifo_count != 4'd0) && (!scq_valid || scq_ready);
+
+    wire fifo_empty = (fifo_count == 3'd0);
+    wire fifo_write = word_arrives && !(fifo_empty && scq_ready);
+    wire fifo_read = !fifo_empty && scq_ready;
+
+    assign port_take = scq_valid && scq_ready;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             fifo_write_pointer <= 3'd0;
             fifo_read_pointer <= 3'd0;
-            fifo_count <= 4'd0;
+            fifo_count <= 3'd0;
         end else if (domain_reset) begin
             fifo_write_pointer <= 3'd0;
             fifo_read_pointer <= 3'd0;
-            fifo_count <= 4'd0;
+            fifo_count <= 3'd0;
         end else begin
             if (fifo_write) begin
-                fifo_write_pointer <= fifo_write_pointer + 3'd1;
+                fifo_write_pointer <= (fifo_write_pointer == FIFO_LAST) ? 3'd0 :
+                                      fifo_write_pointer + 3'd1;
             end
             if (fifo_read) begin
-                fifo_read_pointer <= fifo_read_pointer + 3'd1;
+                fifo_read_pointer <= (fifo_read_pointer == FIFO_LAST) ? 3'd0 :
+                                     fifo_read_pointer + 3'd1;
             end
-            fifo_count <= fifo_count + {3'd0, fifo_write} - {3'd0, fifo_read};
+            fifo_count <= fifo_count + {2'd0, fifo_write} - {2'd0, fifo_read};
         end
     end
 
     always @(posedge clk) begin
         if (fifo_write) begin
-            fifo_data[fifo_write_pointer] <= write_data;
-            fifo_channel[fifo_write_pointer] <= write_channel;
-            fifo_sop[fifo_write_pointer] <= (write_index == 5'd0);
-            fifo_eop[fifo_write_pointer] <= (write_index == LAST_WORD);
+            fifo_data[fifo_write_pointer] <= write_word;
         end
     end
 
+    wire [63:0] fifo_word = fifo_data[fifo_read_pointer];
+
     // SC-QAM PORT
+    // The port shows the head of the FIFO, or the arriving word when the FIFO is empty. Every
+    // output reads zero while valid is low, which also holds the port low in a domain reset.
+    reg [4:0] port_channel;             // channel of the TS on the port
+
+    always @(*) begin
+        scq_valid = (!fifo_empty || word_arrives) && !domain_reset;
+        scq_data = !scq_valid ? 64'd0 : fifo_empty ? write_word : fifo_word;
+        scq_sop = scq_valid && (output_index == 5'd0);
+        scq_eop = scq_valid && (output_index == LAST_WORD);
+        if (!scq_valid) begin
+            scq_channel = 5'd0;
+        end else if (output_index == 5'd0) begin
+            scq_channel = ts_channel;
+        end else begin
+            scq_channel = port_channel;
+        end
+    end
+
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            scq_valid <= 1'b0;
-            scq_data <= 64'd0;
-            scq_channel <= 5'd0;
-            scq_sop <= 1'b0;
-            scq_eop <= 1'b0;
+            output_index <= 5'd0;
+            port_channel <= 5'd0;
         end else if (domain_reset) begin
-            scq_valid <= 1'b0;
-            scq_data <= 64'd0;
-            scq_channel <= 5'd0;
-            scq_sop <= 1'b0;
-            scq_eop <= 1'b0;
-        end else if (fifo_read) begin
-            scq_valid <= 1'b1;
-            scq_data <= fifo_data[fifo_read_pointer];
-            scq_channel <= fifo_channel[fifo_read_pointer];
-            scq_sop <= fifo_sop[fifo_read_pointer];
-            scq_eop <= fifo_eop[fifo_read_pointer];
-        end else if (scq_ready) begin
-            scq_valid <= 1'b0;
+            output_index <= 5'd0;
+        end else if (port_take) begin
+            output_index <= (output_index == LAST_WORD) ? 5'd0 : output_index + 5'd1;
+            port_channel <= scq_channel;
         end
     end
 

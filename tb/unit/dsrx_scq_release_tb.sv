@@ -4,9 +4,10 @@ module dsrx_scq_release_tb;
 
     localparam int NUM_CHANNELS = 32;
     localparam int CHANNELS = NUM_CHANNELS - 2;
-    localparam int TARGET = 2;
-    localparam int LATENCY = 2;              // model cycles, four clk_d4 cycles request to entry
-    localparam int CYCLES = 50000;
+    localparam int STAGES = 3;               // longest model latency
+    localparam int CYCLES = 700000;
+    localparam int NEVER = 1000000;          // a target that is never reached
+    localparam int UNDERFLOW_DELAY = 48;     // cycles from a null start answer to UNDERFLOWS
     localparam logic [63:0] NULL_FIRST = 64'hFFFF_FFFF_10FF_1F47;
     localparam logic [63:0] NULL_LAST = 64'h0000_0000_FFFF_FFFF;
 
@@ -61,6 +62,9 @@ module dsrx_scq_release_tb;
     );
 
     int errors = 0;
+    int cycle_count = 0;
+
+    always @(posedge clk) cycle_count++;
 
     task automatic fail(input string what);
         errors++;
@@ -78,23 +82,26 @@ module dsrx_scq_release_tb;
     int  next_open [CHANNELS];         // sequence number of the next TS to open
     int  open_word [CHANNELS];         // next word of the open TS, -1 when none is open
     int  null_starts [CHANNELS];
+    int  null_start_channel [$];       // every null start answered, with its cycle
+    int  null_start_cycle [$];
+    int  start_requests [CHANNELS];
     int  requests_in_ts [CHANNELS];
     real feed_probability [CHANNELS];
-    int  rate [CHANNELS];
     int  target [CHANNELS];
     bit  waiting [CHANNELS];           // a null start was answered and the level stayed low
 
-    reg        pipe_valid [LATENCY];
-    reg        pipe_null [LATENCY];
-    reg [63:0] pipe_data [LATENCY];
+    reg        pipe_valid [STAGES];
+    reg        pipe_null [STAGES];
+    reg [63:0] pipe_data [STAGES];
 
     bit model_enable = 1'b0;
+    int latency = 2;                   // model cycles, 2 gives four cycles from request to entry
 
     always @(posedge clk) begin
         automatic reg        answer_valid = 1'b0;
         automatic reg        answer_null = 1'b0;
         automatic reg [63:0] answer_data = 64'd0;
-        automatic int        c = scq_request_channel;
+        automatic int        c = int'(scq_request_channel);
 
         // A domain reset makes the queue drop what its channels hold, and a request that meets
         // it is not answered. Every channel then waits for its target again.
@@ -114,6 +121,7 @@ module dsrx_scq_release_tb;
                 if (requests_in_ts[c] != 0 && requests_in_ts[c] != 24)
                     fail($sformatf("start after %0d requests on channel %0d", requests_in_ts[c], c));
                 requests_in_ts[c] = 1;
+                start_requests[c]++;
                 if (waiting[c]) fail($sformatf("channel %0d asked before reaching its target", c));
                 if (queued[c] > 0) begin
                     queued[c]--;
@@ -124,6 +132,8 @@ module dsrx_scq_release_tb;
                     answer_null = 1'b1;
                     open_word[c] = -1;
                     null_starts[c]++;
+                    null_start_channel.push_back(c);
+                    null_start_cycle.push_back(cycle_count);
                     waiting[c] = (queued[c] < target[c]);
                 end
             end else begin
@@ -138,17 +148,18 @@ module dsrx_scq_release_tb;
             end
         end
 
-        scq_response_valid <= pipe_valid[LATENCY-1];
-        scq_response_null <= pipe_null[LATENCY-1];
-        scq_response_data <= pipe_data[LATENCY-1];
-        for (int s = LATENCY - 1; s > 0; s--) begin
+        scq_response_valid <= pipe_valid[STAGES-1];
+        scq_response_null <= pipe_null[STAGES-1];
+        scq_response_data <= pipe_data[STAGES-1];
+        for (int s = STAGES - 1; s > 0; s--) begin
             pipe_valid[s] <= pipe_valid[s-1];
             pipe_null[s] <= pipe_null[s-1];
             pipe_data[s] <= pipe_data[s-1];
         end
-        pipe_valid[0] <= answer_valid;
-        pipe_null[0] <= answer_null;
-        pipe_data[0] <= answer_data;
+        pipe_valid[0] <= 1'b0;
+        pipe_valid[STAGES-latency] <= answer_valid;
+        pipe_null[STAGES-latency] <= answer_null;
+        pipe_data[STAGES-latency] <= answer_data;
 
         // New TS arrive after the answers, and the level follows the queue.
         for (int k = 0; k < CHANNELS; k++) begin
@@ -159,6 +170,14 @@ module dsrx_scq_release_tb;
         end
     end
 
+    // Null starts the model answered up to a given cycle.
+    function automatic int null_starts_until(input int channel, input int last_cycle);
+        int count = 0;
+        for (int i = 0; i < null_start_channel.size(); i++)
+            if (null_start_channel[i] == channel && null_start_cycle[i] <= last_cycle) count++;
+        return count;
+    endfunction
+
     // OUTPUT CHECKER
     int  word_in_ts = 0;
     int  ts_channel = 0;
@@ -168,6 +187,7 @@ module dsrx_scq_release_tb;
     int  real_ts [CHANNELS];
     int  null_ts [CHANNELS];
     int  words_out = 0;
+    int  ts_order [$];                 // channel of every TS, in port order
 
     always @(posedge clk) begin
         if (!reset_n || domain_reset) begin
@@ -177,9 +197,10 @@ module dsrx_scq_release_tb;
             words_out++;
             if (word_in_ts == 0) begin
                 if (!scq_sop) fail("TS without sop");
-                ts_channel = scq_channel;
+                ts_channel = int'(scq_channel);
                 ts_is_null = (scq_data == NULL_FIRST);
-                ts_sequence = scq_data[55:40];
+                ts_sequence = int'(scq_data[55:40]);
+                ts_order.push_back(ts_channel);
                 if (ts_channel >= CHANNELS) fail($sformatf("word on channel %0d", ts_channel));
                 else if (ts_is_null) null_ts[ts_channel]++;
                 else begin
@@ -193,7 +214,7 @@ module dsrx_scq_release_tb;
             end else if (scq_sop) begin
                 fail("sop inside a TS");
             end
-            if (scq_channel != ts_channel) fail("channel changed inside a TS");
+            if (int'(scq_channel) != ts_channel) fail("channel changed inside a TS");
             if (ts_is_null) begin
                 if (word_in_ts == 23 && scq_data !== NULL_LAST) fail("bad last null word");
                 if (word_in_ts > 0 && word_in_ts < 23 && scq_data !== '1) fail("bad null word");
@@ -206,15 +227,25 @@ module dsrx_scq_release_tb;
         end
     end
 
-    // Outputs must be low one cycle into a domain reset.
+    // The port reads zero whenever valid is low, and so during a domain reset. Queue requests
+    // stop one cycle into a domain reset.
     reg domain_reset_seen = 1'b0;
-    always @(posedge clk) begin
-        if (domain_reset_seen && domain_reset && (scq_valid || scq_request_valid))
-            fail("port active during domain reset");
-        domain_reset_seen <= domain_reset;
+    always @(negedge clk) begin
+        if (reset_n && !scq_valid && (scq_data != 64'd0 || scq_channel != 5'd0 || scq_sop ||
+                                      scq_eop))
+            fail("port not zero while valid is low");
+        if (domain_reset && scq_valid) fail("port valid during domain reset");
+        if (domain_reset_seen && domain_reset && scq_request_valid)
+            fail("queue request during domain reset");
     end
+    always @(posedge clk) domain_reset_seen <= domain_reset;
+
+    int domain_resets = 0;
+    always @(posedge clk) if (domain_reset && !domain_reset_seen) domain_resets++;
 
     // CONFIGURATION ACCESS
+    // Accesses follow the configuration side: each is held for one cycle and followed by an
+    // idle cycle, and read data is taken shortly after the edge that captured the read.
     task automatic config_write(input int channel, input int register, input int value);
         @(posedge clk);
         scq_config_write <= 1'b1;
@@ -224,43 +255,110 @@ module dsrx_scq_release_tb;
         scq_config_write <= 1'b0;
     endtask
 
-    task automatic config_read(input int channel, input int register, output int value);
+    task automatic config_read(input int channel, input int register, output int value,
+                               output int read_cycle);
         @(posedge clk);
         scq_config_read <= 1'b1;
         scq_config_address <= {5'(channel), 4'(register)};
         @(posedge clk);
         scq_config_read <= 1'b0;
-        repeat (2) @(posedge clk);
+        read_cycle = cycle_count;
+        @(negedge clk);
         value = scq_config_read_data;
     endtask
 
-    // PACING CHECK
-    // Over a window with the port always ready, every enabled channel must show the slots its
-    // accumulator makes, within two.
-    task automatic pacing_window(input int cycles);
-        int sent_before [CHANNELS];
-        int slots;
-        int got;
-        for (int c = 0; c < CHANNELS; c++) sent_before[c] = real_ts[c] + null_ts[c];
-        repeat (cycles) @(posedge clk);
-        for (int c = 0; c < CHANNELS; c++) begin
-            got = real_ts[c] + null_ts[c] - sent_before[c];
-            slots = (longint'(cycles) * rate[c]) >> 24;
-            if (got < slots - 2 || got > slots + 2 + ((longint'(cycles) * rate[c]) >> 30))
-                fail($sformatf("channel %0d sent %0d TS for about %0d slots", c, got, slots));
-        end
+    task automatic set_rate(input int channel, input int value);
+        config_write(channel, 3, value);
     endtask
 
-    int value;
-    int underflows_before [CHANNELS];
-    int served_before [CHANNELS];
-    int trim_before [2];
-    int trim_count [2];
-    int null_starts_before [CHANNELS];
-    int cycle_count = 0;
-    int busy_words;
+    // UNDERFLOWS of a channel against the model. Counting lags the answer by up to a lap, so the
+    // register must lie between the answers of UNDERFLOW_DELAY cycles ago and those of now.
+    task automatic check_underflows(input int channel);
+        int value;
+        int read_cycle;
+        int low;
+        int high;
+        config_read(channel, 6, value, read_cycle);
+        low = null_starts_until(channel, read_cycle - UNDERFLOW_DELAY);
+        high = null_starts_until(channel, read_cycle);
+        if (value < low || value > high)
+            fail($sformatf("channel %0d UNDERFLOWS %0d, model between %0d and %0d", channel,
+                           value, low, high));
+    endtask
 
-    always @(posedge clk) cycle_count++;
+    // SLOT COUNTING
+    int sent_before [CHANNELS];
+
+    task automatic start_window();
+        for (int c = 0; c < CHANNELS; c++) sent_before[c] = real_ts[c] + null_ts[c];
+    endtask
+
+    // Slots over a window are visits times 32 times the trimmed rate, in units of 2^24.
+    task automatic check_window(input int channel, input int cycles, input int trimmed,
+                                input int tolerance, input string what);
+        real expected = real'(cycles) * real'(trimmed) / 16777216.0;
+        int  got = real_ts[channel] + null_ts[channel] - sent_before[channel];
+        if (got < expected - tolerance || got > expected + tolerance)
+            fail($sformatf("%s: channel %0d sent %0d TS, expected %0.1f", what, channel, got,
+                           expected));
+    endtask
+
+    function automatic int trim_up(input int rate);
+        return rate + rate / 64;
+    endfunction
+
+    function automatic int trim_down(input int rate);
+        return rate - rate / 64;
+    endfunction
+
+    // A trim of one unit is far below what slot counts can show, so the rate that the engine
+    // adds at each visit of the three trim channels is compared with the expected value.
+    bit trim_watch = 1'b0;
+    int trim_visits = 0;
+
+    always @(negedge clk) begin
+        if (trim_watch && (dut.visit == 5 || dut.visit == 7 || dut.visit == 12)) begin
+            automatic int expected = (dut.visit == 5) ? trim_up(131072) :
+                                     (dut.visit == 12) ? trim_down(131072) : 131072;
+            trim_visits++;
+            if (int'(dut.trimmed_rate) != expected)
+                fail($sformatf("channel %0d adds %0d per visit, expected %0d", dut.visit,
+                               dut.trimmed_rate, expected));
+        end
+    end
+
+    // The reset ends in the cycle that visits channel 20, so that its next visit comes a whole
+    // lap after the release. The reset is driven at falling edges to make its cycles exact.
+    task automatic slot_phase(input int reset_cycles);
+        automatic int sent = null_ts[20];
+        automatic int visits = 0;
+        while (null_ts[20] == sent) @(posedge clk);
+        repeat (5 * 32) @(posedge clk);
+        @(negedge clk);
+        while (int'(dut.visit) != (21 - reset_cycles + 32) % 32) @(negedge clk);
+        domain_reset = 1'b1;
+        repeat (reset_cycles) @(negedge clk);
+        domain_reset = 1'b0;
+        while (!dut.pending[20]) begin
+            if (dut.visit == 20) visits++;
+            @(negedge clk);
+        end
+        if (visits != 8)
+            fail($sformatf("slot due at visit %0d after a domain reset of %0d cycles", visits,
+                           reset_cycles));
+    endtask
+
+    // Use of both underflow holding slots, which only bursts of underflows reach
+    int both_held = 0;
+    always @(posedge clk) if (dut.underflow_held == 2'b11) both_held++;
+
+    int value;
+    int read_cycle;
+    int rates [CHANNELS];
+    int underflow_base [CHANNELS];
+    int model_base [CHANNELS];
+    int busy_words;
+    int served_before [CHANNELS];
 
     initial begin
         for (int c = 0; c < CHANNELS; c++) begin
@@ -268,22 +366,16 @@ module dsrx_scq_release_tb;
             next_open[c] = 0;
             open_word[c] = -1;
             null_starts[c] = 0;
+            start_requests[c] = 0;
             requests_in_ts[c] = 0;
-            target[c] = TARGET;
+            target[c] = NEVER;
             waiting[c] = 1'b0;
             expected_sequence[c] = -1;
             real_ts[c] = 0;
             null_ts[c] = 0;
-            if (c < 10) rate[c] = 15000 + 500 * c;
-            else if (c < 20) rate[c] = 12000 + 400 * (c - 10);
-            else if (c < 28) rate[c] = 9000 + 700 * (c - 20);
-            else rate[c] = 0;
-            // Ten channels are fed a little above their slot rate, ten below, the rest never.
-            if (c < 10) feed_probability[c] = 1.03 * rate[c] / 16777216.0;
-            else if (c < 20) feed_probability[c] = 0.6 * rate[c] / 16777216.0;
-            else feed_probability[c] = 0.0;
+            feed_probability[c] = 0.0;
         end
-        for (int s = 0; s < LATENCY; s++) begin
+        for (int s = 0; s < STAGES; s++) begin
             pipe_valid[s] = 1'b0;
             pipe_null[s] = 1'b0;
             pipe_data[s] = '0;
@@ -291,45 +383,191 @@ module dsrx_scq_release_tb;
 
         repeat (3) @(posedge clk);
         reset_n = 1'b1;
-        repeat (2) @(posedge clk);
 
-        // Registers
+        // REGISTERS
+        // Rates read zero after reset.
+        for (int c = 29; c > 17; c--) begin
+            config_read(c, 3, value, read_cycle);
+            if (value != 0) fail($sformatf("RATE of channel %0d read %h just after reset", c,
+                                           value));
+        end
+        repeat (10) @(posedge clk);
+        for (int c = 0; c < CHANNELS; c++) begin
+            config_read(c, 3, value, read_cycle);
+            if (value != 0) fail($sformatf("RATE of channel %0d read %h after reset", c, value));
+        end
+
         config_write(3, 3, 32'hFF12_3456);
-        config_read(3, 3, value);
+        config_read(3, 3, value, read_cycle);
         if (value != 32'h0012_3456) fail($sformatf("RATE read back %h", value));
-        config_read(3, 6, value);
+        config_read(3, 6, value, read_cycle);
         if (value != 0) fail("UNDERFLOWS not zero after reset");
-        config_read(3, 2, value);
+        config_read(3, 2, value, read_cycle);
         if (value != 0) fail("unowned register read not zero");
         config_write(30, 3, 32'h1234);
-        config_read(30, 3, value);
+        config_read(30, 3, value, read_cycle);
         if (value != 0) fail("RATE of an OFDM channel not zero");
-        for (int c = 0; c < CHANNELS; c++) config_write(c, 3, rate[c]);
+
+        // Writes two cycles apart meet the ring at even and odd entries in turn. The second pass
+        // starts one cycle later, which puts every channel at the other kind of entry.
+        for (int pass = 0; pass < 2; pass++) begin
+            repeat (pass) @(posedge clk);
+            for (int c = 0; c < CHANNELS; c++) set_rate(c, 24'h10_0000 * pass + 1000 * c + 7);
+            for (int c = 0; c < CHANNELS; c++) begin
+                config_read(c, 3, value, read_cycle);
+                if (value != 24'h10_0000 * pass + 1000 * c + 7)
+                    fail($sformatf("pass %0d: RATE of channel %0d read %0d", pass, c, value));
+            end
+        end
+        for (int c = 0; c < CHANNELS; c++) begin
+            set_rate(c, 32'h5A_5A5A ^ c);
+            config_read(c, 3, value, read_cycle);
+            if (value != (32'h5A_5A5A ^ c))
+                fail($sformatf("RATE of channel %0d read %h after its write", c, value));
+        end
+        for (int c = 0; c < CHANNELS; c++) set_rate(c, 0);
         @(posedge clk);
         domain_reset <= 1'b0;
-        model_enable = 1'b1;
+        repeat (100) @(posedge clk);
+        for (int c = 0; c < CHANNELS; c++)
+            if (real_ts[c] + null_ts[c] != 0) fail($sformatf("channel %0d sent at RATE 0", c));
 
-        // Steady traffic with the port always ready
+        // PACING
+        // No channel starts, so every slot is a null TS made here at the plain rate.
+        for (int c = 0; c < 28; c++) begin
+            rates[c] = 2000 + 811 * c;
+            set_rate(c, rates[c]);
+        end
+        repeat (1000) @(posedge clk);
+        start_window();
+        repeat (131072) @(posedge clk);
+        for (int c = 0; c < 28; c++) check_window(c, 131072, rates[c], 2, "plain rate");
+        for (int c = 28; c < CHANNELS; c++)
+            if (real_ts[c] + null_ts[c] != 0) fail($sformatf("disabled channel %0d sent", c));
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (real_ts[c] != 0) fail($sformatf("channel %0d sent data before its start", c));
+            if (start_requests[c] != 0) fail($sformatf("channel %0d asked before its start", c));
+        end
+        for (int c = 0; c < 28; c++) set_rate(c, 0);
+        repeat (200) @(posedge clk);
+
+        // Trim. Channel 5 stays started above its target, channel 12 started below it, and
+        // channel 7 never starts.
+        target[5] = 2;
+        target[12] = 2;
+        queued[5] = 2000;
+        queued[12] = 2000;
+        set_rate(5, 131072);
+        set_rate(12, 131072);
+        set_rate(7, 131072);
+        repeat (400) @(posedge clk);
+        target[12] = NEVER;
+        repeat (100) @(posedge clk);
+        start_window();
+        trim_watch = 1'b1;
+        repeat (65536) @(posedge clk);
+        trim_watch = 1'b0;
+        if (trim_visits != 3 * 2048) fail($sformatf("%0d trimmed visits seen", trim_visits));
+        check_window(5, 65536, trim_up(131072), 2, "trim above target");
+        check_window(12, 65536, trim_down(131072), 2, "trim below target");
+        check_window(7, 65536, 131072, 2, "not started");
+        if (null_starts[5] + null_starts[12] != 0) fail("underflow while trimming");
+        set_rate(5, 0);
+        set_rate(12, 0);
+        set_rate(7, 0);
+        repeat (200) @(posedge clk);
+
+        // START AT TARGET
+        // Channel 9 sends null TS until three TS are queued, sends those three, underflows
+        // once and waits again. Channels 10 to 17 have TARGET 0 and underflow at every slot,
+        // one after another, so that both holding slots of the underflow counting are used.
+        target[9] = 3;
+        for (int c = 10; c < 18; c++) target[c] = 0;
+        for (int c = 9; c < 18; c++) begin
+            queued[c] = 0;
+            model_base[c] = null_starts[c];
+            sent_before[c] = null_ts[c] - start_requests[c];
+            served_before[c] = real_ts[c];
+            config_read(c, 6, underflow_base[c], read_cycle);
+        end
+        for (int c = 9; c < 18; c++) set_rate(c, 524287);
         repeat (2000) @(posedge clk);
-        pacing_window(6000);
+        if (null_ts[9] == 0 || start_requests[9] != 0) fail("channel 9 did not wait for its target");
+        queued[9] = 3;
+        repeat (2000) @(posedge clk);
+        if (real_ts[9] - served_before[9] != 3)
+            fail($sformatf("channel 9 sent %0d TS of 3 queued", real_ts[9] - served_before[9]));
+        if (null_starts[9] - model_base[9] != 1)
+            fail($sformatf("channel 9 underflowed %0d times", null_starts[9] - model_base[9]));
+        for (int c = 10; c < 18; c++)
+            if (real_ts[c] != served_before[c] || null_starts[c] - model_base[c] < 10 ||
+                null_ts[c] - start_requests[c] - sent_before[c] < -1)
+                fail($sformatf("channel %0d at TARGET 0 did not ask at every slot", c));
+        // Slots still pending are served after the rates drop, so the counters settle later.
+        for (int c = 9; c < 18; c++) set_rate(c, 0);
+        repeat (600) @(posedge clk);
+        for (int c = 9; c < 18; c++) begin
+            config_read(c, 6, value, read_cycle);
+            if (value - underflow_base[c] != null_starts[c] - model_base[c])
+                fail($sformatf("channel %0d UNDERFLOWS moved by %0d, model %0d", c,
+                               value - underflow_base[c], null_starts[c] - model_base[c]));
+        end
 
-        // Back-pressure
+        // SLOT PHASE AFTER A DOMAIN RESET
+        // Channel 20 makes a slot every eighth visit. A domain reset some visits after a slot
+        // clears its accumulator, so the next slot is due at the eighth visit after the release.
+        // A short reset is cleared by the lap that follows it, a long one while it lasts.
+        set_rate(20, 65536);
+        slot_phase(1);
+        slot_phase(40);
+        set_rate(20, 0);
+        repeat (100) @(posedge clk);
+
+        // MIXED TRAFFIC
+        // Ten channels are fed a little above their slot rate, ten below, the rest never.
+        for (int c = 0; c < CHANNELS; c++) begin
+            target[c] = 2;
+            if (c < 10) rates[c] = 15000 + 500 * c;
+            else if (c < 20) rates[c] = 12000 + 400 * (c - 10);
+            else if (c < 28) rates[c] = 9000 + 700 * (c - 20);
+            else rates[c] = 0;
+            if (c < 10) feed_probability[c] = 1.03 * rates[c] / 16777216.0;
+            else if (c < 20) feed_probability[c] = 0.6 * rates[c] / 16777216.0;
+            else feed_probability[c] = 0.0;
+        end
+        domain_reset <= 1'b1;
+        @(posedge clk);
+        domain_reset <= 1'b0;
+        for (int c = 0; c < CHANNELS; c++) set_rate(c, rates[c]);
+        model_enable = 1'b1;
+        repeat (6000) @(posedge clk);
+
+        // Back-pressure, with UNDERFLOWS followed while traffic runs
         for (int i = 0; i < 6000; i++) begin
             @(posedge clk);
             scq_ready <= ($urandom_range(0, 99) < 70);
         end
         scq_ready <= 1'b1;
-
-        // Underflow counters against the model, exact before any domain reset
-        for (int c = 0; c < CHANNELS; c++) begin
-            config_read(c, 6, value);
-            underflows_before[c] = value;
-            null_starts_before[c] = null_starts[c];
-            if (value != null_starts[c])
-                fail($sformatf("channel %0d UNDERFLOWS %0d, model %0d", c, value, null_starts[c]));
+        for (int c = 0; c < CHANNELS; c++) check_underflows(c);
+        begin
+            automatic int short_underflows = 0;
+            for (int c = 10; c < 20; c++) short_underflows += null_starts[c];
+            if (short_underflows < 5) fail("fed-short channels hardly underflowed");
         end
 
-        // Domain reset in the middle of traffic
+        // Domain resets while the port holds words back
+        for (int r = 0; r < 4; r++) begin
+            for (int i = $urandom_range(100, 300); i > 0; i--) begin
+                @(posedge clk);
+                scq_ready <= ($urandom_range(0, 99) < 30);
+            end
+            domain_reset <= 1'b1;
+            repeat (2) @(posedge clk);
+            domain_reset <= 1'b0;
+        end
+        scq_ready <= 1'b1;
+
+        // Domain resets keep RATE and UNDERFLOWS
         repeat (137) @(posedge clk);
         domain_reset <= 1'b1;
         repeat (3) @(posedge clk);
@@ -339,20 +577,36 @@ module dsrx_scq_release_tb;
         @(posedge clk);
         domain_reset <= 1'b0;
         repeat (2000) @(posedge clk);
+        for (int c = 0; c < CHANNELS; c++) begin
+            config_read(c, 3, value, read_cycle);
+            if (value != rates[c]) fail($sformatf("RATE of channel %0d lost in a domain reset", c));
+        end
 
-        // Throughput with every channel started and fed
+        // SATURATION
+        // Every channel is fed and due at every visit, so the engine serves them strictly
+        // round robin and the port stays busy. The queue answers one cycle later than before,
+        // which the credits must still cover at full rate.
+        domain_reset <= 1'b1;
+        latency = 3;
+        @(posedge clk);
+        domain_reset <= 1'b0;
+        @(posedge clk);
         for (int c = 0; c < 28; c++) begin
             queued[c] += 40;
-            config_write(c, 3, 600000);
+            set_rate(c, 524287);
         end
         repeat (200) @(posedge clk);
         busy_words = words_out;
         for (int c = 0; c < CHANNELS; c++) served_before[c] = real_ts[c];
+        ts_order.delete();
         repeat (1000) @(posedge clk);
         busy_words = words_out - busy_words;
         if (busy_words < 900) fail($sformatf("%0d words in 1000 cycles at saturation", busy_words));
         for (int c = 0; c < 28; c++)
             if (real_ts[c] == served_before[c]) fail($sformatf("channel %0d starved", c));
+        for (int i = 1; i < ts_order.size(); i++)
+            if (ts_order[i] != (ts_order[i-1] + 1) % 28)
+                fail($sformatf("channel %0d served after %0d", ts_order[i], ts_order[i-1]));
 
         // Domain resets of one to four cycles at random points of saturated traffic
         for (int r = 0; r < 20; r++) begin
@@ -363,74 +617,59 @@ module dsrx_scq_release_tb;
             @(posedge clk);
             for (int c = 0; c < 28; c++) queued[c] += 40;
         end
+        // Slots pending at a domain reset are dropped, so nothing is sent once the rates are
+        // zeroed during the reset.
         repeat (300) @(posedge clk);
-        for (int c = 0; c < 28; c++) config_write(c, 3, 0);
+        domain_reset <= 1'b1;
         model_enable = 1'b0;
-        repeat (200) @(posedge clk);
-
-        // Trim, one channel above and one below its target, both started
-        queued[5] += 1000;
-        queued[12] += 1000;
-        config_write(5, 3, 262144);
-        config_write(12, 3, 262144);
+        for (int c = 0; c < 28; c++) set_rate(c, 0);
+        domain_reset <= 1'b0;
+        start_window();
         repeat (400) @(posedge clk);
-        target[12] = 100000;
-        repeat (100) @(posedge clk);
-        trim_before[0] = real_ts[5] + null_ts[5];
-        trim_before[1] = real_ts[12] + null_ts[12];
-        repeat (24000) @(posedge clk);
-        trim_count[0] = real_ts[5] + null_ts[5] - trim_before[0];
-        trim_count[1] = real_ts[12] + null_ts[12] - trim_before[1];
-        // 24000 cycles at (262144 +- 4096) / 2^24 give 380.9 and 369.1 slots
-        if (trim_count[0] < 379 || trim_count[0] > 383)
-            fail($sformatf("%0d slots above target, expected 381", trim_count[0]));
-        if (trim_count[1] < 367 || trim_count[1] > 371)
-            fail($sformatf("%0d slots below target, expected 369", trim_count[1]));
-        config_write(5, 3, 0);
-        config_write(12, 3, 0);
-        repeat (100) @(posedge clk);
+        for (int c = 0; c < CHANNELS; c++)
+            if (real_ts[c] + null_ts[c] != sent_before[c])
+                fail($sformatf("channel %0d sent after its pending slot was reset", c));
 
-        // A null start answered just before a domain reset is dropped uncounted, so afterwards
-        // the counters may fall short of the model by one per reset and channel.
+        // A null start answered just before a domain reset is dropped uncounted, so the
+        // counters may fall short of the model by one per reset and channel.
         for (int c = 0; c < CHANNELS; c++) begin
-            int counted;
-            int answered;
-            config_read(c, 6, value);
-            counted = value - underflows_before[c];
-            answered = null_starts[c] - null_starts_before[c];
-            if (counted > answered || counted < answered - 22)
-                fail($sformatf("channel %0d counted %0d underflows, model %0d", c, counted,
-                               answered));
+            config_read(c, 6, value, read_cycle);
+            if (value > null_starts[c] || value < null_starts[c] - domain_resets)
+                fail($sformatf("channel %0d counted %0d underflows, model %0d", c, value,
+                               null_starts[c]));
         end
         for (int c = 28; c < CHANNELS; c++)
             if (real_ts[c] + null_ts[c] != 0) fail($sformatf("disabled channel %0d sent", c));
 
-        // Saturation of UNDERFLOWS, starting from a counter preset near its top
-        dut.underflows[15] = 16'hFFFD;
-        config_write(15, 3, 419430);
-        for (int round = 0; round < 4; round++) begin
+        // UNDERFLOWS SATURATION
+        // The counter of channel 15 is preset near its top in the ring entry that holds it.
+        @(negedge clk);
+        dut.underflows[(15 - dut.visit) % 32] = 16'hFFFD;
+        target[15] = 0;
+        set_rate(15, 524287);
+        begin
             automatic int nulls = null_starts[15];
-            queued[15] += 2;
-            while (null_starts[15] == nulls) @(posedge clk);
+            while (null_starts[15] < nulls + 4) @(posedge clk);
         end
-        config_write(15, 3, 0);
+        set_rate(15, 0);
         repeat (100) @(posedge clk);
-        config_read(15, 6, value);
+        config_read(15, 6, value, read_cycle);
         if (value != 32'hFFFF) fail($sformatf("UNDERFLOWS at %h after saturation", value));
 
         begin
-            int total_real = 0;
-            int total_null = 0;
-            int total_underflows = 0;
+            automatic int total_real = 0;
+            automatic int total_null = 0;
+            automatic int total_underflows = 0;
             for (int c = 0; c < CHANNELS; c++) begin
                 total_real += real_ts[c];
                 total_null += null_ts[c];
                 total_underflows += null_starts[c];
             end
-            $display("real TS %0d, null TS %0d, underflows %0d, words at saturation %0d/1000",
-                     total_real, total_null, total_underflows, busy_words);
+            $display("real TS %0d, null TS %0d, underflows %0d, words at saturation %0d/1000, cycles with both underflow slots held %0d",
+                     total_real, total_null, total_underflows, busy_words, both_held);
             if (total_real < 200 || total_null < 100 || total_underflows < 3)
                 fail("too little traffic of some kind");
+            if (both_held == 0) fail("the second underflow holding slot was never used");
         end
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL (%0d errors)", errors);
@@ -439,7 +678,7 @@ module dsrx_scq_release_tb;
 
     // WATCHDOG
     initial begin
-        #(CYCLES * 40 * 1ns);
+        #(CYCLES * 33 * 1ns);
         $display("BENCH FAIL (watchdog)");
         $finish;
     end
