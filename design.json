@@ -15,7 +15,11 @@
     "rtl/dsrx_parser.v",
     "rtl/dsrx_lookup.v",
     "rtl/dsrx_config.v",
+    "rtl/dsrx_reorder_update.v",
     "rtl/dsrx_reorder.v",
+    "rtl/dsrx_word_fifo.v",
+    "rtl/dsrx_queue_engine.v",
+    "rtl/dsrx_payload_fifo.v",
     "rtl/dsrx_bufmgr.v",
     "rtl/dsrx_queue.v",
     "rtl/dsrx_scq_release.v",
@@ -24,21 +28,46 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.138, "target_ns": 8.138},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_d2_n", "active": "low", "sync": false},
-    {"port": "rst_d4_n", "active": "low", "sync": false}
+    {
+      "port": "rst_d2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_d4_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dsrx_tb",
-    "files": ["tb/dsrx_model.sv", "tb/dsrx_tb.sv"],
+    "files": [
+      "tb/dsrx_model.sv",
+      "tb/dsrx_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/dsrx_model.sv",
@@ -50,7 +79,20 @@
     "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/dsrx_func.sdc"]},
-  "goal": {"figure": "bench_ingress_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Parallel memory access controller with two-level arbitration"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/dsrx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Parallel memory access controller with two-level arbitration"
+    ]
+  }
 }

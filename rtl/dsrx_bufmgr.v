@@ -73,7 +73,7 @@ module dsrx_bufmgr #(
     input  wire [15:0] register_address,
     input  wire [31:0] register_write_data,
     output reg         register_ack,
-    output reg  [31:0] register_read_data
+    output wire [31:0] register_read_data
 );
 
     localparam [8:0] CELL_TOTAL    = 9'd384;
@@ -99,6 +99,21 @@ module dsrx_bufmgr #(
         begin
             product    = {11'd0, cell_number} * 20'd683;
             cell_third = product[19:11];
+        end
+    endfunction
+
+    // c mod 3 from the sum of its base-4 digits, kept apart from the quotient to stay fast
+    function [1:0] cell_rest;
+        input [8:0] cell_number;
+        reg   [3:0] digits;
+        begin
+            digits = {2'd0, cell_number[1:0]} + {2'd0, cell_number[3:2]} + {2'd0, cell_number[5:4]}
+                     + {2'd0, cell_number[7:6]} + {3'd0, cell_number[8]};
+            case (digits)
+                4'd0, 4'd3, 4'd6, 4'd9, 4'd12: cell_rest = 2'd0;
+                4'd1, 4'd4, 4'd7, 4'd10, 4'd13: cell_rest = 2'd1;
+                default: cell_rest = 2'd2;
+            endcase
         end
     endfunction
 
@@ -141,25 +156,31 @@ module dsrx_bufmgr #(
     // PAYLOAD AND DECISION FIFOS
     // ------------------------------------------------------------------
 
+    // Words wait here for their decision, which comes at most 16 cycles after the header, so at
+    // most 16 words of the packet (and of any later frame) arrive before it. From then on the
+    // writer takes one word per cycle and falls behind only for MPT tail writes (3 in a 7-TS
+    // packet), the return of a truncated packet (2 cycles) and spare-cell refills. The depth of
+    // 32 keeps a margin of 11 words over the 21 that those add up to. The testbench checks that
+    // no word arrives at a full FIFO.
+    localparam PAYLOAD_DEPTH = 32;
+
     wire        payload_out_valid;
     wire [69:0] payload_out;
     wire        payload_pop;
-    wire        payload_full;
-    wire [6:0]  payload_level;
+    wire [5:0]  payload_level;
 
-    dsrx_word_fifo #(
+    dsrx_payload_fifo #(
         .WIDTH        (70),
+        .DEPTH        (PAYLOAD_DEPTH),
         .ADDRESS_BITS (5)
     ) u_payload_fifo (
         .clk       (clk),
         .reset_n   (reset_n),
-        .flush     (1'b0),
         .push      (payload_valid),
         .push_data ({payload_short, payload_last, payload_bytes, payload_data}),
         .pop       (payload_pop),
         .out_valid (payload_out_valid),
         .out_data  (payload_out),
-        .full      (payload_full),
         .level     (payload_level)
     );
 
@@ -223,12 +244,11 @@ module dsrx_bufmgr #(
     wire       pop_read     = refill_list && (list_head != list_tail);
 
     wire [8:0] head_third  = cell_third(list_head);
-    wire [8:0] head_triple = {head_third[7:0], 1'b0} + head_third;
-    wire [8:0] head_rest   = list_head - head_triple;
+    wire [1:0] head_rest   = cell_rest(list_head);
 
     wire [8:0] refill_cell  = refill_fresh ? fresh_cell : list_head;
     wire [6:0] refill_third = refill_fresh ? fresh_third : head_third[6:0];
-    wire [1:0] refill_rest  = refill_fresh ? fresh_rest : head_rest[1:0];
+    wire [1:0] refill_rest  = refill_fresh ? fresh_rest : head_rest;
     wire       refill       = refill_fresh || refill_list;
 
     wire [8:0] spare0_cell  = spare_cell[0];
@@ -575,9 +595,8 @@ module dsrx_bufmgr #(
     wire read_accept = read_request && !read_tag[1] && read_ready[read_tag[0]];
 
     wire [8:0] read_third  = cell_third(read_cell);
-    wire [8:0] read_triple = {read_third[7:0], 1'b0} + read_third;
-    wire [8:0] read_rest   = read_cell - read_triple;
-    wire [4:0] read_place  = word_place(read_rest[1:0], read_word);
+    wire [1:0] read_rest   = cell_rest(read_cell);
+    wire [4:0] read_place  = word_place(read_rest, read_word);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -698,7 +717,8 @@ module dsrx_bufmgr #(
     reg        lw_enable;
     reg  [8:0] lw_address;
     reg  [15:0] lw_data;
-    reg  [15:0] lw_mask;
+    reg        lw_whole;  // link word written whole, else the next pointer alone
+    wire [15:0] lw_mask = {9'h1FF, {7{lw_whole}}};
     wire [15:0] link_out;
     reg  [2:0] link_return;  // a queue read in flight, by stage
 
@@ -721,7 +741,7 @@ module dsrx_bufmgr #(
             lw_enable   <= 1'b0;
             lw_address  <= 9'd0;
             lw_data     <= 16'd0;
-            lw_mask     <= 16'd0;
+            lw_whole    <= 1'b0;
             link_return <= 3'b000;
         end else begin
             lr_enable   <= pop_read || link_read_accept;
@@ -732,15 +752,15 @@ module dsrx_bufmgr #(
             if (w_link_valid) begin
                 lw_address <= w_link_cell;
                 lw_data    <= w_link_data;
-                lw_mask    <= 16'hFFFF;
+                lw_whole   <= 1'b1;
             end else if (free_links) begin
                 lw_address <= list_tail;
                 lw_data    <= {free_first, 7'd0};
-                lw_mask    <= 16'hFF80;
+                lw_whole   <= 1'b0;
             end else begin
                 lw_address <= link_append_cell;
                 lw_data    <= {link_append_next, 7'd0};
-                lw_mask    <= 16'hFF80;
+                lw_whole   <= 1'b0;
             end
         end
     end
@@ -799,7 +819,6 @@ module dsrx_bufmgr #(
 
     reg  [8:0] cells_held [0:31];
     reg  [8:0] quota      [0:31];
-    reg  [8:0] unclaimed  [0:31];
     reg  [8:0] free_cells;
     reg  [13:0] unclaimed_sum;
     reg  signed [14:0] shared_cells;  // free_cells - unclaimed_sum
@@ -877,7 +896,6 @@ module dsrx_bufmgr #(
             for (channel_index = 0; channel_index < 32; channel_index = channel_index + 1) begin
                 cells_held[channel_index] <= 9'd0;
                 quota[channel_index]      <= CHANNEL_MASK[channel_index] ? QUOTA_DEFAULT : 9'd0;
-                unclaimed[channel_index]  <= CHANNEL_MASK[channel_index] ? QUOTA_DEFAULT : 9'd0;
             end
         end else begin
             // sources
@@ -934,10 +952,6 @@ module dsrx_bufmgr #(
             sum_old   <= guarantee_old;
             sum_new   <= guarantee_new;
             sum_free  <= change_free;
-            if (change_valid) begin
-                unclaimed[change_channel] <= guarantee_new;
-            end
-
             if (sum_valid) begin
                 unclaimed_sum <= unclaimed_sum + {5'd0, sum_new} - {5'd0, sum_old};
                 free_cells    <= free_cells + {{1{sum_free[7]}}, sum_free};
@@ -948,10 +962,24 @@ module dsrx_bufmgr #(
     end
 
     // ROOM CHECK
-    wire [8:0]  room_unclaimed = unclaimed[room_channel];
-    wire signed [15:0] room_shared = {shared_cells[14], shared_cells} + $signed({7'd0, room_unclaimed});
-    wire        room_quota = room_unclaimed >= {3'd0, room_cells};
-    wire        room_pool  = room_shared >= $signed({10'd0, room_cells});
+    // The guarantee is taken from held and quota. A channel in the change stage already has its
+    // new held and quota but must still show its old guarantee, to match the pool sums.
+    wire        room_changing  = change_valid && (change_channel == room_channel);
+    wire [8:0]  room_held      = room_changing ? change_held_old : cells_held[room_channel];
+    wire [8:0]  room_limit     = room_changing ? change_quota_old : quota[room_channel];
+
+    // quota and pool tests as sums after the channel mux, to keep the mux off a chain of adders
+    // The pool is clamped to 11 bits first. Beyond that range the test does not depend on
+    // the guarantee (at most 511) or the cells (at most 63), and the adder after the mux is shorter.
+    wire        shared_high  = !shared_cells[14] && (shared_cells[13:10] != 4'd0);
+    wire        shared_low   = shared_cells[14] && (shared_cells[13:10] != 4'hF);
+    wire [10:0] shared_near  = shared_high ? 11'h3FF : (shared_low ? 11'h400 : shared_cells[10:0]);
+    wire signed [12:0] room_spare = $signed({{2{shared_near[10]}}, shared_near}) - $signed({7'd0, room_cells});
+    wire signed [12:0] room_total = room_spare + $signed({4'd0, room_limit}) - $signed({4'd0, room_held});
+    wire signed [11:0] room_excess = $signed({3'd0, room_limit}) - $signed({3'd0, room_held}) - $signed({6'd0, room_cells});
+    wire        room_claimed = room_held > room_limit;
+    wire        room_quota = room_claimed ? (room_cells == 6'd0) : !room_excess[11];
+    wire        room_pool  = room_claimed ? !room_spare[12] : !room_total[12];
     wire        room_free  = free_cells >= {3'd0, room_cells};
 
     always @(posedge clk or negedge reset_n) begin
@@ -969,6 +997,9 @@ module dsrx_bufmgr #(
     reg        answer_valid;
     reg  [2:0] answer_select;
     reg  [4:0] answer_channel;
+    reg  [15:0] answer_data;
+
+    assign register_read_data = {16'd0, answer_data};
 
     wire       channel_block = (register_address[15:9] == 7'b0001_000) && CHANNEL_MASK[register_address[8:4]];
 
@@ -978,7 +1009,7 @@ module dsrx_bufmgr #(
             answer_select      <= 3'd0;
             answer_channel     <= 5'd0;
             register_ack       <= 1'b0;
-            register_read_data <= 32'd0;
+            answer_data        <= 16'd0;
         end else begin
             answer_valid   <= 1'b0;
             answer_channel <= register_address[8:4];
@@ -1000,10 +1031,10 @@ module dsrx_bufmgr #(
 
             register_ack <= answer_valid;
             case (answer_select)
-                3'd0:    register_read_data <= answer_valid ? {23'd0, free_cells} : 32'd0;
-                3'd1:    register_read_data <= answer_valid ? {16'd0, truncated_count} : 32'd0;
-                3'd2:    register_read_data <= answer_valid ? {23'd0, quota[answer_channel]} : 32'd0;
-                default: register_read_data <= answer_valid ? {23'd0, cells_held[answer_channel]} : 32'd0;
+                3'd0:    answer_data <= answer_valid ? {7'd0, free_cells} : 16'd0;
+                3'd1:    answer_data <= answer_valid ? truncated_count : 16'd0;
+                3'd2:    answer_data <= answer_valid ? {7'd0, quota[answer_channel]} : 16'd0;
+                default: answer_data <= answer_valid ? {7'd0, cells_held[answer_channel]} : 16'd0;
             endcase
         end
     end

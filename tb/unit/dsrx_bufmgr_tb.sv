@@ -446,7 +446,67 @@ module dsrx_bufmgr_tb;
     int stored_cells_total = 0;
 
     // one round of traffic, read back and freed as reports arrive
-    task automatic run_round(input int round, input int count, input bit concurrent);
+    // Frames at line rate: payload words back to back, at least 5 idle cycles for the header
+    // beats and 8 cycles per frame, and each decision 16 cycles after its header.
+    int cycle = 0;
+    always @(negedge clk) cycle++;
+
+    int      decision_due[$];
+    packet_t decision_plan[$];
+
+    initial forever begin
+        while (decision_plan.size() == 0) @(negedge clk);
+        while (cycle + 1 < decision_due[0]) @(negedge clk);
+        void'(decision_due.pop_front());
+        send_decision(decision_plan.pop_front());
+    end
+
+    packet_t line_queue[$];
+    bit      line_busy = 1'b0;
+
+    initial forever begin
+        packet_t packet;
+        int words;
+        while (line_queue.size() == 0) @(negedge clk);
+        line_busy = 1'b1;
+        packet = line_queue.pop_front();
+        begin
+            words = (packet.delivered == 0) ? 1 : (packet.delivered + 7) / 8;
+            if (packet.kind == 1) begin
+                while (total_held() + reserve_of(packet) > 384) @(negedge clk);
+                stores_sent.push_back(packet);
+                held_model[packet.channel] += reserve_of(packet);
+            end
+            if (packet.kind == 2) begin
+                for (int w = 0; w < packet.delivered / 8; w++) begin
+                    logic [63:0] data;
+                    for (int lane = 0; lane < 8; lane++) begin
+                        data[8*lane +: 8] = payload_byte(packet.seed, 8 * w + lane);
+                    end
+                    commands_expected.push_back(data);
+                end
+            end
+            decision_due.push_back(cycle + 1 + 15);
+            decision_plan.push_back(packet);
+            send_payload(packet);
+            repeat ((words < 4) ? 7 - words : 4) @(negedge clk);
+        end
+        line_busy = 1'b0;
+    end
+
+    // a payload word must never meet a full FIFO
+    always @(posedge clk) begin
+        if (reset_n && payload_valid && (int'(dut.payload_level) == dut.PAYLOAD_DEPTH + 1)) begin
+            fail("payload word arrived at a full FIFO");
+        end
+    end
+
+    int payload_peak = 0;
+    always @(negedge clk) begin
+        if (int'(dut.payload_level) > payload_peak) payload_peak = int'(dut.payload_level);
+    end
+
+    task automatic run_round(input int round, input int count, input bit concurrent, input bit line_rate = 1'b0);
         packet_t list[$];
         int done;
         for (int index = 0; index < count; index++) begin
@@ -480,11 +540,16 @@ module dsrx_bufmgr_tb;
         fork
             begin
                 foreach (list[index]) begin
+                    if (line_rate) begin
+                        line_queue.push_back(list[index]);
+                        continue;
+                    end
                     if (list[index].kind == 1) begin
                         while (total_held() + reserve_of(list[index]) > 384) @(negedge clk);
                     end
                     send_packet(list[index], (index % 4 == 1) ? 12 : 0);
                 end
+                while ((line_queue.size() != 0) || line_busy || (decision_plan.size() != 0)) @(negedge clk);
             end
             begin
                 int expected_reports;
@@ -551,6 +616,8 @@ module dsrx_bufmgr_tb;
         run_round(0, 16, 1'b0);
         run_round(1, 60, 1'b1);
         run_round(2, 60, 1'b1);
+        run_round(3, 80, 1'b1, 1'b1);
+        $display("payload FIFO peak %0d of %0d words", payload_peak, dut.PAYLOAD_DEPTH + 1);
 
         repeat (20) @(negedge clk);
         read_register(16'h0001, value);
