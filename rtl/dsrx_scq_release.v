@@ -455,10 +455,11 @@ module dsrx_scq_release #(
                              null_word(write_index);
 
     wire fifo_empty = (fifo_count == 3'd0);
-    wire fifo_write = word_arrives && !(fifo_empty && scq_ready);
-    wire fifo_read = !fifo_empty && scq_ready;
+    wire port_load = !scq_valid || scq_ready;
+    wire fifo_write = word_arrives && !(fifo_empty && port_load);
+    wire fifo_read = !fifo_empty && port_load;
 
-    assign port_take = scq_valid && scq_ready;
+    assign port_take = head_valid && port_load;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -491,21 +492,20 @@ module dsrx_scq_release #(
     wire [63:0] fifo_word = fifo_data[fifo_read_pointer];
 
     // SC-QAM PORT
-    // The port shows the head of the FIFO, or the arriving word when the FIFO is empty. Every
-    // output reads zero while valid is low, which also holds the port low in a domain reset.
-    reg [4:0] port_channel;             // channel of the TS on the port
+    // The head is the FIFO's first word, or the arriving word when the FIFO is empty. It moves
+    // into the port registers whenever they are empty or being taken.
+    reg         head_valid;
+    reg  [63:0] head_data;
+    reg  [4:0]  head_channel;
+    reg  [4:0]  port_channel;           // channel of the TS on the port
 
     always @(*) begin
-        scq_valid = (!fifo_empty || word_arrives) && !domain_reset;
-        scq_data = !scq_valid ? 64'd0 : fifo_empty ? write_word : fifo_word;
-        scq_sop = scq_valid && (output_index == 5'd0);
-        scq_eop = scq_valid && (output_index == LAST_WORD);
-        if (!scq_valid) begin
-            scq_channel = 5'd0;
-        end else if (output_index == 5'd0) begin
-            scq_channel = ts_channel;
+        head_valid = (!fifo_empty || word_arrives) && !domain_reset;
+        head_data = fifo_empty ? write_word : fifo_word;
+        if (output_index == 5'd0) begin
+            head_channel = ts_channel;
         end else begin
-            scq_channel = port_channel;
+            head_channel = port_channel;
         end
     end
 
@@ -517,7 +517,36 @@ module dsrx_scq_release #(
             output_index <= 5'd0;
         end else if (port_take) begin
             output_index <= (output_index == LAST_WORD) ? 5'd0 : output_index + 5'd1;
-            port_channel <= scq_channel;
+            port_channel <= head_channel;
+        end
+    end
+
+    // Port registers, cleared while the domain is in reset
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            scq_valid <= 1'b0;
+            scq_data <= 64'd0;
+            scq_channel <= 5'd0;
+            scq_sop <= 1'b0;
+            scq_eop <= 1'b0;
+        end else if (domain_reset) begin
+            scq_valid <= 1'b0;
+            scq_data <= 64'd0;
+            scq_channel <= 5'd0;
+            scq_sop <= 1'b0;
+            scq_eop <= 1'b0;
+        end else if (port_take) begin
+            scq_valid <= 1'b1;
+            scq_data <= head_data;
+            scq_channel <= head_channel;
+            scq_sop <= output_index == 5'd0;
+            scq_eop <= output_index == LAST_WORD;
+        end else if (scq_ready) begin
+            scq_valid <= 1'b0;
+            scq_data <= 64'd0;
+            scq_channel <= 5'd0;
+            scq_sop <= 1'b0;
+            scq_eop <= 1'b0;
         end
     end
 

@@ -227,14 +227,14 @@ module dsrx_scq_release_tb;
         end
     end
 
-    // The port reads zero whenever valid is low, and so during a domain reset. Queue requests
-    // stop one cycle into a domain reset.
+    // The port reads zero whenever valid is low. The port registers clear at the first edge of a
+    // domain reset, and queue requests stop one cycle into it.
     reg domain_reset_seen = 1'b0;
     always @(negedge clk) begin
         if (reset_n && !scq_valid && (scq_data != 64'd0 || scq_channel != 5'd0 || scq_sop ||
                                       scq_eop))
             fail("port not zero while valid is low");
-        if (domain_reset && scq_valid) fail("port valid during domain reset");
+        if (domain_reset_seen && domain_reset && scq_valid) fail("port valid during domain reset");
         if (domain_reset_seen && domain_reset && scq_request_valid)
             fail("queue request during domain reset");
     end
