@@ -84,11 +84,10 @@ module dsrx_queue #(
 
     localparam SCQ_SLOTS = NUM_CHANNELS - 2;
 
-    reg [5:0]  target_scq  [0:31];
+    reg [5:0]  target_scq  [0:SCQ_SLOTS-1];
     reg [11:0] target_ofdm [0:1];
 
     integer ts_index;
-    integer level_index;
     integer target_index;
 
     // ------------------------------------------------------------------
@@ -245,6 +244,7 @@ module dsrx_queue #(
     wire [7:0]               scq_push_keep;
     wire                     scq_room;
     wire [SCQ_SLOTS*9-1:0]   scq_ready_counts;
+    wire [SCQ_SLOTS*5-1:0]   scq_positions;
     wire [SCQ_SLOTS*12-1:0]  scq_depths;
 
     wire                     ofdm_link_valid;
@@ -265,6 +265,7 @@ module dsrx_queue #(
     wire [7:0]               ofdm_push_keep;
     wire                     ofdm_room;
     wire [17:0]              ofdm_ready_counts;
+    wire [9:0]               ofdm_positions;
     wire [23:0]              ofdm_depths;
 
     // link reads return in order, one outstanding per engine
@@ -371,6 +372,7 @@ module dsrx_queue #(
         .response_keep     (scq_push_keep),
         .response_room     (scq_room),
         .ready_counts      (scq_ready_counts),
+        .positions         (scq_positions),
         .depths            (scq_depths)
     );
 
@@ -416,6 +418,7 @@ module dsrx_queue #(
         .response_keep     (ofdm_push_keep),
         .response_room     (ofdm_room),
         .ready_counts      (ofdm_ready_counts),
+        .positions         (ofdm_positions),
         .depths            (ofdm_depths)
     );
 
@@ -426,19 +429,22 @@ module dsrx_queue #(
     wire        scq_order_valid;
     wire        scq_order_null;
     wire        scq_order_full;
-    wire [4:0]  scq_order_level;
+    wire [3:0]  scq_order_level;
     wire        scq_data_valid;
     wire [63:0] scq_data;
     wire        scq_data_full;
-    wire [3:0]  scq_data_level;
+    wire [2:0]  scq_data_level;
     wire        scq_pop;
     reg  [4:0]  scq_drop_count;
 
-    assign scq_room = (scq_order_level < 5'd7);
+    // A non-null response holds one word, so the responses in flight are
+    // kept within the three words of the data FIFO, the push under way
+    // included.
+    assign scq_room = ({2'd0, scq_order_level} + {5'd0, scq_push}) < 6'd3;
 
     dsrx_word_fifo #(
         .WIDTH        (1),
-        .ADDRESS_BITS (3)
+        .ADDRESS_BITS (2)
     ) u_scq_order (
         .clk       (clk),
         .reset_n   (reset_n),
@@ -467,7 +473,7 @@ module dsrx_queue #(
 
     dsrx_word_fifo #(
         .WIDTH        (64),
-        .ADDRESS_BITS (2)
+        .ADDRESS_BITS (1)
     ) u_scq_data (
         .clk       (clk),
         .reset_n   (reset_n),
@@ -481,13 +487,47 @@ module dsrx_queue #(
         .level     (scq_data_level)
     );
 
-    reg [31:0] scq_level_now;
+    // CHANNEL VIEW
+    // The level scan and the register reads share one registered selection
+    // of the SC-QAM state. The scan compares one channel per core cycle and
+    // waits while a register read holds the view, so scq_level lags a change
+    // by up to about SCQ_SLOTS core cycles, which the pacing engine tolerates.
+    reg                 answer_valid;
+    reg [4:0]           answer_channel;
+    reg [4:0]           level_slot;
+    reg                 view_scan;
+    reg [4:0]           view_slot;
+    reg [8:0]           view_ready;
+    reg [4:0]           view_position;  // phase and word of the head cell
+    reg [5:0]           view_target;
+    reg [SCQ_SLOTS-1:0] scq_level_now;
 
-    always @(*) begin
-        scq_level_now = 32'd0;
-        for (level_index = 0; level_index < SCQ_SLOTS; level_index = level_index + 1) begin
-            scq_level_now[level_index] = (scq_ready_counts[9*level_index +: 9] >= {3'd0, target_scq[level_index]})
-                                   && (scq_ready_counts[9*level_index +: 9] != 9'd0);
+    wire [4:0] answer_slot = ({27'd0, answer_channel} < SCQ_SLOTS) ? answer_channel : 5'd0;
+    wire [4:0] view_select = answer_valid ? answer_slot : level_slot;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            level_slot    <= 5'd0;
+            view_scan     <= 1'b0;
+            view_slot     <= 5'd0;
+            view_ready    <= 9'd0;
+            view_position <= 5'd0;
+            view_target   <= 6'd0;
+            scq_level_now <= {SCQ_SLOTS{1'b0}};
+        end else begin
+            if (!answer_valid) begin
+                level_slot <= ({27'd0, level_slot} == SCQ_SLOTS - 1) ? 5'd0 : level_slot + 5'd1;
+            end
+
+            view_scan     <= !answer_valid;
+            view_slot     <= view_select;
+            view_ready    <= scq_ready_counts[9*view_select +: 9];
+            view_position <= scq_positions[5*view_select +: 5];
+            view_target   <= target_scq[view_select];
+
+            if (view_scan) begin
+                scq_level_now[view_slot] <= (view_ready >= {3'd0, view_target}) && (view_ready != 9'd0);
+            end
         end
     end
 
@@ -499,7 +539,7 @@ module dsrx_queue #(
             scq_drop_count     <= 5'd0;
         end else begin
             if (d4_reset_core) begin
-                scq_drop_count <= scq_order_level - {4'd0, scq_pop};
+                scq_drop_count <= {1'b0, scq_order_level} - {4'd0, scq_pop};
             end else if (scq_pop && (scq_drop_count != 5'd0)) begin
                 scq_drop_count <= scq_drop_count - 5'd1;
             end
@@ -507,7 +547,7 @@ module dsrx_queue #(
             if (d4_load) begin
                 scq_response_valid <= scq_emit;
                 scq_response_null  <= scq_emit && scq_order_null;
-                scq_level          <= d4_reset_core ? 32'd0 : scq_level_now;
+                scq_level          <= d4_reset_core ? 32'd0 : {{(32 - SCQ_SLOTS){1'b0}}, scq_level_now};
             end
         end
     end
@@ -525,7 +565,7 @@ module dsrx_queue #(
     wire        ofdm_order_valid;
     wire [10:0] ofdm_order;
     wire        ofdm_order_full;
-    wire [4:0]  ofdm_order_level;
+    wire [3:0]  ofdm_order_level;
     wire        ofdm_data_valid;
     wire [63:0] ofdm_data;
     wire        ofdm_data_full;
@@ -535,11 +575,13 @@ module dsrx_queue #(
 
     wire        ofdm_order_null = ofdm_order[0];
 
-    assign ofdm_room = (ofdm_order_level < 5'd7);
+    // As on the SC-QAM side, the responses in flight never outnumber the
+    // words that the data FIFO can hold.
+    assign ofdm_room = ({1'b0, ofdm_order_level} + {4'd0, ofdm_push}) < 5'd5;
 
     dsrx_word_fifo #(
         .WIDTH        (11),
-        .ADDRESS_BITS (3)
+        .ADDRESS_BITS (2)
     ) u_ofdm_order (
         .clk       (clk),
         .reset_n   (reset_n),
@@ -591,7 +633,7 @@ module dsrx_queue #(
             ofdm_drop_count     <= 5'd0;
         end else begin
             if (d2_reset_core) begin
-                ofdm_drop_count <= ofdm_order_level - {4'd0, ofdm_pop};
+                ofdm_drop_count <= {1'b0, ofdm_order_level} - {4'd0, ofdm_pop};
             end else if (ofdm_pop && (ofdm_drop_count != 5'd0)) begin
                 ofdm_drop_count <= ofdm_drop_count - 5'd1;
             end
@@ -626,15 +668,21 @@ module dsrx_queue #(
     wire       register_ofdm = (register_channel >= 5'd30);
     wire       register_exists = register_ofdm || ({27'd0, register_channel} < SCQ_SLOTS);
 
-    reg        answer_valid;
     reg        answer_depth;
-    reg [4:0]  answer_channel;
+    reg        reply_valid;
+    reg        reply_depth;
+    reg        reply_ofdm;
+    reg [11:0] reply_value;
 
-    wire [383:0] scq_depths_all = {{(32 - SCQ_SLOTS){12'd0}}, scq_depths};
+    // An SC-QAM queue holds its whole TS not yet opened and the rest of the
+    // TS at its head, so its depth is derived rather than counted.
+    wire [11:0] whole_words = {view_ready, 3'd0} + {view_ready[7:0], 4'd0};
+    wire [11:0] rest_words  = (view_position != 5'd0) ? 12'd24 - {7'd0, view_position} : 12'd0;
+    wire [11:0] scq_depth   = whole_words + rest_words;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            for (target_index = 0; target_index < 32; target_index = target_index + 1) begin
+            for (target_index = 0; target_index < SCQ_SLOTS; target_index = target_index + 1) begin
                 target_scq[target_index] <= 6'd2;
             end
             target_ofdm[0]     <= 12'd64;
@@ -642,6 +690,10 @@ module dsrx_queue #(
             answer_valid       <= 1'b0;
             answer_depth       <= 1'b0;
             answer_channel     <= 5'd0;
+            reply_valid        <= 1'b0;
+            reply_depth        <= 1'b0;
+            reply_ofdm         <= 1'b0;
+            reply_value        <= 12'd0;
             register_ack       <= 1'b0;
             register_read_data <= 32'd0;
         end else begin
@@ -658,15 +710,18 @@ module dsrx_queue #(
             answer_depth   <= (register_address[3:0] == 4'd9);
             answer_channel <= register_channel;
 
-            register_ack <= answer_valid;
-            if (!answer_valid) begin
+            reply_valid <= answer_valid;
+            reply_depth <= answer_depth;
+            reply_ofdm  <= (answer_channel >= 5'd30);
+            reply_value <= answer_depth ? ofdm_depths[12*answer_channel[0] +: 12] : target_ofdm[answer_channel[0]];
+
+            register_ack <= reply_valid;
+            if (!reply_valid) begin
                 register_read_data <= 32'd0;
-            end else if (answer_channel >= 5'd30) begin
-                register_read_data <= answer_depth ? {20'd0, ofdm_depths[12*answer_channel[0] +: 12]}
-                                                   : {20'd0, target_ofdm[answer_channel[0]]};
+            end else if (reply_ofdm) begin
+                register_read_data <= {20'd0, reply_value};
             end else begin
-                register_read_data <= answer_depth ? {20'd0, scq_depths_all[12*answer_channel +: 12]}
-                                                   : {26'd0, target_scq[answer_channel]};
+                register_read_data <= {20'd0, reply_depth ? scq_depth : {6'd0, view_target}};
             end
         end
     end

@@ -57,10 +57,13 @@ module dsrx_queue_engine #(
 
     // STATUS
     output wire [SLOTS*9-1:0]  ready_counts,
-    output wire [SLOTS*12-1:0] depths
+    output wire [SLOTS*5-1:0]  positions,  // phase and word of the head cell
+    output wire [SLOTS*12-1:0] depths      // zero in the SC-QAM engine
 );
 
     localparam       PIPELINED      = (OFDM == 0);
+    localparam       OFDM_SLOTS     = (OFDM != 0) ? SLOTS : 1;
+    localparam       SLOT_BITS      = (SLOTS > 16) ? 5 : (SLOTS > 8) ? 4 : (SLOTS > 4) ? 3 : (SLOTS > 2) ? 2 : 1;
     localparam [2:0] EVENT_RETURN   = 3'd0;
     localparam [2:0] EVENT_REQUEST  = 3'd1;
     localparam [2:0] EVENT_HANDOVER = 3'd2;
@@ -74,32 +77,47 @@ module dsrx_queue_engine #(
     // CHANNEL STATE
     // ------------------------------------------------------------------
 
-    reg        nonempty    [0:31];
-    reg [8:0]  head        [0:31];
-    reg [2:0]  word        [0:31];
-    reg [8:0]  tail        [0:31];
-    reg        info_valid  [0:31];  // link of the head cell is known
-    reg        info_last   [0:31];
-    reg [5:0]  info_bytes  [0:31];
-    reg [8:0]  info_next   [0:31];
-    reg        next_known  [0:31];
-    reg        ahead_valid [0:31];  // link of the following cell is known
-    reg        ahead_last  [0:31];
-    reg [5:0]  ahead_bytes [0:31];
-    reg [8:0]  ahead_next  [0:31];
-    reg        ahead_known [0:31];
-    reg        open        [0:31];  // TS or packet open
-    reg [1:0]  phase       [0:31];  // cell within the TS
-    reg        mid         [0:31];  // inside a DEPI packet
-    reg        abandon     [0:31];
-    reg [8:0]  ready_count [0:31];  // whole TS or packets not opened
-    reg [11:0] depth       [0:31];
+    reg        nonempty    [0:SLOTS-1];
+    reg [8:0]  head        [0:SLOTS-1];
+    reg [2:0]  word        [0:SLOTS-1];
+    reg [8:0]  tail        [0:SLOTS-1];
+    reg        info_valid  [0:SLOTS-1];  // link of the head cell is known
+    reg        info_last   [0:SLOTS-1];
+    reg [8:0]  info_next   [0:SLOTS-1];
+    reg        next_known  [0:SLOTS-1];
+    reg        open        [0:SLOTS-1];  // TS or packet open
+    reg [1:0]  phase       [0:SLOTS-1];  // cell within the TS
+    reg        mid         [0:SLOTS-1];  // inside a DEPI packet
+    reg        abandon     [0:SLOTS-1];
+    reg [8:0]  ready_count [0:SLOTS-1];  // whole TS or packets not opened
+
+    // OFDM ONLY
+    // The SC-QAM engine needs no look-ahead or byte counts, and its depth is
+    // derived from ready_counts and positions, so it keeps one unused entry.
+    reg [5:0]  info_bytes  [0:OFDM_SLOTS-1];
+    reg        ahead_valid [0:OFDM_SLOTS-1];  // link of the following cell is known
+    reg        ahead_last  [0:OFDM_SLOTS-1];
+    reg [5:0]  ahead_bytes [0:OFDM_SLOTS-1];
+    reg [8:0]  ahead_next  [0:OFDM_SLOTS-1];
+    reg        ahead_known [0:OFDM_SLOTS-1];
+    reg [11:0] depth       [0:OFDM_SLOTS-1];
+
+    wire [SLOTS-1:0] ahead_wanted;  // the link after the head cell is still to fetch
+    wire [5:0]       pending_bytes;
 
     genvar slot;
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_status
-            assign ready_counts[9*slot +: 9]  = ready_count[slot];
-            assign depths[12*slot +: 12]      = depth[slot];
+            assign ready_counts[9*slot +: 9] = ready_count[slot];
+            assign positions[5*slot +: 5]    = {phase[slot], word[slot]};
+            if (OFDM != 0) begin : g_ofdm
+                assign depths[12*slot +: 12] = depth[slot];
+                assign ahead_wanted[slot]    = nonempty[slot] && info_valid[slot] && next_known[slot]
+                                               && !ahead_valid[slot];
+            end else begin : g_scq
+                assign depths[12*slot +: 12] = 12'd0;
+                assign ahead_wanted[slot]    = 1'b0;
+            end
         end
     endgenerate
 
@@ -133,6 +151,8 @@ module dsrx_queue_engine #(
     wire       pending_start   = pending[5];
     wire       pending_exists  = ({27'd0, pending_channel} < SLOTS);
     wire [4:0] pending_slot    = pending_exists ? pending_channel : 5'd0;
+
+    wire [SLOT_BITS-1:0] pending_index = pending_slot[SLOT_BITS-1:0];
 
     // ------------------------------------------------------------------
     // EVENT SELECTION
@@ -182,8 +202,7 @@ module dsrx_queue_engine #(
                 fetch_found       = 1'b1;
                 fetch_slot        = scan_index[4:0];
                 fetch_found_ahead = 1'b0;
-            end else if ((OFDM != 0) && nonempty[scan_index] && info_valid[scan_index] && next_known[scan_index]
-                         && !ahead_valid[scan_index]) begin
+            end else if (ahead_wanted[scan_index]) begin
                 fetch_found       = 1'b1;
                 fetch_slot        = scan_index[4:0];
                 fetch_found_ahead = 1'b1;
@@ -197,14 +216,14 @@ module dsrx_queue_engine #(
 
     // a request waits until the link it needs is known
     wire fetch_busy   = fetch_outstanding && (fetch_channel == pending_slot);
-    wire pending_end  = (word[pending_slot] == ((info_last[pending_slot] && (OFDM != 0)) ? info_bytes[pending_slot][5:3]
-                                                                                        : 3'd7));
-    wire pending_serves = pending_start ? (!open[pending_slot] && (ready_count[pending_slot] != 9'd0)
-                                           && !abandon[pending_slot])
-                                        : open[pending_slot];
-    wire request_info = !pending_exists || !nonempty[pending_slot] || !pending_serves
-                        || (info_valid[pending_slot] && !(fetch_busy && pending_end))
-                        || ((OFDM == 0) && (word[pending_slot] != 3'd7));
+    wire pending_end  = (word[pending_index] == ((info_last[pending_index] && (OFDM != 0)) ? pending_bytes[5:3]
+                                                                                          : 3'd7));
+    wire pending_serves = pending_start ? (!open[pending_index] && (ready_count[pending_index] != 9'd0)
+                                           && !abandon[pending_index])
+                                        : open[pending_index];
+    wire request_info = !pending_exists || !nonempty[pending_index] || !pending_serves
+                        || (info_valid[pending_index] && !(fetch_busy && pending_end))
+                        || ((OFDM == 0) && (word[pending_index] != 3'd7));
 
     wire take_return   = return_valid && !(stage_busy && (r2_channel == fetch_channel));
     wire take_fetch    = !take_return && fetch_found && !fetch_outstanding && !link_append_valid
@@ -223,6 +242,8 @@ module dsrx_queue_engine #(
                              take_fetch    ? fetch_slot :
                              take_request  ? pending_slot :
                              take_handover ? handover_channel : purge_slot;
+
+    wire [SLOT_BITS-1:0] select_index = select_slot[SLOT_BITS-1:0];
 
     wire [2:0] select_event = take_return ? EVENT_RETURN : take_fetch ? EVENT_FETCH : take_request ? EVENT_REQUEST :
                               take_handover ? EVENT_HANDOVER : EVENT_PURGE;
@@ -250,19 +271,12 @@ module dsrx_queue_engine #(
     reg [8:0]  r_tail;
     reg        r_info_valid;
     reg        r_info_last;
-    reg [5:0]  r_info_bytes;
     reg [8:0]  r_info_next;
     reg        r_next_known;
-    reg        r_ahead_valid;
-    reg        r_ahead_last;
-    reg [5:0]  r_ahead_bytes;
-    reg [8:0]  r_ahead_next;
-    reg        r_ahead_known;
     reg        r_open;
     reg [1:0]  r_phase;
     reg        r_mid;
     reg [8:0]  r_ready;
-    reg [11:0] r_depth;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -284,19 +298,12 @@ module dsrx_queue_engine #(
             r_tail       <= 9'd0;
             r_info_valid <= 1'b0;
             r_info_last  <= 1'b0;
-            r_info_bytes <= 6'd0;
             r_info_next  <= 9'd0;
             r_next_known <= 1'b0;
-            r_ahead_valid <= 1'b0;
-            r_ahead_last  <= 1'b0;
-            r_ahead_bytes <= 6'd0;
-            r_ahead_next  <= 9'd0;
-            r_ahead_known <= 1'b0;
             r_open       <= 1'b0;
             r_phase      <= 2'd0;
             r_mid        <= 1'b0;
             r_ready      <= 9'd0;
-            r_depth      <= 12'd0;
         end else if (!s2_stall) begin
             r2_valid     <= select;
             r2_channel   <= select_slot;
@@ -310,25 +317,18 @@ module dsrx_queue_engine #(
             r2_link      <= return_data;
             r2_tail_read <= fetch_tail;
             r2_ahead     <= take_return ? fetch_ahead : fetch_found_ahead;
-            r_nonempty   <= nonempty[select_slot];
-            r_head       <= head[select_slot];
-            r_word       <= word[select_slot];
-            r_tail       <= tail[select_slot];
-            r_info_valid <= info_valid[select_slot];
-            r_info_last  <= info_last[select_slot];
-            r_info_bytes <= info_bytes[select_slot];
-            r_info_next  <= info_next[select_slot];
-            r_next_known <= next_known[select_slot];
-            r_ahead_valid <= ahead_valid[select_slot];
-            r_ahead_last  <= ahead_last[select_slot];
-            r_ahead_bytes <= ahead_bytes[select_slot];
-            r_ahead_next  <= ahead_next[select_slot];
-            r_ahead_known <= ahead_known[select_slot];
-            r_open       <= open[select_slot];
-            r_phase      <= phase[select_slot];
-            r_mid        <= mid[select_slot];
-            r_ready      <= ready_count[select_slot];
-            r_depth      <= depth[select_slot];
+            r_nonempty   <= nonempty[select_index];
+            r_head       <= head[select_index];
+            r_word       <= word[select_index];
+            r_tail       <= tail[select_index];
+            r_info_valid <= info_valid[select_index];
+            r_info_last  <= info_last[select_index];
+            r_info_next  <= info_next[select_index];
+            r_next_known <= next_known[select_index];
+            r_open       <= open[select_index];
+            r_phase      <= phase[select_index];
+            r_mid        <= mid[select_index];
+            r_ready      <= ready_count[select_index];
         end
     end
 
@@ -387,19 +387,20 @@ module dsrx_queue_engine #(
             assign s_tail = r_tail;
             assign s_info_valid = r_info_valid;
             assign s_info_last = r_info_last;
-            assign s_info_bytes = r_info_bytes;
+            assign s_info_bytes = 6'd0;
             assign s_info_next = r_info_next;
             assign s_next_known = r_next_known;
-            assign s_ahead_valid = r_ahead_valid;
-            assign s_ahead_last = r_ahead_last;
-            assign s_ahead_bytes = r_ahead_bytes;
-            assign s_ahead_next = r_ahead_next;
-            assign s_ahead_known = r_ahead_known;
+            assign s_ahead_valid = 1'b0;
+            assign s_ahead_last = 1'b0;
+            assign s_ahead_bytes = 6'd0;
+            assign s_ahead_next = 9'd0;
+            assign s_ahead_known = 1'b0;
             assign s_open = r_open;
             assign s_phase = r_phase;
             assign s_mid = r_mid;
             assign s_ready = r_ready;
-            assign s_depth = r_depth;
+            assign s_depth = 12'd0;
+            assign pending_bytes = 6'd0;
         end else begin : g_direct
             assign s2_valid = select;
             assign s2_event = select_event;
@@ -413,25 +414,26 @@ module dsrx_queue_engine #(
             assign s2_link = return_data;
             assign s2_tail_read = fetch_tail;
             assign s2_ahead = take_return ? fetch_ahead : fetch_found_ahead;
-            assign s_nonempty = nonempty[select_slot];
-            assign s_head = head[select_slot];
-            assign s_word = word[select_slot];
-            assign s_tail = tail[select_slot];
-            assign s_info_valid = info_valid[select_slot];
-            assign s_info_last = info_last[select_slot];
-            assign s_info_bytes = info_bytes[select_slot];
-            assign s_info_next = info_next[select_slot];
-            assign s_next_known = next_known[select_slot];
-            assign s_ahead_valid = ahead_valid[select_slot];
-            assign s_ahead_last = ahead_last[select_slot];
-            assign s_ahead_bytes = ahead_bytes[select_slot];
-            assign s_ahead_next = ahead_next[select_slot];
-            assign s_ahead_known = ahead_known[select_slot];
-            assign s_open = open[select_slot];
-            assign s_phase = phase[select_slot];
-            assign s_mid = mid[select_slot];
-            assign s_ready = ready_count[select_slot];
-            assign s_depth = depth[select_slot];
+            assign s_nonempty = nonempty[select_index];
+            assign s_head = head[select_index];
+            assign s_word = word[select_index];
+            assign s_tail = tail[select_index];
+            assign s_info_valid = info_valid[select_index];
+            assign s_info_last = info_last[select_index];
+            assign s_info_bytes = info_bytes[select_index];
+            assign s_info_next = info_next[select_index];
+            assign s_next_known = next_known[select_index];
+            assign s_ahead_valid = ahead_valid[select_index];
+            assign s_ahead_last = ahead_last[select_index];
+            assign s_ahead_bytes = ahead_bytes[select_index];
+            assign s_ahead_next = ahead_next[select_index];
+            assign s_ahead_known = ahead_known[select_index];
+            assign s_open = open[select_index];
+            assign s_phase = phase[select_index];
+            assign s_mid = mid[select_index];
+            assign s_ready = ready_count[select_index];
+            assign s_depth = depth[select_index];
+            assign pending_bytes = info_bytes[pending_index];
         end
     endgenerate
 
@@ -444,7 +446,7 @@ module dsrx_queue_engine #(
     wire       packet_end = (OFDM != 0) ? (cell_end && s_info_last) : (cell_end && (s_phase == 2'd2));
     wire [7:0] last_keep  = (8'd2 << s_info_bytes[2:0]) - 8'd1;
 
-    wire       opens  = s2_start && !s_open && !abandon[s2_channel] && (s_ready != 9'd0);
+    wire       opens  = s2_start && !s_open && !abandon[s2_channel[SLOT_BITS-1:0]] && (s_ready != 9'd0);
     wire       serves = s2_exists && s_nonempty && (opens || (!s2_start && s_open));
 
     reg        n_nonempty;
@@ -605,27 +607,20 @@ module dsrx_queue_engine #(
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            for (slot_index = 0; slot_index < 32; slot_index = slot_index + 1) begin
+            for (slot_index = 0; slot_index < SLOTS; slot_index = slot_index + 1) begin
                 nonempty[slot_index]    <= 1'b0;
                 head[slot_index]        <= 9'd0;
                 word[slot_index]        <= 3'd0;
                 tail[slot_index]        <= 9'd0;
                 info_valid[slot_index]  <= 1'b0;
                 info_last[slot_index]   <= 1'b0;
-                info_bytes[slot_index]  <= 6'd0;
                 info_next[slot_index]   <= 9'd0;
                 next_known[slot_index]  <= 1'b0;
-                ahead_valid[slot_index] <= 1'b0;
-                ahead_last[slot_index]  <= 1'b0;
-                ahead_bytes[slot_index] <= 6'd0;
-                ahead_next[slot_index]  <= 9'd0;
-                ahead_known[slot_index] <= 1'b0;
                 open[slot_index]        <= 1'b0;
                 phase[slot_index]       <= 2'd0;
                 mid[slot_index]         <= 1'b0;
                 abandon[slot_index]     <= 1'b0;
                 ready_count[slot_index] <= 9'd0;
-                depth[slot_index]       <= 12'd0;
             end
         end else begin
             for (slot_index = 0; slot_index < SLOTS; slot_index = slot_index + 1) begin
@@ -636,22 +631,41 @@ module dsrx_queue_engine #(
                     tail[slot_index]        <= n_tail;
                     info_valid[slot_index]  <= n_info_valid;
                     info_last[slot_index]   <= n_info_last;
-                    info_bytes[slot_index]  <= n_info_bytes;
                     info_next[slot_index]   <= n_info_next;
                     next_known[slot_index]  <= n_next_known;
+                    open[slot_index]        <= n_open;
+                    phase[slot_index]       <= n_phase;
+                    mid[slot_index]         <= n_mid;
+                    ready_count[slot_index] <= n_ready;
+                    abandon[slot_index]     <= (abandon[slot_index] || (domain_reset && mid[slot_index])) && !n_abandon_clear;
+                end else begin
+                    abandon[slot_index] <= abandon[slot_index] || (domain_reset && mid[slot_index]);
+                end
+            end
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            for (slot_index = 0; slot_index < OFDM_SLOTS; slot_index = slot_index + 1) begin
+                info_bytes[slot_index]  <= 6'd0;
+                ahead_valid[slot_index] <= 1'b0;
+                ahead_last[slot_index]  <= 1'b0;
+                ahead_bytes[slot_index] <= 6'd0;
+                ahead_next[slot_index]  <= 9'd0;
+                ahead_known[slot_index] <= 1'b0;
+                depth[slot_index]       <= 12'd0;
+            end
+        end else if (OFDM != 0) begin
+            for (slot_index = 0; slot_index < OFDM_SLOTS; slot_index = slot_index + 1) begin
+                if (s2_commit && (s2_channel == slot_index[4:0]) && s2_exists) begin
+                    info_bytes[slot_index]  <= n_info_bytes;
                     ahead_valid[slot_index] <= n_ahead_valid;
                     ahead_last[slot_index]  <= n_ahead_last;
                     ahead_bytes[slot_index] <= n_ahead_bytes;
                     ahead_next[slot_index]  <= n_ahead_next;
                     ahead_known[slot_index] <= n_ahead_known;
-                    open[slot_index]        <= n_open;
-                    phase[slot_index]       <= n_phase;
-                    mid[slot_index]         <= n_mid;
-                    ready_count[slot_index] <= n_ready;
                     depth[slot_index]       <= n_depth;
-                    abandon[slot_index]     <= (abandon[slot_index] || (domain_reset && mid[slot_index])) && !n_abandon_clear;
-                end else begin
-                    abandon[slot_index] <= abandon[slot_index] || (domain_reset && mid[slot_index]);
                 end
             end
         end

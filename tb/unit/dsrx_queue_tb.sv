@@ -170,6 +170,23 @@ module dsrx_queue_tb;
         $finish;
     end
 
+    // FIFO OVERFLOW
+    // The queue FIFOs drop a push when they are full, so every such push is an error.
+    `define DROPPED(fifo) (fifo.push && !fifo.into_storage && !fifo.bypass)
+
+    always @(negedge clk) begin
+        if (reset_n) begin
+            if (`DROPPED(u_queue.u_scq_data)) fail("SC-QAM read word dropped");
+            if (`DROPPED(u_queue.u_ofdm_data)) fail("OFDM read word dropped");
+            if (`DROPPED(u_queue.u_scq_order)) fail("SC-QAM response dropped");
+            if (`DROPPED(u_queue.u_ofdm_order)) fail("OFDM response dropped");
+            if (`DROPPED(u_queue.u_scq_engine.u_requests)) fail("SC-QAM request dropped");
+            if (`DROPPED(u_queue.u_ofdm_engine.u_requests)) fail("OFDM request dropped");
+        end
+    end
+
+    `undef DROPPED
+
     // ------------------------------------------------------------------
     // PACKET MODEL
     // ------------------------------------------------------------------
@@ -605,6 +622,26 @@ module dsrx_queue_tb;
         end
     endtask
 
+    // DEPTH of a channel with an open TS, with the release paused
+    task automatic check_open_depth(input int channel);
+        int value;
+        int expected;
+        bit acked;
+        scq_hold = 1'b1;
+        while (scq_expected.size() != 0) @(negedge clk);
+        repeat (8) @(negedge clk);
+        expected = 0;
+        for (int index = 0; index < queued_scq[channel].size(); index++) begin
+            expected += 24 * (queued_scq[channel][index].stated / 188);
+        end
+        expected -= 24 * scq_ts_of[channel] + ((scq_state == 2 && scq_channel == channel) ? scq_next_j : 0);
+        read_register(16'(16'h1009 + 16 * channel), value, acked);
+        if (!acked || value != expected) begin
+            fail($sformatf("DEPTH of channel %0d is %0d in a TS, expected %0d", channel, value, expected));
+        end
+        scq_hold = 1'b0;
+    endtask
+
     // progress trace with +verbose
     initial begin
         if ($test$plusargs("verbose")) begin
@@ -644,8 +681,9 @@ module dsrx_queue_tb;
         if (ofdm_ready_packet !== 2'b01) fail("ofdm_ready_packet");
         read_register(16'h1009, value, acked);
         if (value != 48) fail($sformatf("DEPTH of channel 0 is %0d", value));
+        // the levels are compared one channel per core cycle
         write_register(16'h1012, 32'd0);
-        repeat (8) @(negedge clk);
+        repeat (40) @(negedge clk);
         if (scq_level[1] !== 1'b1) fail("TARGET 0 does not start the channel");
 
         // traffic with the release running
@@ -675,6 +713,7 @@ module dsrx_queue_tb;
         scq_turn = 3;
         scq_hold = 1'b0;
         while (!(scq_channel == 27 && scq_state == 2 && scq_next_j == 10)) @(negedge clk);
+        check_open_depth(27);
         store_packet(make_packet(27, 1'b1, 188, 188));
         ofdm_hold = 1'b1;
         repeat (40) @(negedge clk);
