@@ -266,15 +266,18 @@ SC-QAM. Every TS packet leaves as 24 words on ``scq_data``, with ``scq_sop`` on 
 word carries the TS packet's last 4 bytes in lanes 0 to 3 and zero in lanes 4 to 7. The TS
 packets of one channel leave in order. Words of different TS packets never interleave.
 
-Each SC-QAM channel is paced by its ``RATE``. Every ``clk_d4`` cycle the channel's 24-bit
-accumulator adds ``RATE`` (trimmed as below), and each carry out of bit 23 makes one TS slot due.
+Each SC-QAM channel is paced by its ``RATE``, the TS packets per ``clk_d4`` cycle in units of
+2^-24. The pacing engine visits the channels in turn, one in each ``clk_d4`` cycle, so that each
+is visited once in 32 cycles. At a visit the channel's 24-bit accumulator adds 32 times its
+``RATE`` (trimmed as below), and a carry out of bit 23 makes one TS slot due. ``RATE`` must be
+below 2^19, which is one TS packet in 32 cycles and well above an SC-QAM channel's rate.
 A channel starts when its queue holds at least ``TARGET`` TS packets (``TARGET`` = 0 starts it
 at once). Before it starts, and whenever its queue is empty at a due slot, a null TS packet is
 sent in the slot (0x47, 0x1F, 0xFF, 0x10, then 184 bytes of 0xFF). An empty queue at a due slot
 is an underflow: it is counted in ``UNDERFLOWS`` and the channel waits for ``TARGET`` again.
-While started, the accumulator adds ``RATE + RATE/64`` when the queue holds at least
-``TARGET`` TS packets and ``RATE - RATE/64`` when it holds fewer, so the depth stays near the
-target. ``RATE`` = 0 disables the channel (no slots, nothing sent). Due slots of different
+While started, the trimmed rate is ``RATE + floor(RATE/64)`` when the queue holds at least
+``TARGET`` TS packets and ``RATE - floor(RATE/64)`` when it holds fewer, so the depth stays near
+the target. ``RATE`` = 0 disables the channel (no slots, nothing sent). Due slots of different
 channels are served round robin, one TS at a time, at most one slot kept pending per channel.
 
 OFDM. Each packet leaves as ``ceil(L / 8)`` words on ``ofdm_data``, with ``ofdm_first`` on the
