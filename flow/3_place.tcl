@@ -12,6 +12,7 @@ check_macros
 check_supplies
 
 save_stage 3_place
+write_verilog $build_dir/3_place.v
 if {[llength $stage_faults]} {
     error "stage 3_place failed: [join $stage_faults {; }]"
 }
