@@ -177,42 +177,73 @@ module dsrx_queue_engine #(
     wire read_free = !read_valid || read_ready;
     wire free_free = !free_valid || free_ready;
 
-    wire s2_stall = (PIPELINED != 0) && r2_valid
-                    && (((r2_event == EVENT_REQUEST) && !(read_free && free_free && response_room))
-                        || ((r2_event == EVENT_HANDOVER) && link_append_valid)
-                        || ((r2_event == EVENT_PURGE) && !free_free)
-                        || ((r2_event == EVENT_FETCH) && link_wanted));
-
-
     // channels that need a link fetch or a purge step
-    reg        fetch_found;
-    reg [4:0]  fetch_slot;
-    reg        fetch_found_ahead;
-    reg        purge_found;
-    reg [4:0]  purge_slot;
+    reg        scan_fetch_found;
+    reg [4:0]  scan_fetch_slot;
+    reg        scan_fetch_ahead;
+    reg        scan_purge_found;
+    reg [4:0]  scan_purge_slot;
 
     always @(*) begin
-        fetch_found       = 1'b0;
-        fetch_slot        = 5'd0;
-        fetch_found_ahead = 1'b0;
-        purge_found       = 1'b0;
-        purge_slot  = 5'd0;
+        scan_fetch_found = 1'b0;
+        scan_fetch_slot  = 5'd0;
+        scan_fetch_ahead = 1'b0;
+        scan_purge_found = 1'b0;
+        scan_purge_slot  = 5'd0;
         for (scan_index = SLOTS - 1; scan_index >= 0; scan_index = scan_index - 1) begin
             if (nonempty[scan_index] && !info_valid[scan_index]) begin
-                fetch_found       = 1'b1;
-                fetch_slot        = scan_index[4:0];
-                fetch_found_ahead = 1'b0;
+                scan_fetch_found = 1'b1;
+                scan_fetch_slot  = scan_index[4:0];
+                scan_fetch_ahead = 1'b0;
             end else if (ahead_wanted[scan_index]) begin
-                fetch_found       = 1'b1;
-                fetch_slot        = scan_index[4:0];
-                fetch_found_ahead = 1'b1;
+                scan_fetch_found = 1'b1;
+                scan_fetch_slot  = scan_index[4:0];
+                scan_fetch_ahead = 1'b1;
             end
             if (nonempty[scan_index] && info_valid[scan_index] && abandon[scan_index]) begin
-                purge_found = 1'b1;
-                purge_slot  = scan_index[4:0];
+                scan_purge_found = 1'b1;
+                scan_purge_slot  = scan_index[4:0];
             end
         end
     end
+
+    // The SC-QAM engine takes the scan results one cycle late. Only the
+    // channel written back at the end of the last cycle can have changed
+    // since, so a result naming that channel is dropped for one cycle.
+    reg        written_valid;
+    reg [4:0]  written_channel;
+    reg        late_fetch_found;
+    reg [4:0]  late_fetch_slot;
+    reg        late_purge_found;
+    reg [4:0]  late_purge_slot;
+
+    wire s2_commit;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            written_valid    <= 1'b0;
+            written_channel  <= 5'd0;
+            late_fetch_found <= 1'b0;
+            late_fetch_slot  <= 5'd0;
+            late_purge_found <= 1'b0;
+            late_purge_slot  <= 5'd0;
+        end else begin
+            written_valid    <= s2_commit;
+            written_channel  <= r2_channel;
+            late_fetch_found <= scan_fetch_found;
+            late_fetch_slot  <= scan_fetch_slot;
+            late_purge_found <= scan_purge_found;
+            late_purge_slot  <= scan_purge_slot;
+        end
+    end
+
+    wire       fetch_found       = (PIPELINED != 0) ? late_fetch_found && !(written_valid && (written_channel == late_fetch_slot))
+                                                    : scan_fetch_found;
+    wire [4:0] fetch_slot        = (PIPELINED != 0) ? late_fetch_slot : scan_fetch_slot;
+    wire       fetch_found_ahead = (PIPELINED == 0) && scan_fetch_ahead;
+    wire       purge_found       = (PIPELINED != 0) ? late_purge_found && !(written_valid && (written_channel == late_purge_slot))
+                                                    : scan_purge_found;
+    wire [4:0] purge_slot        = (PIPELINED != 0) ? late_purge_slot : scan_purge_slot;
 
     // a request waits until the link it needs is known
     wire fetch_busy   = fetch_outstanding && (fetch_channel == pending_slot);
@@ -225,19 +256,21 @@ module dsrx_queue_engine #(
                         || (info_valid[pending_index] && !(fetch_busy && pending_end))
                         || ((OFDM == 0) && (word[pending_index] != 3'd7));
 
+    // The OFDM engine chooses its event from registers alone. The port
+    // handshakes and its domain reset arrive late in the cycle, so they hold
+    // the chosen event in s2_stall instead of passing it over.
     wire take_return   = return_valid && !(stage_busy && (r2_channel == fetch_channel));
     wire take_fetch    = !take_return && fetch_found && !fetch_outstanding && !link_append_valid
                          && !(stage_busy && (r2_channel == fetch_slot));
-    wire take_request  = !take_return && !take_fetch && pending_valid && !domain_reset && request_info
-                         && !(pending_exists && (stage_busy && (r2_channel == pending_slot)))
-                         && ((PIPELINED != 0) || (read_free && free_free && response_room));
+    wire take_request  = !take_return && !take_fetch && pending_valid && request_info
+                         && ((PIPELINED == 0) || !domain_reset)
+                         && !(pending_exists && (stage_busy && (r2_channel == pending_slot)));
     wire take_handover = !take_return && !take_fetch && !take_request && handover_valid
-                         && !(stage_busy && (r2_channel == handover_channel)) && ((PIPELINED != 0) || !link_append_valid);
+                         && !(stage_busy && (r2_channel == handover_channel));
     wire take_purge    = !take_return && !take_fetch && !take_request && !take_handover && purge_found
-                         && !(stage_busy && (r2_channel == purge_slot)) && !(fetch_outstanding && (fetch_channel == purge_slot))
-                         && ((PIPELINED != 0) || free_free);
+                         && !(stage_busy && (r2_channel == purge_slot)) && !(fetch_outstanding && (fetch_channel == purge_slot));
 
-    wire       select      = !s2_stall && (take_return || take_fetch || take_request || take_handover || take_purge);
+    wire       take_any    = take_return || take_fetch || take_request || take_handover || take_purge;
     wire [4:0] select_slot = take_return   ? fetch_channel :
                              take_fetch    ? fetch_slot :
                              take_request  ? pending_slot :
@@ -245,8 +278,30 @@ module dsrx_queue_engine #(
 
     wire [SLOT_BITS-1:0] select_index = select_slot[SLOT_BITS-1:0];
 
+    // Every event but a request picks its channel from registers, so the
+    // SC-QAM snapshot reads the request channel on a path of its own.
+    wire       handover_free = handover_valid && !(stage_busy && (r2_channel == handover_channel));
+    wire [4:0] other_slot    = take_return   ? fetch_channel :
+                               take_fetch    ? fetch_slot :
+                               handover_free ? handover_channel : purge_slot;
+
+    wire [SLOT_BITS-1:0] other_index = other_slot[SLOT_BITS-1:0];
+
     wire [2:0] select_event = take_return ? EVENT_RETURN : take_fetch ? EVENT_FETCH : take_request ? EVENT_REQUEST :
                               take_handover ? EVENT_HANDOVER : EVENT_PURGE;
+
+    // the update stage waits for its output registers
+    wire       stall_valid = (PIPELINED != 0) ? r2_valid : take_any;
+    wire [2:0] stall_event = (PIPELINED != 0) ? r2_event : select_event;
+
+    wire s2_stall = stall_valid
+                    && (((stall_event == EVENT_REQUEST) && !(read_free && free_free && response_room))
+                        || ((stall_event == EVENT_REQUEST) && (PIPELINED == 0) && domain_reset)
+                        || ((stall_event == EVENT_HANDOVER) && link_append_valid)
+                        || ((stall_event == EVENT_PURGE) && !free_free)
+                        || ((stall_event == EVENT_FETCH) && link_wanted));
+
+    wire select = !s2_stall && take_any;
 
     assign pending_pop    = !s2_stall && take_request;
     assign handover_ready = !s2_stall && take_handover;
@@ -317,18 +372,32 @@ module dsrx_queue_engine #(
             r2_link      <= return_data;
             r2_tail_read <= fetch_tail;
             r2_ahead     <= take_return ? fetch_ahead : fetch_found_ahead;
-            r_nonempty   <= nonempty[select_index];
-            r_head       <= head[select_index];
-            r_word       <= word[select_index];
-            r_tail       <= tail[select_index];
-            r_info_valid <= info_valid[select_index];
-            r_info_last  <= info_last[select_index];
-            r_info_next  <= info_next[select_index];
-            r_next_known <= next_known[select_index];
-            r_open       <= open[select_index];
-            r_phase      <= phase[select_index];
-            r_mid        <= mid[select_index];
-            r_ready      <= ready_count[select_index];
+            r_tail       <= tail[other_index];
+            if (take_request) begin
+                r_nonempty   <= nonempty[pending_index];
+                r_head       <= head[pending_index];
+                r_word       <= word[pending_index];
+                r_info_valid <= info_valid[pending_index];
+                r_info_last  <= info_last[pending_index];
+                r_info_next  <= info_next[pending_index];
+                r_next_known <= next_known[pending_index];
+                r_open       <= open[pending_index];
+                r_phase      <= phase[pending_index];
+                r_mid        <= mid[pending_index];
+                r_ready      <= ready_count[pending_index];
+            end else begin
+                r_nonempty   <= nonempty[other_index];
+                r_head       <= head[other_index];
+                r_word       <= word[other_index];
+                r_info_valid <= info_valid[other_index];
+                r_info_last  <= info_last[other_index];
+                r_info_next  <= info_next[other_index];
+                r_next_known <= next_known[other_index];
+                r_open       <= open[other_index];
+                r_phase      <= phase[other_index];
+                r_mid        <= mid[other_index];
+                r_ready      <= ready_count[other_index];
+            end
         end
     end
 
@@ -603,7 +672,7 @@ module dsrx_queue_engine #(
         end
     end
 
-    wire s2_commit = s2_valid && !s2_stall;
+    assign s2_commit = s2_valid && !s2_stall;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -628,7 +697,6 @@ module dsrx_queue_engine #(
                     nonempty[slot_index]    <= n_nonempty;
                     head[slot_index]        <= n_head;
                     word[slot_index]        <= n_word;
-                    tail[slot_index]        <= n_tail;
                     info_valid[slot_index]  <= n_info_valid;
                     info_last[slot_index]   <= n_info_last;
                     info_next[slot_index]   <= n_info_next;
@@ -637,6 +705,9 @@ module dsrx_queue_engine #(
                     phase[slot_index]       <= n_phase;
                     mid[slot_index]         <= n_mid;
                     ready_count[slot_index] <= n_ready;
+                    if (s2_event == EVENT_HANDOVER) begin
+                        tail[slot_index] <= n_tail;
+                    end
                     abandon[slot_index]     <= (abandon[slot_index] || (domain_reset && mid[slot_index])) && !n_abandon_clear;
                 end else begin
                     abandon[slot_index] <= abandon[slot_index] || (domain_reset && mid[slot_index]);
