@@ -1,4 +1,4 @@
-BUILD   ?= ../build/unit_d/model
+BUILD   ?= ../build/model
 THREADS ?= 4
 RUMUR   ?= rumur
 CC      ?= cc

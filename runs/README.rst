@@ -1,0 +1,62 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner (1.08 V, 125 C) with
+5% derates and the specification's uncertainties; placement figures use placement parasitics
+and ideal clocks. Cell counts are from synthesis at the slow corner, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - synth-01
+     - 0b82f2e + top
+     - synthesis
+     - clk_d4 relaxed
+     -
+     -
+     -
+     -
+     - 77,401 cells
+   * - synth-02
+     - 84d274a
+     - synthesis
+     - +0.15 (estimate)
+     -
+     -
+     -
+     -
+     - 77,371 cells, 16,589 registers
+   * - synth-02-n24
+     - 84d274a, NUM_CHANNELS 24
+     - synthesis
+     - +0.04 (estimate)
+     -
+     -
+     -
+     -
+     - 74,429 cells
+   * - place-01
+     - 3482972
+     - global placement
+     - -0.796 (clk_core)
+     - -33.57
+     - +1.05
+     - 8 tracks (estimate)
+     -
+     - 2.86 mm2 cells, die 2,696 x 2,434 um
+
+Records
+-------
+
+- `synth-01 and synth-02 <synth-01.rst>`_: first synthesis of the whole design, cell counts
+  by unit and the channel count.
+- `place-01 <place-01.rst>`_: first placement of the whole design on the L floorplan.
