@@ -346,12 +346,26 @@ module dsrx_reorder #(
     end
 
     // STAGE 3, UPDATE
+    // Forwarding: the write-back stage (s4) and the stage after it (s5) have written, or are
+    // writing, after this entry read the SRAM. The newer one wins. The channel compare is made
+    // while the entry is in stage 2, against the entries that will be in s4 and s5 when it
+    // reaches stage 3, and only the word selection is registered.
     reg  [4:0]  s3_channel;
     reg  [1:0]  s3_lookup_kind;
     reg  [15:0] s3_sequence;
     reg  [15:0] s3_sequence_back;
+    reg  [11:0] s3_sequence_up;              // sequence[15:4] + 1
+    reg  [11:0] s3_back_up;                  // sequence_back[15:4] + 1
     reg  [5:0]  s3_cells;
     reg  [11:0] s3_timeout;
+    reg         s3_forward_write;            // take rstate_write_data (entry now in s4)
+    reg         s3_forward_hold;             // take s5_state (entry now in s5)
+    reg         s4_valid;
+    reg  [2:0]  s4_kind;
+    reg  [4:0]  s4_channel;
+    wire [15:0] s2_sequence_back = s2_sequence - 16'd15;
+    wire        s2_match_s3 = s3_writes && (s3_channel == s2_channel);
+    wire        s2_match_s4 = s4_valid && (s4_kind != ENTRY_PASS) && (s4_channel == s2_channel);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -361,32 +375,39 @@ module dsrx_reorder #(
             s3_lookup_kind <= KIND_MISS;
             s3_sequence <= 16'd0;
             s3_sequence_back <= 16'd0;
+            s3_sequence_up <= 12'd0;
+            s3_back_up <= 12'd0;
             s3_cells <= 6'd0;
             s3_timeout <= 12'd0;
+            s3_forward_write <= 1'b0;
+            s3_forward_hold <= 1'b0;
         end else begin
             s3_valid <= s2_valid;
             s3_kind <= s2_kind;
             s3_channel <= s2_channel;
             s3_lookup_kind <= s2_lookup_kind;
             s3_sequence <= s2_sequence;
-            s3_sequence_back <= s2_sequence - 16'd15;
+            s3_sequence_back <= s2_sequence_back;
+            s3_sequence_up <= s2_sequence[15:4] + 12'd1;
+            s3_back_up <= s2_sequence_back[15:4] + 12'd1;
             s3_cells <= s2_cells;
             s3_timeout <= timeout_setting[s2_channel];
+            s3_forward_write <= s2_match_s3;
+            s3_forward_hold <= s2_match_s4 && !s2_match_s3;
         end
     end
 
-    // Forwarding: the write-back stage (s4) and the stage after it (s5) have written, or are
-    // writing, after this entry read the SRAM. The newer one wins.
-    reg         s4_valid;
-    reg  [2:0]  s4_kind;
-    reg  [4:0]  s4_channel;
-    reg         s5_valid;
-    reg  [4:0]  s5_channel;
     reg  [63:0] s5_state;
-    wire        forward_s4 = s4_valid && (s4_kind != ENTRY_PASS) && (s4_channel == s3_channel);
-    wire        forward_s5 = s5_valid && (s5_channel == s3_channel);
-    wire [63:0] current_state = forward_s4 ? rstate_write_data :
-                                forward_s5 ? s5_state : rstate_read_data;
+    wire [63:0] current_state = s3_forward_write ? rstate_write_data :
+                                s3_forward_hold ? s5_state : rstate_read_data;
+
+    // The slot of the packet in the window is decoded from each of the three words and then
+    // selected, so that the decode runs beside the forwarding mux.
+    wire [3:0]  offset_write = s3_sequence[3:0] - rstate_write_data[3:0];
+    wire [3:0]  offset_hold  = s3_sequence[3:0] - s5_state[3:0];
+    wire [3:0]  offset_read  = s3_sequence[3:0] - rstate_read_data[3:0];
+    wire [15:0] window_slot  = s3_forward_write ? (16'd1 << offset_write) :
+                               s3_forward_hold ? (16'd1 << offset_hold) : (16'd1 << offset_read);
 
     wire [63:0] next_state;
     wire        admit;
@@ -402,6 +423,9 @@ module dsrx_reorder #(
         .state           (current_state),
         .sequence_number (s3_sequence),
         .sequence_back   (s3_sequence_back),
+        .sequence_up     (s3_sequence_up),
+        .back_up         (s3_back_up),
+        .window_slot     (window_slot),
         .room_ok         (room_ok),
         .timeout         (s3_timeout),
         .resync_setting  (resync_setting),
@@ -468,8 +492,6 @@ module dsrx_reorder #(
             s4_slot <= 4'd0;
             s4_advance_start <= 4'd0;
             s4_advance_mask <= 16'd0;
-            s5_valid <= 1'b0;
-            s5_channel <= 5'd0;
             s5_state <= 64'd0;
             decision_valid <= 1'b0;
             decision_kind <= DECISION_DROP;
@@ -491,8 +513,6 @@ module dsrx_reorder #(
             s4_advance_start <= advance_start;
             s4_advance_mask <= advance_mask;
 
-            s5_valid <= s4_valid && (s4_kind != ENTRY_PASS);
-            s5_channel <= s4_channel;
             s5_state <= rstate_write_data;
 
             decision_valid <= s3_valid && ((s3_kind == ENTRY_PASS) || (s3_kind == ENTRY_HEADER));

@@ -6,6 +6,9 @@ module dsrx_reorder_update (
     input  wire [63:0] state,
     input  wire [15:0] sequence_number,
     input  wire [15:0] sequence_back,      // sequence_number - 15
+    input  wire [11:0] sequence_up,        // sequence_number[15:4] + 1
+    input  wire [11:0] back_up,            // sequence_back[15:4] + 1
+    input  wire [15:0] window_slot,        // 1 << (sequence_number[3:0] - head[3:0])
     input  wire        room_ok,
     input  wire [11:0] timeout,
     input  wire [3:0]  resync_setting,
@@ -49,14 +52,65 @@ module dsrx_reorder_update (
         end
     endfunction
 
+    function [16:0] run_end;                 // one-hot length of a leading_run result
+        input [15:0] run;
+        integer k;
+        begin
+            run_end[0] = ~run[0];
+            for (k = 1; k < 16; k = k + 1)
+                run_end[k] = run[k-1] & ~run[k];
+            run_end[16] = run[15];
+        end
+    endfunction
+
     function [4:0] run_length;               // length of a leading_run result
         input [15:0] run;
-        integer i;
+        reg   [16:0] stop;
+        integer k;
         begin
+            stop = run_end(run);
             run_length = 5'd0;
-            for (i = 0; i < 16; i = i + 1)
-                if (run[i])
-                    run_length = i[4:0] + 5'd1;
+            for (k = 1; k < 17; k = k + 1)
+                run_length = run_length | ({5{stop[k]}} & k[4:0]);
+        end
+    endfunction
+
+    // The shifted bitmap is selected by the one-hot run length, so no barrel shifter sits
+    // behind the run search. Only the low four bits of the head take an adder, and the upper
+    // bits pick base[15:4] or its increment made beside the search.
+    function [47:0] advance;                 // {run, base + run length, shifted >> run length}
+        input [15:0] bits;
+        input [15:0] shifted;
+        input [15:0] base;
+        input [11:0] base_up;                // base[15:4] + 1
+        reg   [15:0] run;
+        reg   [16:0] stop;
+        reg   [4:0]  head_low;
+        reg   [15:0] rest;
+        integer k;
+        begin
+            run = leading_run(bits);
+            stop = run_end(run);
+            head_low = {1'b0, base[3:0]} + run_length(run);
+            rest = 16'd0;
+            for (k = 0; k < 17; k = k + 1)
+                rest = rest | ({16{stop[k]}} & (shifted >> k));
+            advance = {run, (head_low[4] ? base_up : base[15:4]), head_low[3:0], rest};
+        end
+    endfunction
+
+    // The run behind the gap is searched from every start slot at once, and the gap length
+    // only selects one result.
+    function [15:0] run_after;               // leading_run(bits >> length of gap)
+        input [15:0] bits;
+        input [15:0] gap;                    // a leading_run result
+        reg   [16:0] stop;
+        integer k;
+        begin
+            stop = run_end(gap);
+            run_after = 16'd0;
+            for (k = 0; k < 16; k = k + 1)
+                run_after = run_after | ({16{stop[k]}} & leading_run(bits >> k));
         end
     endfunction
 
@@ -76,47 +130,85 @@ module dsrx_reorder_update (
     wire        late_drop  = behind & ~resync_now;
     wire        restart    = ~synced | resync_now;
     wire [15:0] jump_mask  = far ? 16'hffff : below(jump[3:0]);
+    wire [11:0] head_up    = head[15:4] + 12'd1;
+
+    // Each case below is built as if it were taken, and the window test picks one at the end,
+    // so that the sequence compare runs beside the run search instead of ahead of it. A late
+    // packet is dropped at the end as well, and its case results are then unused.
+
+    // A duplicate finds its slot bit already set, so the bitmap is filled with room_ok alone and
+    // the duplicate test stays off the run search.
+
+    // IN WINDOW
+    wire        window_duplicate = |(held & window_slot);
+    wire        window_admit     = ~window_duplicate & room_ok;
+    wire [15:0] window_filled    = held | (window_slot & {16{room_ok}});
+    wire [47:0] window_advance   = advance(window_filled, window_filled, head, head_up);
+
+    // AHEAD, NEAR
+    wire [15:0] near_held      = held >> jump[3:0];
+    wire        near_admit     = ~near_held[15] & room_ok;
+    wire [15:0] near_filled    = {near_held[15] | room_ok, near_held[14:0]};
+    wire [47:0] near_advance   = advance(near_filled, near_filled, sequence_back, back_up);
+
+    // FIRST PACKET
+    wire [15:0] first_head = room_ok ? ((sequence_number[3:0] == 4'd15) ? {sequence_up, 4'd0} :
+                                        {sequence_number[15:4], sequence_number[3:0] + 4'd1}) :
+                                       sequence_number;
 
     // HEADER
-    reg  [15:0] base_head;
-    reg  [15:0] base_held;
-    reg  [3:0]  offset;
+    reg  [15:0] header_run;
+    reg  [15:0] header_head;
+    reg  [15:0] header_held;
+    reg  [3:0]  header_start;
+    reg         header_admit;
+    reg         header_moved;
+    reg         header_empty;                // nothing held after the update
 
     always @(*) begin
         if (restart) begin
-            base_head = sequence_number;
-            base_held = 16'd0;
-            offset = 4'd0;
+            header_admit = room_ok;
+            header_run = {15'd0, room_ok};
+            header_head = first_head;
+            header_held = 16'd0;
+            header_start = sequence_number[3:0];
+            header_moved = 1'b1;
+            header_empty = 1'b1;
+        end else if (ahead && far) begin
+            header_admit = room_ok;
+            header_run = 16'd0;
+            header_head = sequence_back;
+            header_held = {room_ok, 15'd0};
+            header_start = sequence_back[3:0];
+            header_moved = 1'b1;
+            header_empty = ~room_ok;
         end else if (ahead) begin
-            base_head = sequence_back;
-            base_held = far ? 16'd0 : (held >> jump[3:0]);
-            offset = 4'd15;
+            header_admit = near_admit;
+            header_run = near_advance[47:32];
+            header_head = near_advance[31:16];
+            header_held = near_advance[15:0];
+            header_start = sequence_back[3:0];
+            header_moved = 1'b1;
+            header_empty = ~|(near_filled & ~near_advance[47:32]);
         end else begin
-            base_head = head;
-            base_held = held;
-            offset = distance[3:0];
+            header_admit = window_admit & ~late_drop;
+            header_run = window_advance[47:32];
+            header_head = window_advance[31:16];
+            header_held = window_advance[15:0];
+            header_start = head[3:0];
+            header_moved = window_advance[32];
+            header_empty = ~|(window_filled & ~window_advance[47:32]);
         end
     end
 
-    wire        duplicate     = base_held[offset];
-    wire        header_admit  = ~late_drop & ~duplicate & room_ok;
-    wire [15:0] filled        = base_held | ({15'd0, header_admit} << offset);
-    wire [15:0] header_run    = leading_run(filled);
-    wire [4:0]  header_count  = run_length(header_run);
-    wire [15:0] header_head   = base_head + {11'd0, header_count};
-    wire [15:0] header_held   = filled >> header_count;
-    wire        header_moved  = restart | ahead | (header_count != 5'd0);
-
     // TIMEOUT SCAN
-    wire        waiting       = synced & (|held);
-    wire [12:0] timer_next    = timer + 13'd1;
-    wire        expire        = waiting & (timer_next >= {1'b0, timeout});
-    wire [15:0] gap_run       = leading_run(~held);
-    wire [4:0]  gap_count     = run_length(gap_run);
-    wire [15:0] after_gap     = held >> gap_count;
-    wire [15:0] gap_head      = head + {11'd0, gap_count};
-    wire [15:0] scan_run      = leading_run(after_gap);
-    wire [4:0]  scan_count    = run_length(scan_run);
+    wire        waiting      = synced & (|held);
+    wire [12:0] timer_next   = timer + 13'd1;
+    wire        expire       = waiting & (timer_next >= {1'b0, timeout});
+    wire [47:0] gap_advance  = advance(~held, held, head, head_up);
+    wire [15:0] gap_run      = gap_advance[47:32];
+    wire [15:0] scan_run     = run_after(held, gap_run);
+    wire [47:0] scan_advance = advance(held | gap_run, held, head, head_up);
 
     // NEXT STATE
     always @(*) begin
@@ -144,9 +236,9 @@ module dsrx_reorder_update (
                     next_state[31:16] = header_held;
                     next_state[47:44] = 4'd0;
                     next_state[48] = 1'b1;
-                    advance_start = base_head[3:0];
+                    advance_start = header_start;
                     advance_mask = header_run;
-                    if (header_moved || header_held == 16'd0)
+                    if (header_moved || header_empty)
                         next_state[43:32] = 12'd0;
                 end
             end
@@ -154,10 +246,10 @@ module dsrx_reorder_update (
             ENTRY_SCAN: begin
                 if (expire) begin
                     lost_mask = gap_run;
-                    advance_start = gap_head[3:0];
+                    advance_start = gap_advance[19:16];
                     advance_mask = scan_run;
-                    next_state[15:0] = gap_head + {11'd0, scan_count};
-                    next_state[31:16] = after_gap >> scan_count;
+                    next_state[15:0] = scan_advance[31:16];
+                    next_state[31:16] = scan_advance[15:0];
                     next_state[43:32] = 12'd0;
                 end else if (waiting) begin
                     next_state[43:32] = timer_next[11:0];

@@ -733,6 +733,109 @@ module dsrx_reorder_tb;
         end
         write_register(channel_address(collision_channel, 1), 64);
 
+        // NEAR JUMP WHOSE RUN CROSSES A MULTIPLE OF 16
+        // 202 to 216 are held behind the gap at 201, and 217 moves the window by one slot. The run
+        // from the new head 202 reaches 217, so the head goes from 0x0ca to 0x0da.
+        header(24, 200);
+        for (int s = 202; s <= 217; s++)
+            header(24, s);
+        idle(80);
+        expected = '{200};
+        void'(sequence_range(202, 217, expected));
+        check_channel("near jump", 24, expected, 0, 1);
+        check_state("near jump", 24, 218);
+
+        // HEADER, RESYNC AND SCAN OF ONE CHANNEL IN CONSECUTIVE ENTRIES
+        // The scan finds the resync in s4 and the header in s5, and must take the newer word.
+        header(25, 500);
+        header(25, 502);
+        idle(20);
+        while (!(dut.scan_timer == 3'd5 && dut.scan_channel == 5'd25 && !dut.scan_pending))
+            @(negedge clk);
+        lookup_valid = 1'b1;
+        lookup_kind = 2'd1;
+        lookup_channel = 5'd25;
+        lookup_sequence = 16'd503;
+        lookup_cells = 6'd1;
+        lookup_length = 11'd64;
+        resync_valid = 1'b1;
+        resync_channel = 5'd25;
+        @(negedge clk);
+        lookup_valid = 1'b0;
+        resync_valid = 1'b0;
+        if (!dut.take_lookup)
+            fail("three entries: header not taken");
+        @(negedge clk);
+        if (!dut.take_resync)
+            fail("three entries: resync not taken next");
+        @(negedge clk);
+        if (!(dut.take_scan && dut.scan_channel == 5'd25))
+            fail("three entries: scan not taken next");
+        idle(80);
+        check_channel("three entries", 25, '{500, 502, 503}, 0, 0);
+        check_state("three entries", 25, 501);
+
+        // HEADER ONE AND TWO ENTRIES BEHIND AN EXPIRING SCAN
+        // The expiry moves the head from 31 to 33, and 34 must take the slot after the new head
+        // through the forwarded word (s4 for channel 26, s5 for channel 27).
+        for (int behind = 1; behind <= 2; behind++) begin
+            int channel;
+            channel = 25 + behind;
+            write_register(channel_address(channel, 1), 1);
+            header(channel, 30);
+            header(channel, 32);
+            while (!(dut.take_scan && dut.scan_channel == channel[4:0]))
+                @(negedge clk);
+            repeat (behind - 1)
+                @(negedge clk);
+            lookup_valid = 1'b1;
+            lookup_kind = 2'd1;
+            lookup_channel = channel[4:0];
+            lookup_sequence = 16'd34;
+            lookup_cells = 6'd1;
+            lookup_length = 11'd64;
+            @(negedge clk);
+            lookup_valid = 1'b0;
+            if (!dut.take_lookup)
+                fail($sformatf("header %0d behind a scan: not taken", behind));
+            idle(6);
+            header(channel, 33);
+            idle(80);
+            check_channel($sformatf("header %0d behind a scan", behind), channel, '{30, 32, 33, 34}, 0, 1);
+            check_state($sformatf("header %0d behind a scan", behind), channel, 35);
+            write_register(channel_address(channel, 1), 64);
+        end
+
+        // STATE READ TWO ENTRIES BEHIND A MISS THAT CARRIES THE SAME CHANNEL
+        // A lookup other than a hit writes nothing back, so the read must not take a forwarded word.
+        header(28, 600);
+        idle(20);
+        while (!(dut.scan_timer == 3'd1 && !dut.scan_pending))
+            @(negedge clk);
+        lookup_valid = 1'b1;
+        lookup_kind = 2'd0;
+        lookup_channel = 5'd28;
+        lookup_sequence = 16'd9;
+        lookup_cells = 6'd1;
+        lookup_length = 11'd64;
+        @(negedge clk);
+        lookup_valid = 1'b0;
+        if (!dut.take_lookup)
+            fail("read behind a miss: miss not taken");
+        @(negedge clk);
+        fork
+            begin
+                @(negedge clk);
+                #1;
+                if (!(dut.take_state_read && dut.state_read_target == 5'd28 && dut.s2_valid &&
+                      dut.s2_kind == 3'd0 && dut.s2_channel == 5'd28))
+                    fail("read behind a miss: read not taken two entries behind");
+            end
+        join_none
+        read_register(channel_address(28, 8), value);
+        if (value != 601)
+            fail($sformatf("read behind a miss: STATE 0x%08x, expected 0x00000259", value));
+
         // RANDOM HANDOVER STALLS, TWO CHANNELS INTERLEAVED
         ready_random = 1'b1;
         for (int s = 0; s < 40; s++) begin
