@@ -11,8 +11,11 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -density $place_density
 
 # REPAIR
+# Timing repair here sizes the weak drivers that synthesis left on long placed nets, so the placed
+# slack judges the logic and the floorplan rather than the first cell sizes.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 

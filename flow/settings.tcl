@@ -101,13 +101,16 @@ set synchronizer_patterns {*u_clkrst?* *sync?*}
 
 # PLACEMENT
 set place_density 0.60
+set place_setup_margin 0.0       ;# ns kept at placement repair
 set place_timing_driven 1
 set report_path_count 10
 
-# CLOCK TREE
+# CORNERS AFTER PLACEMENT
 set fast_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_fast_libs [lmap master $macro_masters {string cat $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib}]
 set backend_threads [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : 4}]
+
+# CLOCK TREE
 set clock_roots {
     clk_core *u_clkrst?u_core_delay?u_cell/X
     clk_d2   *u_clkrst?u_mux_d2?u_cell/X
@@ -126,6 +129,7 @@ set balance_step_limit 12
 set design_slew_margin 20       ;# percent kept below the limits for the change from estimated to extracted wires
 set design_cap_margin 20
 set setup_slack_margin 0.05
+set route_setup_slack_margin 0.20   ;# kept for the step from global-route estimates to extracted wires
 set hold_slack_margin 0.10      ;# hold into the SRAM inputs needs it
 set hold_buffer_percent 20
 set backend_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_fill_* sg13g2_decap_*}
@@ -141,6 +145,7 @@ set antenna_ratio_margin 10
 
 # DETAILED ROUTE
 set route_end_iteration 64
+set routed_hold_slack_margin 0.05
 
 # FINISH
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}    ;# no decap cells, which break M1.b

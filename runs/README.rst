@@ -54,9 +54,29 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      -
      - 2.86 mm2 cells, die 2,696 x 2,434 um
 
+   * - place-02
+     - 18f5e7f
+     - global placement
+     - -2.060 (clk_core)
+     - -86.42
+     -
+     -
+     -
+     - 76,710 cells
+   * - place-03
+     - 18f5e7f + placement setup repair
+     - global placement
+     - +0.245 (clk_core)
+     - 0
+     - +1.51
+     - 1 track (estimate)
+     -
+     - 54.2% of the L core, die 2,693 x 2,431 um
+
 Records
 -------
 
 - `synth-01 and synth-02 <synth-01.rst>`_: first synthesis of the whole design, cell counts
   by unit and the channel count.
-- `place-01 <place-01.rst>`_: first placement of the whole design on the L floorplan.
+- `place-01 <place-01.rst>`_: first placements of the whole design on the L floorplan
+  (place-01 to place-03).

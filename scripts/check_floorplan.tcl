@@ -280,7 +280,8 @@ foreach net [$block getNets] {
 }
 
 # SCAN CHAINS
-# Chains are traced from scan_in to scan_out through the netlist, through buffers, independently of the flow.
+# Chains are traced from scan_in to scan_out through the netlist, through buffers and the inverters that timing
+# repair puts on scan nets, independently of the flow.
 set domain_by_clock_net [dict create]
 proc register_domain {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -346,7 +347,7 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend found [list register $inst]
-            } elseif {[llength [$inst getITerms]] <= 4 && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            } elseif {[llength [$inst getITerms]] <= 4 && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
