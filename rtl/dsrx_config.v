@@ -171,11 +171,16 @@ module dsrx_config #(
     reg        resync_old_pending;
     reg [4:0]  resync_old_channel;
 
-    always @(posedge clk) begin
-        if (rsp_load) begin
+    // Reset unlike other data registers, because every output must be low in core reset.
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            rsp_tdata <= 32'd0;
+        end else if (rsp_load) begin
             rsp_tdata <= reply_word[reply_read_pointer];
         end
+    end
 
+    always @(posedge clk) begin
         if (reply_push) begin
             reply_word[reply_write_pointer] <= {exec_tag, 8'h00, exec_address};
             reply_word[reply_write_pointer + 4'd1] <= reply_data;

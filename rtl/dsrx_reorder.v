@@ -615,7 +615,9 @@ module dsrx_reorder #(
             else
                 read_select <= 2'd3;
 
+            // Zero outside an answer, because the top level ORs the read data of every unit.
             register_ack <= 1'b0;
+            register_read_data <= 32'd0;
             if (s3_valid && (s3_kind == ENTRY_READ)) begin
                 register_ack <= 1'b1;
                 register_read_data <= status;

@@ -237,6 +237,10 @@ module dsrx_config_tb;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
+        if (!reset_n && cycle > 0 && (rsp_tvalid !== 1'b0 || rsp_tlast !== 1'b0 || rsp_tdata !== 32'd0)) begin
+            $display("ERROR cycle %0d: reply port not low in reset", cycle);
+            errors++;
+        end
         if (reset_n) begin
             // Counter pulses
             if (lookup_unknown && unknown != 16'hFFFF) begin

@@ -293,6 +293,8 @@ module dsrx_reorder_tb;
                 fail("ordered descriptor queue overflow");
             if (stored_valid && dut.fill_read == dut.fill_write)
                 fail("stored report without a waiting write entry");
+            if (!register_ack && register_read_data !== 32'd0)
+                fail("register read data not zero outside an answer");
         end
     end
 
