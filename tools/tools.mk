@@ -40,8 +40,14 @@ eqcheck-run: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
 FLOW_RUN = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
 
 # CLOCK TREE, ROUTING AND FINISHING
-# The tree builder otherwise spends skew on data paths, which stretched the core tree of a stub netlist to over 4 ns
-# of insertion. It builds for skew alone here, bounded to half the specification's 0.6 ns.
+# The tree builder otherwise spends skew on data paths, which took the core tree of a stub netlist far past the
+# insertion limit. It builds for skew alone here, bounded to half the specification's 0.6 ns.
 CTS_TOOL_ARGS := -no_timing -max_skew 0.3
-BACKEND_RUN = $(LAYPNR) -exit -no_init -threads $(BACKEND_THREADS)
-CLOCK_REPORT_RUN = $(LAYPNR) -exit -no_init
+BACKEND_HOOKS = STAGE_SETUP_HOOK=tools/stage_setup.tcl ROUTE_REPAIR_HOOK=tools/route_repair.tcl
+BACKEND_RUN = $(BACKEND_HOOKS) $(LAYPNR) -exit -no_init -threads $(BACKEND_THREADS)
+CLOCK_REPORT_RUN = $(BACKEND_HOOKS) $(LAYPNR) -exit -no_init
+
+# SIMULATION
+# Unit benches run in the four-state simulator, one seed, from a file list of the RTL and the kit's models.
+SIM ?= poppy
+UNIT_SIM = $(SIM) sim --seed 1 -f
