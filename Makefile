@@ -106,7 +106,7 @@ BACKEND_DIR := build/backend
 BACKEND_THREADS ?= 4
 BACKEND_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) BACKEND_THREADS=$(BACKEND_THREADS) \
               CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
-BACKEND_LIBRARY := flow/settings.tcl flow/backend.tcl $(FLOW_SDC)
+BACKEND_LIBRARY := flow/settings.tcl flow/backend.tcl tools/stage_setup.tcl $(FLOW_SDC)
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_LEFS := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -139,14 +139,14 @@ define backend_stage
 	@start=$$(date +%s); $(BACKEND_ENV) $(BACKEND_RUN) flow/$(1).tcl > $(BACKEND_DIR)/logs/$(2).log 2>&1 \
 	    || { tail -30 $(BACKEND_DIR)/logs/$(2).log; exit 1; }; \
 	    echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BACKEND_DIR)/times.txt
-	grep -E '^(tree|SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|GLOBAL|DETAILED|FINAL)' $(BACKEND_DIR)/logs/$(2).log || true
+	grep -E '^(tree|SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|GLOBAL|DETAILED|FINAL)' $(BACKEND_DIR)/logs/$(2).log || true
 	cp $< $@
 endef
 
 $(eval $(call backend_inputs,4_1_cts,$(BACKEND_LIBRARY) tools/tools.mk flow/cts.tcl $(FLOW_DIR)/3_place.odb))
 $(eval $(call backend_inputs,4_cts,$(BACKEND_LIBRARY) flow/cts_repair.tcl $(FLOW_DIR)/4_1_cts.odb))
 $(eval $(call backend_inputs,5_1_grt,$(BACKEND_LIBRARY) flow/global_route.tcl $(FLOW_DIR)/4_cts.odb))
-$(eval $(call backend_inputs,5_route,$(BACKEND_LIBRARY) flow/route.tcl $(FLOW_DIR)/5_1_grt.odb))
+$(eval $(call backend_inputs,5_route,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/route.tcl $(FLOW_DIR)/5_1_grt.odb))
 $(eval $(call backend_inputs,6_final,$(BACKEND_LIBRARY) flow/finish.tcl $(FLOW_DIR)/5_route.odb))
 
 $(FLOW_DIR)/4_1_cts.stamp: $(FLOW_DIR)/4_1_cts.inputs
@@ -219,3 +219,50 @@ $(FLOW_DIR)/6_final_%.lib: $(FLOW_DIR)/6_final.stamp flow/views.tcl
 	VIEW_CORNER=$* $(BACKEND_ENV) $(BACKEND_RUN) flow/views.tcl > $(BACKEND_DIR)/logs/6_view_$*.log 2>&1 \
 	    || { tail -20 $(BACKEND_DIR)/logs/6_view_$*.log; exit 1; }
 	test -s $@
+
+# UNIT BENCHES
+UNIT_DIR := build/unit
+UNIT_BENCHES := $(patsubst tb/unit/%.sv,%,$(wildcard tb/unit/*_tb.sv))
+SRAM_MODELS := RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal $(MACROS)
+
+$(UNIT_DIR)/files.f: design.json
+	mkdir -p $(UNIT_DIR)
+	{ echo +define+FUNCTIONAL; \
+	  echo -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v; \
+	  echo -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v; \
+	  for model in $(SRAM_MODELS); do echo $(KIT_DIR)/sg13g2_sram/verilog/$$model.v; done; \
+	  for file in $(RTL); do echo $$file; done; } > $@
+
+unit: $(UNIT_DIR)/files.f
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	    $(UNIT_SIM) $(UNIT_DIR)/files.f tb/unit/$$bench.sv --top $$bench > $(UNIT_DIR)/$$bench.log 2>&1 \
+	        && tail -1 $(UNIT_DIR)/$$bench.log | grep -q '^BENCH PASS' \
+	        && echo "PASS $$bench" || { echo "FAIL $$bench"; tail -5 $(UNIT_DIR)/$$bench.log; status=1; }; \
+	done; exit $$status
+
+# CONTINUOUS INTEGRATION
+# Function checks of the sign-off command, the unit benches, the flow through global placement with its
+# own checks, equivalence of the placed netlist, the early constraint check and the floorplan check.
+SIGNOFF_CONFIG := signoff/dsrx.toml
+CI_SIGNOFF_ONLY ?= lock,design,bench
+
+ci: ci-function unit place check-floorplan test-check-floorplan ci-eqcheck ci-early
+	@echo "CI PASS"
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out build/signoff/ci_function
+
+ci-eqcheck: place
+	$(MAKE) eqcheck NETLIST=$(FLOW_DIR)/3_place.v
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/ci_early
+
+.PHONY: unit ci ci-function ci-eqcheck ci-early
+
+# MODELS
+# The Murphi models of the reorder protocol run outside CI.
+model:
+	$(MAKE) -C model
+
+.PHONY: model

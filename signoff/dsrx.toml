@@ -46,3 +46,7 @@ scheme = "synchroniser"
 from = ["rst_d2_n", "rst_d4_n"]
 modes = ["func"]
 reason = "divided-domain resets, synchronized on both edges in their own domain"
+
+# The layout was made with the kit's own technology and cell LEFs, whose via rules the DEF names.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
