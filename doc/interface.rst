@@ -166,8 +166,12 @@ Ports
      - ofdm_clk
      - OFDM handshake
 
-``scq_clk`` and ``ofdm_clk`` are low while ``rst_core_n`` is asserted. All outputs of a domain
-that is in reset are low, apart from the forwarded clocks.
+``scq_clk`` and ``ofdm_clk`` stop low at the end of the ``scq_clk`` period in progress when
+``rst_core_n`` is asserted, and stay low while it is asserted. The core outputs are low while
+``rst_core_n`` is asserted, and the outputs of a divided domain are low from the third rising
+edge of its forwarded clock after its own reset is asserted (the reset passes a two-flop
+synchronizer and then clears the port registers). A ``rst_core_n`` pulse of any width resets the
+block.
 
 Ingress frames
 --------------
@@ -241,7 +245,8 @@ still waits for). For a packet with sequence ``S``, let ``D = (S - H) mod 65536`
 
 Packets are sent on the channel's output in sequence order. A packet that is lost is never
 sent, and is counted in ``LOST`` when its slot is declared lost. Drops of every kind for a
-channel are counted in its ``DROPS``.
+channel are counted in its ``DROPS``. A packet dropped for lack of room leaves its slot empty,
+so its slot may later be declared lost too.
 
 Cell quotas and admission
 -------------------------

@@ -57,19 +57,22 @@ set tech [ord::get_db_tech]
 set floor_pitch [expr {$ofdm_pin_tracks * [microns [[$tech findLayer $pin_layer_vertical] getPitch]]}]
 set side_pitch [expr {$ofdm_pin_tracks * [microns [[$tech findLayer $pin_layer_horizontal] getPitch]]}]
 set pin_length 1.0
+# The router extends a wire one track past the end of a pin that touches the notch edge, into the notch, so each
+# pin ends this far inside the die.
+set pin_inset 0.5
 set half [expr {([llength $ofdm_ports] + 1) / 2}]
 set floor_x [snap_up [expr {[microns $corner_x] + $pin_corner_avoidance}] $floor_pitch]
 set side_y [snap_up [expr {[microns $corner_y] + $pin_corner_avoidance}] $side_pitch]
 foreach name [lrange $ofdm_ports 0 [expr {$half - 1}]] {
     set width [microns [[$tech findLayer $pin_layer_vertical] getWidth]]
     place_pin -pin_name $name -layer $pin_layer_vertical \
-        -location [list $floor_x [expr {[microns $corner_y] - $pin_length / 2.0}]] -pin_size [list $width $pin_length]
+        -location [list $floor_x [expr {[microns $corner_y] - $pin_inset - $pin_length / 2.0}]] -pin_size [list $width $pin_length]
     set floor_x [expr {$floor_x + $floor_pitch}]
 }
 foreach name [lrange $ofdm_ports $half end] {
     set width [microns [[$tech findLayer $pin_layer_horizontal] getWidth]]
     place_pin -pin_name $name -layer $pin_layer_horizontal \
-        -location [list [expr {[microns $corner_x] - $pin_length / 2.0}] $side_y] -pin_size [list $pin_length $width]
+        -location [list [expr {[microns $corner_x] - $pin_inset - $pin_length / 2.0}] $side_y] -pin_size [list $pin_length $width]
     set side_y [expr {$side_y + $side_pitch}]
 }
 

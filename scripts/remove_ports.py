@@ -26,16 +26,11 @@ def main():
     for port in args.ports:
         if port not in names:
             sys.exit(f"remove_ports: {port} is not a port of {args.top}")
-        declaration = re.compile(r"^\s*output\s+(\[[^\]]+\]\s*)?" + re.escape(port) + r"\s*;\s*\n", re.M)
-        body, count = declaration.subn("", body)
+        declaration = re.compile(r"^(\s*)output(\s+(\[[^\]]+\]\s*)?" + re.escape(port) + r"\s*;\s*\n)", re.M)
+        # The port becomes an internal net, so every pin on it stays connected.
+        body, count = declaration.subn(r"\1wire\2", body)
         if count != 1:
             sys.exit(f"remove_ports: {port} is not declared as an output of {args.top}")
-
-        # Pins on the port are left open. Any other use of it cannot be removed safely.
-        reference = r"\\?" + re.escape(port) + r"(\s*\[\d+\])?\s*"
-        body = re.sub(r"(\.\w+\s*\()\s*" + reference + r"\)", r"\1)", body)
-        if re.search(r"(?<![\w$\\.])" + re.escape(port) + r"(?![\w$])", body):
-            sys.exit(f"remove_ports: {port} is still used in {args.top} after its pins were opened")
     names = [name for name in names if name not in args.ports]
 
     text = text[:header.start(1) - 1] + "(" + ", ".join(names) + ");" + body + text[body_end:]
