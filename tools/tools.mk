@@ -51,3 +51,7 @@ CLOCK_REPORT_RUN = $(BACKEND_HOOKS) $(LAYPNR) -exit -no_init
 # Unit benches run in the four-state simulator, one seed, from a file list of the RTL and the kit's models.
 SIM ?= poppy
 UNIT_SIM = $(SIM) sim --seed 1 -f
+
+# SCAN SHIFT AND RESET X SIMULATION
+# The placed netlist runs from X on the kit's cell models, without timing.
+GATE_SIM = $(SIM) sim --seed 1 --threads $(SCAN_THREADS) -nospecify --timescale 1ns/10ps -f
