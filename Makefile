@@ -266,3 +266,77 @@ model:
 	$(MAKE) -C model
 
 .PHONY: model
+
+# SCAN SHIFT AND RESET X
+# Both benches run on a copy of the placed netlist, so a layout run that rewrites it does not disturb them.
+SCAN_DIR := build/scan
+SCAN_THREADS ?= 2
+SCAN_BROKEN_CHAIN ?= 3
+RESET_X_PORT ?= rsp_tvalid
+
+.PHONY: scan-copy scan-shift test-scan-shift reset-x test-reset-x
+
+scan-copy:
+	@mkdir -p $(SCAN_DIR)
+	test -s $(FLOW_DIR)/3_place.v && test -s $(FLOW_DIR)/scan_chains.txt
+	cp $(FLOW_DIR)/3_place.v $(FLOW_DIR)/scan_chains.txt $(SCAN_DIR)/
+
+$(SCAN_DIR)/files.f: design.json
+	@mkdir -p $(@D)
+	{ echo +define+FUNCTIONAL; \
+	  echo -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v; \
+	  echo -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v; \
+	  for model in $(SRAM_MODELS); do echo -v $(KIT_DIR)/sg13g2_sram/verilog/$$model.v; done; } > $@
+
+# scan_shift_run FOLDER NETLIST: chain parameters from the netlist, then the shift bench
+define scan_shift_run
+	@mkdir -p $(1)
+	python3 scripts/scan_shift.py parameters --netlist $(2) --chains $(SCAN_DIR)/scan_chains.txt \
+	    --output $(1)/scan_chains.svh
+	@start=$$(date +%s); $(GATE_SIM) $(SCAN_DIR)/files.f +incdir+$(1) $(2) tb/scan/scan_shift_tb.sv \
+	    --top scan_shift_tb > $(1)/scan_shift.log 2>&1; status=$$?; \
+	    echo "scan shift simulation $$(( $$(date +%s) - start )) s, exit $$status" > $(1)/scan_shift.status; \
+	    grep -E '^(chain|SCAN SHIFT)' $(1)/scan_shift.log; cat $(1)/scan_shift.status
+endef
+
+scan-shift: scan-copy $(SCAN_DIR)/files.f
+	$(call scan_shift_run,$(SCAN_DIR)/shift,$(SCAN_DIR)/3_place.v)
+	grep -q 'exit 0$$' $(SCAN_DIR)/shift/scan_shift.status && grep -qx 'SCAN SHIFT PASS' $(SCAN_DIR)/shift/scan_shift.log
+
+# One register in the middle of a chain is bypassed, which shortens that chain by one. Only that chain may fail.
+test-scan-shift: scan-copy $(SCAN_DIR)/files.f
+	@mkdir -p $(SCAN_DIR)/broken
+	python3 scripts/scan_shift.py break-chain --netlist $(SCAN_DIR)/3_place.v --chains $(SCAN_DIR)/scan_chains.txt \
+	    --chain $(SCAN_BROKEN_CHAIN) --output $(SCAN_DIR)/broken/3_place.v
+	$(call scan_shift_run,$(SCAN_DIR)/broken,$(SCAN_DIR)/broken/3_place.v)
+	grep -q 'exit [1-9]' $(SCAN_DIR)/broken/scan_shift.status
+	grep -qx 'SCAN SHIFT FAIL' $(SCAN_DIR)/broken/scan_shift.log
+	grep -q '^chain $(SCAN_BROKEN_CHAIN) .* FAIL' $(SCAN_DIR)/broken/scan_shift.log
+	test $$(grep -c '^chain [0-9].* PASS' $(SCAN_DIR)/broken/scan_shift.log) -eq 7
+	@echo "test-scan-shift: the broken chain $(SCAN_BROKEN_CHAIN) failed as expected"
+
+# reset_x_run FOLDER NETLIST
+define reset_x_run
+	@mkdir -p $(1)
+	@start=$$(date +%s); $(GATE_SIM) $(SCAN_DIR)/files.f $(2) tb/scan/reset_x_tb.sv --top reset_x_tb \
+	    > $(1)/reset_x.log 2>&1; status=$$?; \
+	    echo "reset x simulation $$(( $$(date +%s) - start )) s, exit $$status" > $(1)/reset_x.status; \
+	    grep -E '^(reset asserted|[a-z_]+ +(clean|X first)|RESET X)' $(1)/reset_x.log; cat $(1)/reset_x.status
+endef
+
+reset-x: scan-copy $(SCAN_DIR)/files.f
+	$(call reset_x_run,$(SCAN_DIR)/reset,$(SCAN_DIR)/3_place.v)
+	grep -q 'exit 0$$' $(SCAN_DIR)/reset/reset_x.status && grep -qx 'RESET X PASS' $(SCAN_DIR)/reset/reset_x.log
+
+# The register behind RESET_X_PORT loses its reset, so that port must be reported X, and clean on the netlist as placed.
+test-reset-x: scan-copy $(SCAN_DIR)/files.f
+	$(call reset_x_run,$(SCAN_DIR)/reset,$(SCAN_DIR)/3_place.v)
+	grep -qx '$(RESET_X_PORT) clean' $(SCAN_DIR)/reset/reset_x.log
+	@mkdir -p $(SCAN_DIR)/unreset
+	python3 scripts/scan_shift.py untie-reset --netlist $(SCAN_DIR)/3_place.v --port $(RESET_X_PORT) \
+	    --output $(SCAN_DIR)/unreset/3_place.v
+	$(call reset_x_run,$(SCAN_DIR)/unreset,$(SCAN_DIR)/unreset/3_place.v)
+	grep -q 'exit [1-9]' $(SCAN_DIR)/unreset/reset_x.status
+	grep -qx 'RESET X FAIL' $(SCAN_DIR)/unreset/reset_x.log
+	grep -q '^$(RESET_X_PORT) X first' $(SCAN_DIR)/unreset/reset_x.log
+	@echo "test-reset-x: $(RESET_X_PORT) was reported X as expected"

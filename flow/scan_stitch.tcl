@@ -129,6 +129,12 @@ proc drop_dead_driver {net} {
     }
 }
 
+set scan_out_gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {$scan_out_gate_master eq "NULL" || $scan_mode_net eq "NULL"} {
+    error "scan output gate: no sg13g2_and2_1 master or no scan_mode net"
+}
+
 set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file "# chain domain length: registers from scan_in to scan_out, written by the placement flow"
 set index 0
@@ -151,7 +157,15 @@ foreach entry $chains {
     set old_net [$out_port getNet]
     $out_port disconnect
     drop_dead_driver $old_net
-    $out_port connect $previous
+
+    # The last register of a chain may have no reset, so the port is gated with scan_mode and stays low
+    # in functional mode instead of showing that register's start-up value.
+    set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm X] connect $gated
+    $out_port connect $gated
     puts $chain_file "chain $index $domain [llength $chain]"
     foreach inst $chain {
         puts $chain_file "  [$inst getName]"

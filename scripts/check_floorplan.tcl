@@ -328,6 +328,20 @@ proc trace_clock {net} {
     return ""
 }
 
+# The scan outputs pass an AND gate with scan_mode, which lets the chain through in shift mode.
+proc scan_mode_gate {inst} {
+    if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set mode_net [[[ord::get_db_block] findBTerm scan_mode] getNet]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $mode_net} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc scan_loads {net} {
     set found {}
     set pending [list $net]
@@ -347,7 +361,8 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend found [list register $inst]
-            } elseif {[llength [$inst getITerms]] <= 4 && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            } elseif {[llength [$inst getITerms]] <= 4 && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+                      || [scan_mode_gate $inst]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
