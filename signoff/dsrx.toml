@@ -1,10 +1,14 @@
-include = "signoff/dsrx.limits.toml"
+include = ["signoff/dsrx.limits.toml", "signoff/dsrx_power.toml"]
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+netlist = "build/synth/dsrx.v"
+
 [files]
-synth = "build/synth/dsrx.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$netlist"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
