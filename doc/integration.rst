@@ -74,3 +74,17 @@ forwarded clock's pin for the OFDM and SC-QAM buses.
      - 14.6 ns both ways
    * - test ports in ``shift``
      - 40% of the scan period
+
+Power
+-----
+
+The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um per
+net, over the whole L. Horizontal Metal5 straps join them to the Metal1 rails, and each SRAM has
+its own Metal5 straps over its supply bands.
+
+The static IR drop is judged with the block fed where an assumed chip TopMetal2 mesh crosses
+the block's TopMetal1 straps: horizontal TopMetal2 straps for each of VDD and VSS every
+151.2 um, VSS half a pitch from VDD, with a feed point at every crossing of a strap of the same
+net. ``scripts/power_sources.py`` writes these points from the final layout. The block's drop
+under this feed is held to the specification's 2.5% per rail. The chip's own drop, from its
+bumps to the TopMetal2 mesh, comes on top of it and is the chip's to budget.
