@@ -28,3 +28,8 @@ set_input_delay {*}$scan_clock -max 16.0 $inputs
 set_input_delay {*}$scan_clock -min 0.0 $inputs
 set_output_delay {*}$scan_clock -max 16.0 [all_outputs]
 set_output_delay {*}$scan_clock -min 0.0 [all_outputs]
+
+# FORWARDED CLOCK PORTS
+# In shift mode ofdm_clk and scq_clk carry scan_clk to the neighbours, which shift on their own scan clock
+# and take no data from these ports, so the paths to them are not timed as data.
+set_false_path -to [get_ports {ofdm_clk scq_clk}]

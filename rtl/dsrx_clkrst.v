@@ -44,12 +44,13 @@ module dsrx_clkrst (
     // DIVIDER STOP CONTROL
     // Only run_meta is cleared asynchronously. The later flops have no reset because an
     // asynchronous stop would reach the divider flops at an arbitrary time and could cut a
-    // clock pulse short.
+    // clock pulse short. These flops sit on the core tree, after the matched delay, so that
+    // only the two divider flops hang on the tree root.
     reg       run_meta;
     reg       run_sync;
     reg [1:0] run_history;
 
-    always @(posedge clk_core_root or negedge core_reset_n) begin
+    always @(posedge clk_core or negedge core_reset_n) begin
         if (!core_reset_n) begin
             run_meta <= 1'b0;
         end else begin
@@ -57,7 +58,7 @@ module dsrx_clkrst (
         end
     end
 
-    always @(posedge clk_core_root) begin
+    always @(posedge clk_core) begin
         run_sync <= run_meta;
         run_history <= {run_history[0], run_sync};
     end
