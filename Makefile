@@ -145,7 +145,8 @@ endef
 
 $(eval $(call backend_inputs,4_1_cts,$(BACKEND_LIBRARY) tools/tools.mk flow/cts.tcl $(FLOW_DIR)/3_place.odb))
 $(eval $(call backend_inputs,4_cts,$(BACKEND_LIBRARY) flow/cts_repair.tcl $(FLOW_DIR)/4_1_cts.odb))
-$(eval $(call backend_inputs,5_1_grt,$(BACKEND_LIBRARY) flow/global_route.tcl $(FLOW_DIR)/4_cts.odb))
+$(eval $(call backend_inputs,4_2_shift,$(BACKEND_LIBRARY) $(SDC_SHIFT) flow/shift_hold.tcl $(FLOW_DIR)/4_cts.odb))
+$(eval $(call backend_inputs,5_1_grt,$(BACKEND_LIBRARY) flow/global_route.tcl $(FLOW_DIR)/4_2_shift.odb))
 $(eval $(call backend_inputs,5_route,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/route.tcl $(FLOW_DIR)/5_1_grt.odb))
 $(eval $(call backend_inputs,6_final,$(BACKEND_LIBRARY) flow/finish.tcl $(FLOW_DIR)/5_route.odb))
 
@@ -153,6 +154,8 @@ $(FLOW_DIR)/4_1_cts.stamp: $(FLOW_DIR)/4_1_cts.inputs
 	$(call backend_stage,cts,4_1_cts)
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/4_cts.inputs
 	$(call backend_stage,cts_repair,4_cts)
+$(FLOW_DIR)/4_2_shift.stamp: $(FLOW_DIR)/4_2_shift.inputs
+	$(call backend_stage,shift_hold,4_2_shift)
 $(FLOW_DIR)/5_1_grt.stamp: $(FLOW_DIR)/5_1_grt.inputs
 	$(call backend_stage,global_route,5_1_grt)
 $(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_route.inputs
@@ -162,6 +165,7 @@ $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_final.inputs
 
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/4_1_cts.stamp ;
 $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.stamp ;
+$(FLOW_DIR)/4_2_shift.odb: $(FLOW_DIR)/4_2_shift.stamp ;
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.stamp ;
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp ;
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.stamp ;

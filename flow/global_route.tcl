@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-open_stage $build_dir/4_cts.odb
+open_stage $build_dir/4_2_shift.odb
 
 # TRACKS
 

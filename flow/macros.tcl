@@ -67,7 +67,9 @@ if {$rdesc_x + $rdesc_width + $macro_halo > $notch_x0 + 1e-6} {
 
 # SESSION TABLE
 lassign [macro_size session] session_width session_height
-put_macro session $west_x [snap_down [expr {$rstate_y - 2 * $macro_halo - $session_height}] $macro_y_step] R0
+# The state SRAM's pins face south, so rows are left between the two halos for its capture registers.
+put_macro session $west_x \
+    [snap_down [expr {$rstate_y - 2 * $macro_halo - $rstate_capture_rows - $session_height}] $macro_y_step] R0
 
 # LINK MEMORY
 # Centred over the band between the bank columns with its top at the junction of the legs, pins south to the queue.

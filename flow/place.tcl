@@ -2,6 +2,13 @@ set stage_faults {}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
+# PORTS AND TIES
+# Every switching port gets its own buffer, and every tied input (the SRAM masks and delay pins) its own tie
+# cell, so that one tie cell does not drive a long net across a macro.
+buffer_ports -inputs -outputs
+repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
+
 # GLOBAL PLACEMENT
 set timing_option [expr {$place_timing_driven ? "-timing_driven" : ""}]
 global_placement -density $place_density {*}$timing_option
@@ -18,6 +25,9 @@ repair_design
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
+
+# Cells added since the grid (scan output gates, port buffers, ties, repair buffers) join the supply nets.
+global_connect
 
 # CONSTRAINT CHECKS
 # A finding here fails the stage, after the database and reports are written.

@@ -104,7 +104,7 @@ foreach domain [lsort [dict keys $domains]] {
 
 # STITCH
 proc drop_dead_driver {net} {
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    while {$net ne "" && $net ne "NULL" && [llength [$net getBTerms]] == 0} {
         set loads 0
         set driver ""
         foreach iterm [$net getITerms] {

@@ -40,6 +40,7 @@ set north_row_fraction 0.60     ;# share of the width left to the north-west leg
 
 # MACROS
 set macro_halo 40.0
+set rstate_capture_rows 40.0    ;# um of rows between u_rstate and u_session for the state capture registers
 set bank_channel_rows 8         ;# rows for the capture registers between the lower banks of a column
 set macro_grid 0.005
 set macro_x_step 0.48
@@ -102,6 +103,7 @@ set synchronizer_patterns {*u_clkrst?* *sync?*}
 # PLACEMENT
 set place_density 0.60
 set place_setup_margin 0.0       ;# ns kept at placement repair
+set tie_separation 2.0          ;# um between a tie cell and its load
 set place_timing_driven 1
 set report_path_count 10
 
@@ -132,6 +134,8 @@ set setup_slack_margin 0.05
 set route_setup_slack_margin 0.20   ;# kept for the step from global-route estimates to extracted wires
 set hold_slack_margin 0.10      ;# hold into the SRAM inputs needs it
 set hold_buffer_percent 20
+set shift_sdc_file constraints/dsrx_shift.sdc
+set shift_hold_margin 0.05     ;# ns kept on shift-mode hold
 set backend_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_fill_* sg13g2_decap_*}
 
 # GLOBAL ROUTE
