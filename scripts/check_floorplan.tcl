@@ -195,6 +195,8 @@ set sides {
     south {scq_*}
     notch {ofdm_*}
 }
+# The notch pins end slightly inside the die, so that no wire reaches past the notch edge.
+set notch_pin_inset [expr {round(1.0 * [$block getDefUnits])}]
 set pin_counts [dict create west 0 south 0 notch 0]
 set routing_layers {}
 set low_layer [$tech findLayer [lindex [split $signal_layers -] 0]]
@@ -230,8 +232,10 @@ foreach bterm [$block getBTerms] {
             set on_side [switch $side {
                 west {expr {[$box xMin] == [$die xMin]}}
                 south {expr {[$box yMin] == [$die yMin]}}
-                notch {expr {([$box xMax] == $notch_x && [$box yMin] >= $notch_y) \
-                    || ([$box yMax] == $notch_y && [$box xMin] >= $notch_x)}}
+                notch {expr {([$box xMax] <= $notch_x && [$box xMax] >= $notch_x - $notch_pin_inset \
+                        && [$box yMin] >= $notch_y) \
+                    || ([$box yMax] <= $notch_y && [$box yMax] >= $notch_y - $notch_pin_inset \
+                        && [$box xMin] >= $notch_x)}}
             }]
             if {!$on_side} {
                 fault "pin $name is not on the $side edge"
@@ -333,11 +337,31 @@ proc scan_mode_gate {inst} {
     if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
         return 0
     }
-    set mode_net [[[ord::get_db_block] findBTerm scan_mode] getNet]
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] eq $mode_net} {
+        if {[$iterm isInputSignal] && [from_scan_mode [$iterm getNet]]} {
             return 1
         }
+    }
+    return 0
+}
+
+# True if the net is the scan_mode port's net or is driven from it through buffers and inverter pairs.
+proc from_scan_mode {net} {
+    set mode_net [[[ord::get_db_block] findBTerm scan_mode] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        if {$net eq $mode_net} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
     }
     return 0
 }
