@@ -72,6 +72,24 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 1 track (estimate)
      -
      - 54.2% of the L core, die 2,693 x 2,431 um
+   * - route-01 (snap1)
+     - e33938a
+     - GDS, partial sign-off
+     - +0.22 slow (flow), shift hold -0.83 (sign-off)
+     - 0 func
+     - +0.10 fast (flow)
+     - 0
+     - 0 router
+     - 54.2%
+   * - route-02 (snap2)
+     - 7eaca06 + check fixes
+     - GDS, whole sign-off
+     - +0.285 (flow, extracted)
+     - 0
+     - +0.08 fast (flow)
+     - 0
+     - 0 router
+     - 55.0%, die 2,694 x 2,434 um
 
 Records
 -------
@@ -80,3 +98,4 @@ Records
   by unit and the channel count.
 - `place-01 <place-01.rst>`_: first placements of the whole design on the L floorplan
   (place-01 to place-03).
+- `route-01 <route-01.rst>`_: first route to GDS and the first sign-off checks on it.
