@@ -43,8 +43,8 @@ First review
        32,767 packets.
      - A packet ahead of the window moves the head. Resynchronization after ``RESYNC`` late
        packets and on every session write. Per-channel timeout.
-     - Message model of the reorder protocol. Bench run ``reorder`` (20-packet loss burst,
-       restart at 0, wrap through 65535).
+     - Message model of the reorder protocol. Bench run ``reorder``, case DR-03 (20-packet
+       loss burst, restart at 0, wrap through 65535).
    * - DR-04
      - medium
      - A weighted read/write split costs ingress beats whenever reads take a share of the
@@ -65,7 +65,8 @@ First review
        scan's write-back overwrites the header's update, stranding a packet and its cells.
      - Headers, scan and configuration share one state pipeline with channel compare and
        forwarding of the newest result into the update stage.
-     - Pipeline model. Reorder unit test of back-to-back headers meeting a timer expiry.
+     - Pipeline model. Reorder unit test of back-to-back headers meeting a timer expiry. Bench
+       run ``admission``, case DR-06.
    * - DR-07
      - high
      - ``rst_d4_n`` in the middle of a TS packet leaves the core queue mid-packet, so the channel
@@ -88,8 +89,8 @@ First review
        sub-nanosecond pulse down both trees and out on the forwarded clocks.
      - Dividers without asynchronous reset, stopped at the end of a whole ``clk_d4`` period and
        restarted on a coincident edge.
-     - Bench run ``clock_phase``: core reset at every divider phase, pulse widths and phase
-       checked at the ports.
+     - Bench run ``phase``, case DR-09: core reset at every divider phase, pulse widths and
+       phase checked at the ports.
    * - DR-10
      - high
      - A multicycle of 2 on a ``clk_d2`` boundary register loaded after a coincident edge would
@@ -140,37 +141,39 @@ Second review
        never freed, so four jumps used up a channel's quota.
      - Held packets that leave the window are sent in sequence order; only empty slots are
        declared lost.
-     - Message model. Bench run ``review`` case 1 (head 100 missing, 103 held, 120 arrives).
+     - Message model. Bench run ``reorder``, case review-1 (head 100 missing, 103 held, 120
+       arrives).
    * - SR-2
      - high
      - A new packet could overwrite a slot descriptor not yet read out, so one packet was sent
        twice and another leaked.
      - Descriptor writes and slot reads pass through one ordered queue.
-     - Message model. Bench run ``review`` case 2 (head 0 missing, 1 to 15 held, 0 then 31).
+     - Message model. Bench run ``reorder``, case review-2 (head 0 missing, 1 to 15 held, 0 then
+       31).
    * - SR-3
      - high
      - A packet was committed at its header, so a truncated frame sent stale cells or took in
        the next packet.
      - Handover waits for the stored report, and a truncated packet is freed without being
        sent.
-     - Bench run ``review`` case 3 (1,400 bytes stated, 200 sent).
+     - Bench run ``parser``, case review-3 (1,400 bytes stated, 200 sent).
    * - SR-4
      - medium
      - A channel at its quota dropped the late packet its window waited for, even with the
        buffer mostly free.
      - Quotas are guaranteed minimums, and cells beyond every channel's unclaimed guarantee are
        shared.
-     - Bench run ``review`` case 4.
+     - Bench run ``admission``, case review-4.
    * - SR-5
      - high
      - An asynchronous clear of a divided-domain boundary register reached the running core
        domain at an arbitrary time.
      - ``rst_d2_n`` and ``rst_d4_n`` are synchronized on both edges and applied synchronously.
-     - Bench run ``review`` case 5, reset runs, crossing check.
+     - Bench runs ``reset_d4`` and ``reset_d2``, case review-5. Sign-off crossing check.
    * - SR-6
      - medium
      - Configuration reads with ``rsp_tready`` low had no defined outcome once the reply buffer
        was full.
      - A 16-word reply buffer, reads refused and counted when their reply does not fit, a tag
        in every reply.
-     - Bench run ``review`` case 6.
+     - Bench run ``config``, case review-6.
