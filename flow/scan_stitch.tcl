@@ -130,9 +130,10 @@ proc drop_dead_driver {net} {
 }
 
 set scan_out_gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_out_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
-if {$scan_out_gate_master eq "NULL" || $scan_mode_net eq "NULL"} {
-    error "scan output gate: no sg13g2_and2_1 master or no scan_mode net"
+if {$scan_out_gate_master eq "NULL" || $scan_out_buffer_master eq "NULL" || $scan_mode_net eq "NULL"} {
+    error "scan output gate: no sg13g2_and2_1 or sg13g2_buf_4 master, or no scan_mode net"
 }
 
 set chain_file [open $build_dir/scan_chains.txt w]
@@ -160,12 +161,17 @@ foreach entry $chains {
 
     # The last register of a chain may have no reset, so the port is gated with scan_mode and stays low
     # in functional mode instead of showing that register's start-up value.
+    # A buffer then drives the port, as at every other port.
     set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
     set gated [odb::dbNet_create $block "scan_out_gated_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_mode_net
     [$gate findITerm X] connect $gated
-    $out_port connect $gated
+    set buffer [odb::dbInst_create $block $scan_out_buffer_master "scan_out_buffer_$index"]
+    set driven [odb::dbNet_create $block "scan_out_port_$index"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $driven
+    $out_port connect $driven
     puts $chain_file "chain $index $domain [llength $chain]"
     foreach inst $chain {
         puts $chain_file "  [$inst getName]"
