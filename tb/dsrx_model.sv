@@ -1,0 +1,786 @@
+`timescale 1ns/1ps
+
+package dsrx_model_pkg;
+
+    // SIZES
+    localparam int NUM_CHANNELS = 32;
+    localparam int FIRST_OFDM = 30;
+    localparam int TOTAL_CELLS = 384;
+    localparam int WINDOW = 16;
+    localparam int SCAN_PERIOD = 256;                 // core cycles per timeout scan
+    localparam logic [31:0] CONFIG_SESSION = 32'hFFFF_FFFF;
+
+    // REGISTER MAP
+    localparam int REG_ID = 16'h0000;
+    localparam int REG_FREE = 16'h0001;
+    localparam int REG_RESYNC = 16'h0002;
+    localparam int REG_INSERT = 16'h0003;
+    localparam int REG_REFUSED = 16'h0004;
+    localparam int REG_UNKNOWN = 16'h0005;
+    localparam int REG_MALFORMED = 16'h0006;
+    localparam int REG_TRUNCATED = 16'h0007;
+    localparam int CH_QUOTA = 0;
+    localparam int CH_TIMEOUT = 1;
+    localparam int CH_TARGET = 2;
+    localparam int CH_RATE = 3;
+    localparam int CH_DROPS = 4;
+    localparam int CH_LOST = 5;
+    localparam int CH_UNDERFLOWS = 6;
+    localparam int CH_CELLS = 7;
+    localparam int CH_STATE = 8;
+    localparam int CH_DEPTH = 9;
+
+    // ADMISSION OUTCOMES
+    localparam int ADMIT_MUST = 0;
+    localparam int ADMIT_EITHER = 1;
+    localparam int ADMIT_NEVER = 2;
+
+    function automatic int channel_register(int channel, int r);
+        return 16'h1000 + 16 * channel + r;
+    endfunction
+
+    function automatic bit is_ofdm(int channel);
+        return channel >= FIRST_OFDM;
+    endfunction
+
+    // SESSION HASHES
+    function automatic logic [6:0] hash_way0(logic [31:0] s);
+        return s[6:0] ^ s[13:7] ^ s[20:14] ^ s[27:21] ^ {3'b000, s[31:28]};
+    endfunction
+
+    function automatic logic [6:0] hash_way1(logic [31:0] s);
+        logic [6:0] crc;
+        logic feedback;
+        crc = 7'd0;
+        for (int i = 31; i >= 0; i--) begin
+            feedback = crc[6] ^ s[i];
+            crc = {crc[5:0], 1'b0};
+            if (feedback)
+                crc = crc ^ 7'h09;
+        end
+        return crc;
+    endfunction
+
+    // PAYLOAD CONTENT
+    function automatic logic [7:0] pattern_byte(int unsigned uid, int unsigned index);
+        logic [31:0] x;
+        x = uid * 32'h9E37_79B9 + index * 32'h85EB_CA6B + 32'h1234_5678;
+        x = x ^ (x >> 15);
+        x = x * 32'h2C1B_3C6D;
+        x = x ^ (x >> 12);
+        return x[7:0];
+    endfunction
+
+    // Byte 1 stays in 0x40..0x46 so that no data TS carries the null PID 0x1FFF.
+    function automatic logic [7:0] ts_byte(int unsigned uid, int ts_index, int i);
+        case (i)
+            0: return 8'h47;
+            1: return 8'h40 | 8'(ts_index);
+            2: return uid[7:0];
+            3: return uid[15:8];
+            4: return uid[23:16];
+            default: return pattern_byte(uid, ts_index * 188 + i);
+        endcase
+    endfunction
+
+    function automatic logic [7:0] psp_byte(int unsigned uid, int i);
+        case (i)
+            0: return uid[7:0];
+            1: return uid[15:8];
+            2: return uid[23:16];
+            default: return pattern_byte(uid, i);
+        endcase
+    endfunction
+
+    function automatic logic [7:0] null_ts_byte(int i);
+        case (i)
+            0: return 8'h47;
+            1: return 8'h1F;
+            2: return 8'hFF;
+            3: return 8'h10;
+            default: return 8'hFF;
+        endcase
+    endfunction
+
+    // PACKET RECORD
+    class packet_record;
+        int unsigned uid;
+        int channel;
+        int seq;
+        bit mpt;
+        int length;                   // payload bytes
+        int ts_total;
+        int cells;
+        int admit;
+        bit may_lose;                 // slot may have been declared lost by a timeout
+        bit may_discard;              // may be discarded by a release reset
+        bit truncated;
+        int ts_sent;
+        longint vkey;                 // position in the channel's send order
+        longint arrival_cycle;
+
+        function new(int unsigned uid, int channel, int seq, bit mpt, int length);
+            this.uid = uid;
+            this.channel = channel;
+            this.seq = seq;
+            this.mpt = mpt;
+            this.length = length;
+            this.ts_total = mpt ? length / 188 : 1;
+            this.cells = mpt ? 3 * (length / 188) : (length + 63) / 64;
+            this.admit = ADMIT_MUST;
+            this.ts_sent = 0;
+        endfunction
+
+        function bit optional();
+            return admit != ADMIT_MUST || may_lose || may_discard;
+        endfunction
+    endclass
+
+    // CHANNEL STATE
+    class channel_model;
+        int index;
+        bit head_valid;
+        int head;
+        longint vhead;
+        longint vmax;
+        int slot_uid[WINDOW];
+        int slot_kind[WINDOW];        // 0 empty, 1 held, 2 held if admitted, 3 truncated
+        int late_count;
+        bit gap_active;
+        longint gap_early;
+        longint gap_late;
+        packet_record pending[$];
+
+        int quota;
+        int quota_low;
+        int quota_high;
+        int timeout;
+        int target;
+        int rate;
+
+        int drops_min;
+        int drops_max;
+        int lost_min;
+        int lost_max;
+        int sent_packets;
+        int sent_ts;
+        int null_ts;
+        int discarded;
+        bit inrate;
+        bit started;
+        int margin;
+
+        function new(int index);
+            this.index = index;
+            margin = is_ofdm(index) ? 24 : 6;
+            reset();
+        endfunction
+
+        function void reset();
+            head_valid = 0;
+            head = 0;
+            vhead = 0;
+            vmax = 0;
+            foreach (slot_uid[i]) begin
+                slot_uid[i] = -1;
+                slot_kind[i] = 0;
+            end
+            late_count = 0;
+            gap_active = 0;
+            pending.delete();
+            quota = 10;
+            quota_low = 10;
+            quota_high = 10;
+            timeout = 64;
+            target = is_ofdm(index) ? 64 : 2;
+            rate = 0;
+            drops_min = 0;
+            drops_max = 0;
+            lost_min = 0;
+            lost_max = 0;
+            sent_packets = 0;
+            sent_ts = 0;
+            null_ts = 0;
+            discarded = 0;
+            inrate = 0;
+            started = 0;
+        endfunction
+
+        function int cells_upper();
+            int total = 0;
+            foreach (pending[i])
+                if (!pending[i].truncated)
+                    total += pending[i].cells - 3 * (pending[i].mpt ? pending[i].ts_sent : 0);
+            return total;
+        endfunction
+
+        function int cells_lower();
+            int total = 0;
+            foreach (pending[i])
+                if (!pending[i].optional() && !pending[i].truncated)
+                    total += pending[i].cells - 3 * (pending[i].mpt ? pending[i].ts_sent : 0);
+            total -= margin;
+            return total < 0 ? 0 : total;
+        endfunction
+
+        function void insert_sorted(packet_record p);
+            int position = pending.size();
+            for (int i = 0; i < pending.size(); i++)
+                if (pending[i].vkey > p.vkey) begin
+                    position = i;
+                    break;
+                end
+            pending.insert(position, p);
+        endfunction
+
+        function bit any_held();
+            foreach (slot_kind[i])
+                if (slot_kind[i] != 0)
+                    return 1;
+            return 0;
+        endfunction
+
+        function void advance();
+            while (slot_kind[head % WINDOW] != 0) begin
+                slot_kind[head % WINDOW] = 0;
+                slot_uid[head % WINDOW] = -1;
+                head = (head + 1) % 65536;
+                vhead++;
+            end
+        endfunction
+
+        function void track_gap(longint now);
+            bit gap;
+            gap = slot_kind[head % WINDOW] == 0 && any_held();
+            if (gap && !gap_active) begin
+                gap_early = now;
+                gap_late = now;
+            end
+            gap_active = gap;
+        endfunction
+
+        // Held maybe-slots may be empty in the design, so they widen the lost range.
+        function void declare_slot(int number);
+            int kind = slot_kind[number % WINDOW];
+            if (kind == 0) begin
+                lost_min++;
+                lost_max++;
+            end else if (kind == 2) begin
+                lost_max++;
+            end
+            slot_kind[number % WINDOW] = 0;
+            slot_uid[number % WINDOW] = -1;
+        endfunction
+
+        function int first_held();
+            for (int d = 0; d < WINDOW; d++)
+                if (slot_kind[(head + d) % WINDOW] != 0)
+                    return d;
+            return WINDOW;
+        endfunction
+
+        function void apply_timeout();
+            int first = first_held();
+            if (first == 0 || first == WINDOW)
+                return;
+            for (int d = 0; d < first; d++)
+                declare_slot((head + d) % 65536);
+            head = (head + first) % 65536;
+            vhead += first;
+            advance();
+        endfunction
+
+        function longint fire_early();
+            return gap_early + longint'(timeout - 1) * SCAN_PERIOD - 16;
+        endfunction
+
+        function longint fire_late();
+            return gap_late + longint'(timeout + 1) * SCAN_PERIOD + 64;
+        endfunction
+
+        // Apply every timeout that must have fired by now.
+        function void update_time(longint now);
+            longint early;
+            longint late;
+            while (gap_active && now > fire_late()) begin
+                early = fire_early();
+                late = fire_late();
+                apply_timeout();
+                gap_active = slot_kind[head % WINDOW] == 0 && any_held();
+                gap_early = early;
+                gap_late = late;
+            end
+        endfunction
+
+        function bit timeout_possible(longint now);
+            return gap_active && now >= fire_early();
+        endfunction
+
+        function void resync();
+            for (int d = 0; d < WINDOW; d++)
+                if (slot_kind[(head + d) % WINDOW] == 0 && any_held())
+                    lost_max++;
+            foreach (slot_kind[i]) begin
+                slot_kind[i] = 0;
+                slot_uid[i] = -1;
+            end
+            head_valid = 0;
+            late_count = 0;
+            gap_active = 0;
+        endfunction
+    endclass
+
+    // SESSION TABLE ENTRY
+    typedef struct {
+        bit valid;
+        logic [31:0] session;
+        int channel;
+    } table_entry_t;
+
+    // MODEL
+    class dsrx_model;
+        channel_model channels[NUM_CHANNELS];
+        table_entry_t way0[128];
+        table_entry_t way1[128];
+        packet_record by_uid[int unsigned];
+        int resync_count;
+        int unknown;
+        int malformed;
+        int truncated;
+        int failed_inserts;
+        int last_insert;
+        int errors;
+        int error_limit;
+        string context_name;
+
+        function new();
+            foreach (channels[c])
+                channels[c] = new(c);
+            error_limit = 30;
+            reset();
+        endfunction
+
+        function void reset();
+            foreach (channels[c])
+                channels[c].reset();
+            foreach (way0[i]) begin
+                way0[i].valid = 0;
+                way1[i].valid = 0;
+            end
+            by_uid.delete();
+            resync_count = 4;
+            unknown = 0;
+            malformed = 0;
+            truncated = 0;
+            failed_inserts = 0;
+            last_insert = 0;
+        endfunction
+
+        function void fail(string message);
+            errors++;
+            if (errors <= error_limit)
+                $error("SCOREBOARD %s", message);
+        endfunction
+
+        // SESSION TABLE
+        function int lookup(logic [31:0] session);
+            table_entry_t entry;
+            entry = way0[hash_way0(session)];
+            if (entry.valid && entry.session == session)
+                return entry.channel;
+            entry = way1[hash_way1(session)];
+            if (entry.valid && entry.session == session)
+                return entry.channel;
+            return -1;
+        endfunction
+
+        function int insert_result(logic [31:0] session);
+            table_entry_t entry;
+            entry = way0[hash_way0(session)];
+            if (!entry.valid || entry.session == session)
+                return 0;
+            entry = way1[hash_way1(session)];
+            if (!entry.valid || entry.session == session)
+                return 1;
+            return 2;
+        endfunction
+
+        function void remove_session(logic [31:0] session);
+            if (way0[hash_way0(session)].valid && way0[hash_way0(session)].session == session)
+                way0[hash_way0(session)].valid = 0;
+            if (way1[hash_way1(session)].valid && way1[hash_way1(session)].session == session)
+                way1[hash_way1(session)].valid = 0;
+        endfunction
+
+        function int insert(logic [31:0] session, int channel);
+            int result;
+            int old_channel;
+            if (channel >= NUM_CHANNELS) begin
+                last_insert = 3;
+                failed_inserts++;
+                return 3;
+            end
+            old_channel = lookup(session);
+            result = insert_result(session);
+            if (result == 2) begin
+                last_insert = 2;
+                failed_inserts++;
+                return 2;
+            end
+            remove_session(session);
+            if (result == 0)
+                way0[hash_way0(session)] = '{1'b1, session, channel};
+            else
+                way1[hash_way1(session)] = '{1'b1, session, channel};
+            last_insert = result;
+            channels[channel].resync();
+            if (old_channel >= 0 && old_channel != channel)
+                channels[old_channel].resync();
+            return result;
+        endfunction
+
+        function void delete_session(logic [31:0] session);
+            int old_channel;
+            old_channel = lookup(session);
+            remove_session(session);
+            if (old_channel >= 0)
+                channels[old_channel].resync();
+        endfunction
+
+        // ADMISSION BOUNDS
+        function int admission(int channel, int cells);
+            channel_model ch = channels[channel];
+            int upper[NUM_CHANNELS];
+            int lower[NUM_CHANNELS];
+            int free_low = TOTAL_CELLS;
+            int free_high = TOTAL_CELLS;
+            int claim_high = 0;
+            int claim_low = 0;
+            foreach (channels[c]) begin
+                upper[c] = channels[c].cells_upper();
+                lower[c] = channels[c].cells_lower();
+                free_low -= upper[c];
+                free_high -= lower[c];
+            end
+            foreach (channels[c])
+                if (c != channel) begin
+                    claim_high += channels[c].quota_high - lower[c] > 0 ? channels[c].quota_high - lower[c] : 0;
+                    claim_low += channels[c].quota_low - upper[c] > 0 ? channels[c].quota_low - upper[c] : 0;
+                end
+            if (upper[channel] <= ch.quota_low - cells || free_low - claim_high >= cells)
+                return ADMIT_MUST;
+            if (lower[channel] > ch.quota_high - cells && free_high - claim_low < cells)
+                return ADMIT_NEVER;
+            return ADMIT_EITHER;
+        endfunction
+
+        // ARRIVAL OF A DATA FRAME HEADER
+        // Returns the channel, or -1 when the frame leaves no packet.
+        function int arrival(packet_record p, logic [31:0] session, bit frame_malformed, longint now);
+            int channel;
+            channel_model ch;
+            int distance;
+            int new_head;
+            int kind;
+            if (frame_malformed) begin
+                malformed++;
+                p.admit = ADMIT_NEVER;
+                return -1;
+            end
+            channel = lookup(session);
+            if (channel < 0) begin
+                unknown++;
+                p.admit = ADMIT_NEVER;
+                return -1;
+            end
+            p.channel = channel;
+            p.arrival_cycle = now;
+            if (!is_ofdm(channel)) begin
+                p.mpt = 1;
+                if (p.length % 188 != 0 || p.length / 188 < 1 || p.length / 188 > 7) begin
+                    malformed++;
+                    p.admit = ADMIT_NEVER;
+                    return -1;
+                end
+                p.ts_total = p.length / 188;
+                p.cells = 3 * p.ts_total;
+            end else begin
+                p.mpt = 0;
+                p.ts_total = 1;
+                p.cells = (p.length + 63) / 64;
+            end
+            ch = channels[channel];
+            ch.update_time(now);
+
+            // Window placement
+            if (!ch.head_valid) begin
+                ch.head_valid = 1;
+                ch.head = p.seq;
+                ch.vhead = ch.vmax + WINDOW + 1;
+                ch.late_count = 0;
+            end
+            distance = (p.seq - ch.head + 65536) % 65536;
+            if (distance >= 32768) begin
+                ch.drops_min++;
+                ch.drops_max++;
+                ch.late_count++;
+                p.admit = ADMIT_NEVER;
+                if (ch.late_count >= (resync_count == 0 ? 1 : resync_count)) begin
+                    // The last late packet either becomes the head or is dropped, so both count.
+                    ch.drops_min--;
+                    for (int d = 0; d < WINDOW; d++)
+                        if (ch.slot_kind[(ch.head + d) % WINDOW] != 0) begin
+                            ch.slot_kind[(ch.head + d) % WINDOW] = 0;
+                            ch.slot_uid[(ch.head + d) % WINDOW] = -1;
+                        end
+                    ch.head = p.seq;
+                    ch.vhead = ch.vmax + WINDOW + 1;
+                    ch.late_count = 0;
+                    distance = 0;
+                    p.admit = ADMIT_EITHER;
+                    p.may_lose = 1;
+                    ch.lost_max += 1;
+                end else begin
+                    return -1;
+                end
+            end else begin
+                ch.late_count = 0;
+            end
+            // A jump wider than the window leaves at most its 16 slots, however LOST counts the rest.
+            if (distance >= WINDOW) begin
+                new_head = (p.seq - (WINDOW - 1) + 65536) % 65536;
+                for (int d = 0; d < distance - (WINDOW - 1) && d < WINDOW; d++)
+                    ch.declare_slot((ch.head + d) % 65536);
+                if (distance - (WINDOW - 1) > WINDOW)
+                    ch.lost_max += distance - (WINDOW - 1) - WINDOW;
+                ch.vhead += distance - (WINDOW - 1);
+                ch.head = new_head;
+                distance = WINDOW - 1;
+                ch.advance();
+                distance = (p.seq - ch.head + 65536) % 65536;
+            end
+
+            // Duplicate
+            if (ch.slot_kind[p.seq % WINDOW] != 0) begin
+                if (ch.slot_kind[p.seq % WINDOW] == 2)
+                    ch.drops_max++;
+                else begin
+                    ch.drops_min++;
+                    ch.drops_max++;
+                end
+                p.admit = ADMIT_NEVER;
+                ch.track_gap(now);
+                return -1;
+            end
+
+            // Admission
+            if (p.admit == ADMIT_MUST)
+                p.admit = admission(channel, p.cells);
+            if (ch.timeout_possible(now) && distance < ch.first_held()) begin
+                p.may_lose = 1;
+                ch.lost_max++;
+                ch.drops_max++;
+            end
+            if (p.admit == ADMIT_NEVER) begin
+                ch.drops_min++;
+                ch.drops_max++;
+                ch.track_gap(now);
+                return -1;
+            end
+            if (p.admit == ADMIT_EITHER && !p.may_lose)
+                ch.drops_max++;
+            kind = p.admit == ADMIT_MUST ? 1 : 2;
+            ch.slot_kind[p.seq % WINDOW] = kind;
+            ch.slot_uid[p.seq % WINDOW] = p.uid;
+            p.vkey = ch.vhead + distance;
+            if (p.vkey > ch.vmax)
+                ch.vmax = p.vkey;
+            ch.insert_sorted(p);
+            by_uid[p.uid] = p;
+            ch.advance();
+            ch.track_gap(now);
+            return channel;
+        endfunction
+
+        // A frame that ended before its stated length never leaves.
+        function void mark_truncated(packet_record p);
+            if (p.admit == ADMIT_NEVER)
+                return;
+            p.truncated = 1;
+            truncated++;
+            if (p.admit != ADMIT_MUST)
+                p.may_discard = 1;
+        endfunction
+
+        // RELEASE RESETS
+        function void release_reset(bit ofdm_domain);
+            foreach (channels[c])
+                if (is_ofdm(c) == ofdm_domain)
+                    foreach (channels[c].pending[i])
+                        channels[c].pending[i].may_discard = 1;
+        endfunction
+
+        // OUTPUT MATCHING
+        // Entries ahead of the matched one in send order must be optional.
+        function void retire_before(channel_model ch, int position, string where);
+            packet_record p;
+            for (int i = 0; i < position; i++) begin
+                p = ch.pending[0];
+                if (p.truncated) begin
+                    // never sent
+                end else if (p.ts_sent > 0 && !p.may_discard) begin
+                    fail($sformatf("%s channel %0d: packet seq %0d cut after %0d of %0d TS",
+                                   where, ch.index, p.seq, p.ts_sent, p.ts_total));
+                end else if (!p.optional()) begin
+                    if (position < ch.pending.size() + i)
+                        fail($sformatf("%s channel %0d: packet seq %0d (uid %0d) skipped, seq %0d came first",
+                                       where, ch.index, p.seq, p.uid, ch.pending[position - i].seq));
+                    else
+                        fail($sformatf("%s channel %0d: packet seq %0d (uid %0d) never sent",
+                                       where, ch.index, p.seq, p.uid));
+                end else if (p.may_discard && p.admit == ADMIT_MUST && !p.may_lose) begin
+                    ch.discarded++;
+                end
+                by_uid.delete(p.uid);
+                void'(ch.pending.pop_front());
+            end
+        endfunction
+
+        function int find_pending(channel_model ch, int unsigned uid);
+            foreach (ch.pending[i])
+                if (ch.pending[i].uid == uid)
+                    return i;
+            return -1;
+        endfunction
+
+        function void scq_ts(int channel, logic [7:0] bytes[188], longint now);
+            channel_model ch;
+            bit is_null = 1;
+            int unsigned uid;
+            int ts_index;
+            int position;
+            packet_record p;
+            int mismatches = 0;
+            if (channel >= FIRST_OFDM) begin
+                fail($sformatf("SC-QAM word on channel %0d", channel));
+                return;
+            end
+            ch = channels[channel];
+            for (int i = 0; i < 188; i++)
+                if (bytes[i] !== null_ts_byte(i))
+                    is_null = 0;
+            if (is_null) begin
+                ch.null_ts++;
+                return;
+            end
+            if (bytes[0] !== 8'h47 || bytes[1][7:3] !== 5'b01000) begin
+                fail($sformatf("SC-QAM channel %0d: TS neither null nor known data, bytes %02x %02x %02x %02x",
+                               channel, bytes[0], bytes[1], bytes[2], bytes[3]));
+                return;
+            end
+            uid = {8'h00, bytes[4], bytes[3], bytes[2]};
+            ts_index = bytes[1][2:0];
+            position = find_pending(ch, uid);
+            if (position < 0) begin
+                fail($sformatf("SC-QAM channel %0d: TS %0d of uid %0d not expected (sent twice, dropped or wrong channel)",
+                               channel, ts_index, uid));
+                return;
+            end
+            p = ch.pending[position];
+            if (p.ts_sent != ts_index) begin
+                // A packet cut by a release reset may restart only at its first TS.
+                if (!(p.may_discard && ts_index == 0)) begin
+                    fail($sformatf("SC-QAM channel %0d seq %0d: TS %0d sent where %0d was due",
+                                   channel, p.seq, ts_index, p.ts_sent));
+                    return;
+                end
+            end
+            retire_before(ch, position, "SC-QAM");
+            for (int i = 0; i < 188; i++)
+                if (bytes[i] !== ts_byte(uid, ts_index, i))
+                    mismatches++;
+            if (mismatches != 0)
+                fail($sformatf("SC-QAM channel %0d seq %0d TS %0d: %0d bytes differ", channel, p.seq, ts_index, mismatches));
+            if (p.ts_sent > 0 && ts_index == 0)
+                fail($sformatf("SC-QAM channel %0d seq %0d: packet sent again from its first TS", channel, p.seq));
+            p.ts_sent = ts_index + 1;
+            ch.sent_ts++;
+            ch.started = 1;
+            if (p.ts_sent == p.ts_total) begin
+                ch.sent_packets++;
+                by_uid.delete(p.uid);
+                void'(ch.pending.pop_front());
+            end
+        endfunction
+
+        function void ofdm_packet(int channel, logic [7:0] bytes[$], longint now);
+            channel_model ch = channels[channel];
+            int position = -1;
+            packet_record p;
+            bit same;
+            foreach (ch.pending[i]) begin
+                p = ch.pending[i];
+                if (p.truncated || p.length != bytes.size())
+                    continue;
+                same = 1;
+                for (int b = 0; b < bytes.size() && same; b++)
+                    if (bytes[b] !== psp_byte(p.uid, b))
+                        same = 0;
+                if (same) begin
+                    position = i;
+                    break;
+                end
+            end
+            if (position < 0) begin
+                fail($sformatf("OFDM channel %0d: packet of %0d bytes (first %02x %02x %02x) not expected",
+                               channel, bytes.size(), bytes.size() > 0 ? bytes[0] : 8'h00,
+                               bytes.size() > 1 ? bytes[1] : 8'h00, bytes.size() > 2 ? bytes[2] : 8'h00));
+                return;
+            end
+            retire_before(ch, position, "OFDM");
+            p = ch.pending.pop_front();
+            by_uid.delete(p.uid);
+            ch.sent_packets++;
+            ch.started = 1;
+        endfunction
+
+        // END OF A RUN
+        // Call once everything has drained; optional entries left are resolved as not sent.
+        function void finish(longint now);
+            foreach (channels[c]) begin
+                channels[c].update_time(now);
+                retire_before(channels[c], channels[c].pending.size(), "end of run");
+            end
+        endfunction
+
+        function int pending_count();
+            int total = 0;
+            foreach (channels[c])
+                total += channels[c].pending.size();
+            return total;
+        endfunction
+
+        function void report_pending(int limit);
+            int shown = 0;
+            foreach (channels[c])
+                foreach (channels[c].pending[i])
+                    if (shown < limit) begin
+                        packet_record p = channels[c].pending[i];
+                        $display("PENDING channel %0d seq %0d uid %0d admit %0d lose %0d discard %0d TS %0d/%0d head %0d",
+                                 c, p.seq, p.uid, p.admit, p.may_lose, p.may_discard, p.ts_sent, p.ts_total,
+                                 channels[c].head);
+                        shown++;
+                    end
+        endfunction
+
+        function int pending_required();
+            int total = 0;
+            foreach (channels[c])
+                foreach (channels[c].pending[i])
+                    if (!channels[c].pending[i].optional() && !channels[c].pending[i].truncated)
+                        total++;
+            return total;
+        endfunction
+    endclass
+
+endpackage
