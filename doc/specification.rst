@@ -68,7 +68,7 @@ Packet flow
 1. The parser checks the frame and emits one header record (session, sequence, payload length,
    payload type unknown yet) and then the payload, realigned so that payload byte 0 is in lane
    0. Payload words go into the payload FIFO of the buffer manager (32 words). The parser
-   emits at most one header in any 8 cycles, because the shortest accepted frame is 43 bytes.
+   emits at most one header in any 6 cycles, because the shortest accepted frame is 43 bytes.
 2. The lookup unit reads both ways of the session table and gives hit and channel, or marks
    the header as configuration. Every header, a miss or configuration too, goes on to the
    reorder unit in order.
@@ -93,16 +93,19 @@ Slot descriptor order
 ~~~~~~~~~~~~~~~~~~~~~
 
 Descriptor writes and slot reads go through one ordered queue in the reorder unit (16
-entries). At commit, a header pushes a write entry for its slot (the descriptor itself comes
-later from the cell writer) and then, if the update released slots, a release entry (channel,
-start slot, 16-bit mask of slots to read in order). The consumer takes one entry at a time. A
+entries). At commit, a header pushes, in this order, a release entry for the held packets that
+leave the window (channel, start slot, 16-bit mask of slots to read in order), a write entry
+for its own slot (the descriptor itself comes later from the cell writer), and a release entry
+for the contiguous run from the new head. The first release must come before the write,
+because a jump can put the new packet into the slot of a held packet that the same jump
+releases (the message model found this case). The consumer takes one entry at a time. A
 write entry waits at the head of the queue until the cell writer's report for that packet
 arrives (reports come in commit order). A release entry reads one masked slot per cycle and
 hands each descriptor over. A new packet's write can therefore never overtake the read of an
 older packet in the same slot, and no packet is handed over before its last word is stored.
-A full ordered queue at commit cannot occur (each header adds at most two entries, headers are
-8 cycles apart, and the consumer takes a write entry within a packet time and a release entry
-in at most 16 cycles). An assertion checks it.
+Each header adds at most three entries, headers are at least 6 cycles apart, and the consumer
+takes a write entry within a packet time and a release entry in at most 16 cycles. That the
+queue never fills is argued, not proved, and the unit bench watches for it.
 
 Channel-state pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
