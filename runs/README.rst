@@ -83,13 +83,22 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 54.2%
    * - route-02 (snap2)
      - 7eaca06 + check fixes
-     - GDS, whole sign-off
+     - GDS, partial sign-off
      - +0.285 (flow, extracted)
      - 0
      - +0.08 fast (flow)
      - 0
      - 0 router
      - 55.0%, die 2,694 x 2,434 um
+   * - route-03
+     - 81c1866
+     - GDS
+     - +0.168 (flow, extracted)
+     - 0
+     - +0.08 fast (flow)
+     - 0
+     - 0 router
+     - 55.0%
 
 Records
 -------
@@ -99,3 +108,7 @@ Records
 - `place-01 <place-01.rst>`_: first placements of the whole design on the L floorplan
   (place-01 to place-03).
 - `route-01 <route-01.rst>`_: first route to GDS and the first sign-off checks on it.
+- `signoff-01 <signoff-01.rst>`_: the sign-off command on route-02, every check but the function
+  group, power and IR.
+- `bench-01 <bench-01.rst>`_: the top-level bench on the integrated RTL.
+- `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-03 at both corners.
