@@ -16,7 +16,7 @@ NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: all synth sdc eqcheck clean-synth
 
-all: synth
+all: backend
 
 include tools/tools.mk
 
@@ -266,6 +266,18 @@ ci-early: place
 
 .PHONY: unit ci ci-function ci-eqcheck ci-early
 
+# SIGN-OFF
+# The whole sign-off of the final layout, after the project's own checks of scan shift, reset X and clock skew
+# on the final netlist. The whole run takes hours, mostly in the DRC deck.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x
+
+signoff: backend
+	$(MAKE) $(SIGNOFF_OWN_CHECKS) SCAN_NETLIST=$(FLOW_DIR)/6_final.v SCAN_DIR=build/scan_final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+.PHONY: signoff
+
 # MODELS
 # The Murphi models of the reorder protocol run outside CI.
 model:
@@ -274,8 +286,10 @@ model:
 .PHONY: model
 
 # SCAN SHIFT AND RESET X
-# Both benches run on a copy of the placed netlist, so a layout run that rewrites it does not disturb them.
+# Both benches run on a copy of the netlist, so a layout run that rewrites it does not disturb them. CI gives
+# them the placed netlist, and the sign-off target the final one.
 SCAN_DIR := build/scan
+SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
 SCAN_THREADS ?= 2
 SCAN_BROKEN_CHAIN ?= 3
 RESET_X_PORT ?= rsp_tvalid
@@ -284,8 +298,9 @@ RESET_X_PORT ?= rsp_tvalid
 
 scan-copy:
 	@mkdir -p $(SCAN_DIR)
-	test -s $(FLOW_DIR)/3_place.v && test -s $(FLOW_DIR)/scan_chains.txt
-	cp $(FLOW_DIR)/3_place.v $(FLOW_DIR)/scan_chains.txt $(SCAN_DIR)/
+	test -s $(SCAN_NETLIST) && test -s $(FLOW_DIR)/scan_chains.txt
+	cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
+	cp $(FLOW_DIR)/scan_chains.txt $(SCAN_DIR)/
 
 $(SCAN_DIR)/files.f: design.json
 	@mkdir -p $(@D)
@@ -306,15 +321,15 @@ define scan_shift_run
 endef
 
 scan-shift: scan-copy $(SCAN_DIR)/files.f
-	$(call scan_shift_run,$(SCAN_DIR)/shift,$(SCAN_DIR)/3_place.v)
+	$(call scan_shift_run,$(SCAN_DIR)/shift,$(SCAN_DIR)/netlist.v)
 	grep -q 'exit 0$$' $(SCAN_DIR)/shift/scan_shift.status && grep -qx 'SCAN SHIFT PASS' $(SCAN_DIR)/shift/scan_shift.log
 
 # One register in the middle of a chain is bypassed, which shortens that chain by one. Only that chain may fail.
 test-scan-shift: scan-copy $(SCAN_DIR)/files.f
 	@mkdir -p $(SCAN_DIR)/broken
-	python3 scripts/scan_shift.py break-chain --netlist $(SCAN_DIR)/3_place.v --chains $(SCAN_DIR)/scan_chains.txt \
-	    --chain $(SCAN_BROKEN_CHAIN) --output $(SCAN_DIR)/broken/3_place.v
-	$(call scan_shift_run,$(SCAN_DIR)/broken,$(SCAN_DIR)/broken/3_place.v)
+	python3 scripts/scan_shift.py break-chain --netlist $(SCAN_DIR)/netlist.v --chains $(SCAN_DIR)/scan_chains.txt \
+	    --chain $(SCAN_BROKEN_CHAIN) --output $(SCAN_DIR)/broken/netlist.v
+	$(call scan_shift_run,$(SCAN_DIR)/broken,$(SCAN_DIR)/broken/netlist.v)
 	grep -q 'exit [1-9]' $(SCAN_DIR)/broken/scan_shift.status
 	grep -qx 'SCAN SHIFT FAIL' $(SCAN_DIR)/broken/scan_shift.log
 	grep -q '^chain $(SCAN_BROKEN_CHAIN) .* FAIL' $(SCAN_DIR)/broken/scan_shift.log
@@ -331,17 +346,17 @@ define reset_x_run
 endef
 
 reset-x: scan-copy $(SCAN_DIR)/files.f
-	$(call reset_x_run,$(SCAN_DIR)/reset,$(SCAN_DIR)/3_place.v)
+	$(call reset_x_run,$(SCAN_DIR)/reset,$(SCAN_DIR)/netlist.v)
 	grep -q 'exit 0$$' $(SCAN_DIR)/reset/reset_x.status && grep -qx 'RESET X PASS' $(SCAN_DIR)/reset/reset_x.log
 
-# The register behind RESET_X_PORT loses its reset, so that port must be reported X, and clean on the netlist as placed.
+# The register behind RESET_X_PORT loses its reset, so that port must be reported X, and clean on the netlist as it is.
 test-reset-x: scan-copy $(SCAN_DIR)/files.f
-	$(call reset_x_run,$(SCAN_DIR)/reset,$(SCAN_DIR)/3_place.v)
+	$(call reset_x_run,$(SCAN_DIR)/reset,$(SCAN_DIR)/netlist.v)
 	grep -qx '$(RESET_X_PORT) clean' $(SCAN_DIR)/reset/reset_x.log
 	@mkdir -p $(SCAN_DIR)/unreset
-	python3 scripts/scan_shift.py untie-reset --netlist $(SCAN_DIR)/3_place.v --port $(RESET_X_PORT) \
-	    --output $(SCAN_DIR)/unreset/3_place.v
-	$(call reset_x_run,$(SCAN_DIR)/unreset,$(SCAN_DIR)/unreset/3_place.v)
+	python3 scripts/scan_shift.py untie-reset --netlist $(SCAN_DIR)/netlist.v --port $(RESET_X_PORT) \
+	    --output $(SCAN_DIR)/unreset/netlist.v
+	$(call reset_x_run,$(SCAN_DIR)/unreset,$(SCAN_DIR)/unreset/netlist.v)
 	grep -q 'exit [1-9]' $(SCAN_DIR)/unreset/reset_x.status
 	grep -qx 'RESET X FAIL' $(SCAN_DIR)/unreset/reset_x.log
 	grep -q '^$(RESET_X_PORT) X first' $(SCAN_DIR)/unreset/reset_x.log

@@ -54,3 +54,7 @@ reason = "divided-domain resets, synchronized on both edges in their own domain"
 # The layout was made with the kit's own technology and cell LEFs, whose via rules the DEF names.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# The extra rules run on one core for hours at this die size; a release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
