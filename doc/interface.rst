@@ -197,8 +197,13 @@ number, and bytes 0 and 1 are ignored. The payload follows it, at byte offset 42
 
 A frame whose ``tlast`` comes before the stated payload length is complete is truncated. It is
 counted in ``TRUNCATED``, it never reaches an output, and every cell reserved for it is
-returned. The ingress never stalls: ``s_axis_tready`` is high in every cycle outside reset
-and initialization, whatever the load.
+returned. A truncated frame keeps its sequence number, so its slot leaves the reorder window
+in order and is not declared lost. The ingress never stalls: ``s_axis_tready`` is high in every
+cycle outside reset and initialization, whatever the load.
+
+A ``s_axis_tkeep`` fault on a beat after the one that holds the sequence number is seen only
+once the header has been passed on. Such a frame is counted in ``MALFORMED`` and ends at that
+beat as a truncated frame, so it is also counted in ``TRUNCATED`` and keeps its sequence number.
 
 Session IDs
 -----------
