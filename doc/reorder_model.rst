@@ -25,11 +25,13 @@ Every step of the unit is one atomic rule, and every rule may fire in any order:
      - any sequence on either channel: first packet, in window, duplicate, late, late with
        resynchronization, ahead, far ahead. Admission needs a free cell. The commit pushes the
        release of packets that leave the window, the write entry, then the release of the run
-       from the new head.
+       from the new head. When that run is the new packet alone, the write entry is marked to
+       send it instead, and no release entry is pushed.
    * - stored report
      - the cell writer reports the oldest stored packet, whole or truncated
    * - descriptor write
-     - the write entry at the head of the ordered queue writes its report to the slot
+     - the write entry at the head of the ordered queue writes its report to the slot. A
+       marked entry then stays at the head as a release of its own slot.
    * - slot read
      - a release entry reads one masked slot and hands the descriptor over
    * - cell free
@@ -102,7 +104,7 @@ Sizes and results
 The message model was cut down until it finished within five minutes. At 3 cells and 6 queue
 entries it was still running after 300 s with 27 million states. The figures below are from
 the last run of ``make -C model all counterexamples`` at 4 threads on the project build machine
-(3 min 45 s for all seven checks).
+(5 min 35 s for all seven checks, compiles included).
 
 .. list-table::
    :header-rows: 1
@@ -114,19 +116,19 @@ the last run of ``make -C model all counterexamples`` at 4 threads on the projec
      - time
    * - message
      - 2 channels, 4 slots, 16 sequences, 2 cells, queue of 5, TIMEOUT 2, RESYNC 2
-     - 1,326,884
-     - 29,622,944
-     - 103 s
+     - 2,066,074
+     - 53,554,464
+     - 183 s
    * - message, drain proof
      - as above with 2 slots and 8 sequences, liveness on
-     - 91,580
-     - 1,362,880
-     - 11 s
+     - 196,020
+     - 3,397,360
+     - 28 s
    * - pipeline
      - 2 channels, 4 versions, any arrival pattern
      - 751,248
      - 20,283,696
-     - 70 s
+     - 74 s
 
 Every channel of the message model is turned after each rule so that its head is 0. All checks
 depend on sequence differences only, so this loses no behaviour and divides the state count by
@@ -141,7 +143,16 @@ What the models leave out
   without bound. The unit test covers that case.
 - The queue limits are assumed, not checked. A header fires only with 3 free entries in the
   ordered queue, a scan or resync with 1. The specification bounds the queue by header spacing,
-  which the message model has no clock for.
+  which the message model has no clock for. The bound also depends on how fast the queue unit
+  takes handovers, which neither model has. That bound did not hold. In the admission run of
+  the top-level testbench (case DR-06) a 16-slot release held the queue for 57 cycles while
+  in-order headers 6 cycles apart pushed two entries each, and the queue overflowed. The cycle
+  model could only show this with header spacing, release lengths and a handover rate added,
+  which makes it a new model, so it was not changed. The unit test runs that case with one
+  handover in 4 cycles.
+- Neither model has the queue unit or the release units. The request FIFO of the queue unit
+  held fewer requests than a release unit keeps outstanding, which the same testbench case
+  found.
 - The drain proof runs on the 2-slot window only. rumur's liveness pass on the 4-slot model
   had proved 40% of 1.3 million states after 300 s.
 - The pipeline model has no lookup results other than hits. They take no SRAM cycle and only

@@ -98,14 +98,22 @@ leave the window (channel, start slot, 16-bit mask of slots to read in order), a
 for its own slot (the descriptor itself comes later from the cell writer), and a release entry
 for the contiguous run from the new head. The first release must come before the write,
 because a jump can put the new packet into the slot of a held packet that the same jump
-releases (the message model found this case). The consumer takes one entry at a time. A
-write entry waits at the head of the queue until the cell writer's report for that packet
-arrives (reports come in commit order). A release entry reads one masked slot per cycle and
-hands each descriptor over. A new packet's write can therefore never overtake the read of an
-older packet in the same slot, and no packet is handed over before its last word is stored.
-Each header adds at most three entries, headers are at least 6 cycles apart, and the consumer
-takes a write entry within a packet time and a release entry in at most 16 cycles. That the
-queue never fills is argued, not proved, and the unit bench watches for it.
+releases (the message model found this case). When the run from the new head is the new packet
+alone, no second release is pushed: the write entry carries a send bit, and after the descriptor
+is written the consumer reads that slot back as a one-slot release. An in-order header therefore
+takes one entry. The consumer takes one entry at a time. A write entry waits at the head of the
+queue until the cell writer's report for that packet arrives (reports come in commit order). A
+release entry reads one masked slot per handover, and the queue unit takes a handover every 2 to
+15 cycles, so a 16-slot release can hold the queue for about 60 cycles (57 were seen in the
+admission run of the top-level testbench). A new packet's write can therefore never overtake the
+read of an older packet in the same slot, and no packet is handed over before its last word is
+stored. With headers at least 6 cycles apart and one entry for each in-order header, 16 entries
+cover a release that blocks the queue for about 96 cycles. That the queue never fills is argued,
+not proved. The queue has no full guard, and two long releases back to back (channels 30 and 31
+timing out together, for example) are not covered by any test.
+
+The queue unit's request FIFOs hold 9 requests in each engine, more than either release unit
+keeps outstanding (8 for OFDM, 6 for SC-QAM), because requests have no ready signal.
 
 Channel-state pipeline
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -48,6 +48,7 @@ type
     channel: channel_t;
     start: sequence_t;           -- write: the packet sequence, release: the first sequence of the mask
     mask: mask_t;
+    send: boolean;               -- write: the entry goes on as a release of its own slot
   end;
 
 var
@@ -92,6 +93,7 @@ begin
     queue[queue_count].channel := c;
     queue[queue_count].start := start;
     queue[queue_count].mask := m;
+    queue[queue_count].send := false;
     queue_count := queue_count + 1;
   endif;
 end;
@@ -103,7 +105,15 @@ begin
   queue[queue_count].channel := c;
   queue[queue_count].start := s;
   undefine queue[queue_count].mask;
+  queue[queue_count].send := false;
   queue_count := queue_count + 1;
+end;
+
+-- A packet that lands on the head with nothing held behind it is sent by its own write entry, so
+-- that an in-order header takes one queue entry.
+function alone(m: mask_t): boolean;
+begin
+  return m[0] & !(exists i: offset_t do i > 0 & m[i] endexists);
 end;
 
 procedure pop_queue();
@@ -354,7 +364,11 @@ begin
   endif;
   if !late_drop then
     advance(c, mask_b, start_b);
-    push_release(c, start_b, mask_b);
+    if admit & !WRITE_FIRST & start_b = s & alone(mask_b) then
+      queue[queue_count-1].send := true;
+    else
+      push_release(c, start_b, mask_b);
+    endif;
   endif;
 
   if state[c].head != old_head | !any_held(c) then
@@ -463,7 +477,14 @@ begin
   endfor;
   undefine report[QUEUE-1];
   report_count := report_count - 1;
-  pop_queue();
+  if queue[0].send then
+    queue[0].kind := RELEASE;
+    clear_mask(queue[0].mask);
+    queue[0].mask[0] := true;
+    queue[0].send := false;
+  else
+    pop_queue();
+  endif;
 end;
 
 -- SLOT READ AND HANDOVER

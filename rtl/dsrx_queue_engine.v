@@ -129,11 +129,14 @@ module dsrx_queue_engine #(
     wire [5:0] pending;
     wire       pending_pop;
     wire       pending_full;
-    wire [3:0] pending_level;
+    wire [4:0] pending_level;
 
+    // Requests have no ready, so the FIFO holds every request that a release unit may have
+    // outstanding (8 OFDM, 6 SC-QAM). The engine can leave them waiting for a link while it
+    // takes a run of handovers.
     dsrx_word_fifo #(
         .WIDTH        (6),
-        .ADDRESS_BITS (2)
+        .ADDRESS_BITS (3)
     ) u_requests (
         .clk       (clk),
         .reset_n   (reset_n),

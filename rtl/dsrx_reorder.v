@@ -637,9 +637,13 @@ module dsrx_reorder #(
     // A commit pushes up to three entries in this order: release of the packets that leave the
     // window, write of the new packet, release of the run from the new head. The new packet can
     // take the slot of a packet in the first release (sequence S - 16), so the write must wait.
-    // Entry: {kind, filled, channel[4:0], slot[3:0], payload[29:0]}. A release entry keeps its
-    // start slot in slot and its mask in payload[15:0], a write entry its descriptor in payload.
-    reg  [40:0] order_entry [0:15];
+    // Entry: {send, kind, filled, channel[4:0], slot[3:0], payload[29:0]}. A release entry keeps
+    // its start slot in slot and its mask in payload[15:0], a write entry its descriptor in payload.
+    // A packet that lands on the head with nothing held behind it gets send set in its write
+    // entry, and the write then reads its own slot back as a one-slot release. In-order headers
+    // take one entry each that way, because a long release can hold the queue for several times
+    // 16 cycles while the queue unit takes its handovers.
+    reg  [41:0] order_entry [0:15];
     reg  [3:0]  order_read;
     reg  [3:0]  order_write;
     reg  [4:0]  order_count;
@@ -649,11 +653,15 @@ module dsrx_reorder #(
 
     wire [3:0]  push_write_at   = order_write + {3'd0, s4_push_release};
     wire [3:0]  push_advance_at = push_write_at + {3'd0, s4_push_write};
-    wire [1:0]  push_count      = {1'b0, s4_push_release} + {1'b0, s4_push_write} + {1'b0, s4_push_advance};
+    wire        push_send       = s4_push_write && s4_push_advance && (s4_advance_start == s4_slot) &&
+                                  (s4_advance_mask == 16'h0001);
+    wire        push_advance    = s4_push_advance && !push_send;
+    wire [1:0]  push_count      = {1'b0, s4_push_release} + {1'b0, s4_push_write} + {1'b0, push_advance};
     wire [3:0]  fill_at         = fill_index[fill_read];
     wire [29:0] stored_word     = {stored_truncated, stored_length, stored_last, stored_first};
 
-    wire [40:0] order_head      = order_entry[order_read];
+    wire [41:0] order_head      = order_entry[order_read];
+    wire        head_send       = order_head[41];
     wire        head_release    = order_head[40];
     wire        head_filled     = order_head[39];
     reg         consume_active;
@@ -667,19 +675,19 @@ module dsrx_reorder #(
             fill_read <= 4'd0;
             fill_write <= 4'd0;
             for (order_index = 0; order_index < 16; order_index = order_index + 1) begin
-                order_entry[order_index] <= 41'd0;
+                order_entry[order_index] <= 42'd0;
                 fill_index[order_index] <= 4'd0;
             end
         end else begin
             for (order_index = 0; order_index < 16; order_index = order_index + 1) begin
                 if (s4_push_release && order_write == order_index[3:0])
-                    order_entry[order_index] <= {ORDER_RELEASE, 1'b0, s4_channel, s4_release_start, 14'd0, s4_release_mask};
+                    order_entry[order_index] <= {1'b0, ORDER_RELEASE, 1'b0, s4_channel, s4_release_start, 14'd0, s4_release_mask};
                 else if (s4_push_write && push_write_at == order_index[3:0])
-                    order_entry[order_index] <= {ORDER_WRITE, 1'b0, s4_channel, s4_slot, 30'd0};
-                else if (s4_push_advance && push_advance_at == order_index[3:0])
-                    order_entry[order_index] <= {ORDER_RELEASE, 1'b0, s4_channel, s4_advance_start, 14'd0, s4_advance_mask};
+                    order_entry[order_index] <= {push_send, ORDER_WRITE, 1'b0, s4_channel, s4_slot, 30'd0};
+                else if (push_advance && push_advance_at == order_index[3:0])
+                    order_entry[order_index] <= {1'b0, ORDER_RELEASE, 1'b0, s4_channel, s4_advance_start, 14'd0, s4_advance_mask};
                 else if (stored_valid && fill_at == order_index[3:0])
-                    order_entry[order_index] <= {order_entry[order_index][40], 1'b1, order_entry[order_index][38:30], stored_word};
+                    order_entry[order_index] <= {order_entry[order_index][41:40], 1'b1, order_entry[order_index][38:30], stored_word};
             end
 
             order_write <= order_write + {2'd0, push_count};
@@ -751,6 +759,10 @@ module dsrx_reorder #(
                 rdesc_write <= 1'b1;
                 rdesc_address <= {order_head[38:34], order_head[33:30]};
                 rdesc_write_data <= {2'b00, order_head[29:0]};
+                consume_active <= head_send;
+                consume_channel <= order_head[38:34];
+                consume_start <= order_head[33:30];
+                consume_mask <= 16'h0001;
             end else if (slot_read) begin
                 rdesc_enable <= 1'b1;
                 rdesc_address <= {consume_channel, consume_start + consume_offset};

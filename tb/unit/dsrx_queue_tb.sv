@@ -187,6 +187,12 @@ module dsrx_queue_tb;
 
     `undef DROPPED
 
+    int ofdm_request_peak = 0;
+
+    always @(negedge clk)
+        if (u_queue.u_ofdm_engine.pending_level > ofdm_request_peak)
+            ofdm_request_peak = u_queue.u_ofdm_engine.pending_level;
+
     // ------------------------------------------------------------------
     // PACKET MODEL
     // ------------------------------------------------------------------
@@ -272,8 +278,12 @@ module dsrx_queue_tb;
     endtask
 
     // reorder stand-in: every stored packet is handed over in order
+    // While handover_hold is set, handovers wait and then leave back to back, as after a release
+    // of several held packets.
     bit handover_discard_scq = 1'b0;
+    bit handover_hold = 1'b0;
     int handovers = 0;
+    int handover_tickets = 0;
 
     initial begin
         forever begin
@@ -281,15 +291,17 @@ module dsrx_queue_tb;
             if (stored_valid) begin
                 packet_t packet;
                 packet = sent.pop_front();
+                handover_tickets++;
                 fork
                     begin
+                        automatic int ticket = handover_tickets - 1;
                         automatic packet_t held = packet;
                         automatic int first = stored_first;
                         automatic int last = stored_last;
                         automatic int length = stored_length;
                         automatic bit truncated = stored_truncated;
                         // handovers follow in store order; a short wait lets reports overlap
-                        while (handover_valid) @(negedge clk);
+                        while (handover_valid || handover_hold || handovers != ticket) @(negedge clk);
                         handover_valid     <= 1'b1;
                         handover_channel   <= held.channel[4:0];
                         handover_first     <= 9'(first);
@@ -435,7 +447,9 @@ module dsrx_queue_tb;
 
     // A start is sent alone. Once it opens a packet, requests follow every
     // clk_d2 cycle until the last word is seen, so some arrive after the
-    // last word and must return null.
+    // last word and must return null. With ofdm_burst set the model acts as
+    // the release unit does: requests follow the start at once, up to 8
+    // outstanding, and after a null start the rest return null too.
     typedef struct {
         bit  start;
         int  channel;
@@ -444,7 +458,8 @@ module dsrx_queue_tb;
 
     ofdm_entry_t ofdm_expected[$];
     bit  ofdm_hold = 1'b1;
-    int  ofdm_state = 0;      // 0 idle, 1 start sent, 2 words requested, 3 last seen
+    bit  ofdm_burst = 1'b0;
+    int  ofdm_state = 0;      // 0 idle, 1 start sent, 2 words requested, 3 last seen, 4 null start seen
     int  ofdm_channel = 0;
     int  ofdm_next = 0;
     int  ofdm_packets_served = 0;
@@ -464,10 +479,12 @@ module dsrx_queue_tb;
                                                         $time, entry.channel, entry.n, entry.start, ofdm_response_null,
                                                         ofdm_response_first, ofdm_response_last, ofdm_response_keep);
                     if (entry.start && ofdm_response_null) begin
-                        ofdm_state = 0;
+                        ofdm_state = ofdm_burst ? 4 : 0;
                     end else if (ofdm_response_null) begin
-                        if (!ofdm_done) fail("OFDM null inside a packet");
-                        ofdm_extra_nulls++;
+                        if (ofdm_state != 4) begin
+                            if (!ofdm_done) fail("OFDM null inside a packet");
+                            ofdm_extra_nulls++;
+                        end
                     end else if (ofdm_done) begin
                         fail("OFDM word after the last word");
                     end else if (queued_ofdm[entry.channel].size() == 0) begin
@@ -487,7 +504,7 @@ module dsrx_queue_tb;
                         if (ofdm_response_last !== (entry.n == words - 1)) fail("OFDM last flag");
                         if (entry.start) begin
                             ofdm_state = 2;
-                            ofdm_next  = 1;
+                            if (!ofdm_burst) ofdm_next = 1;
                             ofdm_done  = 1'b0;
                         end
                         if (entry.n == words - 1) begin
@@ -499,7 +516,7 @@ module dsrx_queue_tb;
                     end
                 end
             end
-            if (ofdm_state == 3 && ofdm_expected.size() == 0) begin
+            if ((ofdm_state == 3 || ofdm_state == 4) && ofdm_expected.size() == 0) begin
                 ofdm_state = 0;
             end
 
@@ -525,8 +542,10 @@ module dsrx_queue_tb;
                     entry.n       = 0;
                     ofdm_expected.push_back(entry);
                     ofdm_state = 1;
+                    ofdm_next  = 1;
                     ofdm_done  = 1'b0;
-                end else if (ofdm_state == 2) begin
+                end else if ((ofdm_state == 2 || (ofdm_burst && ofdm_state == 1)) &&
+                             (!ofdm_burst || ofdm_expected.size() < 8)) begin
                     ofdm_request_valid   <= 1'b1;
                     ofdm_request_channel <= ofdm_channel[0];
                     ofdm_request_start   <= 1'b0;
@@ -592,10 +611,10 @@ module dsrx_queue_tb;
         waited = 0;
         while (waited < limit) begin
             bit empty;
-            empty = (scq_state <= 1) && (ofdm_state <= 1);
+            empty = (scq_state <= 1) && (ofdm_state <= 1 || ofdm_state == 4);
             foreach (queued_scq[channel]) if (queued_scq[channel].size() != 0) empty = 1'b0;
             foreach (queued_ofdm[channel]) if (queued_ofdm[channel].size() != 0) empty = 1'b0;
-            if (empty && !handover_valid && sent.size() == 0) break;
+            if (empty && !handover_valid && sent.size() == 0 && handovers == handover_tickets) break;
             @(negedge clk);
             waited++;
         end
@@ -781,6 +800,26 @@ module dsrx_queue_tb;
 
         wait_drained(200_000);
         check_free("after the domain resets");
+
+        // OFDM requests ahead of the start response, as the release unit sends them (DR-06). The
+        // model polls while nothing is queued. Then 15 short packets are handed over back to back
+        // to the idle channel, so that the engine fetches links and appends while the start waits
+        // for its first link. No request may be dropped.
+        ofdm_burst = 1'b1;
+        ofdm_request_peak = 0;
+        for (int round = 0; round < 12; round++) begin
+            handover_hold = 1'b1;
+            for (int k = 0; k < 15; k++)
+                store_packet(make_packet(30, 1'b0, 1 + k % 6, 1 + k % 6));
+            repeat (1 + 2 * round) @(negedge clk);
+            handover_hold = 1'b0;
+            wait_drained(200_000);
+        end
+        ofdm_burst = 1'b0;
+        wait_drained(200_000);
+        check_free("after OFDM requests ahead of the start response");
+        $display("OFDM requests waiting in the engine: peak %0d", ofdm_request_peak);
+        if (ofdm_request_peak <= 5) fail("OFDM request burst never held more than 5 requests");
 
         $display("abandoned DEPI packets: SC-QAM %0d, OFDM %0d", scq_abandoned, ofdm_abandoned);
         if (scq_abandoned != 2 || ofdm_abandoned != 1) fail("a reset did not catch a packet in the middle");

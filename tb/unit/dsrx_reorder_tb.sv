@@ -253,9 +253,11 @@ module dsrx_reorder_tb;
     // QUEUE MODEL
     bit ready_random = 1'b0;
     bit ready_hold = 1'b0;
+    int ready_period = 0;                        // ready in one cycle of every ready_period
 
     always @(negedge clk)
-        handover_ready <= !ready_hold && (!ready_random || ($urandom % 4 != 0));
+        handover_ready <= !ready_hold && (!ready_random || ($urandom % 4 != 0)) &&
+                          (ready_period == 0 || cycle % ready_period == 0);
 
     always @(posedge clk) begin
         if (handover_valid && handover_ready) begin
@@ -285,8 +287,12 @@ module dsrx_reorder_tb;
     end
 
     // PROTOCOL MONITORS
+    int order_peak = 0;
+
     always @(posedge clk) begin
         if (reset_n && init_done) begin
+            if (dut.order_count > order_peak)
+                order_peak = dut.order_count;
             if (dut.lookup_count == 2'd2 && lookup_valid && !dut.take_lookup)
                 fail("lookup FIFO overflow");
             if ({27'd0, dut.order_count} + {30'd0, dut.push_count} > 32'd16)
@@ -849,6 +855,36 @@ module dsrx_reorder_tb;
         void'(sequence_range(1000, 1039, expected));
         check_channel("interleaved", 20, expected, 0, 0);
         ready_random = 1'b0;
+
+        // LONG RELEASE AHEAD OF IN-ORDER HEADERS, SLOW QUEUE UNIT (DR-06)
+        // The queue unit takes one handover in 4 cycles. 101 fills the gap in front of 102 to 116
+        // and releases 16 packets at once, and 117 to 136 follow at the minimum header spacing of
+        // 6 cycles while that release is still being read out.
+        header(11, 100);
+        for (int s = 102; s <= 116; s++)
+            header(11, s);
+        idle(40);
+        ready_period = 4;
+        header(11, 101);
+        for (int s = 117; s <= 136; s++) begin
+            @(negedge clk);
+            lookup_valid = 1'b1;
+            lookup_kind = 2'd1;
+            lookup_channel = 5'd11;
+            lookup_sequence = 16'(s);
+            lookup_cells = 6'd1;
+            lookup_length = 11'd64;
+            @(negedge clk);
+            lookup_valid = 1'b0;
+            idle(4);
+        end
+        idle(300);
+        ready_period = 0;
+        expected = '{100};
+        void'(sequence_range(101, 136, expected));
+        check_channel("long release, slow queue unit", 11, expected, 0, 0);
+        check_state("long release, slow queue unit", 11, 137);
+        $display("ordered descriptor queue peak %0d of 16 entries", order_peak);
 
         // DRAIN
         for (int c = 0; c < 32; c++)
