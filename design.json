@@ -66,8 +66,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=reorder",
+      "+test=config",
+      "+test=backpressure",
+      "+test=overload",
+      "+test=reset_core",
+      "+test=reset_d4",
+      "+test=reset_d2",
+      "+test=phase",
+      "+test=parser",
+      "+test=admission",
+      "+test=backpressure +seed=10"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/dsrx_model.sv",

@@ -115,6 +115,11 @@ package dsrx_model_pkg;
         bit may_lose;                 // slot may have been declared lost by a timeout
         bit may_discard;              // may be discarded by a release reset
         bit truncated;
+        int drop_doubt;               // drops this packet adds to the upper bound alone
+        int lost_doubt;               // lost slots this packet adds to the upper bound alone
+        bit passed_unsure;            // the head passed its slot before it was known to be held
+        int segment;                  // head setting of its channel that it arrived under
+        bit counted_held;
         int ts_sent;
         longint vkey;                 // position in the channel's send order
         longint arrival_cycle;
@@ -129,6 +134,11 @@ package dsrx_model_pkg;
             this.cells = mpt ? 3 * (length / 188) : (length + 63) / 64;
             this.admit = ADMIT_MUST;
             this.ts_sent = 0;
+            this.drop_doubt = 0;
+            this.lost_doubt = 0;
+            this.passed_unsure = 0;
+            this.segment = -1;
+            this.counted_held = 0;
         endfunction
 
         function bit optional();
@@ -166,13 +176,21 @@ package dsrx_model_pkg;
         int sent_ts;
         int null_ts;
         int discarded;
+        int head_doubt;               // slots passed that may have been empty in the design
+
+        // Every sequence number that the head passes is either a held packet or a lost slot, so
+        // LOST follows from the packets found held once all are resolved. A head setting starts
+        // a segment, and one whose count cannot be known that way is marked unsure.
+        longint segment_start[$];
+        longint segment_floor[$];     // last slot that the head surely passed
+        longint segment_last[$];      // last slot of a packet known held
+        int segment_held[$];
+        bit segment_unsure[$];
         bit inrate;
         bit started;
-        int margin;
 
         function new(int index);
             this.index = index;
-            margin = is_ofdm(index) ? 24 : 6;
             reset();
         endfunction
 
@@ -202,6 +220,12 @@ package dsrx_model_pkg;
             sent_ts = 0;
             null_ts = 0;
             discarded = 0;
+            head_doubt = 0;
+            segment_start.delete();
+            segment_floor.delete();
+            segment_last.delete();
+            segment_held.delete();
+            segment_unsure.delete();
             inrate = 0;
             started = 0;
         endfunction
@@ -219,8 +243,19 @@ package dsrx_model_pkg;
             foreach (pending[i])
                 if (!pending[i].optional() && !pending[i].truncated)
                     total += pending[i].cells - 3 * (pending[i].mpt ? pending[i].ts_sent : 0);
-            total -= margin;
-            return total < 0 ? 0 : total;
+            return total;
+        endfunction
+
+        // Cells that the output may have freed before the port shows them.
+        function int front_cells();
+            foreach (pending[i])
+                if (!pending[i].truncated) begin
+                    foreach (slot_uid[k])
+                        if (slot_kind[k] != 0 && slot_uid[k] == int'(pending[i].uid))
+                            return 0;
+                    return pending[i].cells;
+                end
+            return 0;
         endfunction
 
         function void insert_sorted(packet_record p);
@@ -233,6 +268,66 @@ package dsrx_model_pkg;
             pending.insert(position, p);
         endfunction
 
+        function packet_record held_packet(int number);
+            foreach (pending[i])
+                if (pending[i].uid == slot_uid[number % WINDOW])
+                    return pending[i];
+            return null;
+        endfunction
+
+        // A packet seen at the output was admitted and held, so its doubts are settled.
+        function void resolve_sent(packet_record p);
+            if (!p.counted_held)
+                found_held(p);
+            drops_max -= p.drop_doubt;
+            lost_max -= p.lost_doubt;
+            if (p.passed_unsure)
+                head_doubt--;
+            p.drop_doubt = 0;
+            p.lost_doubt = 0;
+            p.passed_unsure = 0;
+            if (p.admit == ADMIT_EITHER)
+                p.admit = ADMIT_MUST;
+            p.may_lose = 0;
+        endfunction
+
+        function void open_segment();
+            segment_start.push_back(vhead);
+            segment_floor.push_back(vhead - 1);
+            segment_last.push_back(vhead - 1);
+            segment_held.push_back(0);
+            segment_unsure.push_back(0);
+        endfunction
+
+        function void mark_unsure(int segment = -1);
+            if (segment < 0)
+                segment = segment_start.size() - 1;
+            if (segment >= 0 && segment < segment_start.size())
+                segment_unsure[segment] = 1;
+        endfunction
+
+        function void found_held(packet_record p);
+            if (p.segment < 0 || p.segment >= segment_start.size())
+                return;
+            p.counted_held = 1;
+            segment_held[p.segment]++;
+            if (p.vkey > segment_last[p.segment])
+                segment_last[p.segment] = p.vkey;
+        endfunction
+
+        // Returns -1 where the count is not known.
+        function int exact_lost();
+            int total = 0;
+            longint last;
+            foreach (segment_start[k]) begin
+                if (segment_unsure[k])
+                    return -1;
+                last = segment_last[k] > segment_floor[k] ? segment_last[k] : segment_floor[k];
+                total += int'(last - segment_start[k] + 1) - segment_held[k];
+            end
+            return total;
+        endfunction
+
         function bit any_held();
             foreach (slot_kind[i])
                 if (slot_kind[i] != 0)
@@ -240,8 +335,19 @@ package dsrx_model_pkg;
             return 0;
         endfunction
 
+        // A slot held only if admitted may turn out empty and be declared lost later.
         function void advance();
+            packet_record p;
             while (slot_kind[head % WINDOW] != 0) begin
+                if (slot_kind[head % WINDOW] == 2) begin
+                    lost_max++;
+                    head_doubt++;
+                    p = held_packet(head);
+                    if (p != null) begin
+                        p.lost_doubt++;
+                        p.passed_unsure = 1;
+                    end
+                end
                 slot_kind[head % WINDOW] = 0;
                 slot_uid[head % WINDOW] = -1;
                 head = (head + 1) % 65536;
@@ -262,11 +368,15 @@ package dsrx_model_pkg;
         // Held maybe-slots may be empty in the design, so they widen the lost range.
         function void declare_slot(int number);
             int kind = slot_kind[number % WINDOW];
+            packet_record p;
             if (kind == 0) begin
                 lost_min++;
                 lost_max++;
             end else if (kind == 2) begin
                 lost_max++;
+                p = held_packet(number);
+                if (p != null)
+                    p.lost_doubt++;
             end
             slot_kind[number % WINDOW] = 0;
             slot_uid[number % WINDOW] = -1;
@@ -317,6 +427,8 @@ package dsrx_model_pkg;
         endfunction
 
         function void resync();
+            if (any_held())
+                mark_unsure();
             for (int d = 0; d < WINDOW; d++)
                 if (slot_kind[(head + d) % WINDOW] == 0 && any_held())
                     lost_max++;
@@ -448,28 +560,37 @@ package dsrx_model_pkg;
         endfunction
 
         // ADMISSION BOUNDS
+        // The port shows a cell free late, by at most the TS on the SC-QAM bus and the packet
+        // at the head of each OFDM channel, so the lower bounds allow for those alone.
         function int admission(int channel, int cells);
             channel_model ch = channels[channel];
             int upper[NUM_CHANNELS];
             int lower[NUM_CHANNELS];
+            int in_flight[NUM_CHANNELS];
             int free_low = TOTAL_CELLS;
             int free_high = TOTAL_CELLS;
             int claim_high = 0;
             int claim_low = 0;
+            int settled;
             foreach (channels[c]) begin
                 upper[c] = channels[c].cells_upper();
                 lower[c] = channels[c].cells_lower();
+                in_flight[c] = is_ofdm(c) ? channels[c].front_cells() : 6;
                 free_low -= upper[c];
                 free_high -= lower[c];
             end
+            free_high += 6;
+            for (int c = FIRST_OFDM; c < NUM_CHANNELS; c++)
+                free_high += in_flight[c];
             foreach (channels[c])
                 if (c != channel) begin
-                    claim_high += channels[c].quota_high - lower[c] > 0 ? channels[c].quota_high - lower[c] : 0;
+                    settled = lower[c] - in_flight[c] > 0 ? lower[c] - in_flight[c] : 0;
+                    claim_high += channels[c].quota_high - settled > 0 ? channels[c].quota_high - settled : 0;
                     claim_low += channels[c].quota_low - upper[c] > 0 ? channels[c].quota_low - upper[c] : 0;
                 end
             if (upper[channel] <= ch.quota_low - cells || free_low - claim_high >= cells)
                 return ADMIT_MUST;
-            if (lower[channel] > ch.quota_high - cells && free_high - claim_low < cells)
+            if (lower[channel] - in_flight[channel] > ch.quota_high - cells && free_high - claim_low < cells)
                 return ADMIT_NEVER;
             return ADMIT_EITHER;
         endfunction
@@ -518,6 +639,7 @@ package dsrx_model_pkg;
                 ch.head = p.seq;
                 ch.vhead = ch.vmax + WINDOW + 1;
                 ch.late_count = 0;
+                ch.open_segment();
             end
             distance = (p.seq - ch.head + 65536) % 65536;
             if (distance >= 32768) begin
@@ -528,6 +650,8 @@ package dsrx_model_pkg;
                 if (ch.late_count >= (resync_count == 0 ? 1 : resync_count)) begin
                     // The last late packet either becomes the head or is dropped, so both count.
                     ch.drops_min--;
+                    if (ch.any_held())
+                        ch.mark_unsure();
                     for (int d = 0; d < WINDOW; d++)
                         if (ch.slot_kind[(ch.head + d) % WINDOW] != 0) begin
                             ch.slot_kind[(ch.head + d) % WINDOW] = 0;
@@ -536,9 +660,12 @@ package dsrx_model_pkg;
                     ch.head = p.seq;
                     ch.vhead = ch.vmax + WINDOW + 1;
                     ch.late_count = 0;
+                    ch.open_segment();
                     distance = 0;
                     p.admit = ADMIT_EITHER;
                     p.may_lose = 1;
+                    p.drop_doubt++;
+                    p.lost_doubt++;
                     ch.lost_max += 1;
                 end else begin
                     return -1;
@@ -547,6 +674,12 @@ package dsrx_model_pkg;
                 ch.late_count = 0;
             end
             // A jump wider than the window leaves at most its 16 slots, however LOST counts the rest.
+            // Whatever the timeouts did before it, the head stands at S - 15 or later once the
+            // packet has arrived, admitted or not. Slots that never were in the window are unsure.
+            if (distance >= WINDOW && distance + ch.head_doubt >= 2 * WINDOW)
+                ch.mark_unsure();
+            if (ch.segment_floor.size() > 0 && ch.vhead + distance - WINDOW > ch.segment_floor[ch.segment_floor.size() - 1])
+                ch.segment_floor[ch.segment_floor.size() - 1] = ch.vhead + distance - WINDOW;
             if (distance >= WINDOW) begin
                 new_head = (p.seq - (WINDOW - 1) + 65536) % 65536;
                 for (int d = 0; d < distance - (WINDOW - 1) && d < WINDOW; d++)
@@ -578,6 +711,8 @@ package dsrx_model_pkg;
                 p.admit = admission(channel, p.cells);
             if (ch.timeout_possible(now) && distance < ch.first_held()) begin
                 p.may_lose = 1;
+                p.drop_doubt++;
+                p.lost_doubt++;
                 ch.lost_max++;
                 ch.drops_max++;
             end
@@ -587,12 +722,15 @@ package dsrx_model_pkg;
                 ch.track_gap(now);
                 return -1;
             end
-            if (p.admit == ADMIT_EITHER && !p.may_lose)
+            if (p.admit == ADMIT_EITHER && !p.may_lose) begin
                 ch.drops_max++;
+                p.drop_doubt++;
+            end
             kind = p.admit == ADMIT_MUST ? 1 : 2;
             ch.slot_kind[p.seq % WINDOW] = kind;
             ch.slot_uid[p.seq % WINDOW] = p.uid;
             p.vkey = ch.vhead + distance;
+            p.segment = ch.segment_start.size() - 1;
             if (p.vkey > ch.vmax)
                 ch.vmax = p.vkey;
             ch.insert_sorted(p);
@@ -627,7 +765,10 @@ package dsrx_model_pkg;
             for (int i = 0; i < position; i++) begin
                 p = ch.pending[0];
                 if (p.truncated) begin
-                    // never sent
+                    if (p.admit == ADMIT_MUST && !p.may_lose)
+                        ch.found_held(p);
+                    else
+                        ch.mark_unsure(p.segment);
                 end else if (p.ts_sent > 0 && !p.may_discard) begin
                     fail($sformatf("%s channel %0d: packet seq %0d cut after %0d of %0d TS",
                                    where, ch.index, p.seq, p.ts_sent, p.ts_total));
@@ -640,6 +781,14 @@ package dsrx_model_pkg;
                                        where, ch.index, p.seq, p.uid));
                 end else if (p.may_discard && p.admit == ADMIT_MUST && !p.may_lose) begin
                     ch.discarded++;
+                    if (!p.counted_held)
+                        ch.found_held(p);
+                end else if (p.may_discard) begin
+                    ch.mark_unsure(p.segment);
+                end else begin
+                    // Admitted packets always leave, so one that never left was dropped.
+                    ch.drops_min += p.drop_doubt;
+                    p.drop_doubt = 0;
                 end
                 by_uid.delete(p.uid);
                 void'(ch.pending.pop_front());
@@ -703,6 +852,8 @@ package dsrx_model_pkg;
                 fail($sformatf("SC-QAM channel %0d seq %0d TS %0d: %0d bytes differ", channel, p.seq, ts_index, mismatches));
             if (p.ts_sent > 0 && ts_index == 0)
                 fail($sformatf("SC-QAM channel %0d seq %0d: packet sent again from its first TS", channel, p.seq));
+            if (ts_index == 0)
+                ch.resolve_sent(p);
             p.ts_sent = ts_index + 1;
             ch.sent_ts++;
             ch.started = 1;
@@ -739,6 +890,7 @@ package dsrx_model_pkg;
             end
             retire_before(ch, position, "OFDM");
             p = ch.pending.pop_front();
+            ch.resolve_sent(p);
             by_uid.delete(p.uid);
             ch.sent_packets++;
             ch.started = 1;
@@ -771,6 +923,13 @@ package dsrx_model_pkg;
                                  channels[c].head);
                         shown++;
                     end
+        endfunction
+
+        function longint progress();
+            longint total = 0;
+            foreach (channels[c])
+                total += channels[c].sent_ts + channels[c].sent_packets;
+            return total;
         endfunction
 
         function int pending_required();
