@@ -248,7 +248,8 @@ unit: $(UNIT_DIR)/files.f
 # Function checks of the sign-off command, the unit benches, the flow through global placement with its
 # own checks, the early constraint check and the floorplan check.
 SIGNOFF_CONFIG := signoff/dsrx.toml
-CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
+CI_JOBS ?= $(shell nproc)
 
 # The equivalence of the placed netlist (ci-eqcheck) is left out until its proof is decided: the
 # last run ended without an answer (exit 2). It is listed as open.
@@ -256,7 +257,7 @@ ci: ci-function unit place check-floorplan test-check-floorplan ci-early
 	@echo "CI PASS"
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out build/signoff/ci_function
 
 ci-eqcheck: place
 	$(MAKE) eqcheck NETLIST=$(FLOW_DIR)/3_place.v
