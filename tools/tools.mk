@@ -24,16 +24,33 @@ $(SYNTH_DIR)/sdc_%.rpt: constraints/report_sdc.tcl constraints/dsrx_%.sdc $(NETL
 	mv $@.tmp $@
 
 # EQUIVALENCE
+# The synthesized netlist is proved against the RTL. A later netlist is proved against the synthesized one,
+# register by register, and the two proofs together make its proof against the RTL.
 EQ_CLOCKS := clk_core scan_clk
-EQ_REMOVED_PORTS := scan_out
-EQ_BUDGET_S ?= 1800
+EQ_BUDGET_S ?= 900
+EQ_RUN = TOP=$(TOP) LIBS="$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" CLOCKS="$(EQ_CLOCKS)" THREADS=$(THREADS) \
+    BUDGET_S=$(EQ_BUDGET_S) tools/eqcheck.sh
 
 eqcheck-run: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
-	TOP=$(TOP) LIBS="$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" CLOCKS="$(EQ_CLOCKS)" \
-	    REMOVED_PORTS="$(EQ_REMOVED_PORTS)" THREADS=$(THREADS) BUDGET_S=$(EQ_BUDGET_S) \
-	    tools/eqcheck.sh $(EQ_DIR) $(NETLIST) $(SYNTH_DIR)/stages $(RTL)
+	$(EQ_RUN) rtl $(EQ_DIR)/rtl $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(RTL)
+	if ! [ $(NETLIST) -ef $(SYNTH_DIR)/$(TOP).v ]; then \
+	    $(EQ_RUN) netlist $(EQ_DIR)/netlist $(NETLIST) $(SYNTH_DIR)/$(TOP).v; \
+	fi
 
-.PHONY: eqcheck-run
+# Each job must find a difference (exit 1) in a copy of its netlist with one gate changed: a NOR2 of the
+# divider logic in the synthesized netlist, and the first NAND2 of NETLIST.
+test-eqcheck: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
+	mkdir -p $(EQ_DIR)/broken
+	sed '0,/^  sg13g2_nor2_1 \\u_clkrst\./s//  sg13g2_nand2_1 \\u_clkrst./' $(SYNTH_DIR)/$(TOP).v > $(EQ_DIR)/broken/synth.v
+	sed '0,/^ *sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(NETLIST) > $(EQ_DIR)/broken/netlist.v
+	! cmp -s $(SYNTH_DIR)/$(TOP).v $(EQ_DIR)/broken/synth.v
+	! cmp -s $(NETLIST) $(EQ_DIR)/broken/netlist.v
+	status=0; $(EQ_RUN) rtl $(EQ_DIR)/broken/rtl $(EQ_DIR)/broken/synth.v $(SYNTH_DIR)/stages $(RTL) || status=$$?; \
+	    test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_DIR)/broken/rtl/run.log
+	status=0; $(EQ_RUN) netlist $(EQ_DIR)/broken/netlist $(EQ_DIR)/broken/netlist.v $(SYNTH_DIR)/$(TOP).v || status=$$?; \
+	    test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_DIR)/broken/netlist/run.log
+
+.PHONY: eqcheck-run test-eqcheck
 
 # FLOORPLAN AND PLACEMENT
 # The layout stages run as batch scripts of OpenROAD commands in the place-and-route tool.
