@@ -251,9 +251,7 @@ SIGNOFF_CONFIG := signoff/dsrx.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
-# The equivalence of the placed netlist (ci-eqcheck) is left out until its proof is decided: the
-# last run ended without an answer (exit 2). It is listed as open.
-ci: ci-function unit place check-floorplan test-check-floorplan ci-early
+ci: ci-function unit place check-floorplan test-check-floorplan ci-eqcheck ci-early
 	@echo "CI PASS"
 
 ci-function:
