@@ -103,7 +103,7 @@ $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 
 # CLOCK TREE, ROUTING AND FINISHING
 BACKEND_DIR := build/backend
-BACKEND_THREADS ?= 4
+BACKEND_THREADS ?= 6
 BACKEND_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) BACKEND_THREADS=$(BACKEND_THREADS) \
               CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 BACKEND_LIBRARY := flow/settings.tcl flow/backend.tcl tools/stage_setup.tcl $(FLOW_SDC)

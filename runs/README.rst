@@ -99,6 +99,15 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 0
      - 0 router
      - 55.0%
+   * - route-04 (snap4)
+     - 0c24335 (RTL 0df2aa4)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.295 (sign-off, all modes and corners)
+     - 0
+     - +0.068 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 77,221 cells, die 6.56 mm2
 
 Records
 -------
@@ -111,4 +120,17 @@ Records
 - `signoff-01 <signoff-01.rst>`_: the sign-off command on route-02, every check but the function
   group, power and IR.
 - `bench-01 <bench-01.rst>`_: the top-level bench on the integrated RTL.
-- `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-03 at both corners.
+- `signoff-02 <signoff-02.rst>`_: timing and DRC of route-03.
+- `bench-02 <bench-02.rst>`_: the bench in classes (37 s to build), and the two design faults it
+  found.
+- `signoff-03 <signoff-03.rst>`_: the whole sign-off of route-04, SIGNOFF PASS. Its figures are in
+  ``signoff.csv``, which the sign-off command writes with ``--record``.
+- `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-04 at both corners.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0df2aa4, the RTL of route-04 and of the whole sign-off signoff-03.
+The last changes before the freeze were the two fixes that the top-level bench called for
+(bench-02). Coverage runs in CI from the freeze on. A later RTL change needs a reason from a
+report, a review or a failing test, recorded here.

@@ -1,8 +1,9 @@
 Coincident-edge skew report
 ===========================
 
-Made by ``make clock-report`` (``scripts/clock_report.tcl``) on the extracted layout of run route-03
-(commit 81c1866), one corner per session. Arrivals are in ns from the ``clk_core`` port edge.
+Made by ``make clock-report`` (``scripts/clock_report.tcl``) on the extracted layout of run route-04
+(commit 0c24335, RTL of 0df2aa4), one corner per session. Arrivals are in ns from the ``clk_core``
+port edge. This is the layout that passed the whole sign-off (signoff-03).
 
 Slow corner (1.08 V, 125 C)
 ---------------------------
@@ -13,26 +14,26 @@ Slow corner (1.08 V, 125 C)
     wires extracted (6_final.spef), arrival = midpoint of early and late (5% derates)
     
     clock      sinks      min     mean      max     skew  late max
-    clk_core   13201    1.873    1.903    1.994    0.121     2.129
-    clk_d2       807    1.917    1.922    1.932    0.015     2.058
-    clk_d4      2628    1.905    1.920    1.941    0.036     2.065
-    clk_core: 2 registers ahead of the tree root, 0.323 to 0.323 ns, not counted above
+    clk_core   13271    1.982    2.008    2.067    0.085     2.201
+    clk_d2       807    2.018    2.028    2.036    0.018     2.166
+    clk_d4      2628    1.995    2.006    2.016    0.021     2.145
+    clk_core: 2 registers ahead of the tree root, 0.517 to 0.517 ns, not counted above
     
     clock      mean diff worst pair  pins of the worst pair
-    clk_d2         0.018      0.077  u_bufmgr.u_bank0.u_macro/A_CLK after u_ofdm_release.fifo_data[4][54]$_DFFE_PP_/CLK
-    clk_d4         0.016      0.089  u_bufmgr.u_bank0.u_macro/A_CLK after u_scq_release.scq_data[26]$_DFFE_PN0P_/CLK
+    clk_d2         0.020      0.054  u_ofdm_release.fifo_data[7][17]$_DFFE_PP_/CLK after u_queue.scq_response_data[53]$_DFFE_PP_/CLK
+    clk_d4        -0.001      0.072  u_bufmgr.u_payload_fifo.storage[1][42]$_DFFE_PP_/CLK after u_scq_release.rate[29][15]$_DFF_PN0_/CLK
     
-    forwarded ofdm_clk at the pin 2.244 ns, +0.323 ns from the mean clk_d2 leaf
-    forwarded scq_clk  at the pin 2.126 ns, +0.207 ns from the mean clk_d4 leaf
+    forwarded ofdm_clk at the pin 2.307 ns, +0.279 ns from the mean clk_d2 leaf
+    forwarded scq_clk  at the pin 2.303 ns, +0.297 ns from the mean clk_d4 leaf
     
-    PASS insertion clk_core                             1.994 ns (limit 3.000)
-    PASS skew within clk_core                           0.121 ns (limit 0.600)
-    PASS insertion clk_d2                               1.932 ns (limit 3.000)
-    PASS skew within clk_d2                             0.015 ns (limit 0.600)
-    PASS insertion clk_d4                               1.941 ns (limit 3.000)
-    PASS skew within clk_d4                             0.036 ns (limit 0.600)
-    PASS coincident-edge skew clk_core to clk_d2        0.077 ns (limit 0.600)
-    PASS coincident-edge skew clk_core to clk_d4        0.089 ns (limit 0.600)
+    PASS insertion clk_core                             2.067 ns (limit 3.000)
+    PASS skew within clk_core                           0.085 ns (limit 0.600)
+    PASS insertion clk_d2                               2.036 ns (limit 3.000)
+    PASS skew within clk_d2                             0.018 ns (limit 0.600)
+    PASS insertion clk_d4                               2.016 ns (limit 3.000)
+    PASS skew within clk_d4                             0.021 ns (limit 0.600)
+    PASS coincident-edge skew clk_core to clk_d2        0.054 ns (limit 0.600)
+    PASS coincident-edge skew clk_core to clk_d4        0.072 ns (limit 0.600)
     CLOCK REPORT PASS (slow)
 
 Fast corner (1.32 V, -40 C)
@@ -44,29 +45,29 @@ Fast corner (1.32 V, -40 C)
     wires extracted (6_final.spef), arrival = midpoint of early and late (5% derates)
     
     clock      sinks      min     mean      max     skew  late max
-    clk_core   13201    0.815    0.846    0.908    0.093     0.973
-    clk_d2       807    0.844    0.849    0.863    0.019     0.924
-    clk_d4      2628    0.816    0.824    0.835    0.019     0.895
-    clk_core: 2 registers ahead of the tree root, 0.136 to 0.136 ns, not counted above
+    clk_core   13271    0.856    0.881    0.934    0.078     1.000
+    clk_d2       807    0.872    0.876    0.884    0.012     0.944
+    clk_d4      2628    0.856    0.865    0.872    0.016     0.932
+    clk_core: 2 registers ahead of the tree root, 0.225 to 0.225 ns, not counted above
     
     clock      mean diff worst pair  pins of the worst pair
-    clk_d2         0.003      0.064  u_bufmgr.u_bank0.u_macro/A_CLK after u_ofdm_release.response_data[22]$_DFF_P_/CLK
-    clk_d4        -0.022      0.092  u_bufmgr.u_bank0.u_macro/A_CLK after u_scq_release.accumulator[10][14]$_DFF_PN0_/CLK
+    clk_d2        -0.004      0.062  u_bufmgr.u_payload_fifo.storage[1][42]$_DFFE_PP_/CLK after u_ofdm_release.fifo_data[4][17]$_DFFE_PP_/CLK
+    clk_d4        -0.015      0.078  u_bufmgr.u_payload_fifo.storage[1][42]$_DFFE_PP_/CLK after u_scq_release.underflows[2][8]$_DFF_PN0_/CLK
     
-    forwarded ofdm_clk at the pin 0.980 ns, +0.131 ns from the mean clk_d2 leaf
-    forwarded scq_clk  at the pin 0.920 ns, +0.095 ns from the mean clk_d4 leaf
+    forwarded ofdm_clk at the pin 0.994 ns, +0.117 ns from the mean clk_d2 leaf
+    forwarded scq_clk  at the pin 0.989 ns, +0.123 ns from the mean clk_d4 leaf
     
-    PASS insertion clk_core                             0.908 ns (limit 3.000)
-    PASS skew within clk_core                           0.093 ns (limit 0.600)
-    PASS insertion clk_d2                               0.863 ns (limit 3.000)
-    PASS skew within clk_d2                             0.019 ns (limit 0.600)
-    PASS insertion clk_d4                               0.835 ns (limit 3.000)
-    PASS skew within clk_d4                             0.019 ns (limit 0.600)
-    PASS coincident-edge skew clk_core to clk_d2        0.064 ns (limit 0.600)
-    PASS coincident-edge skew clk_core to clk_d4        0.092 ns (limit 0.600)
+    PASS insertion clk_core                             0.934 ns (limit 3.000)
+    PASS skew within clk_core                           0.078 ns (limit 0.600)
+    PASS insertion clk_d2                               0.884 ns (limit 3.000)
+    PASS skew within clk_d2                             0.012 ns (limit 0.600)
+    PASS insertion clk_d4                               0.872 ns (limit 3.000)
+    PASS skew within clk_d4                             0.016 ns (limit 0.600)
+    PASS coincident-edge skew clk_core to clk_d2        0.062 ns (limit 0.600)
+    PASS coincident-edge skew clk_core to clk_d4        0.078 ns (limit 0.600)
     CLOCK REPORT PASS (fast)
 
 The two divider flops hang on the core tree root by design, ahead of the matched delay that the
 core branch carries, and are left out of the ``clk_core`` skew. Their only loads are each other,
 the divided clock muxes and the load strobes, and their paths are timed by the sign-off
-command, whose clocks check passed on route-02.
+command, whose clocks check passed on route-04.
