@@ -477,8 +477,10 @@ edges that coincide with a rising edge of ``clk_core``, in the same phase after 
 
 ``rst_d4_n`` resets the SC-QAM release alone, and ``rst_d2_n`` the OFDM release alone. While
 one of them is asserted, the port of that domain is idle (valid low), packets handed over to
-its channels are discarded and their cells freed, and a partly sent packet of its channels is
-discarded. After its release each channel of the domain restarts at a packet boundary (SC-QAM:
+its channels during the reset are discarded and their cells freed, and a packet whose words the
+release had started to fetch is discarded, even where none of its words has left the port.
+Packets that were queued before the reset and not yet started stay queued, and are sent after
+the release. After its release each channel of the domain restarts at a packet boundary (SC-QAM:
 a DEPI packet boundary, and every TS is whole). The other domains carry on unaffected.
 
 Where requests meet

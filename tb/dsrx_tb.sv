@@ -710,7 +710,7 @@ package dsrx_bench_pkg;
                 if (d4_low_edges >= 4 && (vif.scq_valid !== 1'b0 || vif.scq_data !== '0 || vif.scq_sop !== 1'b0
                         || vif.scq_eop !== 1'b0 || vif.scq_channel !== '0))
                     fail("SC-QAM outputs not low while rst_d4_n is asserted");
-                if (scq_previous_stall && scq_stall_epoch == scq_epoch
+                if (scq_previous_stall && scq_stall_epoch == scq_epoch && d4_low_edges == 0
                         && (!vif.scq_valid || {vif.scq_channel, vif.scq_sop, vif.scq_eop, vif.scq_data, 3'b000} !== scq_previous))
                     fail("SC-QAM word dropped or changed before its transfer");
                 if (vif.scq_valid && vif.scq_ready) begin
@@ -804,7 +804,7 @@ package dsrx_bench_pkg;
                 if (d2_low_edges >= 4 && (vif.ofdm_valid !== 1'b0 || vif.ofdm_data !== '0 || vif.ofdm_keep !== '0
                         || vif.ofdm_first !== 1'b0 || vif.ofdm_last !== 1'b0 || vif.ofdm_channel !== 1'b0))
                     fail("OFDM outputs not low while rst_d2_n is asserted");
-                if (ofdm_previous_stall && ofdm_stall_epoch == ofdm_epoch
+                if (ofdm_previous_stall && ofdm_stall_epoch == ofdm_epoch && d2_low_edges == 0
                         && (!vif.ofdm_valid || {vif.ofdm_channel, vif.ofdm_first, vif.ofdm_last, vif.ofdm_keep, vif.ofdm_data}
                             !== ofdm_previous))
                     fail("OFDM word dropped or changed before its transfer");
@@ -1583,6 +1583,51 @@ package dsrx_bench_pkg;
             return 32'h0;
         endfunction
 
+        // The inserted session finds way 0 taken and way 1 free, and the data frames hit a valid
+        // way-0 entry. Each round offers its frame one cycle later, so that in some round the
+        // header reads way 0 in the cycle right after the insert has read way 1.
+        task way1_inserts_under_headers();
+            int traffic = 31;
+            int target = 12;
+            logic [31:0] mover;
+            logic [63:0] commands[$];
+            logic [6:0] none[$];
+            int expected;
+            longint deadline;
+            if (!model.way0[hash_way0(session_of[traffic])].valid)
+                fail("the traffic session reads an empty way-0 entry");
+            mover = 0;
+            for (int start = 40000; start < 400000 && mover == 0; start += 7919) begin
+                mover = session_with_hashes(hash_way0(session_of[traffic]), none, start);
+                if (model.insert_result(mover) != 1)
+                    mover = 0;
+            end
+            if (mover == 0)
+                fail("no session found for way-1 inserts");
+            for (int round = 0; round < 24; round++) begin
+                commands.delete();
+                commands.push_back(command(8'h03, 8'h00, target, mover));
+                commands.push_back(command(8'h02, take_tag(), REG_INSERT, 0));
+                expected = model.insert(mover, target);
+                reply_values.delete();
+                reply_tags.delete();
+                send(config_frame(commands));
+                wait_ingress_idle();
+                wait_cycles(round);
+                send_next(traffic, 64);
+                deadline = vif.cycle + 3000;
+                while (reply_values.size() < 1 && vif.cycle < deadline)
+                    tick();
+                if (reply_values.size() < 1)
+                    fail("no reply to a way-1 insert");
+                else if (reply_values[0][17:16] !== 2'(expected) || reply_values[0][15:0] !== 16'(model.failed_inserts))
+                    fail($sformatf("round %0d: INSERT reads %08x after a way-1 insert, expected result %0d with %0d failed",
+                                   round, reply_values[0], expected, model.failed_inserts));
+                delete_session(mover);
+            end
+            drain(6000);
+        endtask
+
         task run_config();
             int channels[$];
             int addresses[$];
@@ -1704,6 +1749,11 @@ package dsrx_bench_pkg;
                 if (model.channels[c].sent_packets != 3)
                     fail($sformatf("channel %0d sent %0d of 3 packets", c, model.channels[c].sent_packets));
             result("DR-05", take_errors() == mark);
+
+            // Way-1 inserts next to header reads
+            mark = take_errors();
+            way1_inserts_under_headers();
+            result("way1-insert", take_errors() == mark);
 
             // Writes to a live channel
             mark = take_errors();
@@ -1925,11 +1975,43 @@ package dsrx_bench_pkg;
             start_mixed_traffic(1500, 700);
         endtask
 
+        // A reply held by rsp_tready low must not outlive a core reset, at the port or after it.
+        task reset_with_reply_waiting();
+            logic [63:0] commands[$];
+            longint deadline;
+            rsp_ready_mode = 2;
+            wait_cycles(4);
+            commands.push_back(command(8'h02, take_tag(), REG_ID, 0));
+            send(config_frame(commands));
+            wait_ingress_idle();
+            deadline = vif.cycle + 2000;
+            while (vif.rsp_tvalid !== 1'b1 && vif.cycle < deadline)
+                tick();
+            if (vif.rsp_tvalid !== 1'b1)
+                fail("no reply word offered while rsp_tready was low");
+            wait_cycles(12);
+            core_reset(12 * period_ns);
+            if (vif.rsp_tvalid !== 1'b0)
+                fail("rsp_tvalid high at the end of a core reset taken with a reply waiting");
+            rsp_ready_mode = 0;
+            bring_up(1, 1);
+            wait_cycles(50);
+            if (expected_tags.size() != 0)
+                fail("replies out of step after a core reset taken with a reply waiting");
+            check_reset_values();
+        endtask
+
         task run_reset_core();
             int channels[$] = '{0, 1, 2, 3, 4, 5, 30, 31};
             int mark;
             watchdog_cycles = 120000;
             bring_up();
+
+            // Reply waiting at the reset
+            mark = take_errors();
+            reset_with_reply_waiting();
+            result("reset-reply", take_errors() == mark);
+
             setup_mixed();
             mark = take_errors();
             start_mixed_traffic(1500, 700);
@@ -2036,6 +2118,74 @@ package dsrx_bench_pkg;
             drain(20000);
             settle_and_check(1500, 1, channels);
             result("review-5", take_errors() == case5);
+
+            // Queued OFDM packets purged by the release reset
+            if (ofdm) begin
+                case5 = take_errors();
+                purge_queued_ofdm();
+                result("purge", take_errors() == case5);
+            end
+        endtask
+
+        // The packets wait behind a stalled port, so the release reset finds the first of them
+        // partly fetched and purges the rest of its cells. Filling the buffer to 380 cells
+        // afterwards needs every purged cell back on the free list once.
+        task purge_queued_ofdm();
+            int ofdm_channels[$] = '{30, 31};
+            int addresses[$] = '{REG_FREE, channel_register(30, CH_CELLS), channel_register(31, CH_CELLS),
+                                 channel_register(30, CH_DEPTH), channel_register(31, CH_DEPTH)};
+            int quota_addresses[$];
+            logic [31:0] quota_data[$];
+            logic [31:0] values[$];
+            ofdm_ready_mode = 2;
+            wait_cycles(8);
+            send_next(30, 1472);
+            send_next(31, 1472);
+            send_next(30, 1000);
+            send_next(31, 904);
+            wait_ingress_idle();
+            wait_cycles(1500);
+            read_registers(addresses, values);
+            note($sformatf("before the release reset FREE %0d, CELLS %0d and %0d, DEPTH %0d and %0d",
+                           values[0], values[1], values[2], values[3], values[4]));
+            if (values[0] > 384 - 60)
+                fail($sformatf("FREE reads %0d with four OFDM packets queued", values[0]));
+
+            vif.rst_d2_n = 1'b0;
+            model.release_reset(1);
+            wait_cycles(40);
+            vif.rst_d2_n = 1'b1;
+            ofdm_ready_mode = 0;
+            wait_cycles(400);
+            drain(10000);
+            read_registers(addresses, values);
+            if (values[0] !== 32'd384 || values[1] !== 0 || values[2] !== 0 || values[3] !== 0 || values[4] !== 0)
+                fail($sformatf("after the release reset FREE %0d, CELLS %0d and %0d, DEPTH %0d and %0d, expected 384 and zeros",
+                               values[0], values[1], values[2], values[3], values[4]));
+
+            // Fill the buffer behind the stalled port
+            for (int c = 0; c < NUM_CHANNELS; c++) begin
+                quota_addresses.push_back(channel_register(c, CH_QUOTA));
+                quota_data.push_back(is_ofdm(c) ? 192 : 0);
+            end
+            write_registers(quota_addresses, quota_data);
+            ofdm_ready_mode = 2;
+            for (int k = 0; k < 9; k++) begin
+                send_next(30, k < 8 ? 1472 : 384);
+                send_next(31, k < 8 ? 1472 : 384);
+            end
+            wait_ingress_idle();
+            wait_cycles(1000);
+            read_registers(addresses, values);
+            note($sformatf("buffer filled: FREE %0d, CELLS %0d and %0d", values[0], values[1], values[2]));
+            if (values[0] > 8)
+                fail($sformatf("FREE reads %0d with the buffer filled", values[0]));
+            ofdm_ready_mode = 0;
+            drain(20000);
+            foreach (quota_data[i])
+                quota_data[i] = 10;
+            write_registers(quota_addresses, quota_data);
+            settle_and_check(1000, 1, ofdm_channels);
         endtask
 
         // CLOCK PHASE
@@ -2072,6 +2222,32 @@ package dsrx_bench_pkg;
             if (bad == BAD_VLAN_INNER)
                 f = data_frame(channel, session_of[channel], next_seq[channel], length, FORMAT_IPV4_VLAN, -1, bad);
             send(f);
+        endtask
+
+        // A truncated frame with one payload byte holds a QUOTA write back for two cycles, first
+        // for its cell reservation and then for the return of its unused cells. A TIMEOUT write
+        // of another value follows the QUOTA write at once. Each round puts one more no-operation
+        // ahead of the pair, so that some round lands the QUOTA write on the reservation.
+        task quota_writes_near_truncation();
+            logic [63:0] commands[$];
+            for (int round = 0; round < 14; round++) begin
+                commands.delete();
+                for (int i = 0; i < round; i++)
+                    commands.push_back(command(8'h00, 8'h00, 0, 0));
+                commands.push_back(command(8'h01, 8'h00, channel_register(20, CH_QUOTA), 10));
+                commands.push_back(command(8'h01, 8'h00, channel_register(20, CH_TIMEOUT), 64));
+                send(config_frame(commands));
+                wait_ingress_idle();
+                send(data_frame(30, session_of[30], next_seq[30], 1400, FORMAT_IPV4, 1, BAD_NONE, 0));
+                next_seq[30]++;
+                send_next(30, 64);
+                wait_ingress_idle();
+                wait_cycles(100);
+                expect_register(channel_register(20, CH_QUOTA), 10, $sformatf("round %0d of QUOTA writes", round));
+            end
+            wait_timeout();
+            drain(6000);
+            expect_register(REG_TRUNCATED, 32'(model.truncated), "truncated frames after QUOTA writes");
         endtask
 
         task run_parser();
@@ -2163,6 +2339,11 @@ package dsrx_bench_pkg;
             expect_register(REG_TRUNCATED, 32'(model.truncated), "truncated frames");
             expect_register(REG_FREE, 384, "cells after truncated frames");
             result("review-3", take_errors() == mark);
+
+            // QUOTA writes next to a truncated frame
+            mark = take_errors();
+            quota_writes_near_truncation();
+            result("quota-write", take_errors() == mark);
 
             // Byte enables broken late in the payload, after the header has gone on. Such a
             // frame counts as malformed and truncated, and its slot leaves the window in order.
