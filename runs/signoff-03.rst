@@ -71,7 +71,7 @@ out. The figures are in ``runs/signoff.csv``, written by this run's ``--record``
 Survivors of the mutant check
 -----------------------------
 
-The bars were met, and eight mutants survived. Each needs a better test, which is open work:
+The bars were met, and eight mutants survived:
 
 - 9: bit 15 of the session table word stuck at 0 after the read register.
 - 11, 18, 19: the read register of a bank, of the channel-state SRAM and of the descriptor SRAM
@@ -80,6 +80,23 @@ The bars were met, and eight mutants survived. Each needs a better test, which i
 - 95: the way-1 valid bit of the lookup pipeline inverted.
 - 100: a write to any register of a channel also writes its ``QUOTA``.
 - 101: the purge arm of the OFDM queue engine never taken.
+
+After this run the bench gained a case for each of 91, 95, 100 and 101 (commit 4439c80: runs
+``reset_core``, ``config``, ``parser`` and ``reset_d2``). Each case fails on its mutant, applied
+by hand to a copy of the RTL, and passes on the RTL. A run of the bench and mutant checks on that
+bench (``--only lock,design,bench,mutants``, 12 minutes) then read 26 of 30 and 20 of 20 caught,
+with 9, 11, 18 and 19 left. We found no port-level test for those four:
+
+- 11, 18, 19: the kit's memory model changes its output only at a read, and the wrapper copies it
+  into its read register the cycle after. A later load, after a write or idle, copies the same
+  value again. The register differs only before the first read after power-up, which nothing
+  uses. A copy of the correct register beside the mutated one differed in no cycle of the twelve
+  runs.
+- 9: the mutant clears bit 15 in the cycles after the register was loaded. Every use of the
+  session word comes in the cycle right after its load, except for configuration frames, whose
+  result ignores the table. A probe saw no difference at any use over the twelve runs.
+
+These four stay listed as weaknesses of the bench.
 
 Not run by the command, and run by our own scripts on route-04: the scan shift through every
 chain and the four-state reset check on the final netlist, the clock report at both corners
