@@ -268,6 +268,12 @@ admitted when its window rules allow it and either
 Software must keep the sum of the quotas at or below 384. Admitted cells count against the
 channel from admission until the last word of each cell is sent or the packet is discarded.
 
+A header is also dropped, whatever its cells, when the reorder unit's descriptor queue may not
+have room for what it could push (specification, section "Slot descriptor order"). This happens
+only when long releases on several channels meet a slow hand-over to the output queues. Such a
+drop is counted in ``DROPS``, takes no cell and leaves the channel's window as it was, so its
+slot is later filled by a repeat or declared lost. None of the testbench runs reaches this case.
+
 Outputs
 -------
 

@@ -142,14 +142,12 @@ What the models leave out
   0) is left out because it frees its cell at once and lets the number of packets in flight grow
   without bound. The unit test covers that case.
 - The queue limits are assumed, not checked. A header fires only with 3 free entries in the
-  ordered queue, a scan or resync with 1. The specification bounds the queue by header spacing,
-  which the message model has no clock for. The bound also depends on how fast the queue unit
-  takes handovers, which neither model has. That bound did not hold. In the admission run of
-  the top-level testbench (case DR-06) a 16-slot release held the queue for 57 cycles while
-  in-order headers 6 cycles apart pushed two entries each, and the queue overflowed. The cycle
-  model could only show this with header spacing, release lengths and a handover rate added,
-  which makes it a new model, so it was not changed. The unit test runs that case with one
-  handover in 4 cycles.
+  ordered queue, a scan or resync with 1. The models have no clock, so the bound on the queue
+  comes from the reorder unit's room guard (specification, section "Slot descriptor order"),
+  which admits a header only when the worst case of every entry still in the pipeline fits, and
+  lets a scan or resynchronization in only with 11 entries to spare. Before that guard, the
+  admission run of the top-level testbench (case DR-06) overflowed the queue. The unit test
+  drives two long releases back to back with one hand-over in 2 to 15 cycles.
 - Neither model has the queue unit or the release units. The request FIFO of the queue unit
   held fewer requests than a release unit keeps outstanding, which the same testbench case
   found.

@@ -101,16 +101,57 @@ because a jump can put the new packet into the slot of a held packet that the sa
 releases (the message model found this case). When the run from the new head is the new packet
 alone, no second release is pushed: the write entry carries a send bit, and after the descriptor
 is written the consumer reads that slot back as a one-slot release. An in-order header therefore
-takes one entry. The consumer takes one entry at a time. A write entry waits at the head of the
-queue until the cell writer's report for that packet arrives (reports come in commit order). A
-release entry reads one masked slot per handover, and the queue unit takes a handover every 2 to
-15 cycles, so a 16-slot release can hold the queue for about 60 cycles (57 were seen in the
-admission run of the top-level testbench). A new packet's write can therefore never overtake the
-read of an older packet in the same slot, and no packet is handed over before its last word is
-stored. With headers at least 6 cycles apart and one entry for each in-order header, 16 entries
-cover a release that blocks the queue for about 96 cycles. That the queue never fills is argued,
-not proved. The queue has no full guard, and two long releases back to back (channels 30 and 31
-timing out together, for example) are not covered by any test.
+takes one entry. A timeout scan or a resynchronization pushes at most one release entry. The
+consumer takes one entry at a time. A write entry waits at the head of the queue until the cell
+writer's report for that packet arrives (reports come in commit order). A new packet's write can
+therefore never overtake the read of an older packet in the same slot, and no packet is handed
+over before its last word is stored.
+
+A release entry reads one masked slot per handover, so it holds the head of the queue for as
+many handovers as it has slots (16 at most). In the admission run of the top-level testbench
+the queue unit kept a handover waiting for up to 15 cycles, and took 70 cycles for 16 handovers
+in a row. At most one header arrives in 6 cycles, so two long releases back to back (two
+channels timing out together, a resynchronization of several channels, or headers that fill
+the gaps of two channels) can hold the queue for longer than 16 in-order headers take to arrive.
+Without a guard, the queue overflowed and descriptors were lost in each of these cases in the
+reorder unit testbench at one handover in 5 cycles.
+
+The queue is therefore guarded at the entry of the channel-state pipeline, and never holds more
+than 16 entries, whatever the handover rate. Entries in stages 1, 2 and 4 have not pushed yet
+and are counted at their most (3 for a header, 1 for a scan or resynchronization), and stage 3
+never holds a state entry while another enters. With ``due`` the queue count plus these:
+
+- A hit enters as a header only when ``due`` is at most 13. Otherwise it is dropped at entry
+  (decision drop, counted in ``DROPS``) and leaves the channel state alone, because the ingress
+  never stalls. Its slot stays empty and can later be declared lost.
+- A timeout scan or a resynchronization waits until ``due`` is at most 4, so that 11 entries stay
+  free for the in-order headers that arrive while its release is read out. Such a wait delays
+  the scan visits of every channel behind it, and a long run of queued entries can delay a
+  timeout beyond ``TIMEOUT`` scan visits.
+
+The reorder unit testbench runs the three cases with in-order headers every 6 cycles on a
+further channel. The resynchronization case releases five channels of 15 packets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - handover every
+     - timeout scan, 2 channels
+     - resynchronization, 5 channels
+     - gap fills, 2 channels
+   * - 2 cycles
+     - peak 11, no drop
+     - peak 14, 1 of 60 dropped
+     - peak 11, no drop
+   * - 5 cycles
+     - peak 14, 12 of 93 dropped
+     - peak 15, 26 of 60 dropped
+     - peak 14, 12 of 94 dropped
+
+Without the wait of scans and resynchronizations, 40 of 60 headers were dropped in the
+resynchronization case at one handover in 5 cycles. In a synthesis of the reorder unit alone at
+the slow corner, the guard puts 16 gates between the queue count and the state SRAM address
+register (2.78 ns of 7.69 ns), off the update-stage path.
 
 The queue unit's request FIFOs hold 9 requests in each engine, more than either release unit
 keeps outstanding (8 for OFDM, 6 for SC-QAM), because requests have no ready signal.

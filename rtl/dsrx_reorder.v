@@ -266,11 +266,15 @@ module dsrx_reorder #(
     reg  [2:0]  s3_kind;
     wire        s3_writes = s3_valid && (s3_kind != ENTRY_PASS);
     wire        entry_open = init_done && !s3_writes;
+    wire        header_room;                 // descriptor queue room, see ROOM AT ENTRY
+    wire        release_room;
 
     assign take_lookup     = entry_open && (lookup_count != 2'd0);
     assign take_state_read = entry_open && !take_lookup && state_read_request;
-    assign take_resync     = entry_open && !take_lookup && !state_read_request && (resync_pending != 32'd0);
-    assign take_scan       = entry_open && !take_lookup && !state_read_request && (resync_pending == 32'd0) && scan_pending;
+    assign take_resync     = entry_open && !take_lookup && !state_read_request && (resync_pending != 32'd0) &&
+                             release_room;
+    assign take_scan       = entry_open && !take_lookup && !state_read_request && (resync_pending == 32'd0) &&
+                             scan_pending && release_room;
 
     reg  [2:0]  entry_kind;
     reg  [4:0]  entry_channel;
@@ -279,7 +283,7 @@ module dsrx_reorder #(
         entry_kind = ENTRY_SCAN;
         entry_channel = scan_channel;
         if (take_lookup) begin
-            entry_kind = (lookup_head[28:27] == KIND_HIT) ? ENTRY_HEADER : ENTRY_PASS;
+            entry_kind = ((lookup_head[28:27] == KIND_HIT) && header_room) ? ENTRY_HEADER : ENTRY_PASS;
             entry_channel = lookup_head[26:22];
         end else if (take_state_read) begin
             entry_kind = ENTRY_READ;
@@ -476,6 +480,7 @@ module dsrx_reorder #(
     reg  [15:0] s4_advance_mask;
 
     wire        s3_header = s3_valid && (s3_kind == ENTRY_HEADER);
+    wire        s3_shed   = s3_valid && (s3_kind == ENTRY_PASS) && (s3_lookup_kind == KIND_HIT);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -502,7 +507,7 @@ module dsrx_reorder #(
             s4_valid <= s3_valid;
             s4_kind <= s3_kind;
             s4_channel <= s3_channel;
-            s4_drop <= s3_header && !admit;
+            s4_drop <= (s3_header && !admit) || s3_shed;
             s4_lost <= s3_writes ? lost_mask : 16'd0;
             s4_push_release <= s3_writes && (release_mask != 16'd0);
             s4_push_write <= s3_header && admit;
@@ -518,7 +523,7 @@ module dsrx_reorder #(
             decision_valid <= s3_valid && ((s3_kind == ENTRY_PASS) || (s3_kind == ENTRY_HEADER));
             decision_channel <= s3_channel;
             decision_cells <= s3_cells;
-            decision_mpt <= s3_header && (s3_channel < 5'd30);
+            decision_mpt <= (s3_header || s3_shed) && (s3_channel < 5'd30);
             if (s3_kind == ENTRY_HEADER)
                 decision_kind <= admit ? DECISION_STORE : DECISION_DROP;
             else if (s3_lookup_kind == KIND_CONFIGURATION)
@@ -659,6 +664,31 @@ module dsrx_reorder #(
     wire [1:0]  push_count      = {1'b0, s4_push_release} + {1'b0, s4_push_write} + {1'b0, push_advance};
     wire [3:0]  fill_at         = fill_index[fill_read];
     wire [29:0] stored_word     = {stored_truncated, stored_length, stored_last, stored_first};
+
+    // ROOM AT ENTRY
+    // Entries in s1, s2 and s4 have not pushed yet and are counted at their most. Stage 3 never
+    // holds a state entry while another enters. A hit without room is dropped at entry and
+    // leaves the channel state alone, because the ingress never stalls. A scan or
+    // resynchronization waits until at most 4 entries are due, so that 11 stay free for the
+    // in-order headers that arrive while its release is read out.
+    function [5:0] most_pushes;
+        input       valid;
+        input [2:0] kind;
+        begin
+            if (valid && (kind == ENTRY_HEADER))
+                most_pushes = 6'd3;
+            else if (valid && ((kind == ENTRY_SCAN) || (kind == ENTRY_RESYNC)))
+                most_pushes = 6'd1;
+            else
+                most_pushes = 6'd0;
+        end
+    endfunction
+
+    wire [5:0]  order_due = {1'b0, order_count} + most_pushes(s1_valid, s1_kind) + most_pushes(s2_valid, s2_kind) +
+                            most_pushes(s4_valid, s4_kind);
+
+    assign header_room  = (order_due <= 6'd13);
+    assign release_room = (order_due <= 6'd4);
 
     wire [41:0] order_head      = order_entry[order_read];
     wire        head_send       = order_head[41];

@@ -116,6 +116,7 @@ module dsrx_reorder_tb;
     longint report_due[$];
     int     zero_length[32][$];                  // truncated packets without cells, by channel
     int     handed[32][$];
+    int     stored_sequence[32][$];              // store decisions, by channel
     int     report_delay = 12;
     bit     deny_room = 1'b0;
     int     decision_expect_kind[$];
@@ -165,8 +166,10 @@ module dsrx_reorder_tb;
                     fail("hit decided as configuration");
                 if (kind == 1 && decision_mpt != (decision_channel < 30))
                     fail("decision_mpt wrong");
-                if (kind == 1 && decision_kind == 1)
+                if (kind == 1 && decision_kind == 1) begin
                     store_packet(decision_channel, sequence_number, decision_cells);
+                    stored_sequence[decision_channel].push_back(sequence_number);
+                end
             end
         end
     end
@@ -288,6 +291,7 @@ module dsrx_reorder_tb;
 
     // PROTOCOL MONITORS
     int order_peak = 0;
+    bit order_over = 1'b0;
 
     always @(posedge clk) begin
         if (reset_n && init_done) begin
@@ -295,8 +299,13 @@ module dsrx_reorder_tb;
                 order_peak = dut.order_count;
             if (dut.lookup_count == 2'd2 && lookup_valid && !dut.take_lookup)
                 fail("lookup FIFO overflow");
-            if ({27'd0, dut.order_count} + {30'd0, dut.push_count} > 32'd16)
-                fail("ordered descriptor queue overflow");
+            if ({27'd0, dut.order_count} + {30'd0, dut.push_count} > 32'd16) begin
+                if (!order_over)
+                    fail("ordered descriptor queue overflow");
+                order_over = 1'b1;
+            end else begin
+                order_over = 1'b0;
+            end
             if (stored_valid && dut.fill_read == dut.fill_write)
                 fail("stored report without a waiting write entry");
             if (!register_ack && register_read_data !== 32'd0)
@@ -413,11 +422,56 @@ module dsrx_reorder_tb;
         return 0;
     endfunction
 
+    task automatic quick_header(input int channel, input int sequence_number);
+        @(negedge clk);
+        lookup_valid = 1'b1;
+        lookup_kind = 2'd1;
+        lookup_channel = channel[4:0];
+        lookup_sequence = sequence_number[15:0];
+        lookup_cells = 6'd1;
+        lookup_length = 11'd64;
+        @(negedge clk);
+        lookup_valid = 1'b0;
+        idle(4);
+    endtask
+
+    // first + 1 is left open, so the channel holds 15 packets behind a gap
+    task automatic hold_fifteen(input int channel, input int first);
+        header(channel, first);
+        for (int s = first + 2; s <= first + 16; s++)
+            header(channel, s);
+    endtask
+
+    task automatic forget_channel(input int channel);
+        handed[channel].delete();
+        stored_sequence[channel].delete();
+    endtask
+
+    // Every stored packet is handed over exactly once and in sequence order, and every header
+    // that was not stored is counted in DROPS.
+    task automatic check_stored(input string name, input int channel, input int headers, input int drops_before);
+        int expected_list[$];
+        int drops_now;
+        expected_list = stored_sequence[channel];
+        expected_list.sort();
+        if (!same(handed[channel], expected_list))
+            fail($sformatf("%s: channel %0d handed over %p, stored %p", name, channel, handed[channel],
+                           stored_sequence[channel]));
+        read_register(channel_address(channel, 4), drops_now);
+        if (drops_now - drops_before != headers - stored_sequence[channel].size())
+            fail($sformatf("%s: channel %0d, %0d headers, %0d stored, DROPS up by %0d", name, channel, headers,
+                           stored_sequence[channel].size(), drops_now - drops_before));
+        if (drops_now != drops_before)
+            $display("%s: %0d of %0d headers on channel %0d dropped", name, drops_now - drops_before, headers, channel);
+    endtask
+
     // TESTS
     int value;
     int expected[$];
     int collision_channel;
     int lost_before;
+    int long_period = 5;
+    int long_channels[2] = '{30, 31};
 
     initial begin
         #1;
@@ -885,6 +939,142 @@ module dsrx_reorder_tb;
         check_channel("long release, slow queue unit", 11, expected, 0, 0);
         check_state("long release, slow queue unit", 11, 137);
         $display("ordered descriptor queue peak %0d of 16 entries", order_peak);
+
+        // LONG RELEASES BACK TO BACK, HEADERS EVERY 6 CYCLES, SLOW QUEUE UNIT
+        // The queue unit takes one handover in long_period cycles (16 handovers took 70 cycles at
+        // the top level, so 5 is used). Channel 29 gets in-order headers at the minimum spacing
+        // while channels 30 and 31 each release 15 packets at once, through the timeout scan or a
+        // header that fills the gap. The resynchronization releases channels 26 to 28 as well, and
+        // would drop about two thirds of the headers if it did not wait for the queue to drain.
+        void'($value$plusargs("long_period=%d", long_period));
+        begin
+            int stream_sequence;
+            int stream_headers;
+            int drops_before[32];
+            bit scan_seen;
+
+            // timeout scan
+            foreach (long_channels[k]) begin
+                forget_channel(long_channels[k]);
+                hold_fifteen(long_channels[k], 200);
+            end
+            forget_channel(29);
+            read_register(channel_address(29, 4), drops_before[29]);
+            idle(40);
+            order_peak = 0;
+            ready_period = long_period;
+            scan_seen = 1'b0;
+            stream_headers = 0;
+            fork
+                begin
+                    int after;
+                    after = 0;
+                    while (after < 50 && stream_headers < 200) begin
+                        quick_header(29, 3000 + stream_headers);
+                        stream_headers++;
+                        if (scan_seen)
+                            after++;
+                    end
+                end
+                begin
+                    write_register(channel_address(30, 1), 1);
+                    write_register(channel_address(31, 1), 1);
+                    while (!(dut.take_scan && dut.scan_channel == 5'd31))
+                        @(negedge clk);
+                    scan_seen = 1'b1;
+                end
+            join
+            idle(200 + 100 * long_period);
+            ready_period = 0;
+            $display("long releases, timeout scan: queue peak %0d of 16 entries, handover every %0d cycles",
+                     order_peak, long_period);
+            expected = '{200};
+            void'(sequence_range(202, 216, expected));
+            check_channel("long releases, timeout scan", 30, expected, 0, 1);
+            check_channel("long releases, timeout scan", 31, expected, 0, 1);
+            resync(29);
+            idle(40);
+            check_stored("long releases, timeout scan", 29, stream_headers, drops_before[29]);
+            write_register(channel_address(30, 1), 64);
+            write_register(channel_address(31, 1), 64);
+            resync(30);
+            resync(31);
+            idle(40);
+
+            // resynchronization
+            foreach (long_channels[k]) begin
+                forget_channel(long_channels[k]);
+                hold_fifteen(long_channels[k], 600);
+            end
+            for (int c = 26; c <= 28; c++) begin
+                resync(c);
+                idle(10);
+                forget_channel(c);
+                read_register(channel_address(c, 4), drops_before[c]);
+                hold_fifteen(c, 600);
+            end
+            forget_channel(29);
+            read_register(channel_address(29, 4), drops_before[29]);
+            idle(40);
+            order_peak = 0;
+            ready_period = long_period;
+            stream_headers = 0;
+            fork
+                begin
+                    for (stream_headers = 0; stream_headers < 60; stream_headers++)
+                        quick_header(29, 4000 + stream_headers);
+                end
+                begin
+                    idle(30);
+                    resync(30);
+                    resync(31);
+                    resync(26);
+                    resync(27);
+                    resync(28);
+                end
+            join
+            idle(200 + 100 * long_period);
+            ready_period = 0;
+            $display("long releases, resynchronization: queue peak %0d of 16 entries, handover every %0d cycles",
+                     order_peak, long_period);
+            expected = '{600};
+            void'(sequence_range(602, 616, expected));
+            check_channel("long releases, resynchronization", 30, expected, 0, 1);
+            check_channel("long releases, resynchronization", 31, expected, 0, 1);
+            resync(29);
+            idle(40);
+            check_stored("long releases, resynchronization", 29, 60, drops_before[29]);
+            for (int c = 26; c <= 28; c++)
+                check_stored("long releases, resynchronization", c, 16, drops_before[c]);
+            read_register(channel_address(29, 4), value);
+            if (long_period <= 5 && value - drops_before[29] > 30)
+                fail($sformatf("long releases, resynchronization: %0d of 60 headers dropped", value - drops_before[29]));
+
+            // gap fills by headers alone, then in-order headers on both channels
+            foreach (long_channels[k]) begin
+                forget_channel(long_channels[k]);
+                hold_fifteen(long_channels[k], 800);
+                read_register(channel_address(long_channels[k], 4), drops_before[long_channels[k]]);
+            end
+            idle(40);
+            order_peak = 0;
+            ready_period = long_period;
+            quick_header(30, 801);
+            quick_header(31, 801);
+            for (int s = 817; s < 847; s++) begin
+                quick_header(30, s);
+                quick_header(31, s);
+            end
+            idle(200 + 100 * long_period);
+            ready_period = 0;
+            $display("long releases, gap fills: queue peak %0d of 16 entries, handover every %0d cycles",
+                     order_peak, long_period);
+            resync(30);
+            resync(31);
+            idle(100);
+            foreach (long_channels[k])
+                check_stored("long releases, gap fills", long_channels[k], 16 + 1 + 30, drops_before[long_channels[k]]);
+        end
 
         // DRAIN
         for (int c = 0; c < 32; c++)
