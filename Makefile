@@ -115,11 +115,12 @@ GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(
 # The SRAM layouts of the kit hold these placeholder cells empty.
 GDS_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$$[0-9]+)?
 
-.PHONY: cts global-route route finish gds backend-picture backend views clock-report clock-report-cts test-clock-report
+.PHONY: cts global-route route eco finish gds backend-picture backend views clock-report clock-report-cts test-clock-report
 
 cts: $(FLOW_DIR)/4_cts.stamp
 global-route: $(FLOW_DIR)/5_1_grt.stamp
 route: $(FLOW_DIR)/5_route.stamp
+eco: $(FLOW_DIR)/5_3_eco.stamp
 finish: $(FLOW_DIR)/6_final.stamp
 gds: $(FLOW_DIR)/6_final.gds
 backend-picture: $(FLOW_DIR)/6_final.png
@@ -148,7 +149,9 @@ $(eval $(call backend_inputs,4_cts,$(BACKEND_LIBRARY) flow/cts_repair.tcl $(FLOW
 $(eval $(call backend_inputs,4_2_shift,$(BACKEND_LIBRARY) $(SDC_SHIFT) flow/shift_hold.tcl $(FLOW_DIR)/4_cts.odb))
 $(eval $(call backend_inputs,5_1_grt,$(BACKEND_LIBRARY) flow/global_route.tcl $(FLOW_DIR)/4_2_shift.odb))
 $(eval $(call backend_inputs,5_route,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/route.tcl $(FLOW_DIR)/5_1_grt.odb))
-$(eval $(call backend_inputs,6_final,$(BACKEND_LIBRARY) flow/finish.tcl $(FLOW_DIR)/5_route.odb))
+$(eval $(call backend_inputs,5_2_eco,$(BACKEND_LIBRARY) $(SDC_SHIFT) tools/route_repair.tcl flow/shift_eco.tcl $(FLOW_DIR)/5_route.odb))
+$(eval $(call backend_inputs,5_3_eco,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/func_eco.tcl $(FLOW_DIR)/5_2_eco.odb))
+$(eval $(call backend_inputs,6_final,$(BACKEND_LIBRARY) flow/finish.tcl $(FLOW_DIR)/5_3_eco.odb))
 
 $(FLOW_DIR)/4_1_cts.stamp: $(FLOW_DIR)/4_1_cts.inputs
 	$(call backend_stage,cts,4_1_cts)
@@ -160,6 +163,10 @@ $(FLOW_DIR)/5_1_grt.stamp: $(FLOW_DIR)/5_1_grt.inputs
 	$(call backend_stage,global_route,5_1_grt)
 $(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_route.inputs
 	$(call backend_stage,route,5_route)
+$(FLOW_DIR)/5_2_eco.stamp: $(FLOW_DIR)/5_2_eco.inputs
+	$(call backend_stage,shift_eco,5_2_eco)
+$(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_3_eco.inputs
+	$(call backend_stage,func_eco,5_3_eco)
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_final.inputs
 	$(call backend_stage,finish,6_final)
 
@@ -168,6 +175,8 @@ $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.stamp ;
 $(FLOW_DIR)/4_2_shift.odb: $(FLOW_DIR)/4_2_shift.stamp ;
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.stamp ;
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp ;
+$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.stamp ;
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp ;
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.stamp ;
 
 # GDS AND PICTURE

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-open_stage $build_dir/5_route.odb
+open_stage $build_dir/5_3_eco.odb
 
 # FILL
 filler_placement $fill_cells

@@ -151,6 +151,10 @@ set antenna_ratio_margin 10
 set route_end_iteration 64
 set routed_hold_slack_margin 0.05
 
+# SHIFT-MODE ECO
+set eco_shift_hold_margin 0.05  ;# ns kept on shift-mode hold on extracted wires
+set eco_setup_slack_margin 0.05 ;# ns kept on functional setup after the shift-mode padding
+
 # FINISH
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}    ;# no decap cells, which break M1.b
 set rcx_rules $platform_dir/rcx_patterns.rules
