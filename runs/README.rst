@@ -108,6 +108,24 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 0
      - 0 (sign-off deck)
      - 77,221 cells, die 6.56 mm2
+   * - route-05 (snap5)
+     - 9175558
+     - GDS, whole sign-off stopped: shift-mode hold -0.124 ns
+     - +0.18 (flow, extracted)
+     - 0
+     - -0.124 shift (sign-off)
+     - 0
+     - 0 router
+     - 77,377 cells
+   * - route-06 (snap6)
+     - 250ebb5 (RTL 9175558)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.218 (sign-off, all modes and corners)
+     - 0
+     - +0.074 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 77,377 cells, die 6.58 mm2
 
 Records
 -------
@@ -125,12 +143,20 @@ Records
   found.
 - `signoff-03 <signoff-03.rst>`_: the whole sign-off of route-04, SIGNOFF PASS. Its figures are in
   ``signoff.csv``, which the sign-off command writes with ``--record``.
-- `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-04 at both corners.
+- `route-05 <route-05.rst>`_: the queue guard, the shift-mode hold miss of route-05 and the ECO
+  stages of route-06.
+- `signoff-04 <signoff-04.rst>`_: the whole sign-off of route-06, SIGNOFF PASS.
+- `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-06 at both corners.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0df2aa4, the RTL of route-04 and of the whole sign-off signoff-03.
-The last changes before the freeze were the two fixes that the top-level bench called for
-(bench-02). Coverage runs in CI from the freeze on. A later RTL change needs a reason from a
-report, a review or a failing test, recorded here.
+The RTL is frozen at commit 9175558, the RTL of route-06 and of the whole sign-off signoff-04.
+Coverage runs in CI from the freeze on. A later RTL change needs a reason from a report, a review
+or a failing test, recorded here.
+
+Changes since the first freeze at 0df2aa4 (the RTL of route-04 and signoff-03):
+
+- 9175558, ``dsrx_reorder``: a room guard on the ordered descriptor queue. Reason: a new case of
+  the reorder unit bench (two long releases back to back, headers every 6 cycles, one hand-over
+  in 4 or 5 cycles) overflowed the queue and lost hand-overs on the frozen RTL.

@@ -1,9 +1,9 @@
 Coincident-edge skew report
 ===========================
 
-Made by ``make clock-report`` (``scripts/clock_report.tcl``) on the extracted layout of run route-04
-(commit 0c24335, RTL of 0df2aa4), one corner per session. Arrivals are in ns from the ``clk_core``
-port edge. This is the layout that passed the whole sign-off (signoff-03).
+Made by ``make clock-report`` (``scripts/clock_report.tcl``) on the extracted layout of run route-06
+(commit 250ebb5, RTL of 9175558), one corner per session. Arrivals are in ns from the ``clk_core``
+port edge. The ECO stages of route-06 touch no clock net, so route-05 gave the same figures.
 
 Slow corner (1.08 V, 125 C)
 ---------------------------
@@ -14,26 +14,26 @@ Slow corner (1.08 V, 125 C)
     wires extracted (6_final.spef), arrival = midpoint of early and late (5% derates)
     
     clock      sinks      min     mean      max     skew  late max
-    clk_core   13271    1.982    2.008    2.067    0.085     2.201
-    clk_d2       807    2.018    2.028    2.036    0.018     2.166
-    clk_d4      2628    1.995    2.006    2.016    0.021     2.145
-    clk_core: 2 registers ahead of the tree root, 0.517 to 0.517 ns, not counted above
+    clk_core   13271    2.234    2.284    2.370    0.136     2.518
+    clk_d2       807    2.259    2.268    2.273    0.013     2.413
+    clk_d4      2628    2.237    2.247    2.258    0.021     2.400
+    clk_core: 2 registers ahead of the tree root, 0.578 to 0.578 ns, not counted above
     
     clock      mean diff worst pair  pins of the worst pair
-    clk_d2         0.020      0.054  u_ofdm_release.fifo_data[7][17]$_DFFE_PP_/CLK after u_queue.scq_response_data[53]$_DFFE_PP_/CLK
-    clk_d4        -0.001      0.072  u_bufmgr.u_payload_fifo.storage[1][42]$_DFFE_PP_/CLK after u_scq_release.rate[29][15]$_DFF_PN0_/CLK
+    clk_d2        -0.016      0.111  u_bufmgr.u_bank0.u_macro/A_CLK after u_ofdm_release.response_data[16]$_DFF_P_/CLK
+    clk_d4        -0.037      0.133  u_bufmgr.u_bank0.u_macro/A_CLK after u_scq_release.accumulator[12][10]$_DFF_PN0_/CLK
     
-    forwarded ofdm_clk at the pin 2.307 ns, +0.279 ns from the mean clk_d2 leaf
-    forwarded scq_clk  at the pin 2.303 ns, +0.297 ns from the mean clk_d4 leaf
+    forwarded ofdm_clk at the pin 2.636 ns, +0.368 ns from the mean clk_d2 leaf
+    forwarded scq_clk  at the pin 2.463 ns, +0.216 ns from the mean clk_d4 leaf
     
-    PASS insertion clk_core                             2.067 ns (limit 3.000)
-    PASS skew within clk_core                           0.085 ns (limit 0.600)
-    PASS insertion clk_d2                               2.036 ns (limit 3.000)
-    PASS skew within clk_d2                             0.018 ns (limit 0.600)
-    PASS insertion clk_d4                               2.016 ns (limit 3.000)
+    PASS insertion clk_core                             2.370 ns (limit 3.000)
+    PASS skew within clk_core                           0.136 ns (limit 0.600)
+    PASS insertion clk_d2                               2.273 ns (limit 3.000)
+    PASS skew within clk_d2                             0.013 ns (limit 0.600)
+    PASS insertion clk_d4                               2.258 ns (limit 3.000)
     PASS skew within clk_d4                             0.021 ns (limit 0.600)
-    PASS coincident-edge skew clk_core to clk_d2        0.054 ns (limit 0.600)
-    PASS coincident-edge skew clk_core to clk_d4        0.072 ns (limit 0.600)
+    PASS coincident-edge skew clk_core to clk_d2        0.111 ns (limit 0.600)
+    PASS coincident-edge skew clk_core to clk_d4        0.133 ns (limit 0.600)
     CLOCK REPORT PASS (slow)
 
 Fast corner (1.32 V, -40 C)
@@ -45,29 +45,33 @@ Fast corner (1.32 V, -40 C)
     wires extracted (6_final.spef), arrival = midpoint of early and late (5% derates)
     
     clock      sinks      min     mean      max     skew  late max
-    clk_core   13271    0.856    0.881    0.934    0.078     1.000
-    clk_d2       807    0.872    0.876    0.884    0.012     0.944
-    clk_d4      2628    0.856    0.865    0.872    0.016     0.932
-    clk_core: 2 registers ahead of the tree root, 0.225 to 0.225 ns, not counted above
+    clk_core   13271    0.958    0.985    1.046    0.088     1.115
+    clk_d2       807    0.970    0.974    0.979    0.009     1.044
+    clk_d4      2628    0.949    0.957    0.965    0.016     1.030
+    clk_core: 2 registers ahead of the tree root, 0.256 to 0.256 ns, not counted above
     
     clock      mean diff worst pair  pins of the worst pair
-    clk_d2        -0.004      0.062  u_bufmgr.u_payload_fifo.storage[1][42]$_DFFE_PP_/CLK after u_ofdm_release.fifo_data[4][17]$_DFFE_PP_/CLK
-    clk_d4        -0.015      0.078  u_bufmgr.u_payload_fifo.storage[1][42]$_DFFE_PP_/CLK after u_scq_release.underflows[2][8]$_DFF_PN0_/CLK
+    clk_d2        -0.011      0.076  u_bufmgr.u_bank4.u_macro/A_CLK after u_ofdm_release.fifo_data[5][52]$_DFFE_PP_/CLK
+    clk_d4        -0.028      0.097  u_bufmgr.u_bank4.u_macro/A_CLK after u_scq_release.underflows[23][10]$_DFF_PN0_/CLK
     
-    forwarded ofdm_clk at the pin 0.994 ns, +0.117 ns from the mean clk_d2 leaf
-    forwarded scq_clk  at the pin 0.989 ns, +0.123 ns from the mean clk_d4 leaf
+    forwarded ofdm_clk at the pin 1.125 ns, +0.151 ns from the mean clk_d2 leaf
+    forwarded scq_clk  at the pin 1.048 ns, +0.091 ns from the mean clk_d4 leaf
     
-    PASS insertion clk_core                             0.934 ns (limit 3.000)
-    PASS skew within clk_core                           0.078 ns (limit 0.600)
-    PASS insertion clk_d2                               0.884 ns (limit 3.000)
-    PASS skew within clk_d2                             0.012 ns (limit 0.600)
-    PASS insertion clk_d4                               0.872 ns (limit 3.000)
+    PASS insertion clk_core                             1.046 ns (limit 3.000)
+    PASS skew within clk_core                           0.088 ns (limit 0.600)
+    PASS insertion clk_d2                               0.979 ns (limit 3.000)
+    PASS skew within clk_d2                             0.009 ns (limit 0.600)
+    PASS insertion clk_d4                               0.965 ns (limit 3.000)
     PASS skew within clk_d4                             0.016 ns (limit 0.600)
-    PASS coincident-edge skew clk_core to clk_d2        0.062 ns (limit 0.600)
-    PASS coincident-edge skew clk_core to clk_d4        0.078 ns (limit 0.600)
+    PASS coincident-edge skew clk_core to clk_d2        0.076 ns (limit 0.600)
+    PASS coincident-edge skew clk_core to clk_d4        0.097 ns (limit 0.600)
     CLOCK REPORT PASS (fast)
 
 The two divider flops hang on the core tree root by design, ahead of the matched delay that the
 core branch carries, and are left out of the ``clk_core`` skew. Their only loads are each other,
 the divided clock muxes and the load strobes, and their paths are timed by the sign-off
-command, whose clocks check passed on route-04.
+command.
+
+route-04 (commit 0c24335) gave 0.054 and 0.072 ns of coincident-edge skew at the slow corner and
+0.062 and 0.078 ns at the fast corner, with insertion delays of 2.067 ns (slow) and 0.934 ns (fast)
+on ``clk_core``.
