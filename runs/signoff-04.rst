@@ -86,3 +86,13 @@ Run by our own scripts on route-06, not by the command: the scan shift through e
 the four-state reset check on the final netlist (``make scan-shift reset-x`` with their failing
 cases), the clock report at both corners (``runs/clock-skew.rst``) and the floorplan check
 (``make check-floorplan``, utilization 55.0%). All passed.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff SIGNOFF_JOBS=12`` in a fresh clone of commit 83607a6 rebuilt the design from the RTL
+(the synthesized netlist and the final DEF are byte for byte those of route-06), ran the clock
+report, the scan shift and reset-X checks with their failing cases, and then the whole sign-off.
+It ended ``SIGNOFF PASS dsrx: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the
+record check comparing its figures with ``runs/signoff.csv`` (17 of 17 items). The whole target
+took 50 minutes.
