@@ -4,7 +4,12 @@
 
 module dsrx_bufmgr_tb;
 
-    localparam NUM_CHANNELS = 32;
+    parameter int NUM_CHANNELS = 24;
+
+    localparam int SCQ_CHANNELS  = NUM_CHANNELS - 2;  // channels 0 to NUM_CHANNELS-3
+    localparam int OFDM_CHANNEL  = 30;                 // first of the OFDM channels 30 and 31
+    localparam int QUOTA_DEFAULT = 10;
+    localparam int QUOTA_PAD     = QUOTA_DEFAULT * (32 - NUM_CHANNELS);
 
     logic        clk = 1'b0;
     logic        reset_n = 1'b0;
@@ -217,6 +222,17 @@ module dsrx_bufmgr_tb;
         end
         value = int'(data);
     endtask
+
+    task automatic check_absent(input logic [15:0] address);
+        logic [31:0] data;
+        bit acked;
+        register_access(1'b0, address, '0, data, acked);
+        if (acked) fail($sformatf("answered at register %h of a channel that does not exist", address));
+    endtask
+
+    function automatic bit channel_exists(input int channel);
+        return (channel < SCQ_CHANNELS) || (channel >= OFDM_CHANNEL);
+    endfunction
 
     // ------------------------------------------------------------------
     // READ-BACK AND FREE
@@ -517,12 +533,12 @@ module dsrx_bufmgr_tb;
             choice = (index * 7 + round * 3) % 10;
             if (choice < 5) begin
                 ts      = 1 + (index + round) % 7;
-                channel = (index * 5 + round) % (NUM_CHANNELS - 2);
+                channel = (index * 5 + round) % SCQ_CHANNELS;
                 packet  = make_packet(1, channel, 1'b1, 188 * ts, 188 * ts, packet_seed++);
                 if (index % 9 == 4) packet.delivered = 188 * ts - 1 - (index * 37) % 180;
                 if (index % 11 == 6) packet.delivered = 188 * (ts - 1) + 4 + (index % 3);
             end else if (choice < 8) begin
-                channel = 30 + index % 2;
+                channel = OFDM_CHANNEL + index % 2;
                 packet  = make_packet(1, channel, 1'b0, 1 + (index * 173 + round * 61) % 1472, 0, packet_seed++);
                 packet.delivered = packet.stated;
                 if (index % 7 == 3) packet.delivered = packet.stated / 2;
@@ -607,8 +623,15 @@ module dsrx_bufmgr_tb;
 
         read_register(16'h0001, value);
         if (value != 384) fail($sformatf("FREE after reset %0d", value));
-        read_register(16'h1000 + 16 * 5, value);
-        if (value != 10) fail($sformatf("QUOTA after reset %0d", value));
+        for (int channel = 0; channel < 32; channel++) begin
+            if (channel_exists(channel)) begin
+                read_register(16'(16'h1000 + 16 * channel), value);
+                if (value != QUOTA_DEFAULT) fail($sformatf("QUOTA of channel %0d after reset %0d", channel, value));
+            end else begin
+                check_absent(16'(16'h1000 + 16 * channel));
+                check_absent(16'(16'h1007 + 16 * channel));
+            end
+        end
         register_access(1'b0, 16'h0000, '0, data, acked);
         if (acked) fail("answered at ID, which another unit owns");
 
@@ -623,8 +646,12 @@ module dsrx_bufmgr_tb;
         read_register(16'h0001, value);
         if (value != 384) fail($sformatf("FREE after all frees %0d", value));
         for (int channel = 0; channel < 32; channel++) begin
-            read_register(16'(16'h1007 + 16 * channel), value);
-            if (value != 0) fail($sformatf("CELLS of channel %0d is %0d", channel, value));
+            if (channel_exists(channel)) begin
+                read_register(16'(16'h1007 + 16 * channel), value);
+                if (value != 0) fail($sformatf("CELLS of channel %0d is %0d", channel, value));
+            end else begin
+                check_absent(16'(16'h1007 + 16 * channel));
+            end
         end
         read_register(16'h0007, value);
         $display("TRUNCATED %0d, cells checked %0d, words checked %0d, cells stored %0d",
@@ -633,40 +660,50 @@ module dsrx_bufmgr_tb;
         if (stored_cells_total < 600) fail("too few cells stored to reach the free list");
 
         // admission: quota, shared pool and a negative pool
+        // Channel 0 takes the guarantee of the channels that the build leaves out, so the pool
+        // limits below are the same at every channel count. Quota writes to those channels must
+        // be ignored, or the pool would come out short.
+        register_access(1'b1, 16'h1000, 32'(QUOTA_DEFAULT + QUOTA_PAD), data, acked);
+        for (int channel = SCQ_CHANNELS; channel < OFDM_CHANNEL; channel++) begin
+            register_access(1'b1, 16'(16'h1000 + 16 * channel), 32'd200, data, acked);
+            check_absent(16'(16'h1000 + 16 * channel));
+        end
         register_access(1'b1, 16'h1000 + 16 * 2, 32'd3, data, acked);
         repeat (6) @(negedge clk);
         check_room(2, 3, 1'b1);
-        check_room(30, 63, 1'b1);
+        check_room(OFDM_CHANNEL, 63, 1'b1);
         begin
             packet_t big;
-            big = make_packet(1, 30, 1'b0, 1472, 1472, 999);
+            big = make_packet(1, OFDM_CHANNEL, 1'b0, 1472, 1472, 999);
             send_packet(big, 0);
             repeat (10) @(negedge clk);
-            read_register(16'h1000 + 16 * 30 + 7, value);
-            if (value != 23) fail($sformatf("CELLS of channel 30 is %0d", value));
+            read_register(16'(16'h1000 + 16 * OFDM_CHANNEL + 7), value);
+            if (value != 23) fail($sformatf("CELLS of channel %0d is %0d", OFDM_CHANNEL, value));
             read_register(16'h0001, value);
             if (value != 384 - 23) fail($sformatf("FREE is %0d", value));
             check_room(2, 61, 1'b1);
             check_room(2, 62, 1'b0);
-            check_room(30, 58, 1'b1);
-            check_room(30, 59, 1'b0);
-            register_access(1'b1, 16'h1000 + 16 * 31, 32'd200, data, acked);
+            check_room(OFDM_CHANNEL, 58, 1'b1);
+            check_room(OFDM_CHANNEL, 59, 1'b0);
+            register_access(1'b1, 16'(16'h1000 + 16 * (OFDM_CHANNEL + 1)), 32'd200, data, acked);
             repeat (6) @(negedge clk);
-            check_room(31, 63, 1'b1);
+            check_room(OFDM_CHANNEL + 1, 63, 1'b1);
             check_room(2, 3, 1'b1);
             check_room(2, 4, 1'b0);
-            check_room(30, 1, 1'b0);
-            register_access(1'b1, 16'h1000 + 16 * 31, 32'd10, data, acked);
+            check_room(OFDM_CHANNEL, 1, 1'b0);
+            register_access(1'b1, 16'(16'h1000 + 16 * (OFDM_CHANNEL + 1)), 32'd10, data, acked);
             while (reports.size() != 1) @(negedge clk);
             check_packet(reports.pop_front(), 0, 1'b0);
         end
         repeat (20) @(negedge clk);
         read_register(16'h0001, value);
         if (value != 384) fail($sformatf("FREE at the end %0d", value));
+        read_register(16'h1000, value);
+        if (value != QUOTA_DEFAULT + QUOTA_PAD) fail($sformatf("QUOTA of channel 0 reads %0d", value));
         read_register(16'h1020, value);
         if (value != 3) fail($sformatf("QUOTA of channel 2 reads %0d", value));
-        read_register(16'h1020 + 16 * 29 , value);
-        if (value != 10) fail($sformatf("QUOTA of channel 31 reads %0d", value));
+        read_register(16'(16'h1000 + 16 * (OFDM_CHANNEL + 1)), value);
+        if (value != QUOTA_DEFAULT) fail($sformatf("QUOTA of channel %0d reads %0d", OFDM_CHANNEL + 1, value));
         if (commands_expected.size() != 0) fail("commands missing");
 
         if (errors == 0) $display("BENCH PASS");

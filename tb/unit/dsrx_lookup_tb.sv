@@ -401,8 +401,9 @@ module dsrx_lookup_tb;
         $display("headers during a changing command: %0d saw the old entry, %0d the new", race_old, race_new);
         $display("table results: %0d way 0, %0d way 1, %0d full or absent, %0d no channel",
                  result_seen[0], result_seen[1], result_seen[2], result_seen[3]);
+        // Every channel number exists at 32 channels, so an insert is never refused there.
         if (kind_seen[1] == 0 || kind_seen[3] == 0 || result_seen[1] == 0 || result_seen[2] == 0
-            || result_seen[3] == 0) begin
+            || (NUM_CHANNELS < 32 && result_seen[3] == 0)) begin
             $display("ERROR a lookup kind or table result was never reached");
             errors++;
         end

@@ -4,7 +4,11 @@
 
 module dsrx_queue_tb;
 
-    localparam NUM_CHANNELS = 32;
+    parameter int NUM_CHANNELS = 24;
+
+    localparam int SCQ_CHANNELS = NUM_CHANNELS - 2;   // channels 0 to NUM_CHANNELS-3
+    localparam int OFDM_CHANNEL = 30;                  // first of the OFDM channels 30 and 31
+    localparam int TOP_CHANNEL  = SCQ_CHANNELS - 1;    // highest SC-QAM channel
 
     logic        clk = 1'b0;
     logic        reset_n = 1'b0;
@@ -187,6 +191,10 @@ module dsrx_queue_tb;
 
     `undef DROPPED
 
+    always @(negedge clk) begin
+        if (reset_n && ((scq_level >> SCQ_CHANNELS) != 32'd0)) fail("scq_level set for a channel that does not exist");
+    end
+
     int ofdm_request_peak = 0;
 
     always @(negedge clk)
@@ -313,8 +321,8 @@ module dsrx_queue_tb;
                         @(negedge clk);
                         handover_valid <= 1'b0;
                         handovers++;
-                        if (!truncated && !(held.channel < 30 && handover_discard_scq)) begin
-                            if (held.channel >= 30) queued_ofdm[held.channel - 30].push_back(held);
+                        if (!truncated && !(held.channel < OFDM_CHANNEL && handover_discard_scq)) begin
+                            if (held.channel >= OFDM_CHANNEL) queued_ofdm[held.channel - OFDM_CHANNEL].push_back(held);
                             else queued_scq[held.channel].push_back(held);
                         end
                     end
@@ -347,7 +355,7 @@ module dsrx_queue_tb;
     int  scq_next_j = 0;
     int  scq_ts_of[32];
     int  scq_turn = 0;
-    int  scq_channels[4] = '{0, 1, 5, 27};
+    int  scq_channels[4] = '{0, 1, 5, TOP_CHANNEL};
     int  scq_abandoned = 0;
 
     always @(negedge clk) begin
@@ -399,7 +407,7 @@ module dsrx_queue_tb;
             // of every DEPI packet that was started.
             if (d4_reset_core) begin
                 scq_expected.delete();
-                for (int channel = 0; channel < 32; channel++) begin
+                for (int channel = 0; channel < SCQ_CHANNELS; channel++) begin
                     if (scq_ts_of[channel] != 0 || (scq_state >= 2 && channel == scq_channel)) begin
                         if (queued_scq[channel].size() != 0) void'(queued_scq[channel].pop_front());
                         scq_ts_of[channel] = 0;
@@ -488,7 +496,7 @@ module dsrx_queue_tb;
                     end else if (ofdm_done) begin
                         fail("OFDM word after the last word");
                     end else if (queued_ofdm[entry.channel].size() == 0) begin
-                        fail($sformatf("OFDM word on channel %0d, nothing queued", entry.channel + 30));
+                        fail($sformatf("OFDM word on channel %0d, nothing queued", entry.channel + OFDM_CHANNEL));
                     end else begin
                         packet_t packet;
                         int words;
@@ -633,7 +641,7 @@ module dsrx_queue_tb;
             read_register(16'(16'h1007 + 16 * scq_channels[index]), value, acked);
             if (!acked || value != 0) fail($sformatf("CELLS of channel %0d is %0d %s", scq_channels[index], value, when));
         end
-        for (int channel = 30; channel < 32; channel++) begin
+        for (int channel = OFDM_CHANNEL; channel < OFDM_CHANNEL + 2; channel++) begin
             read_register(16'(16'h1009 + 16 * channel), value, acked);
             if (!acked || value != 0) fail($sformatf("DEPTH of channel %0d is %0d %s", channel, value, when));
             read_register(16'(16'h1007 + 16 * channel), value, acked);
@@ -669,7 +677,7 @@ module dsrx_queue_tb;
                 $display("%0t free %0d sent %0d scq state %0d ch %0d ts %0d, ofdm state %0d served %0d, queued %0d %0d %0d %0d / %0d %0d",
                          $time, u_bufmgr.free_cells, sent.size(), scq_state, scq_channel, scq_ts_served,
                          ofdm_state, ofdm_packets_served, queued_scq[0].size(), queued_scq[1].size(),
-                         queued_scq[5].size(), queued_scq[27].size(), queued_ofdm[0].size(), queued_ofdm[1].size());
+                         queued_scq[5].size(), queued_scq[TOP_CHANNEL].size(), queued_ofdm[0].size(), queued_ofdm[1].size());
             end
         end
     end
@@ -686,17 +694,32 @@ module dsrx_queue_tb;
 
         read_register(16'h1002, value, acked);
         if (!acked || value != 2) fail($sformatf("TARGET of channel 0 reads %0d", value));
-        read_register(16'h11E2, value, acked);
-        if (!acked || value != 64) fail($sformatf("TARGET of channel 30 reads %0d", value));
+        read_register(16'(16'h1002 + 16 * TOP_CHANNEL), value, acked);
+        if (!acked || value != 2) fail($sformatf("TARGET of channel %0d reads %0d", TOP_CHANNEL, value));
+        read_register(16'(16'h1002 + 16 * OFDM_CHANNEL), value, acked);
+        if (!acked || value != 64) fail($sformatf("TARGET of channel %0d reads %0d", OFDM_CHANNEL, value));
+
+        // channel numbers that the build leaves out: no answer, and writes are ignored
+        for (int channel = SCQ_CHANNELS; channel < OFDM_CHANNEL; channel++) begin
+            write_register(16'(16'h1002 + 16 * channel), 32'd0);
+            read_register(16'(16'h1002 + 16 * channel), value, acked);
+            if (acked) fail($sformatf("TARGET of channel %0d answered", channel));
+            read_register(16'(16'h1009 + 16 * channel), value, acked);
+            if (acked) fail($sformatf("DEPTH of channel %0d answered", channel));
+        end
+        for (int channel = 0; channel < SCQ_CHANNELS; channel++) begin
+            read_register(16'(16'h1002 + 16 * channel), value, acked);
+            if (!acked || value != 2) fail($sformatf("TARGET of channel %0d reads %0d", channel, value));
+        end
 
         // queue a few packets before the release starts, then check the levels
         store_packet(make_packet(0, 1'b1, 376, 376));
         store_packet(make_packet(1, 1'b1, 188, 188));
-        store_packet(make_packet(30, 1'b0, 600, 600));
+        store_packet(make_packet(OFDM_CHANNEL, 1'b0, 600, 600));
         repeat (40) @(negedge clk);
         if (scq_level[0] !== 1'b1) fail("scq_level of channel 0 with 2 TS");
         if (scq_level[1] !== 1'b0) fail("scq_level of channel 1 with 1 TS");
-        if (ofdm_level[0] !== 1'b1) fail("ofdm_level of channel 30 with 75 words");
+        if (ofdm_level[0] !== 1'b1) fail("ofdm_level of the first OFDM channel with 75 words");
         if (ofdm_ready_packet !== 2'b01) fail("ofdm_ready_packet");
         read_register(16'h1009, value, acked);
         if (value != 48) fail($sformatf("DEPTH of channel 0 is %0d", value));
@@ -712,10 +735,10 @@ module dsrx_queue_tb;
             int ts;
             ts = 1 + (round * 3) % 7;
             store_packet(make_packet(scq_channels[round % 4], 1'b1, 188 * ts, 188 * ts));
-            store_packet(make_packet(30 + round % 2, 1'b0, 1 + (round * 397) % 1472, 1 + (round * 397) % 1472));
+            store_packet(make_packet(OFDM_CHANNEL + round % 2, 1'b0, 1 + (round * 397) % 1472, 1 + (round * 397) % 1472));
             if (round % 5 == 2) begin
                 store_packet(make_packet(scq_channels[(round + 1) % 4], 1'b1, 564, 300));
-                store_packet(make_packet(31, 1'b0, 900, 420));
+                store_packet(make_packet(OFDM_CHANNEL + 1, 1'b0, 900, 420));
             end
             while (u_bufmgr.free_cells < 120) @(negedge clk);
         end
@@ -727,21 +750,21 @@ module dsrx_queue_tb;
 
         // an append to the cell that is being read, the last one queued on its channel
         scq_hold = 1'b1;
-        store_packet(make_packet(27, 1'b1, 188, 188));
+        store_packet(make_packet(TOP_CHANNEL, 1'b1, 188, 188));
         repeat (40) @(negedge clk);
         scq_turn = 3;
         scq_hold = 1'b0;
-        while (!(scq_channel == 27 && scq_state == 2 && scq_next_j == 10)) @(negedge clk);
-        check_open_depth(27);
-        store_packet(make_packet(27, 1'b1, 188, 188));
+        while (!(scq_channel == TOP_CHANNEL && scq_state == 2 && scq_next_j == 10)) @(negedge clk);
+        check_open_depth(TOP_CHANNEL);
+        store_packet(make_packet(TOP_CHANNEL, 1'b1, 188, 188));
         ofdm_hold = 1'b1;
         repeat (40) @(negedge clk);
-        store_packet(make_packet(31, 1'b0, 400, 400));
+        store_packet(make_packet(OFDM_CHANNEL + 1, 1'b0, 400, 400));
         repeat (40) @(negedge clk);
         ofdm_channel = 0;
         ofdm_hold = 1'b0;
         while (!(ofdm_channel == 1 && ofdm_state == 2 && ofdm_next == 22)) @(negedge clk);
-        store_packet(make_packet(31, 1'b0, 100, 100));
+        store_packet(make_packet(OFDM_CHANNEL + 1, 1'b0, 100, 100));
         wait_drained(200_000);
         check_free("after appends to the cell being read");
 
@@ -784,8 +807,8 @@ module dsrx_queue_tb;
 
         // OFDM reset in the middle of a packet
         ofdm_hold = 1'b1;
-        store_packet(make_packet(30, 1'b0, 1000, 1000));
-        store_packet(make_packet(30, 1'b0, 300, 300));
+        store_packet(make_packet(OFDM_CHANNEL, 1'b0, 1000, 1000));
+        store_packet(make_packet(OFDM_CHANNEL, 1'b0, 300, 300));
         repeat (40) @(negedge clk);
         ofdm_channel = 1;
         ofdm_hold = 1'b0;
@@ -810,7 +833,7 @@ module dsrx_queue_tb;
         for (int round = 0; round < 12; round++) begin
             handover_hold = 1'b1;
             for (int k = 0; k < 15; k++)
-                store_packet(make_packet(30, 1'b0, 1 + k % 6, 1 + k % 6));
+                store_packet(make_packet(OFDM_CHANNEL, 1'b0, 1 + k % 6, 1 + k % 6));
             repeat (1 + 2 * round) @(negedge clk);
             handover_hold = 1'b0;
             wait_drained(200_000);

@@ -3,7 +3,11 @@
 
 module dsrx_reorder_tb;
 
-    localparam CELLS = 384;
+    parameter int NUM_CHANNELS = 24;
+
+    localparam int CELLS = 384;
+    localparam int SCQ_CHANNELS = NUM_CHANNELS - 2;   // channels 0 to NUM_CHANNELS-3
+    localparam int OFDM_CHANNEL = 30;                  // first of the OFDM channels 30 and 31
 
     reg clk = 1'b0;
     reg reset_n = 1'b0;
@@ -48,7 +52,7 @@ module dsrx_reorder_tb;
     wire [31:0] register_read_data;
     wire        init_done;
 
-    dsrx_reorder #(.NUM_CHANNELS(32)) dut (
+    dsrx_reorder #(.NUM_CHANNELS(NUM_CHANNELS)) dut (
         .clk                 (clk),
         .reset_n             (reset_n),
         .lookup_valid        (lookup_valid),
@@ -164,7 +168,7 @@ module dsrx_reorder_tb;
                     fail("miss or malformed lookup not dropped");
                 if (kind == 1 && decision_kind == 2)
                     fail("hit decided as configuration");
-                if (kind == 1 && decision_mpt != (decision_channel < 30))
+                if (kind == 1 && decision_mpt != (decision_channel < OFDM_CHANNEL))
                     fail("decision_mpt wrong");
                 if (kind == 1 && decision_kind == 1) begin
                     store_packet(decision_channel, sequence_number, decision_cells);
@@ -387,17 +391,21 @@ module dsrx_reorder_tb;
         return mask;
     endfunction
 
+    bit channel_used[32];
+    int drops_base[32];                          // DROPS and LOST when the channel was last taken
+    int lost_base[32];
+
     task automatic check_channel(input string name, input int channel, input int expected[$],
                                  input int drops, input int lost);
         int value;
         if (!same(handed[channel], expected))
             fail($sformatf("%s: handed over %p, expected %p", name, handed[channel], expected));
         read_register(channel_address(channel, 4), value);
-        if (value != drops)
-            fail($sformatf("%s: DROPS %0d, expected %0d", name, value, drops));
+        if (value - drops_base[channel] != drops)
+            fail($sformatf("%s: DROPS %0d, expected %0d", name, value - drops_base[channel], drops));
         read_register(channel_address(channel, 5), value);
-        if (value != lost)
-            fail($sformatf("%s: LOST %0d, expected %0d", name, value, lost));
+        if (value - lost_base[channel] != lost)
+            fail($sformatf("%s: LOST %0d, expected %0d", name, value - lost_base[channel], lost));
     endtask
 
     task automatic check_state(input string name, input int channel, input int expected);
@@ -447,6 +455,35 @@ module dsrx_reorder_tb;
         stored_sequence[channel].delete();
     endtask
 
+    // CHANNEL CHOICE
+    // The tests are written for channels 0 to 29. One above the highest SC-QAM channel of the build
+    // moves 8 down, onto channels 14 to 21, which exist at every channel count and which no channel
+    // kept in place can meet. The three resynchronized channels and the stream channel of the long
+    // releases therefore stay apart.
+    function automatic int test_channel(input int channel);
+        if (channel < SCQ_CHANNELS || channel >= OFDM_CHANNEL)
+            return channel;
+        return channel - 8;
+    endfunction
+
+    function automatic bit channel_exists(input int channel);
+        return (channel < SCQ_CHANNELS) || (channel >= OFDM_CHANNEL);
+    endfunction
+
+    // A channel that an earlier test used is resynchronized, gets TIMEOUT 64 back, and its DROPS
+    // and LOST become the zero of the counts that check_channel expects.
+    task automatic take_channel(input int channel);
+        if (channel_used[channel]) begin
+            resync(channel);
+            idle(40);
+            forget_channel(channel);
+            write_register(channel_address(channel, 1), 64);
+            read_register(channel_address(channel, 4), drops_base[channel]);
+            read_register(channel_address(channel, 5), lost_base[channel]);
+        end
+        channel_used[channel] = 1'b1;
+    endtask
+
     // Every stored packet is handed over exactly once and in sequence order, and every header
     // that was not stored is counted in DROPS.
     task automatic check_stored(input string name, input int channel, input int headers, input int drops_before);
@@ -468,10 +505,13 @@ module dsrx_reorder_tb;
     // TESTS
     int value;
     int expected[$];
+    int channel;
     int collision_channel;
+    int stream_channel;
     int lost_before;
     int long_period = 5;
-    int long_channels[2] = '{30, 31};
+    int register_numbers[4] = '{1, 4, 5, 8};         // TIMEOUT, DROPS, LOST, STATE
+    int long_channels[2] = '{OFDM_CHANNEL, OFDM_CHANNEL + 1};
 
     initial begin
         #1;
@@ -508,6 +548,13 @@ module dsrx_reorder_tb;
         read_register(channel_address(17, 7), value, 1'b0);
         read_register(16'h0001, value, 1'b0);
         read_register(16'h1200, value, 1'b0);
+        for (int c = 0; c < 32; c++) begin
+            foreach (register_numbers[k]) begin
+                read_register(channel_address(c, register_numbers[k]), value, channel_exists(c));
+                if (k == 0 && channel_exists(c) && value != 64)
+                    fail($sformatf("TIMEOUT of channel %0d resets to %0d", c, value));
+            end
+        end
 
         // IN WINDOW
         header(0, 5);
@@ -630,21 +677,23 @@ module dsrx_reorder_tb;
         check_channel("timeout", 9, '{10, 12, 20, 22, 23, 25}, 0, 1 + 7 + 1 + 1);
 
         // GAP TIMER RESTARTS WHEN THE HEAD MOVES
-        write_register(channel_address(23, 1), 4);
-        header(23, 10);
-        header(23, 12);
-        header(23, 14);
+        channel = test_channel(23);
+        take_channel(channel);
+        write_register(channel_address(channel, 1), 4);
+        header(channel, 10);
+        header(channel, 12);
+        header(channel, 14);
         idle(700);
-        header(23, 11);
+        header(channel, 11);
         begin
             longint start;
             start = cycle;
-            while (handed[23].size() < 4 && cycle < start + 1600)
+            while (handed[channel].size() < 4 && cycle < start + 1600)
                 @(negedge clk);
             if (cycle - start < 700 || cycle - start > 1400)
                 fail($sformatf("second gap timed out %0d cycles after the head moved", cycle - start));
         end
-        check_channel("timer restart", 23, '{10, 11, 12, 14}, 0, 1);
+        check_channel("timer restart", channel, '{10, 11, 12, 14}, 0, 1);
 
         // SESSION RESYNCHRONIZATION
         header(10, 200);
@@ -687,49 +736,57 @@ module dsrx_reorder_tb;
         check_channel("slot reuse filled", 13, expected, 0, 0);
 
         // STORED REPORT LATER THAN THE HEADER
+        channel = test_channel(14);
+        take_channel(channel);
         report_delay = 300;
-        header(14, 70);
-        header(14, 72);
-        header(14, 71);
+        header(channel, 70);
+        header(channel, 72);
+        header(channel, 71);
         idle(100);
-        if (handed[14].size() != 0)
+        if (handed[channel].size() != 0)
             fail("handover before the stored report");
         report_delay = 12;
         idle(400);
-        check_channel("late report", 14, '{70, 71, 72}, 0, 0);
+        check_channel("late report", channel, '{70, 71, 72}, 0, 0);
 
         // NO ROOM
-        header(15, 80);
+        channel = test_channel(15);
+        take_channel(channel);
+        header(channel, 80);
         deny_room = 1'b1;
-        header(15, 81);
+        header(channel, 81);
         deny_room = 1'b0;
-        header(15, 82);
+        header(channel, 82);
         idle(60);
-        check_channel("no room", 15, '{80}, 1, 0);
-        check_state("no room", 15, held_mask('{82}) | 81);
+        check_channel("no room", channel, '{80}, 1, 0);
+        check_state("no room", channel, held_mask('{82}) | 81);
 
         // LOOKUPS OTHER THAN HITS
-        lookup(0, 16, 5);
-        lookup(2, 16, 5);
-        lookup(3, 16, 5);
-        header(16, 1);
+        channel = test_channel(16);
+        take_channel(channel);
+        lookup(0, channel, 5);
+        lookup(2, channel, 5);
+        lookup(3, channel, 5);
+        header(channel, 1);
         lookup(2, 0, 0);
         idle(40);
-        check_channel("other lookups", 16, '{1}, 0, 0);
+        check_channel("other lookups", channel, '{1}, 0, 0);
 
         // STATE READ RIGHT BEHIND A HEADER (pipeline model counterexamples)
+        channel = test_channel(18);
+        take_channel(channel);
         for (int offset = 0; offset < 6; offset++) begin
             int response;
             @(negedge clk);
             lookup_valid = 1'b1;
             lookup_kind = 2'd1;
-            lookup_channel = 5'd18;
+            lookup_channel = channel[4:0];
             lookup_sequence = 16'(400 + offset);
             lookup_cells = 6'd1;
             @(negedge clk);
             lookup_valid = 1'b0;
             idle(offset);
-            read_register(channel_address(18, 8), response);
+            read_register(channel_address(channel, 8), response);
             if (response != 401 + offset)
                 fail($sformatf("STATE read %0d cycles behind a header: 0x%08x", offset, response));
             idle(8);
@@ -738,12 +795,14 @@ module dsrx_reorder_tb;
         // ENTRY PRIORITY, HEADER BEFORE SCAN
         // The lookup is sampled in the cycle where the scan offer fires, so both wait at entry in
         // the next cycle. The header must take it, which gives the shortest decision latency.
+        channel = test_channel(22);
+        take_channel(channel);
         idle(20);
         while (dut.scan_timer != 3'd7)
             @(negedge clk);
         lookup_valid = 1'b1;
         lookup_kind = 2'd1;
-        lookup_channel = 5'd22;
+        lookup_channel = channel[4:0];
         lookup_sequence = 16'd7;
         lookup_cells = 6'd1;
         @(negedge clk);
@@ -753,10 +812,11 @@ module dsrx_reorder_tb;
             fail($sformatf("header beside a scan offer decided after %0d cycles", decision_latency));
 
         // HEADERS MEETING A TIMER EXPIRY (DR-06)
-        // Channel 19 holds 32 behind a gap at 31 with TIMEOUT 1. Headers 31 and 33 arrive 8 cycles
+        // The channel holds 32 behind a gap at 31 with TIMEOUT 1. Headers 31 and 33 arrive 8 cycles
         // apart at each phase of the scan visit. Either 31 fills the gap, or it is declared lost
         // and then dropped as late. Cells must come back in both cases.
-        collision_channel = 19;
+        collision_channel = test_channel(19);
+        take_channel(collision_channel);
         write_register(channel_address(collision_channel, 1), 1);
         for (int phase = 0; phase < 24; phase++) begin
             int drops_before;
@@ -798,30 +858,34 @@ module dsrx_reorder_tb;
         // NEAR JUMP WHOSE RUN CROSSES A MULTIPLE OF 16
         // 202 to 216 are held behind the gap at 201, and 217 moves the window by one slot. The run
         // from the new head 202 reaches 217, so the head goes from 0x0ca to 0x0da.
-        header(24, 200);
+        channel = test_channel(24);
+        take_channel(channel);
+        header(channel, 200);
         for (int s = 202; s <= 217; s++)
-            header(24, s);
+            header(channel, s);
         idle(80);
         expected = '{200};
         void'(sequence_range(202, 217, expected));
-        check_channel("near jump", 24, expected, 0, 1);
-        check_state("near jump", 24, 218);
+        check_channel("near jump", channel, expected, 0, 1);
+        check_state("near jump", channel, 218);
 
         // HEADER, RESYNC AND SCAN OF ONE CHANNEL IN CONSECUTIVE ENTRIES
         // The scan finds the resync in s4 and the header in s5, and must take the newer word.
-        header(25, 500);
-        header(25, 502);
+        channel = test_channel(25);
+        take_channel(channel);
+        header(channel, 500);
+        header(channel, 502);
         idle(20);
-        while (!(dut.scan_timer == 3'd5 && dut.scan_channel == 5'd25 && !dut.scan_pending))
+        while (!(dut.scan_timer == 3'd5 && dut.scan_channel == channel[4:0] && !dut.scan_pending))
             @(negedge clk);
         lookup_valid = 1'b1;
         lookup_kind = 2'd1;
-        lookup_channel = 5'd25;
+        lookup_channel = channel[4:0];
         lookup_sequence = 16'd503;
         lookup_cells = 6'd1;
         lookup_length = 11'd64;
         resync_valid = 1'b1;
-        resync_channel = 5'd25;
+        resync_channel = channel[4:0];
         @(negedge clk);
         lookup_valid = 1'b0;
         resync_valid = 1'b0;
@@ -831,18 +895,18 @@ module dsrx_reorder_tb;
         if (!dut.take_resync)
             fail("three entries: resync not taken next");
         @(negedge clk);
-        if (!(dut.take_scan && dut.scan_channel == 5'd25))
+        if (!(dut.take_scan && dut.scan_channel == channel[4:0]))
             fail("three entries: scan not taken next");
         idle(80);
-        check_channel("three entries", 25, '{500, 502, 503}, 0, 0);
-        check_state("three entries", 25, 501);
+        check_channel("three entries", channel, '{500, 502, 503}, 0, 0);
+        check_state("three entries", channel, 501);
 
         // HEADER ONE AND TWO ENTRIES BEHIND AN EXPIRING SCAN
         // The expiry moves the head from 31 to 33, and 34 must take the slot after the new head
-        // through the forwarded word (s4 for channel 26, s5 for channel 27).
+        // through the forwarded word (s4 one entry behind, s5 two entries behind).
         for (int behind = 1; behind <= 2; behind++) begin
-            int channel;
-            channel = 25 + behind;
+            channel = test_channel(25 + behind);
+            take_channel(channel);
             write_register(channel_address(channel, 1), 1);
             header(channel, 30);
             header(channel, 32);
@@ -870,13 +934,15 @@ module dsrx_reorder_tb;
 
         // STATE READ TWO ENTRIES BEHIND A MISS THAT CARRIES THE SAME CHANNEL
         // A lookup other than a hit writes nothing back, so the read must not take a forwarded word.
-        header(28, 600);
+        channel = test_channel(28);
+        take_channel(channel);
+        header(channel, 600);
         idle(20);
         while (!(dut.scan_timer == 3'd1 && !dut.scan_pending))
             @(negedge clk);
         lookup_valid = 1'b1;
         lookup_kind = 2'd0;
-        lookup_channel = 5'd28;
+        lookup_channel = channel[4:0];
         lookup_sequence = 16'd9;
         lookup_cells = 6'd1;
         lookup_length = 11'd64;
@@ -889,25 +955,28 @@ module dsrx_reorder_tb;
             begin
                 @(negedge clk);
                 #1;
-                if (!(dut.take_state_read && dut.state_read_target == 5'd28 && dut.s2_valid &&
-                      dut.s2_kind == 3'd0 && dut.s2_channel == 5'd28))
+                if (!(dut.take_state_read && dut.state_read_target == channel[4:0] && dut.s2_valid &&
+                      dut.s2_kind == 3'd0 && dut.s2_channel == channel[4:0]))
                     fail("read behind a miss: read not taken two entries behind");
             end
         join_none
-        read_register(channel_address(28, 8), value);
+        read_register(channel_address(channel, 8), value);
         if (value != 601)
             fail($sformatf("read behind a miss: STATE 0x%08x, expected 0x00000259", value));
 
         // RANDOM HANDOVER STALLS, TWO CHANNELS INTERLEAVED
+        channel = test_channel(20);
+        take_channel(channel);
+        take_channel(test_channel(21));
         ready_random = 1'b1;
         for (int s = 0; s < 40; s++) begin
-            header(20, 1000 + ((s % 4 == 1) ? s + 1 : (s % 4 == 2) ? s - 1 : s), 1 + s % 3);
-            header(21, 2000 + 39 - s);
+            header(channel, 1000 + ((s % 4 == 1) ? s + 1 : (s % 4 == 2) ? s - 1 : s), 1 + s % 3);
+            header(test_channel(21), 2000 + 39 - s);
         end
         idle(200);
         expected.delete();
         void'(sequence_range(1000, 1039, expected));
-        check_channel("interleaved", 20, expected, 0, 0);
+        check_channel("interleaved", channel, expected, 0, 0);
         ready_random = 1'b0;
 
         // LONG RELEASE AHEAD OF IN-ORDER HEADERS, SLOW QUEUE UNIT (DR-06)
@@ -942,10 +1011,11 @@ module dsrx_reorder_tb;
 
         // LONG RELEASES BACK TO BACK, HEADERS EVERY 6 CYCLES, SLOW QUEUE UNIT
         // The queue unit takes one handover in long_period cycles (16 handovers took 70 cycles at
-        // the top level, so 5 is used). Channel 29 gets in-order headers at the minimum spacing
-        // while channels 30 and 31 each release 15 packets at once, through the timeout scan or a
-        // header that fills the gap. The resynchronization releases channels 26 to 28 as well, and
-        // would drop about two thirds of the headers if it did not wait for the queue to drain.
+        // the top level, so 5 is used). The stream channel gets in-order headers at the minimum
+        // spacing while channels 30 and 31 each release 15 packets at once, through the timeout scan
+        // or a header that fills the gap. The resynchronization releases three more channels as
+        // well, and would drop about two thirds of the headers if it did not wait for the queue to
+        // drain.
         void'($value$plusargs("long_period=%d", long_period));
         begin
             int stream_sequence;
@@ -958,8 +1028,9 @@ module dsrx_reorder_tb;
                 forget_channel(long_channels[k]);
                 hold_fifteen(long_channels[k], 200);
             end
-            forget_channel(29);
-            read_register(channel_address(29, 4), drops_before[29]);
+            stream_channel = test_channel(29);
+            take_channel(stream_channel);
+            read_register(channel_address(stream_channel, 4), drops_before[stream_channel]);
             idle(40);
             order_peak = 0;
             ready_period = long_period;
@@ -970,16 +1041,16 @@ module dsrx_reorder_tb;
                     int after;
                     after = 0;
                     while (after < 50 && stream_headers < 200) begin
-                        quick_header(29, 3000 + stream_headers);
+                        quick_header(stream_channel, 3000 + stream_headers);
                         stream_headers++;
                         if (scan_seen)
                             after++;
                     end
                 end
                 begin
-                    write_register(channel_address(30, 1), 1);
-                    write_register(channel_address(31, 1), 1);
-                    while (!(dut.take_scan && dut.scan_channel == 5'd31))
+                    write_register(channel_address(OFDM_CHANNEL, 1), 1);
+                    write_register(channel_address(OFDM_CHANNEL + 1, 1), 1);
+                    while (!(dut.take_scan && dut.scan_channel == 5'(OFDM_CHANNEL + 1)))
                         @(negedge clk);
                     scan_seen = 1'b1;
                 end
@@ -990,15 +1061,15 @@ module dsrx_reorder_tb;
                      order_peak, long_period);
             expected = '{200};
             void'(sequence_range(202, 216, expected));
-            check_channel("long releases, timeout scan", 30, expected, 0, 1);
-            check_channel("long releases, timeout scan", 31, expected, 0, 1);
-            resync(29);
+            check_channel("long releases, timeout scan", OFDM_CHANNEL, expected, 0, 1);
+            check_channel("long releases, timeout scan", OFDM_CHANNEL + 1, expected, 0, 1);
+            resync(stream_channel);
             idle(40);
-            check_stored("long releases, timeout scan", 29, stream_headers, drops_before[29]);
-            write_register(channel_address(30, 1), 64);
-            write_register(channel_address(31, 1), 64);
-            resync(30);
-            resync(31);
+            check_stored("long releases, timeout scan", stream_channel, stream_headers, drops_before[stream_channel]);
+            write_register(channel_address(OFDM_CHANNEL, 1), 64);
+            write_register(channel_address(OFDM_CHANNEL + 1, 1), 64);
+            resync(OFDM_CHANNEL);
+            resync(OFDM_CHANNEL + 1);
             idle(40);
 
             // resynchronization
@@ -1006,15 +1077,13 @@ module dsrx_reorder_tb;
                 forget_channel(long_channels[k]);
                 hold_fifteen(long_channels[k], 600);
             end
-            for (int c = 26; c <= 28; c++) begin
-                resync(c);
-                idle(10);
-                forget_channel(c);
-                read_register(channel_address(c, 4), drops_before[c]);
-                hold_fifteen(c, 600);
+            for (int k = 26; k <= 28; k++) begin
+                take_channel(test_channel(k));
+                read_register(channel_address(test_channel(k), 4), drops_before[test_channel(k)]);
+                hold_fifteen(test_channel(k), 600);
             end
-            forget_channel(29);
-            read_register(channel_address(29, 4), drops_before[29]);
+            forget_channel(stream_channel);
+            read_register(channel_address(stream_channel, 4), drops_before[stream_channel]);
             idle(40);
             order_peak = 0;
             ready_period = long_period;
@@ -1022,15 +1091,14 @@ module dsrx_reorder_tb;
             fork
                 begin
                     for (stream_headers = 0; stream_headers < 60; stream_headers++)
-                        quick_header(29, 4000 + stream_headers);
+                        quick_header(stream_channel, 4000 + stream_headers);
                 end
                 begin
                     idle(30);
-                    resync(30);
-                    resync(31);
-                    resync(26);
-                    resync(27);
-                    resync(28);
+                    resync(OFDM_CHANNEL);
+                    resync(OFDM_CHANNEL + 1);
+                    for (int k = 26; k <= 28; k++)
+                        resync(test_channel(k));
                 end
             join
             idle(200 + 100 * long_period);
@@ -1039,16 +1107,17 @@ module dsrx_reorder_tb;
                      order_peak, long_period);
             expected = '{600};
             void'(sequence_range(602, 616, expected));
-            check_channel("long releases, resynchronization", 30, expected, 0, 1);
-            check_channel("long releases, resynchronization", 31, expected, 0, 1);
-            resync(29);
+            check_channel("long releases, resynchronization", OFDM_CHANNEL, expected, 0, 1);
+            check_channel("long releases, resynchronization", OFDM_CHANNEL + 1, expected, 0, 1);
+            resync(stream_channel);
             idle(40);
-            check_stored("long releases, resynchronization", 29, 60, drops_before[29]);
-            for (int c = 26; c <= 28; c++)
-                check_stored("long releases, resynchronization", c, 16, drops_before[c]);
-            read_register(channel_address(29, 4), value);
-            if (long_period <= 5 && value - drops_before[29] > 30)
-                fail($sformatf("long releases, resynchronization: %0d of 60 headers dropped", value - drops_before[29]));
+            check_stored("long releases, resynchronization", stream_channel, 60, drops_before[stream_channel]);
+            for (int k = 26; k <= 28; k++)
+                check_stored("long releases, resynchronization", test_channel(k), 16, drops_before[test_channel(k)]);
+            read_register(channel_address(stream_channel, 4), value);
+            if (long_period <= 5 && value - drops_before[stream_channel] > 30)
+                fail($sformatf("long releases, resynchronization: %0d of 60 headers dropped",
+                               value - drops_before[stream_channel]));
 
             // gap fills by headers alone, then in-order headers on both channels
             foreach (long_channels[k]) begin
@@ -1059,18 +1128,18 @@ module dsrx_reorder_tb;
             idle(40);
             order_peak = 0;
             ready_period = long_period;
-            quick_header(30, 801);
-            quick_header(31, 801);
+            quick_header(OFDM_CHANNEL, 801);
+            quick_header(OFDM_CHANNEL + 1, 801);
             for (int s = 817; s < 847; s++) begin
-                quick_header(30, s);
-                quick_header(31, s);
+                quick_header(OFDM_CHANNEL, s);
+                quick_header(OFDM_CHANNEL + 1, s);
             end
             idle(200 + 100 * long_period);
             ready_period = 0;
             $display("long releases, gap fills: queue peak %0d of 16 entries, handover every %0d cycles",
                      order_peak, long_period);
-            resync(30);
-            resync(31);
+            resync(OFDM_CHANNEL);
+            resync(OFDM_CHANNEL + 1);
             idle(100);
             foreach (long_channels[k])
                 check_stored("long releases, gap fills", long_channels[k], 16 + 1 + 30, drops_before[long_channels[k]]);
@@ -1078,7 +1147,8 @@ module dsrx_reorder_tb;
 
         // DRAIN
         for (int c = 0; c < 32; c++)
-            resync(c);
+            if (channel_exists(c))
+                resync(c);
         idle(400);
         if (free_list.size() != CELLS)
             fail($sformatf("%0d cells not returned", CELLS - free_list.size()));

@@ -2,8 +2,12 @@
 `timescale 1ns/1ps
 module dsrx_scq_release_tb;
 
-    localparam int NUM_CHANNELS = 32;
+    parameter int NUM_CHANNELS = 24;
     localparam int CHANNELS = NUM_CHANNELS - 2;
+    localparam int ACTIVE = CHANNELS - 2;    // channels given a rate, the last two stay at 0
+    localparam int GROUP = (ACTIVE - 8) / 2; // channels fed above and below their rate
+    localparam int PHASE_CHANNEL = ACTIVE - 1;
+    localparam int ENTRIES = 32;             // ring length of the pacing engine
     localparam int STAGES = 3;               // longest model latency
     localparam int CYCLES = 700000;
     localparam int NEVER = 1000000;          // a target that is never reached
@@ -327,20 +331,20 @@ module dsrx_scq_release_tb;
         end
     end
 
-    // The reset ends in the cycle that visits channel 20, so that its next visit comes a whole
+    // The reset ends in the cycle that visits PHASE_CHANNEL, so that its next visit comes a whole
     // lap after the release. The reset is driven at falling edges to make its cycles exact.
     task automatic slot_phase(input int reset_cycles);
-        automatic int sent = null_ts[20];
+        automatic int sent = null_ts[PHASE_CHANNEL];
         automatic int visits = 0;
-        while (null_ts[20] == sent) @(posedge clk);
-        repeat (5 * 32) @(posedge clk);
+        while (null_ts[PHASE_CHANNEL] == sent) @(posedge clk);
+        repeat (5 * ENTRIES) @(posedge clk);
         @(negedge clk);
-        while (int'(dut.visit) != (21 - reset_cycles + 32) % 32) @(negedge clk);
+        while (int'(dut.visit) != (PHASE_CHANNEL + 1 - reset_cycles + ENTRIES) % ENTRIES) @(negedge clk);
         domain_reset = 1'b1;
         repeat (reset_cycles) @(negedge clk);
         domain_reset = 1'b0;
-        while (!dut.pending[20]) begin
-            if (dut.visit == 20) visits++;
+        while (!dut.pending[PHASE_CHANNEL]) begin
+            if (dut.visit == PHASE_CHANNEL) visits++;
             @(negedge clk);
         end
         if (visits != 8)
@@ -386,7 +390,7 @@ module dsrx_scq_release_tb;
 
         // REGISTERS
         // Rates read zero after reset.
-        for (int c = 29; c > 17; c--) begin
+        for (int c = CHANNELS - 1; c > CHANNELS - 13; c--) begin
             config_read(c, 3, value, read_cycle);
             if (value != 0) fail($sformatf("RATE of channel %0d read %h just after reset", c,
                                            value));
@@ -404,9 +408,11 @@ module dsrx_scq_release_tb;
         if (value != 0) fail("UNDERFLOWS not zero after reset");
         config_read(3, 2, value, read_cycle);
         if (value != 0) fail("unowned register read not zero");
-        config_write(30, 3, 32'h1234);
-        config_read(30, 3, value, read_cycle);
-        if (value != 0) fail("RATE of an OFDM channel not zero");
+        for (int c = CHANNELS; c < 32; c++) begin
+            config_write(c, 3, 32'h1234);
+            config_read(c, 3, value, read_cycle);
+            if (value != 0) fail($sformatf("RATE of channel %0d, which is not SC-QAM, not zero", c));
+        end
 
         // Writes two cycles apart meet the ring at even and odd entries in turn. The second pass
         // starts one cycle later, which puts every channel at the other kind of entry.
@@ -434,21 +440,21 @@ module dsrx_scq_release_tb;
 
         // PACING
         // No channel starts, so every slot is a null TS made here at the plain rate.
-        for (int c = 0; c < 28; c++) begin
+        for (int c = 0; c < ACTIVE; c++) begin
             rates[c] = 2000 + 811 * c;
             set_rate(c, rates[c]);
         end
         repeat (1000) @(posedge clk);
         start_window();
         repeat (131072) @(posedge clk);
-        for (int c = 0; c < 28; c++) check_window(c, 131072, rates[c], 2, "plain rate");
-        for (int c = 28; c < CHANNELS; c++)
+        for (int c = 0; c < ACTIVE; c++) check_window(c, 131072, rates[c], 2, "plain rate");
+        for (int c = ACTIVE; c < CHANNELS; c++)
             if (real_ts[c] + null_ts[c] != 0) fail($sformatf("disabled channel %0d sent", c));
         for (int c = 0; c < CHANNELS; c++) begin
             if (real_ts[c] != 0) fail($sformatf("channel %0d sent data before its start", c));
             if (start_requests[c] != 0) fail($sformatf("channel %0d asked before its start", c));
         end
-        for (int c = 0; c < 28; c++) set_rate(c, 0);
+        for (int c = 0; c < ACTIVE; c++) set_rate(c, 0);
         repeat (200) @(posedge clk);
 
         // Trim. Channel 5 stays started above its target, channel 12 started below it, and
@@ -514,25 +520,25 @@ module dsrx_scq_release_tb;
         end
 
         // SLOT PHASE AFTER A DOMAIN RESET
-        // Channel 20 makes a slot every eighth visit. A domain reset some visits after a slot
+        // PHASE_CHANNEL makes a slot every eighth visit. A domain reset some visits after a slot
         // clears its accumulator, so the next slot is due at the eighth visit after the release.
         // A short reset is cleared by the lap that follows it, a long one while it lasts.
-        set_rate(20, 65536);
+        set_rate(PHASE_CHANNEL, 65536);
         slot_phase(1);
         slot_phase(40);
-        set_rate(20, 0);
+        set_rate(PHASE_CHANNEL, 0);
         repeat (100) @(posedge clk);
 
         // MIXED TRAFFIC
-        // Ten channels are fed a little above their slot rate, ten below, the rest never.
+        // GROUP channels are fed a little above their slot rate, GROUP below, the rest never.
         for (int c = 0; c < CHANNELS; c++) begin
             target[c] = 2;
-            if (c < 10) rates[c] = 15000 + 500 * c;
-            else if (c < 20) rates[c] = 12000 + 400 * (c - 10);
-            else if (c < 28) rates[c] = 9000 + 700 * (c - 20);
+            if (c < GROUP) rates[c] = 15000 + 500 * c;
+            else if (c < 2 * GROUP) rates[c] = 12000 + 400 * (c - GROUP);
+            else if (c < ACTIVE) rates[c] = 9000 + 700 * (c - 2 * GROUP);
             else rates[c] = 0;
-            if (c < 10) feed_probability[c] = 1.03 * rates[c] / 16777216.0;
-            else if (c < 20) feed_probability[c] = 0.6 * rates[c] / 16777216.0;
+            if (c < GROUP) feed_probability[c] = 1.03 * rates[c] / 16777216.0;
+            else if (c < 2 * GROUP) feed_probability[c] = 0.6 * rates[c] / 16777216.0;
             else feed_probability[c] = 0.0;
         end
         domain_reset <= 1'b1;
@@ -551,7 +557,7 @@ module dsrx_scq_release_tb;
         for (int c = 0; c < CHANNELS; c++) check_underflows(c);
         begin
             automatic int short_underflows = 0;
-            for (int c = 10; c < 20; c++) short_underflows += null_starts[c];
+            for (int c = GROUP; c < 2 * GROUP; c++) short_underflows += null_starts[c];
             if (short_underflows < 5) fail("fed-short channels hardly underflowed");
         end
 
@@ -591,7 +597,7 @@ module dsrx_scq_release_tb;
         @(posedge clk);
         domain_reset <= 1'b0;
         @(posedge clk);
-        for (int c = 0; c < 28; c++) begin
+        for (int c = 0; c < ACTIVE; c++) begin
             queued[c] += 40;
             set_rate(c, 524287);
         end
@@ -602,10 +608,10 @@ module dsrx_scq_release_tb;
         repeat (1000) @(posedge clk);
         busy_words = words_out - busy_words;
         if (busy_words < 900) fail($sformatf("%0d words in 1000 cycles at saturation", busy_words));
-        for (int c = 0; c < 28; c++)
+        for (int c = 0; c < ACTIVE; c++)
             if (real_ts[c] == served_before[c]) fail($sformatf("channel %0d starved", c));
         for (int i = 1; i < ts_order.size(); i++)
-            if (ts_order[i] != (ts_order[i-1] + 1) % 28)
+            if (ts_order[i] != (ts_order[i-1] + 1) % ACTIVE)
                 fail($sformatf("channel %0d served after %0d", ts_order[i], ts_order[i-1]));
 
         // Domain resets of one to four cycles at random points of saturated traffic
@@ -615,14 +621,14 @@ module dsrx_scq_release_tb;
             repeat ($urandom_range(1, 4)) @(posedge clk);
             domain_reset <= 1'b0;
             @(posedge clk);
-            for (int c = 0; c < 28; c++) queued[c] += 40;
+            for (int c = 0; c < ACTIVE; c++) queued[c] += 40;
         end
         // Slots pending at a domain reset are dropped, so nothing is sent once the rates are
         // zeroed during the reset.
         repeat (300) @(posedge clk);
         domain_reset <= 1'b1;
         model_enable = 1'b0;
-        for (int c = 0; c < 28; c++) set_rate(c, 0);
+        for (int c = 0; c < ACTIVE; c++) set_rate(c, 0);
         domain_reset <= 1'b0;
         start_window();
         repeat (400) @(posedge clk);
@@ -638,13 +644,13 @@ module dsrx_scq_release_tb;
                 fail($sformatf("channel %0d counted %0d underflows, model %0d", c, value,
                                null_starts[c]));
         end
-        for (int c = 28; c < CHANNELS; c++)
+        for (int c = ACTIVE; c < CHANNELS; c++)
             if (real_ts[c] + null_ts[c] != 0) fail($sformatf("disabled channel %0d sent", c));
 
         // UNDERFLOWS SATURATION
         // The counter of channel 15 is preset near its top in the ring entry that holds it.
         @(negedge clk);
-        dut.underflows[(15 - dut.visit) % 32] = 16'hFFFD;
+        dut.underflows[(15 - dut.visit) % ENTRIES] = 16'hFFFD;
         target[15] = 0;
         set_rate(15, 524287);
         begin
