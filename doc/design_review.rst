@@ -20,7 +20,8 @@ First review
      - covered by
    * - DR-01
      - high
-     - One 7-TS packet (21 cells) on each of 30 SC-QAM channels needs 630 cells against 384.
+     - One 7-TS packet (21 cells) on each of 30 SC-QAM channels needs 630 cells against 384
+       (462 on the 22 channels that are built).
        A lost OFDM packet then holds the next 15 (345 cells) and, with no other remedy,
        ``s_axis_tready`` falls and every channel starves.
      - Per-channel quotas as guaranteed minimums with the rest shared. Whole-packet admission at

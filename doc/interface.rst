@@ -2,10 +2,10 @@ DSRX interface
 ==============
 
 DSRX receives L2TPv3 pseudowire frames on one 64-bit AXI4-Stream port, returns configuration read
-replies on a 32-bit AXI4-Stream port, and plays out channel data on an SC-QAM bus (30 channels,
-MPEG-TS) and an OFDM bus (2 channels, packet streaming). This note gives what is seen at the
-ports and registers, fully enough to verify the block from it. The design behind it is in the
-specification.
+replies on a 32-bit AXI4-Stream port, and plays out channel data on an SC-QAM bus (MPEG-TS) and
+an OFDM bus (2 channels, packet streaming). As built, with ``NUM_CHANNELS`` at 24, it serves 22
+SC-QAM channels. This note gives what is seen at the ports and registers, fully enough to verify
+the block from it. The design behind it is in the specification.
 
 Conventions
 -----------
@@ -13,9 +13,9 @@ Conventions
 - Byte lane ``k`` of a bus carries bits ``8k+7`` to ``8k``. The first byte of a frame or payload
   is in lane 0, so a 64-bit word carries bytes ``8i`` to ``8i+7`` of its stream.
 - Protocol fields are in network byte order (big-endian) within the byte stream.
-- ``NUM_CHANNELS`` (24 to 32) sets the number of channels. Channels 30 and 31 are the two OFDM
-  channels. Channels 0 to ``NUM_CHANNELS - 3`` are SC-QAM channels. Other channel numbers do
-  not exist.
+- ``NUM_CHANNELS`` (24 to 32, 24 as built) sets the number of channels. Channels 30 and 31 are
+  the two OFDM channels. Channels 0 to ``NUM_CHANNELS - 3`` are SC-QAM channels. Other channel
+  numbers do not exist.
 - Every valid/ready interface transfers a word in a cycle where both are high at the rising edge
   of its clock. Once valid is high it stays high, with stable data, until the transfer.
 

@@ -2,7 +2,7 @@
 `default_nettype none
 
 module dsrx #(
-    parameter NUM_CHANNELS = 32
+    parameter NUM_CHANNELS = 24
 ) (
     // CLOCKS, RESETS, TEST
     input  wire        clk_core,

@@ -3,7 +3,9 @@
 package dsrx_model_pkg;
 
     // SIZES
-    localparam int NUM_CHANNELS = 32;
+    localparam int NUM_CHANNELS = 24;
+    localparam int CHANNEL_SPACE = 32;                // numbers of the 5-bit channel tag
+    localparam int LAST_SCQ = NUM_CHANNELS - 3;
     localparam int FIRST_OFDM = 30;
     localparam int TOTAL_CELLS = 384;
     localparam int WINDOW = 16;
@@ -41,6 +43,23 @@ package dsrx_model_pkg;
 
     function automatic bit is_ofdm(int channel);
         return channel >= FIRST_OFDM;
+    endfunction
+
+    function automatic bit channel_exists(int channel);
+        return (channel >= 0 && channel <= LAST_SCQ) || (channel >= FIRST_OFDM && channel < CHANNEL_SPACE);
+    endfunction
+
+    function automatic void existing_channels(ref int channels[$]);
+        channels.delete();
+        for (int c = 0; c < CHANNEL_SPACE; c++)
+            if (channel_exists(c))
+                channels.push_back(c);
+    endfunction
+
+    function automatic void scq_channels(ref int channels[$]);
+        channels.delete();
+        for (int c = 0; c <= LAST_SCQ; c++)
+            channels.push_back(c);
     endfunction
 
     // SESSION HASHES
@@ -450,8 +469,9 @@ package dsrx_model_pkg;
     } table_entry_t;
 
     // MODEL
+    // Only channels that exist get a model, so a stray number fails at once.
     class dsrx_model;
-        channel_model channels[NUM_CHANNELS];
+        channel_model channels[CHANNEL_SPACE];
         table_entry_t way0[128];
         table_entry_t way1[128];
         packet_record by_uid[int unsigned];
@@ -467,14 +487,16 @@ package dsrx_model_pkg;
 
         function new();
             foreach (channels[c])
-                channels[c] = new(c);
+                if (channel_exists(c))
+                    channels[c] = new(c);
             error_limit = 30;
             reset();
         endfunction
 
         function void reset();
             foreach (channels[c])
-                channels[c].reset();
+                if (channels[c] != null)
+                    channels[c].reset();
             foreach (way0[i]) begin
                 way0[i].valid = 0;
                 way1[i].valid = 0;
@@ -527,7 +549,7 @@ package dsrx_model_pkg;
         function int insert(logic [31:0] session, int channel);
             int result;
             int old_channel;
-            if (channel >= NUM_CHANNELS) begin
+            if (!channel_exists(channel)) begin
                 last_insert = 3;
                 failed_inserts++;
                 return 3;
@@ -564,15 +586,20 @@ package dsrx_model_pkg;
         // at the head of each OFDM channel, so the lower bounds allow for those alone.
         function int admission(int channel, int cells);
             channel_model ch = channels[channel];
-            int upper[NUM_CHANNELS];
-            int lower[NUM_CHANNELS];
-            int in_flight[NUM_CHANNELS];
+            int upper[CHANNEL_SPACE];
+            int lower[CHANNEL_SPACE];
+            int in_flight[CHANNEL_SPACE];
             int free_low = TOTAL_CELLS;
             int free_high = TOTAL_CELLS;
             int claim_high = 0;
             int claim_low = 0;
             int settled;
             foreach (channels[c]) begin
+                upper[c] = 0;
+                lower[c] = 0;
+                in_flight[c] = 0;
+                if (channels[c] == null)
+                    continue;
                 upper[c] = channels[c].cells_upper();
                 lower[c] = channels[c].cells_lower();
                 in_flight[c] = is_ofdm(c) ? channels[c].front_cells() : 6;
@@ -580,10 +607,10 @@ package dsrx_model_pkg;
                 free_high -= lower[c];
             end
             free_high += 6;
-            for (int c = FIRST_OFDM; c < NUM_CHANNELS; c++)
+            for (int c = FIRST_OFDM; c < CHANNEL_SPACE; c++)
                 free_high += in_flight[c];
             foreach (channels[c])
-                if (c != channel) begin
+                if (channels[c] != null && c != channel) begin
                     settled = lower[c] - in_flight[c] > 0 ? lower[c] - in_flight[c] : 0;
                     claim_high += channels[c].quota_high - settled > 0 ? channels[c].quota_high - settled : 0;
                     claim_low += channels[c].quota_low - upper[c] > 0 ? channels[c].quota_low - upper[c] : 0;
@@ -753,7 +780,7 @@ package dsrx_model_pkg;
         // RELEASE RESETS
         function void release_reset(bit ofdm_domain);
             foreach (channels[c])
-                if (is_ofdm(c) == ofdm_domain)
+                if (channels[c] != null && is_ofdm(c) == ofdm_domain)
                     foreach (channels[c].pending[i])
                         channels[c].pending[i].may_discard = 1;
         endfunction
@@ -810,7 +837,7 @@ package dsrx_model_pkg;
             int position;
             packet_record p;
             int mismatches = 0;
-            if (channel >= FIRST_OFDM) begin
+            if (!channel_exists(channel) || is_ofdm(channel)) begin
                 fail($sformatf("SC-QAM word on channel %0d", channel));
                 return;
             end
@@ -900,6 +927,8 @@ package dsrx_model_pkg;
         // Call once everything has drained; optional entries left are resolved as not sent.
         function void finish(longint now);
             foreach (channels[c]) begin
+                if (channels[c] == null)
+                    continue;
                 channels[c].update_time(now);
                 retire_before(channels[c], channels[c].pending.size(), "end of run");
             end
@@ -908,36 +937,40 @@ package dsrx_model_pkg;
         function int pending_count();
             int total = 0;
             foreach (channels[c])
-                total += channels[c].pending.size();
+                if (channels[c] != null)
+                    total += channels[c].pending.size();
             return total;
         endfunction
 
         function void report_pending(int limit);
             int shown = 0;
             foreach (channels[c])
-                foreach (channels[c].pending[i])
-                    if (shown < limit) begin
-                        packet_record p = channels[c].pending[i];
-                        $display("PENDING channel %0d seq %0d uid %0d admit %0d lose %0d discard %0d TS %0d/%0d head %0d",
-                                 c, p.seq, p.uid, p.admit, p.may_lose, p.may_discard, p.ts_sent, p.ts_total,
-                                 channels[c].head);
-                        shown++;
-                    end
+                if (channels[c] != null)
+                    foreach (channels[c].pending[i])
+                        if (shown < limit) begin
+                            packet_record p = channels[c].pending[i];
+                            $display("PENDING channel %0d seq %0d uid %0d admit %0d lose %0d discard %0d TS %0d/%0d head %0d",
+                                     c, p.seq, p.uid, p.admit, p.may_lose, p.may_discard, p.ts_sent, p.ts_total,
+                                     channels[c].head);
+                            shown++;
+                        end
         endfunction
 
         function longint progress();
             longint total = 0;
             foreach (channels[c])
-                total += channels[c].sent_ts + channels[c].sent_packets;
+                if (channels[c] != null)
+                    total += channels[c].sent_ts + channels[c].sent_packets;
             return total;
         endfunction
 
         function int pending_required();
             int total = 0;
             foreach (channels[c])
-                foreach (channels[c].pending[i])
-                    if (!channels[c].pending[i].optional() && !channels[c].pending[i].truncated)
-                        total++;
+                if (channels[c] != null)
+                    foreach (channels[c].pending[i])
+                        if (!channels[c].pending[i].optional() && !channels[c].pending[i].truncated)
+                            total++;
             return total;
         endfunction
     endclass

@@ -577,10 +577,12 @@ package dsrx_bench_pkg;
                 model.resync_count = value[3:0];
                 return;
             end
-            if (address < 16'h1000 || address >= 16'h1000 + 16 * NUM_CHANNELS)
+            if (address < 16'h1000 || address >= 16'h1000 + 16 * CHANNEL_SPACE)
                 return;
             channel = (address - 16'h1000) / 16;
             r = (address - 16'h1000) % 16;
+            if (!channel_exists(channel))
+                return;
             ch = model.channels[channel];
             case (r)
                 CH_QUOTA: begin
@@ -601,8 +603,8 @@ package dsrx_bench_pkg;
         endfunction
 
         // SESSIONS
-        logic [31:0] session_of[NUM_CHANNELS];
-        int next_seq[NUM_CHANNELS];
+        logic [31:0] session_of[CHANNEL_SPACE];
+        int next_seq[CHANNEL_SPACE];
 
         task insert_sessions(input logic [31:0] sessions[$], input int channels[$]);
             logic [63:0] commands[$];
@@ -613,7 +615,7 @@ package dsrx_bench_pkg;
                 commands.push_back(command(8'h02, take_tag(), REG_INSERT, 0));
                 expected.push_back(model.insert(sessions[i], channels[i]));
                 expected.push_back(model.failed_inserts);
-                if (channels[i] < NUM_CHANNELS && expected[expected.size() - 2] < 2)
+                if (channel_exists(channels[i]) && expected[expected.size() - 2] < 2)
                     session_of[channels[i]] = sessions[i];
                 if (commands.size() == 8 || i == sessions.size() - 1) begin
                     exchange(commands, values);
@@ -768,7 +770,7 @@ package dsrx_bench_pkg;
         function void scq_check_ts(int channel);
             channel_model ch;
             int nulls_before;
-            if (channel >= FIRST_OFDM) begin
+            if (!channel_exists(channel) || is_ofdm(channel)) begin
                 model.fail($sformatf("SC-QAM TS on channel %0d", channel));
                 return;
             end
@@ -1079,6 +1081,8 @@ package dsrx_bench_pkg;
             while (vif.cycle < deadline) begin
                 patience = 3000;
                 foreach (model.channels[c]) begin
+                    if (model.channels[c] == null)
+                        continue;
                     model.channels[c].update_time(vif.cycle);
                     if (model.channels[c].pending.size() > 0 && (model.channels[c].timeout + 2) * SCAN_PERIOD + 1000 > patience)
                         patience = (model.channels[c].timeout + 2) * SCAN_PERIOD + 1000;
@@ -1125,8 +1129,7 @@ package dsrx_bench_pkg;
                     fail($sformatf("MALFORMED reads %0d, expected %0d", values[3], model.malformed));
             end
             if (channels_list.size() == 0)
-                for (int c = 0; c < NUM_CHANNELS; c++)
-                    channels_list.push_back(c);
+                existing_channels(channels_list);
             foreach (channels_list[i]) begin
                 addresses.delete();
                 addresses.push_back(channel_register(channels_list[i], CH_DROPS));
@@ -1150,6 +1153,7 @@ package dsrx_bench_pkg;
                         check_count(channels_list[i], "LOST", values[1], ch.lost_min, ch.lost_max);
                 end
             end
+            check_missing_channels("after draining");
         endtask
 
         // The count is exact once every packet has been seen at the output or found missing.
@@ -1203,11 +1207,11 @@ package dsrx_bench_pkg;
         // TRAFFIC GENERATOR
         // Paced channels get a frame when due. The spare beats go to the excess channels, or to
         // frames of an unknown session when filler_length is set.
-        int gen_due[NUM_CHANNELS];
-        int gen_period[NUM_CHANNELS];
-        int gen_length[NUM_CHANNELS];
-        int gen_skip[NUM_CHANNELS];
-        int gen_format[NUM_CHANNELS];        // -1 picks a format at random
+        int gen_due[CHANNEL_SPACE];
+        int gen_period[CHANNEL_SPACE];
+        int gen_length[CHANNEL_SPACE];
+        int gen_skip[CHANNEL_SPACE];
+        int gen_format[CHANNEL_SPACE];       // -1 picks a format at random
         int excess_first = -1;
         int excess_last = -1;
         int excess_next = 0;
@@ -1279,7 +1283,7 @@ package dsrx_bench_pkg;
         task drain_rates();
             int addresses[$];
             logic [31:0] data[$];
-            for (int c = 0; c < FIRST_OFDM; c++) begin
+            for (int c = 0; c <= LAST_SCQ; c++) begin
                 addresses.push_back(channel_register(c, CH_RATE));
                 data.push_back(model.channels[c].pending.size() > 0 ? 32'd120000 : 32'd0);
                 addresses.push_back(channel_register(c, CH_TARGET));
@@ -1295,9 +1299,7 @@ package dsrx_bench_pkg;
         endfunction
 
         function void all_channels(ref int channels[$]);
-            channels.delete();
-            for (int c = 0; c < NUM_CHANNELS; c++)
-                channels.push_back(c);
+            existing_channels(channels);
         endfunction
 
         // WORKLOAD
@@ -1314,14 +1316,16 @@ package dsrx_bench_pkg;
             longint window_beats;
             real gbps;
             int first_errors;
+            int first_excess = LAST_SCQ - 9;   // ten excess channels
             watchdog_cycles = 160000;
             bring_up();
             all_channels(channels);
             open_channels(channels);
 
-            // Quotas add up to 246 cells. Channels 8 to 19 carry no data and claim nothing, so
-            // the excess channels share 138 cells.
-            for (int c = 0; c < NUM_CHANNELS; c++) begin
+            // Quotas add up to 246 cells. The SC-QAM channels between the in-rate and the excess
+            // ones carry no data and claim nothing, so the excess channels share 138 cells.
+            foreach (channels[i]) begin
+                int c = channels[i];
                 if (c < 8) begin
                     addresses.push_back(channel_register(c, CH_QUOTA));
                     data.push_back(18);
@@ -1331,12 +1335,12 @@ package dsrx_bench_pkg;
                     data.push_back(16384);
                     paced.push_back(c);
                     model.channels[c].inrate = 1;
-                end else if (c < 20) begin
+                end else if (c < first_excess) begin
                     addresses.push_back(channel_register(c, CH_QUOTA));
                     data.push_back(0);
                     addresses.push_back(channel_register(c, CH_RATE));
                     data.push_back(16384);
-                end else if (c < FIRST_OFDM) begin
+                end else if (!is_ofdm(c)) begin
                     addresses.push_back(channel_register(c, CH_QUOTA));
                     data.push_back(1);
                     addresses.push_back(channel_register(c, CH_RATE));
@@ -1362,8 +1366,8 @@ package dsrx_bench_pkg;
                 pace(c, 8192, 376, 64 + c * 1024);
                 gen_format[c] = c % 2 == 0 ? FORMAT_IPV4_VLAN : FORMAT_IPV6;
             end
-            for (int c = 20; c < FIRST_OFDM; c++) begin
-                pace(c, 20480, 1316, 1000 + (c - 20) * 2048);
+            for (int c = first_excess; c <= LAST_SCQ; c++) begin
+                pace(c, 20480, 1316, 1000 + (c - first_excess) * 2048);
                 gen_format[c] = c % 2 == 0 ? FORMAT_IPV4 : FORMAT_IPV6_VLAN;
             end
             pace(30, 1000, 1470, 64);
@@ -1425,7 +1429,7 @@ package dsrx_bench_pkg;
             foreach (paced[i])
                 if (values[i] !== 0)
                     fail($sformatf("OFDM channel %0d dropped %0d packets", paced[i], values[i]));
-            for (int c = 20; c < FIRST_OFDM; c++)
+            for (int c = first_excess; c <= LAST_SCQ; c++)
                 note($sformatf("excess channel %0d: %0d packets sent, drops %0d", c, model.channels[c].sent_packets,
                                model.channels[c].drops_min));
             result("DR-02", take_errors() == first_errors);
@@ -1628,6 +1632,50 @@ package dsrx_bench_pkg;
             drain(6000);
         endtask
 
+        // Sessions in the table as the model holds them, with their channels.
+        function void installed_sessions(ref logic [31:0] sessions[$], ref int channels[$]);
+            sessions.delete();
+            channels.delete();
+            foreach (model.way0[i])
+                if (model.way0[i].valid) begin
+                    sessions.push_back(model.way0[i].session);
+                    channels.push_back(model.way0[i].channel);
+                end
+            foreach (model.way1[i])
+                if (model.way1[i].valid) begin
+                    sessions.push_back(model.way1[i].session);
+                    channels.push_back(model.way1[i].channel);
+                end
+        endfunction
+
+        // Registers of a channel number that does not exist are unused addresses, so they read 0
+        // and ignore writes.
+        task write_missing_channels();
+            int addresses[$];
+            logic [31:0] data[$];
+            for (int c = LAST_SCQ + 1; c < FIRST_OFDM; c++)
+                for (int r = CH_QUOTA; r <= CH_RATE; r++) begin
+                    addresses.push_back(channel_register(c, r));
+                    data.push_back(32'hFFFF_FFFF);
+                end
+            if (addresses.size() > 0)
+                write_registers(addresses, data);
+        endtask
+
+        task check_missing_channels(string what);
+            int addresses[$];
+            logic [31:0] values[$];
+            for (int c = LAST_SCQ + 1; c < FIRST_OFDM; c++)
+                for (int r = 0; r < 16; r++)
+                    addresses.push_back(channel_register(c, r));
+            if (addresses.size() == 0)
+                return;
+            read_registers(addresses, values);
+            foreach (values[i])
+                if (values[i] !== 32'h0)
+                    fail($sformatf("%s: register %04x of a missing channel reads %08x, expected 0", what, addresses[i], values[i]));
+        endtask
+
         task run_config();
             int channels[$];
             int addresses[$];
@@ -1643,7 +1691,11 @@ package dsrx_bench_pkg;
             longint received;
             int mark;
             int one[$];
-            watchdog_cycles = 120000;
+            int existing[$];
+            int session_channels[$];
+            logic [31:0] probe_sessions[$];
+            int probe_channels[$];
+            watchdog_cycles = 180000;
             bring_up();
 
             // Reset values and unused addresses
@@ -1655,7 +1707,11 @@ package dsrx_bench_pkg;
             foreach (addresses[i])
                 if (values[i] !== data[i])
                     fail($sformatf("register %04x reads %08x after reset, expected %08x", addresses[i], values[i], data[i]));
-            for (int c = 0; c < NUM_CHANNELS; c += 3) begin
+            all_channels(channels);
+            foreach (channels[k]) begin
+                int c = channels[k];
+                if (k % 3 != 0 && !is_ofdm(c))
+                    continue;
                 addresses.delete();
                 for (int r = 0; r < 10; r++)
                     addresses.push_back(channel_register(c, r));
@@ -1687,18 +1743,21 @@ package dsrx_bench_pkg;
             result("registers", take_errors() == mark);
 
             // 32 sessions, three of them on one first-way index
+            // The sessions are dealt out over the channels in turn.
             mark = take_errors();
+            all_channels(existing);
+            channels.delete();
             shared = session_with_hashes(7'h2A, none, 1000);
             sessions.push_back(shared);
-            channels.push_back(0);
+            channels.push_back(existing[0]);
             taken.push_back(hash_way1(shared));
             for (int k = 1; k < 3; k++) begin
                 sessions.push_back(session_with_hashes(7'h2A, none, 3000 + 5000 * k));
-                channels.push_back(k);
+                channels.push_back(existing[k]);
             end
-            for (int c = 3; c < NUM_CHANNELS; c++) begin
-                sessions.push_back(fresh_session(c + 500, sessions));
-                channels.push_back(c);
+            for (int k = 3; k < 32; k++) begin
+                sessions.push_back(fresh_session(k + 500, sessions));
+                channels.push_back(existing[k % existing.size()]);
             end
             foreach (sessions[i])
                 if (i < 3)
@@ -1735,20 +1794,68 @@ package dsrx_bench_pkg;
             channels.push_back(9);
             insert_sessions(sessions, channels);
 
-            // Traffic on all 32
+            // Traffic on all 32 sessions
+            // Sessions of one channel share its sequence numbers.
             all_channels(channels);
             set_rates(channels, 21000, 0);
             foreach (channels[i])
-                next_seq[i] = 100;
+                next_seq[channels[i]] = 100;
+            installed_sessions(sessions, session_channels);
+            if (sessions.size() != 32)
+                fail($sformatf("%0d sessions in the table, expected 32", sessions.size()));
             for (int round = 0; round < 3; round++) begin
-                for (int c = 0; c < NUM_CHANNELS; c++)
-                    send_next(c, is_ofdm(c) ? 300 + 100 * round : 188 * (1 + round % 2), round % 4);
+                foreach (sessions[i]) begin
+                    int c = session_channels[i];
+                    send(data_frame(c, sessions[i], next_seq[c], is_ofdm(c) ? 300 + 100 * round : 188 * (1 + round % 2),
+                                    round % 4));
+                    next_seq[c] = (next_seq[c] + 1) % 65536;
+                end
                 drain(30000);
             end
-            for (int c = 0; c < NUM_CHANNELS; c++)
-                if (model.channels[c].sent_packets != 3)
-                    fail($sformatf("channel %0d sent %0d of 3 packets", c, model.channels[c].sent_packets));
+            foreach (channels[i]) begin
+                int expected_packets = 0;
+                foreach (session_channels[j])
+                    if (session_channels[j] == channels[i])
+                        expected_packets += 3;
+                if (model.channels[channels[i]].sent_packets != expected_packets)
+                    fail($sformatf("channel %0d sent %0d of %0d packets", channels[i],
+                                   model.channels[channels[i]].sent_packets, expected_packets));
+            end
             result("DR-05", take_errors() == mark);
+
+            // Channel count
+            // Inserts on the last SC-QAM channel and on every number below the first OFDM channel
+            // must give the results that the bench's own channel count predicts, so a design
+            // built with another count fails here. Each insert is followed by a read of INSERT.
+            mark = take_errors();
+            for (int c = LAST_SCQ; c < FIRST_OFDM; c++) begin
+                probe_sessions.push_back(fresh_session(960 + c, probe_sessions));
+                probe_channels.push_back(c);
+            end
+            insert_sessions(probe_sessions, probe_channels);
+            if (model.failed_inserts != 1 + FIRST_OFDM - 1 - LAST_SCQ)
+                fail("the inserts on missing channels were not predicted to fail");
+
+            // A refused move leaves the session on its channel
+            sessions = '{probe_sessions[0]};
+            one = '{LAST_SCQ + 1};
+            insert_sessions(sessions, one);
+
+            // One frame on each probe session, counted in UNKNOWN where the insert was refused
+            foreach (probe_sessions[i]) begin
+                int c = model.lookup(probe_sessions[i]);
+                if (c >= 0) begin
+                    send(data_frame(c, probe_sessions[i], next_seq[c], is_ofdm(c) ? 200 : 188));
+                    next_seq[c] = (next_seq[c] + 1) % 65536;
+                end else begin
+                    send(data_frame(LAST_SCQ, probe_sessions[i], 7, 188));
+                end
+            end
+            drain(30000);
+            expect_register(REG_UNKNOWN, 32'(model.unknown), "frames of sessions on missing channels");
+            write_missing_channels();
+            check_missing_channels("channel count");
+            result("channel-count", take_errors() == mark);
 
             // Way-1 inserts next to header reads
             mark = take_errors();
@@ -1767,7 +1874,10 @@ package dsrx_bench_pkg;
                     write_registers(addresses, data);
                 end
             end
-            drain(30000);
+
+            // With fewer channels more of the shared pool is free, so more of the burst is
+            // admitted, and at the last RATE it takes longer than 30,000 cycles to leave.
+            drain(70000);
             result("live-writes", take_errors() == mark);
 
             // Replies owed while rsp_tready stays low
@@ -1817,7 +1927,10 @@ package dsrx_bench_pkg;
             bring_up();
             open_channels(channels);
             set_rates(channels, 262144, 0);
-            set_channel_register(channels, CH_QUOTA, 18);
+
+            // The busy channels take every cell that the others' default quotas leave, so the
+            // quotas add up to the whole buffer and nothing is shared.
+            set_channel_register(channels, CH_QUOTA, (TOTAL_CELLS - 10 * (NUM_CHANNELS - channels.size())) / channels.size());
             set_channel_register(channels, CH_TIMEOUT, 4);
             mark = take_errors();
             scq_ready_mode = 1;
@@ -1866,13 +1979,23 @@ package dsrx_bench_pkg;
             bring_up();
             all_channels(channels);
             open_channels(channels);
-            for (int c = 0; c < FIRST_OFDM; c++) begin
+
+            // The in-rate SC-QAM channels start (TARGET 9) on a 2-TS packet and the first 7-TS
+            // one, which leaves about two TS queued as a margin between arrivals. Their quotas of
+            // 33 cells cover that margin and the next packet. The overloaded channels get RATE
+            // values spread apart, because with one RATE their slots fell due in the same visit,
+            // and the burst of their TS kept an in-rate channel's slot waiting past its next one.
+            for (int c = 0; c <= LAST_SCQ; c++) begin
                 addresses.push_back(channel_register(c, CH_RATE));
-                data.push_back(16384);
+                data.push_back(c < 4 ? 65536 : 6000 + 400 * c);
                 addresses.push_back(channel_register(c, CH_TARGET));
-                data.push_back(c < 4 ? 1 : 2);
+                data.push_back(c < 4 ? 9 : 2);
                 addresses.push_back(channel_register(c, CH_TIMEOUT));
                 data.push_back(4);
+                if (c < 4) begin
+                    addresses.push_back(channel_register(c, CH_QUOTA));
+                    data.push_back(33);
+                end
             end
             addresses.push_back(channel_register(30, CH_TIMEOUT));
             data.push_back(8);
@@ -1881,15 +2004,19 @@ package dsrx_bench_pkg;
                 model.channels[paced[i]].inrate = 1;
             mark = take_errors();
 
-            // 7-TS packets on every other SC-QAM channel, and a lost packet on channel 30
+            // 7-TS packets on every SC-QAM channel, and a lost packet on channel 30
+            // RATE 65536 makes one TS slot every 1,024 core cycles, so a 7-TS packet every
+            // 7,168 cycles keeps an in-rate channel at its rate.
             clear_generator();
-            for (int c = 0; c < 4; c++)
-                pace(c, 4096, 188, 64 + 1000 * c);
+            for (int c = 0; c < 4; c++) begin
+                send_next(c, 376);
+                pace(c, 7168, 1316, 200 + 1700 * c);
+            end
             pace(31, 600, 512, 300);
             pace(30, 1000, 1470, 100);
             gen_skip[30] = 1;
             excess_first = 4;
-            excess_last = 29;
+            excess_last = LAST_SCQ;
             excess_length = 1316;
             ingress_mode = 1;
             wait_cycles(10000);
@@ -1915,7 +2042,7 @@ package dsrx_bench_pkg;
                 if (values[i] !== 0)
                     fail($sformatf("in-rate channel %0d dropped %0d packets in overload", paced[i], values[i]));
             channels.delete();
-            for (int c = 4; c < FIRST_OFDM; c++)
+            for (int c = 4; c <= LAST_SCQ; c++)
                 channels.push_back(c);
             read_channel_values(channels, CH_DROPS, values);
             dropping = 0;
@@ -1923,9 +2050,10 @@ package dsrx_bench_pkg;
                 if (values[i] > 0 && values[i] == model.channels[channels[i]].drops_min
                         && values[i] == model.channels[channels[i]].drops_max)
                     dropping++;
-            note($sformatf("%0d of 26 overloaded channels dropped packets and counted exactly those that never left", dropping));
-            if (dropping < 20)
-                fail("overload did not force counted drops on the overloaded channels");
+            note($sformatf("%0d of %0d overloaded channels dropped packets and counted exactly those that never left",
+                           dropping, channels.size()));
+            if (4 * dropping < 3 * channels.size())
+                fail("overload did not force counted drops on three quarters of the overloaded channels");
             result("DR-01", take_errors() == mark);
         endtask
 
@@ -2137,6 +2265,7 @@ package dsrx_bench_pkg;
             int quota_addresses[$];
             logic [31:0] quota_data[$];
             logic [31:0] values[$];
+            int all[$];
             ofdm_ready_mode = 2;
             wait_cycles(8);
             send_next(30, 1472);
@@ -2164,9 +2293,10 @@ package dsrx_bench_pkg;
                                values[0], values[1], values[2], values[3], values[4]));
 
             // Fill the buffer behind the stalled port
-            for (int c = 0; c < NUM_CHANNELS; c++) begin
-                quota_addresses.push_back(channel_register(c, CH_QUOTA));
-                quota_data.push_back(is_ofdm(c) ? 192 : 0);
+            all_channels(all);
+            foreach (all[i]) begin
+                quota_addresses.push_back(channel_register(all[i], CH_QUOTA));
+                quota_data.push_back(is_ofdm(all[i]) ? 192 : 0);
             end
             write_registers(quota_addresses, quota_data);
             ofdm_ready_mode = 2;
@@ -2192,7 +2322,7 @@ package dsrx_bench_pkg;
         task run_phase();
             int mark;
             int resets = 0;
-            watchdog_cycles = 60000;
+            watchdog_cycles = 160000;
             bring_up();
             mark = take_errors();
             for (int phase = 0; phase < 4; phase++)
@@ -2213,6 +2343,36 @@ package dsrx_bench_pkg;
             if (restarts < 8)
                 fail($sformatf("forwarded clocks restarted only %0d times", restarts));
             result("DR-09", take_errors() == mark);
+
+            // Bank collisions
+            mark = take_errors();
+            bank_collisions();
+            result("collisions", take_errors() == mark);
+        endtask
+
+        // Channel 0 sends a TS at nearly every pacing visit while channel 30 streams, and the
+        // ingress writes both. Its frame period steps around the 128-cycle visit, so that the
+        // SC-QAM reads meet the OFDM reads and the ingress writes at many relative phases.
+        // Only the read latency may change.
+        task bank_collisions();
+            int channels[$] = '{0, 30};
+            int periods[$] = '{127, 125, 133, 123};
+            open_channels(channels);
+            set_rates(channels, 500000, 2);
+            clear_generator();
+            gen_mixed_formats = 0;
+            foreach (periods[i]) begin
+                pace(0, periods[i], 188, 0);
+                pace(30, 368, 1472, 50);
+                ingress_mode = 1;
+                wait_cycles(16000);
+            end
+            ingress_mode = 0;
+            clear_generator();
+            gen_mixed_formats = 1;
+            wait_ingress_idle();
+            drain(40000);
+            settle_and_check(1000, 1, channels);
         endtask
 
         // PARSER AND TRUNCATED FRAMES
@@ -2395,15 +2555,18 @@ package dsrx_bench_pkg;
             expect_channel_counts(7, 0, 0, "awaited packet");
             result("review-4", take_errors() == mark);
 
-            // No room: all quotas at 12 leave nothing shared
+            // No room: equal quotas over the whole buffer leave nothing shared
+            // Channel 7 fills its quota with as many 3-cell packets as fit, behind a gap at 5.
             mark = take_errors();
             all_channels(all);
-            set_channel_register(all, CH_QUOTA, 12);
-            seqs = '{6, 7, 8, 9};
+            set_channel_register(all, CH_QUOTA, TOTAL_CELLS / NUM_CHANNELS);
+            seqs.delete();
+            for (int k = 0; k < TOTAL_CELLS / NUM_CHANNELS / 3; k++)
+                seqs.push_back(6 + k);
             send_sequence(7, seqs);
             wait_ingress_idle();
             wait_cycles(100);
-            seqs = '{10, 5};
+            seqs = '{6 + TOTAL_CELLS / NUM_CHANNELS / 3, 5};
             send_sequence(7, seqs);
             wait_timeout();
             drain(6000);
