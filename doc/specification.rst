@@ -4,9 +4,12 @@ DSRX specification
 DSRX is the downstream pseudowire receiver of the Remote PHY node. It takes L2TPv3 frames from
 the Ethernet MAC at line rate, finds the channel of each session, stores the payload in a shared
 cell buffer, puts each channel's packets back in sequence order and plays them out at a paced
-rate to 30 SC-QAM modulators and 2 OFDM modulators. The block is flat, one level ``dsrx``, in
-IHP SG13G2 at 122.88 MHz, with about 32,000 cells and ten SRAM macros. What is seen at the ports
-and registers is in the interface note. This note describes the units, how a packet moves
+rate to the SC-QAM and OFDM modulators. The block is flat, one level ``dsrx``, in IHP SG13G2 at
+122.88 MHz, with about 32,000 cells planned and ten SRAM macros. The chip plans 30 SC-QAM and 2
+OFDM channels. ``NUM_CHANNELS`` sizes the block, and the sizing rule sets it, after the trial
+synthesis, to the value within 24 to 32 that comes nearest 32,000 cells. That is 24, so the block
+serves 22 SC-QAM channels (0 to 21) and the two OFDM channels (30 and 31). What is seen at the
+ports and registers is in the interface note. This note describes the units, how a packet moves
 between them, the clocks and resets, the memories and the floorplan.
 
 Units
@@ -194,13 +197,13 @@ any cell is in an even bank).
 Packing and depth targets
 -------------------------
 
-The 24 KiB buffer cannot hold one 7-TS packet (21 cells) on each of 30 SC-QAM channels. The
-quotas are guaranteed minimums and the rest is shared. The defaults give every channel 10
-cells (320 in all, 64 shared). The depth targets that the quotas support are about a third of
-a channel's guaranteed cells: 2 TS packets (6 cells) of an SC-QAM channel and 64 words (8
-cells) of an OFDM channel by default. A deployment that sends 7-TS packets on every SC-QAM
-channel must lower the packing (fewer TS packets per DEPI packet) or serve fewer channels, and
-such a channel's excess is dropped and counted, never stalling the ingress.
+The 24 KiB buffer cannot hold one 7-TS packet (21 cells) on each SC-QAM channel (462 cells for 22
+channels). The quotas are guaranteed minimums and the rest is shared. The defaults give every
+channel 10 cells (240 in all at 24 channels, 144 shared). The depth targets that the quotas
+support are about a third of a channel's guaranteed cells: 2 TS packets (6 cells) of an SC-QAM
+channel and 64 words (8 cells) of an OFDM channel by default. A deployment that sends 7-TS packets
+on every SC-QAM channel must lower the packing (fewer TS packets per DEPI packet) or serve fewer
+channels, and such a channel's excess is dropped and counted, never stalling the ingress.
 
 Internal interfaces
 -------------------
@@ -294,7 +297,11 @@ Register owners: ``u_config`` holds ``ID``, ``INSERT``, ``REFUSED``, ``UNKNOWN``
 ``lookup_unknown``). ``u_bufmgr`` holds ``FREE``, ``TRUNCATED``, ``QUOTA`` and ``CELLS``.
 ``u_reorder`` holds ``RESYNC``, ``TIMEOUT``, ``DROPS``, ``LOST`` and ``STATE``. ``u_queue``
 holds ``TARGET`` and ``DEPTH``. ``u_scq_release`` holds ``RATE`` and ``UNDERFLOWS`` of the
-SC-QAM channels, reached through the SC-QAM configuration bridge below.
+SC-QAM channels, reached through the SC-QAM configuration bridge below. The per-channel
+registers of the buffer manager, reorder unit and queue are built only for the channels that
+exist. A channel number that is not built (22 to 29 at 24 channels) reads as its reset value
+inside the unit and answers nothing on the bus. The SC-QAM release keeps its rings of 32
+entries, one for each visit slot of the pacing lap.
 
 Session table commands from configuration to lookup: ``table_valid``, ``table_ready``,
 ``table_insert`` (1 insert, 0 delete), ``table_session[31:0]``, ``table_channel[4:0]``; back
@@ -410,7 +417,7 @@ Memories
    * - ``u_rdesc``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - ``dsrx_sram_512x32``
-     - slot descriptors, 32 channels by 16 slots
+     - slot descriptors, 32 channel numbers by 16 slots
 
 Every wrapper ties ``A_DLY`` (and ``B_DLY``) high and holds the BIST inputs off. Its inputs are
 driven straight from registers of the unit, and its output ``read_data`` is a register placed

@@ -87,7 +87,6 @@ module dsrx_bufmgr #(
     integer slot_index;
     integer bank_index;
     integer stage_index;
-    integer channel_index;
 
     localparam [31:0] CHANNEL_MASK = ((32'd1 << (NUM_CHANNELS - 2)) - 32'd1) | 32'hC000_0000;
 
@@ -817,8 +816,8 @@ module dsrx_bufmgr #(
     // CELL ACCOUNTING
     // ------------------------------------------------------------------
 
-    reg  [8:0] cells_held [0:31];
-    reg  [8:0] quota      [0:31];
+    wire [8:0] cells_held [0:31];
+    wire [8:0] quota      [0:31];
     reg  [8:0] free_cells;
     reg  [13:0] unclaimed_sum;
     reg  signed [14:0] shared_cells;  // free_cells - unclaimed_sum
@@ -861,6 +860,36 @@ module dsrx_bufmgr #(
     wire [8:0] quota_selected = quota[event_channel];
     wire [8:0] held_updated   = held_selected + {{1{event_delta[7]}}, event_delta};
 
+    // held and quota registers of the channels that are built, written in the event stage so
+    // that the next event sees them
+    genvar channel_number;
+    generate
+        for (channel_number = 0; channel_number < 32; channel_number = channel_number + 1) begin : g_channel
+            if (CHANNEL_MASK[channel_number]) begin : g_built
+                reg [8:0] held;
+                reg [8:0] limit;
+
+                always @(posedge clk or negedge reset_n) begin
+                    if (!reset_n) begin
+                        held <= 9'd0;
+                        limit <= QUOTA_DEFAULT;
+                    end else if (event_valid && (event_channel == channel_number)) begin
+                        held <= held_updated;
+                        if (event_quota) begin
+                            limit <= event_quota_value;
+                        end
+                    end
+                end
+
+                assign cells_held[channel_number] = held;
+                assign quota[channel_number] = limit;
+            end else begin : g_absent
+                assign cells_held[channel_number] = 9'd0;
+                assign quota[channel_number] = 9'd0;
+            end
+        end
+    endgenerate
+
     wire [9:0] margin_old = {1'b0, change_quota_old} - {1'b0, change_held_old};
     wire [9:0] margin_new = {1'b0, change_quota_new} - {1'b0, change_held_new};
     wire [8:0] guarantee_old = margin_old[9] ? 9'd0 : margin_old[8:0];
@@ -893,10 +922,6 @@ module dsrx_bufmgr #(
             free_cells        <= CELL_TOTAL;
             unclaimed_sum     <= GUARANTEED_RESET[13:0];
             shared_cells      <= SHARED_RESET[14:0];
-            for (channel_index = 0; channel_index < 32; channel_index = channel_index + 1) begin
-                cells_held[channel_index] <= 9'd0;
-                quota[channel_index]      <= CHANNEL_MASK[channel_index] ? QUOTA_DEFAULT : 9'd0;
-            end
         end else begin
             // sources
             if (decision_valid && (decision_kind == KIND_STORE)) begin
@@ -933,7 +958,6 @@ module dsrx_bufmgr #(
                 event_delta   <= -$signed({2'b00, free_count});
             end
 
-            // held and quota are written here, so the next event sees them
             change_valid     <= event_valid;
             change_channel   <= event_channel;
             change_held_old  <= held_selected;
@@ -941,12 +965,6 @@ module dsrx_bufmgr #(
             change_held_new  <= held_updated;
             change_quota_new <= event_quota ? event_quota_value : quota_selected;
             change_free      <= -event_delta;
-            if (event_valid) begin
-                cells_held[event_channel] <= held_updated;
-                if (event_quota) begin
-                    quota[event_channel] <= event_quota_value;
-                end
-            end
 
             sum_valid <= change_valid;
             sum_old   <= guarantee_old;

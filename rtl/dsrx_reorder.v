@@ -76,11 +76,9 @@ module dsrx_reorder #(
     localparam ORDER_WRITE   = 1'b0;
     localparam ORDER_RELEASE = 1'b1;
 
-    integer timeout_index;
     integer pick_index;
     integer resync_index;
     integer lost_index;
-    integer counter_index;
     integer order_index;
     integer offset_index;
     integer handover_index;
@@ -128,20 +126,62 @@ module dsrx_reorder #(
     wire       address_state      = bus_channel_space && (register_address[3:0] == 4'd8);
 
     reg  [3:0]  resync_setting;
-    reg  [11:0] timeout_setting [0:31];
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             resync_setting <= 4'd4;
-            for (timeout_index = 0; timeout_index < 32; timeout_index = timeout_index + 1)
-                timeout_setting[timeout_index] <= 12'd64;
-        end else if (register_write) begin
-            if (address_resync)
-                resync_setting <= register_write_data[3:0];
-            if (address_timeout)
-                timeout_setting[bus_channel] <= register_write_data[11:0];
+        end else if (register_write && address_resync) begin
+            resync_setting <= register_write_data[3:0];
         end
     end
+
+    // PER-CHANNEL SETTINGS AND COUNTERS
+    // Only the channels that are built hold registers. The other channel numbers read as
+    // constants equal to their reset values, because nothing can write them.
+    wire [11:0] timeout_setting [0:31];
+    wire [15:0] drops_counter [0:31];
+    wire [15:0] lost_counter [0:31];
+    reg         c6_valid;
+    reg  [4:0]  c6_channel;
+    wire [15:0] c6_drops_new;
+    wire [15:0] c6_lost_new;
+
+    genvar channel_number;
+    generate
+        for (channel_number = 0; channel_number < 32; channel_number = channel_number + 1) begin : g_channel
+            if ((channel_number < NUM_CHANNELS - 2) || (channel_number >= 30)) begin : g_built
+                reg [11:0] timeout;
+                reg [15:0] drops;
+                reg [15:0] lost;
+
+                always @(posedge clk or negedge reset_n) begin
+                    if (!reset_n) begin
+                        timeout <= 12'd64;
+                    end else if (register_write && address_timeout && (bus_channel == channel_number)) begin
+                        timeout <= register_write_data[11:0];
+                    end
+                end
+
+                always @(posedge clk or negedge reset_n) begin
+                    if (!reset_n) begin
+                        drops <= 16'd0;
+                        lost <= 16'd0;
+                    end else if (c6_valid && (c6_channel == channel_number)) begin
+                        drops <= c6_drops_new;
+                        lost <= c6_lost_new;
+                    end
+                end
+
+                assign timeout_setting[channel_number] = timeout;
+                assign drops_counter[channel_number] = drops;
+                assign lost_counter[channel_number] = lost;
+            end else begin : g_absent
+                assign timeout_setting[channel_number] = 12'd64;
+                assign drops_counter[channel_number] = 16'd0;
+                assign lost_counter[channel_number] = 16'd0;
+            end
+        end
+    endgenerate
 
     // INITIALIZATION
     reg [5:0] init_address;
@@ -542,22 +582,18 @@ module dsrx_reorder #(
             lost_count = lost_count + {4'd0, s4_lost[lost_index]};
     end
 
-    reg  [15:0] drops_counter [0:31];
-    reg  [15:0] lost_counter [0:31];
     reg         c5_valid;
     reg  [4:0]  c5_channel;
     reg         c5_drop;
     reg  [4:0]  c5_lost;
-    reg         c6_valid;
-    reg  [4:0]  c6_channel;
     reg         c6_drop;
     reg  [4:0]  c6_lost;
     reg  [15:0] c6_drops_old;
     reg  [15:0] c6_lost_old;
     wire [16:0] c6_drops_sum = {1'b0, c6_drops_old} + {16'd0, c6_drop};
     wire [16:0] c6_lost_sum  = {1'b0, c6_lost_old} + {12'd0, c6_lost};
-    wire [15:0] c6_drops_new = c6_drops_sum[16] ? 16'hffff : c6_drops_sum[15:0];
-    wire [15:0] c6_lost_new  = c6_lost_sum[16] ? 16'hffff : c6_lost_sum[15:0];
+    assign c6_drops_new = c6_drops_sum[16] ? 16'hffff : c6_drops_sum[15:0];
+    assign c6_lost_new  = c6_lost_sum[16] ? 16'hffff : c6_lost_sum[15:0];
     wire        c6_same      = c6_valid && (c6_channel == c5_channel);
 
     always @(posedge clk or negedge reset_n) begin
@@ -572,10 +608,6 @@ module dsrx_reorder #(
             c6_lost <= 5'd0;
             c6_drops_old <= 16'd0;
             c6_lost_old <= 16'd0;
-            for (counter_index = 0; counter_index < 32; counter_index = counter_index + 1) begin
-                drops_counter[counter_index] <= 16'd0;
-                lost_counter[counter_index] <= 16'd0;
-            end
         end else begin
             c5_valid <= s4_drop || (s4_lost != 16'd0);
             c5_channel <= s4_channel;
@@ -588,11 +620,6 @@ module dsrx_reorder #(
             c6_lost <= c5_lost;
             c6_drops_old <= c6_same ? c6_drops_new : drops_counter[c5_channel];
             c6_lost_old <= c6_same ? c6_lost_new : lost_counter[c5_channel];
-
-            if (c6_valid) begin
-                drops_counter[c6_channel] <= c6_drops_new;
-                lost_counter[c6_channel] <= c6_lost_new;
-            end
         end
     end
 

@@ -160,3 +160,17 @@ Changes since the first freeze at 0df2aa4 (the RTL of route-04 and signoff-03):
 - 9175558, ``dsrx_reorder``: a room guard on the ordered descriptor queue. Reason: a new case of
   the reorder unit bench (two long releases back to back, headers every 6 cycles, one hand-over
   in 4 or 5 cycles) overflowed the queue and lost hand-overs on the frozen RTL.
+
+Changes after the freeze at 9175558:
+
+- ``dsrx``: ``NUM_CHANNELS`` from 32 to 24. Reason: the sizing rule of the architecture (the
+  value within 24 to 32 nearest 32,000 cells), applied after the trial synthesis. The units were
+  built and unit-tested at 24 to 32 from the start.
+- ``dsrx_bufmgr`` and ``dsrx_reorder``: the per-channel quota, held-cell count, timeout setting
+  and drop and loss counters are built only for the channels that exist. Reason: a reading of the
+  units at 24 channels (with the unit benches moved to 24) found that these arrays still held 32
+  entries, so 496 registers of channel numbers 22 to 29 stayed in the netlist although nothing can
+  write or read them. Synthesis keeps every register, so the RTL must leave them out. The change
+  takes 2,612 cells off (74,817 to 72,205). One mutant of the 24-channel draw (32, a stuck bit in
+  the loss counter of channel number 29) sat in that dead state and could not be caught at the
+  ports; with the state gone it is no longer drawn there.
