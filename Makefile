@@ -280,11 +280,21 @@ ci-early: place
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x
 
-signoff: backend
+signoff: backend check-power-sources
 	$(MAKE) $(SIGNOFF_OWN_CHECKS) SCAN_NETLIST=$(FLOW_DIR)/6_final.v SCAN_DIR=build/scan_final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-.PHONY: signoff
+# The IR check feeds the grid where an assumed chip mesh crosses the final layout's straps. The points
+# are committed with the sign-off configuration, so a layout that moves the straps must rewrite them.
+power-sources: $(FLOW_DIR)/6_final.stamp
+	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def -o signoff/dsrx_power.toml
+
+check-power-sources: $(FLOW_DIR)/6_final.stamp
+	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def -o build/dsrx_power.toml
+	@cmp -s build/dsrx_power.toml signoff/dsrx_power.toml \
+	    || { echo "signoff/dsrx_power.toml does not match the final layout: run make power-sources"; exit 1; }
+
+.PHONY: signoff power-sources check-power-sources
 
 # MODELS
 # The Murphi models of the reorder protocol run outside CI.
