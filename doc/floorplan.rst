@@ -7,9 +7,8 @@ polygon), so the notch edges are die edges and carry the OFDM pins. Nothing of o
 cell, pin, wire or strap.
 
 The flow scripts in ``flow/`` derive every size below from the netlist they read and from the LEF sizes of the
-macros, so the numbers change with the netlist. The figures in this note come from the floorplan and placement
-run on the trial netlist (real ports, clock structure and macro instances, 31,833 cells of registered logic),
-made while the RTL was being completed. They will be replaced by those of the first full synthesis.
+macros, so the numbers change with the netlist. The figures in this note come from run route-07, the full
+design at ``NUM_CHANNELS`` = 24 (72,205 cells after synthesis).
 
 Outline
 -------
@@ -37,35 +36,35 @@ gives a second lower bound on W:
 
 The larger of the two widths is used.
 
-.. list-table:: Outline of the trial netlist run
+.. list-table:: Outline of run route-07
    :header-rows: 1
 
    * - quantity
      - value
    * - standard cells (A_cells)
-     - 692,143 um2
-   * - scan growth (A_scan, 8,368 registers)
-     - 121,463 um2
+     - 1,278,744 um2
+   * - scan growth (A_scan, 15,745 registers)
+     - 228,542 um2
    * - macros (A_macros)
      - 1,190,155 um2
    * - L core needed (A_core)
-     - 3,780,681 um2
+     - 5,089,510 um2
    * - W from area
-     - 2,285.37 um
+     - 2,647.93 um
    * - W from the north macro row
      - 2,268.53 um
    * - die W x H
-     - 2,285.76 x 2,067.66 um
+     - 2,648.16 x 2,392.74 um
    * - notch corner (x_n, y_n)
-     - (1,371.36, 1,134.00) um
+     - (1,588.80, 1,315.44) um
    * - notch
-     - 914.40 x 933.66 um
+     - 1,059.36 x 1,077.30 um
    * - L core
-     - 3,781,331 um2
+     - 5,089,544 um2
    * - utilization after placement, scan and repair
-     - 54.5%
+     - 55.1%
 
-Area sets the width here, with 17 um to spare over the macro row. A smaller netlist makes the macro row bind.
+Area sets the width, with 380 um to spare over the macro row.
 
 Keep-out of the notch
 ---------------------
@@ -82,7 +81,7 @@ Every macro is placed by ``flow/macros.tcl`` from its LEF size, in R0 or MX only
 (which lies on the manufacturing grid), with a 40 um halo. The SRAMs have all their signal pins on the bottom
 edge, so R0 faces the pins south and MX faces them north.
 
-.. list-table:: Macro placement of the trial netlist run (lower-left corner)
+.. list-table:: Macro placement of run route-07 (lower-left corner)
    :header-rows: 1
 
    * - instance
@@ -108,37 +107,37 @@ edge, so R0 faces the pins south and MX faces them north.
    * - ``u_bank3``
      - 784.48 x 191.34
      - MX
-     - (1,491.36, 11.34)
+     - (1,853.76, 11.34)
      - north, to the east capture channel
    * - ``u_bank4``
      - 784.48 x 191.34
      - R0
-     - (1,491.36, 313.74)
+     - (1,853.76, 313.74)
      - south, to the east capture channel
    * - ``u_bank5``
      - 784.48 x 191.34
      - MX
-     - (1,491.36, 585.90)
+     - (1,853.76, 585.90)
      - north, to the OFDM release
    * - ``u_link``
      - 402.61 x 219.77
      - R0
-     - (941.28, 899.64)
+     - (1,122.24, 1,081.08)
      - south, to the queue band
    * - ``u_session``
      - 596.48 x 118.78
      - R0
-     - (9.60, 1,787.94)
+     - (9.60, 2,071.44)
      - south, to the lookup
    * - ``u_rstate``
      - 784.48 x 64.36
      - R0
-     - (9.60, 1,988.28)
+     - (9.60, 2,313.36)
      - south, to the reorder unit
    * - ``u_rdesc``
      - 416.64 x 191.34
      - R0
-     - (874.08, 1,863.54)
+     - (874.08, 2,188.62)
      - south, to the reorder unit
 
 The rules behind these positions:
@@ -146,7 +145,7 @@ The rules behind these positions:
 - The banks stand in two columns in the south leg, flush with the west and east core edges and with the south
   edge. In each column the lower two banks face each other across a channel of two halos and eight rows
   (110.24 um), which holds their capture registers. The top bank faces north.
-- The band between the columns (about 617 um wide) holds the bank read mux, the queue and the SC-QAM release,
+- The band between the columns (about 1,060 um wide) holds the bank read mux, the queue and the SC-QAM release,
   above the SC-QAM pins.
 - ``u_link`` is centred over that band with its top at the height where the legs meet, between the write side
   and the queue.
@@ -174,7 +173,7 @@ south edge and the notch floor. The west notch side uses Metal3.
      - where
    * - west
      - ``s_axis_*``
-     - 74
+     - 75
      - from the top of the west bank column to 40 um below the leg junction, behind the parser
    * - west
      - ``clk_core``, ``rst_*``
@@ -248,7 +247,7 @@ the first global placement the registers are stitched into eight chains:
 
 The chain order is written to ``build/flow/scan_chains.txt`` for the scan shift simulation.
 
-.. list-table:: Scan chains of the trial netlist run
+.. list-table:: Scan chains of run route-07
    :header-rows: 1
 
    * - domain
@@ -256,13 +255,13 @@ The chain order is written to ``build/flow/scan_chains.txt`` for the scan shift 
      - length
    * - ``clk_core``
      - 5
-     - 1,195 to 1,196
+     - 2,465 to 2,466
    * - ``clk_d2``
      - 1
-     - 462
+     - 807
    * - ``clk_d4``
      - 2
-     - 965
+     - 1,306
 
 Checks
 ------

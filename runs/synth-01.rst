@@ -91,3 +91,6 @@ of the area, and list the cell count as open. Earlier reworks already cut the SC
 15,600 and the buffer manager from 21,100 to 20,950.
 
 Not run: synthesis at 28 channels.
+
+Later applied: route-07 builds the design at 24 channels, as the rule gives, with the
+per-channel registers of channel numbers that are not built left out (72,205 cells).
