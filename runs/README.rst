@@ -126,6 +126,24 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 0
      - 0 (sign-off deck)
      - 77,377 cells, die 6.58 mm2
+   * - route-07a
+     - c5f58fa (NUM_CHANNELS 24)
+     - GDS, sign-off checks but function, power and IR: pass
+     - +0.286 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 74,807 cells, die 6.46 mm2
+   * - route-07
+     - 2b575a6 (RTL 5a36aec)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.319 (sign-off, all modes and corners)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 72,195 cells, die 6.34 mm2
 
 Records
 -------
@@ -146,12 +164,16 @@ Records
 - `route-05 <route-05.rst>`_: the queue guard, the shift-mode hold miss of route-05 and the ECO
   stages of route-06.
 - `signoff-04 <signoff-04.rst>`_: the whole sign-off of route-06, SIGNOFF PASS.
-- `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-06 at both corners.
+- `route-07 <route-07.rst>`_: the design at 24 channels, the per-channel registers of channel
+  numbers that are not built, and the IR feed points.
+- `signoff-05 <signoff-05.rst>`_: the whole sign-off of route-07, SIGNOFF PASS.
+- `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-07 at both corners.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9175558, the RTL of route-06 and of the whole sign-off signoff-04.
+The RTL was frozen at commit 9175558, the RTL of route-06 and of the whole sign-off signoff-04.
+The RTL of route-07 and signoff-05 is that of 5a36aec, after the changes listed at the end.
 Coverage runs in CI from the freeze on. A later RTL change needs a reason from a report, a review
 or a failing test, recorded here.
 
