@@ -85,6 +85,7 @@ its own Metal5 straps over its supply bands.
 The static IR drop is judged with the block fed where an assumed chip TopMetal2 mesh crosses
 the block's TopMetal1 straps: horizontal TopMetal2 straps for each of VDD and VSS every
 151.2 um, VSS half a pitch from VDD, with a feed point at every crossing of a strap of the same
-net. ``scripts/power_sources.py`` writes these points from the final layout. The block's drop
-under this feed is held to the specification's 2.5% per rail. The chip's own drop, from its
+net. ``make power-sources`` writes these points from the final layout, and ``make signoff``
+first checks that the committed points match it. The block's drop under this feed is held to
+the specification's 2.5% per rail. The chip's own drop, from its
 bumps to the TopMetal2 mesh, comes on top of it and is the chip's to budget.
