@@ -24,7 +24,7 @@ include tools/tools.mk
 synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/cells.rpt
 
 $(SYNTH_DIR)/cells.rpt: $(SYNTH_DIR)/$(TOP).v scripts/count_cells.py
-	python3 scripts/count_cells.py $< --top $(TOP) --macros $(MACROS) > $@
+	python3 scripts/count_cells.py $< --top $(TOP) --macros $(MACROS) --registers 20 > $@
 	cat $@
 
 sdc: $(SYNTH_DIR)/sdc_func.rpt $(SYNTH_DIR)/sdc_shift.rpt

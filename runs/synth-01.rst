@@ -94,3 +94,60 @@ Not run: synthesis at 28 channels.
 
 Later applied: route-07 builds the design at 24 channels, as the rule gives, with the
 per-channel registers of channel numbers that are not built left out (72,205 cells).
+
+Where the registers are
+-----------------------
+
+``make synth`` at commit 88c037a (24 channels, per-channel registers of built channels only)
+rebuilt the netlist of route-07 (72,195 cells, 15,745 registers). ``build/synth/cells.rpt`` now
+also lists the largest register groups (``scripts/count_cells.py --registers``: registers whose
+names agree once bit and entry indices are taken off). The 20 largest hold 9,828 of the 15,745
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - what it holds
+   * - ``u_bufmgr.u_payload_fifo.storage``
+     - 2,240
+     - payload FIFO, 32 words of 70 bits, waiting for the admission decision
+   * - ``u_config.queue_entry``
+     - 944
+     - configuration request queue
+   * - ``u_scq_release.rate``, ``accumulator``, ``underflows``
+     - 768, 608, 512
+     - pacing ring of 32 entries (rate, phase and underflow count of each SC-QAM channel)
+   * - ``u_reorder.order_entry``
+     - 672
+     - ordered descriptor queue, 16 entries
+   * - ``u_ofdm_release.fifo_data``, ``u_scq_release.fifo_data``
+     - 512, 384
+     - release FIFOs
+   * - ``u_config.reply_word``
+     - 512
+     - response words on ``rsp_``
+   * - ``u_reorder`` ``drops``, ``lost``, ``timeout``
+     - 384, 384, 288
+     - per-channel counters and timeout settings
+   * - ``u_queue.u_ofdm_data.storage``
+     - 256
+     - OFDM word FIFO of the queue unit
+   * - ``u_bufmgr`` ``held``, ``limit``
+     - 216, 216
+     - per-channel cell accounting and quota
+   * - ``u_queue.u_scq_engine`` ``tail``, ``info_next``, ``head``, ``ready_count``
+     - 4 x 198
+     - per-channel chain pointers and counts of the SC-QAM queue engine
+   * - ``u_reorder.handover_entry``
+     - 140
+     - handover queue
+
+The registers alone are half of the planned 32,000 cells, and each register with a load enable
+takes a multiplexer as well; the FIFOs add read multiplexers of their depth. The ten SRAM macros
+are all in use, so none of these arrays can move into a memory without an eleventh macro, which
+the requirements do not allow. The two reductions that did not change behaviour (24 channels,
+registers of absent channels left out) were taken. The rest would need shallower FIFOs and
+queues. The specification gives the payload FIFO's 32 words without deriving them, and no run
+has measured its peak level, so we have no ground for a smaller depth and did not try one.
