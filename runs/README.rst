@@ -166,7 +166,8 @@ Records
 - `signoff-04 <signoff-04.rst>`_: the whole sign-off of route-06, SIGNOFF PASS.
 - `route-07 <route-07.rst>`_: the design at 24 channels, the per-channel registers of channel
   numbers that are not built, and the IR feed points.
-- `signoff-05 <signoff-05.rst>`_: the whole sign-off of route-07, SIGNOFF PASS.
+- `signoff-05 <signoff-05.rst>`_: the whole sign-off of route-07, SIGNOFF PASS, repeated by ``make signoff``
+  in a clean clone of a15c576 (SIGNOFF PASS, record matched).
 - `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-07 at both corners.
 
 RTL freeze

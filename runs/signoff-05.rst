@@ -86,3 +86,21 @@ with the supply entering at the crossings of the assumed chip TopMetal2 mesh of 
 notes (462 VDD and 427 VSS points). Power is that of the RTL workload's activity on the final
 netlist without cell delays, so glitch power is left out. The figures are in
 ``runs/signoff.csv``, which this run wrote with ``--record``.
+
+Repeat from a clean clone
+-------------------------
+
+On a newly set up machine, ``make signoff SIGNOFF_JOBS=12`` ran in a fresh clone of commit
+a15c576 (the RTL, constraints and flow of route-07; only docs, reports and the cell-count script
+changed since), with an empty HOME and an empty build folder. It rebuilt synthesis and the whole
+back end, passed our own checks (IR feed points against the final DEF; scan shift and reset X,
+each with its failing case seen failing), and the sign-off command, with the lock compared, then
+ended, in 28 minutes in all::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compares the run's figures with ``runs/signoff.csv``, written by the run above,
+and all 17 matched: the layout and its figures come back from the committed files alone.
+
