@@ -138,6 +138,7 @@ package dsrx_model_pkg;
         int lost_doubt;               // lost slots this packet adds to the upper bound alone
         bit passed_unsure;            // the head passed its slot before it was known to be held
         int segment;                  // head setting of its channel that it arrived under
+        bit guard_doubt;              // only the descriptor queue guard can have dropped it
         bit counted_held;
         int ts_sent;
         longint vkey;                 // position in the channel's send order
@@ -158,6 +159,7 @@ package dsrx_model_pkg;
             this.passed_unsure = 0;
             this.segment = -1;
             this.counted_held = 0;
+            this.guard_doubt = 0;
         endfunction
 
         function bit optional();
@@ -196,6 +198,8 @@ package dsrx_model_pkg;
         int null_ts;
         int discarded;
         int head_doubt;               // slots passed that may have been empty in the design
+        int guard_headers;            // headers that the queue guard may have dropped
+        int guard_drops;              // headers that never left, where only the guard could drop them
 
         // Every sequence number that the head passes is either a held packet or a lost slot, so
         // LOST follows from the packets found held once all are resolved. A head setting starts
@@ -240,6 +244,8 @@ package dsrx_model_pkg;
             null_ts = 0;
             discarded = 0;
             head_doubt = 0;
+            guard_headers = 0;
+            guard_drops = 0;
             segment_start.delete();
             segment_floor.delete();
             segment_last.delete();
@@ -446,8 +452,18 @@ package dsrx_model_pkg;
         endfunction
 
         function void resync();
+            bit guarded = 0;
             if (any_held())
                 mark_unsure();
+
+            // Slots passed over a header that the guard may have dropped can still be held
+            foreach (pending[i])
+                if (pending[i].guard_doubt && pending[i].drop_doubt != 0)
+                    guarded = 1;
+            if (guarded) begin
+                mark_unsure();
+                lost_max += WINDOW;
+            end
             for (int d = 0; d < WINDOW; d++)
                 if (slot_kind[(head + d) % WINDOW] == 0 && any_held())
                     lost_max++;
@@ -481,6 +497,7 @@ package dsrx_model_pkg;
         int truncated;
         int failed_inserts;
         int last_insert;
+        bit guard_possible;           // set by the bench while the descriptor queue may fill
         int errors;
         int error_limit;
         string context_name;
@@ -508,6 +525,7 @@ package dsrx_model_pkg;
             truncated = 0;
             failed_inserts = 0;
             last_insert = 0;
+            guard_possible = 0;
         endfunction
 
         function void fail(string message);
@@ -661,6 +679,13 @@ package dsrx_model_pkg;
             ch.update_time(now);
 
             // Window placement
+            // A header dropped by the queue guard leaves the window as it was. The model follows
+            // that for in-window headers alone, so any other header under the guard is refused.
+            if (guard_possible && !ch.head_valid)
+                fail($sformatf("channel %0d: first header after a head reset sent while the queue guard may drop it", channel));
+            if (guard_possible && ch.head_valid && ((p.seq - ch.head + 65536) % 65536 >= WINDOW || ch.late_count != 0))
+                fail($sformatf("channel %0d: seq %0d outside the window of head %0d, or after late packets, sent while the queue guard may drop it",
+                               channel, p.seq, ch.head));
             if (!ch.head_valid) begin
                 ch.head_valid = 1;
                 ch.head = p.seq;
@@ -753,6 +778,17 @@ package dsrx_model_pkg;
                 ch.drops_max++;
                 p.drop_doubt++;
             end
+
+            // Queue guard
+            if (guard_possible) begin
+                ch.guard_headers++;
+                p.admit = ADMIT_EITHER;
+                if (p.drop_doubt == 0) begin
+                    ch.drops_max++;
+                    p.drop_doubt++;
+                    p.guard_doubt = 1;
+                end
+            end
             kind = p.admit == ADMIT_MUST ? 1 : 2;
             ch.slot_kind[p.seq % WINDOW] = kind;
             ch.slot_uid[p.seq % WINDOW] = p.uid;
@@ -816,6 +852,8 @@ package dsrx_model_pkg;
                     // Admitted packets always leave, so one that never left was dropped.
                     ch.drops_min += p.drop_doubt;
                     p.drop_doubt = 0;
+                    if (p.guard_doubt)
+                        ch.guard_drops++;
                 end
                 by_uid.delete(p.uid);
                 void'(ch.pending.pop_front());
