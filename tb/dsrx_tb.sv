@@ -2604,7 +2604,117 @@ package dsrx_bench_pkg;
             drain(6000);
             expect_channel_counts(30, 0, burst_delays.size(), "headers across a timer expiry");
             result("DR-06", take_errors() == mark);
+
+            queue_guard(head);
+            channels = '{0, 1, 2, 3, 7, 30, 31};
             settle_and_check(1000, 1, channels);
+            check_guard_reached();
+            result("queue-guard", take_errors() == guard_mark);
+        endtask
+
+        // DESCRIPTOR QUEUE GUARD
+        // Five channels each hold 15 packets behind a missing one. One configuration frame
+        // resynchronizes them all while channel 30 takes 1-byte packets back to back, one header
+        // in 6 cycles, so the five releases and the in-order writes meet in the descriptor queue.
+        int guard_mark;
+        int guard_drops_before;
+        int guard_lost_before;
+        int guard_bound_before;
+
+        task queue_guard(int stream_seq);
+            int held[$] = '{0, 1, 2, 3, 31};
+            int all[$];
+            int addresses[$];
+            logic [31:0] data[$];
+            logic [31:0] values[$];
+            logic [63:0] commands[$];
+            longint deadline;
+            int expected_insert;
+            guard_mark = take_errors();
+            open_channels(held);
+            set_rates(held, 262144, 0);
+
+            // Quotas that take the held runs whole
+            all_channels(all);
+            foreach (all[i]) begin
+                addresses.push_back(channel_register(all[i], CH_QUOTA));
+                data.push_back(all[i] < 4 ? 45 : all[i] == 7 ? 10 : all[i] == 30 ? 60 : all[i] == 31 ? 15 : 0);
+            end
+            write_registers(addresses, data);
+
+            // Held runs
+            foreach (held[i]) begin
+                send_packet(held[i], 0, is_ofdm(held[i]) ? 64 : 188);
+                for (int s = 2; s < 17; s++)
+                    send_packet(held[i], s, is_ofdm(held[i]) ? 64 : 188);
+            end
+            wait_ingress_idle();
+            wait_cycles(200);
+            read_channel_values(held, CH_STATE, values);
+            foreach (held[i])
+                if (values[i] !== {16'hFFFD, 16'd1})
+                    fail($sformatf("queue guard: channel %0d STATE %08x does not hold seq 2 to 16 behind head 1", held[i], values[i]));
+
+            // Releases under the stream
+            addresses.delete();
+            addresses.push_back(channel_register(30, CH_DROPS));
+            addresses.push_back(channel_register(30, CH_LOST));
+            read_registers(addresses, values);
+            guard_drops_before = values[0];
+            guard_lost_before = values[1];
+            guard_bound_before = model.channels[30].drops_max;
+
+            // Any hit from here to the end of the stream may be dropped at entry
+            model.guard_possible = 1;
+            for (int k = 0; k < 20; k++)
+                send_packet(30, stream_seq + k, 1);
+            foreach (held[i]) begin
+                commands.push_back(command(8'h03, 8'h00, held[i], session_of[held[i]]));
+                expected_insert = model.insert(session_of[held[i]], held[i]);
+            end
+            commands.push_back(command(8'h02, take_tag(), REG_INSERT, 0));
+            reply_values.delete();
+            reply_tags.delete();
+            send(config_frame(commands));
+            for (int k = 20; k < 120; k++)
+                send_packet(30, stream_seq + k, 1);
+            wait_ingress_idle();
+            model.guard_possible = 0;
+            deadline = vif.cycle + 6000;
+            while (reply_values.size() < 1 && vif.cycle < deadline)
+                tick();
+            if (reply_values.size() < 1)
+                fail("queue guard: no reply to the INSERT read after the resynchronizing inserts");
+            else if (reply_values[0][17:16] !== 2'(expected_insert) || reply_values[0][15:0] !== 16'(model.failed_inserts))
+                fail($sformatf("queue guard: INSERT reads %08x, expected result %0d with %0d failed",
+                               reply_values[0], expected_insert, model.failed_inserts));
+            reply_values.delete();
+            reply_tags.delete();
+            drain(20000);
+            set_channel_register(all, CH_QUOTA, 10);
+        endtask
+
+        // Channel 30 takes in-order headers alone, which admission takes whole. A rise of its
+        // DROPS beyond what admission and the window explain is the guard dropping headers.
+        task check_guard_reached();
+            channel_model ch = model.channels[30];
+            logic [31:0] values[$];
+            int addresses[$];
+            int explained;
+            int lost;
+            addresses.push_back(channel_register(30, CH_DROPS));
+            addresses.push_back(channel_register(30, CH_LOST));
+            read_registers(addresses, values);
+            explained = ch.drops_max - guard_bound_before - ch.guard_drops;
+            lost = ch.exact_lost();
+            note($sformatf("queue guard: channel 30 DROPS rose by %0d, admission and window explain %0d, %0d of %0d headers dropped at the guard",
+                           values[0] - guard_drops_before, explained, ch.guard_drops, ch.guard_headers));
+            note($sformatf("queue guard: channel 30 LOST rose by %0d, DROPS %0d (model %0d to %0d), LOST %0d (model %0d to %0d, exact %0d)",
+                           values[1] - guard_lost_before, values[0], ch.drops_min, ch.drops_max, values[1],
+                           ch.lost_min, ch.lost_max, lost));
+            if (int'(values[0]) - guard_drops_before <= explained)
+                fail($sformatf("queue guard never reached: channel 30 DROPS rose by %0d, no more than admission and window explain (%0d)",
+                               values[0] - guard_drops_before, explained));
         endtask
 
         // RUN
