@@ -2707,7 +2707,7 @@ package dsrx_bench_pkg;
             read_registers(addresses, values);
             explained = ch.drops_max - guard_bound_before - ch.guard_drops;
             lost = ch.exact_lost();
-            note($sformatf("queue guard: channel 30 DROPS rose by %0d, admission and window explain %0d, %0d of %0d headers dropped at the guard",
+            note($sformatf("queue guard: channel 30 DROPS rose by %0d, admission and window explain %0d, %0d of %0d headers under the guard never left",
                            values[0] - guard_drops_before, explained, ch.guard_drops, ch.guard_headers));
             note($sformatf("queue guard: channel 30 LOST rose by %0d, DROPS %0d (model %0d to %0d), LOST %0d (model %0d to %0d, exact %0d)",
                            values[1] - guard_lost_before, values[0], ch.drops_min, ch.drops_max, values[1],
