@@ -61,9 +61,10 @@ The note lines of the Verilator run (the simulator's differ only in the cycle, 4
     NOTE 49206: queue guard: channel 30 DROPS rose by 3, admission and window explain 0, 3 of 120 headers under the guard never left
     NOTE 49206: queue guard: channel 30 LOST rose by 3, DROPS 3 (model 3 to 3), LOST 11 (model 8 to 11, exact 11)
 
-Verilator gave the same figures from initial states 1 to 5 (a045e84). A probe module outside the repository,
-which reads the reorder unit's internals and is not part of the bench, counted 3 hits dropped at
-entry, a queue peak of 14 entries, and about one handover in 2 cycles during the releases.
+Verilator gave the same figures from initial states 1 to 5 (a045e84). A probe module outside the
+repository, which reads the reorder unit's internals and is not part of the bench, counted 3 hits
+dropped at entry, a queue peak of 14 entries, and about one handover in 2 cycles during the
+releases.
 
 Runs on a copy of the RTL outside the repository, never committed, must fail the case:
 
@@ -165,15 +166,16 @@ What we tried
 -------------
 
 Back-pressure on the output ports does not slow the hand-over. With ``ofdm_ready`` held low
-during the stream the queue peaked at 11 entries and nothing was dropped, and with ``ofdm_ready``
-or ``scq_ready`` at random 1 to 3 headers were dropped. An idle port leaves the queue unit's
-engines free, so handovers go faster. The case therefore runs with both ports ready.
+during the stream the queue peaked at 11 entries and nothing was dropped. With ``ofdm_ready`` at
+random, or ``scq_ready`` low or at random, 1 to 3 headers were dropped, against 3 with both ports
+ready. A stalled port leaves the queue unit's engines free, so handovers go faster. The case
+therefore runs with both ports ready.
 
-In trial runs of an uncommitted variant of the case in the simulator, moving the configuration frame from before
-the first to after the 32nd stream header gave 2 to 4 drops over eight positions. Releasing the
-runs by headers that fill the gaps instead gave 1 to 3. With 512-byte packets on channel 31,
-channel 30 also dropped packets for lack of room, which blurs the evidence, so the case keeps
-64-byte packets.
+In trial runs of an uncommitted variant of the case in the simulator, moving the configuration
+frame from before the first to after the 32nd stream header gave 2 to 4 drops over eight positions.
+Releasing the runs by headers that fill the gaps instead gave 1 to 3. With 512-byte packets on
+channel 31, channel 30 also dropped packets for lack of room, which blurs the evidence, so the case
+keeps 64-byte packets.
 
 Open points
 -----------
