@@ -238,15 +238,16 @@ still waits for). For a packet with sequence ``S``, let ``D = (S - H) mod 65536`
   that leave it are declared lost. The packet is then treated as in the window.
 - ``D >= 32768``: behind the window (late). It is dropped and counted. After ``RESYNC``
   consecutive packets behind the window, the channel resynchronizes on the last one: every held
-  packet is sent in sequence order, and that packet becomes the new head. A packet in or ahead
+  packet is sent in sequence order, and that packet becomes the new head. No empty slot is
+  declared lost. A packet in or ahead
   of the window clears the count.
 - Whenever the head slot holds a packet, that packet and every contiguous held one behind it
   are sent in order and the head moves past them.
 - While any packet is held behind an empty head slot, the channel's gap timer runs. When it
   reaches ``TIMEOUT``, the empty slots up to the first held one are declared lost, and the held
   packets from there on that are contiguous are sent.
-- A session insert or delete for a channel resynchronizes it: held packets are sent in order
-  and the next packet sets the head.
+- A session insert or delete for a channel resynchronizes it: held packets are sent in order,
+  no empty slot is declared lost, and the next packet sets the head.
 
 Packets are sent on the channel's output in sequence order. A packet that is lost is never
 sent, and is counted in ``LOST`` when its slot is declared lost. Drops of every kind for a
@@ -272,7 +273,8 @@ A header is also dropped, whatever its cells, when the reorder unit's descriptor
 have room for what it could push (specification, section "Slot descriptor order"). This happens
 only when long releases on several channels meet a slow hand-over to the output queues. Such a
 drop is counted in ``DROPS``, takes no cell and leaves the channel's window as it was, so its
-slot is later filled by a repeat or declared lost. None of the testbench runs reaches this case.
+slot is later filled by a repeat or declared lost. The admission run of the top-level testbench
+reaches this case (case ``queue-guard``).
 
 Outputs
 -------

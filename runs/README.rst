@@ -168,6 +168,7 @@ Records
   numbers that are not built, and the IR feed points.
 - `signoff-05 <signoff-05.rst>`_: the whole sign-off of route-07, SIGNOFF PASS, repeated by ``make signoff``
   in a clean clone of a15c576 (SIGNOFF PASS, record matched).
+- `bench-03 <bench-03.rst>`_: a top-level case that reaches the descriptor queue guard.
 - `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-07 at both corners.
 
 RTL freeze

@@ -190,7 +190,7 @@ Open points
   the scan's wait for room, are not reached by a top-level run.
 - The model does not follow a hit under the guard that would set or move the window, and refuses
   one. No run sends one.
-- The interface note, section "Cell quotas and admission", still says that no testbench run
-  reaches the guard. It does not say whether a resynchronization declares an empty head slot
-  lost. The design declared none here, and the model allows 0 to 1.
+- The model allows 0 to 1 lost slots on each resynchronized channel, where the interface note
+  (section "Sequence numbers and the reorder window") now says that a resynchronization declares
+  no slot lost. The design declared none here.
 - Not run: gate-level simulation of the case.
