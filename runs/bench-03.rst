@@ -193,4 +193,12 @@ Open points
 - The model allows 0 to 1 lost slots on each resynchronized channel, where the interface note
   (section "Sequence numbers and the reorder window") now says that a resynchronization declares
   no slot lost. The design declared none here.
-- Not run: gate-level simulation of the case.
+
+Gate level
+----------
+
+The whole sign-off of route-07, run again by ``make signoff`` in a clean clone of commit 159f526
+(``runs/signoff-05.rst``), ran the admission run on the synthesized and the final netlist, each
+from four initial states (three random and all ones), and all eight passed. The case fails unless
+the guard is reached, so it was reached in each of them.
+

@@ -104,3 +104,12 @@ ended, in 28 minutes in all::
 The record check compares the run's figures with ``runs/signoff.csv``, written by the run above,
 and all 17 matched: the layout and its figures come back from the committed files alone.
 
+After the queue-guard case joined the admission run (``runs/bench-03.rst``), ``make signoff`` ran
+again in the same clone, brought to commit 159f526. The layout was not rebuilt, since no input of
+the flow had changed, and the run ended in 30 minutes with the same verdict::
+
+    PASS  bench        16 of 16 items passed, 28 s
+    PASS  gatesim      24 of 24 items passed, 890 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
