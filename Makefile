@@ -294,7 +294,15 @@ check-power-sources: $(FLOW_DIR)/6_final.stamp
 	@cmp -s build/dsrx_power.toml signoff/dsrx_power.toml \
 	    || { echo "signoff/dsrx_power.toml does not match the final layout: run make power-sources"; exit 1; }
 
-.PHONY: signoff power-sources check-power-sources
+# The kit's extra DRC rules, which the whole sign-off leaves out at this size, run on the same layout
+# from a copy of the configuration that turns them on. It takes about an hour.
+drc-extra: backend
+	mkdir -p build/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/drc_extra/dsrx.toml
+	grep -q '^extra_rules = true$$' build/drc_extra/dsrx.toml
+	signoff run build/drc_extra/dsrx.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/drc_extra
+
+.PHONY: signoff power-sources check-power-sources drc-extra
 
 # MODELS
 # The Murphi models of the reorder protocol run outside CI.
