@@ -302,7 +302,23 @@ drc-extra: backend
 	grep -q '^extra_rules = true$$' build/drc_extra/dsrx.toml
 	signoff run build/drc_extra/dsrx.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/drc_extra
 
-.PHONY: signoff power-sources check-power-sources drc-extra
+# A stricter copy of the kit's antenna deck, which counts a layer's metal only on nets that no diffusion
+# reaches by that layer or below (scripts/antenna_strict.py). It runs on one core for about an hour.
+# test-antenna-strict must see it flag a gate whose diffusion joins only through Metal2, and pass the
+# same gate joined on Metal1.
+ANTENNA_DIR := build/antenna_strict
+
+antenna-strict: backend
+	python3 scripts/antenna_strict.py $(FLOW_DIR)/6_final.gds $(TOP) $(ANTENNA_DIR)/final
+
+test-antenna-strict:
+	mkdir -p $(ANTENNA_DIR)/cases
+	klayout -b -r tests/cases/antenna_case.py -rd out=$(ANTENNA_DIR)/cases/joined_metal2.gds -rd joined=metal2
+	klayout -b -r tests/cases/antenna_case.py -rd out=$(ANTENNA_DIR)/cases/joined_metal1.gds -rd joined=metal1
+	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/cases/joined_metal2.gds antenna_case $(ANTENNA_DIR)/bad --expect-markers
+	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/cases/joined_metal1.gds antenna_case $(ANTENNA_DIR)/good
+
+.PHONY: signoff power-sources check-power-sources drc-extra antenna-strict test-antenna-strict
 
 # MODELS
 # The Murphi models of the reorder protocol run outside CI.
