@@ -302,6 +302,14 @@ drc-extra: backend
 	grep -q '^extra_rules = true$$' build/drc_extra/dsrx.toml
 	signoff run build/drc_extra/dsrx.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/drc_extra
 
+# The kit's density rules, which the whole sign-off leaves out, on the same layout from a copy of the
+# configuration that turns them on. The block draws no metal fill.
+drc-density: backend
+	mkdir -p build/drc_density
+	sed 's/^\[decks\]$$/[decks]\ndensity = true/' $(SIGNOFF_CONFIG) > build/drc_density/dsrx.toml
+	grep -q '^density = true$$' build/drc_density/dsrx.toml
+	signoff run build/drc_density/dsrx.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/drc_density
+
 # A stricter copy of the kit's antenna deck, which counts a layer's metal only on nets that no diffusion
 # reaches by that layer or below (scripts/antenna_strict.py). It runs on one core for about an hour.
 # test-antenna-strict must see it flag a gate whose diffusion joins only through Metal2, and pass the
@@ -318,7 +326,7 @@ test-antenna-strict:
 	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/cases/joined_metal2.gds antenna_case $(ANTENNA_DIR)/bad --expect-markers
 	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/cases/joined_metal1.gds antenna_case $(ANTENNA_DIR)/good
 
-.PHONY: signoff power-sources check-power-sources drc-extra antenna-strict test-antenna-strict
+.PHONY: signoff power-sources check-power-sources drc-extra drc-density antenna-strict test-antenna-strict
 
 # MODELS
 # The Murphi models of the reorder protocol run outside CI.
