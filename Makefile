@@ -260,7 +260,7 @@ SIGNOFF_CONFIG := signoff/dsrx.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
-ci: ci-function unit place check-floorplan test-check-floorplan ci-eqcheck ci-early
+ci: ci-function unit place check-floorplan test-check-floorplan ci-eqcheck ci-early test-antenna-strict
 	@echo "CI PASS"
 
 ci-function:
