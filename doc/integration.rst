@@ -89,3 +89,79 @@ net. ``make power-sources`` writes these points from the final layout, and ``mak
 first checks that the committed points match it. The block's drop under this feed is held to
 the specification's 2.5% per rail. The chip's own drop, from its
 bumps to the TopMetal2 mesh, comes on top of it and is the chip's to budget.
+
+Fill and density
+----------------
+
+The block draws no fill: its GDS holds the cells, macros, wires and grid of the layout only. The
+kit's density rules are chip rules, a global minimum for each layer and a minimum coverage in
+every 800 x 800 um window of the chip, and the block alone does not meet their minimums. Run
+drc-01 (the sign-off command's DRC with the density rules on, on the layout of route-07) measured
+them over the block's bounding box of 6,336,358 um2, the empty notch included. Over the L alone
+(5,195,110 um2, the box less the notch) each figure is 1.22 times as high, since nothing of the
+block lies in the notch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - over the box (measured)
+     - over the L (computed)
+     - the kit's global minimum
+   * - Activ
+     - 23.5%
+     - 28.7%
+     - 35%
+   * - GatPoly
+     - 14.0%
+     - 17.0%
+     - 15%
+   * - Metal1
+     - 21.2%
+     - 25.8%
+     - 35%
+   * - Metal2 / Metal3 / Metal4
+     - 11.7% / 13.4% / 13.1%
+     - 14.3% / 16.3% / 16.0%
+     - 35%
+   * - Metal5
+     - 6.1%
+     - 7.4%
+     - 35%
+   * - TopMetal1
+     - 4.7%
+     - 5.8%
+     - 25%
+
+No maximum was exceeded, and TopMetal2, which is the chip's, is empty. The windows are laid
+over the block's bounding box, the notch included, which the block leaves empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window rule
+     - windows under the minimum
+     - wholly in the notch
+     - reaching into it
+     - wholly over the L
+   * - Activ (AFil.g2)
+     - 8
+     - 2
+     - 6
+     - 0
+   * - Metal1 (M1Fil.h)
+     - 12
+     - 2
+     - 7
+     - 3
+   * - Metal2 / Metal3 / Metal4 / Metal5
+     - 28 / 28 / 27 / 30
+     - 2 each
+     - 10 each
+     - 16 / 16 / 15 / 18
+
+GatPoly failed only its global minimum over the box, and meets it over the L. The chip's fill
+has to bring Metal1 to TopMetal1 over the block's area into the kit's limits, keeping the fill
+rules' spacing to the block's wires, straps and SRAMs. The rows of the block are full of cells,
+so its Activ cannot rise by fill inside them; no Activ window wholly over the L failed, and the
+global Activ minimum is met, or not, over the whole chip.
