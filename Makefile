@@ -295,7 +295,8 @@ check-power-sources: $(FLOW_DIR)/6_final.stamp
 	    || { echo "signoff/dsrx_power.toml does not match the final layout: run make power-sources"; exit 1; }
 
 # The kit's extra DRC rules, which the whole sign-off leaves out at this size, run on the same layout
-# from a copy of the configuration that turns them on. It takes about an hour.
+# from a copy of the configuration that turns them on. Two of its parts ran past the
+# command's 180-minute time-out on the final layout (runs/drc-01.rst).
 drc-extra: backend
 	mkdir -p build/drc_extra
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/drc_extra/dsrx.toml

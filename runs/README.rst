@@ -170,6 +170,8 @@ Records
   in a clean clone of a15c576 (SIGNOFF PASS, record matched).
 - `bench-03 <bench-03.rst>`_: a top-level case that reaches the descriptor queue guard.
 - `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-07 at both corners.
+- `drc-01 <drc-01.rst>`_: the kit's extra and density rules and a strict antenna deck on the layout
+  of route-07.
 
 RTL freeze
 ----------
