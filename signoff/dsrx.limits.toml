@@ -86,3 +86,8 @@ load_ff = 20.0
 [[goal]]                       # sustained ingress, from FIGURE ingress_gbps
 figure = "bench_ingress_gbps"
 min = 7.86
+
+[[goal]]                       # outline from 53% starting utilization, bounding box of the L
+figure = "die_area_um2"
+min = 6300000
+max = 6340000
