@@ -82,7 +82,8 @@ check-floorplan: $(FLOW_DIR)/3_place.stamp
 	    > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
 	    grep -E '^(FAIL|NOTE|CHECK_FLOORPLAN)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
 
-# The bad case holds a macro turned R90 and a cell in the notch, and the check must reject both.
+# The bad case holds a macro turned R90, a cell in the notch and an outline other than the fixed one, and the
+# check must reject all three.
 test-check-floorplan:
 	@mkdir -p $(FLOW_DIR)/logs
 	CHECK_DEF=tests/cases/check_floorplan_bad.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
@@ -91,6 +92,8 @@ test-check-floorplan:
 	    test $$status -ne 0 \
 	    && grep -q '^FAIL macro u_bufmgr.u_bank0.u_macro is turned R90' $(FLOW_DIR)/logs/check_floorplan_bad.log \
 	    && grep -q '^FAIL instance notch_cell lies in the notch' $(FLOW_DIR)/logs/check_floorplan_bad.log \
+	    && grep -q '^FAIL die width 2000.00 um differs from the fixed outline' $(FLOW_DIR)/logs/check_floorplan_bad.log \
+	    && grep -q '^FAIL notch height 900.00 um differs from the fixed outline' $(FLOW_DIR)/logs/check_floorplan_bad.log \
 	    && echo "test-check-floorplan: the bad case was rejected as expected"
 
 # PICTURE

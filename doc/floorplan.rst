@@ -6,9 +6,12 @@ is left to the OFDM modulator, which abuts the notch edges. The die itself is th
 polygon), so the notch edges are die edges and carry the OFDM pins. Nothing of ours lies in the notch: no row,
 cell, pin, wire or strap.
 
-The flow scripts in ``flow/`` derive every size below from the netlist they read and from the LEF sizes of the
-macros, so the numbers change with the netlist. The figures in this note come from run route-07, the full
-design at ``NUM_CHANNELS`` = 24 (72,205 cells after synthesis).
+The outline is fixed for the frozen netlist. It is the die and notch that the derivation below gave in run
+route-07, the full design at ``NUM_CHANNELS`` = 24 (72,195 cells after synthesis): a die of 2,648.16 x
+2,392.74 um (6,336,358 um2 for the bounding box) with a notch of 1,059.36 x 1,077.30 um. These numbers stand in
+``flow/settings.tcl``, and the floorplan takes them as given. It still runs the derivation and prints it beside
+the fixed outline, so a changed netlist shows at once how far its own 53% outline would lie from the fixed one.
+The floorplan check fails on a die or notch that differs from the fixed outline by one database unit.
 
 Outline
 -------
@@ -64,7 +67,8 @@ The larger of the two widths is used.
    * - utilization after placement, scan and repair
      - 55.1%
 
-Area sets the width, with 380 um to spare over the macro row.
+Area sets the width, with 380 um to spare over the macro row. The bounding box of 6,336,358 um2 lies inside the
+outline goal of 6,300,000 to 6,340,000 um2 that the sign-off limits carry.
 
 Keep-out of the notch
 ---------------------
@@ -269,7 +273,7 @@ Checks
 The placement stage fails on an unconstrained endpoint, on any warning while the constraints are read, on an
 illegal macro (off grid, outside the core, in the notch, turned, or within two halos of another macro), on an
 unconnected supply pin and on a supply net that is not connected throughout. ``make check-floorplan`` then holds
-the placed DEF to the floorplan and scan rules: utilization within 3 points of 53%, the notch empty, halos clear,
-pins on the edge of their interface, macros in R0 or MX, eight single-domain chains balanced within each domain,
-and no wire above Metal5 except the grid on TopMetal1. ``make test-check-floorplan`` runs the same check on a
+the placed DEF to the floorplan and scan rules: the fixed outline, utilization within 3 points of 53%, the
+notch empty, halos clear, pins on the edge of their interface, macros in R0 or MX, eight single-domain chains
+balanced within each domain, and no wire above Metal5 except the grid on TopMetal1. ``make test-check-floorplan`` runs the same check on a
 bad case in ``tests/cases`` and expects it to fail.

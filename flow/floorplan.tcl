@@ -66,11 +66,23 @@ foreach key {rstate rdesc} {
 }
 set width_for_macros [expr {$north_row / $north_row_fraction}]
 
-lassign [outline [expr {max($width_for_area, $width_for_macros)}]] die_width die_height notch_x notch_y core_l_area
+lassign [outline [expr {max($width_for_area, $width_for_macros)}]] derived_width derived_height derived_notch_x \
+    derived_notch_y derived_core_area
 puts [format "FLOORPLAN width for area %.2f um, width for north macro row %.2f um (row %.2f um)" \
     $width_for_area $width_for_macros $north_row]
-puts [format "FLOORPLAN die %.2f x %.2f um, notch corner (%.2f, %.2f), L core %.0f um2" \
-    $die_width $die_height $notch_x $notch_y $core_l_area]
+puts [format "FLOORPLAN derived die %.2f x %.2f um, notch corner (%.2f, %.2f), L core %.0f um2" \
+    $derived_width $derived_height $derived_notch_x $derived_notch_y $derived_core_area]
+
+# The die and notch are the fixed outline; the derivation above is only reported.
+set die_width $fixed_die_width
+set die_height $fixed_die_height
+set notch_x [expr {$fixed_die_width - $fixed_notch_width}]
+set notch_y [expr {$fixed_die_height - $fixed_notch_height}]
+set core_l_area [expr {($die_width - 2 * $margin_x) * ($notch_y - 2 * $margin_y) \
+    + ($notch_x - 2 * $margin_x) * ($die_height - $notch_y)}]
+puts [format "FLOORPLAN fixed die %.2f x %.2f um, notch corner (%.2f, %.2f), L core %.0f um2, utilization %.1f%%" \
+    $die_width $die_height $notch_x $notch_y $core_l_area \
+    [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / $core_l_area}]]
 
 set die_polygon [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set core_right [expr {$die_width - $margin_x}]

@@ -78,6 +78,17 @@ set die_height [expr {[$die dy]}]
 set notch_width [expr {[$die xMax] - $notch_x}]
 set notch_height [expr {[$die yMax] - $notch_y}]
 lappend notes "die [um $die_width] x [um $die_height] um, notch [um $notch_width] x [um $notch_height] um at ([um $notch_x], [um $notch_y])"
+# The outline is fixed for the frozen netlist (settings: fixed_die_*, fixed_notch_*), to the database unit.
+set fixed [list $fixed_die_width $fixed_die_height $fixed_notch_width $fixed_notch_height]
+set found [list $die_width $die_height $notch_width $notch_height]
+foreach name {"die width" "die height" "notch width" "notch height"} want $fixed got $found {
+    if {round($want * $dbu) != $got} {
+        fault "$name [um $got] um differs from the fixed outline's [format %.2f $want] um"
+    }
+}
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+    fault "die does not start at the origin: ([um [$die xMin]], [um [$die yMin]])"
+}
 if {$notch_width < $notch_width_fraction * $die_width - 1 || $notch_height < $notch_height_fraction * $die_height - 1} {
     fault "notch [um $notch_width] x [um $notch_height] um is below [expr {$notch_width_fraction}] W by [expr {$notch_height_fraction}] H"
 }
