@@ -299,11 +299,16 @@ check-power-sources: $(FLOW_DIR)/6_final.stamp
 
 # The kit's extra DRC rules, which the whole sign-off leaves out at this size, run on the same layout
 # from a copy of the configuration that turns them on. Two of its parts ran past the
-# command's 180-minute time-out on the final layout (runs/drc-01.rst).
+# command's 180-minute time-out on the final layout (runs/drc-01.rst), so the copy multiplies every
+# time-out by DRC_PATIENCE.
+DRC_PATIENCE ?= 2
+
 drc-extra: backend
 	mkdir -p build/drc_extra
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/drc_extra/dsrx.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = $(DRC_PATIENCE)' $(SIGNOFF_CONFIG) \
+	    > build/drc_extra/dsrx.toml
 	grep -q '^extra_rules = true$$' build/drc_extra/dsrx.toml
+	grep -q '^patience = $(DRC_PATIENCE)$$' build/drc_extra/dsrx.toml
 	signoff run build/drc_extra/dsrx.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/drc_extra
 
 # The kit's density rules, which the whole sign-off leaves out, on the same layout from a copy of the
