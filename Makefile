@@ -281,11 +281,13 @@ ci-early: place
 # The whole sign-off of the final layout, after the project's own checks of scan shift, reset X and clock skew
 # on the final netlist. The whole run takes hours, mostly in the DRC deck.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 signoff: backend check-power-sources
 	$(MAKE) $(SIGNOFF_OWN_CHECKS) SCAN_NETLIST=$(FLOW_DIR)/6_final.v SCAN_DIR=build/scan_final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The IR check feeds the grid where an assumed chip mesh crosses the final layout's straps. The points
 # are committed with the sign-off configuration, so a layout that moves the straps must rewrite them.
