@@ -5,12 +5,13 @@ DSRX is the downstream pseudowire receiver of the Remote PHY node. It takes L2TP
 the Ethernet MAC at line rate, finds the channel of each session, stores the payload in a shared
 cell buffer, puts each channel's packets back in sequence order and plays them out at a paced
 rate to the SC-QAM and OFDM modulators. The block is flat, one level ``dsrx``, in IHP SG13G2 at
-122.88 MHz, with about 32,000 cells planned and ten SRAM macros. The chip plans 30 SC-QAM and 2
-OFDM channels. ``NUM_CHANNELS`` sizes the block, and the sizing rule sets it, after the trial
-synthesis, to the value within 24 to 32 that comes nearest 32,000 cells. That is 24, so the block
-serves 22 SC-QAM channels (0 to 21) and the two OFDM channels (30 and 31). What is seen at the
-ports and registers is in the interface note. This note describes the units, how a packet moves
-between them, the clocks and resets, the memories and the floorplan.
+122.88 MHz, with about 72,000 cells planned at 24 channels and ten SRAM macros (see Size). The
+chip plans 30 SC-QAM and 2 OFDM channels. ``NUM_CHANNELS`` sizes the block, and the sizing rule
+sets it, after the trial synthesis, to the value within 24 to 32 that comes nearest the
+requirements' estimate of 32,000 cells. That is 24, so the block serves 22 SC-QAM channels (0 to
+21) and the two OFDM channels (30 and 31). What is seen at the ports and registers is in the
+interface note. This note describes the units, how a packet moves between them, the clocks and
+resets, the memories and the size. The floorplan has a note of its own.
 
 Units
 -----
@@ -424,3 +425,267 @@ driven straight from registers of the unit, and its output ``read_data`` is a re
 at the macro pins with no logic in between. A read presented in cycle ``t`` shows on
 ``read_data`` in cycle ``t + 2``. The byte masks are tied to all ones, except on the link SRAM,
 where a chain append writes the next pointer alone.
+
+Size
+----
+
+The requirements estimate about 32,000 cells. The frozen design has 72,195 cells at 24 channels,
+15,745 of them registers (run route-07, the sign-off count of its synthesized netlist). The planned
+size is therefore about 72,000 cells at 24 channels, with the ten SRAM macros.
+
+The estimate missed for two reasons:
+
+- The ten SRAMs hold the payload cells, the links, the session table, the channel state and the
+  slot descriptors, and none is left over. The buffers, queues and FIFOs between the units, the
+  SC-QAM pacing rings and the per-channel counters and settings therefore sit in flip-flops.
+- The kit's library has no flip-flop with a load enable, so each register with a load enable
+  carries a multiplexer built from gates, and each FIFO adds a read multiplexer as wide as its word
+  and as deep as its storage. The route-07 netlist has 15,745 flip-flops, 18,056
+  ``sg13g2_a22oi_1`` and 13,416 ``sg13g2_inv_1``, together 65% of its cells.
+
+Every reduction that kept the behaviour has been taken. The SC-QAM release was reworked around
+one shared pacing engine (19,080 to 6,324 cells at 32 channels), and the queue unit and buffer
+manager were reworked (19,400 to 15,600 and 21,100 to 20,950 cells at 32 channels, run
+synth-01). The sizing rule set ``NUM_CHANNELS`` to 24 (77,371 to 74,429 cells, run synth-02).
+The per-channel registers of the buffer manager and reorder unit were then built only for
+existing channels (74,807 to 72,195 cells, runs route-07a and route-07).
+
+Cells and registers by unit, counted in the route-07 netlist with ``scripts/count_cells.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+   * - ``u_bufmgr``
+     - 19,864
+     - 4,171
+   * - ``u_reorder``
+     - 15,247
+     - 2,747
+   * - ``u_queue``
+     - 13,516
+     - 2,821
+   * - ``u_config``
+     - 9,738
+     - 1,801
+   * - ``u_scq_release``
+     - 6,202
+     - 2,610
+   * - ``u_ofdm_release``
+     - 3,013
+     - 805
+   * - ``u_lookup``
+     - 1,937
+     - 433
+   * - ``u_parser``
+     - 1,649
+     - 341
+   * - ``u_clkrst`` and top
+     - 1,029
+     - 16
+   * - total
+     - 72,195
+     - 15,745
+
+Flip-flop arrays
+~~~~~~~~~~~~~~~~
+
+The arrays below hold 10,288 of the 15,745 registers. Each FIFO, queue and ring is sized from
+the worst case that it must absorb, derived below from the RTL, the requirements and the
+interface note. Register counts are the storage groups of the route-07 netlist (``--registers``
+option of the same script) and leave out pointers, counters and the output word of a show-ahead
+FIFO. Depths count entries, and for a show-ahead FIFO they include its output word. The measured
+peak is the highest fill seen by the testbench's peak-fill probe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - instance
+     - width x built depth
+     - registers
+     - worst case
+     - derived depth
+     - built depth
+     - measured peak
+   * - payload FIFO
+     - ``u_bufmgr.u_payload_fifo``
+     - 70 x 32, and an output word
+     - 2,240
+     - words of one packet waiting 14 core cycles for its decision, plus 5 cycles of writer stalls
+     - 19
+     - 33
+     -
+   * - decision FIFO
+     - ``u_bufmgr.u_decision_fifo``
+     - 14 x 8, and an output word
+     - 112
+     - decisions made while the writer finishes a packet 19 core cycles behind the ingress
+     - 3
+     - 9
+     -
+   * - ordered descriptor queue
+     - ``u_reorder.order_entry``
+     - 42 x 16
+     - 672
+     - in-order headers arriving during a 16-slot release, 70 core cycles of handovers
+     - 16
+     - 16
+     -
+   * - handover queue
+     - ``u_reorder.handover_entry``
+     - 35 x 4
+     - 140
+     - slot reads in flight, 4 core cycles from read to handover
+     - 4
+     - 4
+     -
+   * - configuration request queue
+     - ``u_config.queue_entry``
+     - 59 x 16
+     - 944
+     - commands of one configuration frame, one per core cycle
+     - 16 (interface rule)
+     - 16
+     -
+   * - reply buffer
+     - ``u_config.reply_word``
+     - 32 x 16
+     - 512
+     - replies owed while ``rsp_tready`` is low
+     - 16 (interface rule), 4 at full rate
+     - 16
+     -
+   * - SC-QAM pacing ring
+     - ``u_scq_release`` ``rate``, ``accumulator``, ``underflows``
+     - (24 + 19 + 16) x 32
+     - 1,888
+     - one entry for each SC-QAM channel visited in the 32-cycle lap
+     - 22
+     - 32
+     -
+   * - SC-QAM release FIFO
+     - ``u_scq_release.fifo_data``
+     - 64 x 6
+     - 384
+     - request loop of 6 ``clk_d4`` cycles at one word per cycle
+     - 6
+     - 6
+     -
+   * - OFDM release FIFO
+     - ``u_ofdm_release`` ``fifo_data``, ``fifo_keep``, ``fifo_channel``, ``fifo_first``,
+       ``fifo_last``
+     - 75 x 8
+     - 600
+     - request loop of 8 ``clk_d2`` cycles at one word per cycle
+     - 8
+     - 8
+     -
+   * - OFDM word FIFO
+     - ``u_queue.u_ofdm_data``
+     - 64 x 4, and an output word
+     - 256
+     - words between bank read and ``d2_load``, one every 2 core cycles
+     - 4
+     - 5
+     -
+   * - SC-QAM word FIFO
+     - ``u_queue.u_scq_data``
+     - 64 x 2, and an output word
+     - 128
+     - words between bank read and ``d4_load``, one every 4 core cycles
+     - 3
+     - 3
+     -
+
+Derivations, in cycles of ``clk_core`` unless another clock is named:
+
+- Payload FIFO. The ingress never stalls, so payload words arrive at up to one per cycle and
+  wait here for their packet's decision. A decision reaches the cell writer at most 14 cycles
+  after its header: 5 in the lookup, 1 in the lookup FIFO of the reorder unit, at most 3 waiting
+  at entry (reorder protocol models, pipeline model), 4 to the decision register and 1 in the
+  decision FIFO. The first payload word comes one cycle after the header, so at most 14 words of
+  the packet are held when the decision arrives. From then on the writer takes one word per
+  cycle. It falls behind only for the tail writes of an MPT packet (24 x 7 - 165 = 3 for 7 TS
+  packets) and for returning the cells of a truncated packet (2 cycles). Spare cells come from
+  the free list at one in 4 cycles, faster than the writer takes them (one in 8 words, or one in
+  a 6-cycle frame), so they cost no stall once the spare slots are full. The header beats of the
+  next frame leave at least 5 cycles without a payload word (42 header bytes), so these stalls do
+  not add up from packet to packet. Derived depth 14 + 3 + 2 = 19 words.
+- Decision FIFO. One decision is pushed for each header, at most one in 6 cycles, and at least 10
+  cycles after its header. The writer finishes a packet at most 19 cycles after its last word
+  arrives (payload FIFO above), and the next header comes at least 5 cycles after that word. Only
+  one more decision can be made in that time, so the FIFO holds at most the packet being written,
+  one decided packet and one arriving decision. Derived depth 3.
+- Ordered descriptor queue. A release of a full window (16 slots) holds the consumer for 16
+  handovers, which took the queue unit 70 cycles in the admission run (see Slot descriptor
+  order). In-order headers of other channels push one entry each, at most one in 6 cycles, so
+  ceil(70 / 6) = 12 entries arrive meanwhile. A timeout scan or a resynchronization enters only
+  with at most 4 entries due. Derived depth 4 + 12 = 16. A long release that a header makes (a
+  filled gap), and releases back to back, are left to the guard, which drops headers and counts
+  them in ``DROPS``.
+- Handover queue. A slot read becomes a handover 4 cycles after it is issued (register, SRAM
+  access of 2 cycles, capture), and the queue unit's intake can take one handover per cycle. The
+  read credit keeps reads in flight and queued handovers at 4 at most, so 4 entries carry one
+  handover per cycle. Derived depth 4.
+- Configuration request queue. Commands of a configuration frame arrive at one per cycle, up to
+  184 in a 1,472-byte payload. A register write takes 2 cycles to execute, a write to an SC-QAM
+  release register up to 10 and a read up to 12, so no depth holds a whole frame. The
+  requirements set no configuration burst, and the depth of 16 is the interface note's rule (up
+  to 16 commands wait, further ones are refused and counted in ``REFUSED``). Derived depth 16.
+- Reply buffer. The interface note allows 16 reply words owed, and refuses a read beyond them.
+  With ``rsp_tready`` high a reply of 2 words leaves in 2 cycles, and the quickest read takes 3
+  cycles to execute, so one reply leaving and one being written need 4 words. The requirements
+  set no stall of ``rsp_tready``, so the 12 further words serve only a host that leaves replies
+  unread. Derived depth 4 at full rate, 16 by the interface rule.
+- SC-QAM pacing ring. The pacing engine visits each SC-QAM channel once in 32 ``clk_d4`` cycles
+  and keeps its rate, accumulator and underflow count in the ring entry of that visit slot. At 24
+  channels only channels 0 to 21 exist, and the 10 entries of channel numbers 22 to 31 are never
+  written (rate 0, no slot due). A ring of 22 entries that turns only in the 22 visiting cycles
+  of each lap keeps the same order and rates. Derived depth 22.
+- SC-QAM release FIFO. A request is registered for 1 ``clk_d4`` cycle, its data returns within 4
+  ``clk_d4`` cycles (requirements, known risks) and is registered again at the boundary, so a
+  credit returns 6 cycles after it was used. The port takes one word per ``clk_d4`` cycle while
+  due slots wait, which needs 6 credits. Derived depth 6.
+- OFDM release FIFO. The OFDM port runs at the modulator's input rate of one word per ``clk_d2``
+  cycle. From the RTL stages, a credit returns 8 ``clk_d2`` cycles after it is used: 1 for the
+  request register, 5 from the core sampling at ``d2_load`` to the response seen at the next
+  ``clk_d2`` edge (request FIFO, engine, bank read of 5 core cycles, emission at ``d2_load``), 1
+  to write the FIFO and 1 to move the word to the port. Derived depth 8.
+- OFDM word FIFO. Requests are sampled and responses leave the queue unit only at ``d2_load``,
+  one per 2 cycles. A response is in flight from the engine's read to its emission for up to 7
+  cycles (a bank read of 5 cycles and the wait for ``d2_load``), so 4 are in flight at that rate.
+  Derived depth 4, which the power-of-two storage of the word FIFO builds as 4 entries and an
+  output word.
+- SC-QAM word FIFO. Requests are sampled and responses leave only at ``d4_load``, one per 4
+  cycles. A response is in flight from the engine's read to its emission for up to 12 cycles
+  (about 9 to the read data, then the wait for ``d4_load``), so 3 are in flight at that rate.
+  Derived depth 3.
+
+The per-channel arrays hold one entry for each built channel, so their depth follows the channel
+count alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - width x entries
+     - registers
+   * - ``u_reorder`` ``drops``, ``lost``, ``timeout``
+     - (16 + 16 + 12) x 24
+     - 1,056
+   * - ``u_bufmgr`` ``held``, ``limit``
+     - (9 + 9) x 24
+     - 432
+   * - ``u_queue.u_scq_engine`` ``head``, ``tail``, ``info_next``, ``ready_count``
+     - (9 + 9 + 9 + 9) x 22
+     - 792
+   * - ``u_queue.target_scq``
+     - 6 x 22
+     - 132
+
+The payload FIFO, the decision FIFO and the SC-QAM pacing ring are built deeper than their
+derived depths. The frozen RTL keeps the built depths, and the difference is area to recover
+after release 1.0.
