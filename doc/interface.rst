@@ -347,6 +347,12 @@ finds the queue full is refused and counted in ``REFUSED``. A read is also refus
 reply buffer (16 words) cannot take its reply besides the replies already owed. A refused read
 has no reply.
 
+Commands arrive faster than they are executed: a frame delivers one command a cycle, and a write
+to an SC-QAM release register takes up to 10 cycles. A frame of more than 16 commands can
+therefore have some refused, as in a frame that writes ``RATE`` on all 22 SC-QAM channels. A
+host that needs every command executed sends at most 16 commands in a frame, or reads
+``REFUSED`` after each frame and sends the rest again.
+
 A reply is two words on ``rsp_tdata``: first ``{tag, status, address}`` with the tag in bits 31
 to 24, status in bits 23 to 16 (0) and the address in bits 15 to 0, then the 32-bit register
 value with ``rsp_tlast``. Replies leave in the order of their reads.
