@@ -337,7 +337,18 @@ test-antenna-strict:
 	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/cases/joined_metal2.gds antenna_case $(ANTENNA_DIR)/bad --expect-markers
 	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/cases/joined_metal1.gds antenna_case $(ANTENNA_DIR)/good
 
-.PHONY: signoff power-sources check-power-sources drc-extra drc-density antenna-strict test-antenna-strict
+# The IR check again with a sparser feed: every second strap of each net at every second mesh line, a quarter
+# of the crossings, from a copy of the configuration that includes these points instead.
+IR_STRIDE ?= 2
+
+ir-sparse: backend
+	mkdir -p build/ir_sparse
+	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def --stride $(IR_STRIDE) -o build/ir_sparse/dsrx_power.toml
+	sed 's|"signoff/dsrx_power.toml"|"build/ir_sparse/dsrx_power.toml"|' $(SIGNOFF_CONFIG) > build/ir_sparse/dsrx.toml
+	grep -q 'build/ir_sparse/dsrx_power.toml' build/ir_sparse/dsrx.toml
+	signoff run build/ir_sparse/dsrx.toml --only ir -j $(SIGNOFF_JOBS) --out build/signoff/ir_sparse
+
+.PHONY: ir-sparse signoff power-sources check-power-sources drc-extra drc-density antenna-strict test-antenna-strict
 
 # MODELS
 # The Murphi models of the reorder protocol run outside CI.

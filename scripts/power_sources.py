@@ -39,6 +39,8 @@ def main():
     parser.add_argument("--layer", default="TopMetal1")
     parser.add_argument("--pitch", type=float, default=151.2)
     parser.add_argument("--margin", type=float, default=10.0)
+    parser.add_argument("--stride", type=int, default=1,
+                        help="feed every STRIDE-th strap of a net at every STRIDE-th mesh line")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -47,15 +49,22 @@ def main():
              "# Feed points where an assumed chip TopMetal2 mesh crosses the block's TopMetal1 straps:",
              f"# horizontal straps every {args.pitch} um for each net, VSS offset by half a pitch.",
              "[power]"]
+    if args.stride > 1:
+        lines.insert(3, f"# Sparse feed: one strap in {args.stride} of each net, at one mesh line in {args.stride}.")
     for index, net in enumerate(("VDD", "VSS")):
         offset = args.pitch / 2.0 * index + args.pitch / 4.0
         points = []
-        for x, low, high in stripes(text, net, args.layer, 2 * args.margin, units):
+        straps = stripes(text, net, args.layer, 2 * args.margin, units)
+        for strap, (x, low, high) in enumerate(straps):
+            if strap % args.stride:
+                continue
+            line = 0
             y = offset
             while y <= high - args.margin:
-                if y >= low + args.margin:
+                if y >= low + args.margin and line % args.stride == 0:
                     points.append(f'["{args.layer}", {x:.3f}, {y:.3f}]')
                 y += args.pitch
+                line += 1
         if not points:
             sys.exit(f"power_sources: no feed point on {net}")
         lines.append(f"sources.{net} = [" + ", ".join(points) + "]")
