@@ -72,3 +72,14 @@ UNIT_SIM = $(SIM) sim --seed 1 -f
 # SCAN SHIFT AND RESET X SIMULATION
 # The placed netlist runs from X on the kit's cell models, without timing.
 GATE_SIM = $(SIM) sim --seed 1 --threads $(SCAN_THREADS) -nospecify --timescale 1ns/10ps -f
+
+# TIMED SIMULATION
+# The place-and-route tool writes the delays of the final database, and the simulator annotates them onto the
+# netlist with the kit's timed models. The models declare 10 ps precision, which would round every annotated
+# delay, so 1 ps is set everywhere.
+SDF_RUN = $(LAYPNR) -exit -no_init -threads $(PHASE_THREADS)
+TIMED_SIM = $(SIM) sim --seed 1 --threads $(PHASE_THREADS) --timescale-override 1ns/1ps
+# timed_sim_delays VALUE SCOPE SDF REPORT: the min or max values of SDF at SCOPE, every timing-check violation
+# written to REPORT
+timed_sim_delays = -sdf $(1):$(2)=$(3) -tchk_report $(4)
+TIMED_SIM_CHECK = python3 tools/timed_sim_check.py
