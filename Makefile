@@ -275,10 +275,10 @@ ci-early: place
 .PHONY: unit ci ci-function ci-eqcheck ci-early
 
 # SIGN-OFF
-# The whole sign-off of the final layout, after the project's own checks of scan shift, reset X and clock skew
-# on the final netlist. The whole run takes hours, mostly in the DRC deck.
+# The whole sign-off of the final layout, after the project's own checks of scan shift, reset X, clock skew and
+# the timed clock phase on the final netlist. The whole run takes hours, mostly in the DRC deck.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x
+SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x phase-timed test-phase-timed
 
 signoff: backend check-power-sources
 	$(MAKE) $(SIGNOFF_OWN_CHECKS) SCAN_NETLIST=$(FLOW_DIR)/6_final.v SCAN_DIR=build/scan_final
@@ -412,3 +412,101 @@ test-reset-x: scan-copy $(SCAN_DIR)/files.f
 	grep -qx 'RESET X FAIL' $(SCAN_DIR)/unreset/reset_x.log
 	grep -q '^$(RESET_X_PORT) X first' $(SCAN_DIR)/unreset/reset_x.log
 	@echo "test-reset-x: $(RESET_X_PORT) was reported X as expected"
+
+# TIMED PHASE SIMULATION
+# The divided clocks are checked against clk_core at the tree leaves of the final netlist, with the delays of
+# the extracted layout at each corner. A corner's SPEF, such as the hand-off view, can be given in
+# PHASE_SPEF_slow or PHASE_SPEF_fast. Otherwise the corner is extracted with its own rules.
+PHASE_DIR := build/phase_timed
+PHASE_DATABASE ?= $(FLOW_DIR)/6_final.odb
+PHASE_NETLIST ?= $(FLOW_DIR)/6_final.v
+PHASE_THREADS ?= 4
+PHASE_SPEF_slow ?=
+PHASE_SPEF_fast ?=
+PHASE_VALUE_slow := max
+PHASE_VALUE_fast := min
+PHASE_SCOPE := phase_timed_tb.dut
+
+.PHONY: phase-timed test-phase-timed
+
+# FUNCTIONAL stays undefined, which keeps the specify blocks of the SRAM models.
+$(PHASE_DIR)/files.f: design.json
+	@mkdir -p $(@D)
+	{ echo -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v; \
+	  echo -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v; \
+	  for model in $(SRAM_MODELS); do echo -v $(KIT_DIR)/sg13g2_sram/verilog/$$model.v; done; } > $@
+
+# phase_views CORNER: delays and probed leaves of one corner, each in a session of its own. The final layout
+# is only tested for, so that these targets never start the back end.
+define phase_views
+	@mkdir -p $(PHASE_DIR)/$(1)
+	test -s $(PHASE_DATABASE)
+	@start=$$(date +%s); FLOW_BUILD=$(FLOW_DIR) SDF_CORNER=$(1) SDF_DATABASE=$(PHASE_DATABASE) SDF_SPEF=$(PHASE_SPEF_$(1)) \
+	    SDF_FILE=$(PHASE_DIR)/$(1)/delays.sdf $(SDF_RUN) flow/sdf.tcl > $(PHASE_DIR)/$(1)/sdf.log 2>&1 \
+	    || { tail -20 $(PHASE_DIR)/$(1)/sdf.log; exit 1; }; \
+	    FLOW_BUILD=$(FLOW_DIR) LEAVES_CORNER=$(1) LEAVES_DATABASE=$(PHASE_DATABASE) \
+	    LEAVES_SPEF=$(or $(PHASE_SPEF_$(1)),$(PHASE_DIR)/$(1)/delays.spef) LEAVES_FILE=$(PHASE_DIR)/$(1)/phase_leaves.svh \
+	    $(SDF_RUN) scripts/phase_leaves.tcl > $(PHASE_DIR)/$(1)/leaves.log 2>&1 \
+	    || { tail -20 $(PHASE_DIR)/$(1)/leaves.log; exit 1; }; \
+	    echo "$(1) delays and leaves $$(( $$(date +%s) - start )) s" | tee -a $(PHASE_DIR)/times.txt
+	@grep -hE '^(EXTRACT|SDF|LEAVES)' $(PHASE_DIR)/$(1)/sdf.log $(PHASE_DIR)/$(1)/leaves.log
+endef
+
+# phase_sim CORNER FOLDER SDF [PLUSARGS]: the bench on the final netlist with the corner's probed leaves
+define phase_sim
+	@mkdir -p $(2)
+	@start=$$(date +%s); $(TIMED_SIM) -f $(PHASE_DIR)/files.f +incdir+$(PHASE_DIR)/$(1) $(PHASE_NETLIST) \
+	    tb/phase/phase_timed_tb.sv --top phase_timed_tb \
+	    $(call timed_sim_delays,$(PHASE_VALUE_$(1)),$(PHASE_SCOPE),$(3),$(2)/timing_checks.txt) $(4) \
+	    > $(2)/phase.log 2>&1; status=$$?; \
+	    $(TIMED_SIM_CHECK) --log $(2)/phase.log --sdf $(3) --tchk $(2)/timing_checks.txt > $(2)/annotation.txt; \
+	    check=$$?; echo "$(1) phase simulation $$(( $$(date +%s) - start )) s, exit $$status, annotation check exit $$check" \
+	    > $(2)/phase.status
+	@grep -E '^(FAULT|reset asserted|phase check|case|start|release_phase|pulse_phase|traffic_reset|restarts|PHASE)' \
+	    $(2)/phase.log | head -60
+	@cat $(2)/annotation.txt $(2)/phase.status
+endef
+
+phase-timed: $(PHASE_DIR)/files.f
+	test -s $(PHASE_NETLIST)
+	$(call phase_views,slow)
+	$(call phase_views,fast)
+	$(call phase_sim,slow,$(PHASE_DIR)/slow,$(PHASE_DIR)/slow/delays.sdf)
+	$(call phase_sim,fast,$(PHASE_DIR)/fast,$(PHASE_DIR)/fast/delays.sdf)
+	@status=0; for corner in slow fast; do \
+	    grep -q 'exit 0, annotation check exit 0$$' $(PHASE_DIR)/$$corner/phase.status \
+	    && grep -qx 'PHASE TIMED PASS' $(PHASE_DIR)/$$corner/phase.log \
+	    && grep -qx 'TIMED RUN PASS' $(PHASE_DIR)/$$corner/annotation.txt \
+	    && echo "phase-timed $$corner: PASS" || { echo "phase-timed $$corner: FAIL"; status=1; }; \
+	done; exit $$status
+
+# Four faulty runs at the slow corner, each of which must fail for its own reason: one clk_d4 leaf made
+# 0.7 ns late in the SDF (annotation complete, the phase check names that leaf), a skew limit of 1 ps, a
+# restart expected one core edge later than the dividers give it, and an SDF cell entry that names no
+# instance (the annotation check fails).
+PHASE_BAD_DIR := $(PHASE_DIR)/bad
+
+test-phase-timed: $(PHASE_DIR)/files.f
+	test -s $(PHASE_NETLIST)
+	$(call phase_views,slow)
+	@mkdir -p $(PHASE_BAD_DIR)
+	python3 tests/cases/phase_bad_sdf.py late-leaf $(PHASE_DIR)/slow/delays.sdf $(PHASE_BAD_DIR)/late_leaf.sdf \
+	    --leaves $(PHASE_DIR)/slow/phase_leaves.svh | tee $(PHASE_BAD_DIR)/late_leaf.txt
+	python3 tests/cases/phase_bad_sdf.py lost-cell $(PHASE_DIR)/slow/delays.sdf $(PHASE_BAD_DIR)/lost_cell.sdf
+	$(call phase_sim,slow,$(PHASE_BAD_DIR)/late_leaf,$(PHASE_BAD_DIR)/late_leaf.sdf)
+	$(call phase_sim,slow,$(PHASE_BAD_DIR)/tight_limit,$(PHASE_DIR)/slow/delays.sdf,+limit_ns=0.001)
+	$(call phase_sim,slow,$(PHASE_BAD_DIR)/late_restart,$(PHASE_DIR)/slow/delays.sdf,+restart_edges=5)
+	$(call phase_sim,slow,$(PHASE_BAD_DIR)/lost_cell,$(PHASE_BAD_DIR)/lost_cell.sdf)
+	grep -q 'exit [1-9][0-9]*, annotation check exit 0$$' $(PHASE_BAD_DIR)/late_leaf/phase.status
+	grep -qx 'PHASE TIMED FAIL.*' $(PHASE_BAD_DIR)/late_leaf/phase.log
+	leaf=$$(sed -n 's/^late-leaf: 1 wire into \(.*\) delayed by .*/\1/p' $(PHASE_BAD_DIR)/late_leaf.txt); \
+	    test -n "$$leaf" && grep '^FAULT .* ns from .*(limit 0.600)' $(PHASE_BAD_DIR)/late_leaf/phase.log > $(PHASE_BAD_DIR)/late_leaf/offsets.txt \
+	    && test -s $(PHASE_BAD_DIR)/late_leaf/offsets.txt && ! grep -v -F ": $$leaf rose " $(PHASE_BAD_DIR)/late_leaf/offsets.txt
+	grep -q 'exit [1-9][0-9]*, annotation check exit 0$$' $(PHASE_BAD_DIR)/tight_limit/phase.status
+	grep -q '^FAULT .*(limit 0.001)' $(PHASE_BAD_DIR)/tight_limit/phase.log
+	grep -q 'exit [1-9][0-9]*, annotation check exit 0$$' $(PHASE_BAD_DIR)/late_restart/phase.status
+	grep -q '^FAULT .*clk_d4 missed edge' $(PHASE_BAD_DIR)/late_restart/phase.log
+	grep -q 'annotation check exit [1-9]' $(PHASE_BAD_DIR)/lost_cell/phase.status
+	grep -qx 'FAIL not found: 1' $(PHASE_BAD_DIR)/lost_cell/annotation.txt
+	grep -qx 'TIMED RUN FAIL' $(PHASE_BAD_DIR)/lost_cell/annotation.txt
+	@echo "test-phase-timed: the late leaf, the tight limit, the late restart and the lost cell failed as expected"
