@@ -147,13 +147,13 @@ int case_edges [MAX_CASES][3];
 int case_pairs [MAX_CASES];
 int case_faults [MAX_CASES];
 int case_restarts [MAX_CASES];
-real case_worst [MAX_CASES];
+real case_worst [MAX_CASES][3];
 string case_worst_pair [MAX_CASES];
 int faults = 0;
 
 task automatic begin_case(string name);
     case_name[case_count] = name;
-    case_worst[case_count] = 0.0;
+    case_worst[case_count] = '{0.0, 0.0, 0.0};
     case_worst_pair[case_count] = "-";
     case_count++;
 endtask
@@ -227,8 +227,10 @@ function automatic void check_edge(int edge_index);
                     continue;
                 offset = rise_at(index, edge_index) - rise_at(core, edge_index);
                 case_pairs[current]++;
-                if (magnitude(offset) > magnitude(case_worst[current])) begin
-                    case_worst[current] = offset;
+                if (magnitude(offset) > magnitude(case_worst[current][domain]))
+                    case_worst[current][domain] = offset;
+                if (magnitude(offset) > magnitude(case_worst[current][CORE])) begin
+                    case_worst[current][CORE] = offset;
                     case_worst_pair[current] = $sformatf("%s against %s", LEAF_NAME[index], LEAF_NAME[core]);
                 end
                 if (magnitude(offset) > limit_ns)
@@ -429,12 +431,13 @@ task automatic report();
     $display("");
     $display("phase check at the %0s corner, limit %0.3f ns, restart %0d core edges after release, %0d probed leaves",
              LEAF_CORNER, limit_ns, restart_edges, LEAF_COUNT);
-    $display("%s %6s %6s %6s %7s %9s %6s  %s", pad("case", 16), "core", "clk_d2", "clk_d4", "pairs", "worst ns",
-             "result", "worst pair");
+    $display("%s %6s %6s %6s %7s %7s %7s %6s  %s", pad("case", 16), "core", "clk_d2", "clk_d4", "pairs", "d2 ns",
+             "d4 ns", "result", "worst pair");
     for (int index = 0; index < case_count; index++)
-        $display("%s %6d %6d %6d %7d %9.3f %6s  %s", pad(case_name[index], 16), case_edges[index][CORE],
-                 case_edges[index][D2], case_edges[index][D4], case_pairs[index], case_worst[index],
-                 case_faults[index] == 0 && case_edges[index][D4] > 0 ? "PASS" : "FAIL", case_worst_pair[index]);
+        $display("%s %6d %6d %6d %7d %7.3f %7.3f %6s  %s", pad(case_name[index], 16), case_edges[index][CORE],
+                 case_edges[index][D2], case_edges[index][D4], case_pairs[index], case_worst[index][D2],
+                 case_worst[index][D4], case_faults[index] == 0 && case_edges[index][D4] > 0 ? "PASS" : "FAIL",
+                 case_worst_pair[index]);
     $display("restarts %0d, frames %0d, beats taken %0d, X on a leaf after the first restart %0d",
              total_restarts(), frames_sent, beats_sent, unknown_changes);
     if (faults == 0 && total_restarts() == case_count && unknown_changes == 0) begin
