@@ -144,6 +144,15 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 0
      - 0 (sign-off deck)
      - 72,195 cells, die 6.34 mm2
+   * - phase-timed-01
+     - 6dfd40d (layout of route-07)
+     - timed simulation of the final netlist, slow and fast: PASS, coincident edges within 0.089 ns
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -172,6 +181,8 @@ Records
 - `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-07 at both corners.
 - `drc-01 <drc-01.rst>`_: the kit's extra and density rules and a strict antenna deck on the layout
   of route-07.
+- `phase-timed-01 <phase-timed-01.rst>`_: timed simulation of route-07 at both corners, in which
+  ``clk_d2`` and ``clk_d4`` keep their phase to ``clk_core`` through every reset case.
 
 RTL freeze
 ----------
