@@ -69,6 +69,10 @@ CLOCK_REPORT_RUN = $(BACKEND_HOOKS) $(LAYPNR) -exit -no_init
 SIM ?= poppy
 UNIT_SIM = $(SIM) sim --seed 1 -f
 
+# The top-level bench with bench-side probes, and its runs on copies of the RTL, one seed and a fixed
+# thread count.
+BENCH_SIM = $(SIM) sim --seed 1 --threads $(BENCH_THREADS) -f
+
 # SCAN SHIFT AND RESET X SIMULATION
 # The placed netlist runs from X on the kit's cell models, without timing.
 GATE_SIM = $(SIM) sim --seed 1 --threads $(SCAN_THREADS) -nospecify --timescale 1ns/10ps -f
