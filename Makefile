@@ -253,6 +253,45 @@ unit: $(UNIT_DIR)/files.f
 	        && echo "PASS $$bench" || { echo "FAIL $$bench"; tail -5 $(UNIT_DIR)/$$bench.log; status=1; }; \
 	done; exit $$status
 
+# PEAK FILL
+# The probe reads the fill of the largest flip-flop arrays through the RTL hierarchy. It is compiled
+# here beside the top-level bench, never in the sign-off bench, which also runs on the netlists.
+FILL_DIR := build/bench_fill
+FILL_RUNS := test=workload test=reorder test=overload test=backpressure test=backpressure,seed=10 test=admission
+FILL_ARRAYS := payload_fifo decision_fifo request_queue reply_buffer order_queue handover_queue scq_word_fifo \
+               ofdm_word_fifo pacing_ring scq_release_fifo ofdm_release_fifo scq_chains cell_accounts
+FILL_SOURCES := tb/dsrx_model.sv tb/dsrx_tb.sv tb/dsrx_fill_probe.sv
+FILL_TABLE = python3 scripts/fill_table.py --arrays $(FILL_ARRAYS)
+BENCH_THREADS ?= 2
+
+# fill_run FOLDER RUN EXTRA: one run of the bench with the probe, from a run name such as test=backpressure,seed=10
+define fill_run
+	mkdir -p $(1); \
+	$(BENCH_SIM) $(UNIT_DIR)/files.f $(3) $(FILL_SOURCES) --top dsrx_tb --top dsrx_fill_probe \
+	    $$(echo +$(2) | sed 's/,/ +/g') > $(1)/sim.log 2>&1; echo $$? > $(1)/status
+endef
+
+bench-fill: $(UNIT_DIR)/files.f
+	rm -rf $(FILL_DIR)/runs
+	for run in $(FILL_RUNS); do $(call fill_run,$(FILL_DIR)/runs/$$run,$$run,); done
+	$(FILL_TABLE) --dir $(FILL_DIR)/runs --runs $(FILL_RUNS) --output $(FILL_DIR)/fill.txt
+
+# Two bad probes on the admission run: one names an instance that does not exist, the other takes the
+# handover queue as 2 entries deep, below the 4 that the run fills. The table must reject both.
+test-bench-fill: $(UNIT_DIR)/files.f
+	rm -rf $(FILL_DIR)/bad
+	$(call fill_run,$(FILL_DIR)/bad/missing,test=admission,+define+FILL_PROBE_BAD)
+	$(call fill_run,$(FILL_DIR)/bad/depth,test=admission,+define+FILL_DEPTH_BAD)
+	$(FILL_TABLE) --dir $(FILL_DIR)/bad --runs missing depth > $(FILL_DIR)/bad/table.txt; \
+	    status=$$?; grep -E '^(FAIL|BENCH FILL)' $(FILL_DIR)/bad/table.txt; test $$status -ne 0
+	grep -q 'u_reorder_missing' $(FILL_DIR)/bad/missing/sim.log
+	grep -q '^FAIL missing: simulator exit [1-9]' $(FILL_DIR)/bad/table.txt
+	grep -q '^FAIL missing: no fill line for handover_queue' $(FILL_DIR)/bad/table.txt
+	grep -q '^FAIL depth: handover_queue peak [3-9] exceeds its built depth 2' $(FILL_DIR)/bad/table.txt
+	@echo "test-bench-fill: both bad probes were rejected as expected"
+
+.PHONY: bench-fill test-bench-fill
+
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, the unit benches, the flow through global placement with its
 # own checks, the early constraint check and the floorplan check.

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Gather the peak fill lines of the probe runs into one table.
+
+Each run folder holds sim.log and status (the simulator's exit code). A run that did not pass,
+an array without its line, a line that does not parse or a peak above the built depth fails."""
+import argparse
+import pathlib
+import re
+import sys
+
+FILL = re.compile(r"^FILL (\w+) (\S+) width (\d+) depth (\d+) peak (\d+)$")
+
+
+def read_run(folder, arrays, problems):
+    run = folder.name
+    status = folder / "status"
+    log = folder / "sim.log"
+    if not status.is_file() or not log.is_file():
+        problems.append(f"{run}: no status or log")
+        return {}
+    code = status.read_text().strip()
+    if code != "0":
+        problems.append(f"{run}: simulator exit {code}")
+    lines = log.read_text(errors="replace").splitlines()
+    if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
+        problems.append(f"{run}: the bench did not pass")
+    found = {}
+    for line in lines:
+        if not line.startswith("FILL "):
+            continue
+        match = FILL.match(line)
+        if not match:
+            problems.append(f"{run}: unparsed line: {line}")
+            continue
+        name, instance, width, depth, peak = match.group(1), match.group(2), *map(int, match.group(3, 4, 5))
+        if name in found:
+            problems.append(f"{run}: {name} reported twice")
+        found[name] = (instance, width, depth, peak)
+        if peak > depth:
+            problems.append(f"{run}: {name} peak {peak} exceeds its built depth {depth}")
+    for name in arrays:
+        if name not in found:
+            problems.append(f"{run}: no fill line for {name}")
+    for name in found:
+        if name not in arrays:
+            problems.append(f"{run}: fill line for {name}, which is not in the list of arrays")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dir", required=True, type=pathlib.Path)
+    parser.add_argument("--runs", nargs="+", required=True)
+    parser.add_argument("--arrays", nargs="+", required=True)
+    parser.add_argument("--output", type=pathlib.Path)
+    args = parser.parse_args()
+
+    problems = []
+    results = {run: read_run(args.dir / run, args.arrays, problems) for run in args.runs}
+
+    # TABLE
+    header = ["array", "instance", "width", "depth"] + args.runs
+    rows = []
+    for name in args.arrays:
+        shape = next((results[run][name] for run in args.runs if name in results[run]), None)
+        if shape is None:
+            rows.append([name, "?", "?", "?"] + ["?"] * len(args.runs))
+            continue
+        for run in args.runs:
+            if name in results[run] and results[run][name][:3] != shape[:3]:
+                problems.append(f"{run}: {name} differs in instance, width or depth from the other runs")
+        peaks = [str(results[run][name][3]) if name in results[run] else "?" for run in args.runs]
+        rows.append([name, shape[0], str(shape[1]), str(shape[2])] + peaks)
+    widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
+    text = "\n".join("  ".join(cell.ljust(widths[i]) for i, cell in enumerate(row)).rstrip()
+                     for row in [header] + rows)
+    print(text)
+    if args.output:
+        args.output.write_text(text + "\n")
+
+    for problem in problems:
+        print(f"FAIL {problem}")
+    print("BENCH FILL FAIL" if problems else "BENCH FILL PASS")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

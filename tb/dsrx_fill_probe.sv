@@ -1,0 +1,165 @@
+`timescale 1ns/1ps
+
+// Compiled as a second top beside dsrx_tb, never in the sign-off bench, because it names the
+// design's internal hierarchy, which the netlists do not keep.
+`ifndef FILL_ROOT
+`define FILL_ROOT dsrx_tb.dut
+`endif
+
+`ifdef FILL_PROBE_BAD
+`define FILL_HANDOVER `FILL_ROOT.u_reorder_missing
+`else
+`define FILL_HANDOVER `FILL_ROOT.u_reorder
+`endif
+
+module dsrx_fill_probe;
+    localparam int ARRAYS = 13;
+
+    string name [ARRAYS];
+    string instance_path [ARRAYS];
+    int width [ARRAYS];
+    int depth [ARRAYS];
+    int peak [ARRAYS];
+
+    initial begin
+        foreach (peak[i])
+            peak[i] = 0;
+
+        // ARRAY TABLE
+        name[0] = "payload_fifo";
+        instance_path[0] = "u_bufmgr.u_payload_fifo.storage";
+        width[0] = $bits(`FILL_ROOT.u_bufmgr.u_payload_fifo.storage[0]);
+        depth[0] = $size(`FILL_ROOT.u_bufmgr.u_payload_fifo.storage);
+
+        name[1] = "decision_fifo";
+        instance_path[1] = "u_bufmgr.u_decision_fifo.storage";
+        width[1] = $bits(`FILL_ROOT.u_bufmgr.u_decision_fifo.storage[0]);
+        depth[1] = $size(`FILL_ROOT.u_bufmgr.u_decision_fifo.storage);
+
+        name[2] = "request_queue";
+        instance_path[2] = "u_config.queue_entry";
+        width[2] = $bits(`FILL_ROOT.u_config.queue_entry[0]);
+        depth[2] = $size(`FILL_ROOT.u_config.queue_entry);
+
+        name[3] = "reply_buffer";
+        instance_path[3] = "u_config.reply_word";
+        width[3] = $bits(`FILL_ROOT.u_config.reply_word[0]);
+        depth[3] = $size(`FILL_ROOT.u_config.reply_word);
+
+        name[4] = "order_queue";
+        instance_path[4] = "u_reorder.order_entry";
+        width[4] = $bits(`FILL_ROOT.u_reorder.order_entry[0]);
+        depth[4] = $size(`FILL_ROOT.u_reorder.order_entry);
+
+        name[5] = "handover_queue";
+        instance_path[5] = "u_reorder.handover_entry";
+        width[5] = $bits(`FILL_HANDOVER.handover_entry[0]);
+        depth[5] = $size(`FILL_HANDOVER.handover_entry);
+`ifdef FILL_DEPTH_BAD
+        depth[5] = 2;
+`endif
+
+        name[6] = "scq_word_fifo";
+        instance_path[6] = "u_queue.u_scq_data.storage";
+        width[6] = $bits(`FILL_ROOT.u_queue.u_scq_data.storage[0]);
+        depth[6] = $size(`FILL_ROOT.u_queue.u_scq_data.storage);
+
+        name[7] = "ofdm_word_fifo";
+        instance_path[7] = "u_queue.u_ofdm_data.storage";
+        width[7] = $bits(`FILL_ROOT.u_queue.u_ofdm_data.storage[0]);
+        depth[7] = $size(`FILL_ROOT.u_queue.u_ofdm_data.storage);
+
+        // Rate, phase and underflow count of each entry
+        name[8] = "pacing_ring";
+        instance_path[8] = "u_scq_release.rate/accumulator/underflows";
+        width[8] = $bits(`FILL_ROOT.u_scq_release.rate[0]) + $bits(`FILL_ROOT.u_scq_release.accumulator[0]) +
+                   $bits(`FILL_ROOT.u_scq_release.underflows[0]);
+        depth[8] = $size(`FILL_ROOT.u_scq_release.rate);
+
+        name[9] = "scq_release_fifo";
+        instance_path[9] = "u_scq_release.fifo_data";
+        width[9] = $bits(`FILL_ROOT.u_scq_release.fifo_data[0]);
+        depth[9] = $size(`FILL_ROOT.u_scq_release.fifo_data);
+
+        // Data, keep, channel, first and last of each entry
+        name[10] = "ofdm_release_fifo";
+        instance_path[10] = "u_ofdm_release.fifo_data/keep/channel/first/last";
+        width[10] = $bits(`FILL_ROOT.u_ofdm_release.fifo_data[0]) + $bits(`FILL_ROOT.u_ofdm_release.fifo_keep[0]) + 3;
+        depth[10] = $size(`FILL_ROOT.u_ofdm_release.fifo_data);
+
+        // Head, tail, next link and count of each SC-QAM channel
+        name[11] = "scq_chains";
+        instance_path[11] = "u_queue.u_scq_engine.head/tail/info_next/ready_count";
+        width[11] = $bits(`FILL_ROOT.u_queue.u_scq_engine.head[0]) + $bits(`FILL_ROOT.u_queue.u_scq_engine.tail[0]) +
+                    $bits(`FILL_ROOT.u_queue.u_scq_engine.info_next[0]) +
+                    $bits(`FILL_ROOT.u_queue.u_scq_engine.ready_count[0]);
+        depth[11] = $size(`FILL_ROOT.u_queue.u_scq_engine.head);
+
+        // Held cells and quota of each built channel
+        name[12] = "cell_accounts";
+        instance_path[12] = "u_bufmgr.g_channel[*].g_built.held/limit";
+        width[12] = 2 * $bits(`FILL_ROOT.u_bufmgr.cells_held[0]);
+        depth[12] = `FILL_ROOT.NUM_CHANNELS;
+    end
+
+    // CORE DOMAIN
+    int scq_chains_used;
+    int accounts_used;
+
+    // Counts are sampled only out of the core reset, whose release clears every one of them.
+    wire running = `FILL_ROOT.core_reset_n === 1'b1;
+
+    always @(posedge `FILL_ROOT.clk_core) if (running) begin
+        scq_chains_used = 0;
+        foreach (`FILL_ROOT.u_queue.u_scq_engine.nonempty[i])
+            if (`FILL_ROOT.u_queue.u_scq_engine.nonempty[i] === 1'b1)
+                scq_chains_used++;
+        accounts_used = 0;
+        for (int c = 0; c < 32; c++)
+            if (`FILL_ROOT.u_bufmgr.cells_held[c] !== 9'd0)
+                accounts_used++;
+
+        track(0, `FILL_ROOT.u_bufmgr.u_payload_fifo.stored);
+        track(1, `FILL_ROOT.u_bufmgr.u_decision_fifo.stored);
+        track(2, `FILL_ROOT.u_config.queue_count);
+        track(3, `FILL_ROOT.u_config.reply_count);
+        track(4, `FILL_ROOT.u_reorder.order_count);
+        track(5, `FILL_HANDOVER.handover_count);
+        track(6, `FILL_ROOT.u_queue.u_scq_data.stored);
+        track(7, `FILL_ROOT.u_queue.u_ofdm_data.stored);
+        track(11, scq_chains_used);
+        track(12, accounts_used);
+    end
+
+    // DIVIDED DOMAINS
+    int ring_used;
+
+    always @(posedge `FILL_ROOT.u_scq_release.clk) if (running) begin
+        ring_used = 0;
+        foreach (`FILL_ROOT.u_scq_release.rate[i])
+            if (`FILL_ROOT.u_scq_release.rate[i] !== 24'd0)
+                ring_used++;
+        track(8, ring_used);
+        track(9, `FILL_ROOT.u_scq_release.fifo_count);
+    end
+
+    always @(posedge `FILL_ROOT.u_ofdm_release.clk)
+        if (running)
+            track(10, `FILL_ROOT.u_ofdm_release.fifo_count);
+
+    // An X in a count is taken as above any depth, so it cannot pass unseen.
+    function automatic void track(int index, logic [31:0] occupancy);
+        int value = $isunknown(occupancy) ? 32'h7FFF_FFFF : int'(occupancy);
+        if (value > peak[index])
+            peak[index] = value;
+    endfunction
+
+    // REPORT
+    final begin
+        foreach (name[i]) begin
+            $display("FILL %s %s width %0d depth %0d peak %0d", name[i], instance_path[i], width[i], depth[i], peak[i]);
+            if (peak[i] > depth[i])
+                $error("FILL %s peak %0d exceeds its built depth %0d", name[i], peak[i], depth[i]);
+        end
+    end
+endmodule
