@@ -292,6 +292,46 @@ test-bench-fill: $(UNIT_DIR)/files.f
 
 .PHONY: bench-fill test-bench-fill
 
+# QUEUE GUARD CASES
+# Each patch in tests/cases makes a copy of the RTL that loses a packet of channel 30 under the descriptor
+# queue guard without its count: a guard drop left out of DROPS, a descriptor freed after its release, and
+# the same with DROPS raised as for a guard drop. The admission run must fail on each copy with the
+# case's own message, and pass on the RTL.
+GUARD_DIR := build/queue_guard
+GUARD_CASES := queue_guard_uncounted queue_guard_lost queue_guard_lost_counted
+GUARD_DROPS_FAIL := queue guard: channel 30, [0-9]+ packets never left, but DROPS rose by
+GUARD_LOST_FAIL := queue guard: channel 30 LOST rose by [0-9]+, fewer than the
+
+# guard_run FOLDER FILES: the admission run, its exit code in FOLDER/status
+define guard_run
+	mkdir -p $(1); \
+	$(BENCH_SIM) $(2) tb/dsrx_model.sv tb/dsrx_tb.sv --top dsrx_tb +test=admission > $(1)/sim.log 2>&1; \
+	echo $$? > $(1)/status; echo "$$(basename $(1)): exit $$(cat $(1)/status)"; \
+	grep -E '(queue guard|^CASE queue-guard|^BENCH)' $(1)/sim.log
+endef
+
+test-queue-guard: $(UNIT_DIR)/files.f
+	rm -rf $(GUARD_DIR)
+	$(call guard_run,$(GUARD_DIR)/rtl,$(UNIT_DIR)/files.f)
+	for case in $(GUARD_CASES); do \
+	    mkdir -p $(GUARD_DIR)/$$case && cp -r rtl $(GUARD_DIR)/$$case/ \
+	    && patch -s -p1 -d $(GUARD_DIR)/$$case < tests/cases/$$case.patch || exit 1; \
+	    sed "s#^rtl/#$(GUARD_DIR)/$$case/rtl/#" $(UNIT_DIR)/files.f > $(GUARD_DIR)/$$case/files.f; \
+	    ! cmp -s rtl/dsrx_reorder.v $(GUARD_DIR)/$$case/rtl/dsrx_reorder.v || exit 1; \
+	    $(call guard_run,$(GUARD_DIR)/$$case,$(GUARD_DIR)/$$case/files.f); \
+	done
+	grep -qx 0 $(GUARD_DIR)/rtl/status && grep -qx 'BENCH PASS' $(GUARD_DIR)/rtl/sim.log
+	grep -q 'queue guard tie: channel 30' $(GUARD_DIR)/rtl/sim.log
+	for case in $(GUARD_CASES); do grep -qx '[1-9]' $(GUARD_DIR)/$$case/status || exit 1; done
+	grep -Eq '$(GUARD_DROPS_FAIL)' $(GUARD_DIR)/queue_guard_uncounted/sim.log
+	grep -Eq '$(GUARD_DROPS_FAIL)' $(GUARD_DIR)/queue_guard_lost/sim.log
+	grep -Eq '$(GUARD_LOST_FAIL)' $(GUARD_DIR)/queue_guard_lost/sim.log
+	grep -Eq '$(GUARD_LOST_FAIL)' $(GUARD_DIR)/queue_guard_lost_counted/sim.log
+	! grep -Eq '$(GUARD_DROPS_FAIL)' $(GUARD_DIR)/queue_guard_lost_counted/sim.log
+	@echo "test-queue-guard: the three copies failed the queue-guard case as expected, the RTL passed"
+
+.PHONY: test-queue-guard
+
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, the unit benches, the flow through global placement with its
 # own checks, the early constraint check and the floorplan check.

@@ -200,6 +200,8 @@ package dsrx_model_pkg;
         int head_doubt;               // slots passed that may have been empty in the design
         int guard_headers;            // headers that the queue guard may have dropped
         int guard_drops;              // headers that never left, where only the guard could drop them
+        int guard_missing[$];         // their sequence numbers
+        bit guard_followed[$];        // a later packet of the channel left after it
 
         // Every sequence number that the head passes is either a held packet or a lost slot, so
         // LOST follows from the packets found held once all are resolved. A head setting starts
@@ -246,6 +248,8 @@ package dsrx_model_pkg;
             head_doubt = 0;
             guard_headers = 0;
             guard_drops = 0;
+            guard_missing.delete();
+            guard_followed.delete();
             segment_start.delete();
             segment_floor.delete();
             segment_last.delete();
@@ -822,8 +826,9 @@ package dsrx_model_pkg;
         endfunction
 
         // OUTPUT MATCHING
-        // Entries ahead of the matched one in send order must be optional.
-        function void retire_before(channel_model ch, int position, string where);
+        // Entries ahead of the matched one in send order must be optional. Matched is 0 at the end
+        // of a run, where no later packet left.
+        function void retire_before(channel_model ch, int position, string where, bit matched = 1);
             packet_record p;
             for (int i = 0; i < position; i++) begin
                 p = ch.pending[0];
@@ -852,8 +857,11 @@ package dsrx_model_pkg;
                     // Admitted packets always leave, so one that never left was dropped.
                     ch.drops_min += p.drop_doubt;
                     p.drop_doubt = 0;
-                    if (p.guard_doubt)
+                    if (p.guard_doubt) begin
                         ch.guard_drops++;
+                        ch.guard_missing.push_back(p.seq);
+                        ch.guard_followed.push_back(matched);
+                    end
                 end
                 by_uid.delete(p.uid);
                 void'(ch.pending.pop_front());
@@ -968,7 +976,7 @@ package dsrx_model_pkg;
                 if (channels[c] == null)
                     continue;
                 channels[c].update_time(now);
-                retire_before(channels[c], channels[c].pending.size(), "end of run");
+                retire_before(channels[c], channels[c].pending.size(), "end of run", 0);
             end
         endfunction
 

@@ -2609,6 +2609,7 @@ package dsrx_bench_pkg;
             channels = '{0, 1, 2, 3, 7, 30, 31};
             settle_and_check(1000, 1, channels);
             check_guard_reached();
+            check_guard_tie();
             result("queue-guard", take_errors() == guard_mark);
         endtask
 
@@ -2620,6 +2621,11 @@ package dsrx_bench_pkg;
         int guard_drops_before;
         int guard_lost_before;
         int guard_bound_before;
+        int guard_channels[$] = '{0, 1, 2, 3, 30, 31};
+        int tie_drops_min;
+        int tie_drops_max;
+        int tie_lost_min;
+        int tie_missing[$];
 
         task queue_guard(int stream_seq);
             int held[$] = '{0, 1, 2, 3, 31};
@@ -2663,6 +2669,12 @@ package dsrx_bench_pkg;
             guard_drops_before = values[0];
             guard_lost_before = values[1];
             guard_bound_before = model.channels[30].drops_max;
+            tie_drops_min = model.channels[30].drops_min;
+            tie_drops_max = model.channels[30].drops_max;
+            tie_lost_min = model.channels[30].lost_min;
+            tie_missing.delete();
+            foreach (guard_channels[i])
+                tie_missing.push_back(model.channels[guard_channels[i]].guard_missing.size());
 
             // Any hit from here to the end of the stream may be dropped at entry
             model.guard_possible = 1;
@@ -2715,6 +2727,60 @@ package dsrx_bench_pkg;
             if (int'(values[0]) - guard_drops_before <= explained)
                 fail($sformatf("queue guard never reached: channel 30 DROPS rose by %0d, no more than admission and window explain (%0d)",
                                values[0] - guard_drops_before, explained));
+        endtask
+
+        // Every packet of the case that never left must be a header that the guard dropped at entry.
+        // Such a drop is counted in DROPS and leaves the channel's window as it was, so a later
+        // packet is held behind the empty slot until a timeout declares it lost. A descriptor lost
+        // after the window passed its slot is counted in neither. Only channel 30 takes headers
+        // under the guard, and a held packet of the other channels that never left has already
+        // failed as never sent.
+        task check_guard_tie();
+            logic [31:0] values[$];
+            int addresses[$];
+            channel_model ch;
+            int missing;
+            int followed;
+            int certain;
+            int doubt;
+            int drops_rise;
+            int lost_rise;
+            int lost_certain;
+            string seqs;
+            foreach (guard_channels[i]) begin
+                ch = model.channels[guard_channels[i]];
+                if (guard_channels[i] != 30 && ch.guard_missing.size() != tie_missing[i])
+                    fail($sformatf("queue guard: channel %0d, which took no header under the guard, has %0d packets missing under it",
+                                   guard_channels[i], ch.guard_missing.size() - tie_missing[i]));
+                if (guard_channels[i] != 30)
+                    continue;
+                missing = ch.guard_missing.size() - tie_missing[i];
+                followed = 0;
+                seqs = "";
+                for (int k = tie_missing[i]; k < ch.guard_missing.size(); k++) begin
+                    seqs = {seqs, $sformatf(" %0d", ch.guard_missing[k])};
+                    followed += ch.guard_followed[k];
+                end
+                addresses.push_back(channel_register(30, CH_DROPS));
+                addresses.push_back(channel_register(30, CH_LOST));
+                read_registers(addresses, values);
+
+                // Drops that admission and the window explain are exact by now, unless a doubt is left.
+                certain = ch.drops_min - tie_drops_min - missing;
+                doubt = (ch.drops_max - tie_drops_max) - (ch.drops_min - tie_drops_min);
+                drops_rise = int'(values[0]) - guard_drops_before;
+                lost_rise = int'(values[1]) - guard_lost_before;
+                lost_certain = ch.lost_min - tie_lost_min;
+                note($sformatf("queue guard tie: channel 30, %0d packets never left (seq%s), %0d of them before a later one, DROPS rose by %0d (window %0d to %0d), LOST rose by %0d (window at least %0d)",
+                               missing, missing > 0 ? seqs : " none", followed, drops_rise, certain, certain + doubt,
+                               lost_rise, lost_certain));
+                if (drops_rise < certain + missing || drops_rise > certain + doubt + missing)
+                    fail($sformatf("queue guard: channel 30, %0d packets never left, but DROPS rose by %0d where the window explains %0d to %0d besides them",
+                                   missing, drops_rise, certain, certain + doubt));
+                if (lost_rise < lost_certain + followed)
+                    fail($sformatf("queue guard: channel 30 LOST rose by %0d, fewer than the %0d slots that never left before a later packet, besides %0d the window explains",
+                                   lost_rise, followed, lost_certain));
+            end
         endtask
 
         // RUN
