@@ -261,7 +261,8 @@ FILL_RUNS := test=workload test=reorder test=overload test=backpressure test=bac
 FILL_ARRAYS := payload_fifo decision_fifo request_queue reply_buffer order_queue handover_queue scq_word_fifo \
                ofdm_word_fifo pacing_ring scq_release_fifo ofdm_release_fifo scq_chains cell_accounts
 FILL_SOURCES := tb/dsrx_model.sv tb/dsrx_tb.sv tb/dsrx_fill_probe.sv
-FILL_TABLE = python3 scripts/fill_table.py --arrays $(FILL_ARRAYS)
+FILL_EVENTS := shed scan_wait resync_wait timeout_release gap_fill
+FILL_TABLE = python3 scripts/fill_table.py --arrays $(FILL_ARRAYS) --events $(FILL_EVENTS)
 BENCH_THREADS ?= 2
 
 # fill_run FOLDER RUN EXTRA: one run of the bench with the probe, from a run name such as test=backpressure,seed=10

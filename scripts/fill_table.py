@@ -8,10 +8,34 @@ import pathlib
 import re
 import sys
 
+event_counts = {}
 FILL = re.compile(r"^FILL (\w+) (\S+) width (\d+) depth (\d+) peak (\d+)$")
+EVENT = re.compile(r"^EVENT (\w+) (\d+)$")
 
 
-def read_run(folder, arrays, problems):
+def read_events(run, lines, names, problems):
+    counts = {}
+    for line in lines:
+        if not line.startswith("EVENT "):
+            continue
+        match = EVENT.match(line)
+        if not match or match.group(1) not in names or match.group(1) in counts:
+            problems.append(f"{run}: unparsed or unexpected line: {line}")
+            continue
+        counts[match.group(1)] = match.group(2)
+    for name in names:
+        if name not in counts:
+            problems.append(f"{run}: no event line for {name}")
+    return counts
+
+
+def format_table(header, rows):
+    widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
+    return "\n".join("  ".join(cell.ljust(widths[i]) for i, cell in enumerate(row)).rstrip()
+                     for row in [header] + rows)
+
+
+def read_run(folder, arrays, events, problems):
     run = folder.name
     status = folder / "status"
     log = folder / "sim.log"
@@ -22,6 +46,7 @@ def read_run(folder, arrays, problems):
     if code != "0":
         problems.append(f"{run}: simulator exit {code}")
     lines = log.read_text(errors="replace").splitlines()
+    event_counts[run] = read_events(run, lines, events, problems)
     if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
         problems.append(f"{run}: the bench did not pass")
     found = {}
@@ -52,11 +77,12 @@ def main():
     parser.add_argument("--dir", required=True, type=pathlib.Path)
     parser.add_argument("--runs", nargs="+", required=True)
     parser.add_argument("--arrays", nargs="+", required=True)
+    parser.add_argument("--events", nargs="+", required=True)
     parser.add_argument("--output", type=pathlib.Path)
     args = parser.parse_args()
 
     problems = []
-    results = {run: read_run(args.dir / run, args.arrays, problems) for run in args.runs}
+    results = {run: read_run(args.dir / run, args.arrays, args.events, problems) for run in args.runs}
 
     # TABLE
     header = ["array", "instance", "width", "depth"] + args.runs
@@ -71,9 +97,9 @@ def main():
                 problems.append(f"{run}: {name} differs in instance, width or depth from the other runs")
         peaks = [str(results[run][name][3]) if name in results[run] else "?" for run in args.runs]
         rows.append([name, shape[0], str(shape[1]), str(shape[2])] + peaks)
-    widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
-    text = "\n".join("  ".join(cell.ljust(widths[i]) for i, cell in enumerate(row)).rstrip()
-                     for row in [header] + rows)
+    text = format_table(header, rows)
+    events = [[name] + [event_counts[run].get(name, "?") for run in args.runs] for name in args.events]
+    text += "\n\n" + format_table(["event"] + args.runs, events)
     print(text)
     if args.output:
         args.output.write_text(text + "\n")

@@ -131,6 +131,33 @@ module dsrx_fill_probe;
         track(12, accounts_used);
     end
 
+    // GUARD EVENTS
+    // Hits dropped at entry, cycles in which a scan or resynchronization waits for room, scans
+    // that release held packets (a timeout), and headers that release a run behind their own slot
+    // (a gap fill).
+    localparam int EVENTS = 5;
+    string event_name [EVENTS] = '{"shed", "scan_wait", "resync_wait", "timeout_release", "gap_fill"};
+    int event_count [EVENTS] = '{default: 0};
+
+    wire entry_free = `FILL_ROOT.u_reorder.entry_open && !`FILL_ROOT.u_reorder.take_lookup &&
+                      !`FILL_ROOT.u_reorder.state_read_request && !`FILL_ROOT.u_reorder.release_room;
+    wire s4_scan = `FILL_ROOT.u_reorder.s4_valid && `FILL_ROOT.u_reorder.s4_kind == 3'd2;
+    wire s4_header = `FILL_ROOT.u_reorder.s4_valid && `FILL_ROOT.u_reorder.s4_kind == 3'd1;
+
+    always @(posedge `FILL_ROOT.clk_core) if (running) begin
+        if (`FILL_ROOT.u_reorder.s3_shed === 1'b1)
+            event_count[0]++;
+        if (entry_free === 1'b1 && `FILL_ROOT.u_reorder.resync_pending === 32'd0 && `FILL_ROOT.u_reorder.scan_pending === 1'b1)
+            event_count[1]++;
+        if (entry_free === 1'b1 && `FILL_ROOT.u_reorder.resync_pending !== 32'd0)
+            event_count[2]++;
+        if (s4_scan === 1'b1 && (`FILL_ROOT.u_reorder.s4_push_release || `FILL_ROOT.u_reorder.s4_push_advance) === 1'b1)
+            event_count[3]++;
+        if (s4_header === 1'b1 && `FILL_ROOT.u_reorder.s4_push_advance === 1'b1 &&
+                $countones(`FILL_ROOT.u_reorder.s4_advance_mask) > 1)
+            event_count[4]++;
+    end
+
     // DIVIDED DOMAINS
     int ring_used;
 
@@ -161,5 +188,7 @@ module dsrx_fill_probe;
             if (peak[i] > depth[i])
                 $error("FILL %s peak %0d exceeds its built depth %0d", name[i], peak[i], depth[i]);
         end
+        foreach (event_name[i])
+            $display("EVENT %s %0d", event_name[i], event_count[i]);
     end
 endmodule

@@ -2611,6 +2611,62 @@ package dsrx_bench_pkg;
             check_guard_reached();
             check_guard_tie();
             result("queue-guard", take_errors() == guard_mark);
+
+            mark = take_errors();
+            guard_release(head + 120, 0);
+            channels = '{0, 1, 30};
+            settle_and_check(1000, 1, channels);
+            result("guard-timeout", take_errors() == mark);
+
+            mark = take_errors();
+            guard_release(head + 240, 1);
+            channels = '{2, 3, 30};
+            settle_and_check(1000, 1, channels);
+            result("guard-fill", take_errors() == mark);
+        endtask
+
+        // Two channels hold 15 packets each behind a missing one while channel 30 takes 1-byte
+        // packets back to back. Either both time out in neighbouring scan visits (channels 0 and
+        // 1), or headers fill both gaps one after the other (channels 2 and 3), so that two long
+        // releases meet the in-order writes in the descriptor queue.
+        task guard_release(int stream_seq, bit fill);
+            int held[$];
+            int addresses[$];
+            logic [31:0] data[$];
+            held = fill ? '{2, 3} : '{0, 1};
+            foreach (held[i]) begin
+                addresses.push_back(channel_register(held[i], CH_QUOTA));
+                data.push_back(45);
+                addresses.push_back(channel_register(held[i], CH_TIMEOUT));
+                data.push_back(fill ? 64 : 5);
+            end
+            addresses.push_back(channel_register(30, CH_QUOTA));
+            data.push_back(60);
+            write_registers(addresses, data);
+
+            // Held runs, interleaved so that both gaps open together
+            foreach (held[i])
+                send_packet(held[i], 100, 188);
+            for (int s = 102; s < 117; s++)
+                foreach (held[i])
+                    send_packet(held[i], s, 188);
+            wait_ingress_idle();
+
+            model.guard_possible = 1;
+            for (int k = 0; k < 120; k++) begin
+                send_packet(30, stream_seq + k, 1);
+                if (fill && k == 20)
+                    foreach (held[i])
+                        send_packet(held[i], 101, 188);
+            end
+            wait_ingress_idle();
+            model.guard_possible = 0;
+            drain(20000);
+            foreach (held[i]) begin
+                addresses.push_back(channel_register(held[i], CH_TIMEOUT));
+                data.push_back(64);
+            end
+            set_channel_register('{held[0], held[1], 30}, CH_QUOTA, 10);
         endtask
 
         // DESCRIPTOR QUEUE GUARD
