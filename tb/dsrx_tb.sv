@@ -2609,19 +2609,21 @@ package dsrx_bench_pkg;
             channels = '{0, 1, 2, 3, 7, 30, 31};
             settle_and_check(1000, 1, channels);
             check_guard_reached();
-            check_guard_tie();
+            check_guard_tie("queue guard");
             result("queue-guard", take_errors() == guard_mark);
 
             mark = take_errors();
             guard_release(head + 120, 0);
             channels = '{0, 1, 30};
             settle_and_check(1000, 1, channels);
+            check_guard_tie("guard-timeout");
             result("guard-timeout", take_errors() == mark);
 
             mark = take_errors();
             guard_release(head + 240, 1);
             channels = '{2, 3, 30};
             settle_and_check(1000, 1, channels);
+            check_guard_tie("guard-fill");
             result("guard-fill", take_errors() == mark);
         endtask
 
@@ -2631,17 +2633,22 @@ package dsrx_bench_pkg;
         // releases meet the in-order writes in the descriptor queue.
         task guard_release(int stream_seq, bit fill);
             int held[$];
+            int all[$];
             int addresses[$];
             logic [31:0] data[$];
+            logic [31:0] values[$];
             held = fill ? '{2, 3} : '{0, 1};
+
+            // Quotas that take the held runs, the gap fillers and the stream whole
+            all_channels(all);
+            foreach (all[i]) begin
+                addresses.push_back(channel_register(all[i], CH_QUOTA));
+                data.push_back(all[i] == held[0] || all[i] == held[1] ? 48 : all[i] == 30 ? 120 : 0);
+            end
             foreach (held[i]) begin
-                addresses.push_back(channel_register(held[i], CH_QUOTA));
-                data.push_back(45);
                 addresses.push_back(channel_register(held[i], CH_TIMEOUT));
                 data.push_back(fill ? 64 : 5);
             end
-            addresses.push_back(channel_register(30, CH_QUOTA));
-            data.push_back(60);
             write_registers(addresses, data);
 
             // Held runs, interleaved so that both gaps open together
@@ -2652,6 +2659,14 @@ package dsrx_bench_pkg;
                     send_packet(held[i], s, 188);
             wait_ingress_idle();
 
+            // Stream under the guard
+            addresses.delete();
+            addresses.push_back(channel_register(30, CH_DROPS));
+            addresses.push_back(channel_register(30, CH_LOST));
+            read_registers(addresses, values);
+            guard_drops_before = values[0];
+            guard_lost_before = values[1];
+            mark_guard_tie();
             model.guard_possible = 1;
             for (int k = 0; k < 120; k++) begin
                 send_packet(30, stream_seq + k, 1);
@@ -2662,11 +2677,8 @@ package dsrx_bench_pkg;
             wait_ingress_idle();
             model.guard_possible = 0;
             drain(20000);
-            foreach (held[i]) begin
-                addresses.push_back(channel_register(held[i], CH_TIMEOUT));
-                data.push_back(64);
-            end
-            set_channel_register('{held[0], held[1], 30}, CH_QUOTA, 10);
+            set_channel_register(held, CH_TIMEOUT, 64);
+            set_channel_register(all, CH_QUOTA, 10);
         endtask
 
         // DESCRIPTOR QUEUE GUARD
@@ -2677,7 +2689,7 @@ package dsrx_bench_pkg;
         int guard_drops_before;
         int guard_lost_before;
         int guard_bound_before;
-        int guard_channels[$] = '{0, 1, 2, 3, 30, 31};
+        int tie_channels[$];
         int tie_drops_min;
         int tie_drops_max;
         int tie_lost_min;
@@ -2725,12 +2737,7 @@ package dsrx_bench_pkg;
             guard_drops_before = values[0];
             guard_lost_before = values[1];
             guard_bound_before = model.channels[30].drops_max;
-            tie_drops_min = model.channels[30].drops_min;
-            tie_drops_max = model.channels[30].drops_max;
-            tie_lost_min = model.channels[30].lost_min;
-            tie_missing.delete();
-            foreach (guard_channels[i])
-                tie_missing.push_back(model.channels[guard_channels[i]].guard_missing.size());
+            mark_guard_tie();
 
             // Any hit from here to the end of the stream may be dropped at entry
             model.guard_possible = 1;
@@ -2785,13 +2792,25 @@ package dsrx_bench_pkg;
                                values[0] - guard_drops_before, explained));
         endtask
 
-        // Every packet of the case that never left must be a header that the guard dropped at entry.
-        // Such a drop is counted in DROPS and leaves the channel's window as it was, so a later
-        // packet is held behind the empty slot until a timeout declares it lost. A descriptor lost
-        // after the window passed its slot is counted in neither. Only channel 30 takes headers
-        // under the guard, and a held packet of the other channels that never left has already
-        // failed as never sent.
-        task check_guard_tie();
+        // Model state at the start of a stream under the guard, with DROPS and LOST of channel 30
+        // already in guard_drops_before and guard_lost_before.
+        function void mark_guard_tie();
+            tie_drops_min = model.channels[30].drops_min;
+            tie_drops_max = model.channels[30].drops_max;
+            tie_lost_min = model.channels[30].lost_min;
+            existing_channels(tie_channels);
+            tie_missing.delete();
+            foreach (tie_channels[i])
+                tie_missing.push_back(model.channels[tie_channels[i]].guard_missing.size());
+        endfunction
+
+        // Every packet that never left under the guard must be a header that the guard dropped at
+        // entry. Such a drop is counted in DROPS and leaves the channel's window as it was, so a
+        // later packet is held behind the empty slot until a timeout declares it lost. A
+        // descriptor lost after the window passed its slot is counted in neither. Only channel 30
+        // takes headers under the guard, and a held packet of another channel that never left has
+        // already failed as never sent.
+        task check_guard_tie(string what);
             logic [31:0] values[$];
             int addresses[$];
             channel_model ch;
@@ -2803,12 +2822,12 @@ package dsrx_bench_pkg;
             int lost_rise;
             int lost_certain;
             string seqs;
-            foreach (guard_channels[i]) begin
-                ch = model.channels[guard_channels[i]];
-                if (guard_channels[i] != 30 && ch.guard_missing.size() != tie_missing[i])
-                    fail($sformatf("queue guard: channel %0d, which took no header under the guard, has %0d packets missing under it",
-                                   guard_channels[i], ch.guard_missing.size() - tie_missing[i]));
-                if (guard_channels[i] != 30)
+            foreach (tie_channels[i]) begin
+                ch = model.channels[tie_channels[i]];
+                if (tie_channels[i] != 30 && ch.guard_missing.size() != tie_missing[i])
+                    fail($sformatf("%s: channel %0d, which took no header under the guard, has %0d packets missing under it",
+                                   what, tie_channels[i], ch.guard_missing.size() - tie_missing[i]));
+                if (tie_channels[i] != 30)
                     continue;
                 missing = ch.guard_missing.size() - tie_missing[i];
                 followed = 0;
@@ -2827,15 +2846,15 @@ package dsrx_bench_pkg;
                 drops_rise = int'(values[0]) - guard_drops_before;
                 lost_rise = int'(values[1]) - guard_lost_before;
                 lost_certain = ch.lost_min - tie_lost_min;
-                note($sformatf("queue guard tie: channel 30, %0d packets never left (seq%s), %0d of them before a later one, DROPS rose by %0d (window %0d to %0d), LOST rose by %0d (window at least %0d)",
-                               missing, missing > 0 ? seqs : " none", followed, drops_rise, certain, certain + doubt,
+                note($sformatf("%s tie: channel 30, %0d packets never left (seq%s), %0d of them before a later one, DROPS rose by %0d (window %0d to %0d), LOST rose by %0d (window at least %0d)",
+                               what, missing, missing > 0 ? seqs : " none", followed, drops_rise, certain, certain + doubt,
                                lost_rise, lost_certain));
                 if (drops_rise < certain + missing || drops_rise > certain + doubt + missing)
-                    fail($sformatf("queue guard: channel 30, %0d packets never left, but DROPS rose by %0d where the window explains %0d to %0d besides them",
-                                   missing, drops_rise, certain, certain + doubt));
+                    fail($sformatf("%s: channel 30, %0d packets never left, but DROPS rose by %0d where the window explains %0d to %0d besides them",
+                                   what, missing, drops_rise, certain, certain + doubt));
                 if (lost_rise < lost_certain + followed)
-                    fail($sformatf("queue guard: channel 30 LOST rose by %0d, fewer than the %0d slots that never left before a later packet, besides %0d the window explains",
-                                   lost_rise, followed, lost_certain));
+                    fail($sformatf("%s: channel 30 LOST rose by %0d, fewer than the %0d slots that never left before a later packet, besides %0d the window explains",
+                                   what, lost_rise, followed, lost_certain));
             end
         endtask
 
