@@ -257,7 +257,7 @@ unit: $(UNIT_DIR)/files.f
 # The probe reads the fill of the largest flip-flop arrays through the RTL hierarchy. It is compiled
 # here beside the top-level bench, never in the sign-off bench, which also runs on the netlists.
 FILL_DIR := build/bench_fill
-FILL_RUNS := test=workload test=reorder test=overload test=backpressure test=backpressure,seed=10 test=admission
+FILL_RUNS := test=workload test=reorder test=overload test=backpressure test=backpressure,seed=10 test=admission test=config
 FILL_ARRAYS := payload_fifo decision_fifo request_queue reply_buffer order_queue handover_queue scq_word_fifo \
                ofdm_word_fifo pacing_ring scq_release_fifo ofdm_release_fifo scq_chains cell_accounts
 FILL_SOURCES := tb/dsrx_model.sv tb/dsrx_tb.sv tb/dsrx_fill_probe.sv

@@ -6,6 +6,10 @@
 `define FILL_ROOT dsrx_tb.dut
 `endif
 
+`ifndef FILL_CYCLE
+`define FILL_CYCLE dsrx_tb.bus.cycle
+`endif
+
 `ifdef FILL_PROBE_BAD
 `define FILL_HANDOVER `FILL_ROOT.u_reorder_missing
 `else
@@ -147,15 +151,67 @@ module dsrx_fill_probe;
     always @(posedge `FILL_ROOT.clk_core) if (running) begin
         if (`FILL_ROOT.u_reorder.s3_shed === 1'b1)
             event_count[0]++;
-        if (entry_free === 1'b1 && `FILL_ROOT.u_reorder.resync_pending === 32'd0 && `FILL_ROOT.u_reorder.scan_pending === 1'b1)
+        if (scan_waits === 1'b1)
             event_count[1]++;
-        if (entry_free === 1'b1 && `FILL_ROOT.u_reorder.resync_pending !== 32'd0)
+        if (resync_waits === 1'b1)
             event_count[2]++;
         if (s4_scan === 1'b1 && (`FILL_ROOT.u_reorder.s4_push_release || `FILL_ROOT.u_reorder.s4_push_advance) === 1'b1)
             event_count[3]++;
         if (s4_header === 1'b1 && `FILL_ROOT.u_reorder.s4_push_advance === 1'b1 &&
                 $countones(`FILL_ROOT.u_reorder.s4_advance_mask) > 1)
             event_count[4]++;
+    end
+
+    wire scan_waits = entry_free && `FILL_ROOT.u_reorder.resync_pending == 32'd0 && `FILL_ROOT.u_reorder.scan_pending;
+    wire resync_waits = entry_free && `FILL_ROOT.u_reorder.resync_pending != 32'd0;
+    wire s4_resync = `FILL_ROOT.u_reorder.s4_valid && `FILL_ROOT.u_reorder.s4_kind == 3'd3;
+
+    // RELEASE BURSTS
+    // A burst starts at a commit that releases 8 slots or more and ends 256 cycles after the last
+    // such commit. One line gives its releases, the peak of the ordered queue, the cycles in which
+    // scans and resynchronizations waited for room, and the hits dropped at entry.
+    localparam int BURST_TAIL = 256;
+    int burst_left = 0;
+    int burst_peak;
+    int burst_scan_waits;
+    int burst_resync_waits;
+    int burst_sheds;
+    int burst_slots;
+    string burst_text;
+    string release_kind;
+
+    always @(posedge `FILL_ROOT.clk_core) if (running) begin
+        burst_slots = 0;
+        if ((s4_scan || s4_header || s4_resync) === 1'b1) begin
+            if (`FILL_ROOT.u_reorder.s4_push_release === 1'b1)
+                burst_slots += $countones(`FILL_ROOT.u_reorder.s4_release_mask);
+            if (`FILL_ROOT.u_reorder.s4_push_advance === 1'b1)
+                burst_slots += $countones(`FILL_ROOT.u_reorder.s4_advance_mask);
+        end
+        if (burst_slots >= 8) begin
+            if (burst_left == 0) begin
+                burst_text = "";
+                burst_peak = 0;
+                burst_scan_waits = 0;
+                burst_resync_waits = 0;
+                burst_sheds = 0;
+            end
+            release_kind = s4_scan === 1'b1 ? "timeout" : s4_resync === 1'b1 ? "resync" : "header";
+            burst_text = {burst_text, $sformatf(" %s ch %0d %0d slots at %0d,", release_kind,
+                                                `FILL_ROOT.u_reorder.s4_channel, burst_slots, `FILL_CYCLE)};
+            burst_left = BURST_TAIL;
+        end
+        if (burst_left > 0) begin
+            if (`FILL_ROOT.u_reorder.order_count > burst_peak)
+                burst_peak = `FILL_ROOT.u_reorder.order_count;
+            burst_scan_waits += scan_waits === 1'b1;
+            burst_resync_waits += resync_waits === 1'b1;
+            burst_sheds += `FILL_ROOT.u_reorder.s3_shed === 1'b1;
+            burst_left--;
+            if (burst_left == 0)
+                $display("BURST%s order peak %0d, scan waits %0d, resync waits %0d, drops at entry %0d",
+                         burst_text, burst_peak, burst_scan_waits, burst_resync_waits, burst_sheds);
+        end
     end
 
     // DIVIDED DOMAINS
