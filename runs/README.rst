@@ -172,6 +172,9 @@ Records
 - `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-07 at both corners.
 - `drc-01 <drc-01.rst>`_: the kit's extra and density rules and a strict antenna deck on the layout
   of route-07.
+- `bench-04 <bench-04.rst>`_: peak fill of the flip-flop arrays in seven top-level runs, packets
+  missing under the descriptor queue guard tied to ``DROPS`` and ``LOST``, and the guard under
+  timeout and gap-fill releases at the top level.
 
 RTL freeze
 ----------
