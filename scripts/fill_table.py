@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
-"""Gather the peak fill lines of the probe runs into one table.
+"""Gather the peak fill and event lines of the probe runs into two tables.
 
-Each run folder holds sim.log and status (the simulator's exit code). A run that did not pass,
-an array without its line, a line that does not parse or a peak above the built depth fails."""
+Each run folder holds sim.log and status (the simulator's exit code). A run that did not pass, an
+array or event without its line, a line that does not parse or a peak above the built depth fails."""
 import argparse
 import pathlib
 import re
 import sys
 
-event_counts = {}
 FILL = re.compile(r"^FILL (\w+) (\S+) width (\d+) depth (\d+) peak (\d+)$")
 EVENT = re.compile(r"^EVENT (\w+) (\d+)$")
 
@@ -35,7 +34,7 @@ def format_table(header, rows):
                      for row in [header] + rows)
 
 
-def read_run(folder, arrays, events, problems):
+def read_run(folder, arrays, events, event_counts, problems):
     run = folder.name
     status = folder / "status"
     log = folder / "sim.log"
@@ -82,7 +81,8 @@ def main():
     args = parser.parse_args()
 
     problems = []
-    results = {run: read_run(args.dir / run, args.arrays, args.events, problems) for run in args.runs}
+    event_counts = {}
+    results = {run: read_run(args.dir / run, args.arrays, args.events, event_counts, problems) for run in args.runs}
 
     # TABLE
     header = ["array", "instance", "width", "depth"] + args.runs
