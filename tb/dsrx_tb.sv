@@ -2606,24 +2606,24 @@ package dsrx_bench_pkg;
             result("DR-06", take_errors() == mark);
 
             queue_guard(head);
-            channels = '{0, 1, 2, 3, 7, 30, 31};
-            settle_and_check(1000, 1, channels);
-            check_guard_reached();
             check_guard_tie("queue guard");
+            channels = '{0, 1, 2, 3, 7, 30, 31};
+            settle_and_check(0, 1, channels);
+            check_guard_reached();
             result("queue-guard", take_errors() == guard_mark);
 
             mark = take_errors();
             guard_release(head + 120, 0);
-            channels = '{0, 1, 30};
-            settle_and_check(1000, 1, channels);
             check_guard_tie("guard-timeout");
+            channels = '{0, 1, 30};
+            settle_and_check(0, 1, channels);
             result("guard-timeout", take_errors() == mark);
 
             mark = take_errors();
             guard_release(head + 240, 1);
-            channels = '{2, 3, 30};
-            settle_and_check(1000, 1, channels);
             check_guard_tie("guard-fill");
+            channels = '{2, 3, 30};
+            settle_and_check(0, 1, channels);
             result("guard-fill", take_errors() == mark);
         endtask
 
@@ -2810,6 +2810,8 @@ package dsrx_bench_pkg;
         // descriptor lost after the window passed its slot is counted in neither. Only channel 30
         // takes headers under the guard, and a held packet of another channel that never left has
         // already failed as never sent.
+        // It closes the books first and comes before the counter checks after draining, so that
+        // a simulator that stops at the first error still prints it.
         task check_guard_tie(string what);
             logic [31:0] values[$];
             int addresses[$];
@@ -2822,6 +2824,8 @@ package dsrx_bench_pkg;
             int lost_rise;
             int lost_certain;
             string seqs;
+            wait_cycles(1000);
+            model.finish(vif.cycle);
             foreach (tie_channels[i]) begin
                 ch = model.channels[tie_channels[i]];
                 if (tie_channels[i] != 30 && ch.guard_missing.size() != tie_missing[i])
