@@ -27,7 +27,7 @@ register, which is not counted. The pacing ring counts entries with a non-zero `
 per-channel arrays count channels in use at once: SC-QAM chains with ``nonempty`` set, and
 channels whose ``cells_held`` is not zero.
 
-``make bench-fill`` at commit 96ce536 (runs named as in the sign-off command):
+``make bench-fill`` at commit 9801192 (runs named as in the sign-off command):
 
 .. list-table::
    :header-rows: 1
@@ -216,50 +216,58 @@ the drops that admission and the window explain. Each of them that a later packe
 also be declared lost, so the rise of ``LOST`` must be at least their number. A guard drop leaves
 the window as it was, so the next packet is held behind the empty slot until the timeout declares
 it lost. A descriptor lost after the window has passed its slot raises neither counter. A channel
-that takes no header under the guard must have no packet missing under it. The check prints the
-sequence numbers::
+that takes no header under the guard must have no packet missing under it. The check closes the
+model's books and runs before the counter checks after draining, because Verilator stops at the
+first error. It prints the sequence numbers::
 
-    NOTE 49306: queue guard tie: channel 30, 3 packets never left (seq 889 890 891), 3 of them
+    NOTE 47050: queue guard tie: channel 30, 3 packets never left (seq 889 890 891), 3 of them
         before a later one, DROPS rose by 3 (window 0 to 0), LOST rose by 3 (window at least 0)
 
-Verilator (the sign-off bench check) gave seq 891 892 893 at cycle 49242, with the same counts.
+Verilator (the sign-off bench check) gave seq 891 892 893 at cycle 46986, with the same counts.
 The extra counter reads come after the case has drained, so the case keeps the timing of bench-03
 (3 of 120 headers dropped).
 
 ``make test-queue-guard`` copies ``rtl/`` into ``build/queue_guard/CASE``, applies a patch from
-``tests/cases`` to ``dsrx_reorder.v``, and runs the admission run on the copy. It runs the RTL too,
-which must pass. Every copy must fail, each with its expected message:
+``tests/cases`` to ``dsrx_reorder.v``, and runs the admission run on the copy in the simulator. It
+runs the RTL too, which must pass. Every copy must fail, each with its expected message. We also
+ran the copies by hand in Verilator, with the sign-off command's build line and the copy's
+``dsrx_reorder.v``:
 
 .. list-table::
    :header-rows: 1
 
    * - patch
      - change
-     - new messages
-     - the bench before this change
+     - the simulator
+     - Verilator
+     - the bench before this change (the simulator)
    * - ``queue_guard_uncounted``
      - the first hit dropped at entry is not counted
      - ``3 packets never left, but DROPS rose by 2``
-     - failed: ``channel 30 DROPS reads 2, expected 3`` after draining
+     - the same
+     - ``channel 30 DROPS reads 2, expected 3`` after draining
    * - ``queue_guard_lost``
      - the first channel 30 handover while 10 or more entries wait is marked truncated, so the
        queue unit frees its cells and no counter moves
-     - ``3 packets never left, but DROPS rose by 2`` and ``LOST rose by 2, fewer than the 3
+     - ``3 packets never left, but DROPS rose by 2``, and ``LOST rose by 2, fewer than the 3
        slots that never left before a later packet``
-     - failed: ``DROPS reads 2, expected 3`` and ``LOST reads 10, expected 11``
+     - ``4 packets never left, but DROPS rose by 3``, and the run stops
+     - ``DROPS reads 2, expected 3`` and ``LOST reads 10, expected 11``
    * - ``queue_guard_lost_counted``
      - as ``queue_guard_lost``, and ``DROPS`` of channel 30 is raised for the lost packet as for
        a guard drop
      - ``LOST rose by 2, fewer than the 3 slots that never left before a later packet``
-     - failed: ``LOST reads 10, expected 11``
+     - ``LOST rose by 3, fewer than the 4 slots that never left before a later packet``
+     - ``LOST reads 10, expected 11``
 
 The bench before this change already failed on all three copies through the counts that it reads
 after draining, because the model adds every missing packet to the lower bound of ``DROPS`` and
 follows ``LOST`` slot by slot. The new check makes the case itself name the sequence numbers and
-the counter that disagrees. In the lost copies, seq 853 was lost after its release and 888 and 889
-were dropped by the guard, and the drops fell from 3 to 2 because the freed descriptor changed the
-timing. The third copy keeps ``DROPS`` in step with the missing packets, and only ``LOST`` shows
-that one of them was never a guard drop.
+the counter that disagrees. In the lost copies the simulator lists seq 853, 888 and 889 as missing,
+and Verilator seq 876, 891, 892 and 893: one packet lost after its release, and the guard drops,
+whose number the freed descriptor changes in the simulator from 3 to 2. The third copy keeps
+``DROPS`` in step with the missing packets, and only ``LOST`` shows that one of them was never a
+guard drop.
 
 Timeout and gap-fill releases under the guard
 ---------------------------------------------
@@ -297,8 +305,7 @@ Sign-off bench check
 --------------------
 
 ``signoff run signoff/dsrx.toml --only bench,coverage,mutants -j 4 --out
-build/signoff/bench_check`` at commit d4e223d (the bench as committed here; the later commits change
-only the probe and the Makefile):
+build/signoff/bench_check`` at commit 9801192, the bench as committed here:
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +315,7 @@ only the probe and the Makefile):
      - bench-04
    * - bench
      - 12 runs pass
-     - 12 runs pass, 54 s with build
+     - 12 runs pass, 71 s with build
    * - coverage, lines / branches
      - 99.058% / 97.244%
      - 99.058% / 97.244%
@@ -319,8 +326,10 @@ only the probe and the Makefile):
      - 9, 11, 18, 19
      - 9, 11, 18, 19
 
-The admission run grew from 49,206 to 74,462 cycles in Verilator, and its walltime from 0.70 s to
-1.04 s. The twelve runs took 8.1 s together. The new cases reach no line or branch that was
+The admission run grew from 49,206 to 74,462 cycles in Verilator. Its walltime was 1.32 s (0.70 s
+in bench-03), and the twelve runs took 10.7 s together, on a machine that other jobs shared. The
+same check at commit d4e223d, whose bench differed only in the order of the final checks, gave
+1.04 s and 8.1 s with the same coverage and mutant figures. The new cases reach no line or branch that was
 uncovered before. We found no port-level test for mutants 9, 11, 18 and 19, and they stay listed
 for the reasons given in ``runs/signoff-03.rst``.
 
@@ -329,7 +338,8 @@ Not done
 
 - The gate-level runs (``gatesim``) were not run. The new cases and the tie have run on the RTL
   alone, in the simulator and in Verilator.
-- The RTL copies ran only in the simulator, not in Verilator.
+- The RTL copies ran in Verilator by hand only. ``make test-queue-guard`` runs them in the
+  simulator.
 - No run fills the configuration request queue beyond 7 of 16 commands.
 - The guard's drop in the timeout and gap-fill cases, and a timeout delayed beyond ``TIMEOUT``, are
   reached only by the reorder unit's own testbench.
