@@ -329,9 +329,9 @@ build/signoff/bench_check`` at commit 9801192, the bench as committed here:
 The admission run grew from 49,206 to 74,462 cycles in Verilator. Its walltime was 1.32 s (0.70 s
 in bench-03), and the twelve runs took 10.7 s together, on a machine that other jobs shared. The
 same check at commit d4e223d, whose bench differed only in the order of the final checks, gave
-1.04 s and 8.1 s with the same coverage and mutant figures. The new cases reach no line or branch that was
-uncovered before. We found no port-level test for mutants 9, 11, 18 and 19, and they stay listed
-for the reasons given in ``runs/signoff-03.rst``.
+1.04 s and 8.1 s with the same coverage and mutant figures. The new cases reach no line or branch
+that was uncovered before. We found no port-level test for mutants 9, 11, 18 and 19, and they stay
+listed for the reasons given in ``runs/signoff-03.rst``.
 
 Not done
 --------
