@@ -1,5 +1,5 @@
 bench-04: peak fill of the flip-flop arrays, and missing packets tied to the guard's counts
-==========================================================================================
+===========================================================================================
 
 The buffers and queues that the ten SRAMs cannot hold sit in flip-flops, and the largest register
 groups after synthesis are listed in ``runs/synth-01.rst``. No run had measured how full they get.
