@@ -256,6 +256,86 @@ unit: $(UNIT_DIR)/files.f
 	        && echo "PASS $$bench" || { echo "FAIL $$bench"; tail -5 $(UNIT_DIR)/$$bench.log; status=1; }; \
 	done; exit $$status
 
+# PEAK FILL
+# The probe reads the fill of the largest flip-flop arrays through the RTL hierarchy. It is compiled
+# here beside the top-level bench, never in the sign-off bench, which also runs on the netlists.
+FILL_DIR := build/bench_fill
+FILL_RUNS := test=workload test=reorder test=overload test=backpressure test=backpressure,seed=10 test=admission test=config
+FILL_ARRAYS := payload_fifo decision_fifo request_queue reply_buffer order_queue handover_queue scq_word_fifo \
+               ofdm_word_fifo pacing_ring scq_release_fifo ofdm_release_fifo scq_chains cell_accounts
+FILL_SOURCES := tb/dsrx_model.sv tb/dsrx_tb.sv tb/dsrx_fill_probe.sv
+FILL_EVENTS := shed scan_wait resync_wait timeout_release gap_fill
+FILL_TABLE = python3 scripts/fill_table.py --arrays $(FILL_ARRAYS) --events $(FILL_EVENTS)
+BENCH_THREADS ?= 2
+
+# fill_run FOLDER RUN EXTRA: one run of the bench with the probe, from a run name such as test=backpressure,seed=10
+define fill_run
+	mkdir -p $(1); \
+	$(BENCH_SIM) $(UNIT_DIR)/files.f $(3) $(FILL_SOURCES) --top dsrx_tb --top dsrx_fill_probe \
+	    $$(echo +$(2) | sed 's/,/ +/g') > $(1)/sim.log 2>&1; echo $$? > $(1)/status
+endef
+
+bench-fill: $(UNIT_DIR)/files.f
+	rm -rf $(FILL_DIR)/runs
+	for run in $(FILL_RUNS); do $(call fill_run,$(FILL_DIR)/runs/$$run,$$run,); done
+	$(FILL_TABLE) --dir $(FILL_DIR)/runs --runs $(FILL_RUNS) --output $(FILL_DIR)/fill.txt
+
+# Two bad probes on the admission run: one names an instance that does not exist, the other takes the
+# handover queue as 2 entries deep, below the 4 that the run fills. The table must reject both.
+test-bench-fill: $(UNIT_DIR)/files.f
+	rm -rf $(FILL_DIR)/bad
+	$(call fill_run,$(FILL_DIR)/bad/missing,test=admission,+define+FILL_PROBE_BAD)
+	$(call fill_run,$(FILL_DIR)/bad/depth,test=admission,+define+FILL_DEPTH_BAD)
+	$(FILL_TABLE) --dir $(FILL_DIR)/bad --runs missing depth > $(FILL_DIR)/bad/table.txt; \
+	    status=$$?; grep -E '^(FAIL|BENCH FILL)' $(FILL_DIR)/bad/table.txt; test $$status -ne 0
+	grep -q 'u_reorder_missing' $(FILL_DIR)/bad/missing/sim.log
+	grep -q '^FAIL missing: simulator exit [1-9]' $(FILL_DIR)/bad/table.txt
+	grep -q '^FAIL missing: no fill line for handover_queue' $(FILL_DIR)/bad/table.txt
+	grep -q '^FAIL depth: handover_queue peak [3-9] exceeds its built depth 2' $(FILL_DIR)/bad/table.txt
+	@echo "test-bench-fill: both bad probes were rejected as expected"
+
+.PHONY: bench-fill test-bench-fill
+
+# QUEUE GUARD CASES
+# Each patch in tests/cases makes a copy of the RTL that loses a packet of channel 30 under the descriptor
+# queue guard without its count: a guard drop left out of DROPS, a descriptor freed after its release, and
+# the same with DROPS raised as for a guard drop. The admission run must fail on each copy with the
+# case's own message, and pass on the RTL.
+GUARD_DIR := build/queue_guard
+GUARD_CASES := queue_guard_uncounted queue_guard_lost queue_guard_lost_counted
+GUARD_DROPS_FAIL := queue guard: channel 30, [0-9]+ packets never left, but DROPS rose by
+GUARD_LOST_FAIL := queue guard: channel 30 LOST rose by [0-9]+, fewer than the
+
+# guard_run FOLDER FILES: the admission run, its exit code in FOLDER/status
+define guard_run
+	mkdir -p $(1); \
+	$(BENCH_SIM) $(2) tb/dsrx_model.sv tb/dsrx_tb.sv --top dsrx_tb +test=admission > $(1)/sim.log 2>&1; \
+	echo $$? > $(1)/status; echo "$$(basename $(1)): exit $$(cat $(1)/status)"; \
+	grep -E '(queue guard|^CASE queue-guard|^BENCH)' $(1)/sim.log
+endef
+
+test-queue-guard: $(UNIT_DIR)/files.f
+	rm -rf $(GUARD_DIR)
+	$(call guard_run,$(GUARD_DIR)/rtl,$(UNIT_DIR)/files.f)
+	for case in $(GUARD_CASES); do \
+	    mkdir -p $(GUARD_DIR)/$$case && cp -r rtl $(GUARD_DIR)/$$case/ \
+	    && patch -s -p1 -d $(GUARD_DIR)/$$case < tests/cases/$$case.patch || exit 1; \
+	    sed "s#^rtl/#$(GUARD_DIR)/$$case/rtl/#" $(UNIT_DIR)/files.f > $(GUARD_DIR)/$$case/files.f; \
+	    ! cmp -s rtl/dsrx_reorder.v $(GUARD_DIR)/$$case/rtl/dsrx_reorder.v || exit 1; \
+	    $(call guard_run,$(GUARD_DIR)/$$case,$(GUARD_DIR)/$$case/files.f); \
+	done
+	grep -qx 0 $(GUARD_DIR)/rtl/status && grep -qx 'BENCH PASS' $(GUARD_DIR)/rtl/sim.log
+	grep -q 'queue guard tie: channel 30' $(GUARD_DIR)/rtl/sim.log
+	for case in $(GUARD_CASES); do grep -qx '[1-9]' $(GUARD_DIR)/$$case/status || exit 1; done
+	grep -Eq '$(GUARD_DROPS_FAIL)' $(GUARD_DIR)/queue_guard_uncounted/sim.log
+	grep -Eq '$(GUARD_DROPS_FAIL)' $(GUARD_DIR)/queue_guard_lost/sim.log
+	grep -Eq '$(GUARD_LOST_FAIL)' $(GUARD_DIR)/queue_guard_lost/sim.log
+	grep -Eq '$(GUARD_LOST_FAIL)' $(GUARD_DIR)/queue_guard_lost_counted/sim.log
+	! grep -Eq '$(GUARD_DROPS_FAIL)' $(GUARD_DIR)/queue_guard_lost_counted/sim.log
+	@echo "test-queue-guard: the three copies failed the queue-guard case as expected, the RTL passed"
+
+.PHONY: test-queue-guard
+
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, the unit benches, the flow through global placement with its
 # own checks, the early constraint check and the floorplan check.

@@ -183,6 +183,9 @@ Records
   of route-07.
 - `phase-timed-01 <phase-timed-01.rst>`_: timed simulation of route-07 at both corners, in which
   ``clk_d2`` and ``clk_d4`` keep their phase to ``clk_core`` through every reset case.
+- `bench-04 <bench-04.rst>`_: peak fill of the flip-flop arrays in seven top-level runs, packets
+  missing under the descriptor queue guard tied to ``DROPS`` and ``LOST``, and the guard under
+  timeout and gap-fill releases at the top level.
 
 RTL freeze
 ----------

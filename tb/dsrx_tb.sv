@@ -2606,10 +2606,79 @@ package dsrx_bench_pkg;
             result("DR-06", take_errors() == mark);
 
             queue_guard(head);
+            check_guard_tie("queue guard");
             channels = '{0, 1, 2, 3, 7, 30, 31};
-            settle_and_check(1000, 1, channels);
+            settle_and_check(0, 1, channels);
             check_guard_reached();
             result("queue-guard", take_errors() == guard_mark);
+
+            mark = take_errors();
+            guard_release(head + 120, 0);
+            check_guard_tie("guard-timeout");
+            channels = '{0, 1, 30};
+            settle_and_check(0, 1, channels);
+            result("guard-timeout", take_errors() == mark);
+
+            mark = take_errors();
+            guard_release(head + 240, 1);
+            check_guard_tie("guard-fill");
+            channels = '{2, 3, 30};
+            settle_and_check(0, 1, channels);
+            result("guard-fill", take_errors() == mark);
+        endtask
+
+        // Two channels hold 15 packets each behind a missing one while channel 30 takes 1-byte
+        // packets back to back. Either both time out in neighbouring scan visits (channels 0 and
+        // 1), or headers fill both gaps one after the other (channels 2 and 3), so that two long
+        // releases meet the in-order writes in the descriptor queue.
+        task guard_release(int stream_seq, bit fill);
+            int held[$];
+            int all[$];
+            int addresses[$];
+            logic [31:0] data[$];
+            logic [31:0] values[$];
+            held = fill ? '{2, 3} : '{0, 1};
+
+            // Quotas that take the held runs, the gap fillers and the stream whole
+            all_channels(all);
+            foreach (all[i]) begin
+                addresses.push_back(channel_register(all[i], CH_QUOTA));
+                data.push_back(all[i] == held[0] || all[i] == held[1] ? 48 : all[i] == 30 ? 120 : 0);
+            end
+            foreach (held[i]) begin
+                addresses.push_back(channel_register(held[i], CH_TIMEOUT));
+                data.push_back(fill ? 64 : 5);
+            end
+            write_registers(addresses, data);
+
+            // Held runs, interleaved so that both gaps open together
+            foreach (held[i])
+                send_packet(held[i], 100, 188);
+            for (int s = 102; s < 117; s++)
+                foreach (held[i])
+                    send_packet(held[i], s, 188);
+            wait_ingress_idle();
+
+            // Stream under the guard
+            addresses.delete();
+            addresses.push_back(channel_register(30, CH_DROPS));
+            addresses.push_back(channel_register(30, CH_LOST));
+            read_registers(addresses, values);
+            guard_drops_before = values[0];
+            guard_lost_before = values[1];
+            mark_guard_tie();
+            model.guard_possible = 1;
+            for (int k = 0; k < 120; k++) begin
+                send_packet(30, stream_seq + k, 1);
+                if (fill && k == 20)
+                    foreach (held[i])
+                        send_packet(held[i], 101, 188);
+            end
+            wait_ingress_idle();
+            model.guard_possible = 0;
+            drain(20000);
+            set_channel_register(held, CH_TIMEOUT, 64);
+            set_channel_register(all, CH_QUOTA, 10);
         endtask
 
         // DESCRIPTOR QUEUE GUARD
@@ -2620,6 +2689,11 @@ package dsrx_bench_pkg;
         int guard_drops_before;
         int guard_lost_before;
         int guard_bound_before;
+        int tie_channels[$];
+        int tie_drops_min;
+        int tie_drops_max;
+        int tie_lost_min;
+        int tie_missing[$];
 
         task queue_guard(int stream_seq);
             int held[$] = '{0, 1, 2, 3, 31};
@@ -2663,6 +2737,7 @@ package dsrx_bench_pkg;
             guard_drops_before = values[0];
             guard_lost_before = values[1];
             guard_bound_before = model.channels[30].drops_max;
+            mark_guard_tie();
 
             // Any hit from here to the end of the stream may be dropped at entry
             model.guard_possible = 1;
@@ -2715,6 +2790,76 @@ package dsrx_bench_pkg;
             if (int'(values[0]) - guard_drops_before <= explained)
                 fail($sformatf("queue guard never reached: channel 30 DROPS rose by %0d, no more than admission and window explain (%0d)",
                                values[0] - guard_drops_before, explained));
+        endtask
+
+        // Model state at the start of a stream under the guard, with DROPS and LOST of channel 30
+        // already in guard_drops_before and guard_lost_before.
+        function void mark_guard_tie();
+            tie_drops_min = model.channels[30].drops_min;
+            tie_drops_max = model.channels[30].drops_max;
+            tie_lost_min = model.channels[30].lost_min;
+            existing_channels(tie_channels);
+            tie_missing.delete();
+            foreach (tie_channels[i])
+                tie_missing.push_back(model.channels[tie_channels[i]].guard_missing.size());
+        endfunction
+
+        // Every packet that never left under the guard must be a header that the guard dropped at
+        // entry. Such a drop is counted in DROPS and leaves the channel's window as it was, so a
+        // later packet is held behind the empty slot until a timeout declares it lost. A
+        // descriptor lost after the window passed its slot is counted in neither. Only channel 30
+        // takes headers under the guard, and a held packet of another channel that never left has
+        // already failed as never sent.
+        // It closes the books first and comes before the counter checks after draining, so that
+        // a simulator that stops at the first error still prints it.
+        task check_guard_tie(string what);
+            logic [31:0] values[$];
+            int addresses[$];
+            channel_model ch;
+            int missing;
+            int followed;
+            int certain;
+            int doubt;
+            int drops_rise;
+            int lost_rise;
+            int lost_certain;
+            string seqs;
+            wait_cycles(1000);
+            model.finish(vif.cycle);
+            foreach (tie_channels[i]) begin
+                ch = model.channels[tie_channels[i]];
+                if (tie_channels[i] != 30 && ch.guard_missing.size() != tie_missing[i])
+                    fail($sformatf("%s: channel %0d, which took no header under the guard, has %0d packets missing under it",
+                                   what, tie_channels[i], ch.guard_missing.size() - tie_missing[i]));
+                if (tie_channels[i] != 30)
+                    continue;
+                missing = ch.guard_missing.size() - tie_missing[i];
+                followed = 0;
+                seqs = "";
+                for (int k = tie_missing[i]; k < ch.guard_missing.size(); k++) begin
+                    seqs = {seqs, $sformatf(" %0d", ch.guard_missing[k])};
+                    followed += ch.guard_followed[k];
+                end
+                addresses.push_back(channel_register(30, CH_DROPS));
+                addresses.push_back(channel_register(30, CH_LOST));
+                read_registers(addresses, values);
+
+                // Drops that admission and the window explain are exact by now, unless a doubt is left.
+                certain = ch.drops_min - tie_drops_min - missing;
+                doubt = (ch.drops_max - tie_drops_max) - (ch.drops_min - tie_drops_min);
+                drops_rise = int'(values[0]) - guard_drops_before;
+                lost_rise = int'(values[1]) - guard_lost_before;
+                lost_certain = ch.lost_min - tie_lost_min;
+                note($sformatf("%s tie: channel 30, %0d packets never left (seq%s), %0d of them before a later one, DROPS rose by %0d (window %0d to %0d), LOST rose by %0d (window at least %0d)",
+                               what, missing, missing > 0 ? seqs : " none", followed, drops_rise, certain, certain + doubt,
+                               lost_rise, lost_certain));
+                if (drops_rise < certain + missing || drops_rise > certain + doubt + missing)
+                    fail($sformatf("%s: channel 30, %0d packets never left, but DROPS rose by %0d where the window explains %0d to %0d besides them",
+                                   what, missing, drops_rise, certain, certain + doubt));
+                if (lost_rise < lost_certain + followed)
+                    fail($sformatf("%s: channel 30 LOST rose by %0d, fewer than the %0d slots that never left before a later packet, besides %0d the window explains",
+                                   what, lost_rise, followed, lost_certain));
+            end
         endtask
 
         // RUN
