@@ -497,7 +497,8 @@ the worst case that it must absorb, derived below from the RTL, the requirements
 interface note. Register counts are the storage groups of the route-07 netlist (``--registers``
 option of the same script) and leave out pointers, counters and the output word of a show-ahead
 FIFO. Depths count entries, and for a show-ahead FIFO they include its output word. The measured
-peak is the highest fill seen by the testbench's peak-fill probe.
+peak is the highest fill seen by the testbench's peak-fill probe in seven top-level runs (run
+bench-04), counted in stored words, so that a show-ahead FIFO adds its output word to it.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +518,8 @@ peak is the highest fill seen by the testbench's peak-fill probe.
      - words of one packet waiting 14 core cycles for its decision, plus 5 cycles of writer stalls
      - 19
      - 33
-     -
+     - 13 and the output word (workload, overload)
+
    * - decision FIFO
      - ``u_bufmgr.u_decision_fifo``
      - 14 x 8, and an output word
@@ -525,7 +527,8 @@ peak is the highest fill seen by the testbench's peak-fill probe.
      - decisions made while the writer finishes a packet 19 core cycles behind the ingress
      - 3
      - 9
-     -
+     - 0 and the output word
+
    * - ordered descriptor queue
      - ``u_reorder.order_entry``
      - 42 x 16
@@ -533,7 +536,8 @@ peak is the highest fill seen by the testbench's peak-fill probe.
      - in-order headers arriving during a 16-slot release, 70 core cycles of handovers
      - 16
      - 16
-     -
+     - 14 (admission), at most 3 in the other runs
+
    * - handover queue
      - ``u_reorder.handover_entry``
      - 35 x 4
@@ -541,7 +545,8 @@ peak is the highest fill seen by the testbench's peak-fill probe.
      - slot reads in flight, 4 core cycles from read to handover
      - 4
      - 4
-     -
+     - 4 (reorder, admission)
+
    * - configuration request queue
      - ``u_config.queue_entry``
      - 59 x 16
@@ -549,7 +554,8 @@ peak is the highest fill seen by the testbench's peak-fill probe.
      - commands of one configuration frame, one per core cycle
      - 16 (interface rule)
      - 16
-     -
+     - 7
+
    * - reply buffer
      - ``u_config.reply_word``
      - 32 x 16
@@ -557,7 +563,8 @@ peak is the highest fill seen by the testbench's peak-fill probe.
      - replies owed while ``rsp_tready`` is low
      - 16 (interface rule), 4 at full rate
      - 16
-     -
+     - 15 (config), 2 in the other runs
+
    * - SC-QAM pacing ring
      - ``u_scq_release`` ``rate``, ``accumulator``, ``underflows``
      - (24 + 19 + 16) x 32
@@ -565,7 +572,8 @@ peak is the highest fill seen by the testbench's peak-fill probe.
      - one entry for each SC-QAM channel visited in the 32-cycle lap
      - 22
      - 32
-     -
+     - 22 (workload, overload, config)
+
    * - SC-QAM release FIFO
      - ``u_scq_release.fifo_data``
      - 64 x 6
@@ -573,7 +581,8 @@ peak is the highest fill seen by the testbench's peak-fill probe.
      - request loop of 6 ``clk_d4`` cycles at one word per cycle
      - 6
      - 6
-     -
+     - 6 (backpressure)
+
    * - OFDM release FIFO
      - ``u_ofdm_release`` ``fifo_data``, ``fifo_keep``, ``fifo_channel``, ``fifo_first``,
        ``fifo_last``
@@ -582,7 +591,8 @@ peak is the highest fill seen by the testbench's peak-fill probe.
      - request loop of 8 ``clk_d2`` cycles at one word per cycle
      - 8
      - 8
-     -
+     - 8 (backpressure)
+
    * - OFDM word FIFO
      - ``u_queue.u_ofdm_data``
      - 64 x 4, and an output word
@@ -590,7 +600,8 @@ peak is the highest fill seen by the testbench's peak-fill probe.
      - words between bank read and ``d2_load``, one every 2 core cycles
      - 4
      - 5
-     -
+     - 2 and the output word (config)
+
    * - SC-QAM word FIFO
      - ``u_queue.u_scq_data``
      - 64 x 2, and an output word
@@ -598,7 +609,7 @@ peak is the highest fill seen by the testbench's peak-fill probe.
      - words between bank read and ``d4_load``, one every 4 core cycles
      - 3
      - 3
-     -
+     - 0 and the output word
 
 Derivations, in cycles of ``clk_core`` unless another clock is named:
 
