@@ -118,7 +118,7 @@ GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(
 # The SRAM layouts of the kit hold these placeholder cells empty.
 GDS_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$$[0-9]+)?
 
-.PHONY: cts global-route route eco finish gds backend-picture backend views clock-report clock-report-cts test-clock-report
+.PHONY: cts global-route route eco finish gds backend-picture backend clock-report clock-report-cts test-clock-report
 
 cts: $(FLOW_DIR)/4_cts.stamp
 global-route: $(FLOW_DIR)/5_1_grt.stamp
@@ -127,7 +127,7 @@ eco: $(FLOW_DIR)/5_3_eco.stamp
 finish: $(FLOW_DIR)/6_final.stamp
 gds: $(FLOW_DIR)/6_final.gds
 backend-picture: $(FLOW_DIR)/6_final.png
-backend: gds backend-picture views clock-report
+backend: gds backend-picture clock-report
 
 # Each stage hashes its inputs like the placement stages, and logs its run time.
 define backend_inputs
@@ -227,14 +227,199 @@ test-clock-report: $(FLOW_DIR)/4_cts.stamp
 	    && grep -q '^CLOCK REPORT FAIL' $(BACKEND_DIR)/clock_bad.txt \
 	    && echo "test-clock-report: the report failed on the tight limit as expected"
 
-# TIMING VIEWS
-views: $(FLOW_DIR)/6_final_slow.lib $(FLOW_DIR)/6_final_fast.lib
+# HAND-OFF VIEWS
+# Views of the final layout for the chip, in build/handoff. Each timing session holds one mode and one corner, with
+# the parasitics of that corner's sign-off extraction (maximum RC at slow, minimum RC at fast).
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/handoff_work
+VIEW_THREADS ?= 4
+VIEW_ENV = $(BACKEND_ENV) VIEW_THREADS=$(VIEW_THREADS)
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+VIEW_SPEF_slow := $(HANDOFF_DIR)/dsrx_slow_rcmax.spef
+VIEW_SPEF_fast := $(HANDOFF_DIR)/dsrx_fast_rcmin.spef
+VIEW_SESSIONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
+                 $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
+                 $(foreach session,$(VIEW_SESSIONS),$(HANDOFF_DIR)/$(TOP)_$(session).lib)
+HANDOFF_SOURCE = commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo " with local changes"), \
+                 $(FLOW_DIR)/6_final.def sha256 $(shell sha256sum $(FLOW_DIR)/6_final.def | cut -c1-12)
+# Spacing of Metal2 and Metal3 over a parallel run under 1 um, which the way to a notch pin (0.5 um) is.
+NOTCH_PIN_CLEARANCE := 0.21
 
-$(FLOW_DIR)/6_final_%.lib: $(FLOW_DIR)/6_final.stamp flow/views.tcl
-	@mkdir -p $(BACKEND_DIR)/logs
-	VIEW_CORNER=$* $(BACKEND_ENV) $(BACKEND_RUN) flow/views.tcl > $(BACKEND_DIR)/logs/6_view_$*.log 2>&1 \
-	    || { tail -20 $(BACKEND_DIR)/logs/6_view_$*.log; exit 1; }
-	test -s $@
+VIEW_VOLTAGE_slow := 1.08
+VIEW_VOLTAGE_fast := 1.32
+# Outputs that the functional model leaves without an arc. The scan outputs are held at 0 outside scan mode. The
+# model writer gives no arc to a port that a clock drives, so the forwarded clocks' insertion delay is handed over
+# in the clock reports (clock_slow.txt, clock_fast.txt) instead.
+VIEW_NO_ARC_func := ofdm_clk scq_clk 'scan_out*'
+VIEW_NO_ARC_shift :=
+
+# view_part SESSION INDEX: the mode (1) or corner (2) of a session name such as func_slow
+view_part = $(word $(2),$(subst _, ,$(1)))
+
+.PHONY: handoff views pin-table check-pin-table check-handoff-ports test-handoff
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/lef_check.txt check-handoff-ports check-pin-table \
+         $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
+	@echo "HANDOFF PASS: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+
+views: $(foreach session,$(VIEW_SESSIONS),$(HANDOFF_DIR)/$(TOP)_$(session).lib)
+
+# GDS and netlist. The final netlist is written without fill, and the layout has no decap cells.
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.stamp
+	@mkdir -p $(@D)
+	python3 scripts/check_netlist.py $(FLOW_DIR)/6_final.v --top $(TOP) --refuse 'sg13g2_fill_*' 'sg13g2_decap_*'
+	cp $(FLOW_DIR)/6_final.v $@
+
+# Parasitics. Sign-off's extraction reads the DEF in OpenROAD, whose extractor counts the kit's via resistance.
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.stamp flow/parasitics.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	VIEW_CORNER=$(call view_part,$*,1) VIEW_SPEF=$@ VIEW_RULES=$(HANDOFF_WORK)/$*.rules $(VIEW_ENV) $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) \
+	    flow/parasitics.tcl > $(HANDOFF_WORK)/parasitics_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/parasitics_$*.log; exit 1; }
+	grep -q '^\*D_NET' $@
+
+$(HANDOFF_WORK)/spef_totals.txt: $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) scripts/spef_totals.py
+	python3 scripts/spef_totals.py $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) --ratio $$(python3 -c 'print(0.88 / 1.12)') > $@ \
+	    || { cat $@; exit 1; }
+	cat $@
+
+# Insertion delay and skew of every clock, and the forwarded clocks at their pins, on the same parasitics.
+$(HANDOFF_DIR)/clock_slow.txt: $(VIEW_SPEF_slow)
+$(HANDOFF_DIR)/clock_fast.txt: $(VIEW_SPEF_fast)
+$(HANDOFF_DIR)/clock_%.txt: scripts/clock_report.tcl $(FLOW_DIR)/6_final.stamp
+	CLOCK_REPORT_DEF=$(FLOW_DIR)/6_final.def CLOCK_REPORT_SPEF=$(VIEW_SPEF_$*) CLOCK_REPORT_CORNER=$* \
+	    CLOCK_REPORT_FILE=$@ $(BACKEND_ENV) $(CLOCK_REPORT_RUN) scripts/clock_report.tcl \
+	    > $(HANDOFF_WORK)/clock_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/clock_$*.log; exit 1; }
+	cat $@
+
+# Reference latency and port slack under the committed constraints, one session a mode and corner.
+define view_session
+$(HANDOFF_WORK)/latency_$(1).txt: $(VIEW_SPEF_$(call view_part,$(1),2)) constraints/dsrx_$(call view_part,$(1),1).sdc \
+        flow/latency.tcl flow/corner.tcl $(FLOW_DIR)/6_final.stamp $(HANDOFF_WORK)/spef_totals.txt
+	VIEW_MODE=$(call view_part,$(1),1) VIEW_CORNER=$(call view_part,$(1),2) VIEW_SPEF=$(VIEW_SPEF_$(call view_part,$(1),2)) \
+	    VIEW_LATENCY=$$@ VIEW_PORTS=$(HANDOFF_WORK)/ports_$(1)_committed.txt $(VIEW_ENV) $(BACKEND_RUN) flow/latency.tcl \
+	    > $(HANDOFF_WORK)/latency_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/latency_$(1).log; rm -f $$@; exit 1; }
+	cat $$@
+
+$(HANDOFF_WORK)/view_$(1).sdc: $(HANDOFF_WORK)/latency_$(call view_part,$(1),1)_slow.txt \
+        $(HANDOFF_WORK)/latency_$(call view_part,$(1),1)_fast.txt constraints/dsrx_$(call view_part,$(1),1).sdc scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py constraints/dsrx_$(call view_part,$(1),1).sdc \
+	    $$(addprefix --latency ,$$(filter %.txt,$$^)) --source "$$(HANDOFF_SOURCE)" --view $(call view_part,$(1),2) -o $$@
+
+# The timing model, from constraints without driving cells.
+$(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_WORK)/view_$(1).sdc flow/views.tcl flow/corner.tcl $(HANDOFF_DIR)/$(TOP).v \
+        scripts/check_liberty.py
+	VIEW_MODE=$(call view_part,$(1),1) VIEW_CORNER=$(call view_part,$(1),2) VIEW_SPEF=$(VIEW_SPEF_$(call view_part,$(1),2)) \
+	    VIEW_SDC=$$< VIEW_LIB=$$@ $(VIEW_ENV) $(BACKEND_RUN) flow/views.tcl > $(HANDOFF_WORK)/model_$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/model_$(1).log; rm -f $$@; exit 1; }
+	python3 scripts/check_liberty.py $$@ $(HANDOFF_DIR)/$(TOP).v --top $(TOP) --library $(TOP)_$(1) \
+	    --voltage $(VIEW_VOLTAGE_$(call view_part,$(1),2)) --no-arc $(VIEW_NO_ARC_$(call view_part,$(1),1)) \
+	    || { mv $$@ $$@.bad; exit 1; }
+
+# Port slack again under the hand-off SDC, which must time the inputs as the committed SDC does and the outputs
+# no looser.
+$(HANDOFF_WORK)/ports_$(1)_handoff.txt: $(HANDOFF_DIR)/$(TOP)_$(call view_part,$(1),1).sdc flow/views.tcl flow/corner.tcl
+	VIEW_MODE=$(call view_part,$(1),1) VIEW_CORNER=$(call view_part,$(1),2) VIEW_SPEF=$(VIEW_SPEF_$(call view_part,$(1),2)) \
+	    VIEW_SDC=$$< VIEW_PORTS=$$@.tmp $(VIEW_ENV) $(BACKEND_RUN) flow/views.tcl > $(HANDOFF_WORK)/ports_$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/ports_$(1).log; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(foreach session,$(VIEW_SESSIONS),$(eval $(call view_session,$(session))))
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK)/latency_%_slow.txt $(HANDOFF_WORK)/latency_%_fast.txt constraints/dsrx_%.sdc \
+        scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py constraints/dsrx_$*.sdc $(addprefix --latency ,$(filter %.txt,$^)) \
+	    --source "$(HANDOFF_SOURCE)" -o $@
+	! grep -n '/opt/\|^ *source ' $@
+
+check-handoff-ports: $(foreach session,$(VIEW_SESSIONS),$(HANDOFF_WORK)/ports_$(session)_handoff.txt)
+	status=0; for session in $(VIEW_SESSIONS); do \
+	    python3 scripts/compare_ports.py $(HANDOFF_WORK)/ports_$${session}_committed.txt \
+	        $(HANDOFF_WORK)/ports_$${session}_handoff.txt --label $$session || status=1; \
+	done; exit $$status
+
+# Abstract. The router's abstract is a box with merged obstructions; the notch is cut out of it, the L outline added,
+# and a way opened to each notch pin.
+$(HANDOFF_WORK)/abstract.lef: $(FLOW_DIR)/6_final.stamp flow/abstract.tcl
+	@mkdir -p $(@D)
+	VIEW_ABSTRACT=$@ VIEW_EXACT=$(HANDOFF_WORK)/abstract_exact.lef $(VIEW_ENV) $(BACKEND_RUN) flow/abstract.tcl \
+	    > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/abstract.lef $(FLOW_DIR)/6_final.stamp scripts/handoff_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_lef.py $< $(FLOW_DIR)/6_final.def --clearance $(NOTCH_PIN_CLEARANCE) -o $@
+
+LEF_CHECK = python3 scripts/check_lef.py --clearance $(NOTCH_PIN_CLEARANCE) --exact $(HANDOFF_WORK)/abstract_exact.lef
+
+$(HANDOFF_WORK)/lef_check.txt: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v scripts/check_lef.py
+	$(LEF_CHECK) $< $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $@.tmp; status=$$?; cat $@.tmp; \
+	    test $$status -eq 0 && mv $@.tmp $@
+
+# The pin table of the integration notes is generated from the final DEF and committed.
+PIN_TABLE ?= doc/pins.rst
+
+pin-table: $(FLOW_DIR)/6_final.stamp
+	python3 scripts/pin_table.py $(FLOW_DIR)/6_final.def -o doc/pins.rst
+
+check-pin-table: $(FLOW_DIR)/6_final.stamp
+	@mkdir -p $(HANDOFF_WORK)
+	python3 scripts/pin_table.py $(FLOW_DIR)/6_final.def -o $(HANDOFF_WORK)/pins.rst
+	@cmp -s $(HANDOFF_WORK)/pins.rst $(PIN_TABLE) \
+	    || { echo "$(PIN_TABLE) does not match the final layout: run make pin-table"; exit 1; }
+
+# Every check of the hand-off must fail on a bad input: the router's own abstract (a box with obstructions in the
+# notch), the hand-off LEF with a Metal2 obstruction moved into the notch, a way to the notch pins wider than the
+# exact shapes leave, a netlist with a fill cell, two SPEF files of one corner, a constraint that the hand-off SDC
+# cannot carry, latencies 0.1 ns late, a model checked without its known outputs, and a changed pin table.
+HANDOFF_CASES := $(HANDOFF_WORK)/cases
+
+test-handoff: handoff
+	@mkdir -p $(HANDOFF_CASES)
+	! python3 scripts/check_lef.py --clearance $(NOTCH_PIN_CLEARANCE) $(HANDOFF_WORK)/abstract.lef \
+	    $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/abstract.txt
+	grep -q '^FAIL outline: 0 OVERLAP' $(HANDOFF_CASES)/abstract.txt
+	grep -q '^FAIL obstructions Metal2: [0-9]* rectangles, [1-9][0-9]* reaching into the notch' $(HANDOFF_CASES)/abstract.txt
+	python3 tests/cases/lef_into_notch.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_CASES)/into_notch.lef
+	! python3 scripts/check_lef.py --clearance $(NOTCH_PIN_CLEARANCE) $(HANDOFF_CASES)/into_notch.lef \
+	    $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/into_notch.txt
+	grep -q '^FAIL obstructions Metal2: [0-9]* rectangles, 1 reaching into the notch' $(HANDOFF_CASES)/into_notch.txt
+	grep -qx 'LEF CHECK FAIL (1 faults)' $(HANDOFF_CASES)/into_notch.txt
+	! python3 scripts/check_lef.py --clearance 0.6 --exact $(HANDOFF_WORK)/abstract_exact.lef $(HANDOFF_DIR)/$(TOP).lef \
+	    $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/wide_way.txt
+	grep -q '^FAIL ways to the notch pins free of other metal' $(HANDOFF_CASES)/wide_way.txt
+	sed 's/^endmodule/  sg13g2_fill_2 FILLER_CASE ();\nendmodule/' $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/fill.v
+	! python3 scripts/check_netlist.py $(HANDOFF_CASES)/fill.v --top $(TOP) --refuse 'sg13g2_fill_*' 'sg13g2_decap_*' \
+	    > $(HANDOFF_CASES)/fill.txt
+	grep -qx 'FAIL 1 instances of sg13g2_fill_2' $(HANDOFF_CASES)/fill.txt
+	! python3 scripts/spef_totals.py $(VIEW_SPEF_slow) $(VIEW_SPEF_slow) --ratio $$(python3 -c 'print(0.88 / 1.12)') \
+	    > $(HANDOFF_CASES)/spef.txt
+	grep -q '^SPEF RATIO FAIL' $(HANDOFF_CASES)/spef.txt
+	{ cat constraints/dsrx_func.sdc; echo 'set_max_delay [mean_clock_arrival clk_core] -to [get_ports rsp_tvalid]'; } \
+	    > $(HANDOFF_CASES)/mean.sdc
+	! python3 scripts/handoff_sdc.py $(HANDOFF_CASES)/mean.sdc --latency $(HANDOFF_WORK)/latency_func_slow.txt \
+	    --latency $(HANDOFF_WORK)/latency_func_fast.txt --source case -o $(HANDOFF_CASES)/mean_out.sdc \
+	    2> $(HANDOFF_CASES)/mean.txt
+	grep -q 'cannot carry' $(HANDOFF_CASES)/mean.txt
+	awk '$$1 == "reference" { $$5 = $$5 + 0.1 } { print }' $(HANDOFF_WORK)/latency_func_slow.txt > $(HANDOFF_CASES)/late_slow.txt
+	python3 scripts/handoff_sdc.py constraints/dsrx_func.sdc --latency $(HANDOFF_CASES)/late_slow.txt \
+	    --latency $(HANDOFF_WORK)/latency_func_fast.txt --source case -o $(HANDOFF_CASES)/late.sdc
+	VIEW_MODE=func VIEW_CORNER=slow VIEW_SPEF=$(VIEW_SPEF_slow) VIEW_SDC=$(HANDOFF_CASES)/late.sdc \
+	    VIEW_PORTS=$(HANDOFF_CASES)/late_ports.txt $(VIEW_ENV) $(BACKEND_RUN) flow/views.tcl > $(HANDOFF_CASES)/late.log 2>&1
+	! python3 scripts/compare_ports.py $(HANDOFF_WORK)/ports_func_slow_committed.txt $(HANDOFF_CASES)/late_ports.txt \
+	    --label late > $(HANDOFF_CASES)/late.txt
+	grep -q '^FAIL rsp_tready setup' $(HANDOFF_CASES)/late.txt && grep -q '^PORT SLACK late FAIL' $(HANDOFF_CASES)/late.txt
+	! python3 scripts/check_liberty.py $(HANDOFF_DIR)/$(TOP)_func_slow.lib $(HANDOFF_DIR)/$(TOP).v --top $(TOP) \
+	    --library $(TOP)_func_slow --voltage $(VIEW_VOLTAGE_slow) > $(HANDOFF_CASES)/no_arc.txt
+	grep -q '^FAIL outputs without an arc: 10 (ofdm_clk' $(HANDOFF_CASES)/no_arc.txt
+	sed '0,/^clk_core /s/^clk_core \(.*\)\( [0-9.,]*\)$$/clk_core \1 0/' doc/pins.rst > $(HANDOFF_CASES)/pins.rst
+	! cmp -s doc/pins.rst $(HANDOFF_CASES)/pins.rst
+	! $(MAKE) --no-print-directory check-pin-table PIN_TABLE=$(HANDOFF_CASES)/pins.rst
+	@echo "test-handoff: every check failed on its bad case as expected"
 
 # UNIT BENCHES
 UNIT_DIR := build/unit
