@@ -144,6 +144,15 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 0
      - 0 (sign-off deck)
      - 72,195 cells, die 6.34 mm2
+   * - handoff-01
+     - d763ee2 (layout of 1db7545)
+     - hand-off views of the final layout, sign-off slack only
+     - +0.319 (sign-off slack run)
+     - 0
+     - +0.055 (sign-off slack run)
+     -
+     -
+     - unchanged
 
 Records
 -------
@@ -172,6 +181,8 @@ Records
 - `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-07 at both corners.
 - `drc-01 <drc-01.rst>`_: the kit's extra and density rules and a strict antenna deck on the layout
   of route-07.
+- `handoff-01 <handoff-01.rst>`_: the hand-off views of the final layout, their parasitics against
+  sign-off's, the reference latencies by corner and the LEF read-back.
 
 RTL freeze
 ----------

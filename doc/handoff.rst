@@ -1,0 +1,153 @@
+Hand-off views
+==============
+
+DSRX goes to the chip as one flat hard block with its L outline, the OFDM modulator sitting in the
+north-east notch. ``make handoff`` writes every view from the final layout (``build/flow/6_final.*``,
+made by ``make backend``) into ``build/handoff`` and checks them. Nothing in it changes the layout.
+The figures below come from run handoff-01.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner and mode
+     - how it is made
+   * - GDS
+     - ``dsrx.gds``
+     - all
+     - copy of the merged final GDS
+   * - LEF
+     - ``dsrx.lef``
+     - all
+     - the router's abstract of the final database, with the notch cut out of every layer's
+       obstructions, the L outline as an ``OVERLAP`` polygon, and a clear way to each notch pin
+       (``flow/abstract.tcl``, ``scripts/handoff_lef.py``); read back by ``scripts/check_lef.py``
+   * - netlist
+     - ``dsrx.v``
+     - all
+     - the final netlist, written without fill; the layout has no decap cells, and the copy is
+       refused if it holds either
+   * - SPEF
+     - ``dsrx_slow_rcmax.spef``
+     - slow, maximum RC
+     - extraction of the final DEF with the flow's IHP rules, capacitance scaled by 1.12
+       (``flow/parasitics.tcl``)
+   * - SPEF
+     - ``dsrx_fast_rcmin.spef``
+     - fast, minimum RC
+     - the same with capacitance scaled by 0.88
+   * - SDC
+     - ``dsrx_func.sdc``
+     - ``func``, both corners
+     - ``scripts/handoff_sdc.py`` from ``constraints/dsrx_func.sdc`` and the reference latency
+       measured at each corner (``flow/latency.tcl``)
+   * - SDC
+     - ``dsrx_shift.sdc``
+     - ``shift``, both corners
+     - the same from ``constraints/dsrx_shift.sdc``
+   * - Liberty
+     - ``dsrx_func_slow.lib``, ``dsrx_func_fast.lib``
+     - ``func``, slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+     - ``write_timing_model``, one session a corner, with that corner's SPEF and the hand-off SDC
+       of that corner less its ``set_driving_cell`` lines (``flow/views.tcl``)
+   * - Liberty
+     - ``dsrx_shift_slow.lib``, ``dsrx_shift_fast.lib``
+     - ``shift``, slow and fast
+     - the same in shift mode
+   * - clock report
+     - ``clock_slow.txt``, ``clock_fast.txt``
+     - ``func``, slow and fast
+     - ``scripts/clock_report.tcl`` on the hand-off SPEF: insertion delay, skew, and the forwarded
+       clocks at their pins
+
+The pin table is in the pin note (``doc/pins.rst``), generated from the final DEF.
+
+Corners and parasitics
+----------------------
+
+Sign-off times the slow corner on maximum RC and the fast corner on minimum RC, which it makes from
+one extraction with the flow's nominal rules by scaling capacitance by 1.12 and 0.88 and keeping the
+resistance. The hand-off SPEF files are made the same way, from a copy of the rules with the
+capacitance columns scaled, and match sign-off's own files in total capacitance and resistance
+(run handoff-01). They count the kit's via resistance of 20 ohm a cut on Via1 to Via4. The
+router's own extraction, which ``make clock-report`` reads, is nominal and counts about 2 ohm a via.
+On the same layout it gives a ``clk_core`` insertion delay of 2.304 ns at slow, where the hand-off
+SPEF gives 2.603 ns (limit 3.0 ns).
+
+Constraints
+-----------
+
+The hand-off SDC files keep the clock, mode, derate, port and exception sections of the committed
+constraints with their written reasons. They source nothing and name no tool's installation. Where
+the committed constraints take the port budgets from the mean clock arrival at the registers
+(``at_mean_arrival``), the hand-off files hold numbers: the early and late arrival of the register
+nearest that mean, measured on the final layout at each corner. The corner is chosen by setting
+``dsrx_corner`` to ``slow`` or ``fast`` before the file is read.
+
+.. list-table:: Reference latency, ns from the clock port edge (run handoff-01)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - reference register
+     - early
+     - late
+     - mean of the registers
+   * - ``func`` (``clk_core``)
+     - slow
+     - ``u_reorder.rdesc_write_data[24]$_DFFE_PN0P_``
+     - 2.334
+     - 2.654
+     - 2.494
+   * - ``func`` (``clk_core``)
+     - fast
+     - ``u_queue.u_ofdm_engine.link_append_valid$_DFFE_PN0P_``
+     - 1.038
+     - 1.194
+     - 1.116
+   * - ``shift`` (``scan_clk``)
+     - slow
+     - ``u_reorder.s2_cells[2]$_DFF_PN0_``
+     - 3.239
+     - 3.658
+     - 3.334
+   * - ``shift`` (``scan_clk``)
+     - fast
+     - ``u_bufmgr.u_payload_fifo.storage[18][24]$_DFFE_PP_``
+     - 1.231
+     - 1.405
+     - 1.292
+
+An input budget counts from the late arrival for setup and the early one for hold, and an output
+budget the other way round, as the timer applies a reference pin. The OFDM and SC-QAM budgets count
+from the forwarded clocks at their own pins, so they need no number. With a reference pin the timer
+also credits the clock path that an output's launch register shares with it. A number carries no
+such credit, so the hand-off outputs are tighter than the committed constraints by that credit, up
+to 0.171 ns in ``func`` and 0.335 ns in ``shift`` at slow. Every hand-off check still has positive
+slack, and the inputs time exactly as under the committed constraints.
+
+Shift-mode model
+----------------
+
+The block is handed over with a shift model at both corners. The chip times its scan chains
+through the block's scan ports in shift mode, and there the forwarded clock ports carry
+``scan_clk`` to the neighbours, which only the shift model describes (arcs from ``scan_clk`` to
+``ofdm_clk`` and ``scq_clk``). The functional model holds ``scan_mode`` and ``scan_en`` at 0 and
+cannot stand in for it.
+
+Known limits
+------------
+
+- The functional models have no arc from ``clk_core`` to the forwarded clocks ``ofdm_clk`` and
+  ``scq_clk``, because the model writer gives none to an output that a clock drives. Their
+  insertion delay is in the clock reports (2.772 and 2.735 ns at slow, 1.230 and 1.184 ns at fast,
+  from the ``clk_core`` port), and the chip has to define them as generated clocks at the block's
+  pins with that latency. The scan outputs have no arc in ``func`` either, since they are held at 0
+  outside scan mode.
+- The OFDM pins stand 0.5 um inside the notch edges, so the modulator's wires must reach 0.5 um
+  into the block's outline on Metal2 (notch floor) or Metal3 (notch side). The LEF keeps that way
+  free of obstructions, 0.21 um to each side.
