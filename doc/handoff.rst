@@ -64,7 +64,7 @@ Views
      - ``scripts/clock_report.tcl`` on the hand-off SPEF: insertion delay, skew, and the forwarded
        clocks at their pins
 
-The pin table is in the pin note (``doc/pins.rst``), generated from the final DEF.
+Every pin's layer, edge and position is in the Pin table note, generated from the final DEF.
 
 Corners and parasitics
 ----------------------

@@ -8,8 +8,8 @@ layout was not changed. The views were made and checked by::
     make test-handoff        # runs make handoff first
 
 The run started at commit d763ee2, and the hand-off SDC files name a6731b7, which only adds the
-tool notes and was committed while the run went on. It took 7 min 39 s on 4 threads. ``doc/handoff.rst`` lists the views and how each
-is made.
+tool notes and was committed while the run went on. It took 7 min 39 s on 4 threads. The
+Hand-off views note lists the views and how each is made.
 
 Parasitics
 ----------
