@@ -153,6 +153,15 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      -
      -
      -
+   * - handoff-01
+     - d763ee2 (layout of 1db7545)
+     - hand-off views of the final layout, sign-off slack only
+     - +0.319 (sign-off slack run)
+     - 0
+     - +0.055 (sign-off slack run)
+     -
+     -
+     - unchanged
 
 Records
 -------
@@ -186,6 +195,8 @@ Records
 - `bench-04 <bench-04.rst>`_: peak fill of the flip-flop arrays in seven top-level runs, packets
   missing under the descriptor queue guard tied to ``DROPS`` and ``LOST``, and the guard under
   timeout and gap-fill releases at the top level.
+- `handoff-01 <handoff-01.rst>`_: the hand-off views of the final layout, their parasitics against
+  sign-off's, the reference latencies by corner and the LEF read-back.
 
 RTL freeze
 ----------
