@@ -701,14 +701,13 @@ test-reset-x: scan-copy $(SCAN_DIR)/files.f
 
 # TIMED PHASE SIMULATION
 # The divided clocks are checked against clk_core at the tree leaves of the final netlist, with the delays of
-# the extracted layout at each corner. A corner's SPEF, such as the hand-off view, can be given in
-# PHASE_SPEF_slow or PHASE_SPEF_fast. Otherwise the corner is extracted with its own rules.
+# the extracted layout at each corner, from the hand-off SPEF of that corner.
 PHASE_DIR := build/phase_timed
 PHASE_DATABASE ?= $(FLOW_DIR)/6_final.odb
 PHASE_NETLIST ?= $(FLOW_DIR)/6_final.v
 PHASE_THREADS ?= 4
-PHASE_SPEF_slow ?=
-PHASE_SPEF_fast ?=
+PHASE_SPEF_slow = $(VIEW_SPEF_slow)
+PHASE_SPEF_fast = $(VIEW_SPEF_fast)
 PHASE_VALUE_slow := max
 PHASE_VALUE_fast := min
 PHASE_SCOPE := phase_timed_tb.dut
@@ -731,7 +730,7 @@ define phase_views
 	    SDF_FILE=$(PHASE_DIR)/$(1)/delays.sdf $(SDF_RUN) flow/sdf.tcl > $(PHASE_DIR)/$(1)/sdf.log 2>&1 \
 	    || { tail -20 $(PHASE_DIR)/$(1)/sdf.log; exit 1; }; \
 	    FLOW_BUILD=$(FLOW_DIR) LEAVES_CORNER=$(1) LEAVES_DATABASE=$(PHASE_DATABASE) \
-	    LEAVES_SPEF=$(or $(PHASE_SPEF_$(1)),$(PHASE_DIR)/$(1)/delays.spef) LEAVES_FILE=$(PHASE_DIR)/$(1)/phase_leaves.svh \
+	    LEAVES_SPEF=$(PHASE_SPEF_$(1)) LEAVES_FILE=$(PHASE_DIR)/$(1)/phase_leaves.svh \
 	    $(SDF_RUN) scripts/phase_leaves.tcl > $(PHASE_DIR)/$(1)/leaves.log 2>&1 \
 	    || { tail -20 $(PHASE_DIR)/$(1)/leaves.log; exit 1; }; \
 	    echo "$(1) delays and leaves $$(( $$(date +%s) - start )) s" | tee -a $(PHASE_DIR)/times.txt
@@ -753,7 +752,7 @@ define phase_sim
 	@cat $(2)/annotation.txt $(2)/phase.status
 endef
 
-phase-timed: $(PHASE_DIR)/files.f
+phase-timed: $(PHASE_DIR)/files.f $(PHASE_SPEF_slow) $(PHASE_SPEF_fast)
 	test -s $(PHASE_NETLIST)
 	$(call phase_views,slow)
 	$(call phase_views,fast)
@@ -772,7 +771,7 @@ phase-timed: $(PHASE_DIR)/files.f
 # instance (the annotation check fails).
 PHASE_BAD_DIR := $(PHASE_DIR)/bad
 
-test-phase-timed: $(PHASE_DIR)/files.f
+test-phase-timed: $(PHASE_DIR)/files.f $(PHASE_SPEF_slow) $(PHASE_SPEF_fast)
 	test -s $(PHASE_NETLIST)
 	$(call phase_views,slow)
 	@mkdir -p $(PHASE_BAD_DIR)

@@ -25,16 +25,8 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # PARASITICS
-# A SPEF of this corner may be given, such as the hand-off view. Otherwise it is extracted here.
-if {[info exists ::env(SDF_SPEF)] && $::env(SDF_SPEF) ne ""} {
-    set spef_file $::env(SDF_SPEF)
-} else {
-    set spef_file [file rootname $sdf_file].spef
-    set ::env(EXTRACT_CORNER) $corner
-    set ::env(EXTRACT_DATABASE) $database
-    set ::env(EXTRACT_SPEF) $spef_file
-    source [file join [file dirname [info script]] extract.tcl]
-}
+# The hand-off SPEF of this corner, extracted as sign-off extracts it.
+set spef_file $::env(SDF_SPEF)
 read_spef $spef_file
 puts "SDF $corner: parasitics from $spef_file"
 
