@@ -162,6 +162,24 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      -
      -
      - unchanged
+   * - ir-01
+     - bfde580 (layout of route-07)
+     - IR check alone, a quarter of the feed points: 0.115% VDD, 0.202% VSS
+     -
+     -
+     -
+     -
+     -
+     - unchanged
+   * - signoff-06
+     - 839d024, clean clone (layout of route-07, outline fixed)
+     - GDS, whole sign-off with the outline goal: SIGNOFF PASS
+     - +0.319 (sign-off, all modes and corners)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 72,195 cells, die 6,336,358 um2
 
 Records
 -------
@@ -186,6 +204,9 @@ Records
   numbers that are not built, and the IR feed points.
 - `signoff-05 <signoff-05.rst>`_: the whole sign-off of route-07, SIGNOFF PASS, repeated by ``make signoff``
   in a clean clone of a15c576 (SIGNOFF PASS, record matched).
+- `signoff-06 <signoff-06.rst>`_: the whole sign-off from a clean clone against the limits with
+  the outline goal, SIGNOFF PASS.
+- `ir-01 <ir-01.rst>`_: the IR check with a quarter of the feed points.
 - `bench-03 <bench-03.rst>`_: a top-level case that reaches the descriptor queue guard.
 - `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-07 at both corners.
 - `drc-01 <drc-01.rst>`_: the kit's extra and density rules and a strict antenna deck on the layout

@@ -224,3 +224,26 @@ Not checked
 - Timing checks turning registers to X. The simulator only reports them.
 - The wires from the output buffers to the block pins (193, at most 0.053 ns), which are not
   delayed in the simulation.
+
+Since this run
+--------------
+
+At commit 1483eb1 the SDF step reads the hand-off SPEF of each corner (``make handoff``, extracted
+from the DEF as sign-off extracts it) in place of its own extraction, and ``flow/extract.tcl`` is
+gone. The extraction above read the database in the place-and-route tool, which counts about
+2 ohm a via where the kit's LEF gives 20 (run handoff-01), so its wires were faster. ``make
+phase-timed test-phase-timed`` on the hand-off SPEF passed at both corners, with the annotation
+as complete as above and all four failing cases failing. The worst offsets grew at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - slow, clk_d2 / clk_d4
+     - fast, clk_d2 / clk_d4
+   * - own extraction (above)
+     - 0.089 / 0.072 ns
+     - 0.070 / 0.058 ns
+   * - hand-off SPEF
+     - 0.084 / 0.114 ns
+     - 0.046 / 0.089 ns
