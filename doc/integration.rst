@@ -5,12 +5,15 @@ DSRX is a hard block of the Remote PHY node chip, flat, with one level named ``d
 notes give what the chip needs to place, clock, power and test it. Ports and registers are in
 the interface note, and the design in the specification.
 
-Outline and neighbours
-----------------------
+Outline and abutment
+--------------------
 
-The block is an L. The north-east notch, 40% of the bounding width by 45% of its height, is
-left free for the OFDM modulator, which abuts the notch's inner edges. Nothing of the block lies
-in the notch: no row, cell, pin, wire or strap. The exact outline is in the floorplan note.
+The block is an L. Its die is the six-corner polygon of a bounding box of 2,648.16 x 2,392.74 um
+(6,336,358 um2) less a north-east notch of 1,059.36 x 1,077.30 um, whose inner corner lies at
+(1,588.80, 1,315.44) um from the block's origin. The outline is fixed for the frozen netlist, and
+the floorplan note gives its derivation. The notch is left to the OFDM modulator, which abuts its
+two inner edges. Nothing of the block lies in the notch: no row, cell, pin, wire, strap or
+obstruction. The hand-off LEF gives the outline as the L, not only as the box.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +27,17 @@ in the notch: no row, cell, pin, wire or strap. The exact outline is in the floo
    * - notch inner edges, near the inner corner
      - ``ofdm_*``, including ``ofdm_clk``
 
-Signals use Metal1 to Metal5. The block's supply pins are its vertical TopMetal1 straps, and
-TopMetal2 is left to the chip.
+Signals use Metal1 to Metal5. The OFDM pins lie outwards from the notch's inner corner, half on
+its floor (Metal2) and half on its west wall (Metal3), on every fourth track from 20 um past the
+corner. Each is 1 um long and ends 0.5 um inside the die edge, because the router extends a wire
+one track past the end of a pin. The chip's wire from the notch crosses that 0.5 um to reach the
+pin. In the layout, routing blockages on every layer kept the block's own wires one spacing of
+their layer away from the notch edges. The modulator keeps its cells and metal at the kit's
+spacing from the notch edges, as for any abutment. The block's supply pins are its vertical
+TopMetal1 straps, and TopMetal2 is left to the chip.
+
+Every pin's layer, edge and position is in the Pin table note, which is generated from the final
+layout.
 
 Clocks
 ------
@@ -37,20 +49,98 @@ SC-QAM). The forwarded clocks are low while ``rst_core_n`` is asserted, and rest
 edge that coincides with a rising edge of ``clk_core``, in the same phase after every reset.
 ``scan_clk`` (25 MHz) is used in scan shift only.
 
-Resets
-------
+The trees are built inside the block. The figures below are from the clock reports of the
+hand-off (coincident-edge skew report), from the ``clk_core`` port edge to the register and SRAM
+clock pins, on the sign-off extraction of each corner (maximum RC at slow, minimum RC at fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - insertion, slow (min / mean / max)
+     - insertion, fast (min / mean / max)
+   * - ``clk_core``
+     - 12,335
+     - 2.449 / 2.494 / 2.603 ns
+     - 1.078 / 1.116 / 1.181 ns
+   * - ``clk_d2``
+     - 807
+     - 2.513 / 2.521 / 2.530 ns
+     - 1.118 / 1.126 / 1.133 ns
+   * - ``clk_d4``
+     - 2,612
+     - 2.453 / 2.480 / 2.514 ns
+     - 1.064 / 1.092 / 1.124 ns
+   * - ``ofdm_clk`` at its pin
+     -
+     - 2.772 ns
+     - 1.230 ns
+   * - ``scq_clk`` at its pin
+     -
+     - 2.735 ns
+     - 1.184 ns
+
+The chip balances ``clk_core`` at the block's pin against these insertions. Every port budget
+counts from the mean clock arrival at the block's registers, and the hand-off constraints give
+that reference as numbers for each corner: the early and late arrival of the register nearest the
+mean, 2.334 and 2.654 ns at slow and 1.038 and 1.194 ns at fast for ``clk_core``, 3.239 and
+3.658 ns at slow and 1.231 and 1.405 ns at fast for ``scan_clk`` in ``shift`` (run handoff-01).
+The functional timing models have no arc from ``clk_core`` to ``ofdm_clk`` and ``scq_clk``, so
+the chip defines both as generated clocks at the block's pins, divided by 2 and by 4, with the
+latencies above.
+
+The timed simulation of the final netlist with the hand-off parasitics showed every rising edge
+of ``clk_d2`` and ``clk_d4`` at the probed leaves within 0.114 ns (slow) and 0.089 ns (fast) of
+a rising core edge, through long resets, one-cycle reset pulses and a reset during traffic (make
+target ``phase-timed``). After a core reset both divided clocks restart on the fourth core edge
+after the first one that follows the release.
+
+Resets and initialization
+-------------------------
 
 ``rst_core_n`` resets the whole block, and ``rst_d2_n`` and ``rst_d4_n`` reset the OFDM and
 SC-QAM release units alone. All three may be asserted and released at any time, without
-relation to a clock. After ``rst_core_n`` is released, ``s_axis_tready`` stays low for the
-initialization time given in the interface note.
+relation to a clock. Each is released inside the block through a synchronizer, so ``clk_core``
+must run for the release to take effect. After ``rst_core_n`` is released,
+``s_axis_tready`` rises at most 300 ``clk_core`` cycles (2.44 us) after the first rising edge at
+which ``rst_core_n`` is seen high, while the initialization pass clears the session table and
+the channel state. A sequence that brings the block up:
 
-Test
+1. Start ``clk_core``, with ``rst_core_n``, ``rst_d2_n`` and ``rst_d4_n`` low and ``scan_mode``
+   and ``scan_en`` low.
+2. Release the three resets.
+3. Wait for ``s_axis_tready``, insert the sessions and set each channel's registers through the
+   configuration frames, then send traffic.
+
+Scan
 ----
 
-``scan_mode`` = 1 selects ``scan_clk`` for every register and bypasses the reset synchronizers,
-so that the tester controls the resets. With ``scan_en`` = 1 the eight chains shift from
-``scan_in[i]`` to ``scan_out[i]``. Each chain stays inside one functional clock domain.
+``scan_mode`` is static. It is 0 in the functional mode (constraints ``func``). In test it is 1:
+every register is then clocked by ``scan_clk`` and the reset synchronizers are bypassed, so that
+the tester controls the resets. With ``scan_en`` = 1 as well (constraints ``shift``), the eight
+chains shift from ``scan_in[i]`` to ``scan_out[i]`` at up to 25 MHz, and ``ofdm_clk`` and
+``scq_clk`` carry ``scan_clk``. Each chain stays inside one functional clock domain. The scan
+shift simulation of the final netlist passes through every chain (``make scan-shift``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - registers per chain
+   * - 0 to 4
+     - ``clk_core``
+     - 2,466, 2,465, 2,465, 2,465, 2,465
+   * - 5
+     - ``clk_d2``
+     - 807
+   * - 6 and 7
+     - ``clk_d4``
+     - 1,306, 1,306
+
+The longest chain takes 2,466 shift cycles, 98.6 us at 25 MHz. The order of the registers in
+each chain is written by the placement flow (``scan_chains.txt`` in the hand-off folder).
 
 Port budgets
 ------------
@@ -86,9 +176,33 @@ The static IR drop is judged with the block fed where an assumed chip TopMetal2 
 the block's TopMetal1 straps: horizontal TopMetal2 straps for each of VDD and VSS every
 151.2 um, VSS half a pitch from VDD, with a feed point at every crossing of a strap of the same
 net. ``make power-sources`` writes these points from the final layout, and ``make signoff``
-first checks that the committed points match it. The block's drop under this feed is held to
-the specification's 2.5% per rail. The chip's own drop, from its
-bumps to the TopMetal2 mesh, comes on top of it and is the chip's to budget.
+first checks that the committed points match it. The drop was measured by the sign-off
+command's IR check at the workload's power, with ideal supplies at the feed points, under this
+feed and under one with a quarter of its points (one strap in two at one mesh line in two):
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - worst drop, VDD / VSS
+     - block's share of the 2.5% per rail
+     - left to the chip
+   * - every crossing (462 VDD, 427 VSS points, run signoff-06)
+     - 0.078% / 0.108%
+     - 4.3%
+     - 2.39% (28.7 mV)
+   * - one crossing in four (123 and 116 points, run ir-01)
+     - 0.115% / 0.202%
+     - 8.1%
+     - 2.30% (27.6 mV)
+
+The chip's mesh and bumps, from the bumps to the TopMetal2 straps over the block, have the rest
+of the budget. Both figures are static; no dynamic drop was computed.
+
+The block takes 92.4 mW at the typical corner (1.2 V, 25 C) in the workload run: internal
+71.9 mW, switching 20.5 mW and leakage 0.02 mW, of which the clock trees take 21.0 mW (run
+signoff-05, and 92.42 mW in signoff-06). The sign-off command computed it from the activity of the RTL workload on every pin
+of the final netlist, without cell delays, so glitch power is left out.
 
 Fill and density
 ----------------
@@ -165,3 +279,48 @@ has to bring Metal1 to TopMetal1 over the block's area into the kit's limits, ke
 rules' spacing to the block's wires, straps and SRAMs. The rows of the block are full of cells,
 so its Activ cannot rise by fill inside them; no Activ window wholly over the L failed, and the
 global Activ minimum is met, or not, over the whole chip.
+
+Views
+-----
+
+``make handoff`` writes the views of the final layout into one folder, and the README lists them.
+Each timing view models one corner and one mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - slow (1.08 V, 125 C, maximum RC)
+     - fast (1.32 V, -40 C, minimum RC)
+   * - Liberty, ``func``
+     - ``dsrx_func_slow.lib``
+     - ``dsrx_func_fast.lib``
+   * - Liberty, ``shift``
+     - ``dsrx_shift_slow.lib``
+     - ``dsrx_shift_fast.lib``
+   * - SPEF
+     - ``dsrx_slow_rcmax.spef``
+     - ``dsrx_fast_rcmin.spef``
+   * - SDC
+     - ``dsrx_func.sdc`` and ``dsrx_shift.sdc`` with ``dsrx_corner`` set to ``slow``
+     - the same with ``dsrx_corner`` set to ``fast``
+   * - clock report
+     - ``clock_slow.txt``
+     - ``clock_fast.txt``
+
+The GDS, the LEF and the netlist serve every corner and mode. The shift models are needed because
+the chip times its scan chains through the block, and only in ``shift`` do the forwarded clock
+ports carry ``scan_clk`` to the neighbours. The Hand-off views note gives how each view was made
+and its known limits.
+
+Open items
+----------
+
+- The functional timing models have no arc to ``ofdm_clk`` and ``scq_clk``. The chip defines them
+  as generated clocks with the latencies of the clock reports.
+- The hand-off constraints time the outputs up to 0.171 ns (``func``) and 0.335 ns (``shift``)
+  tighter than the committed constraints, since a fixed reference latency carries no credit for
+  the clock path that an output's launch register shares with the reference.
+- The block draws no fill, and its densities are under the kit's minimums (see Fill and density).
+- The kit's extra DRC rules are not signed off on the block (README, open items).
+- The IR figures are static and assume the feed of an assumed chip mesh.
