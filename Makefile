@@ -523,12 +523,14 @@ test-queue-guard: $(UNIT_DIR)/files.f
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, the unit benches, the flow through global placement with its
-# own checks, the early constraint check and the floorplan check.
+# own checks, the early constraint check, the floorplan check, and the failing cases of the strict antenna
+# check, the peak-fill probe and the queue-guard case.
 SIGNOFF_CONFIG := signoff/dsrx.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
-ci: ci-function unit place check-floorplan test-check-floorplan ci-eqcheck ci-early test-antenna-strict
+ci: ci-function unit place check-floorplan test-check-floorplan ci-eqcheck ci-early test-antenna-strict \
+    bench-fill test-bench-fill test-queue-guard
 	@echo "CI PASS"
 
 ci-function:

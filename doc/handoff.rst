@@ -3,66 +3,8 @@ Hand-off views
 
 DSRX goes to the chip as one flat hard block with its L outline, the OFDM modulator sitting in the
 north-east notch. ``make handoff`` writes every view from the final layout (``build/flow/6_final.*``,
-made by ``make backend``) into ``build/handoff`` and checks them. Nothing in it changes the layout.
-The figures below come from run handoff-01.
-
-Views
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - corner and mode
-     - how it is made
-   * - GDS
-     - ``dsrx.gds``
-     - all
-     - copy of the merged final GDS
-   * - LEF
-     - ``dsrx.lef``
-     - all
-     - the router's abstract of the final database, with the notch cut out of every layer's
-       obstructions, the L outline as an ``OVERLAP`` polygon, and a clear way to each notch pin
-       (``flow/abstract.tcl``, ``scripts/handoff_lef.py``); read back by ``scripts/check_lef.py``
-   * - netlist
-     - ``dsrx.v``
-     - all
-     - the final netlist, written without fill; the layout has no decap cells, and the copy is
-       refused if it holds either
-   * - SPEF
-     - ``dsrx_slow_rcmax.spef``
-     - slow, maximum RC
-     - extraction of the final DEF with the flow's IHP rules, capacitance scaled by 1.12
-       (``flow/parasitics.tcl``)
-   * - SPEF
-     - ``dsrx_fast_rcmin.spef``
-     - fast, minimum RC
-     - the same with capacitance scaled by 0.88
-   * - SDC
-     - ``dsrx_func.sdc``
-     - ``func``, both corners
-     - ``scripts/handoff_sdc.py`` from ``constraints/dsrx_func.sdc`` and the reference latency
-       measured at each corner (``flow/latency.tcl``)
-   * - SDC
-     - ``dsrx_shift.sdc``
-     - ``shift``, both corners
-     - the same from ``constraints/dsrx_shift.sdc``
-   * - Liberty
-     - ``dsrx_func_slow.lib``, ``dsrx_func_fast.lib``
-     - ``func``, slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-     - ``write_timing_model``, one session a corner, with that corner's SPEF and the hand-off SDC
-       of that corner less its ``set_driving_cell`` lines (``flow/views.tcl``)
-   * - Liberty
-     - ``dsrx_shift_slow.lib``, ``dsrx_shift_fast.lib``
-     - ``shift``, slow and fast
-     - the same in shift mode
-   * - clock report
-     - ``clock_slow.txt``, ``clock_fast.txt``
-     - ``func``, slow and fast
-     - ``scripts/clock_report.tcl`` on the hand-off SPEF: insertion delay, skew, and the forwarded
-       clocks at their pins
+made by ``make backend``) into ``build/handoff`` and checks them, and the README lists them. Nothing
+in it changes the layout. The figures below come from run handoff-01.
 
 Every pin's layer, edge and position is in the Pin table note, generated from the final DEF.
 
