@@ -91,7 +91,9 @@ First review
      - Dividers without asynchronous reset, stopped at the end of a whole ``clk_d4`` period and
        restarted on a coincident edge.
      - Bench run ``phase``, case DR-09: core reset at every divider phase, pulse widths and
-       phase checked at the ports.
+       phase checked at the ports. The timed simulation of the final netlist (``make
+       phase-timed``) checks the phase at the tree leaves at both corners, with one-cycle reset
+       pulses at each divider phase.
    * - DR-10
      - high
      - A multicycle of 2 on a ``clk_d2`` boundary register loaded after a coincident edge would
