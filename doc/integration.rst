@@ -139,8 +139,9 @@ shift simulation of the final netlist passes through every chain (``make scan-sh
      - ``clk_d4``
      - 1,306, 1,306
 
-The longest chain takes 2,466 shift cycles, 98.6 us at 25 MHz. The order of the registers in
-each chain is written by the placement flow (``scan_chains.txt`` in the hand-off folder).
+The longest chain takes 2,466 shift cycles, 98.6 us at 25 MHz. The placement flow writes the
+order of the registers in each chain to ``scan_chains.txt`` in its build folder, which is not
+among the hand-off views.
 
 Port budgets
 ------------
@@ -324,3 +325,4 @@ Open items
 - The block draws no fill, and its densities are under the kit's minimums (see Fill and density).
 - The kit's extra DRC rules are not signed off on the block (README, open items).
 - The IR figures are static and assume the feed of an assumed chip mesh.
+- The scan chain order is not a hand-off view.

@@ -180,6 +180,15 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 0
      - 0 (sign-off deck)
      - 72,195 cells, die 6,336,358 um2
+   * - release-1.0
+     - 21c5b38, clean clone (layout of route-07, outline fixed)
+     - GDS and hand-off views, ``make signoff`` and the ``--release`` run: SIGNOFF PASS
+     - +0.319 (sign-off, all modes and corners)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 72,195 cells, die 6,336,358 um2
 
 Records
 -------
@@ -208,7 +217,8 @@ Records
   the outline goal, SIGNOFF PASS.
 - `ir-01 <ir-01.rst>`_: the IR check with a quarter of the feed points.
 - `bench-03 <bench-03.rst>`_: a top-level case that reaches the descriptor queue guard.
-- `clock-skew <clock-skew.rst>`_: the coincident-edge skew report of route-07 at both corners.
+- `clock-skew <clock-skew.rst>`_: the coincident-edge skew report at both corners, from the release
+  run on the hand-off SPEF.
 - `drc-01 <drc-01.rst>`_: the kit's extra and density rules and a strict antenna deck on the layout
   of route-07.
 - `phase-timed-01 <phase-timed-01.rst>`_: timed simulation of route-07 at both corners, in which
@@ -218,6 +228,8 @@ Records
   timeout and gap-fill releases at the top level.
 - `handoff-01 <handoff-01.rst>`_: the hand-off views of the final layout, their parasitics against
   sign-off's, the reference latencies by corner and the LEF read-back.
+- `release-1.0 <release-1.0.rst>`_: the release run of release 1.0, SIGNOFF PASS at the release
+  bars, with the hand-off views.
 
 RTL freeze
 ----------
