@@ -569,7 +569,7 @@ check-power-sources: $(FLOW_DIR)/6_final.stamp
 # The kit's extra DRC rules, which the whole sign-off leaves out at this size, run on the same layout
 # from a copy of the configuration that turns them on. Two of its parts ran past the
 # command's 180-minute time-out on the final layout (runs/drc-01.rst), so the copy multiplies every
-# time-out by DRC_PATIENCE.
+# time-out by DRC_PATIENCE. With 2 the whole run took 4.1 hours (runs/drc-02.rst).
 DRC_PATIENCE ?= 2
 
 drc-extra: backend

@@ -323,6 +323,5 @@ Open items
   tighter than the committed constraints, since a fixed reference latency carries no credit for
   the clock path that an output's launch register shares with the reference.
 - The block draws no fill, and its densities are under the kit's minimums (see Fill and density).
-- The kit's extra DRC rules are not signed off on the block (README, open items).
 - The IR figures are static and assume the feed of an assumed chip mesh.
 - The scan chain order is not a hand-off view.

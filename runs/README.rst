@@ -180,6 +180,15 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 0
      - 0 (sign-off deck)
      - 72,195 cells, die 6,336,358 um2
+   * - drc-02
+     - bfde580 (layout of route-07)
+     - the sign-off command's DRC with the kit's extra rules, time-outs doubled: 0 markers
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     - unchanged
    * - release-1.0
      - 21c5b38, clean clone (layout of route-07, outline fixed)
      - GDS and hand-off views, ``make signoff`` and the ``--release`` run: SIGNOFF PASS
@@ -228,6 +237,7 @@ Records
   timeout and gap-fill releases at the top level.
 - `handoff-01 <handoff-01.rst>`_: the hand-off views of the final layout, their parasitics against
   sign-off's, the reference latencies by corner and the LEF read-back.
+- `drc-02 <drc-02.rst>`_: the kit's extra DRC rules on the final layout with doubled time-outs.
 - `release-1.0 <release-1.0.rst>`_: the release run of release 1.0, SIGNOFF PASS at the release
   bars, with the hand-off views.
 
