@@ -31,7 +31,7 @@ EQ_BUDGET_S ?= 900
 EQ_RUN = TOP=$(TOP) LIBS="$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" CLOCKS="$(EQ_CLOCKS)" THREADS=$(THREADS) \
     BUDGET_S=$(EQ_BUDGET_S) tools/eqcheck.sh
 
-eqcheck-run: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
+equivalence-run: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
 	$(EQ_RUN) rtl $(EQ_DIR)/rtl $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(RTL)
 	if ! [ $(NETLIST) -ef $(SYNTH_DIR)/$(TOP).v ]; then \
 	    $(EQ_RUN) netlist $(EQ_DIR)/netlist $(NETLIST) $(SYNTH_DIR)/$(TOP).v; \
@@ -39,7 +39,7 @@ eqcheck-run: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
 
 # Each job must find a difference (exit 1) in a copy of its netlist with one gate changed: a NOR2 of the
 # divider logic in the synthesized netlist, and the first NAND2 of NETLIST.
-test-eqcheck: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
+test-equivalence: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
 	mkdir -p $(EQ_DIR)/broken
 	sed '0,/^  sg13g2_nor2_1 \\u_clkrst\./s//  sg13g2_nand2_1 \\u_clkrst./' $(SYNTH_DIR)/$(TOP).v > $(EQ_DIR)/broken/synth.v
 	sed '0,/^ *sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(NETLIST) > $(EQ_DIR)/broken/netlist.v
@@ -50,7 +50,7 @@ test-eqcheck: $(NETLIST) $(SYNTH_DIR)/$(TOP).v
 	status=0; $(EQ_RUN) netlist $(EQ_DIR)/broken/netlist $(EQ_DIR)/broken/netlist.v $(SYNTH_DIR)/$(TOP).v || status=$$?; \
 	    test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_DIR)/broken/netlist/run.log
 
-.PHONY: eqcheck-run test-eqcheck
+.PHONY: equivalence-run test-equivalence
 
 # FLOORPLAN AND PLACEMENT
 # The layout stages run as batch scripts of OpenROAD commands in the place-and-route tool.
