@@ -14,7 +14,7 @@ EQ_DIR := build/eq
 # Netlist that the equivalence check compares with the RTL
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth sdc eqcheck clean-synth
+.PHONY: all synth sdc equivalence clean-synth
 
 all: backend
 
@@ -33,7 +33,7 @@ clean-synth:
 	rm -rf $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(SYNTH_DIR)/*.rpt $(SYNTH_DIR)/synth.log
 
 # EQUIVALENCE
-eqcheck: eqcheck-run
+equivalence: equivalence-run
 
 # FLOORPLAN AND PLACEMENT
 FLOW_DIR := build/flow
@@ -529,20 +529,20 @@ SIGNOFF_CONFIG := signoff/dsrx.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
-ci: ci-function unit place check-floorplan test-check-floorplan ci-eqcheck ci-early test-antenna-strict \
+ci: ci-function unit place check-floorplan test-check-floorplan ci-equivalence ci-early test-antenna-strict \
     bench-fill test-bench-fill test-queue-guard
 	@echo "CI PASS"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out build/signoff/ci_function
 
-ci-eqcheck: place
-	$(MAKE) eqcheck NETLIST=$(FLOW_DIR)/3_place.v
+ci-equivalence: place
+	$(MAKE) equivalence NETLIST=$(FLOW_DIR)/3_place.v
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/ci_early
 
-.PHONY: unit ci ci-function ci-eqcheck ci-early
+.PHONY: unit ci ci-function ci-equivalence ci-early
 
 # SIGN-OFF
 # The whole sign-off of the final layout, after the project's own checks of scan shift, reset X, clock skew and

@@ -55,7 +55,7 @@ states it (section "Ingress frames").
 Results
 -------
 
-All twelve runs pass on the RTL of 0df2aa4 in Verilator and in Poppy, and also from three random
+All twelve runs pass on the RTL of 0df2aa4 in Verilator and in the four-state simulator, and also from three random
 initial states in Verilator. The sign-off bench check passes (``--only lock,design,bench``,
 55 s), with ``FIGURE ingress_gbps 7.862``. Coverage passes its bars, and the mutant check passes
 its bars with eight survivors, which are listed in the sign-off record.
