@@ -7,15 +7,20 @@ STDCELL_SLOW_LIB := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # SYNTHESIS
-$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(SDC_FUNC) $(RTL)
-	mkdir -p $(SYNTH_DIR)
-	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
-	    $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+# synthesize FOLDER FILES: the netlist of FILES as FOLDER/$(TOP).v, with the stages that the equivalence check reads
+define synthesize
+	mkdir -p $(1)
+	rm -rf $(1)/stages
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(2)" SYNTH_SDC=$(SDC_FUNC) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
+	    $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(1)/synth.log
 	@# A constraint that synthesis cannot apply leaves paths untimed, so the netlist is not accepted.
-	@if grep -E 'SDC-00[23]' $(SYNTH_DIR)/synth.log; then rm -f $@; exit 1; fi
-	test -s $@
+	@if grep -E 'SDC-00[23]' $(1)/synth.log; then rm -f $(1)/$(TOP).v; exit 1; fi
+	test -s $(1)/$(TOP).v
+endef
+
+$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(SDC_FUNC) $(RTL)
+	$(call synthesize,$(SYNTH_DIR),$(RTL))
 
 # CONSTRAINT REPORTS
 $(SYNTH_DIR)/sdc_%.rpt: constraints/report_sdc.tcl constraints/dsrx_%.sdc $(NETLIST)
