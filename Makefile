@@ -617,6 +617,35 @@ ir-sparse: backend
 
 .PHONY: ir-sparse signoff power-sources check-power-sources drc-extra drc-density antenna-strict test-antenna-strict
 
+# ECO
+# Release 1.1 is release 1.0 with the patches in eco/, applied to copies of the RTL and benches. The release's own
+# RTL, benches and scripts stay as they are, so the targets above keep building release 1.0. The new tests also
+# run on a tree with only the bench patches, where they must fail.
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_OLD_RTL := $(ECO_DIR)/release_rtl
+ECO_RTL_PATCH := eco/rtl.patch
+ECO_BENCH_PATCHES := $(filter-out $(ECO_RTL_PATCH),$(sort $(wildcard eco/*.patch)))
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_SOURCE).stamp $(ECO_OLD_RTL).stamp
+
+$(ECO_SOURCE).stamp: flow-force
+	python3 scripts/eco_tree.py $(ECO_SOURCE) --stamp $@ $(addprefix --patch ,$(ECO_RTL_PATCH) $(ECO_BENCH_PATCHES))
+
+$(ECO_OLD_RTL).stamp: flow-force
+	python3 scripts/eco_tree.py $(ECO_OLD_RTL) --stamp $@ $(addprefix --patch ,$(ECO_BENCH_PATCHES))
+
+$(ECO_RTL): $(ECO_SOURCE).stamp ;
+
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(SDC_FUNC) $(ECO_SOURCE).stamp
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL))
+
 # MODELS
 # The Murphi models of the reorder protocol run outside CI.
 model:
