@@ -180,3 +180,55 @@ Second review
      - A 16-word reply buffer, reads refused and counted when their reply does not fit, a tag
        in every reply.
      - Bench run ``config``, case review-6.
+
+Release 1.0 review
+------------------
+
+The released RTL was read again against its accounting pipeline, and so was a plan to cut the
+depths of three flip-flop arrays for the next layout revision. The first row is fixed by the
+functional ECO of release 1.1 (ECO note). Of the plan's faults, the probe's is fixed here and
+the other three stay open for the area revision, which must not take the plan as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RR-1
+     - high
+     - Two one-cell stores on channel 30 with quotas at 0 and one free cell: the second room
+       query, six cycles after the first, reads the free cells and the pool before the first
+       reservation's sum stage. Both are admitted, ``FREE`` wraps to 511, the cell writer waits
+       on an empty free list, and the payload and decision FIFOs overflow uncounted.
+     - The room check counts every store in flight from the cycle after its query, and shows a
+       channel's held cells and quota as they stood before its events in the change and sum
+       stages (specification, section "Room check and reservation"). Release 1.1, by ECO.
+     - Buffer manager unit cases at query spacings up to 6, and the top-level case in bench run
+       ``admission``; both fail on release 1.0 (ECO bench record).
+   * - RR-2
+     - high
+     - A pacing ring cut to 22 entries, held in its idle cycles, loses ``RATE`` writes to odd
+       channels.
+     - Open for the area revision.
+     - Not yet covered.
+   * - RR-3
+     - medium
+     - The payload FIFO derivation counts 19 words where the RTL holds 18, and puts the
+       decision at header + 13.
+     - Open for the area revision: the depth is derived again from the RTL's own timing.
+     - Not yet covered.
+   * - RR-4
+     - medium
+     - The peak-fill probe cannot see an overflow, so a depth cut below the peak would pass it.
+     - The probe counts refused pushes of every array it watches and fails on any.
+     - Probe cases that overflow each watched FIFO (bench record of the ECO).
+   * - RR-5
+     - low
+     - A ring held in its idle cycles costs about 1,300 hold multiplexers, which eats much of
+       the area that the cut saves.
+     - Open for the area revision.
+     - Not yet covered.

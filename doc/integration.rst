@@ -205,6 +205,18 @@ The block takes 92.4 mW at the typical corner (1.2 V, 25 C) in the workload run:
 signoff-05, and 92.42 mW in signoff-06). The sign-off command computed it from the activity of the RTL workload on every pin
 of the final netlist, without cell delays, so glitch power is left out.
 
+Decoupling
+~~~~~~~~~~
+
+The block holds no decoupling cells. Its filler list has only ``sg13g2_fill_1`` and
+``sg13g2_fill_2``, because decap cells placed as filler after routing break the kit's rule M1.b.
+At the workload's 92.4 mW the block draws 77 mA on average from its 1.2 V supply, of which the
+clock trees draw 17.5 mA in pulses at each core edge. The chip must provide the decoupling
+capacitance for this current, in its own fill or next to the block. The sign-off command's
+notes on closing report that decap cells inserted before detailed routing left M1.b clean on
+this kit, so the next layout revision can insert them. Release 1.1 keeps the released layout
+and adds none.
+
 Fill and density
 ----------------
 
@@ -323,5 +335,7 @@ Open items
   tighter than the committed constraints, since a fixed reference latency carries no credit for
   the clock path that an output's launch register shares with the reference.
 - The block draws no fill, and its densities are under the kit's minimums (see Fill and density).
+- The block holds no decoupling cells, so the chip provides decoupling for its 77 mA (see
+  Decoupling). The next layout revision can insert decap cells before detailed routing.
 - The IR figures are static and assume the feed of an assumed chip mesh.
 - The scan chain order is not a hand-off view.

@@ -269,6 +269,14 @@ admitted when its window rules allow it and either
 Software must keep the sum of the quotas at or below 384. Admitted cells count against the
 channel from admission until the last word of each cell is sent or the packet is discarded.
 
+Each admission counts every packet admitted before it, however close their headers are. A
+packet's cells count against the next header's room check from the cycle after its own check,
+while ``FREE`` and ``CELLS`` show them about 7 and 5 core cycles after that check (specification, section
+"Room check and reservation"). A quota write reaches the room check of its channel about 5
+cycles after the write is accepted on the register bus. Release 1.0 could admit two packets on
+the same last free cells when their headers came within 6 cycles of each other, after which
+``FREE`` read 511 and the payload of later packets was corrupted; release 1.1 corrects this.
+
 A header is also dropped, whatever its cells, when the reorder unit's descriptor queue may not
 have room for what it could push (specification, section "Slot descriptor order"). This happens
 only when long releases on several channels meet a slow hand-over to the output queues. Such a

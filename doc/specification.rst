@@ -77,7 +77,8 @@ Packet flow
    the header as configuration. Every header, a miss or configuration too, goes on to the
    reorder unit in order.
 3. The buffer manager computes from channel and length whether the cells fit (``room``, see
-   cell quotas in the interface note), one cycle ahead of the reorder update stage.
+   cell quotas in the interface note and the room check below), one cycle ahead of the reorder
+   update stage.
 4. The reorder unit runs the header through the channel-state pipeline. The update stage
    decides admission, sets the slot bit, moves the head, and commits. On commit the buffer
    manager reserves the cells. The decision (store, drop or configuration) goes to the buffer
@@ -92,6 +93,45 @@ Packet flow
 7. The queue unit appends the packet's cell chain to its channel, or frees it at once when the
    packet is truncated or its domain is in reset. Release units request words of a channel,
    the queue reads them from the banks, and frees each cell after its last word is read.
+
+Room check and reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The room check answers a query in the cycle after it, and the reservation then runs through
+the accounting pipeline of the buffer manager. For a header queried in cycle ``q``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60
+
+   * - cycle
+     - step
+   * - ``q``
+     - ``room_query`` with channel and cells (reorder stage 2)
+   * - ``q+1``
+     - ``room_ok``, and admission in the reorder update stage
+   * - ``q+2``
+     - store decision at the buffer manager
+   * - ``q+3`` to ``q+6``
+     - reserve, event, change and sum stages; the channel's ``CELLS`` changes at the end of
+       ``q+4``
+   * - ``q+7``
+     - ``FREE`` and the pool sums hold the reservation
+
+From release 1.1 on, a query counts every store that is admitted before it, from cycle
+``q+1`` of that store's own query, so queries may follow each other in consecutive cycles and
+no two packets are ever admitted on the same cells. A query counts the cells of each store in
+flight against the free cells, against the shared pool and against its channel's held cells,
+and takes the channel's held cells and quota as they stood before the channel's events in the
+change and sum stages. Frees, truncation returns and quota writes count from the cycle after
+their sum stage. A store in flight within its channel's guarantee is counted against the pool
+too, so for at most six cycles a query may see up to its cells less room than there is. A
+store that a query passes but the update stage does not admit is counted for one cycle only.
+
+Release 1.0 counted a store only from ``q+7``. Two headers queried at most six cycles apart
+could then both be admitted on the last free cells, and the cell writer stalled on an empty
+free list while the payload and decision FIFOs overflowed. The parser's spacing of one header
+in 6 cycles does not prevent it, since a header can wait at the reorder entry.
 
 Slot descriptor order
 ~~~~~~~~~~~~~~~~~~~~~
@@ -261,7 +301,8 @@ with ``room_query``; ``room_ok`` from the buffer manager in the next cycle.
 
 Reorder to buffer manager (decisions, in header order): ``decision_valid``,
 ``decision_kind[1:0]`` (0 drop, 1 store, 2 configuration), ``decision_channel[4:0]``,
-``decision_cells[5:0]``, ``decision_mpt``. A store decision reserves the cells at once.
+``decision_cells[5:0]``, ``decision_mpt``. A store decision reserves the cells at once, and the
+room check counts them from the cycle after their query (see Room check and reservation).
 
 Buffer manager to reorder (stored packets, in the order of store decisions): ``stored_valid``,
 ``stored_first[8:0]``, ``stored_last[8:0]``, ``stored_length[10:0]``, ``stored_truncated``.
