@@ -229,11 +229,14 @@ test-clock-report: $(FLOW_DIR)/4_cts.stamp
 
 # HAND-OFF VIEWS
 # Views of the final layout for the chip, in build/handoff. Each timing session holds one mode and one corner, with
-# the parasitics of that corner's sign-off extraction (maximum RC at slow, minimum RC at fast).
+# the parasitics of that corner's sign-off extraction (maximum RC at slow, minimum RC at fast). The layout is that
+# of release 1.1, the ECO layout; handoff-1.0 writes the views of release 1.0 into build/handoff_1.0.
+LAYOUT_DIR ?= build/eco/flow
+LAYOUT_ENV = $(BACKEND_ENV) FLOW_BUILD=$(LAYOUT_DIR)
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
 VIEW_THREADS ?= 4
-VIEW_ENV = $(BACKEND_ENV) VIEW_THREADS=$(VIEW_THREADS)
+VIEW_ENV = $(LAYOUT_ENV) VIEW_THREADS=$(VIEW_THREADS)
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 VIEW_SPEF_slow := $(HANDOFF_DIR)/dsrx_slow_rcmax.spef
@@ -243,7 +246,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_D
                  $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
                  $(foreach session,$(VIEW_SESSIONS),$(HANDOFF_DIR)/$(TOP)_$(session).lib)
 HANDOFF_SOURCE = commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo " with local changes"), \
-                 $(FLOW_DIR)/6_final.def sha256 $(shell sha256sum $(FLOW_DIR)/6_final.def | cut -c1-12)
+                 $(LAYOUT_DIR)/6_final.def sha256 $(shell sha256sum $(LAYOUT_DIR)/6_final.def | cut -c1-12)
 # Spacing of Metal2 and Metal3 over a parallel run under 1 um, which the way to a notch pin (0.5 um) is.
 NOTCH_PIN_CLEARANCE := 0.21
 
@@ -258,7 +261,7 @@ VIEW_NO_ARC_shift :=
 # view_part SESSION INDEX: the mode (1) or corner (2) of a session name such as func_slow
 view_part = $(word $(2),$(subst _, ,$(1)))
 
-.PHONY: handoff views pin-table check-pin-table check-handoff-ports test-handoff
+.PHONY: handoff handoff-1.0 handoff-clocks views pin-table check-pin-table check-handoff-ports test-handoff
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/lef_check.txt check-handoff-ports check-pin-table \
          $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
@@ -266,18 +269,23 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/lef_check.txt check-handoff-ports chec
 
 views: $(foreach session,$(VIEW_SESSIONS),$(HANDOFF_DIR)/$(TOP)_$(session).lib)
 
+handoff-1.0: backend
+	$(MAKE) handoff $(RELEASE_1.0_LAYOUT)
+
+handoff-clocks: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
+
 # GDS and netlist. The final netlist is written without fill, and the layout has no decap cells.
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
+$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.stamp
+$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.stamp
 	@mkdir -p $(@D)
-	python3 scripts/check_netlist.py $(FLOW_DIR)/6_final.v --top $(TOP) --refuse 'sg13g2_fill_*' 'sg13g2_decap_*'
-	cp $(FLOW_DIR)/6_final.v $@
+	python3 scripts/check_netlist.py $(LAYOUT_DIR)/6_final.v --top $(TOP) --refuse 'sg13g2_fill_*' 'sg13g2_decap_*'
+	cp $(LAYOUT_DIR)/6_final.v $@
 
 # Parasitics. Sign-off's extraction reads the DEF in OpenROAD, whose extractor counts the kit's via resistance.
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.stamp flow/parasitics.tcl
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/6_final.stamp flow/parasitics.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	VIEW_CORNER=$(call view_part,$*,1) VIEW_SPEF=$@ VIEW_RULES=$(HANDOFF_WORK)/$*.rules $(VIEW_ENV) $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) \
 	    flow/parasitics.tcl > $(HANDOFF_WORK)/parasitics_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/parasitics_$*.log; exit 1; }
@@ -291,16 +299,16 @@ $(HANDOFF_WORK)/spef_totals.txt: $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) scripts/spe
 # Insertion delay and skew of every clock, and the forwarded clocks at their pins, on the same parasitics.
 $(HANDOFF_DIR)/clock_slow.txt: $(VIEW_SPEF_slow)
 $(HANDOFF_DIR)/clock_fast.txt: $(VIEW_SPEF_fast)
-$(HANDOFF_DIR)/clock_%.txt: scripts/clock_report.tcl $(FLOW_DIR)/6_final.stamp
-	CLOCK_REPORT_DEF=$(FLOW_DIR)/6_final.def CLOCK_REPORT_SPEF=$(VIEW_SPEF_$*) CLOCK_REPORT_CORNER=$* \
-	    CLOCK_REPORT_FILE=$@ $(BACKEND_ENV) $(CLOCK_REPORT_RUN) scripts/clock_report.tcl \
+$(HANDOFF_DIR)/clock_%.txt: scripts/clock_report.tcl $(LAYOUT_DIR)/6_final.stamp
+	CLOCK_REPORT_DEF=$(LAYOUT_DIR)/6_final.def CLOCK_REPORT_SPEF=$(VIEW_SPEF_$*) CLOCK_REPORT_CORNER=$* \
+	    CLOCK_REPORT_FILE=$@ $(LAYOUT_ENV) $(CLOCK_REPORT_RUN) scripts/clock_report.tcl \
 	    > $(HANDOFF_WORK)/clock_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/clock_$*.log; exit 1; }
 	cat $@
 
 # Reference latency and port slack under the committed constraints, one session a mode and corner.
 define view_session
 $(HANDOFF_WORK)/latency_$(1).txt: $(VIEW_SPEF_$(call view_part,$(1),2)) constraints/dsrx_$(call view_part,$(1),1).sdc \
-        flow/latency.tcl flow/corner.tcl $(FLOW_DIR)/6_final.stamp $(HANDOFF_WORK)/spef_totals.txt
+        flow/latency.tcl flow/corner.tcl $(LAYOUT_DIR)/6_final.stamp $(HANDOFF_WORK)/spef_totals.txt
 	VIEW_MODE=$(call view_part,$(1),1) VIEW_CORNER=$(call view_part,$(1),2) VIEW_SPEF=$(VIEW_SPEF_$(call view_part,$(1),2)) \
 	    VIEW_LATENCY=$$@ VIEW_PORTS=$(HANDOFF_WORK)/ports_$(1)_committed.txt $(VIEW_ENV) $(BACKEND_RUN) flow/latency.tcl \
 	    > $(HANDOFF_WORK)/latency_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/latency_$(1).log; rm -f $$@; exit 1; }
@@ -345,30 +353,30 @@ check-handoff-ports: $(foreach session,$(VIEW_SESSIONS),$(HANDOFF_WORK)/ports_$(
 
 # Abstract. The router's abstract is a box with merged obstructions; the notch is cut out of it, the L outline added,
 # and a way opened to each notch pin.
-$(HANDOFF_WORK)/abstract.lef: $(FLOW_DIR)/6_final.stamp flow/abstract.tcl
+$(HANDOFF_WORK)/abstract.lef: $(LAYOUT_DIR)/6_final.stamp flow/abstract.tcl
 	@mkdir -p $(@D)
 	VIEW_ABSTRACT=$@ VIEW_EXACT=$(HANDOFF_WORK)/abstract_exact.lef $(VIEW_ENV) $(BACKEND_RUN) flow/abstract.tcl \
 	    > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; rm -f $@; exit 1; }
 
-$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/abstract.lef $(FLOW_DIR)/6_final.stamp scripts/handoff_lef.py
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/abstract.lef $(LAYOUT_DIR)/6_final.stamp scripts/handoff_lef.py
 	@mkdir -p $(@D)
-	python3 scripts/handoff_lef.py $< $(FLOW_DIR)/6_final.def --clearance $(NOTCH_PIN_CLEARANCE) -o $@
+	python3 scripts/handoff_lef.py $< $(LAYOUT_DIR)/6_final.def --clearance $(NOTCH_PIN_CLEARANCE) -o $@
 
 LEF_CHECK = python3 scripts/check_lef.py --clearance $(NOTCH_PIN_CLEARANCE) --exact $(HANDOFF_WORK)/abstract_exact.lef
 
 $(HANDOFF_WORK)/lef_check.txt: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v scripts/check_lef.py
-	$(LEF_CHECK) $< $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $@.tmp; status=$$?; cat $@.tmp; \
+	$(LEF_CHECK) $< $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $@.tmp; status=$$?; cat $@.tmp; \
 	    test $$status -eq 0 && mv $@.tmp $@
 
 # The pin table of the integration notes is generated from the final DEF and committed.
 PIN_TABLE ?= doc/pins.rst
 
-pin-table: $(FLOW_DIR)/6_final.stamp
-	python3 scripts/pin_table.py $(FLOW_DIR)/6_final.def -o doc/pins.rst
+pin-table: $(LAYOUT_DIR)/6_final.stamp
+	python3 scripts/pin_table.py $(LAYOUT_DIR)/6_final.def -o doc/pins.rst
 
-check-pin-table: $(FLOW_DIR)/6_final.stamp
+check-pin-table: $(LAYOUT_DIR)/6_final.stamp
 	@mkdir -p $(HANDOFF_WORK)
-	python3 scripts/pin_table.py $(FLOW_DIR)/6_final.def -o $(HANDOFF_WORK)/pins.rst
+	python3 scripts/pin_table.py $(LAYOUT_DIR)/6_final.def -o $(HANDOFF_WORK)/pins.rst
 	@cmp -s $(HANDOFF_WORK)/pins.rst $(PIN_TABLE) \
 	    || { echo "$(PIN_TABLE) does not match the final layout: run make pin-table"; exit 1; }
 
@@ -381,16 +389,16 @@ HANDOFF_CASES := $(HANDOFF_WORK)/cases
 test-handoff: handoff
 	@mkdir -p $(HANDOFF_CASES)
 	! python3 scripts/check_lef.py --clearance $(NOTCH_PIN_CLEARANCE) $(HANDOFF_WORK)/abstract.lef \
-	    $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/abstract.txt
+	    $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/abstract.txt
 	grep -q '^FAIL outline: 0 OVERLAP' $(HANDOFF_CASES)/abstract.txt
 	grep -q '^FAIL obstructions Metal2: [0-9]* rectangles, [1-9][0-9]* reaching into the notch' $(HANDOFF_CASES)/abstract.txt
 	python3 tests/cases/lef_into_notch.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_CASES)/into_notch.lef
 	! python3 scripts/check_lef.py --clearance $(NOTCH_PIN_CLEARANCE) $(HANDOFF_CASES)/into_notch.lef \
-	    $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/into_notch.txt
+	    $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/into_notch.txt
 	grep -q '^FAIL obstructions Metal2: [0-9]* rectangles, 1 reaching into the notch' $(HANDOFF_CASES)/into_notch.txt
 	grep -qx 'LEF CHECK FAIL (1 faults)' $(HANDOFF_CASES)/into_notch.txt
 	! python3 scripts/check_lef.py --clearance 0.6 --exact $(HANDOFF_WORK)/abstract_exact.lef $(HANDOFF_DIR)/$(TOP).lef \
-	    $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/wide_way.txt
+	    $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/wide_way.txt
 	grep -q '^FAIL ways to the notch pins free of other metal' $(HANDOFF_CASES)/wide_way.txt
 	sed 's/^endmodule/  sg13g2_fill_2 FILLER_CASE ();\nendmodule/' $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/fill.v
 	! python3 scripts/check_netlist.py $(HANDOFF_CASES)/fill.v --top $(TOP) --refuse 'sg13g2_fill_*' 'sg13g2_decap_*' \
@@ -530,8 +538,12 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
 ci: ci-function unit place check-floorplan test-check-floorplan ci-equivalence ci-early test-antenna-strict \
-    bench-fill test-bench-fill test-queue-guard
+    bench-fill test-bench-fill test-queue-guard ci-eco
 	@echo "CI PASS"
+
+# The lock, design and bench checks of the ECO's configuration, on the patched copy.
+ci-eco: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci_eco
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out build/signoff/ci_function
@@ -542,27 +554,44 @@ ci-equivalence: place
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/ci_early
 
-.PHONY: unit ci ci-function ci-equivalence ci-early
+.PHONY: unit ci ci-function ci-equivalence ci-early ci-eco
 
 # SIGN-OFF
-# The whole sign-off of the final layout, after the project's own checks of scan shift, reset X, clock skew and
-# the timed clock phase on the final netlist. The whole run takes hours, mostly in the DRC deck.
+# The whole sign-off of both releases: release 1.0 from the frozen RTL, and release 1.1, its ECO. Each runs the
+# project's own checks of its final netlist first: scan shift, reset X, the clock report on the sign-off
+# extraction, and the timed clock phase. The whole run takes hours, mostly in the DRC deck.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x phase-timed test-phase-timed
+SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x phase-timed test-phase-timed handoff-clocks
+ECO_SIGNOFF_CONFIG := signoff/dsrx_eco.toml
+RELEASE_1.0_LAYOUT = LAYOUT_DIR=$(FLOW_DIR) HANDOFF_DIR=build/handoff_1.0 HANDOFF_WORK=build/handoff_1.0_work
+RELEASE_1.1_LAYOUT = LAYOUT_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=build/handoff HANDOFF_WORK=build/handoff_work
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-signoff: backend check-power-sources
-	$(MAKE) $(SIGNOFF_OWN_CHECKS) SCAN_NETLIST=$(FLOW_DIR)/6_final.v SCAN_DIR=build/scan_final
+.PHONY: signoff signoff-1.0 signoff-1.1
+
+# SIGNOFF_FLAGS=--record renews each configuration's rows of runs/signoff.csv after a change that moves the
+# main figures.
+signoff: signoff-1.0 signoff-1.1
+
+signoff-1.0: backend
+	$(MAKE) check-power-sources $(RELEASE_1.0_LAYOUT)
+	$(MAKE) $(SIGNOFF_OWN_CHECKS) $(RELEASE_1.0_LAYOUT) SCAN_NETLIST=$(FLOW_DIR)/6_final.v \
+	    SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt SCAN_DIR=build/scan_final PHASE_DIR=build/phase_timed_1.0
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-1.1: eco-layout
+	$(MAKE) check-power-sources $(RELEASE_1.1_LAYOUT)
+	$(MAKE) $(SIGNOFF_OWN_CHECKS) $(RELEASE_1.1_LAYOUT) SCAN_NETLIST=$(ECO_FLOW_DIR)/6_final.v \
+	    SCAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.txt SCAN_DIR=build/eco/scan_final PHASE_DIR=build/eco/phase_timed
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The IR check feeds the grid where an assumed chip mesh crosses the final layout's straps. The points
 # are committed with the sign-off configuration, so a layout that moves the straps must rewrite them.
-power-sources: $(FLOW_DIR)/6_final.stamp
-	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def -o signoff/dsrx_power.toml
+power-sources: $(LAYOUT_DIR)/6_final.stamp
+	python3 scripts/power_sources.py $(LAYOUT_DIR)/6_final.def -o signoff/dsrx_power.toml
 
-check-power-sources: $(FLOW_DIR)/6_final.stamp
-	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def -o build/dsrx_power.toml
+check-power-sources: $(LAYOUT_DIR)/6_final.stamp
+	python3 scripts/power_sources.py $(LAYOUT_DIR)/6_final.def -o build/dsrx_power.toml
 	@cmp -s build/dsrx_power.toml signoff/dsrx_power.toml \
 	    || { echo "signoff/dsrx_power.toml does not match the final layout: run make power-sources"; exit 1; }
 
@@ -628,6 +657,7 @@ ECO_RTL_PATCH := eco/rtl.patch
 ECO_BENCH_PATCHES := $(filter-out $(ECO_RTL_PATCH),$(sort $(wildcard eco/*.patch)))
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
 
 .PHONY: eco-source eco-synth
 
@@ -658,6 +688,7 @@ model:
 # them the placed netlist, and the sign-off target the final one.
 SCAN_DIR := build/scan
 SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_THREADS ?= 2
 SCAN_BROKEN_CHAIN ?= 3
 RESET_X_PORT ?= rsp_tvalid
@@ -666,9 +697,9 @@ RESET_X_PORT ?= rsp_tvalid
 
 scan-copy:
 	@mkdir -p $(SCAN_DIR)
-	test -s $(SCAN_NETLIST) && test -s $(FLOW_DIR)/scan_chains.txt
+	test -s $(SCAN_NETLIST) && test -s $(SCAN_CHAINS)
 	cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
-	cp $(FLOW_DIR)/scan_chains.txt $(SCAN_DIR)/
+	cp $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.txt
 
 $(SCAN_DIR)/files.f: design.json
 	@mkdir -p $(@D)
@@ -734,8 +765,8 @@ test-reset-x: scan-copy $(SCAN_DIR)/files.f
 # The divided clocks are checked against clk_core at the tree leaves of the final netlist, with the delays of
 # the extracted layout at each corner, from the hand-off SPEF of that corner.
 PHASE_DIR := build/phase_timed
-PHASE_DATABASE ?= $(FLOW_DIR)/6_final.odb
-PHASE_NETLIST ?= $(FLOW_DIR)/6_final.v
+PHASE_DATABASE ?= $(LAYOUT_DIR)/6_final.odb
+PHASE_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 PHASE_THREADS ?= 4
 PHASE_SPEF_slow = $(VIEW_SPEF_slow)
 PHASE_SPEF_fast = $(VIEW_SPEF_fast)
@@ -757,10 +788,10 @@ $(PHASE_DIR)/files.f: design.json
 define phase_views
 	@mkdir -p $(PHASE_DIR)/$(1)
 	test -s $(PHASE_DATABASE)
-	@start=$$(date +%s); FLOW_BUILD=$(FLOW_DIR) SDF_CORNER=$(1) SDF_DATABASE=$(PHASE_DATABASE) SDF_SPEF=$(PHASE_SPEF_$(1)) \
+	@start=$$(date +%s); FLOW_BUILD=$(LAYOUT_DIR) SDF_CORNER=$(1) SDF_DATABASE=$(PHASE_DATABASE) SDF_SPEF=$(PHASE_SPEF_$(1)) \
 	    SDF_FILE=$(PHASE_DIR)/$(1)/delays.sdf $(SDF_RUN) flow/sdf.tcl > $(PHASE_DIR)/$(1)/sdf.log 2>&1 \
 	    || { tail -20 $(PHASE_DIR)/$(1)/sdf.log; exit 1; }; \
-	    FLOW_BUILD=$(FLOW_DIR) LEAVES_CORNER=$(1) LEAVES_DATABASE=$(PHASE_DATABASE) \
+	    FLOW_BUILD=$(LAYOUT_DIR) LEAVES_CORNER=$(1) LEAVES_DATABASE=$(PHASE_DATABASE) \
 	    LEAVES_SPEF=$(PHASE_SPEF_$(1)) LEAVES_FILE=$(PHASE_DIR)/$(1)/phase_leaves.svh \
 	    $(SDF_RUN) scripts/phase_leaves.tcl > $(PHASE_DIR)/$(1)/leaves.log 2>&1 \
 	    || { tail -20 $(PHASE_DIR)/$(1)/leaves.log; exit 1; }; \
