@@ -441,6 +441,34 @@ unit: $(UNIT_DIR)/files.f
 	        && echo "PASS $$bench" || { echo "FAIL $$bench"; tail -5 $(UNIT_DIR)/$$bench.log; status=1; }; \
 	done; exit $$status
 
+# OVERFLOW CASES
+# Each tests/cases/overflow_ARRAY.patch makes a copy of the RTL in which that flip-flop array takes a push
+# while full in one of the top-level runs: a smaller array, a looser credit or guard, or a slower reader.
+OVERFLOW_DIR := build/overflow
+
+# overflow_copy CASE: the patched copy of the RTL in OVERFLOW_DIR/CASE, with its file list
+define overflow_copy
+	rm -rf $(OVERFLOW_DIR)/$(1) && mkdir -p $(OVERFLOW_DIR)/$(1) && cp -r rtl $(OVERFLOW_DIR)/$(1)/ \
+	    && patch -s -p1 -d $(OVERFLOW_DIR)/$(1) < tests/cases/overflow_$(1).patch \
+	    && ! diff -rq rtl $(OVERFLOW_DIR)/$(1)/rtl > /dev/null \
+	    && sed "s#^rtl/#$(OVERFLOW_DIR)/$(1)/rtl/#" $(UNIT_DIR)/files.f > $(OVERFLOW_DIR)/$(1)/files.f
+endef
+
+# The buffer manager bench must fail on a push into its full payload FIFO and its full decision FIFO.
+test-unit-overflow: $(UNIT_DIR)/files.f
+	for case in payload_fifo decision_fifo; do \
+	    $(call overflow_copy,$$case) || exit 1; \
+	    $(UNIT_SIM) $(OVERFLOW_DIR)/$$case/files.f tb/unit/dsrx_bufmgr_tb.sv --top dsrx_bufmgr_tb \
+	        > $(OVERFLOW_DIR)/$$case/unit.log 2>&1; \
+	    grep -m2 -E 'FIFO: push while full|^BENCH' $(OVERFLOW_DIR)/$$case/unit.log; \
+	    ! grep -q '^BENCH PASS' $(OVERFLOW_DIR)/$$case/unit.log || exit 1; \
+	done
+	grep -q '^ERROR .*: payload FIFO: push while full' $(OVERFLOW_DIR)/payload_fifo/unit.log
+	grep -q '^ERROR .*: decision FIFO: push while full' $(OVERFLOW_DIR)/decision_fifo/unit.log
+	@echo "test-unit-overflow: the buffer manager bench failed on both overflowing copies as expected"
+
+.PHONY: test-unit-overflow
+
 # PEAK FILL
 # The probe reads the fill of the largest flip-flop arrays through the RTL hierarchy. It is compiled
 # here beside the top-level bench, never in the sign-off bench, which also runs on the netlists.
@@ -529,7 +557,7 @@ SIGNOFF_CONFIG := signoff/dsrx.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
-ci: ci-function unit place check-floorplan test-check-floorplan ci-equivalence ci-early test-antenna-strict \
+ci: ci-function unit test-unit-overflow place check-floorplan test-check-floorplan ci-equivalence ci-early test-antenna-strict \
     bench-fill test-bench-fill test-queue-guard
 	@echo "CI PASS"
 

@@ -510,10 +510,28 @@ module dsrx_bufmgr_tb;
         line_busy = 1'b0;
     end
 
-    // a payload word must never meet a full FIFO
+    // FIFO OVERFLOW
+    // Neither FIFO counts a push that finds it full, and the word or decision is lost. Every
+    // such push fails the bench, and the first four of each FIFO are printed.
+    int payload_refused = 0;
+    int decision_refused = 0;
+
     always @(posedge clk) begin
-        if (reset_n && payload_valid && (int'(dut.payload_level) == dut.PAYLOAD_DEPTH + 1)) begin
-            fail("payload word arrived at a full FIFO");
+        if (reset_n === 1'b1) begin
+            assert (!(dut.u_payload_fifo.push && dut.u_payload_fifo.stored == dut.u_payload_fifo.DEPTH))
+            else begin
+                payload_refused++;
+                if (payload_refused <= 4) fail($sformatf("payload FIFO: push while full (%0d words stored), word lost",
+                                                         dut.u_payload_fifo.stored));
+                else errors++;
+            end
+            assert (!(dut.u_decision_fifo.push && dut.u_decision_fifo.stored == dut.u_decision_fifo.DEPTH))
+            else begin
+                decision_refused++;
+                if (decision_refused <= 4) fail($sformatf("decision FIFO: push while full (%0d decisions stored), decision lost",
+                                                          dut.u_decision_fifo.stored));
+                else errors++;
+            end
         end
     end
 
@@ -706,6 +724,7 @@ module dsrx_bufmgr_tb;
         if (value != QUOTA_DEFAULT) fail($sformatf("QUOTA of channel %0d reads %0d", OFDM_CHANNEL + 1, value));
         if (commands_expected.size() != 0) fail("commands missing");
 
+        $display("pushes while full: payload FIFO %0d, decision FIFO %0d", payload_refused, decision_refused);
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL (%0d errors)", errors);
         $finish;
