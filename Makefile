@@ -478,7 +478,8 @@ FILL_ARRAYS := payload_fifo decision_fifo request_queue reply_buffer order_queue
                ofdm_word_fifo pacing_ring scq_release_fifo ofdm_release_fifo scq_chains cell_accounts
 FILL_SOURCES := tb/dsrx_model.sv tb/dsrx_tb.sv tb/dsrx_fill_probe.sv
 FILL_EVENTS := shed scan_wait resync_wait timeout_release gap_fill
-FILL_TABLE = python3 scripts/fill_table.py --arrays $(FILL_ARRAYS) --events $(FILL_EVENTS)
+FILL_QUEUES := $(filter-out pacing_ring scq_chains cell_accounts,$(FILL_ARRAYS))
+FILL_TABLE = python3 scripts/fill_table.py --arrays $(FILL_ARRAYS) --events $(FILL_EVENTS) --queues $(FILL_QUEUES)
 BENCH_THREADS ?= 2
 
 # fill_run FOLDER RUN EXTRA: one run of the bench with the probe, from a run name such as test=backpressure,seed=10
@@ -495,7 +496,7 @@ bench-fill: $(UNIT_DIR)/files.f
 
 # Two bad probes on the admission run: one names an instance that does not exist, the other takes the
 # handover queue as 2 entries deep, below the 4 that the run fills. The table must reject both.
-test-bench-fill: $(UNIT_DIR)/files.f
+test-bench-fill: $(UNIT_DIR)/files.f test-fill-overflow
 	rm -rf $(FILL_DIR)/bad
 	$(call fill_run,$(FILL_DIR)/bad/missing,test=admission,+define+FILL_PROBE_BAD)
 	$(call fill_run,$(FILL_DIR)/bad/depth,test=admission,+define+FILL_DEPTH_BAD)
@@ -507,7 +508,29 @@ test-bench-fill: $(UNIT_DIR)/files.f
 	grep -q '^FAIL depth: handover_queue peak [3-9] exceeds its built depth 2' $(FILL_DIR)/bad/table.txt
 	@echo "test-bench-fill: both bad probes were rejected as expected"
 
-.PHONY: bench-fill test-bench-fill
+# Each overflow case runs with the probe in the one run where its array overflows, and the table must fail
+# naming that array.
+FILL_OVERFLOW_RUNS := payload_fifo:test=admission decision_fifo:test=admission request_queue:test=admission \
+                      reply_buffer:test=config order_queue:test=admission handover_queue:test=admission \
+                      scq_word_fifo:test=backpressure ofdm_word_fifo:test=workload \
+                      scq_release_fifo:test=backpressure ofdm_release_fifo:test=backpressure
+
+test-fill-overflow: $(UNIT_DIR)/files.f
+	test $(words $(FILL_OVERFLOW_RUNS)) -eq $(words $(FILL_QUEUES))
+	for entry in $(FILL_OVERFLOW_RUNS); do \
+	    case=$${entry%%:*}; run=$${entry#*:}; \
+	    $(call overflow_copy,$$case) || exit 1; \
+	    mkdir -p $(OVERFLOW_DIR)/$$case/probe/$$case; \
+	    $(BENCH_SIM) $(OVERFLOW_DIR)/$$case/files.f $(FILL_SOURCES) --top dsrx_tb --top dsrx_fill_probe \
+	        $$(echo +$$run | sed 's/,/ +/g') > $(OVERFLOW_DIR)/$$case/probe/$$case/sim.log 2>&1; \
+	    echo $$? > $(OVERFLOW_DIR)/$$case/probe/$$case/status; \
+	    $(FILL_TABLE) --dir $(OVERFLOW_DIR)/$$case/probe --runs $$case > $(OVERFLOW_DIR)/$$case/table.txt; \
+	    status=$$?; grep -E "^FAIL $$case: $$case refused [1-9]" $(OVERFLOW_DIR)/$$case/table.txt \
+	        && test $$status -ne 0 || { echo "$$case: the table did not fail on $$case"; exit 1; }; \
+	done
+	@echo "test-fill-overflow: the probe named the overflowing array of every case"
+
+.PHONY: bench-fill test-bench-fill test-fill-overflow
 
 # QUEUE GUARD CASES
 # Each patch in tests/cases makes a copy of the RTL that loses a packet of channel 30 under the descriptor

@@ -135,6 +135,46 @@ module dsrx_fill_probe;
         track(12, accounts_used);
     end
 
+    // REFUSED PUSHES
+    // A push that finds its array full. The FIFO modules and the command queue refuse it, and the
+    // queues kept by credits or guards would overwrite an entry. A word is lost either way, so
+    // every one fails. The pacing ring, the SC-QAM chains and the cell accounts hold one entry
+    // per channel and take no push. An X counts as a refused push.
+    int refused [ARRAYS] = '{default: 0};
+    bit pushed [ARRAYS] = '{0: 1, 1: 1, 2: 1, 3: 1, 4: 1, 5: 1, 6: 1, 7: 1, 9: 1, 10: 1, default: 0};
+
+    function automatic void refuse(int index, logic full_push);
+        if (full_push !== 1'b0)
+            refused[index]++;
+    endfunction
+
+    always @(posedge `FILL_ROOT.clk_core) if (running) begin
+        refuse(0, `FILL_ROOT.u_bufmgr.u_payload_fifo.push &&
+                  `FILL_ROOT.u_bufmgr.u_payload_fifo.stored == `FILL_ROOT.u_bufmgr.u_payload_fifo.DEPTH);
+        refuse(1, `FILL_ROOT.u_bufmgr.u_decision_fifo.push &&
+                  `FILL_ROOT.u_bufmgr.u_decision_fifo.stored == `FILL_ROOT.u_bufmgr.u_decision_fifo.DEPTH);
+        refuse(2, `FILL_ROOT.u_config.command_valid && `FILL_ROOT.u_config.queue_full);
+        refuse(3, `FILL_ROOT.u_config.reply_push &&
+                  int'(`FILL_ROOT.u_config.reply_count) + 2 > depth[3] + int'(`FILL_ROOT.u_config.rsp_load));
+        refuse(4, `FILL_ROOT.u_reorder.push_count != 2'd0 &&
+                  int'(`FILL_ROOT.u_reorder.order_count) + int'(`FILL_ROOT.u_reorder.push_count) >
+                  depth[4] + int'(`FILL_ROOT.u_reorder.order_pop));
+        refuse(5, `FILL_HANDOVER.tag2_valid &&
+                  int'(`FILL_HANDOVER.handover_count) + 1 > depth[5] + int'(`FILL_HANDOVER.handover_pop));
+        refuse(6, `FILL_ROOT.u_queue.u_scq_data.push &&
+                  `FILL_ROOT.u_queue.u_scq_data.stored == `FILL_ROOT.u_queue.u_scq_data.DEPTH);
+        refuse(7, `FILL_ROOT.u_queue.u_ofdm_data.push &&
+                  `FILL_ROOT.u_queue.u_ofdm_data.stored == `FILL_ROOT.u_queue.u_ofdm_data.DEPTH);
+    end
+
+    always @(posedge `FILL_ROOT.u_scq_release.clk) if (running)
+        refuse(9, `FILL_ROOT.u_scq_release.fifo_write &&
+                  int'(`FILL_ROOT.u_scq_release.fifo_count) + 1 > depth[9] + int'(`FILL_ROOT.u_scq_release.fifo_read));
+
+    always @(posedge `FILL_ROOT.u_ofdm_release.clk) if (running)
+        refuse(10, `FILL_ROOT.u_ofdm_release.response_write &&
+                   int'(`FILL_ROOT.u_ofdm_release.fifo_count) + 1 > depth[10] + int'(`FILL_ROOT.u_ofdm_release.fifo_read));
+
     // GUARD EVENTS
     // Hits dropped at entry, cycles in which a scan or resynchronization waits for room, scans
     // that release held packets (a timeout), and headers that release a run behind their own slot
@@ -244,6 +284,12 @@ module dsrx_fill_probe;
             if (peak[i] > depth[i])
                 $error("FILL %s peak %0d exceeds its built depth %0d", name[i], peak[i], depth[i]);
         end
+        foreach (name[i])
+            if (pushed[i]) begin
+                $display("REFUSED %s %0d", name[i], refused[i]);
+                if (refused[i] != 0)
+                    $error("FILL %s refused %0d pushes while full", name[i], refused[i]);
+            end
         foreach (event_name[i])
             $display("EVENT %s %0d", event_name[i], event_count[i]);
     end
