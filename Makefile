@@ -575,13 +575,13 @@ test-queue-guard: $(UNIT_DIR)/files.f
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, the unit benches, the flow through global placement with its
 # own checks, the early constraint check, the floorplan check, and the failing cases of the strict antenna
-# check, the peak-fill probe and the queue-guard case.
+# check, the peak-fill probe and the queue-guard case, and the tests of the ECO.
 SIGNOFF_CONFIG := signoff/dsrx.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
 ci: ci-function unit test-unit-overflow place check-floorplan test-check-floorplan ci-equivalence ci-early test-antenna-strict \
-    bench-fill test-bench-fill test-queue-guard
+    bench-fill test-bench-fill test-queue-guard eco-unit eco-bench
 	@echo "CI PASS"
 
 ci-function:
@@ -696,6 +696,58 @@ eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 
 $(ECO_SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(SDC_FUNC) $(ECO_SOURCE).stamp
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL))
+
+# ECO TESTS
+# The unit benches and the admission run, as eco/tb.patch leaves them, on the patched copy, where they must pass,
+# and on the release RTL with the same benches, where the room race must fail with its own messages.
+ECO_TEST_DIR := $(ECO_DIR)/tests
+ECO_UNIT_FAIL := 'room race, spacing [1-6]: second one-cell packet admitted' 'room race, spacing 6: free cells wrapped to 511' \
+                 'room race, spacing 6: shared pool fell to -1' 'payload FIFO: push while full' 'decision FIFO: push while full'
+ECO_BENCH_FAIL := 'room race: no reply to the reads of FREE and DROPS with the port stalled' '^CASE room-race FAIL' '^BENCH FAIL'
+
+$(ECO_TEST_DIR)/%/files.f: $(UNIT_DIR)/files.f eco-source
+	mkdir -p $(@D)
+	sed "s#^rtl/#$(ECO_DIR)/$*/rtl/#" $(UNIT_DIR)/files.f > $@
+
+eco-unit: $(ECO_TEST_DIR)/source/files.f $(ECO_TEST_DIR)/release_rtl/files.f
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	    $(UNIT_SIM) $(ECO_TEST_DIR)/source/files.f $(ECO_SOURCE)/tb/unit/$$bench.sv --top $$bench \
+	        > $(ECO_TEST_DIR)/source/$$bench.log 2>&1 \
+	        && tail -1 $(ECO_TEST_DIR)/source/$$bench.log | grep -q '^BENCH PASS' \
+	        && echo "PASS $$bench on the patched copy" \
+	        || { echo "FAIL $$bench on the patched copy"; tail -5 $(ECO_TEST_DIR)/source/$$bench.log; status=1; }; \
+	done; exit $$status
+	grep -c '^room race, spacing [1-6]: admitted 100, 1 stores$$' $(ECO_TEST_DIR)/source/dsrx_bufmgr_tb.log | grep -qx 6
+	$(UNIT_SIM) $(ECO_TEST_DIR)/release_rtl/files.f $(ECO_OLD_RTL)/tb/unit/dsrx_bufmgr_tb.sv --top dsrx_bufmgr_tb \
+	    > $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log 2>&1
+	! grep -q '^BENCH PASS' $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log
+	grep -q '^BENCH FAIL' $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log
+	for line in $(ECO_UNIT_FAIL); do grep -m1 "$$line" $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log || exit 1; done
+	grep -c 'second one-cell packet admitted' $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log | grep -qx 6
+	@echo "eco-unit: the unit benches passed on the patched copy, and the room race failed on the release RTL"
+
+# eco_admission TREE: the admission run of TREE's bench on TREE's RTL, its exit code in the status file
+define eco_admission
+	$(BENCH_SIM) $(ECO_TEST_DIR)/$(1)/files.f $(ECO_DIR)/$(1)/tb/dsrx_model.sv $(ECO_DIR)/$(1)/tb/dsrx_tb.sv \
+	    --top dsrx_tb +test=admission > $(ECO_TEST_DIR)/$(1)/admission.log 2>&1; \
+	echo $$? > $(ECO_TEST_DIR)/$(1)/admission.status; \
+	echo "$(1): exit $$(cat $(ECO_TEST_DIR)/$(1)/admission.status)"; \
+	grep -E '^CASE|^BENCH' $(ECO_TEST_DIR)/$(1)/admission.log
+endef
+
+eco-bench: $(ECO_TEST_DIR)/source/files.f $(ECO_TEST_DIR)/release_rtl/files.f
+	$(call eco_admission,source)
+	$(call eco_admission,release_rtl)
+	grep -qx 0 $(ECO_TEST_DIR)/source/admission.status
+	tail -1 $(ECO_TEST_DIR)/source/admission.log | grep -qx 'BENCH PASS'
+	grep -qx 'CASE room-race PASS' $(ECO_TEST_DIR)/source/admission.log
+	! grep -q '^CASE .* FAIL' $(ECO_TEST_DIR)/source/admission.log
+	! grep -q '^BENCH PASS' $(ECO_TEST_DIR)/release_rtl/admission.log
+	for line in $(ECO_BENCH_FAIL); do grep -m1 "$$line" $(ECO_TEST_DIR)/release_rtl/admission.log || exit 1; done
+	test "$$(grep -c '^CASE .* FAIL' $(ECO_TEST_DIR)/release_rtl/admission.log)" -eq 1
+	@echo "eco-bench: the admission run passed on the patched copy, and only its room-race case failed on the release RTL"
+
+.PHONY: eco-unit eco-bench
 
 # MODELS
 # The Murphi models of the reorder protocol run outside CI.
