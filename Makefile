@@ -703,7 +703,7 @@ $(ECO_SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(SDC_FUNC) $(ECO_SOURCE).stamp
 ECO_TEST_DIR := $(ECO_DIR)/tests
 ECO_UNIT_FAIL := 'room race, spacing [1-6]: second one-cell packet admitted' 'room race, spacing 6: free cells wrapped to 511' \
                  'room race, spacing 6: shared pool fell to -1' 'payload FIFO: push while full' 'decision FIFO: push while full'
-ECO_BENCH_FAIL := 'room race: no reply to the reads of FREE and DROPS with the port stalled' '^CASE room-race FAIL' '^BENCH FAIL'
+ECO_BENCH_FAIL := 'room race: 0 of 2 replies to the reads of FREE and DROPS with the port stalled' '^CASE room-race FAIL' '^BENCH FAIL'
 
 $(ECO_TEST_DIR)/%/files.f: $(UNIT_DIR)/files.f eco-source
 	mkdir -p $(@D)

@@ -9,7 +9,7 @@
              bring_up();
              open_channels(channels);
              set_rates(channels, 262144, 0);
-@@ -2625,6 +2625,83 @@
+@@ -2625,6 +2625,98 @@
              channels = '{2, 3, 30};
              settle_and_check(0, 1, channels);
              result("guard-fill", take_errors() == mark);
@@ -32,6 +32,8 @@
 +            int all[$];
 +            int addresses[$];
 +            logic [31:0] values[$];
++            logic [63:0] commands[$];
++            longint deadline;
 +            int free_cells;
 +            int drops_before;
 +            int cells;
@@ -67,19 +69,32 @@
 +            wait_ingress_idle();
 +            wait_cycles(100);
 +
-+            // Counts while the port still holds every cell. A read that has no reply comes back
-+            // as DEAD_BEEF from exchange, which has already failed it.
-+            addresses = '{REG_FREE, channel_register(30, CH_DROPS)};
-+            read_registers(addresses, values);
-+            if (values[0] === 32'hDEAD_BEEF)
-+                fail("room race: no reply to the reads of FREE and DROPS with the port stalled");
-+            else if (values[0] !== 32'd0)
-+                fail($sformatf("room race: FREE reads %0d after two one-cell frames at FREE 1, expected 0", values[0]));
-+            if (values[1] !== 32'hDEAD_BEEF && int'(values[1]) - drops_before != 2)
-+                fail($sformatf("room race: channel 30 DROPS rose by %0d with the port stalled, expected 2 (the second one-cell frame and the 1,514-byte frame)",
-+                               int'(values[1]) - drops_before));
-+            note($sformatf("room race: FREE %0d and channel 30 DROPS rose by %0d with the port stalled",
-+                           values[0], int'(values[1]) - drops_before));
++            // Counts while the port still holds every cell. The reads are sent here rather than
++            // through exchange, so that a missing reply fails with this case's own message first,
++            // where Verilator stops.
++            commands.push_back(command(8'h02, take_tag(), REG_FREE, 0));
++            commands.push_back(command(8'h02, take_tag(), channel_register(30, CH_DROPS), 0));
++            reply_values.delete();
++            reply_tags.delete();
++            send(config_frame(commands));
++            deadline = vif.cycle + 6000;
++            while (reply_values.size() < 2 && vif.cycle < deadline)
++                tick();
++            if (reply_values.size() < 2) begin
++                fail($sformatf("room race: %0d of 2 replies to the reads of FREE and DROPS with the port stalled",
++                               reply_values.size()));
++            end else begin
++                if (reply_values[0] !== 32'd0)
++                    fail($sformatf("room race: FREE reads %0d after two one-cell frames at FREE 1, expected 0",
++                                   reply_values[0]));
++                if (int'(reply_values[1]) - drops_before != 2)
++                    fail($sformatf("room race: channel 30 DROPS rose by %0d with the port stalled, expected 2 (the second one-cell frame and the 1,514-byte frame)",
++                                   int'(reply_values[1]) - drops_before));
++                note($sformatf("room race: FREE %0d and channel 30 DROPS rose by %0d with the port stalled",
++                               reply_values[0], int'(reply_values[1]) - drops_before));
++            end
++            reply_values.delete();
++            reply_tags.delete();
 +
 +            ofdm_ready_mode = 0;
 +            drain(20000);
