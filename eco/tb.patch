@@ -110,7 +110,7 @@
          // Two channels hold 15 packets each behind a missing one while channel 30 takes 1-byte
 --- a/tb/unit/dsrx_bufmgr_tb.sv
 +++ b/tb/unit/dsrx_bufmgr_tb.sv
-@@ -618,6 +618,214 @@
+@@ -618,6 +618,213 @@
          end
      endtask
  
@@ -289,8 +289,7 @@
 +        payload_last   <= 1'b0;
 +
 +        if (!admitted[0]) fail($sformatf("room race, spacing %0d: first one-cell packet refused at FREE 1", spacing));
-+        if (admitted[1]) fail($sformatf("room race, spacing %0d: second one-cell packet admitted, %0d cycles after the first",
-+                                        spacing, spacing));
++        if (admitted[1]) fail($sformatf("room race, spacing %0d: second one-cell packet admitted", spacing));
 +        if (admitted[2]) fail($sformatf("room race, spacing %0d: 1,472-byte packet admitted", spacing));
 +        for (int i = 3; i < frames.size(); i++) begin
 +            if (admitted[i]) fail($sformatf("room race, spacing %0d: one-cell packet %0d admitted after the buffer filled",
@@ -325,7 +324,7 @@
      // progress trace with +verbose
      initial begin
          if ($test$plusargs("verbose")) begin
-@@ -724,6 +932,10 @@
+@@ -724,6 +931,10 @@
          if (value != QUOTA_DEFAULT) fail($sformatf("QUOTA of channel %0d reads %0d", OFDM_CHANNEL + 1, value));
          if (commands_expected.size() != 0) fail("commands missing");
  
