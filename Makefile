@@ -446,25 +446,25 @@ unit: $(UNIT_DIR)/files.f
 # while full in one of the top-level runs: a smaller array, a looser credit or guard, or a slower reader.
 OVERFLOW_DIR := build/overflow
 
-# overflow_copy CASE: the patched copy of the RTL in OVERFLOW_DIR/CASE, with its file list
+# overflow_copy FOLDER CASE: the patched copy of the RTL in FOLDER, with its file list
 define overflow_copy
-	rm -rf $(OVERFLOW_DIR)/$(1) && mkdir -p $(OVERFLOW_DIR)/$(1) && cp -r rtl $(OVERFLOW_DIR)/$(1)/ \
-	    && patch -s -p1 -d $(OVERFLOW_DIR)/$(1) < tests/cases/overflow_$(1).patch \
-	    && ! diff -rq rtl $(OVERFLOW_DIR)/$(1)/rtl > /dev/null \
-	    && sed "s#^rtl/#$(OVERFLOW_DIR)/$(1)/rtl/#" $(UNIT_DIR)/files.f > $(OVERFLOW_DIR)/$(1)/files.f
+	rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/ \
+	    && patch -s -p1 -d $(1) < tests/cases/overflow_$(2).patch \
+	    && ! diff -rq rtl $(1)/rtl > /dev/null \
+	    && sed "s#^rtl/#$(1)/rtl/#" $(UNIT_DIR)/files.f > $(1)/files.f
 endef
 
 # The buffer manager bench must fail on a push into its full payload FIFO and its full decision FIFO.
 test-unit-overflow: $(UNIT_DIR)/files.f
 	for case in payload_fifo decision_fifo; do \
-	    $(call overflow_copy,$$case) || exit 1; \
-	    $(UNIT_SIM) $(OVERFLOW_DIR)/$$case/files.f tb/unit/dsrx_bufmgr_tb.sv --top dsrx_bufmgr_tb \
-	        > $(OVERFLOW_DIR)/$$case/unit.log 2>&1; \
-	    grep -m2 -E 'FIFO: push while full|^BENCH' $(OVERFLOW_DIR)/$$case/unit.log; \
-	    ! grep -q '^BENCH PASS' $(OVERFLOW_DIR)/$$case/unit.log || exit 1; \
+	    $(call overflow_copy,$(OVERFLOW_DIR)/unit/$$case,$$case) || exit 1; \
+	    $(UNIT_SIM) $(OVERFLOW_DIR)/unit/$$case/files.f tb/unit/dsrx_bufmgr_tb.sv --top dsrx_bufmgr_tb \
+	        > $(OVERFLOW_DIR)/unit/$$case/unit.log 2>&1; \
+	    grep -m2 -E 'FIFO: push while full|^BENCH' $(OVERFLOW_DIR)/unit/$$case/unit.log; \
+	    ! grep -q '^BENCH PASS' $(OVERFLOW_DIR)/unit/$$case/unit.log || exit 1; \
 	done
-	grep -q '^ERROR .*: payload FIFO: push while full' $(OVERFLOW_DIR)/payload_fifo/unit.log
-	grep -q '^ERROR .*: decision FIFO: push while full' $(OVERFLOW_DIR)/decision_fifo/unit.log
+	grep -q '^ERROR .*: payload FIFO: push while full' $(OVERFLOW_DIR)/unit/payload_fifo/unit.log
+	grep -q '^ERROR .*: decision FIFO: push while full' $(OVERFLOW_DIR)/unit/decision_fifo/unit.log
 	@echo "test-unit-overflow: the buffer manager bench failed on both overflowing copies as expected"
 
 .PHONY: test-unit-overflow
@@ -518,14 +518,14 @@ FILL_OVERFLOW_RUNS := payload_fifo:test=admission decision_fifo:test=admission r
 test-fill-overflow: $(UNIT_DIR)/files.f
 	test $(words $(FILL_OVERFLOW_RUNS)) -eq $(words $(FILL_QUEUES))
 	for entry in $(FILL_OVERFLOW_RUNS); do \
-	    case=$${entry%%:*}; run=$${entry#*:}; \
-	    $(call overflow_copy,$$case) || exit 1; \
-	    mkdir -p $(OVERFLOW_DIR)/$$case/probe/$$case; \
-	    $(BENCH_SIM) $(OVERFLOW_DIR)/$$case/files.f $(FILL_SOURCES) --top dsrx_tb --top dsrx_fill_probe \
-	        $$(echo +$$run | sed 's/,/ +/g') > $(OVERFLOW_DIR)/$$case/probe/$$case/sim.log 2>&1; \
-	    echo $$? > $(OVERFLOW_DIR)/$$case/probe/$$case/status; \
-	    $(FILL_TABLE) --dir $(OVERFLOW_DIR)/$$case/probe --runs $$case > $(OVERFLOW_DIR)/$$case/table.txt; \
-	    status=$$?; grep -E "^FAIL $$case: $$case refused [1-9]" $(OVERFLOW_DIR)/$$case/table.txt \
+	    case=$${entry%%:*}; run=$${entry#*:}; folder=$(OVERFLOW_DIR)/fill/$$case; \
+	    $(call overflow_copy,$$folder,$$case) || exit 1; \
+	    mkdir -p $$folder/probe/$$case; \
+	    $(BENCH_SIM) $$folder/files.f $(FILL_SOURCES) --top dsrx_tb --top dsrx_fill_probe \
+	        $$(echo +$$run | sed 's/,/ +/g') > $$folder/probe/$$case/sim.log 2>&1; \
+	    echo $$? > $$folder/probe/$$case/status; \
+	    $(FILL_TABLE) --dir $$folder/probe --runs $$case > $$folder/table.txt; \
+	    status=$$?; grep -E "^FAIL $$case: $$case refused [1-9]" $$folder/table.txt \
 	        && test $$status -ne 0 || { echo "$$case: the table did not fail on $$case"; exit 1; }; \
 	done
 	@echo "test-fill-overflow: the probe named the overflowing array of every case"
