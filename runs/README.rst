@@ -240,6 +240,9 @@ Records
 - `drc-02 <drc-02.rst>`_: the kit's extra DRC rules on the final layout with doubled time-outs.
 - `release-1.0 <release-1.0.rst>`_: the release run of release 1.0, SIGNOFF PASS at the release
   bars, with the hand-off views.
+- `eco-bench-01 <eco-bench-01.rst>`_: the room race of the buffer manager in the unit bench and the
+  admission run (the ECO's bench patch), failing on the release RTL and passing on the patched
+  copy, and every push into a full flip-flop FIFO made to fail.
 
 RTL freeze
 ----------
