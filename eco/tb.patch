@@ -9,7 +9,7 @@
              bring_up();
              open_channels(channels);
              set_rates(channels, 262144, 0);
-@@ -2625,6 +2625,98 @@
+@@ -2625,6 +2625,99 @@
              channels = '{2, 3, 30};
              settle_and_check(0, 1, channels);
              result("guard-fill", take_errors() == mark);
@@ -34,6 +34,7 @@
 +            logic [31:0] values[$];
 +            logic [63:0] commands[$];
 +            longint deadline;
++            logic [31:0] free_value;
 +            int free_cells;
 +            int drops_before;
 +            int cells;
@@ -52,8 +53,8 @@
 +                end
 +                wait_ingress_idle();
 +                wait_cycles(400);
-+                read_register(REG_FREE, values[0]);
-+                free_cells = int'(values[0]);
++                read_register(REG_FREE, free_value);
++                free_cells = int'(free_value);
 +                cells = free_cells - 1;
 +            end
 +            if (free_cells != 1)

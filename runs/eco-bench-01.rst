@@ -253,7 +253,7 @@ Before and after
    * - sign-off bench check, Verilator
      - 12 runs pass (bench-04)
      - fail, ``run/test=admission`` at cycle 84995
-     - 16 of 16 items pass, 12 runs in 10.8 s of simulation
+     - 16 of 16 items pass, 12 runs in 8.3 to 10.8 s of simulation (two checks)
 
 The Verilator checks ran as ``signoff run signoff/dsrx_eco.toml --only bench`` and, for the
 release RTL, from a copy of that configuration whose design file is the one in
