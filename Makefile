@@ -449,6 +449,34 @@ unit: $(UNIT_DIR)/files.f
 	        && echo "PASS $$bench" || { echo "FAIL $$bench"; tail -5 $(UNIT_DIR)/$$bench.log; status=1; }; \
 	done; exit $$status
 
+# OVERFLOW CASES
+# Each tests/cases/overflow_ARRAY.patch makes a copy of the RTL in which that flip-flop array takes a push
+# while full in one of the top-level runs: a smaller array, a looser credit or guard, or a slower reader.
+OVERFLOW_DIR := build/overflow
+
+# overflow_copy FOLDER CASE: the patched copy of the RTL in FOLDER, with its file list
+define overflow_copy
+	rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/ \
+	    && patch -s -p1 -d $(1) < tests/cases/overflow_$(2).patch \
+	    && ! diff -rq rtl $(1)/rtl > /dev/null \
+	    && sed "s#^rtl/#$(1)/rtl/#" $(UNIT_DIR)/files.f > $(1)/files.f
+endef
+
+# The buffer manager bench must fail on a push into its full payload FIFO and its full decision FIFO.
+test-unit-overflow: $(UNIT_DIR)/files.f
+	for case in payload_fifo decision_fifo; do \
+	    $(call overflow_copy,$(OVERFLOW_DIR)/unit/$$case,$$case) || exit 1; \
+	    $(UNIT_SIM) $(OVERFLOW_DIR)/unit/$$case/files.f tb/unit/dsrx_bufmgr_tb.sv --top dsrx_bufmgr_tb \
+	        > $(OVERFLOW_DIR)/unit/$$case/unit.log 2>&1; \
+	    grep -m2 -E 'FIFO: push while full|^BENCH' $(OVERFLOW_DIR)/unit/$$case/unit.log; \
+	    ! grep -q '^BENCH PASS' $(OVERFLOW_DIR)/unit/$$case/unit.log || exit 1; \
+	done
+	grep -q '^ERROR .*: payload FIFO: push while full' $(OVERFLOW_DIR)/unit/payload_fifo/unit.log
+	grep -q '^ERROR .*: decision FIFO: push while full' $(OVERFLOW_DIR)/unit/decision_fifo/unit.log
+	@echo "test-unit-overflow: the buffer manager bench failed on both overflowing copies as expected"
+
+.PHONY: test-unit-overflow
+
 # PEAK FILL
 # The probe reads the fill of the largest flip-flop arrays through the RTL hierarchy. It is compiled
 # here beside the top-level bench, never in the sign-off bench, which also runs on the netlists.
@@ -458,7 +486,8 @@ FILL_ARRAYS := payload_fifo decision_fifo request_queue reply_buffer order_queue
                ofdm_word_fifo pacing_ring scq_release_fifo ofdm_release_fifo scq_chains cell_accounts
 FILL_SOURCES := tb/dsrx_model.sv tb/dsrx_tb.sv tb/dsrx_fill_probe.sv
 FILL_EVENTS := shed scan_wait resync_wait timeout_release gap_fill
-FILL_TABLE = python3 scripts/fill_table.py --arrays $(FILL_ARRAYS) --events $(FILL_EVENTS)
+FILL_QUEUES := $(filter-out pacing_ring scq_chains cell_accounts,$(FILL_ARRAYS))
+FILL_TABLE = python3 scripts/fill_table.py --arrays $(FILL_ARRAYS) --events $(FILL_EVENTS) --queues $(FILL_QUEUES)
 BENCH_THREADS ?= 2
 
 # fill_run FOLDER RUN EXTRA: one run of the bench with the probe, from a run name such as test=backpressure,seed=10
@@ -475,7 +504,7 @@ bench-fill: $(UNIT_DIR)/files.f
 
 # Two bad probes on the admission run: one names an instance that does not exist, the other takes the
 # handover queue as 2 entries deep, below the 4 that the run fills. The table must reject both.
-test-bench-fill: $(UNIT_DIR)/files.f
+test-bench-fill: $(UNIT_DIR)/files.f test-fill-overflow
 	rm -rf $(FILL_DIR)/bad
 	$(call fill_run,$(FILL_DIR)/bad/missing,test=admission,+define+FILL_PROBE_BAD)
 	$(call fill_run,$(FILL_DIR)/bad/depth,test=admission,+define+FILL_DEPTH_BAD)
@@ -487,7 +516,29 @@ test-bench-fill: $(UNIT_DIR)/files.f
 	grep -q '^FAIL depth: handover_queue peak [3-9] exceeds its built depth 2' $(FILL_DIR)/bad/table.txt
 	@echo "test-bench-fill: both bad probes were rejected as expected"
 
-.PHONY: bench-fill test-bench-fill
+# Each overflow case runs with the probe in the one run where its array overflows, and the table must fail
+# naming that array.
+FILL_OVERFLOW_RUNS := payload_fifo:test=admission decision_fifo:test=admission request_queue:test=admission \
+                      reply_buffer:test=config order_queue:test=admission handover_queue:test=admission \
+                      scq_word_fifo:test=backpressure ofdm_word_fifo:test=workload \
+                      scq_release_fifo:test=backpressure ofdm_release_fifo:test=backpressure
+
+test-fill-overflow: $(UNIT_DIR)/files.f
+	test $(words $(FILL_OVERFLOW_RUNS)) -eq $(words $(FILL_QUEUES))
+	for entry in $(FILL_OVERFLOW_RUNS); do \
+	    case=$${entry%%:*}; run=$${entry#*:}; folder=$(OVERFLOW_DIR)/fill/$$case; \
+	    $(call overflow_copy,$$folder,$$case) || exit 1; \
+	    mkdir -p $$folder/probe/$$case; \
+	    $(BENCH_SIM) $$folder/files.f $(FILL_SOURCES) --top dsrx_tb --top dsrx_fill_probe \
+	        $$(echo +$$run | sed 's/,/ +/g') > $$folder/probe/$$case/sim.log 2>&1; \
+	    echo $$? > $$folder/probe/$$case/status; \
+	    $(FILL_TABLE) --dir $$folder/probe --runs $$case > $$folder/table.txt; \
+	    status=$$?; grep -E "^FAIL $$case: $$case refused [1-9]" $$folder/table.txt \
+	        && test $$status -ne 0 || { echo "$$case: the table did not fail on $$case"; exit 1; }; \
+	done
+	@echo "test-fill-overflow: the probe named the overflowing array of every case"
+
+.PHONY: bench-fill test-bench-fill test-fill-overflow
 
 # QUEUE GUARD CASES
 # Each patch in tests/cases makes a copy of the RTL that loses a packet of channel 30 under the descriptor
@@ -532,13 +583,13 @@ test-queue-guard: $(UNIT_DIR)/files.f
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, the unit benches, the flow through global placement with its
 # own checks, the early constraint check, the floorplan check, and the failing cases of the strict antenna
-# check, the peak-fill probe and the queue-guard case.
+# check, the peak-fill probe and the queue-guard case, and the tests of the ECO.
 SIGNOFF_CONFIG := signoff/dsrx.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
-ci: ci-function unit place check-floorplan test-check-floorplan ci-equivalence ci-early test-antenna-strict \
-    bench-fill test-bench-fill test-queue-guard ci-eco
+ci: ci-function unit test-unit-overflow place check-floorplan test-check-floorplan ci-equivalence ci-early \
+    test-antenna-strict bench-fill test-bench-fill test-queue-guard ci-eco eco-unit eco-bench
 	@echo "CI PASS"
 
 # The lock, design and bench checks of the ECO's configuration, on the patched copy.
@@ -675,6 +726,58 @@ eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 
 $(ECO_SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(SDC_FUNC) $(ECO_SOURCE).stamp
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL))
+
+# ECO TESTS
+# The unit benches and the admission run, as eco/tb.patch leaves them, on the patched copy, where they must pass,
+# and on the release RTL with the same benches, where the room race must fail with its own messages.
+ECO_TEST_DIR := $(ECO_DIR)/tests
+ECO_UNIT_FAIL := 'room race, spacing [1-6]: second one-cell packet admitted' 'room race, spacing 6: free cells wrapped to 511' \
+                 'room race, spacing 6: shared pool fell to -1' 'payload FIFO: push while full' 'decision FIFO: push while full'
+ECO_BENCH_FAIL := 'room race: 0 of 2 replies to the reads of FREE and DROPS with the port stalled' '^CASE room-race FAIL' '^BENCH FAIL'
+
+$(ECO_TEST_DIR)/%/files.f: $(UNIT_DIR)/files.f eco-source
+	mkdir -p $(@D)
+	sed "s#^rtl/#$(ECO_DIR)/$*/rtl/#" $(UNIT_DIR)/files.f > $@
+
+eco-unit: $(ECO_TEST_DIR)/source/files.f $(ECO_TEST_DIR)/release_rtl/files.f
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	    $(UNIT_SIM) $(ECO_TEST_DIR)/source/files.f $(ECO_SOURCE)/tb/unit/$$bench.sv --top $$bench \
+	        > $(ECO_TEST_DIR)/source/$$bench.log 2>&1 \
+	        && tail -1 $(ECO_TEST_DIR)/source/$$bench.log | grep -q '^BENCH PASS' \
+	        && echo "PASS $$bench on the patched copy" \
+	        || { echo "FAIL $$bench on the patched copy"; tail -5 $(ECO_TEST_DIR)/source/$$bench.log; status=1; }; \
+	done; exit $$status
+	grep -c '^room race, spacing [1-6]: admitted 100, 1 stores$$' $(ECO_TEST_DIR)/source/dsrx_bufmgr_tb.log | grep -qx 6
+	$(UNIT_SIM) $(ECO_TEST_DIR)/release_rtl/files.f $(ECO_OLD_RTL)/tb/unit/dsrx_bufmgr_tb.sv --top dsrx_bufmgr_tb \
+	    > $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log 2>&1
+	! grep -q '^BENCH PASS' $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log
+	grep -q '^BENCH FAIL' $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log
+	for line in $(ECO_UNIT_FAIL); do grep -m1 "$$line" $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log || exit 1; done
+	grep -c 'second one-cell packet admitted' $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log | grep -qx 6
+	@echo "eco-unit: the unit benches passed on the patched copy, and the room race failed on the release RTL"
+
+# eco_admission TREE: the admission run of TREE's bench on TREE's RTL, its exit code in the status file
+define eco_admission
+	$(BENCH_SIM) $(ECO_TEST_DIR)/$(1)/files.f $(ECO_DIR)/$(1)/tb/dsrx_model.sv $(ECO_DIR)/$(1)/tb/dsrx_tb.sv \
+	    --top dsrx_tb +test=admission > $(ECO_TEST_DIR)/$(1)/admission.log 2>&1; \
+	echo $$? > $(ECO_TEST_DIR)/$(1)/admission.status; \
+	echo "$(1): exit $$(cat $(ECO_TEST_DIR)/$(1)/admission.status)"; \
+	grep -E '^CASE|^BENCH' $(ECO_TEST_DIR)/$(1)/admission.log
+endef
+
+eco-bench: $(ECO_TEST_DIR)/source/files.f $(ECO_TEST_DIR)/release_rtl/files.f
+	$(call eco_admission,source)
+	$(call eco_admission,release_rtl)
+	grep -qx 0 $(ECO_TEST_DIR)/source/admission.status
+	tail -1 $(ECO_TEST_DIR)/source/admission.log | grep -qx 'BENCH PASS'
+	grep -qx 'CASE room-race PASS' $(ECO_TEST_DIR)/source/admission.log
+	! grep -q '^CASE .* FAIL' $(ECO_TEST_DIR)/source/admission.log
+	! grep -q '^BENCH PASS' $(ECO_TEST_DIR)/release_rtl/admission.log
+	for line in $(ECO_BENCH_FAIL); do grep -m1 "$$line" $(ECO_TEST_DIR)/release_rtl/admission.log || exit 1; done
+	test "$$(grep -c '^CASE .* FAIL' $(ECO_TEST_DIR)/release_rtl/admission.log)" -eq 1
+	@echo "eco-bench: the admission run passed on the patched copy, and only its room-race case failed on the release RTL"
+
+.PHONY: eco-unit eco-bench
 
 # MODELS
 # The Murphi models of the reorder protocol run outside CI.
