@@ -646,6 +646,120 @@ eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 $(ECO_SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(SDC_FUNC) $(ECO_SOURCE).stamp
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL))
 
+# ECO LAYOUT
+# The patched netlist goes into the final database of release 1.0 as a functional ECO: the changed registers'
+# cones are copied from the resynthesized netlist, the dead gates swept, the new registers stitched into the
+# core chains, and only the new cells placed. The stages after the patch repeat the release's two ECO rounds
+# and its finishing stage in build/eco/flow, with the release cells locked through each round.
+include tools/eco.mk
+
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_CHANGES_DIR := $(ECO_DIR)/changes
+ECO_LOG_DIR := $(ECO_DIR)/logs
+ECO_SCAN_MAP := sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+                sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+ECO_LEFS := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+ECO_ENV = FLOW_BUILD=$(ECO_FLOW_DIR) FLOW_SDC=$(FLOW_SDC) BACKEND_THREADS=$(BACKEND_THREADS) $(ECO_HOOKS) \
+          ECO_START=$(FLOW_DIR)/6_final.odb ECO_EDITS=$(ECO_FLOW_DIR)/edits.txt ECO_CHAINS=$(FLOW_DIR)/scan_chains.txt
+
+.PHONY: eco-changes test-eco-changes eco-layout eco-scan-shift eco-report
+
+eco-changes: $(ECO_CHANGES_DIR)/changed.txt
+
+$(ECO_CHANGES_DIR)/changed.txt: $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v scripts/register_cut.py $(ECO_CHANGES_SCRIPTS)
+	$(ECO_CHANGES_RUN) $(ECO_CHANGES_DIR) $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $@
+	grep -v '^#' $@
+
+# A NAND2 of the configuration unit turned NOR2 in a copy of the patched netlist must add a changed register of
+# that unit to the list, beside the room check.
+test-eco-changes: $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
+	@mkdir -p $(ECO_CHANGES_DIR)/broken
+	sed '0,/^  sg13g2_nand2_1 \\u_config\./s//  sg13g2_nor2_1 \\u_config./' $(ECO_SYNTH_DIR)/$(TOP).v \
+	    > $(ECO_CHANGES_DIR)/broken/patched.v
+	! cmp -s $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_CHANGES_DIR)/broken/patched.v
+	$(ECO_CHANGES_RUN) $(ECO_CHANGES_DIR)/broken $(SYNTH_DIR)/$(TOP).v $(ECO_CHANGES_DIR)/broken/patched.v \
+	    $(ECO_CHANGES_DIR)/broken/changed.txt
+	grep -q '^u_bufmgr.room_ok changed$$' $(ECO_CHANGES_DIR)/broken/changed.txt
+	grep -q '^u_config\..* changed$$' $(ECO_CHANGES_DIR)/broken/changed.txt
+	@echo "test-eco-changes: the changed gate of the configuration unit was found"
+
+$(ECO_FLOW_DIR)/edits.txt: $(ECO_CHANGES_DIR)/changed.txt $(FLOW_DIR)/6_final.stamp $(ECO_SYNTH_DIR)/$(TOP).v \
+                           scripts/eco_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --final $(FLOW_DIR)/6_final.v --synth $(ECO_SYNTH_DIR)/$(TOP).v --changed $< \
+	    $(addprefix --lef ,$(ECO_LEFS)) --scan-map $(ECO_SCAN_MAP) --output $@
+
+# eco_stage SCRIPT LOG [ENVIRONMENT]: one stage in build/eco/flow, with its run time
+define eco_stage
+	@mkdir -p $(ECO_LOG_DIR)
+	rm -f $@
+	@start=$$(date +%s); $(ECO_ENV) $(3) $(BACKEND_RUN) flow/$(1).tcl > $(ECO_LOG_DIR)/$(2).log 2>&1 \
+	    || { tail -30 $(ECO_LOG_DIR)/$(2).log; exit 1; }; \
+	    echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOG_DIR)/times.txt
+	grep -E '^(ECO|SCAN|SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|DETAILED|FINAL)' $(ECO_LOG_DIR)/$(2).log \
+	    | grep -v '^ECO clock leaf' || true
+	cp $< $@
+endef
+
+define eco_inputs
+$(ECO_FLOW_DIR)/$(1).inputs: $(2) flow-force
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+$(eval $(call eco_inputs,5_route,$(BACKEND_LIBRARY) flow/eco_patch.tcl tools/eco_repair.tcl $(ECO_FLOW_DIR)/edits.txt \
+    $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt))
+$(eval $(call eco_inputs,5_2_eco,$(BACKEND_LIBRARY) $(SDC_SHIFT) tools/route_repair.tcl flow/eco_repair.tcl \
+    $(ECO_FLOW_DIR)/5_route.odb))
+$(eval $(call eco_inputs,5_3_eco,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/eco_repair.tcl $(ECO_FLOW_DIR)/5_2_eco.odb))
+$(eval $(call eco_inputs,6_final,$(BACKEND_LIBRARY) flow/finish.tcl $(ECO_FLOW_DIR)/5_3_eco.odb))
+
+$(ECO_FLOW_DIR)/5_route.stamp: $(ECO_FLOW_DIR)/5_route.inputs
+	$(call eco_stage,eco_patch,5_route)
+$(ECO_FLOW_DIR)/5_2_eco.stamp: $(ECO_FLOW_DIR)/5_2_eco.inputs
+	$(call eco_stage,eco_repair,5_2_eco,ECO_MODE=shift)
+$(ECO_FLOW_DIR)/5_3_eco.stamp: $(ECO_FLOW_DIR)/5_3_eco.inputs
+	$(call eco_stage,eco_repair,5_3_eco,ECO_MODE=func)
+$(ECO_FLOW_DIR)/6_final.stamp: $(ECO_FLOW_DIR)/6_final.inputs
+	$(call eco_stage,finish,6_final)
+
+$(ECO_FLOW_DIR)/5_route.odb $(ECO_FLOW_DIR)/scan_chains.txt: $(ECO_FLOW_DIR)/5_route.stamp ;
+$(ECO_FLOW_DIR)/5_2_eco.odb: $(ECO_FLOW_DIR)/5_2_eco.stamp ;
+$(ECO_FLOW_DIR)/5_3_eco.odb: $(ECO_FLOW_DIR)/5_3_eco.stamp ;
+$(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.v \
+    $(ECO_FLOW_DIR)/6_final.spef: $(ECO_FLOW_DIR)/6_final.stamp ;
+
+$(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.stamp flow/gds.py
+	@start=$$(date +%s); $(KLAYOUT_PYTHON) flow/gds.py --def $(ECO_FLOW_DIR)/6_final.def --top $(TOP) \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --map $(PLATFORM_DIR)/sg13g2.map \
+	    --empty '$(GDS_EMPTY_CELLS)' --output $@ > $(ECO_LOG_DIR)/6_gds.log 2>&1 \
+	    || { cat $(ECO_LOG_DIR)/6_gds.log; rm -f $@; exit 1; }; \
+	    echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOG_DIR)/times.txt
+	cat $(ECO_LOG_DIR)/6_gds.log
+
+$(ECO_FLOW_DIR)/6_final.png: $(ECO_FLOW_DIR)/6_final.gds flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py --layout $< --layers $(PLATFORM_DIR)/sg13g2.lyp \
+	    --hide 8/0 --hide 126/0 --width 800 --output $@
+
+eco-layout: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.png
+
+# The shift bench of the scan chains on the ECO's final netlist and chain list. Overriding FLOW_DIR makes make warn
+# that the ECO stage rules replace those of the release folder, which this target does not build.
+eco-scan-shift: $(ECO_FLOW_DIR)/6_final.stamp
+	$(MAKE) --no-print-directory scan-shift FLOW_DIR=$(ECO_FLOW_DIR) SCAN_NETLIST=$(ECO_FLOW_DIR)/6_final.v \
+	    SCAN_DIR=$(ECO_DIR)/scan
+
+# Cells added, removed, resized and moved, and nets routed again, against the release layout, then the slack of
+# each ECO round and the scan chains.
+eco-report: $(ECO_FLOW_DIR)/6_final.stamp scripts/eco_compare.py
+	python3 scripts/eco_compare.py --release $(FLOW_DIR)/6_final.def --eco $(ECO_FLOW_DIR)/6_final.def \
+	    --release-chains $(FLOW_DIR)/scan_chains.txt --eco-chains $(ECO_FLOW_DIR)/scan_chains.txt \
+	    --fill 'sg13g2_fill_*' | tee $(ECO_DIR)/eco_report.txt
+	for stage in 5_route 5_2_eco 5_3_eco 6_final; do \
+	    grep -E '^(SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|DETAILED|FINAL)' $(ECO_LOG_DIR)/$$stage.log; \
+	done | tee -a $(ECO_DIR)/eco_report.txt
+
 # MODELS
 # The Murphi models of the reorder protocol run outside CI.
 model:
