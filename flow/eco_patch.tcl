@@ -192,7 +192,7 @@ foreach inst $new_registers {
     $iterm disconnect
 }
 
-set branch_net [odb::dbNet_create $block eco_clock_branch]
+set branch_net [odb::dbNet_create $block eco_clock_branch_net]
 $branch_net setSigType CLOCK
 set branch [odb::dbInst_create $block [$level_driver getMaster] eco_clock_branch]
 [$branch findITerm A] connect $trunk_net
@@ -214,7 +214,7 @@ set sum_x 0
 set sum_y 0
 for {set start 0; set index 1} {$start < [llength $ordered]} {incr start $clock_leaf_fanout; incr index} {
     set group [lrange $ordered $start [expr {$start + $clock_leaf_fanout - 1}]]
-    set net [odb::dbNet_create $block eco_clock_leaf_$index]
+    set net [odb::dbNet_create $block eco_clock_leaf_net_$index]
     $net setSigType CLOCK
     set leaf [odb::dbInst_create $block [$leaf_driver getMaster] eco_clock_leaf_$index]
     [$leaf findITerm A] connect $branch_net
