@@ -198,6 +198,15 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 0
      - 0 (sign-off deck)
      - 72,195 cells, die 6,336,358 um2
+   * - eco-01
+     - release 1.0 layout with the room-check fix
+     - functional ECO to GDS; sign-off slack, electrical, frozen, routing and placement checks
+     - +0.237 (sign-off, all modes and corners)
+     - 0
+     - +0.051 (sign-off)
+     - 0 (router)
+     - 0 (router)
+     - 93,766 cells, 2,073 added and 604 removed
 
 Records
 -------
@@ -240,6 +249,8 @@ Records
 - `drc-02 <drc-02.rst>`_: the kit's extra DRC rules on the final layout with doubled time-outs.
 - `release-1.0 <release-1.0.rst>`_: the release run of release 1.0, SIGNOFF PASS at the release
   bars, with the hand-off views.
+- `eco-01 <eco-01.rst>`_: the room-check fix as a functional ECO on the release 1.0 layout, and
+  the setup misses of its first two builds.
 
 RTL freeze
 ----------
