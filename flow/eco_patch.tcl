@@ -259,6 +259,26 @@ set eco_place_setup_margin 0.60
 foreach inst $release_insts {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
+
+# The clock nets, and the nets into the clock muxes, are held through the repair. It once put a buffer between
+# the scan_clk input buffer and the three muxes, which the frozen check found.
+set clock_mux_patterns [lmap {domain pattern} $clock_domains {set pattern}]
+set held_nets {}
+foreach net [$block getNets] {
+    set hold [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} { set hold 1 }
+        foreach pattern $clock_mux_patterns {
+            if {[string match $pattern [[$iterm getInst] getName]]} { set hold 1 }
+        }
+    }
+    if {$hold && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "ECO clock nets held through the repair: [llength $held_nets]"
 estimate_parasitics -placement
 repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 if {[info exists ::env(ECO_REPAIR_HOOK)]} {
@@ -270,6 +290,7 @@ detailed_placement
 foreach inst $release_insts {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+foreach net $held_nets { $net setDoNotTouch 0 }
 report_clock_slack "placement estimates, after the repair" {slow}
 
 # SCAN CHAINS
