@@ -755,10 +755,12 @@ eco-scan-shift: $(ECO_FLOW_DIR)/6_final.stamp
 eco-report: $(ECO_FLOW_DIR)/6_final.stamp scripts/eco_compare.py
 	python3 scripts/eco_compare.py --release $(FLOW_DIR)/6_final.def --eco $(ECO_FLOW_DIR)/6_final.def \
 	    --release-chains $(FLOW_DIR)/scan_chains.txt --eco-chains $(ECO_FLOW_DIR)/scan_chains.txt \
-	    --fill 'sg13g2_fill_*' | tee $(ECO_DIR)/eco_report.txt
+	    --fill 'sg13g2_fill_*' --removed $(ECO_DIR)/removed_cells.txt > $(ECO_DIR)/eco_report.txt
 	for stage in 5_route 5_2_eco 5_3_eco 6_final; do \
-	    grep -E '^(SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|DETAILED|FINAL)' $(ECO_LOG_DIR)/$$stage.log; \
-	done | tee -a $(ECO_DIR)/eco_report.txt
+	    grep -E '^(SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|DETAILED|FINAL)' $(ECO_LOG_DIR)/$$stage.log \
+	        || exit 1; \
+	done >> $(ECO_DIR)/eco_report.txt
+	cat $(ECO_DIR)/eco_report.txt
 
 # MODELS
 # The Murphi models of the reorder protocol run outside CI.

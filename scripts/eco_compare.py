@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--eco-chains", required=True)
     parser.add_argument("--fill", action="append", default=[], help="masters of fill cells, left out of the counts")
     parser.add_argument("--list", type=int, default=10, help="names listed for each kind")
+    parser.add_argument("--removed", help="file that receives the names of the removed cells")
     args = parser.parse_args()
 
     release_cells, release_nets = read_def(args.release)
@@ -115,6 +116,10 @@ def main():
     shared = set(eco_nets) & set(release_nets)
     repinned = sorted(name for name in shared if eco_nets[name][0] != release_nets[name][0])
     rerouted = sorted(name for name in shared if eco_nets[name][1] != release_nets[name][1])
+
+    if args.removed:
+        with open(args.removed, "w") as handle:
+            handle.writelines(f"{name}\n" for name in removed)
 
     print("ECO COMPARISON")
     print(f"release {args.release}: {len(before)} cells and {fill_before} fill cells, {len(release_nets)} nets")
