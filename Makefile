@@ -662,7 +662,7 @@ ECO_LEFS := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(M
 ECO_ENV = FLOW_BUILD=$(ECO_FLOW_DIR) FLOW_SDC=$(FLOW_SDC) BACKEND_THREADS=$(BACKEND_THREADS) $(ECO_HOOKS) \
           ECO_START=$(FLOW_DIR)/6_final.odb ECO_EDITS=$(ECO_FLOW_DIR)/edits.txt ECO_CHAINS=$(FLOW_DIR)/scan_chains.txt
 
-.PHONY: eco-changes test-eco-changes eco-layout eco-scan-shift eco-report
+.PHONY: eco-changes test-eco-changes eco-layout eco-equivalence test-eco-equivalence eco-scan-shift eco-report
 
 eco-changes: $(ECO_CHANGES_DIR)/changed.txt
 
@@ -743,6 +743,24 @@ $(ECO_FLOW_DIR)/6_final.png: $(ECO_FLOW_DIR)/6_final.gds flow/picture.py
 	    --hide 8/0 --hide 126/0 --width 800 --output $@
 
 eco-layout: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.png
+
+# The ECO's final netlist against the patched synthesis, register by register in functional mode, and the same
+# check on a copy whose first NAND2 of the copied cones is a NOR2, which must not pass. The 24 registers of
+# free_cells and shared_cells keep their release names, which the patched synthesis gives another suffix, so
+# they pair by behaviour, and the faulty copy ends as no answer (exit 2) with room_ok's data named as differing.
+eco-equivalence: $(ECO_FLOW_DIR)/6_final.stamp
+	$(EQ_RUN) netlist $(ECO_DIR)/equivalence $(ECO_FLOW_DIR)/6_final.v $(ECO_SYNTH_DIR)/$(TOP).v
+
+test-eco-equivalence: $(ECO_FLOW_DIR)/6_final.stamp
+	@mkdir -p $(ECO_DIR)/equivalence_broken
+	sed '0,/^ *sg13g2_nand2_1 eco_cell_/s//  sg13g2_nor2_1 eco_cell_/' $(ECO_FLOW_DIR)/6_final.v \
+	    > $(ECO_DIR)/equivalence_broken/netlist.v
+	! cmp -s $(ECO_FLOW_DIR)/6_final.v $(ECO_DIR)/equivalence_broken/netlist.v
+	status=0; $(EQ_RUN) netlist $(ECO_DIR)/equivalence_broken/run $(ECO_DIR)/equivalence_broken/netlist.v \
+	    $(ECO_SYNTH_DIR)/$(TOP).v || status=$$?; \
+	    test $$status -eq 1 -o $$status -eq 2 \
+	    && grep -qE 'Verdict: NOT-EQUIVALENT|room_ok[^ ]*:data differs' $(ECO_DIR)/equivalence_broken/run/run.log
+	@echo "test-eco-equivalence: the changed gate of the copied cones was found"
 
 # The shift bench of the scan chains on the ECO's final netlist and chain list. Overriding FLOW_DIR makes make warn
 # that the ECO stage rules replace those of the release folder, which this target does not build.
