@@ -79,6 +79,9 @@ targets still build release 1.0.
    * - comparison
      - ``eco-report``
      - cells and nets against the release DEF, chain lengths and the slack of each stage
+   * - equivalence
+     - ``eco-equivalence``
+     - the final netlist against the patched synthesis, register by register in functional mode
 
 The outputs carry the release's file names in ``build/eco/flow``: ``6_final.odb``, ``.def``,
 ``.v``, ``.spef``, ``.gds``, ``.png`` and ``scan_chains.txt``. ``make eco-scan-shift`` runs the
@@ -113,11 +116,11 @@ boundary nets map by register name to the release netlist, so the copied cones r
 registers' own outputs. Reset and clock pins of the new registers take the nets of an unchanged
 register that shares them in the patched netlist. The release cone of ``room_ok`` loses its load at
 the D pin, and every cell whose outputs then drive nothing is swept, back to the registers. The
-new registers are scan flip-flops from the start (``sg13g2_sdfrbpq_1``).
+new registers are scan flip-flops from the start (``sg13g2_sdfrbpq``).
 
-Note that the copied cones also hold logic that the release computes elsewhere (the channel muxes
-of ``cells_held`` and ``quota``, and the next values of ``free_cells`` and ``shared_cells``). They are
-copied rather than shared, so no release net gains a reader beyond the cone inputs.
+Note that the copied cones also hold logic that the release computes for other registers (the next
+values of ``free_cells`` and ``shared_cells``, for example). They are copied rather than shared, so
+no release net gains a reader beyond the cone inputs.
 
 Placement and clock
 -------------------
@@ -136,7 +139,9 @@ are the only change to the clock tree.
 
 The new logic is then repaired on placement estimates, with the release cells locked, and aimed at
 0.6 ns of setup slack. The repair hook of the tool layer lets it rebuild the copied cones, which
-synthesis mapped for its own wire estimate.
+synthesis mapped for its own wire estimate. The clock nets, and the nets into the three clock muxes,
+are held (do not touch) through this repair, because it once put a buffer between the ``scan_clk``
+input buffer and the muxes.
 
 Scan chains
 -----------
@@ -160,8 +165,8 @@ than the router's in runs eco-01a and eco-01b (run record eco-01).
 Results
 -------
 
-Figures of run eco-01, from ``make eco-report`` and the sign-off command's
-slack, electrical, frozen, routing and placement checks:
+Figures of run eco-01, from ``make eco-report`` and the sign-off command's slack, electrical,
+frozen, routing and placement checks:
 
 .. list-table::
    :header-rows: 1
@@ -169,14 +174,18 @@ slack, electrical, frozen, routing and placement checks:
    * - figure
      - value
    * - cells added, removed, resized, moved
-     - 2,073, 604, 0, 0 (fill left out)
+     - 2,074, 604, 0, 0 (fill left out)
    * - nets added, removed, with other pins, routed again
-     - 2,073, 626, 793, 1,513
+     - 2,074, 626, 794, 1,230
    * - setup, sign-off, worst of both modes and three corners
-     - +0.217 ns
+     - +0.193 ns
    * - hold, sign-off, worst of both modes and three corners
-     - +0.051 ns
+     - +0.055 ns
    * - router violations, antenna nets
      - 0, 0
+   * - sign-off frozen check
+     - 7 of 7 items, with the new registers, the clock branch and the removed cells listed
+   * - final netlist against the patched synthesis
+     - equal, register by register in functional mode (``make eco-equivalence``)
    * - scan chains of ``clk_core``
      - 2,477 to 2,478 registers, shift bench passing on all eight chains

@@ -201,12 +201,12 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
    * - eco-01
      - release 1.0 layout with the room-check fix
      - functional ECO to GDS; sign-off slack, electrical, frozen, routing and placement checks
-     - +0.237 (sign-off, all modes and corners)
+     - +0.193 (sign-off, all modes and corners)
      - 0
-     - +0.051 (sign-off)
+     - +0.055 (sign-off)
      - 0 (router)
      - 0 (router)
-     - 93,766 cells, 2,073 added and 604 removed
+     - 93,767 cells, 2,074 added and 604 removed
 
 Records
 -------
@@ -249,8 +249,8 @@ Records
 - `drc-02 <drc-02.rst>`_: the kit's extra DRC rules on the final layout with doubled time-outs.
 - `release-1.0 <release-1.0.rst>`_: the release run of release 1.0, SIGNOFF PASS at the release
   bars, with the hand-off views.
-- `eco-01 <eco-01.rst>`_: the room-check fix as a functional ECO on the release 1.0 layout, and
-  the setup misses of its first two builds.
+- `eco-01 <eco-01.rst>`_: the room-check fix as a functional ECO on the release 1.0 layout, the
+  setup misses of its first two builds and the clock change that the frozen check found.
 
 RTL freeze
 ----------
