@@ -198,6 +198,15 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 0
      - 0 (sign-off deck)
      - 72,195 cells, die 6,336,358 um2
+   * - eco-01
+     - release 1.0 layout with the room-check fix
+     - functional ECO to GDS; sign-off slack, electrical, frozen, routing and placement checks
+     - +0.193 (sign-off, all modes and corners)
+     - 0
+     - +0.055 (sign-off)
+     - 0 (router)
+     - 0 (router)
+     - 93,767 cells, 2,074 added and 604 removed
 
 Records
 -------
@@ -243,6 +252,8 @@ Records
 - `eco-bench-01 <eco-bench-01.rst>`_: the room race of the buffer manager in the unit bench and the
   admission run (the ECO's bench patch), failing on the release RTL and passing on the patched
   copy, and every push into a full flip-flop FIFO made to fail.
+- `eco-01 <eco-01.rst>`_: the room-check fix as a functional ECO on the release 1.0 layout, the
+  setup misses of its first two builds and the clock change that the frozen check found.
 
 RTL freeze
 ----------
