@@ -621,8 +621,9 @@ RELEASE_1.1_LAYOUT = LAYOUT_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=build/handoff HANDOF
 .PHONY: signoff signoff-1.0 signoff-1.1
 
 # SIGNOFF_FLAGS=--record renews each configuration's rows of runs/signoff.csv after a change that moves the
-# main figures.
-signoff: signoff-1.0 signoff-1.1
+# main figures. Release 1.1 goes first, since its layout is built on the database of release 1.0 and it is the
+# one that changes.
+signoff: signoff-1.1 signoff-1.0
 
 signoff-1.0: backend
 	$(MAKE) check-power-sources $(RELEASE_1.0_LAYOUT)
@@ -894,11 +895,10 @@ test-eco-equivalence: $(ECO_FLOW_DIR)/6_final.stamp
 	    && grep -qE 'Verdict: NOT-EQUIVALENT|room_ok[^ ]*:data differs' $(ECO_DIR)/equivalence_broken/run/run.log
 	@echo "test-eco-equivalence: the changed gate of the copied cones was found"
 
-# The shift bench of the scan chains on the ECO's final netlist and chain list. Overriding FLOW_DIR makes make warn
-# that the ECO stage rules replace those of the release folder, which this target does not build.
+# The shift bench of the scan chains on the ECO's final netlist and chain list.
 eco-scan-shift: $(ECO_FLOW_DIR)/6_final.stamp
-	$(MAKE) --no-print-directory scan-shift FLOW_DIR=$(ECO_FLOW_DIR) SCAN_NETLIST=$(ECO_FLOW_DIR)/6_final.v \
-	    SCAN_DIR=$(ECO_DIR)/scan
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FLOW_DIR)/6_final.v \
+	    SCAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.txt SCAN_DIR=$(ECO_DIR)/scan
 
 # Cells added, removed, resized and moved, and nets routed again, against the release layout, then the slack of
 # each ECO round and the scan chains.

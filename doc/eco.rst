@@ -39,6 +39,45 @@ state of one register of the buffer manager and adds 61 registers beside it, all
      - 15
      - new
 
+Fault
+-----
+
+The buffer manager answers a room query in the cycle after it, and a store decision reaches the
+free cells and the pool sums through the reserve, event, change and sum stages, at ``q+7`` for a
+query at ``q``. The room check of release 1.0 read ``free_cells`` and ``shared_cells`` directly and
+showed the old held cells and quota of a channel only while that channel was in the change stage.
+A store admitted by a query up to six cycles earlier was therefore not counted. With every quota at
+0 and one free cell, two one-cell PSP frames on channel 30 were both admitted: ``FREE`` wrapped to
+511 and the pool fell to -1, the cell writer waited on an empty free list, and the payload FIFO and
+then the decision FIFO overflowed without a count. Later decisions were paired with the wrong
+words. The parser's one header in 6 cycles does not prevent it, because a header can wait at the
+reorder entry.
+
+The same kind of race was looked for at the other events that the pipeline carries. A free, a
+truncation return or a quota write still in the pipeline was shown in part: a channel's held cells
+and quota were new in the sum stage while the pool was still old. For a free or a return that only
+hides room. For a quota raise it let a query borrow up to the raise from the pool for one cycle.
+
+Fix
+---
+
+The room check now counts every store from the cycle after its own query, at every stage until it
+lands (specification, section "Room check and reservation"):
+
+- the query of the last cycle, if it passed, and the store decision, reserve, event, change and sum
+  stages each subtract their cells from the free cells and the pool;
+- stores in flight on the queried channel add their cells to its held cells;
+- a channel with an event in the sum stage shows its held cells and quota from before that event,
+  as one in the change stage already did.
+
+The four stages from reserve on move one stage a cycle, so their cells are subtracted from the free
+cells and the pool a cycle ahead, in two new registers (``free_ahead``, ``shared_ahead``). Only the
+last query and the decision stage are added in the query's own cycle, which keeps the adders off
+the channel multiplexers of ``cells_held`` and ``quota``. A store within its channel's guarantee is
+still counted against the pool while in flight, which can refuse a packet for at most six cycles
+that the landed sums would admit. The top-level bench fails a refusal of any packet that its model
+says must be admitted, and its twelve runs pass on the patched copy.
+
 The outline, pins, macros, power grid and clock tree of release 1.0 stay. Every release cell keeps its
 place and size, and the cells of the old room check that nothing reads any more are removed.
 
@@ -189,3 +228,46 @@ frozen, routing and placement checks:
      - equal, register by register in functional mode (``make eco-equivalence``)
    * - scan chains of ``clk_core``
      - 2,477 to 2,478 registers, shift bench passing on all eight chains
+
+Targets
+-------
+
+The ECO's own targets are goals of its sign-off configuration, on the figures of the sign-off
+command's frozen check. Each bound comes from what the stages may do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+     - eco-01
+   * - ``cells_added``
+     - 2,200 at most
+     - 1,573 cells of the edit list (1,512 gates of the copied cones and 61 registers), 9 inverters
+       of the clock branch, and up to 40% of the copied gates again for the repair, which may
+       rebuild the cones for the layout's wires
+     - 2,074
+   * - ``cells_moved``
+     - 0
+     - every release cell is locked through each legalization and repair
+     - 0
+   * - ``nets_rerouted``
+     - 4,450 at most
+     - new nets, at most one for each added cell (2,200), the 626 nets of the old cone, the 794
+       release nets with other pins, and as many again of their neighbours, which the detailed
+       router may lay anew to make room (4,414 in all)
+     - 3,930
+
+In eco-01 the 3,930 rerouted nets are 2,074 new, 626 removed and 1,230 release nets whose wires
+changed (794 with other pins and 436 neighbours), as ``make eco-report`` also counts them. The
+frozen check counts 626 cells removed where the comparison counts 604 without fill.
+
+Frozen layers
+-------------
+
+The configuration holds the outline, ports, pins and their order, the placement of every release
+cell and the clock tree, each change listed with its reason, and the wires, vias and fill of
+TopMetal1 and TopVia1, which carry only the power grid's straps and their vias. Metal1 to Metal5
+carry both the grid and signal wires, so they cannot be frozen whole; the ECO routes only signal
+nets on them and leaves the special nets of the grid as they were.

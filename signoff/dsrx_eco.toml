@@ -15,6 +15,7 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopVia1", "TopMetal1"]
 reason = """a functional ECO on the routed layout of release 1.0, which the chip has already placed. The new \
 registers of the room check and the nine inverters of their clock branch join the clock tree, because the \
 leaves near the change were full at the fanout limit. The cells of the old room-check cone, which nothing \
@@ -144,6 +145,19 @@ except = [
     "u_bufmgr._11731_", "u_bufmgr._11732_", "u_bufmgr._11733_", "u_bufmgr._11734_", "u_bufmgr._11735_",
     "u_bufmgr._11736_", "u_bufmgr._11737_",
 ]
+
+# ECO TARGETS (derived in the ECO note, section Targets)
+[[goal]]                       # copied cones and new registers 1,573, clock branch 9, repair up to 40% of the copied gates
+figure = "cells_added"
+max = 2200
+
+[[goal]]                       # every release cell is locked through the ECO
+figure = "cells_moved"
+max = 0
+
+[[goal]]                       # new nets, the old cone's nets, and release nets with other pins or relaid beside them
+figure = "nets_rerouted"
+max = 4450
 
 [[mode]]
 name = "func"
