@@ -2,9 +2,11 @@ Hand-off views
 ==============
 
 DSRX goes to the chip as one flat hard block with its L outline, the OFDM modulator sitting in the
-north-east notch. ``make handoff`` writes every view from the final layout (``build/flow/6_final.*``,
-made by ``make backend``) into ``build/handoff`` and checks them, and the README lists them. Nothing
-in it changes the layout. The figures below come from run handoff-01.
+north-east notch. ``make handoff`` writes every view of release 1.1 from its final layout, the ECO
+layout (``build/eco/flow/6_final.*``, made by ``make eco-layout``), into ``build/handoff`` and checks
+them, and the README lists them. ``make handoff-1.0`` writes those of release 1.0 from
+``build/flow/6_final.*`` into ``build/handoff_1.0``. Nothing in either changes a layout. The figures
+below come from run handoff-01, on release 1.0; the integration notes give what release 1.1 changed.
 
 Every pin's layer, edge and position is in the Pin table note, generated from the final DEF.
 

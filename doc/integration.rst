@@ -3,7 +3,8 @@ Integration notes
 
 DSRX is a hard block of the Remote PHY node chip, flat, with one level named ``dsrx``. These
 notes give what the chip needs to place, clock, power and test it. Ports and registers are in
-the interface note, and the design in the specification.
+the interface note, and the design in the specification. The figures are those of release 1.1,
+whose changes from release 1.0 are listed in the last section but one.
 
 Outline and abutment
 --------------------
@@ -50,8 +51,8 @@ edge that coincides with a rising edge of ``clk_core``, in the same phase after 
 ``scan_clk`` (25 MHz) is used in scan shift only.
 
 The trees are built inside the block. The figures below are from the clock reports of the
-hand-off (coincident-edge skew report), from the ``clk_core`` port edge to the register and SRAM
-clock pins, on the sign-off extraction of each corner (maximum RC at slow, minimum RC at fast):
+release 1.1 hand-off, from the ``clk_core`` port edge to the register and SRAM clock pins, on the
+sign-off extraction of each corner (maximum RC at slow, minimum RC at fast):
 
 .. list-table::
    :header-rows: 1
@@ -61,37 +62,38 @@ clock pins, on the sign-off extraction of each corner (maximum RC at slow, minim
      - insertion, slow (min / mean / max)
      - insertion, fast (min / mean / max)
    * - ``clk_core``
-     - 12,335
-     - 2.449 / 2.494 / 2.603 ns
-     - 1.078 / 1.116 / 1.181 ns
+     - 12,396
+     - 2.453 / 2.499 / 2.712 ns
+     - 1.079 / 1.118 / 1.198 ns
    * - ``clk_d2``
      - 807
-     - 2.513 / 2.521 / 2.530 ns
-     - 1.118 / 1.126 / 1.133 ns
+     - 2.516 / 2.524 / 2.534 ns
+     - 1.120 / 1.128 / 1.134 ns
    * - ``clk_d4``
      - 2,612
-     - 2.453 / 2.480 / 2.514 ns
-     - 1.064 / 1.092 / 1.124 ns
+     - 2.453 / 2.481 / 2.515 ns
+     - 1.065 / 1.092 / 1.125 ns
    * - ``ofdm_clk`` at its pin
      -
-     - 2.772 ns
-     - 1.230 ns
+     - 2.777 ns
+     - 1.232 ns
    * - ``scq_clk`` at its pin
      -
-     - 2.735 ns
+     - 2.736 ns
      - 1.184 ns
 
 The chip balances ``clk_core`` at the block's pin against these insertions. Every port budget
 counts from the mean clock arrival at the block's registers, and the hand-off constraints give
 that reference as numbers for each corner: the early and late arrival of the register nearest the
-mean, 2.334 and 2.654 ns at slow and 1.038 and 1.194 ns at fast for ``clk_core``, 3.239 and
-3.658 ns at slow and 1.231 and 1.405 ns at fast for ``scan_clk`` in ``shift`` (run handoff-01).
+mean, 2.339 and 2.658 ns at slow and 1.040 and 1.196 ns at fast for ``clk_core``, 3.243 and
+3.661 ns at slow and 1.232 and 1.406 ns at fast for ``scan_clk`` in ``shift`` (release 1.1
+hand-off).
 The functional timing models have no arc from ``clk_core`` to ``ofdm_clk`` and ``scq_clk``, so
 the chip defines both as generated clocks at the block's pins, divided by 2 and by 4, with the
 latencies above.
 
 The timed simulation of the final netlist with the hand-off parasitics showed every rising edge
-of ``clk_d2`` and ``clk_d4`` at the probed leaves within 0.114 ns (slow) and 0.089 ns (fast) of
+of ``clk_d2`` and ``clk_d4`` at the probed leaves within 0.267 ns (slow) and 0.127 ns (fast) of
 a rising core edge, through long resets, one-cycle reset pulses and a reset during traffic (make
 target ``phase-timed``). After a core reset both divided clocks restart on the fourth core edge
 after the first one that follows the release.
@@ -131,7 +133,7 @@ shift simulation of the final netlist passes through every chain (``make scan-sh
      - registers per chain
    * - 0 to 4
      - ``clk_core``
-     - 2,466, 2,465, 2,465, 2,465, 2,465
+     - 2,478, 2,478, 2,477, 2,477, 2,477
    * - 5
      - ``clk_d2``
      - 807
@@ -139,7 +141,7 @@ shift simulation of the final netlist passes through every chain (``make scan-sh
      - ``clk_d4``
      - 1,306, 1,306
 
-The longest chain takes 2,466 shift cycles, 98.6 us at 25 MHz. The placement flow writes the
+The longest chain takes 2,478 shift cycles, 99.1 us at 25 MHz. The placement flow writes the
 order of the registers in each chain to ``scan_chains.txt`` in its build folder, which is not
 among the hand-off views.
 
@@ -325,6 +327,65 @@ The GDS, the LEF and the netlist serve every corner and mode. The shift models a
 the chip times its scan chains through the block, and only in ``shift`` do the forwarded clock
 ports carry ``scan_clk`` to the neighbours. The Hand-off views note gives how each view was made
 and its known limits.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is release 1.0 with the functional ECO of the room check (ECO note). For the chip
+nothing changes at the outline, the pins or their order: the hand-off LEF of release 1.1 has the
+same 287 pins with the same shapes, and the pin table is unchanged. One pin's antenna figures
+changed (``ofdm_data[20]``, whose wire the router laid again). The obstructions, the GDS, the
+netlist, the SPEF files and the timing models are new, and the chip must take all of them from
+release 1.1. The supply straps, the power grid and the IR feed points are those of release 1.0.
+
+The ECO added 2,074 cells and 61 registers in the buffer manager, and a branch of nine inverters
+on the ``clk_core`` tree for the new registers. Timing at the block's boundary moved as follows
+(hand-off clock reports and the port slack under the committed constraints, release 1.0 against
+release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - ``clk_core`` insertion, slow (mean / max)
+     - 2.494 / 2.603 ns
+     - 2.499 / 2.712 ns
+   * - ``clk_core`` insertion, fast (mean / max)
+     - 1.116 / 1.181 ns
+     - 1.118 / 1.198 ns
+   * - skew within ``clk_core``, slow / fast
+     - 0.154 / 0.103 ns
+     - 0.259 / 0.119 ns
+   * - coincident-edge skew to ``clk_d2`` / ``clk_d4``, slow
+     - 0.089 / 0.150 ns
+     - 0.196 / 0.258 ns
+   * - coincident-edge skew to ``clk_d2`` / ``clk_d4``, fast
+     - 0.062 / 0.116 ns
+     - 0.078 / 0.133 ns
+   * - ``ofdm_clk`` / ``scq_clk`` at the pin, slow
+     - 2.772 / 2.735 ns
+     - 2.777 / 2.736 ns
+   * - reference latency ``clk_core``, slow (early / late)
+     - 2.334 / 2.654 ns
+     - 2.339 / 2.658 ns
+   * - worst port slack, ``func`` slow / fast
+     - 1.425 / 2.896 ns
+     - 1.422 / 2.894 ns
+   * - worst port slack, ``shift`` slow / fast
+     - 10.898 / 18.008 ns
+     - 10.799 / 17.966 ns
+   * - divided clocks' edges from a core edge, timed simulation, slow / fast
+     - 0.114 / 0.089 ns
+     - 0.267 / 0.127 ns
+   * - ``clk_core`` chains
+     - 2,465 to 2,466 registers
+     - 2,477 to 2,478 registers
+
+The later maximum insertion and the wider skews come from the new branch, whose leaves are the
+latest of the tree. Every figure stays inside its limit. The largest change of one port's slack is
+-0.235 ns on ``ofdm_data[20]`` at slow (8.513 ns left).
 
 Open items
 ----------
