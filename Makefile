@@ -610,7 +610,8 @@ ci-early: place
 # SIGN-OFF
 # The whole sign-off of both releases: release 1.0 from the frozen RTL, and release 1.1, its ECO. Each runs the
 # project's own checks of its final netlist first: scan shift, reset X, the clock report on the sign-off
-# extraction, and the timed clock phase. The whole run takes hours, mostly in the DRC deck.
+# extraction, and the timed clock phase. Release 1.1 also proves its final netlist against the patched RTL
+# through the patched synthesis. The whole run takes hours, mostly in the DRC deck.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x phase-timed test-phase-timed handoff-clocks
@@ -632,7 +633,7 @@ signoff-1.0: backend
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-1.1: eco-layout
-	$(MAKE) check-power-sources $(RELEASE_1.1_LAYOUT)
+	$(MAKE) check-power-sources eco-equivalence-rtl eco-equivalence $(RELEASE_1.1_LAYOUT)
 	$(MAKE) $(SIGNOFF_OWN_CHECKS) $(RELEASE_1.1_LAYOUT) SCAN_NETLIST=$(ECO_FLOW_DIR)/6_final.v \
 	    SCAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.txt SCAN_DIR=build/eco/scan_final PHASE_DIR=build/eco/phase_timed
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -795,7 +796,7 @@ ECO_LEFS := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(M
 ECO_ENV = FLOW_BUILD=$(ECO_FLOW_DIR) FLOW_SDC=$(FLOW_SDC) BACKEND_THREADS=$(BACKEND_THREADS) $(ECO_HOOKS) \
           ECO_START=$(FLOW_DIR)/6_final.odb ECO_EDITS=$(ECO_FLOW_DIR)/edits.txt ECO_CHAINS=$(FLOW_DIR)/scan_chains.txt
 
-.PHONY: eco-changes test-eco-changes eco-layout eco-equivalence test-eco-equivalence eco-scan-shift eco-report
+.PHONY: eco-changes test-eco-changes eco-layout eco-equivalence eco-equivalence-rtl test-eco-equivalence eco-scan-shift eco-report
 
 eco-changes: $(ECO_CHANGES_DIR)/changed.txt
 
@@ -883,6 +884,11 @@ eco-layout: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.png
 # they pair by behaviour, and the faulty copy ends as no answer (exit 2) with room_ok's data named as differing.
 eco-equivalence: $(ECO_FLOW_DIR)/6_final.stamp
 	$(EQ_RUN) netlist $(ECO_DIR)/equivalence $(ECO_FLOW_DIR)/6_final.v $(ECO_SYNTH_DIR)/$(TOP).v
+
+# The patched synthesis against the patched RTL. With eco-equivalence it proves the ECO's final netlist against
+# the patched RTL, where the sign-off rtl check may leave points to random cycles.
+eco-equivalence-rtl: $(ECO_SYNTH_DIR)/$(TOP).v
+	$(EQ_RUN) rtl $(ECO_DIR)/equivalence_rtl $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/stages $(ECO_RTL)
 
 test-eco-equivalence: $(ECO_FLOW_DIR)/6_final.stamp
 	@mkdir -p $(ECO_DIR)/equivalence_broken
