@@ -229,6 +229,14 @@ frozen, routing and placement checks:
    * - scan chains of ``clk_core``
      - 2,477 to 2,478 registers, shift bench passing on all eight chains
 
+The whole sign-off of release 1.1 from a clean clone (run signoff-07) then gave SIGNOFF PASS
+with 30 checks, the same slack and change counts, 92.91 mW at the workload against 92.42 mW for
+release 1.0, 7.862 Gb/s, and a static IR drop of 0.078% on VDD and 0.109% on VSS. Its rtl check
+rests 3 of 50,125 compare points on random cycles, ``u_bufmgr.room_ok`` among them. The tool
+layer's equivalence check proves that point: ``make eco-equivalence-rtl`` proves the patched
+synthesis equal to the patched RTL (26 s), and ``make eco-equivalence`` the final netlist equal
+to the patched synthesis.
+
 Targets
 -------
 

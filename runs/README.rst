@@ -207,6 +207,24 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 0 (router)
      - 0 (router)
      - 93,767 cells, 2,074 added and 604 removed
+   * - signoff-07
+     - 0c7b7b1, clean clone (release 1.0 and its ECO)
+     - both releases to GDS, whole sign-off of each with ``--record``: SIGNOFF PASS twice
+     - +0.193 (release 1.1), +0.319 (release 1.0)
+     - 0
+     - +0.055 (both)
+     - 0
+     - 0 (sign-off deck)
+     - 72,846 and 72,195 cells, die 6,336,358 um2
+   * - release-1.1
+     - 0c7b7b1, clean clone (ECO layout of release 1.1)
+     - the ``--release`` run of release 1.1: SIGNOFF PASS
+     - +0.193
+     - 0
+     - +0.055
+     - 0
+     - 0 (sign-off deck)
+     - 72,846 cells, die 6,336,358 um2
 
 Records
 -------
@@ -254,6 +272,10 @@ Records
   copy, and every push into a full flip-flop FIFO made to fail.
 - `eco-01 <eco-01.rst>`_: the room-check fix as a functional ECO on the release 1.0 layout, the
   setup misses of its first two builds and the clock change that the frozen check found.
+- `signoff-07 <signoff-07.rst>`_: ``make signoff`` from a clean clone, building release 1.0 and
+  its ECO and signing off both, SIGNOFF PASS for each.
+- `release-1.1 <release-1.1.rst>`_: the release run of release 1.1, SIGNOFF PASS at the release
+  bars, with the hand-off views of the ECO layout.
 
 RTL freeze
 ----------
