@@ -229,9 +229,8 @@ test-clock-report: $(FLOW_DIR)/4_cts.stamp
 
 # HAND-OFF VIEWS
 # Views of the final layout for the chip, in build/handoff. Each timing session holds one mode and one corner, with
-# the parasitics of that corner's sign-off extraction (maximum RC at slow, minimum RC at fast). The layout is that
-# of release 1.1, the ECO layout; handoff-1.0 writes the views of release 1.0 into build/handoff_1.0.
-LAYOUT_DIR ?= build/eco/flow
+# the parasitics of that corner's sign-off extraction (maximum RC at slow, minimum RC at fast).
+LAYOUT_DIR ?= $(FLOW_DIR)
 LAYOUT_ENV = $(BACKEND_ENV) FLOW_BUILD=$(LAYOUT_DIR)
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -261,16 +260,13 @@ VIEW_NO_ARC_shift :=
 # view_part SESSION INDEX: the mode (1) or corner (2) of a session name such as func_slow
 view_part = $(word $(2),$(subst _, ,$(1)))
 
-.PHONY: handoff handoff-1.0 handoff-clocks views pin-table check-pin-table check-handoff-ports test-handoff
+.PHONY: handoff handoff-clocks views pin-table check-pin-table check-handoff-ports test-handoff
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/lef_check.txt check-handoff-ports check-pin-table \
          $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
 	@echo "HANDOFF PASS: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
 
 views: $(foreach session,$(VIEW_SESSIONS),$(HANDOFF_DIR)/$(TOP)_$(session).lib)
-
-handoff-1.0: backend
-	$(MAKE) handoff $(RELEASE_1.0_LAYOUT)
 
 handoff-clocks: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
 
@@ -583,18 +579,14 @@ test-queue-guard: $(UNIT_DIR)/files.f
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, the unit benches, the flow through global placement with its
 # own checks, the early constraint check, the floorplan check, and the failing cases of the strict antenna
-# check, the peak-fill probe and the queue-guard case, and the tests of the ECO.
+# check, the peak-fill probe and the queue-guard case.
 SIGNOFF_CONFIG := signoff/dsrx.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
 ci: ci-function unit test-unit-overflow place check-floorplan test-check-floorplan ci-equivalence ci-early \
-    test-antenna-strict bench-fill test-bench-fill test-queue-guard ci-eco eco-unit eco-bench
+    test-antenna-strict bench-fill test-bench-fill test-queue-guard
 	@echo "CI PASS"
-
-# The lock, design and bench checks of the ECO's configuration, on the patched copy.
-ci-eco: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci_eco
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out build/signoff/ci_function
@@ -605,38 +597,24 @@ ci-equivalence: place
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/ci_early
 
-.PHONY: unit ci ci-function ci-equivalence ci-early ci-eco
+.PHONY: unit ci ci-function ci-equivalence ci-early
 
 # SIGN-OFF
-# The whole sign-off of both releases: release 1.0 from the frozen RTL, and release 1.1, its ECO. Each runs the
-# project's own checks of its final netlist first: scan shift, reset X, the clock report on the sign-off
-# extraction, and the timed clock phase. Release 1.1 also proves its final netlist against the patched RTL
-# through the patched synthesis. The whole run takes hours, mostly in the DRC deck.
+# The whole sign-off of the release. The project's own checks of the final netlist run first: the IR feed points,
+# scan shift, reset X, the clock report on the sign-off extraction, and the timed clock phase. The whole run takes
+# about an hour, mostly in the DRC deck. SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv after a change
+# that moves the main figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x phase-timed test-phase-timed handoff-clocks
-ECO_SIGNOFF_CONFIG := signoff/dsrx_eco.toml
-RELEASE_1.0_LAYOUT = LAYOUT_DIR=$(FLOW_DIR) HANDOFF_DIR=build/handoff_1.0 HANDOFF_WORK=build/handoff_1.0_work
-RELEASE_1.1_LAYOUT = LAYOUT_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=build/handoff HANDOFF_WORK=build/handoff_work
 
-.PHONY: signoff signoff-1.0 signoff-1.1
+.PHONY: signoff
 
-# SIGNOFF_FLAGS=--record renews each configuration's rows of runs/signoff.csv after a change that moves the
-# main figures. Release 1.1 goes first, since its layout is built on the database of release 1.0 and it is the
-# one that changes.
-signoff: signoff-1.1 signoff-1.0
-
-signoff-1.0: backend
-	$(MAKE) check-power-sources $(RELEASE_1.0_LAYOUT)
-	$(MAKE) $(SIGNOFF_OWN_CHECKS) $(RELEASE_1.0_LAYOUT) SCAN_NETLIST=$(FLOW_DIR)/6_final.v \
-	    SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt SCAN_DIR=build/scan_final PHASE_DIR=build/phase_timed_1.0
+signoff: backend
+	$(MAKE) check-power-sources
+	$(MAKE) $(SIGNOFF_OWN_CHECKS) SCAN_NETLIST=$(FLOW_DIR)/6_final.v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
+	    SCAN_DIR=build/scan_final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-1.1: eco-layout
-	$(MAKE) check-power-sources eco-equivalence-rtl eco-equivalence $(RELEASE_1.1_LAYOUT)
-	$(MAKE) $(SIGNOFF_OWN_CHECKS) $(RELEASE_1.1_LAYOUT) SCAN_NETLIST=$(ECO_FLOW_DIR)/6_final.v \
-	    SCAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.txt SCAN_DIR=build/eco/scan_final PHASE_DIR=build/eco/phase_timed
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The IR check feeds the grid where an assumed chip mesh crosses the final layout's straps. The points
 # are committed with the sign-off configuration, so a layout that moves the straps must rewrite them.
@@ -698,225 +676,6 @@ ir-sparse: backend
 	signoff run build/ir_sparse/dsrx.toml --only ir -j $(SIGNOFF_JOBS) --out build/signoff/ir_sparse
 
 .PHONY: ir-sparse signoff power-sources check-power-sources drc-extra drc-density antenna-strict test-antenna-strict
-
-# ECO
-# Release 1.1 is release 1.0 with the patches in eco/, applied to copies of the RTL and benches. The release's own
-# RTL, benches and scripts stay as they are, so the targets above keep building release 1.0. The new tests also
-# run on a tree with only the bench patches, where they must fail.
-ECO_DIR := build/eco
-ECO_SOURCE := $(ECO_DIR)/source
-ECO_OLD_RTL := $(ECO_DIR)/release_rtl
-ECO_RTL_PATCH := eco/rtl.patch
-ECO_BENCH_PATCHES := $(filter-out $(ECO_RTL_PATCH),$(sort $(wildcard eco/*.patch)))
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-
-.PHONY: eco-source eco-synth
-
-eco-source: $(ECO_SOURCE).stamp $(ECO_OLD_RTL).stamp
-
-$(ECO_SOURCE).stamp: flow-force
-	python3 scripts/eco_tree.py $(ECO_SOURCE) --stamp $@ $(addprefix --patch ,$(ECO_RTL_PATCH) $(ECO_BENCH_PATCHES))
-
-$(ECO_OLD_RTL).stamp: flow-force
-	python3 scripts/eco_tree.py $(ECO_OLD_RTL) --stamp $@ $(addprefix --patch ,$(ECO_BENCH_PATCHES))
-
-$(ECO_RTL): $(ECO_SOURCE).stamp ;
-
-eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
-
-$(ECO_SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(SDC_FUNC) $(ECO_SOURCE).stamp
-	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL))
-
-# ECO TESTS
-# The unit benches and the admission run, as eco/tb.patch leaves them, on the patched copy, where they must pass,
-# and on the release RTL with the same benches, where the room race must fail with its own messages.
-ECO_TEST_DIR := $(ECO_DIR)/tests
-ECO_UNIT_FAIL := 'room race, spacing [1-6]: second one-cell packet admitted' 'room race, spacing 6: free cells wrapped to 511' \
-                 'room race, spacing 6: shared pool fell to -1' 'payload FIFO: push while full' 'decision FIFO: push while full'
-ECO_BENCH_FAIL := 'room race: 0 of 2 replies to the reads of FREE and DROPS with the port stalled' '^CASE room-race FAIL' '^BENCH FAIL'
-
-$(ECO_TEST_DIR)/%/files.f: $(UNIT_DIR)/files.f eco-source
-	mkdir -p $(@D)
-	sed "s#^rtl/#$(ECO_DIR)/$*/rtl/#" $(UNIT_DIR)/files.f > $@
-
-eco-unit: $(ECO_TEST_DIR)/source/files.f $(ECO_TEST_DIR)/release_rtl/files.f
-	@status=0; for bench in $(UNIT_BENCHES); do \
-	    $(UNIT_SIM) $(ECO_TEST_DIR)/source/files.f $(ECO_SOURCE)/tb/unit/$$bench.sv --top $$bench \
-	        > $(ECO_TEST_DIR)/source/$$bench.log 2>&1 \
-	        && tail -1 $(ECO_TEST_DIR)/source/$$bench.log | grep -q '^BENCH PASS' \
-	        && echo "PASS $$bench on the patched copy" \
-	        || { echo "FAIL $$bench on the patched copy"; tail -5 $(ECO_TEST_DIR)/source/$$bench.log; status=1; }; \
-	done; exit $$status
-	grep -c '^room race, spacing [1-6]: admitted 100, 1 stores$$' $(ECO_TEST_DIR)/source/dsrx_bufmgr_tb.log | grep -qx 6
-	$(UNIT_SIM) $(ECO_TEST_DIR)/release_rtl/files.f $(ECO_OLD_RTL)/tb/unit/dsrx_bufmgr_tb.sv --top dsrx_bufmgr_tb \
-	    > $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log 2>&1
-	! grep -q '^BENCH PASS' $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log
-	grep -q '^BENCH FAIL' $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log
-	for line in $(ECO_UNIT_FAIL); do grep -m1 "$$line" $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log || exit 1; done
-	grep -c 'second one-cell packet admitted' $(ECO_TEST_DIR)/release_rtl/dsrx_bufmgr_tb.log | grep -qx 6
-	@echo "eco-unit: the unit benches passed on the patched copy, and the room race failed on the release RTL"
-
-# eco_admission TREE: the admission run of TREE's bench on TREE's RTL, its exit code in the status file
-define eco_admission
-	$(BENCH_SIM) $(ECO_TEST_DIR)/$(1)/files.f $(ECO_DIR)/$(1)/tb/dsrx_model.sv $(ECO_DIR)/$(1)/tb/dsrx_tb.sv \
-	    --top dsrx_tb +test=admission > $(ECO_TEST_DIR)/$(1)/admission.log 2>&1; \
-	echo $$? > $(ECO_TEST_DIR)/$(1)/admission.status; \
-	echo "$(1): exit $$(cat $(ECO_TEST_DIR)/$(1)/admission.status)"; \
-	grep -E '^CASE|^BENCH' $(ECO_TEST_DIR)/$(1)/admission.log
-endef
-
-eco-bench: $(ECO_TEST_DIR)/source/files.f $(ECO_TEST_DIR)/release_rtl/files.f
-	$(call eco_admission,source)
-	$(call eco_admission,release_rtl)
-	grep -qx 0 $(ECO_TEST_DIR)/source/admission.status
-	tail -1 $(ECO_TEST_DIR)/source/admission.log | grep -qx 'BENCH PASS'
-	grep -qx 'CASE room-race PASS' $(ECO_TEST_DIR)/source/admission.log
-	! grep -q '^CASE .* FAIL' $(ECO_TEST_DIR)/source/admission.log
-	! grep -q '^BENCH PASS' $(ECO_TEST_DIR)/release_rtl/admission.log
-	for line in $(ECO_BENCH_FAIL); do grep -m1 "$$line" $(ECO_TEST_DIR)/release_rtl/admission.log || exit 1; done
-	test "$$(grep -c '^CASE .* FAIL' $(ECO_TEST_DIR)/release_rtl/admission.log)" -eq 1
-	@echo "eco-bench: the admission run passed on the patched copy, and only its room-race case failed on the release RTL"
-
-.PHONY: eco-unit eco-bench
-
-# ECO LAYOUT
-# The patched netlist goes into the final database of release 1.0 as a functional ECO: the changed registers'
-# cones are copied from the resynthesized netlist, the dead gates swept, the new registers stitched into the
-# core chains, and only the new cells placed. The stages after the patch repeat the release's two ECO rounds
-# and its finishing stage in build/eco/flow, with the release cells locked through each round.
-include tools/eco.mk
-
-ECO_CHANGES_DIR := $(ECO_DIR)/changes
-ECO_LOG_DIR := $(ECO_DIR)/logs
-ECO_SCAN_MAP := sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
-                sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-ECO_LEFS := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
-ECO_ENV = FLOW_BUILD=$(ECO_FLOW_DIR) FLOW_SDC=$(FLOW_SDC) BACKEND_THREADS=$(BACKEND_THREADS) $(ECO_HOOKS) \
-          ECO_START=$(FLOW_DIR)/6_final.odb ECO_EDITS=$(ECO_FLOW_DIR)/edits.txt ECO_CHAINS=$(FLOW_DIR)/scan_chains.txt
-
-.PHONY: eco-changes test-eco-changes eco-layout eco-equivalence eco-equivalence-rtl test-eco-equivalence eco-scan-shift eco-report
-
-eco-changes: $(ECO_CHANGES_DIR)/changed.txt
-
-$(ECO_CHANGES_DIR)/changed.txt: $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v scripts/register_cut.py $(ECO_CHANGES_SCRIPTS)
-	$(ECO_CHANGES_RUN) $(ECO_CHANGES_DIR) $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $@
-	grep -v '^#' $@
-
-# A NAND2 of the configuration unit turned NOR2 in a copy of the patched netlist must add a changed register of
-# that unit to the list, beside the room check.
-test-eco-changes: $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
-	@mkdir -p $(ECO_CHANGES_DIR)/broken
-	sed '0,/^  sg13g2_nand2_1 \\u_config\./s//  sg13g2_nor2_1 \\u_config./' $(ECO_SYNTH_DIR)/$(TOP).v \
-	    > $(ECO_CHANGES_DIR)/broken/patched.v
-	! cmp -s $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_CHANGES_DIR)/broken/patched.v
-	$(ECO_CHANGES_RUN) $(ECO_CHANGES_DIR)/broken $(SYNTH_DIR)/$(TOP).v $(ECO_CHANGES_DIR)/broken/patched.v \
-	    $(ECO_CHANGES_DIR)/broken/changed.txt
-	grep -q '^u_bufmgr.room_ok changed$$' $(ECO_CHANGES_DIR)/broken/changed.txt
-	grep -q '^u_config\..* changed$$' $(ECO_CHANGES_DIR)/broken/changed.txt
-	@echo "test-eco-changes: the changed gate of the configuration unit was found"
-
-$(ECO_FLOW_DIR)/edits.txt: $(ECO_CHANGES_DIR)/changed.txt $(FLOW_DIR)/6_final.stamp $(ECO_SYNTH_DIR)/$(TOP).v \
-                           scripts/eco_patch.py
-	@mkdir -p $(@D)
-	python3 scripts/eco_patch.py --final $(FLOW_DIR)/6_final.v --synth $(ECO_SYNTH_DIR)/$(TOP).v --changed $< \
-	    $(addprefix --lef ,$(ECO_LEFS)) --scan-map $(ECO_SCAN_MAP) --output $@
-
-# eco_stage SCRIPT LOG [ENVIRONMENT]: one stage in build/eco/flow, with its run time
-define eco_stage
-	@mkdir -p $(ECO_LOG_DIR)
-	rm -f $@
-	@start=$$(date +%s); $(ECO_ENV) $(3) $(BACKEND_RUN) flow/$(1).tcl > $(ECO_LOG_DIR)/$(2).log 2>&1 \
-	    || { tail -30 $(ECO_LOG_DIR)/$(2).log; exit 1; }; \
-	    echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOG_DIR)/times.txt
-	grep -E '^(ECO|SCAN|SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|DETAILED|FINAL)' $(ECO_LOG_DIR)/$(2).log \
-	    | grep -v '^ECO clock leaf' || true
-	cp $< $@
-endef
-
-define eco_inputs
-$(ECO_FLOW_DIR)/$(1).inputs: $(2) flow-force
-	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
-endef
-
-$(eval $(call eco_inputs,5_route,$(BACKEND_LIBRARY) flow/eco_patch.tcl tools/eco_repair.tcl $(ECO_FLOW_DIR)/edits.txt \
-    $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt))
-$(eval $(call eco_inputs,5_2_eco,$(BACKEND_LIBRARY) $(SDC_SHIFT) tools/route_repair.tcl flow/eco_repair.tcl \
-    $(ECO_FLOW_DIR)/5_route.odb))
-$(eval $(call eco_inputs,5_3_eco,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/eco_repair.tcl $(ECO_FLOW_DIR)/5_2_eco.odb))
-$(eval $(call eco_inputs,6_final,$(BACKEND_LIBRARY) flow/finish.tcl $(ECO_FLOW_DIR)/5_3_eco.odb))
-
-$(ECO_FLOW_DIR)/5_route.stamp: $(ECO_FLOW_DIR)/5_route.inputs
-	$(call eco_stage,eco_patch,5_route)
-$(ECO_FLOW_DIR)/5_2_eco.stamp: $(ECO_FLOW_DIR)/5_2_eco.inputs
-	$(call eco_stage,eco_repair,5_2_eco,ECO_MODE=shift)
-$(ECO_FLOW_DIR)/5_3_eco.stamp: $(ECO_FLOW_DIR)/5_3_eco.inputs
-	$(call eco_stage,eco_repair,5_3_eco,ECO_MODE=func)
-$(ECO_FLOW_DIR)/6_final.stamp: $(ECO_FLOW_DIR)/6_final.inputs
-	$(call eco_stage,finish,6_final)
-
-$(ECO_FLOW_DIR)/5_route.odb $(ECO_FLOW_DIR)/scan_chains.txt: $(ECO_FLOW_DIR)/5_route.stamp ;
-$(ECO_FLOW_DIR)/5_2_eco.odb: $(ECO_FLOW_DIR)/5_2_eco.stamp ;
-$(ECO_FLOW_DIR)/5_3_eco.odb: $(ECO_FLOW_DIR)/5_3_eco.stamp ;
-$(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.v \
-    $(ECO_FLOW_DIR)/6_final.spef: $(ECO_FLOW_DIR)/6_final.stamp ;
-
-$(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.stamp flow/gds.py
-	@start=$$(date +%s); $(KLAYOUT_PYTHON) flow/gds.py --def $(ECO_FLOW_DIR)/6_final.def --top $(TOP) \
-	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --map $(PLATFORM_DIR)/sg13g2.map \
-	    --empty '$(GDS_EMPTY_CELLS)' --output $@ > $(ECO_LOG_DIR)/6_gds.log 2>&1 \
-	    || { cat $(ECO_LOG_DIR)/6_gds.log; rm -f $@; exit 1; }; \
-	    echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOG_DIR)/times.txt
-	cat $(ECO_LOG_DIR)/6_gds.log
-
-$(ECO_FLOW_DIR)/6_final.png: $(ECO_FLOW_DIR)/6_final.gds flow/picture.py
-	$(KLAYOUT_PYTHON) flow/picture.py --layout $< --layers $(PLATFORM_DIR)/sg13g2.lyp \
-	    --hide 8/0 --hide 126/0 --width 800 --output $@
-
-eco-layout: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.png
-
-# The ECO's final netlist against the patched synthesis, register by register in functional mode, and the same
-# check on a copy whose first NAND2 of the copied cones is a NOR2, which must not pass. The 24 registers of
-# free_cells and shared_cells keep their release names, which the patched synthesis gives another suffix, so
-# they pair by behaviour, and the faulty copy ends as no answer (exit 2) with room_ok's data named as differing.
-eco-equivalence: $(ECO_FLOW_DIR)/6_final.stamp
-	$(EQ_RUN) netlist $(ECO_DIR)/equivalence $(ECO_FLOW_DIR)/6_final.v $(ECO_SYNTH_DIR)/$(TOP).v
-
-# The patched synthesis against the patched RTL. With eco-equivalence it proves the ECO's final netlist against
-# the patched RTL, where the sign-off rtl check may leave points to random cycles.
-eco-equivalence-rtl: $(ECO_SYNTH_DIR)/$(TOP).v
-	$(EQ_RUN) rtl $(ECO_DIR)/equivalence_rtl $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/stages $(ECO_RTL)
-
-test-eco-equivalence: $(ECO_FLOW_DIR)/6_final.stamp
-	@mkdir -p $(ECO_DIR)/equivalence_broken
-	sed '0,/^ *sg13g2_nand2_1 eco_cell_/s//  sg13g2_nor2_1 eco_cell_/' $(ECO_FLOW_DIR)/6_final.v \
-	    > $(ECO_DIR)/equivalence_broken/netlist.v
-	! cmp -s $(ECO_FLOW_DIR)/6_final.v $(ECO_DIR)/equivalence_broken/netlist.v
-	status=0; $(EQ_RUN) netlist $(ECO_DIR)/equivalence_broken/run $(ECO_DIR)/equivalence_broken/netlist.v \
-	    $(ECO_SYNTH_DIR)/$(TOP).v || status=$$?; \
-	    test $$status -eq 1 -o $$status -eq 2 \
-	    && grep -qE 'Verdict: NOT-EQUIVALENT|room_ok[^ ]*:data differs' $(ECO_DIR)/equivalence_broken/run/run.log
-	@echo "test-eco-equivalence: the changed gate of the copied cones was found"
-
-# The shift bench of the scan chains on the ECO's final netlist and chain list.
-eco-scan-shift: $(ECO_FLOW_DIR)/6_final.stamp
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FLOW_DIR)/6_final.v \
-	    SCAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.txt SCAN_DIR=$(ECO_DIR)/scan
-
-# Cells added, removed, resized and moved, and nets routed again, against the release layout, then the slack of
-# each ECO round and the scan chains.
-eco-report: $(ECO_FLOW_DIR)/6_final.stamp scripts/eco_compare.py
-	python3 scripts/eco_compare.py --release $(FLOW_DIR)/6_final.def --eco $(ECO_FLOW_DIR)/6_final.def \
-	    --release-chains $(FLOW_DIR)/scan_chains.txt --eco-chains $(ECO_FLOW_DIR)/scan_chains.txt \
-	    --fill 'sg13g2_fill_*' --removed $(ECO_DIR)/removed_cells.txt > $(ECO_DIR)/eco_report.txt
-	for stage in 5_route 5_2_eco 5_3_eco 6_final; do \
-	    grep -E '^(SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|DETAILED|FINAL)' $(ECO_LOG_DIR)/$$stage.log \
-	        || exit 1; \
-	done >> $(ECO_DIR)/eco_report.txt
-	cat $(ECO_DIR)/eco_report.txt
 
 # MODELS
 # The Murphi models of the reorder protocol run outside CI.

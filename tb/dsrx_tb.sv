@@ -2533,7 +2533,7 @@ package dsrx_bench_pkg;
             int head;
             logic [31:0] values[$];
             logic [63:0] commands[$];
-            watchdog_cycles = 100000;
+            watchdog_cycles = 130000;
             bring_up();
             open_channels(channels);
             set_rates(channels, 262144, 0);
@@ -2625,6 +2625,99 @@ package dsrx_bench_pkg;
             channels = '{2, 3, 30};
             settle_and_check(0, 1, channels);
             result("guard-fill", take_errors() == mark);
+
+            mark = take_errors();
+            room_race(head + 360);
+            channels = '{30};
+            settle_and_check(0, 1, channels);
+            result("room-race", take_errors() == mark);
+        endtask
+
+        // ROOM RACE
+        // With every quota at 0 and the OFDM port stalled, channel 30 holds all but one cell. Two
+        // 43-byte frames of one cell each follow back to back, then a 1,514-byte frame. Their
+        // headers reach the room check 6 cycles apart, so the second query comes before the first
+        // reservation has reached the free cells. Only the first frame fits. The model allows the
+        // second either way, because the port may free cells early, so the case counts the drops
+        // itself while nothing can leave.
+        task room_race(int seq);
+            int all[$];
+            int addresses[$];
+            logic [31:0] values[$];
+            logic [63:0] commands[$];
+            longint deadline;
+            logic [31:0] free_value;
+            int free_cells;
+            int drops_before;
+            int cells;
+            all_channels(all);
+            set_channel_register(all, CH_QUOTA, 0);
+            ofdm_ready_mode = 2;
+
+            // Fill to one free cell. The OFDM release fetches a few words before the port stalls
+            // it and frees their cells, so the fill is topped up from FREE once that has settled.
+            cells = TOTAL_CELLS - 1;
+            for (int round = 0; round < 4 && cells > 0; round++) begin
+                while (cells > 0) begin
+                    send_packet(30, seq, cells >= 23 ? 1472 : 64 * cells);
+                    seq++;
+                    cells -= cells >= 23 ? 23 : cells;
+                end
+                wait_ingress_idle();
+                wait_cycles(400);
+                read_register(REG_FREE, free_value);
+                free_cells = int'(free_value);
+                cells = free_cells - 1;
+            end
+            if (free_cells != 1)
+                fail($sformatf("room race: FREE reads %0d after the fill, expected 1", free_cells));
+
+            addresses.push_back(channel_register(30, CH_DROPS));
+            read_registers(addresses, values);
+            drops_before = int'(values[0]);
+
+            send_packet(30, seq, 1);
+            send_packet(30, seq + 1, 1);
+            send_packet(30, seq + 2, 1472);
+            wait_ingress_idle();
+            wait_cycles(100);
+
+            // Counts while the port still holds every cell. The reads are sent here rather than
+            // through exchange, so that a missing reply fails with this case's own message first,
+            // where Verilator stops.
+            commands.push_back(command(8'h02, take_tag(), REG_FREE, 0));
+            commands.push_back(command(8'h02, take_tag(), channel_register(30, CH_DROPS), 0));
+            reply_values.delete();
+            reply_tags.delete();
+            send(config_frame(commands));
+            deadline = vif.cycle + 6000;
+            while (reply_values.size() < 2 && vif.cycle < deadline)
+                tick();
+            if (reply_values.size() < 2) begin
+                fail($sformatf("room race: %0d of 2 replies to the reads of FREE and DROPS with the port stalled",
+                               reply_values.size()));
+            end else begin
+                if (reply_values[0] !== 32'd0)
+                    fail($sformatf("room race: FREE reads %0d after two one-cell frames at FREE 1, expected 0",
+                                   reply_values[0]));
+                if (int'(reply_values[1]) - drops_before != 2)
+                    fail($sformatf("room race: channel 30 DROPS rose by %0d with the port stalled, expected 2 (the second one-cell frame and the 1,514-byte frame)",
+                                   int'(reply_values[1]) - drops_before));
+                note($sformatf("room race: FREE %0d and channel 30 DROPS rose by %0d with the port stalled",
+                               reply_values[0], int'(reply_values[1]) - drops_before));
+            end
+            reply_values.delete();
+            reply_tags.delete();
+
+            ofdm_ready_mode = 0;
+            drain(20000);
+            addresses = '{channel_register(30, CH_DROPS)};
+            read_registers(addresses, values);
+            if (values[0] === 32'hDEAD_BEEF)
+                fail("room race: no reply to the read of DROPS after draining");
+            else if (int'(values[0]) - drops_before != 2)
+                fail($sformatf("room race: channel 30 DROPS rose by %0d after draining, expected 2", int'(values[0]) - drops_before));
+            set_channel_register(all, CH_QUOTA, 10);
         endtask
 
         // Two channels hold 15 packets each behind a missing one while channel 30 takes 1-byte

@@ -618,6 +618,213 @@ module dsrx_bufmgr_tb;
         end
     endtask
 
+    // ------------------------------------------------------------------
+    // ROOM RACE
+    // ------------------------------------------------------------------
+
+    // With every quota at 0, channel 30 holds all but one cell. Two one-cell store decisions
+    // whose room queries are SPACING cycles apart follow, then a 1,472-byte packet and ten more
+    // one-cell packets, as the reorder unit sends them: room_ok one cycle after the query and the
+    // decision one cycle after that. Only the first packet fits.
+    localparam int RACE_CHANNEL = OFDM_CHANNEL;
+    localparam int RACE_FILL_CELLS = 383;
+
+    bit race_armed = 1'b0;
+    bit race_wrapped;
+    bit race_negative;
+    int race_spacing;
+
+    always @(posedge clk) begin
+        if (race_armed && reset_n === 1'b1) begin
+            if (int'(dut.free_cells) > 384 && !race_wrapped) begin
+                race_wrapped = 1'b1;
+                fail($sformatf("room race, spacing %0d: free cells wrapped to %0d", race_spacing, dut.free_cells));
+            end
+            if ($signed(dut.shared_cells) < 0 && !race_negative) begin
+                race_negative = 1'b1;
+                fail($sformatf("room race, spacing %0d: shared pool fell to %0d", race_spacing,
+                               $signed(dut.shared_cells)));
+            end
+        end
+    end
+
+    task automatic wait_reports(input int count, input int limit, input string what);
+        int waited;
+        waited = 0;
+        while (reports.size() < count && waited < limit) begin
+            @(negedge clk);
+            waited++;
+        end
+        if (reports.size() < count) begin
+            fail($sformatf("%s: %0d of %0d stored reports within %0d cycles", what, reports.size(), count, limit));
+        end
+    endtask
+
+    // A fresh block, so that a trial that failed leaves nothing behind.
+    task automatic restart_block();
+        @(negedge clk);
+        reset_n = 1'b0;
+        repeat (4) @(negedge clk);
+        reports.delete();
+        stores_sent.delete();
+        foreach (held_model[index]) held_model[index] = 0;
+        foreach (cell_seen[index]) cell_seen[index] = 1'b0;
+        reset_n = 1'b1;
+        repeat (4) @(negedge clk);
+    endtask
+
+    task automatic race_trial(input int spacing);
+        logic [31:0] data;
+        bit acked;
+        int value;
+        int fill_count;
+        int query_at[$];
+        int cells[$];
+        packet_t frames[$];
+        bit admitted[$];
+        int word_frame[int];
+        int word_index[int];
+        int last;
+        int stores;
+
+        restart_block();
+        race_spacing  = spacing;
+        race_wrapped  = 1'b0;
+        race_negative = 1'b0;
+        race_armed    = 1'b1;
+        for (int channel = 0; channel < 32; channel++) begin
+            if (channel_exists(channel)) register_access(1'b1, 16'(16'h1000 + 16 * channel), 32'd0, data, acked);
+        end
+        repeat (6) @(negedge clk);
+
+        // channel 30 takes all but one cell
+        fill_count = 0;
+        for (int cells_left = RACE_FILL_CELLS; cells_left > 0; cells_left -= 23) begin
+            int bytes;
+            bytes = (cells_left >= 23) ? 1472 : 64 * cells_left;
+            send_packet(make_packet(1, RACE_CHANNEL, 1'b0, bytes, bytes, packet_seed++), 0);
+            fill_count++;
+        end
+        wait_reports(fill_count, 2000, $sformatf("room race, spacing %0d, fill", spacing));
+        read_register(16'h0001, value);
+        if (value != 384 - RACE_FILL_CELLS) begin
+            fail($sformatf("room race, spacing %0d: FREE %0d after the fill, expected %0d", spacing, value,
+                           384 - RACE_FILL_CELLS));
+        end
+
+        // queries: two one-cell packets, a 1,514-byte frame 6 cycles on, then ten 43-byte frames
+        // after its 190 beats
+        frames.push_back(make_packet(1, RACE_CHANNEL, 1'b0, 1, 1, packet_seed++));
+        query_at.push_back(0);
+        frames.push_back(make_packet(1, RACE_CHANNEL, 1'b0, 1, 1, packet_seed++));
+        query_at.push_back(spacing);
+        frames.push_back(make_packet(1, RACE_CHANNEL, 1'b0, 1472, 1472, packet_seed++));
+        query_at.push_back(spacing + 6);
+        for (int k = 0; k < 10; k++) begin
+            frames.push_back(make_packet(1, RACE_CHANNEL, 1'b0, 1, 1, packet_seed++));
+            query_at.push_back(spacing + 6 + 190 + 6 * k);
+        end
+        foreach (frames[i]) begin
+            int words;
+            words = (frames[i].delivered + 7) / 8;
+            for (int w = 0; w < words; w++) begin
+                word_frame[query_at[i] + 1 + w] = i;
+                word_index[query_at[i] + 1 + w] = w;
+            end
+            admitted.push_back(1'b0);
+        end
+
+        // one cycle at a time: query, answer, decision and payload words
+        last = query_at[query_at.size() - 1] + 2;
+        stores = 0;
+        for (int t = 0; t <= last; t++) begin
+            @(negedge clk);
+            room_query     <= 1'b0;
+            decision_valid <= 1'b0;
+            payload_valid  <= 1'b0;
+            payload_last   <= 1'b0;
+            payload_short  <= 1'b0;
+            foreach (frames[i]) begin
+                if (query_at[i] == t) begin
+                    room_query   <= 1'b1;
+                    room_channel <= 5'(RACE_CHANNEL);
+                    room_cells   <= 6'((frames[i].stated + 63) / 64);
+                end
+                if (query_at[i] + 1 == t) begin
+                    admitted[i] = room_ok;
+                end
+                if (query_at[i] + 2 == t) begin
+                    if (!admitted[i]) frames[i].kind = 0;
+                    if (admitted[i]) begin
+                        stores_sent.push_back(frames[i]);
+                        held_model[RACE_CHANNEL] += reserve_of(frames[i]);
+                        stores++;
+                    end
+                    decision_valid   <= 1'b1;
+                    decision_kind    <= 2'(frames[i].kind);
+                    decision_channel <= 5'(RACE_CHANNEL);
+                    decision_cells   <= 6'((frames[i].stated + 63) / 64);
+                    decision_mpt     <= 1'b0;
+                end
+            end
+            if (word_frame.exists(t)) begin
+                packet_t packet;
+                logic [63:0] word;
+                int count;
+                packet = frames[word_frame[t]];
+                word   = '0;
+                count  = 0;
+                for (int lane = 0; lane < 8; lane++) begin
+                    if (8 * word_index[t] + lane < packet.delivered) begin
+                        word[8*lane +: 8] = payload_byte(packet.seed, 8 * word_index[t] + lane);
+                        count++;
+                    end
+                end
+                payload_valid <= 1'b1;
+                payload_data  <= word;
+                payload_bytes <= 4'(count);
+                payload_last  <= (8 * word_index[t] + 8 >= packet.delivered);
+            end
+        end
+        @(negedge clk);
+        room_query     <= 1'b0;
+        decision_valid <= 1'b0;
+        payload_valid  <= 1'b0;
+        payload_last   <= 1'b0;
+
+        if (!admitted[0]) fail($sformatf("room race, spacing %0d: first one-cell packet refused at FREE 1", spacing));
+        if (admitted[1]) fail($sformatf("room race, spacing %0d: second one-cell packet admitted", spacing));
+        if (admitted[2]) fail($sformatf("room race, spacing %0d: 1,472-byte packet admitted", spacing));
+        for (int i = 3; i < frames.size(); i++) begin
+            if (admitted[i]) fail($sformatf("room race, spacing %0d: one-cell packet %0d admitted after the buffer filled",
+                                            spacing, i));
+        end
+        repeat (20) @(negedge clk);
+        read_register(16'h0001, value);
+        if (value != 0) fail($sformatf("room race, spacing %0d: FREE %0d after the race, expected 0", spacing, value));
+        read_register(16'(16'h1000 + 16 * RACE_CHANNEL + 7), value);
+        if (value != RACE_FILL_CELLS + 1) begin
+            fail($sformatf("room race, spacing %0d: CELLS of channel %0d is %0d, expected %0d", spacing, RACE_CHANNEL,
+                           value, RACE_FILL_CELLS + 1));
+        end
+
+        // read back and free everything stored
+        for (int index = 0; index < fill_count + stores; index++) begin
+            report_t report;
+            wait_reports(1, 2000, $sformatf("room race, spacing %0d, read-back", spacing));
+            if (reports.size() == 0) break;
+            report = reports.pop_front();
+            check_packet(report, index % 2, 1'b0);
+            held_model[RACE_CHANNEL] -= reserve_of(report.packet);
+        end
+        repeat (20) @(negedge clk);
+        read_register(16'h0001, value);
+        if (value != 384) fail($sformatf("room race, spacing %0d: FREE %0d after all frees", spacing, value));
+        race_armed = 1'b0;
+        $display("room race, spacing %0d: admitted %0d%0d%0d, %0d stores", spacing, admitted[0], admitted[1], admitted[2],
+                 stores);
+    endtask
+
     // progress trace with +verbose
     initial begin
         if ($test$plusargs("verbose")) begin
@@ -723,6 +930,10 @@ module dsrx_bufmgr_tb;
         read_register(16'(16'h1000 + 16 * (OFDM_CHANNEL + 1)), value);
         if (value != QUOTA_DEFAULT) fail($sformatf("QUOTA of channel %0d reads %0d", OFDM_CHANNEL + 1, value));
         if (commands_expected.size() != 0) fail("commands missing");
+
+        // room race at every spacing of the two queries, 6 at the header rate and 5 when the
+        // first header waits at entry
+        for (int spacing = 1; spacing <= 6; spacing++) race_trial(spacing);
 
         $display("pushes while full: payload FIFO %0d, decision FIFO %0d", payload_refused, decision_refused);
         if (errors == 0) $display("BENCH PASS");
