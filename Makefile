@@ -270,6 +270,24 @@ views: $(foreach session,$(VIEW_SESSIONS),$(HANDOFF_DIR)/$(TOP)_$(session).lib)
 
 handoff-clocks: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
 
+# Setup slack at slow of the pacing ring's RATE and UNDERFLOWS entries into the configuration unit's reply register,
+# a one-core-cycle path from a clk_d4 edge. The bad case names a register group that does not exist.
+RING_READ_RUN = PATH_SLACK_DEF=$(LAYOUT_DIR)/6_final.def PATH_SLACK_SPEF=$(VIEW_SPEF_slow) $(LAYOUT_ENV) \
+    $(CLOCK_REPORT_RUN) scripts/path_slack.tcl
+
+ring-read-slack: $(VIEW_SPEF_slow) $(LAYOUT_DIR)/6_final.stamp
+	PATH_SLACK_FILE=$(HANDOFF_WORK)/ring_read_slack.txt $(RING_READ_RUN) > $(HANDOFF_WORK)/ring_read_slack.log 2>&1 \
+	    || { grep -E '^(SLACK|FAIL)|Error' $(HANDOFF_WORK)/ring_read_slack.log; exit 1; }
+	grep -E '^SLACK' $(HANDOFF_WORK)/ring_read_slack.log
+
+test-ring-read-slack: $(VIEW_SPEF_slow) $(LAYOUT_DIR)/6_final.stamp
+	status=0; PATH_SLACK_GROUPS=missing_group PATH_SLACK_FILE=$(HANDOFF_WORK)/ring_read_bad.txt $(RING_READ_RUN) \
+	    > $(HANDOFF_WORK)/ring_read_bad.log 2>&1 || status=$$?; test $$status -ne 0 \
+	    && grep -q '^FAIL no u_scq_release.missing_group register' $(HANDOFF_WORK)/ring_read_bad.log \
+	    && echo "test-ring-read-slack: the missing group was rejected as expected"
+
+.PHONY: ring-read-slack test-ring-read-slack
+
 # GDS and netlist. The final netlist is written without fill, and the layout has no decap cells.
 $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(@D)
@@ -606,7 +624,8 @@ ci-early: place
 # that moves the main figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x phase-timed test-phase-timed handoff-clocks
+SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x phase-timed test-phase-timed handoff-clocks \
+                      ring-read-slack test-ring-read-slack
 
 .PHONY: signoff
 
