@@ -1,6 +1,10 @@
 Functional ECO of the room check
 ================================
 
+This note describes release 1.1. The ECO's patches, scripts, make targets and sign-off
+configuration named below stand only at release 1.1's commit, e564711, because the main tree
+now carries the room-check fix in its RTL.
+
 Release 1.1 is release 1.0 with the room-check fix of ``eco/rtl.patch``, built as a functional ECO on
 the routed database of release 1.0, which the chip has already placed. The fix changes the next
 state of one register of the buffer manager and adds 61 registers beside it, all on ``clk_core``:
