@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Slack figures are at the slow corner (1.08 V, 125 C) with
 5% derates and the specification's uncertainties; placement figures use placement parasitics
-and ideal clocks. Cell counts are from synthesis at the slow corner, macros included.
+and ideal clocks. Cell counts are from synthesis at the slow corner, macros included, unless a
+row says placed. The die column gives the outline and, where measured, the utilization of the L
+core.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +18,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - hold (ns)
      - overflow
      - DRC
-     - area
+     - cells
+     - die
    * - synth-01
      - 0b82f2e + top
      - synthesis
@@ -25,7 +28,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      -
      -
      -
-     - 77,401 cells
+     - 77,401
+     -
    * - synth-02
      - 84d274a
      - synthesis
@@ -34,7 +38,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      -
      -
      -
-     - 77,371 cells, 16,589 registers
+     - 77,371, 16,589 registers
+     -
    * - synth-02-n24
      - 84d274a, NUM_CHANNELS 24
      - synthesis
@@ -43,7 +48,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      -
      -
      -
-     - 74,429 cells
+     - 74,429
+     -
    * - place-01
      - 3482972
      - global placement
@@ -52,8 +58,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +1.05
      - 8 tracks (estimate)
      -
-     - 2.86 mm2 cells, die 2,696 x 2,434 um
-
+     - 2.86 mm2 of cell area
+     - 2,696 x 2,434 um
    * - place-02
      - 18f5e7f
      - global placement
@@ -62,7 +68,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      -
      -
      -
-     - 76,710 cells
+     - 76,710
+     -
    * - place-03
      - 18f5e7f + placement setup repair
      - global placement
@@ -71,7 +78,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +1.51
      - 1 track (estimate)
      -
-     - 54.2% of the L core, die 2,693 x 2,431 um
+     -
+     - 2,693 x 2,431 um, 54.2% of the L core
    * - route-01 (snap1)
      - e33938a
      - GDS, partial sign-off
@@ -80,7 +88,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +0.10 fast (flow)
      - 0
      - 0 router
-     - 54.2%
+     -
+     - 54.2% of the L core
    * - route-02 (snap2)
      - 7eaca06 + check fixes
      - GDS, partial sign-off
@@ -89,7 +98,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +0.08 fast (flow)
      - 0
      - 0 router
-     - 55.0%, die 2,694 x 2,434 um
+     -
+     - 2,694 x 2,434 um, 55.0% of the L core
    * - route-03
      - 81c1866
      - GDS
@@ -98,7 +108,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +0.08 fast (flow)
      - 0
      - 0 router
-     - 55.0%
+     -
+     - 55.0% of the L core
    * - route-04 (snap4)
      - 0c24335 (RTL 0df2aa4)
      - GDS, whole sign-off: SIGNOFF PASS
@@ -107,7 +118,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +0.068 (sign-off)
      - 0
      - 0 (sign-off deck)
-     - 77,221 cells, die 6.56 mm2
+     - 77,221
+     - 6.56 mm2
    * - route-05 (snap5)
      - 9175558
      - GDS, whole sign-off stopped: shift-mode hold -0.124 ns
@@ -116,7 +128,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - -0.124 shift (sign-off)
      - 0
      - 0 router
-     - 77,377 cells
+     - 77,377
+     -
    * - route-06 (snap6)
      - 250ebb5 (RTL 9175558)
      - GDS, whole sign-off: SIGNOFF PASS
@@ -125,7 +138,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +0.074 (sign-off)
      - 0
      - 0 (sign-off deck)
-     - 77,377 cells, die 6.58 mm2
+     - 77,377
+     - 6.58 mm2
    * - route-07a
      - c5f58fa (NUM_CHANNELS 24)
      - GDS, sign-off checks but function, power and IR: pass
@@ -134,7 +148,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +0.036 (sign-off)
      - 0
      - 0 (sign-off deck)
-     - 74,807 cells, die 6.46 mm2
+     - 74,807
+     - 6.46 mm2
    * - route-07
      - 2b575a6 (RTL 5a36aec)
      - GDS, whole sign-off: SIGNOFF PASS
@@ -143,10 +158,12 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +0.055 (sign-off)
      - 0
      - 0 (sign-off deck)
-     - 72,195 cells, die 6.34 mm2
+     - 72,195
+     - 6.34 mm2
    * - phase-timed-01
      - 6dfd40d (layout of route-07)
      - timed simulation of the final netlist, slow and fast: PASS, coincident edges within 0.089 ns
+     -
      -
      -
      -
@@ -162,6 +179,7 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      -
      -
      - unchanged
+     - unchanged
    * - ir-01
      - bfde580 (layout of route-07)
      - IR check alone, a quarter of the feed points: 0.115% VDD, 0.202% VSS
@@ -171,6 +189,7 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      -
      -
      - unchanged
+     - unchanged
    * - signoff-06
      - 839d024, clean clone (layout of route-07, outline fixed)
      - GDS, whole sign-off with the outline goal: SIGNOFF PASS
@@ -179,7 +198,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +0.055 (sign-off)
      - 0
      - 0 (sign-off deck)
-     - 72,195 cells, die 6,336,358 um2
+     - 72,195
+     - 6,336,358 um2
    * - drc-02
      - bfde580 (layout of route-07)
      - the sign-off command's DRC with the kit's extra rules, time-outs doubled: 0 markers
@@ -189,6 +209,7 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      -
      - 0 (862 rules)
      - unchanged
+     - unchanged
    * - release-1.0
      - 21c5b38, clean clone (layout of route-07, outline fixed)
      - GDS and hand-off views, ``make signoff`` and the ``--release`` run: SIGNOFF PASS
@@ -197,7 +218,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +0.055 (sign-off)
      - 0
      - 0 (sign-off deck)
-     - 72,195 cells, die 6,336,358 um2
+     - 72,195
+     - 6,336,358 um2
    * - eco-01
      - release 1.0 layout with the room-check fix
      - functional ECO to GDS; sign-off slack, electrical, frozen, routing and placement checks
@@ -206,7 +228,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +0.055 (sign-off)
      - 0 (router)
      - 0 (router)
-     - 93,767 cells, 2,074 added and 604 removed
+     - 93,767 placed without fill: 2,074 added and 604 removed
+     - unchanged (frozen)
    * - signoff-07
      - 0c7b7b1, clean clone (release 1.0 and its ECO)
      - both releases to GDS, whole sign-off of each with ``--record``: SIGNOFF PASS twice
@@ -215,7 +238,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +0.055 (both)
      - 0
      - 0 (sign-off deck)
-     - 72,846 and 72,195 cells, die 6,336,358 um2
+     - 72,846 and 72,195
+     - 6,336,358 um2
    * - release-1.1
      - 0c7b7b1, clean clone (ECO layout of release 1.1)
      - the ``--release`` run of release 1.1: SIGNOFF PASS
@@ -224,7 +248,8 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - +0.055
      - 0
      - 0 (sign-off deck)
-     - 72,846 cells, die 6,336,358 um2
+     - 72,846
+     - 6,336,358 um2
 
 Records
 -------
