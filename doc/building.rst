@@ -60,8 +60,9 @@ Targets
        layout or on the tree stage with placement estimates, and the report seen to fail on a tight
        skew limit (the hand-off clock reports use sign-off's corners)
    * - ``scan-shift``, ``test-scan-shift``, ``reset-x``, ``test-reset-x``
-     - scan shift through every chain and the four-state reset check of the placed netlist, each
-       seen to fail on its bad case
+     - scan shift through every chain and the four-state reset check of ``SCAN_NETLIST`` (the
+       placed netlist unless ``make signoff`` gives the final one), each seen to fail on its bad
+       case
    * - ``phase-timed``, ``test-phase-timed``
      - timed simulation of the final netlist with the delays of each corner, checking the divided
        clocks' phase through reset cases, and its four failing cases
