@@ -107,6 +107,57 @@ Common settings are ``THREADS`` for synthesis and equivalence, ``FLOW_THREADS`` 
 equivalence check and ``LAYOUT_DIR`` for the hand-off, scan and phase checks (``build/flow`` by
 default).
 
+Hand-off views
+--------------
+
+``make handoff`` writes these views of the final layout into ``build/handoff`` and checks each of
+them. The Hand-off views note gives the parasitic corners, the reference latencies and the known
+limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner and mode
+     - how it is made
+   * - GDS
+     - ``dsrx.gds``
+     - all
+     - copy of the merged final GDS
+   * - LEF
+     - ``dsrx.lef``
+     - all
+     - the router's abstract of the final database, with the notch cut out of every layer's
+       obstructions, the L outline as an ``OVERLAP`` polygon, and a clear way to each notch pin
+       (``flow/abstract.tcl``, ``scripts/handoff_lef.py``), read back by ``scripts/check_lef.py``
+   * - netlist
+     - ``dsrx.v``
+     - all
+     - the final netlist, written without fill; the copy is refused if it holds a fill or decap
+       cell
+   * - SPEF
+     - ``dsrx_slow_rcmax.spef``, ``dsrx_fast_rcmin.spef``
+     - slow with maximum RC, fast with minimum RC
+     - extraction of the final DEF with the flow's IHP rules, capacitance scaled by 1.12 and 0.88
+       (``flow/parasitics.tcl``)
+   * - SDC
+     - ``dsrx_func.sdc``, ``dsrx_shift.sdc``
+     - each mode, both corners
+     - ``scripts/handoff_sdc.py`` from the committed constraints of the mode and the reference
+       latency measured at each corner (``flow/latency.tcl``)
+   * - Liberty
+     - ``dsrx_func_slow.lib``, ``dsrx_func_fast.lib``, ``dsrx_shift_slow.lib``,
+       ``dsrx_shift_fast.lib``
+     - each mode at slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+     - ``write_timing_model``, one session a mode and corner, with that corner's SPEF and the
+       hand-off SDC less its ``set_driving_cell`` lines (``flow/views.tcl``)
+   * - clock report
+     - ``clock_slow.txt``, ``clock_fast.txt``
+     - ``func``, slow and fast
+     - ``scripts/clock_report.tcl`` on the hand-off SPEF: insertion delay, skew, and the forwarded
+       clocks at their pins
+
 Released layouts
 ----------------
 
