@@ -76,9 +76,14 @@ Targets
      - the queue-guard case seen to fail on three patched copies of the RTL
    * - ``ci``
      - the CI checks
+   * - ``ring-read-slack``, ``test-ring-read-slack``
+     - setup slack at the slow corner of the pacing ring's ``RATE`` and ``UNDERFLOWS`` entries
+       into the configuration unit's reply register on the hand-off extraction, and the check seen
+       to fail on a register group that does not exist
    * - ``signoff``
      - the layout to GDS, our own checks of the final netlist (IR feed points, scan shift, reset
-       X, timed phase, clock reports on the sign-off extraction), then the whole sign-off with
+       X, timed phase, clock reports and ring read slack on the sign-off extraction), then the
+       whole sign-off with
        ``signoff/dsrx.toml``; ``SIGNOFF_FLAGS=--record`` renews the rows of ``runs/signoff.csv``
    * - ``handoff``, ``test-handoff``
      - the hand-off views of the final layout in ``build/handoff``, each checked, and every check

@@ -285,8 +285,9 @@ until its run is recorded.
      - The ring's ``RATE`` and ``UNDERFLOWS`` entries launch a path of one ``clk_core`` cycle into
        ``u_config.reply_data``.
      - Registers on paths between ``clk_core`` and a divided clock stay ungated.
-     - Setup slack at the slow corner from ``RATE`` and ``UNDERFLOWS`` into ``reply_data``, and a
-       ``RATE`` and ``UNDERFLOWS`` read of every channel at every visit phase (pending).
+     - Setup slack at the slow corner from ``RATE`` and ``UNDERFLOWS`` into ``reply_data``
+       (``make ring-read-slack``), and a ``RATE`` and ``UNDERFLOWS`` read of every channel at
+       every visit phase (pending).
    * - DR-22
      - medium
      - Decap cells placed as spacer cells leave no room for repair, and filler removal strips
