@@ -83,8 +83,8 @@ Targets
    * - ``signoff``
      - the layout to GDS, our own checks of the final netlist (IR feed points, scan shift, reset
        X, timed phase, clock reports and ring read slack on the sign-off extraction), then the
-       whole sign-off with
-       ``signoff/dsrx.toml``; ``SIGNOFF_FLAGS=--record`` renews the rows of ``runs/signoff.csv``
+       whole sign-off with ``signoff/dsrx.toml``; ``SIGNOFF_FLAGS=--record`` renews the rows of
+       ``runs/signoff.csv``
    * - ``handoff``, ``test-handoff``
      - the hand-off views of the final layout in ``build/handoff``, each checked, and every check
        seen to fail on a bad input
