@@ -75,6 +75,15 @@ module dsrx_scq_release_tb;
         if (errors < 20) $display("ERROR %0t: %s", $time, what);
     endtask
 
+    // The ring case prints its own first ten errors, whatever came before it.
+    int ring_messages = 0;
+
+    task automatic ring_fail(input string what);
+        errors++;
+        ring_messages++;
+        if (ring_messages <= 10) $display("ERROR %0t: ring: %s", $time, what);
+    endtask
+
     function automatic logic [63:0] ts_word(input int channel, input int sequence_number,
                                             input int index);
         if (index == 23) return {32'd0, 8'(channel), 16'(sequence_number), 8'(index)};
@@ -275,6 +284,41 @@ module dsrx_scq_release_tb;
         config_write(channel, 3, value);
     endtask
 
+    // ACCESS AT A CHOSEN PHASE
+    // An access set up at a falling edge is captured at the next rising edge, and the place of
+    // that edge in the lap is its phase. Each access is followed by an idle cycle, as on the
+    // configuration side, so back-to-back accesses are captured two cycles apart.
+    localparam int LAP = 32;                 // cycles between two visits of a channel
+
+    function automatic int coming_phase();
+        return (cycle_count + 1) % LAP;
+    endfunction
+
+    task automatic wait_phase(input int phase);
+        @(negedge clk);
+        while (coming_phase() != phase) @(negedge clk);
+    endtask
+
+    task automatic phase_write(input int channel, input int register, input int value);
+        scq_config_write = 1'b1;
+        scq_config_address = {5'(channel), 4'(register)};
+        scq_config_data = value;
+        @(negedge clk);
+        scq_config_write = 1'b0;
+        @(negedge clk);
+    endtask
+
+    task automatic phase_read(input int channel, input int register, output int value,
+                              output int phase);
+        phase = coming_phase();
+        scq_config_read = 1'b1;
+        scq_config_address = {5'(channel), 4'(register)};
+        @(negedge clk);
+        value = scq_config_read_data;
+        scq_config_read = 1'b0;
+        @(negedge clk);
+    endtask
+
     // UNDERFLOWS of a channel against the model. Counting lags the answer by up to a lap, so the
     // register must lie between the answers of UNDERFLOW_DELAY cycles ago and those of now.
     task automatic check_underflows(input int channel);
@@ -352,6 +396,11 @@ module dsrx_scq_release_tb;
                            reset_cycles));
     endtask
 
+    // Distinct rates below 2^19 for every write of the ring case
+    function automatic int ring_value(input int write_number);
+        return 1 + 229 * write_number;
+    endfunction
+
     // Use of both underflow holding slots, which only bursts of underflows reach
     int both_held = 0;
     always @(posedge clk) if (dut.underflow_held == 2'b11) both_held++;
@@ -363,6 +412,22 @@ module dsrx_scq_release_tb;
     int model_base [CHANNELS];
     int busy_words;
     int served_before [CHANNELS];
+    int underflow_goal [CHANNELS];
+    bit underflow_done [CHANNELS];
+    int ring_rate [CHANNELS];              // RATE last written, as the case expects it to read
+    bit [LAP-1:0] rate_read_phases [CHANNELS];
+    bit [LAP-1:0] underflow_read_phases [CHANNELS];
+    bit [LAP-1:0] write_phases [CHANNELS];
+    int ring_writes = 0;
+    int ring_lost = 0;
+    int ring_changed = 0;
+    int ring_underflows_wrong = 0;
+    int ring_absent_wrong = 0;
+    int read_phase;
+    int ring_sent [CHANNELS];              // TS of every channel up to the end of the ring case
+    int trim_underflows;
+    int nulls_before;
+    int starts_before;
 
     initial begin
         for (int c = 0; c < CHANNELS; c++) begin
@@ -439,10 +504,13 @@ module dsrx_scq_release_tb;
             if (real_ts[c] + null_ts[c] != 0) fail($sformatf("channel %0d sent at RATE 0", c));
 
         // PACING
-        // No channel starts, so every slot is a null TS made here at the plain rate.
+        // No channel starts, so every slot is a null TS made here at the plain rate. Each rate is
+        // written at a phase of its own, so that a write which lands in the entry of another
+        // channel shows in the slot counts.
         for (int c = 0; c < ACTIVE; c++) begin
             rates[c] = 2000 + 811 * c;
-            set_rate(c, rates[c]);
+            wait_phase((7 * c + 3) % LAP);
+            phase_write(c, 3, rates[c]);
         end
         repeat (1000) @(posedge clk);
         start_window();
@@ -457,12 +525,124 @@ module dsrx_scq_release_tb;
         for (int c = 0; c < ACTIVE; c++) set_rate(c, 0);
         repeat (200) @(posedge clk);
 
+        // RING ACCESS AT EVERY PHASE
+        // Every channel first underflows a count of its own at TARGET 0 on an empty queue, so
+        // that no two channels read alike. The pending slot of each channel is served after its
+        // rate drops, and TARGET is then set out of reach, so that no later slot starts a channel.
+        for (int c = 0; c < CHANNELS; c++) begin
+            target[c] = 0;
+            queued[c] = 0;
+            underflow_goal[c] = null_starts[c] + 2 * (c + 1);
+            underflow_done[c] = 1'b0;
+        end
+        for (int c = 0; c < CHANNELS; c++) set_rate(c, 524287);
+        begin
+            automatic int left = CHANNELS;
+            automatic int waited = 0;
+            while (left > 0 && waited < 100000) begin
+                @(posedge clk);
+                waited++;
+                for (int c = 0; c < CHANNELS; c++) begin
+                    if (!underflow_done[c] && null_starts[c] >= underflow_goal[c]) begin
+                        set_rate(c, 0);
+                        underflow_done[c] = 1'b1;
+                        left--;
+                    end
+                end
+            end
+            for (int c = 0; c < CHANNELS; c++) begin
+                if (!underflow_done[c]) begin
+                    ring_fail($sformatf("channel %0d underflowed %0d times in %0d cycles, %0d expected", c,
+                                   null_starts[c] - underflow_goal[c] + 2 * (c + 1), waited, 2 * (c + 1)));
+                    set_rate(c, 0);
+                end
+            end
+        end
+        repeat (600) @(posedge clk);
+        for (int c = 0; c < CHANNELS; c++) target[c] = NEVER;
+        repeat (100) @(posedge clk);
+
+        // Each channel is written at every phase of the lap, the next channel two cycles later
+        // and a channel that does not exist two cycles after that. RATE and UNDERFLOWS of every
+        // channel are then read back, each at a phase that moves with the write phase. A wrong
+        // RATE is counted once and then taken as the value to expect.
+        for (int c = 0; c < CHANNELS; c++) begin
+            phase_read(c, 3, ring_rate[c], read_phase);
+            if (ring_rate[c] != 0) begin
+                ring_lost++;
+                ring_fail($sformatf("RATE of channel %0d reads %0d after a write of 0", c, ring_rate[c]));
+            end
+            rate_read_phases[c] = '0;
+            underflow_read_phases[c] = '0;
+            write_phases[c] = '0;
+        end
+        for (int phase = 0; phase < LAP; phase++) begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                automatic int next = (c + 1) % CHANNELS;
+                automatic int absent = CHANNELS + (phase + c) % (32 - CHANNELS);
+
+                wait_phase(phase);
+                write_phases[c][coming_phase()] = 1'b1;
+                phase_write(c, 3, ring_value(ring_writes));
+                ring_rate[c] = ring_value(ring_writes);
+                phase_write(next, 3, ring_value(ring_writes + 1));
+                ring_rate[next] = ring_value(ring_writes + 1);
+                phase_write(absent, 3, ring_value(ring_writes + 2));
+                ring_writes += 3;
+
+                for (int k = 0; k < CHANNELS; k++) begin
+                    phase_read(k, 3, value, read_phase);
+                    rate_read_phases[k][read_phase] = 1'b1;
+                    if (value != ring_rate[k]) begin
+                        if (k == c || k == next) begin
+                            ring_lost++;
+                            ring_fail($sformatf("RATE of channel %0d written at phase %0d reads %0d, expected %0d",
+                                           k, (k == c) ? phase : (phase + 2) % LAP, value, ring_rate[k]));
+                        end else begin
+                            ring_changed++;
+                            ring_fail($sformatf("RATE of channel %0d reads %0d, expected %0d, after writes of channels %0d, %0d and %0d at phase %0d",
+                                           k, value, ring_rate[k], c, next, absent, phase));
+                        end
+                        ring_rate[k] = value;
+                    end
+                    phase_read(k, 6, value, read_phase);
+                    underflow_read_phases[k][read_phase] = 1'b1;
+                    if (value != null_starts[k]) begin
+                        ring_underflows_wrong++;
+                        ring_fail($sformatf("UNDERFLOWS of channel %0d reads %0d at phase %0d, model %0d",
+                                       k, value, read_phase, null_starts[k]));
+                    end
+                end
+                phase_read(absent, 3, value, read_phase);
+                if (value != 0) begin
+                    ring_absent_wrong++;
+                    ring_fail($sformatf("RATE of channel %0d, which is not SC-QAM, reads %0d", absent, value));
+                end
+                phase_read(absent, 6, value, read_phase);
+                if (value != 0) begin
+                    ring_absent_wrong++;
+                    ring_fail($sformatf("UNDERFLOWS of channel %0d, which is not SC-QAM, reads %0d", absent, value));
+                end
+            end
+        end
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (~write_phases[c] != '0 || ~rate_read_phases[c] != '0 || ~underflow_read_phases[c] != '0)
+                ring_fail($sformatf("channel %0d written at phases %h, RATE read at %h, UNDERFLOWS at %h",
+                               c, write_phases[c], rate_read_phases[c], underflow_read_phases[c]));
+        end
+        $display("CASE ring-phase: %0d writes, %0d lost, %0d changed another channel, %0d UNDERFLOWS reads wrong, %0d reads of absent channels not zero",
+                 ring_writes, ring_lost, ring_changed, ring_underflows_wrong, ring_absent_wrong);
+        for (int c = 0; c < CHANNELS; c++) set_rate(c, 0);
+        repeat (600) @(posedge clk);
+        for (int c = 0; c < CHANNELS; c++) ring_sent[c] = real_ts[c] + null_ts[c];
+
         // Trim. Channel 5 stays started above its target, channel 12 started below it, and
         // channel 7 never starts.
         target[5] = 2;
         target[12] = 2;
         queued[5] = 2000;
         queued[12] = 2000;
+        trim_underflows = null_starts[5] + null_starts[12];
         set_rate(5, 131072);
         set_rate(12, 131072);
         set_rate(7, 131072);
@@ -477,7 +657,7 @@ module dsrx_scq_release_tb;
         check_window(5, 65536, trim_up(131072), 2, "trim above target");
         check_window(12, 65536, trim_down(131072), 2, "trim below target");
         check_window(7, 65536, 131072, 2, "not started");
-        if (null_starts[5] + null_starts[12] != 0) fail("underflow while trimming");
+        if (null_starts[5] + null_starts[12] != trim_underflows) fail("underflow while trimming");
         set_rate(5, 0);
         set_rate(12, 0);
         set_rate(7, 0);
@@ -496,9 +676,12 @@ module dsrx_scq_release_tb;
             served_before[c] = real_ts[c];
             config_read(c, 6, underflow_base[c], read_cycle);
         end
+        nulls_before = null_ts[9];
+        starts_before = start_requests[9];
         for (int c = 9; c < 18; c++) set_rate(c, 524287);
         repeat (2000) @(posedge clk);
-        if (null_ts[9] == 0 || start_requests[9] != 0) fail("channel 9 did not wait for its target");
+        if (null_ts[9] == nulls_before || start_requests[9] != starts_before)
+            fail("channel 9 did not wait for its target");
         queued[9] = 3;
         repeat (2000) @(posedge clk);
         if (real_ts[9] - served_before[9] != 3)
@@ -645,7 +828,7 @@ module dsrx_scq_release_tb;
                                null_starts[c]));
         end
         for (int c = ACTIVE; c < CHANNELS; c++)
-            if (real_ts[c] + null_ts[c] != 0) fail($sformatf("disabled channel %0d sent", c));
+            if (real_ts[c] + null_ts[c] != ring_sent[c]) fail($sformatf("disabled channel %0d sent", c));
 
         // UNDERFLOWS SATURATION
         // The counter of channel 15 is preset near its top in the ring entry that holds it.
@@ -677,6 +860,7 @@ module dsrx_scq_release_tb;
                 fail("too little traffic of some kind");
             if (both_held == 0) fail("the second underflow holding slot was never used");
         end
+        $display("cycles %0d", cycle_count);
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL (%0d errors)", errors);
         $finish;
