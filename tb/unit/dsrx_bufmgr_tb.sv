@@ -268,8 +268,11 @@ module dsrx_bufmgr_tb;
 
     // configuration commands
     logic [63:0] commands_expected[$];
+    logic [63:0] full_case_commands[$];
     always @(negedge clk) begin
-        if (command_valid) begin
+        if (command_valid && full_case) begin
+            full_case_commands.push_back(command_data);
+        end else if (command_valid) begin
             if (commands_expected.size() == 0) begin
                 fail("unexpected command");
             end else if (commands_expected.pop_front() !== command_data) begin
@@ -515,10 +518,14 @@ module dsrx_bufmgr_tb;
     // such push fails the bench, and the first four of each FIFO are printed.
     int payload_refused = 0;
     int decision_refused = 0;
+    bit full_case = 1'b0;                   // pushes into the full payload FIFO are the case's own
+    int full_case_refused = 0;
 
     always @(posedge clk) begin
         if (reset_n === 1'b1) begin
-            assert (!(dut.u_payload_fifo.push && dut.u_payload_fifo.stored == dut.u_payload_fifo.DEPTH))
+            if (full_case) begin
+                if (dut.u_payload_fifo.push && dut.u_payload_fifo.stored == dut.u_payload_fifo.DEPTH) full_case_refused++;
+            end else assert (!(dut.u_payload_fifo.push && dut.u_payload_fifo.stored == dut.u_payload_fifo.DEPTH))
             else begin
                 payload_refused++;
                 if (payload_refused <= 4) fail($sformatf("payload FIFO: push while full (%0d words stored), word lost",
@@ -533,6 +540,66 @@ module dsrx_bufmgr_tb;
                 else errors++;
             end
         end
+    end
+
+    // Printed however the run ends, so that the overflow cases can count their margin, and ahead
+    // of the verdict when the run reaches it.
+    bit refused_printed = 1'b0;
+
+    function automatic void print_refused();
+        if (!refused_printed) begin
+            $display("REFUSED payload_fifo %0d", payload_refused);
+            $display("REFUSED decision_fifo %0d", decision_refused);
+        end
+        refused_printed = 1'b1;
+    endfunction
+
+    final print_refused();
+
+    // PAYLOAD FIFO MODEL
+    // The FIFO holds its storage depth and one word in its output register. A push that finds
+    // both full is refused, also in a cycle that pops, and the word is lost. The model follows
+    // the FIFO's pushes and pops, and every word that leaves must be the model's next one.
+    localparam bit PUSH_INTO_FULL_WHILE_POPPING = 1'b0;
+
+    logic [69:0] payload_model[$];
+    logic [69:0] payload_model_refused[$];
+    int          payload_capacity;
+    int          full_push_pop = 0;         // pushes that met a full FIFO in a popping cycle
+
+    int model_messages = 0;
+
+    task automatic model_fail(input string text);
+        model_messages++;
+        if (model_messages <= 10) fail(text);
+        else errors++;
+    endtask
+
+    always @(posedge clk) begin
+        if (reset_n !== 1'b1) begin
+            payload_model.delete();
+        end else begin
+            automatic bit popped = dut.u_payload_fifo.pop && dut.u_payload_fifo.out_valid;
+            automatic bit full   = payload_model.size() == payload_capacity;
+            if (popped) begin
+                if (payload_model.size() == 0) model_fail("payload FIFO: a word left that the model does not hold");
+                else if (dut.u_payload_fifo.out_data !== payload_model.pop_front())
+                    model_fail("payload FIFO: the word that left is not the oldest one held");
+            end
+            if (dut.u_payload_fifo.push) begin
+                if (full && popped) full_push_pop++;
+                if (full && !(popped && PUSH_INTO_FULL_WHILE_POPPING))
+                    payload_model_refused.push_back(dut.u_payload_fifo.push_data);
+                else
+                    payload_model.push_back(dut.u_payload_fifo.push_data);
+            end
+        end
+    end
+
+    always @(negedge clk) begin
+        if (reset_n === 1'b1 && int'(dut.payload_level) != payload_model.size())
+            model_fail($sformatf("payload FIFO: level %0d, the model holds %0d words", dut.payload_level,
+                                 payload_model.size()));
     end
 
     int payload_peak = 0;
@@ -825,6 +892,75 @@ module dsrx_bufmgr_tb;
                  stores);
     endtask
 
+    // ------------------------------------------------------------------
+    // PAYLOAD FIFO AT FULL
+    // ------------------------------------------------------------------
+
+    // A configuration payload of six words more than the FIFO holds arrives one word per cycle,
+    // and its decision comes DELAY cycles after the first word, so that the writer's first pop
+    // meets a FIFO short of full, just full, or full for a cycle or two. Every word that the FIFO
+    // accepted must leave as a command, in order and once, and the words refused must be those
+    // that found it full.
+    task automatic full_trial(input int delay);
+        packet_t     packet;
+        logic [63:0] sent[$];
+        logic [63:0] expected[$];
+        int          refused_before;
+        int          meetings_before;
+        int          refused_words;
+
+        restart_block();
+        packet = make_packet(2, 0, 1'b0, 8 * (payload_capacity + 6), 8 * (payload_capacity + 6), packet_seed++);
+        for (int w = 0; w < payload_capacity + 6; w++) begin
+            logic [63:0] data;
+            for (int lane = 0; lane < 8; lane++) data[8*lane +: 8] = payload_byte(packet.seed, 8 * w + lane);
+            foreach (sent[i]) if (sent[i] === data) fail($sformatf("payload FIFO at full: word %0d repeats word %0d", w, i));
+            sent.push_back(data);
+        end
+        full_case_commands.delete();
+        payload_model_refused.delete();
+        meetings_before = full_push_pop;
+        refused_before = full_case_refused;
+        full_case = 1'b1;
+        fork
+            send_payload(packet);
+            begin
+                repeat (delay) @(negedge clk);
+                send_decision(packet);
+            end
+        join
+        repeat (2 * payload_capacity + 20) @(negedge clk);
+        full_case = 1'b0;
+
+        // the words refused, by the model's rule, and what must come out
+        refused_words = payload_model_refused.size();
+        foreach (sent[i]) begin
+            bit refused;
+            refused = 1'b0;
+            foreach (payload_model_refused[j]) if (payload_model_refused[j][63:0] === sent[i]) refused = 1'b1;
+            if (!refused) expected.push_back(sent[i]);
+        end
+        if (full_case_refused - refused_before != refused_words) begin
+            fail($sformatf("payload FIFO at full, decision at %0d: %0d pushes met a full FIFO, the rule refuses %0d",
+                           delay, full_case_refused - refused_before, refused_words));
+        end
+        if (full_case_commands.size() != expected.size()) begin
+            fail($sformatf("payload FIFO at full, decision at %0d: %0d commands out of %0d words accepted", delay,
+                           full_case_commands.size(), expected.size()));
+        end
+        foreach (full_case_commands[i]) begin
+            int found;
+            found = -1;
+            foreach (sent[j]) if (sent[j] === full_case_commands[i]) found = j;
+            if (i < expected.size() && full_case_commands[i] !== expected[i]) begin
+                fail($sformatf("payload FIFO at full, decision at %0d: command %0d is word %0d of the payload", delay, i,
+                               found));
+            end
+        end
+        $display("payload FIFO at full, decision at word %0d: %0d of %0d words out, %0d refused, %0d pushes into a full FIFO while popping",
+                 delay, full_case_commands.size(), sent.size(), refused_words, full_push_pop - meetings_before);
+    endtask
+
     // progress trace with +verbose
     initial begin
         if ($test$plusargs("verbose")) begin
@@ -842,6 +978,8 @@ module dsrx_bufmgr_tb;
         logic [31:0] data;
         bit acked;
 
+        payload_capacity = dut.u_payload_fifo.DEPTH + 1;
+        $display("payload FIFO: %0d words of storage and the output word", dut.u_payload_fifo.DEPTH);
         repeat (4) @(negedge clk);
         reset_n = 1'b1;
         repeat (4) @(negedge clk);
@@ -935,7 +1073,15 @@ module dsrx_bufmgr_tb;
         // first header waits at entry
         for (int spacing = 1; spacing <= 6; spacing++) race_trial(spacing);
 
-        $display("pushes while full: payload FIFO %0d, decision FIFO %0d", payload_refused, decision_refused);
+        // payload FIFO at full, the writer's first pop from three words before full to two after
+        begin
+            int meetings;
+            meetings = full_push_pop;
+            for (int delay = payload_capacity - 3; delay <= payload_capacity + 2; delay++) full_trial(delay);
+            if (full_push_pop == meetings) fail("payload FIFO at full: no push met a full FIFO in a popping cycle");
+        end
+
+        print_refused();
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL (%0d errors)", errors);
         $finish;
