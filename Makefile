@@ -448,7 +448,10 @@ unit: $(UNIT_DIR)/files.f
 # OVERFLOW CASES
 # Each tests/cases/overflow_ARRAY.patch makes a copy of the RTL in which that flip-flop array takes a push
 # while full in one of the top-level runs: a smaller array, a looser credit or guard, or a slower reader.
+# Every case must refuse at least OVERFLOW_MARGIN pushes, so that it still overflows when a depth moves by
+# a word or two. The counts of the last run are in build/overflow/*/refused.txt.
 OVERFLOW_DIR := build/overflow
+OVERFLOW_MARGIN := 5
 
 # overflow_copy FOLDER CASE: the patched copy of the RTL in FOLDER, with its file list
 define overflow_copy
@@ -458,14 +461,20 @@ define overflow_copy
 	    && sed "s#^rtl/#$(1)/rtl/#" $(UNIT_DIR)/files.f > $(1)/files.f
 endef
 
-# The buffer manager bench must fail on a push into its full payload FIFO and its full decision FIFO.
+# The buffer manager bench must fail on a push into its full payload FIFO and its full decision FIFO, and
+# count the refused pushes of the case's own FIFO.
 test-unit-overflow: $(UNIT_DIR)/files.f
+	rm -f $(OVERFLOW_DIR)/unit/refused.txt
 	for case in payload_fifo decision_fifo; do \
 	    $(call overflow_copy,$(OVERFLOW_DIR)/unit/$$case,$$case) || exit 1; \
 	    $(UNIT_SIM) $(OVERFLOW_DIR)/unit/$$case/files.f tb/unit/dsrx_bufmgr_tb.sv --top dsrx_bufmgr_tb \
 	        > $(OVERFLOW_DIR)/unit/$$case/unit.log 2>&1; \
 	    grep -m2 -E 'FIFO: push while full|^BENCH' $(OVERFLOW_DIR)/unit/$$case/unit.log; \
 	    ! grep -q '^BENCH PASS' $(OVERFLOW_DIR)/unit/$$case/unit.log || exit 1; \
+	    refused=$$(sed -n "s/^REFUSED $$case \([0-9][0-9]*\)$$/\1/p" $(OVERFLOW_DIR)/unit/$$case/unit.log); \
+	    echo "$$case: $${refused:-no count of} pushes refused while full (margin $(OVERFLOW_MARGIN))" \
+	        | tee -a $(OVERFLOW_DIR)/unit/refused.txt; \
+	    test -n "$$refused" && test $$refused -ge $(OVERFLOW_MARGIN) || exit 1; \
 	done
 	grep -q '^ERROR .*: payload FIFO: push while full' $(OVERFLOW_DIR)/unit/payload_fifo/unit.log
 	grep -q '^ERROR .*: decision FIFO: push while full' $(OVERFLOW_DIR)/unit/decision_fifo/unit.log
@@ -513,14 +522,16 @@ test-bench-fill: $(UNIT_DIR)/files.f test-fill-overflow
 	@echo "test-bench-fill: both bad probes were rejected as expected"
 
 # Each overflow case runs with the probe in the one run where its array overflows, and the table must fail
-# naming that array.
+# naming that array, with at least OVERFLOW_MARGIN pushes refused. A word FIFO of the queue unit stops at
+# its first lost word, which leaves a response unanswered, so its cases run where core resets restart it.
 FILL_OVERFLOW_RUNS := payload_fifo:test=admission decision_fifo:test=admission request_queue:test=admission \
                       reply_buffer:test=config order_queue:test=admission handover_queue:test=admission \
-                      scq_word_fifo:test=backpressure ofdm_word_fifo:test=workload \
+                      scq_word_fifo:test=reset_core ofdm_word_fifo:test=reset_core \
                       scq_release_fifo:test=backpressure ofdm_release_fifo:test=backpressure
 
 test-fill-overflow: $(UNIT_DIR)/files.f
 	test $(words $(FILL_OVERFLOW_RUNS)) -eq $(words $(FILL_QUEUES))
+	rm -f $(OVERFLOW_DIR)/fill/refused.txt
 	for entry in $(FILL_OVERFLOW_RUNS); do \
 	    case=$${entry%%:*}; run=$${entry#*:}; folder=$(OVERFLOW_DIR)/fill/$$case; \
 	    $(call overflow_copy,$$folder,$$case) || exit 1; \
@@ -531,8 +542,11 @@ test-fill-overflow: $(UNIT_DIR)/files.f
 	    $(FILL_TABLE) --dir $$folder/probe --runs $$case > $$folder/table.txt; \
 	    status=$$?; grep -E "^FAIL $$case: $$case refused [1-9]" $$folder/table.txt \
 	        && test $$status -ne 0 || { echo "$$case: the table did not fail on $$case"; exit 1; }; \
+	    refused=$$(sed -n "s/^FAIL $$case: $$case refused \([0-9][0-9]*\) pushes while full$$/\1/p" $$folder/table.txt); \
+	    echo "$$case: $$refused pushes refused in $$run (margin $(OVERFLOW_MARGIN))" | tee -a $(OVERFLOW_DIR)/fill/refused.txt; \
+	    test $$refused -ge $(OVERFLOW_MARGIN) || { echo "$$case: below the margin"; exit 1; }; \
 	done
-	@echo "test-fill-overflow: the probe named the overflowing array of every case"
+	@echo "test-fill-overflow: the probe named the overflowing array of every case, each above the margin"
 
 .PHONY: bench-fill test-bench-fill test-fill-overflow
 
