@@ -482,6 +482,30 @@ test-unit-overflow: $(UNIT_DIR)/files.f
 
 .PHONY: test-unit-overflow
 
+# RING FAULT
+# tests/cases/ring_dr16_fault.patch gives the SC-QAM pacing ring a copy in which RATE writes to some entries
+# are lost. The ring case of the SC-QAM release bench must fail on the copy with its own count of lost
+# writes, and pass on the RTL.
+RING_DIR := build/ring_fault
+
+test-ring-fault: $(UNIT_DIR)/files.f
+	rm -rf $(RING_DIR) && mkdir -p $(RING_DIR)/copy && cp -r rtl $(RING_DIR)/copy/
+	patch -s -p1 -d $(RING_DIR)/copy < tests/cases/ring_dr16_fault.patch
+	! cmp -s rtl/dsrx_scq_release.v $(RING_DIR)/copy/rtl/dsrx_scq_release.v
+	sed "s#^rtl/#$(RING_DIR)/copy/rtl/#" $(UNIT_DIR)/files.f > $(RING_DIR)/copy/files.f
+	$(UNIT_SIM) $(UNIT_DIR)/files.f tb/unit/dsrx_scq_release_tb.sv --top dsrx_scq_release_tb \
+	    > $(RING_DIR)/rtl.log 2>&1; grep -E '^(CASE ring-phase|BENCH)' $(RING_DIR)/rtl.log
+	$(UNIT_SIM) $(RING_DIR)/copy/files.f tb/unit/dsrx_scq_release_tb.sv --top dsrx_scq_release_tb \
+	    > $(RING_DIR)/fault.log 2>&1; grep -E '^(CASE ring-phase|BENCH)|ring:' $(RING_DIR)/fault.log | head -12
+	grep -qx 'BENCH PASS' $(RING_DIR)/rtl.log
+	grep -Eq '^CASE ring-phase: [0-9]+ writes, 0 lost, 0 changed another channel, 0 UNDERFLOWS reads wrong, 0 reads' \
+	    $(RING_DIR)/rtl.log
+	! grep -q '^BENCH PASS' $(RING_DIR)/fault.log
+	grep -Eq '^CASE ring-phase: [0-9]+ writes, [1-9][0-9]* lost' $(RING_DIR)/fault.log
+	@echo "test-ring-fault: the ring case lost writes on the faulty copy and passed on the RTL"
+
+.PHONY: test-ring-fault
+
 # PEAK FILL
 # The probe reads the fill of the largest flip-flop arrays through the RTL hierarchy. It is compiled
 # here beside the top-level bench, never in the sign-off bench, which also runs on the netlists.
@@ -598,8 +622,8 @@ SIGNOFF_CONFIG := signoff/dsrx.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
-ci: ci-function unit test-unit-overflow place check-floorplan test-check-floorplan ci-equivalence ci-early \
-    test-antenna-strict bench-fill test-bench-fill test-queue-guard
+ci: ci-function unit test-unit-overflow test-ring-fault place check-floorplan test-check-floorplan ci-equivalence \
+    ci-early test-antenna-strict bench-fill test-bench-fill test-queue-guard
 	@echo "CI PASS"
 
 ci-function:
