@@ -30,7 +30,7 @@ module dsrx_scq_release #(
 
     localparam CHANNELS = NUM_CHANNELS - 2;     // SC-QAM channels 0 to NUM_CHANNELS-3
     localparam [5:0] CHANNEL_LIMIT = NUM_CHANNELS[5:0] - 6'd2;
-    localparam ENTRIES = 32;                    // ring length, one visit per cycle
+    localparam ENTRIES = CHANNELS;              // ring length, one entry per SC-QAM channel
     localparam FIFO_DEPTH = 6;
     localparam [2:0] FIFO_LAST = FIFO_DEPTH - 1;
     localparam LAST_WORD = 5'd23;
@@ -38,14 +38,12 @@ module dsrx_scq_release #(
     localparam REGISTER_UNDERFLOWS = 4'd6;
 
     // BOUNDARY REGISTERS
-    // The write channel and data are held for a write that waits one cycle for its entry.
     reg        response_valid;
     reg        response_null;
     reg [63:0] response_data;
     reg [31:0] level;
     reg        config_write;
     reg [8:0]  config_address;
-    reg [4:0]  write_channel;
     reg [23:0] write_data;
 
     always @(posedge clk or negedge reset_n) begin
@@ -55,7 +53,6 @@ module dsrx_scq_release #(
             level <= 32'd0;
             config_write <= 1'b0;
             config_address <= 9'd0;
-            write_channel <= 5'd0;
             write_data <= 24'd0;
         end else begin
             response_valid <= scq_response_valid;
@@ -63,10 +60,7 @@ module dsrx_scq_release #(
             level <= scq_level;
             config_write <= scq_config_write;
             config_address <= scq_config_address;
-            if (scq_config_write) begin
-                write_channel <= scq_config_address[8:4];
-                write_data <= scq_config_data[23:0];
-            end
+            write_data <= scq_config_data[23:0];
         end
     end
 
@@ -75,9 +69,10 @@ module dsrx_scq_release #(
     end
 
     // VISIT COUNTER
-    // The channel rings below turn by one entry every cycle, so entry 0 always holds the visited
-    // channel and entry k holds channel visit + k. The counter and the rings therefore ignore
-    // domain_reset.
+    // A lap is 32 visits, of which the first ENTRIES are the SC-QAM channels and the rest are
+    // idle. The rings below turn by one entry in every visiting cycle and hold in the idle ones,
+    // so entry k holds channel visit + k (modulo ENTRIES) while the channels are visited and
+    // channel k through the idle cycles. The counter and the rings therefore ignore domain_reset.
     reg [4:0] visit;
 
     always @(posedge clk or negedge reset_n) begin
@@ -88,27 +83,38 @@ module dsrx_scq_release #(
         end
     end
 
-    // RATE RING
-    // Writes land in even entries only, which leaves the odd entries without a write path. A
-    // channel that sits at an odd entry is written one cycle later. This relies on the
-    // configuration side leaving at least one idle cycle between accesses, as it always does.
-    reg [23:0] rate [0:ENTRIES-1];
-    reg        rate_waiting;
+    wire [4:0] visit_next = visit + 5'd1;
+    wire       ring_turn = ({1'b0, visit} < CHANNEL_LIMIT);
+    wire [4:0] base_next = ({1'b0, visit_next} < CHANNEL_LIMIT) ? visit_next : 5'd0;
 
-    wire [3:0] config_register = config_address[3:0];
-    wire       rate_request = config_write && (config_register == REGISTER_RATE) &&
-                              ({1'b0, write_channel} < CHANNEL_LIMIT);
-    wire [4:0] rate_entry = write_channel - visit - 5'd1;    // entry after the coming edge
-    wire       rate_load = (rate_request || rate_waiting) && !rate_entry[0];
-    wire [23:0] visit_rate = rate[0];
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            rate_waiting <= 1'b0;
-        end else begin
-            rate_waiting <= rate_request && rate_entry[0];
+    // entry of a channel in a ring whose entry 0 holds channel base
+    function [4:0] ring_entry;
+        input [4:0] channel;
+        input [4:0] base;
+        begin
+            ring_entry = (channel < base) ? channel - base + ENTRIES[4:0] : channel - base;
         end
-    end
+    endfunction
+
+    // ENTRY ENABLES
+    // Each ring group moves only on its own enable. The accumulators feed no configuration read,
+    // so their enable may become a clock gate. The rate and underflow entries launch the
+    // combinational read into clk_core and stay on the free-running clock.
+    wire rate_turn        = ring_turn;
+    wire accumulator_turn = ring_turn;
+    wire underflow_turn   = ring_turn;
+
+    // RATE RING
+    // A write lands at the entry that holds its channel after the coming edge, whether the ring
+    // turns or holds at that edge, so it takes effect at the channel's next visit.
+    reg [23:0] rate [0:ENTRIES-1];
+
+    wire [3:0]  config_register = config_address[3:0];
+    wire [4:0]  write_channel = config_address[8:4];
+    wire        rate_write = config_write && (config_register == REGISTER_RATE) &&
+                             ({1'b0, write_channel} < CHANNEL_LIMIT);
+    wire [4:0]  rate_entry = ring_entry(write_channel, base_next);
+    wire [23:0] visit_rate = rate[0];
 
     always @(posedge clk or negedge reset_n) begin : rate_ring
         integer i;
@@ -118,31 +124,39 @@ module dsrx_scq_release #(
                 rate[i] <= 24'd0;
             end
         end else begin
-            for (i = 0; i < ENTRIES - 1; i = i + 1) begin
-                if (i % 2 == 1) begin
-                    rate[i] <= rate[i + 1];
-                end else if (rate_load && rate_entry == i[4:0]) begin
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                if (rate_write && (rate_entry == i[4:0])) begin
                     rate[i] <= write_data;
-                end else begin
-                    rate[i] <= rate[i + 1];
+                end else if (rate_turn) begin
+                    rate[i] <= rate[(i + 1) % ENTRIES];
                 end
             end
-            rate[ENTRIES-1] <= visit_rate;
         end
     end
 
     // CONFIGURATION READS
-    // Read data is combinational from the boundary registers, because the configuration side
-    // takes it one core cycle after the clk_d4 edge that captured the read. The path from here
-    // to that core register is therefore a one-core-cycle path.
+    // Read data is combinational from the rings, because the configuration side takes it one core
+    // cycle after the clk_d4 edge that captured the read. The path from here to that core
+    // register is therefore a one-core-cycle path. The entry to read is registered beside the
+    // address, which keeps the modulo subtraction off that path.
     reg [15:0] underflows [0:ENTRIES-1];
+    reg [4:0]  read_entry;
+    reg        read_built;
 
-    wire [4:0] read_entry = config_address[8:4] - visit;
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            read_entry <= 5'd0;
+            read_built <= 1'b0;
+        end else begin
+            read_entry <= ring_entry(scq_config_address[8:4], base_next);
+            read_built <= ({1'b0, scq_config_address[8:4]} < CHANNEL_LIMIT);
+        end
+    end
 
     always @(*) begin
-        if (config_register == REGISTER_RATE) begin
+        if (read_built && (config_register == REGISTER_RATE)) begin
             scq_config_read_data = {8'd0, rate[read_entry]};
-        end else if (config_register == REGISTER_UNDERFLOWS) begin
+        end else if (read_built && (config_register == REGISTER_UNDERFLOWS)) begin
             scq_config_read_data = {16'd0, underflows[read_entry]};
         end else begin
             scq_config_read_data = 32'd0;
@@ -202,9 +216,13 @@ module dsrx_scq_release #(
             end
         end else begin
             for (i = 0; i < ENTRIES - 1; i = i + 1) begin
-                accumulator[i] <= accumulator[i + 1];
+                if (accumulator_turn) begin
+                    accumulator[i] <= accumulator[i + 1];
+                end
             end
-            accumulator[ENTRIES-1] <= pacing_sum[18:0];
+            if (accumulator_turn) begin
+                accumulator[ENTRIES-1] <= pacing_sum[18:0];
+            end
         end
     end
 
@@ -247,9 +265,13 @@ module dsrx_scq_release #(
             end
         end else begin
             for (i = 0; i < ENTRIES - 1; i = i + 1) begin
-                underflows[i] <= underflows[i + 1];
+                if (underflow_turn) begin
+                    underflows[i] <= underflows[i + 1];
+                end
             end
-            underflows[ENTRIES-1] <= underflow_next;
+            if (underflow_turn) begin
+                underflows[ENTRIES-1] <= underflow_next;
+            end
         end
     end
 
