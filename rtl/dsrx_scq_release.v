@@ -68,24 +68,37 @@ module dsrx_scq_release #(
         response_data <= scq_response_data;
     end
 
-    // VISIT COUNTER
-    // A lap is 32 visits, of which the first ENTRIES are the SC-QAM channels and the rest are
-    // idle. The rings below turn by one entry in every visiting cycle and hold in the idle ones,
-    // so entry k holds channel visit + k (modulo ENTRIES) while the channels are visited and
-    // channel k through the idle cycles. The counter and the rings therefore ignore domain_reset.
+    // VISIT COUNTER AND RING PHASE
+    // The rings turn by one entry every cycle, so entry k holds channel phase + k (modulo
+    // ENTRIES). A lap of 32 visits turns them LAP_EXTRA entries more than a whole turn, so the
+    // visited channel sits at one entry, the tap, for a whole lap, and the tap steps back by
+    // LAP_EXTRA at the end of each lap. With an even ring the tap is always an even entry, which
+    // halves the tap muxes, so NUM_CHANNELS must be even. Counter, phase and tap ignore
+    // domain_reset.
+    localparam [3:0] TAP_STEP = (32 - ENTRIES) / 2;
+    localparam [3:0] TAP_BACK = ENTRIES / 2 - TAP_STEP;
+
     reg [4:0] visit;
+    reg [4:0] phase;
+    reg [3:0] tap_pair;                  // the tap is entry 2 * tap_pair
+
+    wire [4:0] phase_next = (phase == ENTRIES - 1) ? 5'd0 : phase + 5'd1;
+    wire [4:0] tap = {tap_pair, 1'b0};
+    wire       ring_visit = ({1'b0, visit} < CHANNEL_LIMIT);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             visit <= 5'd0;
+            phase <= 5'd0;
+            tap_pair <= 4'd0;
         end else begin
             visit <= visit + 5'd1;
+            phase <= phase_next;
+            if (visit == 5'd31) begin
+                tap_pair <= (tap_pair < TAP_STEP) ? tap_pair + TAP_BACK : tap_pair - TAP_STEP;
+            end
         end
     end
-
-    wire [4:0] visit_next = visit + 5'd1;
-    wire       ring_turn = ({1'b0, visit} < CHANNEL_LIMIT);
-    wire [4:0] base_next = ({1'b0, visit_next} < CHANNEL_LIMIT) ? visit_next : 5'd0;
 
     // entry of a channel in a ring whose entry 0 holds channel base
     function [4:0] ring_entry;
@@ -96,25 +109,19 @@ module dsrx_scq_release #(
         end
     endfunction
 
-    // ENTRY ENABLES
-    // Each ring group moves only on its own enable. The accumulators feed no configuration read,
-    // so their enable may become a clock gate. The rate and underflow entries launch the
-    // combinational read into clk_core and stay on the free-running clock.
-    wire rate_turn        = ring_turn;
-    wire accumulator_turn = ring_turn;
-    wire underflow_turn   = ring_turn;
+    // The visited channel moves to the entry below the tap at the edge.
+    wire [4:0] back_entry = (tap == 5'd0) ? ENTRIES[4:0] - 5'd1 : tap - 5'd1;
 
     // RATE RING
-    // A write lands at the entry that holds its channel after the coming edge, whether the ring
-    // turns or holds at that edge, so it takes effect at the channel's next visit.
+    // A write lands at the entry that holds its channel after the coming edge.
     reg [23:0] rate [0:ENTRIES-1];
 
     wire [3:0]  config_register = config_address[3:0];
     wire [4:0]  write_channel = config_address[8:4];
     wire        rate_write = config_write && (config_register == REGISTER_RATE) &&
                              ({1'b0, write_channel} < CHANNEL_LIMIT);
-    wire [4:0]  rate_entry = ring_entry(write_channel, base_next);
-    wire [23:0] visit_rate = rate[0];
+    wire [4:0]  rate_entry = ring_entry(write_channel, phase_next);
+    wire [23:0] visit_rate = rate[tap];
 
     always @(posedge clk or negedge reset_n) begin : rate_ring
         integer i;
@@ -127,7 +134,7 @@ module dsrx_scq_release #(
             for (i = 0; i < ENTRIES; i = i + 1) begin
                 if (rate_write && (rate_entry == i[4:0])) begin
                     rate[i] <= write_data;
-                end else if (rate_turn) begin
+                end else begin
                     rate[i] <= rate[(i + 1) % ENTRIES];
                 end
             end
@@ -148,7 +155,7 @@ module dsrx_scq_release #(
             read_entry <= 5'd0;
             read_built <= 1'b0;
         end else begin
-            read_entry <= ring_entry(scq_config_address[8:4], base_next);
+            read_entry <= ring_entry(scq_config_address[8:4], phase_next);
             read_built <= ({1'b0, scq_config_address[8:4]} < CHANNEL_LIMIT);
         end
     end
@@ -203,7 +210,7 @@ module dsrx_scq_release #(
     end
 
     wire [24:0] trimmed_rate = {1'b0, visit_rate} + trim_operand + {24'd0, trim_carry};
-    wire [18:0] visit_accumulator = clearing ? 19'd0 : accumulator[0];
+    wire [18:0] visit_accumulator = clearing ? 19'd0 : accumulator[tap];
     wire [25:0] pacing_sum = {7'd0, visit_accumulator} + {1'b0, trimmed_rate};
     wire        slot_due = (pacing_sum[25:19] != 7'd0);
 
@@ -215,13 +222,12 @@ module dsrx_scq_release #(
                 accumulator[i] <= 19'd0;
             end
         end else begin
-            for (i = 0; i < ENTRIES - 1; i = i + 1) begin
-                if (accumulator_turn) begin
-                    accumulator[i] <= accumulator[i + 1];
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                if (ring_visit && (back_entry == i[4:0])) begin
+                    accumulator[i] <= pacing_sum[18:0];
+                end else begin
+                    accumulator[i] <= accumulator[(i + 1) % ENTRIES];
                 end
-            end
-            if (accumulator_turn) begin
-                accumulator[ENTRIES-1] <= pacing_sum[18:0];
             end
         end
     end
@@ -252,7 +258,7 @@ module dsrx_scq_release #(
                                 underflow_held[0] && (held_channel[0] == visit)};
     wire [1:0] underflow_kept = underflow_held & ~underflow_hit;
 
-    wire [16:0] underflow_sum = {1'b0, underflows[0]} + {16'd0, underflow_hit[0]} +
+    wire [16:0] underflow_sum = {1'b0, underflows[tap]} + {16'd0, underflow_hit[0]} +
                                 {16'd0, underflow_hit[1]};
     wire [15:0] underflow_next = underflow_sum[16] ? 16'hFFFF : underflow_sum[15:0];
 
@@ -264,13 +270,12 @@ module dsrx_scq_release #(
                 underflows[i] <= 16'd0;
             end
         end else begin
-            for (i = 0; i < ENTRIES - 1; i = i + 1) begin
-                if (underflow_turn) begin
-                    underflows[i] <= underflows[i + 1];
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                if (ring_visit && (back_entry == i[4:0])) begin
+                    underflows[i] <= underflow_next;
+                end else begin
+                    underflows[i] <= underflows[(i + 1) % ENTRIES];
                 end
-            end
-            if (underflow_turn) begin
-                underflows[ENTRIES-1] <= underflow_next;
             end
         end
     end
