@@ -30,7 +30,7 @@ module dsrx_scq_release #(
 
     localparam CHANNELS = NUM_CHANNELS - 2;     // SC-QAM channels 0 to NUM_CHANNELS-3
     localparam [5:0] CHANNEL_LIMIT = NUM_CHANNELS[5:0] - 6'd2;
-    localparam ENTRIES = 32;                    // ring length, one visit per cycle
+    localparam ENTRIES = CHANNELS;              // ring length, one entry per SC-QAM channel
     localparam FIFO_DEPTH = 6;
     localparam [2:0] FIFO_LAST = FIFO_DEPTH - 1;
     localparam LAST_WORD = 5'd23;
@@ -38,14 +38,12 @@ module dsrx_scq_release #(
     localparam REGISTER_UNDERFLOWS = 4'd6;
 
     // BOUNDARY REGISTERS
-    // The write channel and data are held for a write that waits one cycle for its entry.
     reg        response_valid;
     reg        response_null;
     reg [63:0] response_data;
     reg [31:0] level;
     reg        config_write;
     reg [8:0]  config_address;
-    reg [4:0]  write_channel;
     reg [23:0] write_data;
 
     always @(posedge clk or negedge reset_n) begin
@@ -55,7 +53,6 @@ module dsrx_scq_release #(
             level <= 32'd0;
             config_write <= 1'b0;
             config_address <= 9'd0;
-            write_channel <= 5'd0;
             write_data <= 24'd0;
         end else begin
             response_valid <= scq_response_valid;
@@ -63,10 +60,7 @@ module dsrx_scq_release #(
             level <= scq_level;
             config_write <= scq_config_write;
             config_address <= scq_config_address;
-            if (scq_config_write) begin
-                write_channel <= scq_config_address[8:4];
-                write_data <= scq_config_data[23:0];
-            end
+            write_data <= scq_config_data[23:0];
         end
     end
 
@@ -74,41 +68,60 @@ module dsrx_scq_release #(
         response_data <= scq_response_data;
     end
 
-    // VISIT COUNTER
-    // The channel rings below turn by one entry every cycle, so entry 0 always holds the visited
-    // channel and entry k holds channel visit + k. The counter and the rings therefore ignore
+    // VISIT COUNTER AND RING PHASE
+    // The rings turn by one entry every cycle, so entry k holds channel phase + k (modulo
+    // ENTRIES). A lap of 32 visits turns them LAP_EXTRA entries more than a whole turn, so the
+    // visited channel sits at one entry, the tap, for a whole lap, and the tap steps back by
+    // LAP_EXTRA at the end of each lap. With an even ring the tap is always an even entry, which
+    // halves the tap muxes, so NUM_CHANNELS must be even. Counter, phase and tap ignore
     // domain_reset.
+    localparam [3:0] TAP_STEP = (32 - ENTRIES) / 2;
+    localparam [3:0] TAP_BACK = ENTRIES / 2 - TAP_STEP;
+
     reg [4:0] visit;
+    reg [4:0] phase;
+    reg [3:0] tap_pair;                  // the tap is entry 2 * tap_pair
+
+    wire [4:0] phase_next = (phase == ENTRIES - 1) ? 5'd0 : phase + 5'd1;
+    wire [4:0] tap = {tap_pair, 1'b0};
+    wire       ring_visit = ({1'b0, visit} < CHANNEL_LIMIT);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             visit <= 5'd0;
+            phase <= 5'd0;
+            tap_pair <= 4'd0;
         end else begin
             visit <= visit + 5'd1;
+            phase <= phase_next;
+            if (visit == 5'd31) begin
+                tap_pair <= (tap_pair < TAP_STEP) ? tap_pair + TAP_BACK : tap_pair - TAP_STEP;
+            end
         end
     end
+
+    // entry of a channel in a ring whose entry 0 holds channel base
+    function [4:0] ring_entry;
+        input [4:0] channel;
+        input [4:0] base;
+        begin
+            ring_entry = (channel < base) ? channel - base + ENTRIES[4:0] : channel - base;
+        end
+    endfunction
+
+    // The visited channel moves to the entry below the tap at the edge.
+    wire [4:0] back_entry = (tap == 5'd0) ? ENTRIES[4:0] - 5'd1 : tap - 5'd1;
 
     // RATE RING
-    // Writes land in even entries only, which leaves the odd entries without a write path. A
-    // channel that sits at an odd entry is written one cycle later. This relies on the
-    // configuration side leaving at least one idle cycle between accesses, as it always does.
+    // A write lands at the entry that holds its channel after the coming edge.
     reg [23:0] rate [0:ENTRIES-1];
-    reg        rate_waiting;
 
-    wire [3:0] config_register = config_address[3:0];
-    wire       rate_request = config_write && (config_register == REGISTER_RATE) &&
-                              ({1'b0, write_channel} < CHANNEL_LIMIT);
-    wire [4:0] rate_entry = write_channel - visit - 5'd1;    // entry after the coming edge
-    wire       rate_load = (rate_request || rate_waiting) && !rate_entry[0];
-    wire [23:0] visit_rate = rate[0];
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            rate_waiting <= 1'b0;
-        end else begin
-            rate_waiting <= rate_request && rate_entry[0];
-        end
-    end
+    wire [3:0]  config_register = config_address[3:0];
+    wire [4:0]  write_channel = config_address[8:4];
+    wire        rate_write = config_write && (config_register == REGISTER_RATE) &&
+                             ({1'b0, write_channel} < CHANNEL_LIMIT);
+    wire [4:0]  rate_entry = ring_entry(write_channel, phase_next);
+    wire [23:0] visit_rate = rate[tap];
 
     always @(posedge clk or negedge reset_n) begin : rate_ring
         integer i;
@@ -118,31 +131,39 @@ module dsrx_scq_release #(
                 rate[i] <= 24'd0;
             end
         end else begin
-            for (i = 0; i < ENTRIES - 1; i = i + 1) begin
-                if (i % 2 == 1) begin
-                    rate[i] <= rate[i + 1];
-                end else if (rate_load && rate_entry == i[4:0]) begin
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                if (rate_write && (rate_entry == i[4:0])) begin
                     rate[i] <= write_data;
                 end else begin
-                    rate[i] <= rate[i + 1];
+                    rate[i] <= rate[(i + 1) % ENTRIES];
                 end
             end
-            rate[ENTRIES-1] <= visit_rate;
         end
     end
 
     // CONFIGURATION READS
-    // Read data is combinational from the boundary registers, because the configuration side
-    // takes it one core cycle after the clk_d4 edge that captured the read. The path from here
-    // to that core register is therefore a one-core-cycle path.
+    // Read data is combinational from the rings, because the configuration side takes it one core
+    // cycle after the clk_d4 edge that captured the read. The path from here to that core
+    // register is therefore a one-core-cycle path. The entry to read is registered beside the
+    // address, which keeps the modulo subtraction off that path.
     reg [15:0] underflows [0:ENTRIES-1];
+    reg [4:0]  read_entry;
+    reg        read_built;
 
-    wire [4:0] read_entry = config_address[8:4] - visit;
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            read_entry <= 5'd0;
+            read_built <= 1'b0;
+        end else begin
+            read_entry <= ring_entry(scq_config_address[8:4], phase_next);
+            read_built <= ({1'b0, scq_config_address[8:4]} < CHANNEL_LIMIT);
+        end
+    end
 
     always @(*) begin
-        if (config_register == REGISTER_RATE) begin
+        if (read_built && (config_register == REGISTER_RATE)) begin
             scq_config_read_data = {8'd0, rate[read_entry]};
-        end else if (config_register == REGISTER_UNDERFLOWS) begin
+        end else if (read_built && (config_register == REGISTER_UNDERFLOWS)) begin
             scq_config_read_data = {16'd0, underflows[read_entry]};
         end else begin
             scq_config_read_data = 32'd0;
@@ -189,7 +210,7 @@ module dsrx_scq_release #(
     end
 
     wire [24:0] trimmed_rate = {1'b0, visit_rate} + trim_operand + {24'd0, trim_carry};
-    wire [18:0] visit_accumulator = clearing ? 19'd0 : accumulator[0];
+    wire [18:0] visit_accumulator = clearing ? 19'd0 : accumulator[tap];
     wire [25:0] pacing_sum = {7'd0, visit_accumulator} + {1'b0, trimmed_rate};
     wire        slot_due = (pacing_sum[25:19] != 7'd0);
 
@@ -201,10 +222,13 @@ module dsrx_scq_release #(
                 accumulator[i] <= 19'd0;
             end
         end else begin
-            for (i = 0; i < ENTRIES - 1; i = i + 1) begin
-                accumulator[i] <= accumulator[i + 1];
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                if (ring_visit && (back_entry == i[4:0])) begin
+                    accumulator[i] <= pacing_sum[18:0];
+                end else begin
+                    accumulator[i] <= accumulator[(i + 1) % ENTRIES];
+                end
             end
-            accumulator[ENTRIES-1] <= pacing_sum[18:0];
         end
     end
 
@@ -234,7 +258,7 @@ module dsrx_scq_release #(
                                 underflow_held[0] && (held_channel[0] == visit)};
     wire [1:0] underflow_kept = underflow_held & ~underflow_hit;
 
-    wire [16:0] underflow_sum = {1'b0, underflows[0]} + {16'd0, underflow_hit[0]} +
+    wire [16:0] underflow_sum = {1'b0, underflows[tap]} + {16'd0, underflow_hit[0]} +
                                 {16'd0, underflow_hit[1]};
     wire [15:0] underflow_next = underflow_sum[16] ? 16'hFFFF : underflow_sum[15:0];
 
@@ -246,10 +270,13 @@ module dsrx_scq_release #(
                 underflows[i] <= 16'd0;
             end
         end else begin
-            for (i = 0; i < ENTRIES - 1; i = i + 1) begin
-                underflows[i] <= underflows[i + 1];
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                if (ring_visit && (back_entry == i[4:0])) begin
+                    underflows[i] <= underflow_next;
+                end else begin
+                    underflows[i] <= underflows[(i + 1) % ENTRIES];
+                end
             end
-            underflows[ENTRIES-1] <= underflow_next;
         end
     end
 
