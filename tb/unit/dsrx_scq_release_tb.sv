@@ -7,7 +7,7 @@ module dsrx_scq_release_tb;
     localparam int ACTIVE = CHANNELS - 2;    // channels given a rate, the last two stay at 0
     localparam int GROUP = (ACTIVE - 8) / 2; // channels fed above and below their rate
     localparam int PHASE_CHANNEL = ACTIVE - 1;
-    localparam int ENTRIES = 32;             // ring length of the pacing engine
+    localparam int LAP = 32;                 // cycles between two visits of a channel
     localparam int STAGES = 3;               // longest model latency
     localparam int CYCLES = 700000;
     localparam int NEVER = 1000000;          // a target that is never reached
@@ -288,8 +288,6 @@ module dsrx_scq_release_tb;
     // An access set up at a falling edge is captured at the next rising edge, and the place of
     // that edge in the lap is its phase. Each access is followed by an idle cycle, as on the
     // configuration side, so back-to-back accesses are captured two cycles apart.
-    localparam int LAP = 32;                 // cycles between two visits of a channel
-
     function automatic int coming_phase();
         return (cycle_count + 1) % LAP;
     endfunction
@@ -381,9 +379,9 @@ module dsrx_scq_release_tb;
         automatic int sent = null_ts[PHASE_CHANNEL];
         automatic int visits = 0;
         while (null_ts[PHASE_CHANNEL] == sent) @(posedge clk);
-        repeat (5 * ENTRIES) @(posedge clk);
+        repeat (5 * LAP) @(posedge clk);
         @(negedge clk);
-        while (int'(dut.visit) != (PHASE_CHANNEL + 1 - reset_cycles + ENTRIES) % ENTRIES) @(negedge clk);
+        while (int'(dut.visit) != (PHASE_CHANNEL + 1 - reset_cycles + LAP) % LAP) @(negedge clk);
         domain_reset = 1'b1;
         repeat (reset_cycles) @(negedge clk);
         domain_reset = 1'b0;
@@ -831,9 +829,16 @@ module dsrx_scq_release_tb;
             if (real_ts[c] + null_ts[c] != ring_sent[c]) fail($sformatf("disabled channel %0d sent", c));
 
         // UNDERFLOWS SATURATION
-        // The counter of channel 15 is preset near its top in the ring entry that holds it.
+        // The counter of channel 15 is preset near its top in the ring entry that holds it, found
+        // by its value, which no other channel may share.
+        config_read(15, 6, value, read_cycle);
         @(negedge clk);
-        dut.underflows[(15 - dut.visit) % ENTRIES] = 16'hFFFD;
+        begin
+            automatic int found = 0;
+            foreach (dut.underflows[i]) if (dut.underflows[i] == value) found++;
+            if (found != 1) fail($sformatf("%0d ring entries hold the UNDERFLOWS of channel 15", found));
+            foreach (dut.underflows[i]) if (dut.underflows[i] == value) dut.underflows[i] = 16'hFFFD;
+        end
         target[15] = 0;
         set_rate(15, 524287);
         begin
