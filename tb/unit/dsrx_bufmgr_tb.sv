@@ -466,7 +466,8 @@ module dsrx_bufmgr_tb;
 
     // one round of traffic, read back and freed as reports arrive
     // Frames at line rate: payload words back to back, at least 5 idle cycles for the header
-    // beats and 8 cycles per frame, and each decision 16 cycles after its header.
+    // beats and 8 cycles per frame. Each decision comes 13 cycles after its header and reaches the
+    // writer through the decision FIFO a cycle later, the latest that the reorder unit allows.
     int cycle = 0;
     always @(negedge clk) cycle++;
 
@@ -505,7 +506,7 @@ module dsrx_bufmgr_tb;
                     commands_expected.push_back(data);
                 end
             end
-            decision_due.push_back(cycle + 1 + 15);
+            decision_due.push_back(cycle + 13);
             decision_plan.push_back(packet);
             send_payload(packet);
             repeat ((words < 4) ? 7 - words : 4) @(negedge clk);
