@@ -483,9 +483,10 @@ test-unit-overflow: $(UNIT_DIR)/files.f
 .PHONY: test-unit-overflow
 
 # RING FAULT
-# tests/cases/ring_dr16_fault.patch gives the SC-QAM pacing ring a copy in which RATE writes to some entries
-# are lost. The ring case of the SC-QAM release bench must fail on the copy with its own count of lost
-# writes, and pass on the RTL.
+# tests/cases/ring_dr16_fault.patch gives the SC-QAM pacing ring the write path of a ring that holds in its
+# idle visits: even entries alone take a write, and a write for an odd entry waits one cycle and is lost
+# when that cycle is idle. The ring case of the SC-QAM release bench must fail on the copy with its own
+# count of lost writes, and pass on the RTL.
 RING_DIR := build/ring_fault
 
 test-ring-fault: $(UNIT_DIR)/files.f

@@ -417,6 +417,7 @@ module dsrx_scq_release_tb;
     bit [LAP-1:0] underflow_read_phases [CHANNELS];
     bit [LAP-1:0] write_phases [CHANNELS];
     int ring_writes = 0;
+    int lost_at_phase [LAP] = '{default: 0};
     int ring_lost = 0;
     int ring_changed = 0;
     int ring_underflows_wrong = 0;
@@ -594,6 +595,7 @@ module dsrx_scq_release_tb;
                     if (value != ring_rate[k]) begin
                         if (k == c || k == next) begin
                             ring_lost++;
+                            lost_at_phase[(k == c) ? phase : (phase + 2) % LAP]++;
                             ring_fail($sformatf("RATE of channel %0d written at phase %0d reads %0d, expected %0d",
                                            k, (k == c) ? phase : (phase + 2) % LAP, value, ring_rate[k]));
                         end else begin
@@ -630,6 +632,11 @@ module dsrx_scq_release_tb;
         end
         $display("CASE ring-phase: %0d writes, %0d lost, %0d changed another channel, %0d UNDERFLOWS reads wrong, %0d reads of absent channels not zero",
                  ring_writes, ring_lost, ring_changed, ring_underflows_wrong, ring_absent_wrong);
+        if (ring_lost != 0) begin
+            string text = "";
+            foreach (lost_at_phase[p]) if (lost_at_phase[p] != 0) text = {text, $sformatf(" %0d:%0d", p, lost_at_phase[p])};
+            $display("CASE ring-phase: writes lost at phase:count%s", text);
+        end
         for (int c = 0; c < CHANNELS; c++) set_rate(c, 0);
         repeat (600) @(posedge clk);
         for (int c = 0; c < CHANNELS; c++) ring_sent[c] = real_ts[c] + null_ts[c];
