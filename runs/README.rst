@@ -262,6 +262,9 @@ Records
 - `bench-04 <bench-04.rst>`_: peak fill of the flip-flop arrays in seven top-level runs, packets
   missing under the descriptor queue guard tied to ``DROPS`` and ``LOST``, and the guard under
   timeout and gap-fill releases at the top level.
+- `bench-05 <bench-05.rst>`_: the pacing ring's RATE and UNDERFLOWS written and read at every visit
+  phase, with the fault of a ring that holds in its idle visits, the payload FIFO at full, and the
+  overflow cases at the release 1.2 depths with their refused pushes.
 - `handoff-01 <handoff-01.rst>`_: the hand-off views of the final layout, their parasitics against
   sign-off's, the reference latencies by corner and the LEF read-back.
 - `drc-02 <drc-02.rst>`_: the kit's extra DRC rules on the final layout with doubled time-outs.
