@@ -38,7 +38,9 @@ RTL::
         30:22 31:22
 
 The sweep loses 220 of its 1,408 SC-QAM writes, half of those at 10 of the 32 phases, and the other
-9 are writes of 0 made before it. The same write path with a wait that is never lost (even entries
+9 are writes of 0 made before it. A write set up at phase ``p`` is set up in visit ``p + 29`` (modulo
+32, read from ``dut.visit`` in a trial run), so the lost writes are those whose wait falls in the
+idle visits 22 to 31. The same write path with a wait that is never lost (even entries
 only, odd ones one cycle late) passed the whole bench. The ring turns in every cycle and has an
 even number of entries, so a channel at an odd entry is at an even one a cycle later. A fault of
 this kind is therefore seen only where the ring holds.
