@@ -552,7 +552,7 @@ module dsrx_scq_release_tb;
             for (int c = 0; c < CHANNELS; c++) begin
                 if (!underflow_done[c]) begin
                     ring_fail($sformatf("channel %0d underflowed %0d times in %0d cycles, %0d expected", c,
-                                   null_starts[c] - underflow_goal[c] + 2 * (c + 1), waited, 2 * (c + 1)));
+                                        null_starts[c] - underflow_goal[c] + 2 * (c + 1), waited, 2 * (c + 1)));
                     set_rate(c, 0);
                 end
             end
@@ -597,11 +597,11 @@ module dsrx_scq_release_tb;
                             ring_lost++;
                             lost_at_phase[(k == c) ? phase : (phase + 2) % LAP]++;
                             ring_fail($sformatf("RATE of channel %0d written at phase %0d reads %0d, expected %0d",
-                                           k, (k == c) ? phase : (phase + 2) % LAP, value, ring_rate[k]));
+                                                k, (k == c) ? phase : (phase + 2) % LAP, value, ring_rate[k]));
                         end else begin
                             ring_changed++;
                             ring_fail($sformatf("RATE of channel %0d reads %0d, expected %0d, after writes of channels %0d, %0d and %0d at phase %0d",
-                                           k, value, ring_rate[k], c, next, absent, phase));
+                                                k, value, ring_rate[k], c, next, absent, phase));
                         end
                         ring_rate[k] = value;
                     end
@@ -610,7 +610,7 @@ module dsrx_scq_release_tb;
                     if (value != null_starts[k]) begin
                         ring_underflows_wrong++;
                         ring_fail($sformatf("UNDERFLOWS of channel %0d reads %0d at phase %0d, model %0d",
-                                       k, value, read_phase, null_starts[k]));
+                                            k, value, read_phase, null_starts[k]));
                     end
                 end
                 phase_read(absent, 3, value, read_phase);
@@ -628,7 +628,7 @@ module dsrx_scq_release_tb;
         for (int c = 0; c < CHANNELS; c++) begin
             if (~write_phases[c] != '0 || ~rate_read_phases[c] != '0 || ~underflow_read_phases[c] != '0)
                 ring_fail($sformatf("channel %0d written at phases %h, RATE read at %h, UNDERFLOWS at %h",
-                               c, write_phases[c], rate_read_phases[c], underflow_read_phases[c]));
+                                    c, write_phases[c], rate_read_phases[c], underflow_read_phases[c]));
         end
         $display("CASE ring-phase: %0d writes, %0d lost, %0d changed another channel, %0d UNDERFLOWS reads wrong, %0d reads of absent channels not zero",
                  ring_writes, ring_lost, ring_changed, ring_underflows_wrong, ring_absent_wrong);
