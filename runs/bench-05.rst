@@ -5,7 +5,7 @@ Release 1.2 cuts the payload FIFO to 16 storage words, the decision FIFO to 1 an
 pacing ring to 22 entries (specification, section Flip-flop arrays). We added unit cases that
 check the ring's write and read paths and the payload FIFO's behaviour at full, and aimed the
 overflow cases of the peak-fill probe and the buffer manager bench at the new depths. All figures
-are from the simulator at commit aaee0e1, which holds the RTL of the new depths.
+are from the simulator at commit b39035d, which holds the RTL of the new depths.
 
 Pacing ring
 -----------
@@ -188,8 +188,9 @@ What ran
 --------
 
 ``make unit test-unit-overflow bench-fill test-bench-fill test-queue-guard test-ring-fault``
-passed at aaee0e1 (72 s). ``signoff run signoff/dsrx.toml --only lock,design,bench -j 4`` gave
-lock 3 of 3, design 14 of 14 and bench 16 of 16 (``bench_cycles`` 65,906).
+passed at b39035d, and ``signoff run signoff/dsrx.toml --only lock,design,bench -j 4`` gave lock 3
+of 3, design 14 of 14 and bench 16 of 16 (``bench_cycles`` 65,906). The same runs gave the same
+results at aaee0e1, before the last merge of specification text and RTL comments.
 
 Not done
 --------
