@@ -155,23 +155,22 @@ module dsrx_bufmgr #(
     // PAYLOAD AND DECISION FIFOS
     // ------------------------------------------------------------------
 
-    // Words wait here for their decision, which comes at most 16 cycles after the header, so at
-    // most 16 words of the packet (and of any later frame) arrive before it. From then on the
-    // writer takes one word per cycle and falls behind only for MPT tail writes (3 in a 7-TS
-    // packet), the return of a truncated packet (2 cycles) and spare-cell refills. The depth of
-    // 32 keeps a margin of 11 words over the 21 that those add up to. The testbench checks that
-    // no word arrives at a full FIFO.
-    localparam PAYLOAD_DEPTH = 32;
+    // Words wait here for their decision, which reaches the writer at most 14 cycles after the
+    // header while the first word comes 1 cycle after it, so up to 12 words are stored when the
+    // writer starts. The 3 tail writes of a 7-TS packet add 3 more, and the writer is back within
+    // the header gap of the next frame. A push is refused when the storage is full even in a
+    // cycle that pops, so the 15 words need 16 entries.
+    localparam PAYLOAD_DEPTH = 16;
 
     wire        payload_out_valid;
     wire [69:0] payload_out;
     wire        payload_pop;
-    wire [5:0]  payload_level;
+    wire [4:0]  payload_level;
 
     dsrx_payload_fifo #(
         .WIDTH        (70),
         .DEPTH        (PAYLOAD_DEPTH),
-        .ADDRESS_BITS (5)
+        .ADDRESS_BITS (4)
     ) u_payload_fifo (
         .clk       (clk),
         .reset_n   (reset_n),
@@ -191,22 +190,22 @@ module dsrx_bufmgr #(
     wire        decision_out_valid;
     wire [13:0] decision_out;
     wire        decision_pop;
-    wire        decision_full;
-    wire [4:0]  decision_level;
+    wire [1:0]  decision_level;
 
-    dsrx_word_fifo #(
+    // The output word holds the decision of the packet being written, and the next decision
+    // comes at least 5 cycles after the writer has finished it, so one stored entry is enough.
+    dsrx_payload_fifo #(
         .WIDTH        (14),
-        .ADDRESS_BITS (3)
+        .DEPTH        (1),
+        .ADDRESS_BITS (1)
     ) u_decision_fifo (
         .clk       (clk),
         .reset_n   (reset_n),
-        .flush     (1'b0),
         .push      (decision_valid),
         .push_data ({decision_mpt, decision_cells, decision_channel, decision_kind}),
         .pop       (decision_pop),
         .out_valid (decision_out_valid),
         .out_data  (decision_out),
-        .full      (decision_full),
         .level     (decision_level)
     );
 
