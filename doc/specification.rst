@@ -71,7 +71,7 @@ Packet flow
 
 1. The parser checks the frame and emits one header record (session, sequence, payload length,
    payload type unknown yet) and then the payload, realigned so that payload byte 0 is in lane
-   0. Payload words go into the payload FIFO of the buffer manager (32 words). The parser
+   0. Payload words go into the payload FIFO of the buffer manager (16 words and an output word). The parser
    emits at most one header in any 6 cycles, because the shortest accepted frame is 43 bytes.
 2. The lookup unit reads both ways of the session table and gives hit and channel, or marks
    the header as configuration. Every header, a miss or configuration too, goes on to the
@@ -470,15 +470,15 @@ where a chain append writes the next pointer alone.
 Size
 ----
 
-The requirements estimate about 32,000 cells. The frozen design has 72,195 cells at 24 channels,
-15,745 of them registers (run route-07, the sign-off count of its synthesized netlist). The planned
-size is therefore about 72,000 cells at 24 channels, with the ten SRAM macros.
+The requirements estimate about 32,000 cells. Release 1.1 synthesizes to 72,846 cells, 15,806 of
+them registers, and release 1.2 to 68,569 cells and 13,997 registers, both at 24 channels with
+the ten SRAM macros (run synth-03).
 
 The estimate missed for two reasons:
 
 - The ten SRAMs hold the payload cells, the links, the session table, the channel state and the
   slot descriptors, and none is left over. The buffers, queues and FIFOs between the units, the
-  SC-QAM pacing rings and the per-channel counters and settings therefore sit in flip-flops.
+  SC-QAM pacing ring and the per-channel counters and settings therefore sit in flip-flops.
 - The kit's library has no flip-flop with a load enable, so each register with a load enable
   carries a multiplexer built from gates, and each FIFO adds a read multiplexer as wide as its word
   and as deep as its storage. The route-07 netlist has 15,745 flip-flops, 18,056
@@ -489,57 +489,110 @@ one shared pacing engine (19,080 to 6,324 cells at 32 channels), and the queue u
 manager were reworked (19,400 to 15,600 and 21,100 to 20,950 cells at 32 channels, run
 synth-01). The sizing rule set ``NUM_CHANNELS`` to 24 (77,371 to 74,429 cells, run synth-02).
 The per-channel registers of the buffer manager and reorder unit were then built only for
-existing channels (74,807 to 72,195 cells, runs route-07a and route-07).
+existing channels (74,807 to 72,195 cells, runs route-07a and route-07). Release 1.2 builds the
+payload FIFO, the decision FIFO and the pacing ring at their derived depths (below), which takes
+113,744 um2 of standard-cell area off release 1.1.
 
-Cells and registers by unit, counted in the route-07 netlist with ``scripts/count_cells.py``:
+Cells, registers and standard-cell area (slow Liberty) by unit, counted in the synthesized
+netlists of run synth-03 with ``scripts/count_cells.py``:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells
-     - registers
+     - cells 1.1
+     - registers 1.1
+     - area 1.1 (um2)
+     - cells 1.2
+     - registers 1.2
+     - area 1.2 (um2)
    * - ``u_bufmgr``
-     - 19,864
-     - 4,171
+     - 20,621
+     - 4,232
+     - 356,003
+     - 15,219
+     - 3,004
+     - 255,759
    * - ``u_reorder``
-     - 15,247
+     - 15,201
      - 2,747
+     - 246,399
+     - 15,257
+     - 2,747
+     - 246,612
    * - ``u_queue``
-     - 13,516
+     - 13,549
      - 2,821
+     - 232,288
+     - 13,517
+     - 2,821
+     - 232,175
    * - ``u_config``
      - 9,738
      - 1,801
+     - 160,001
+     - 9,377
+     - 1,801
+     - 156,416
    * - ``u_scq_release``
-     - 6,202
+     - 6,194
      - 2,610
+     - 159,493
+     - 7,539
+     - 2,029
+     - 148,269
    * - ``u_ofdm_release``
-     - 3,013
+     - 3,020
      - 805
+     - 59,163
+     - 3,012
+     - 805
+     - 59,369
    * - ``u_lookup``
-     - 1,937
+     - 1,924
      - 433
+     - 35,796
+     - 1,933
+     - 433
+     - 35,739
    * - ``u_parser``
-     - 1,649
+     - 1,663
      - 341
+     - 28,158
+     - 1,683
+     - 341
+     - 28,293
    * - ``u_clkrst`` and top
-     - 1,029
+     - 936
      - 16
+     - 9,180
+     - 1,032
+     - 16
+     - 10,104
    * - total
-     - 72,195
-     - 15,745
+     - 72,846
+     - 15,806
+     - 1,286,480
+     - 68,569
+     - 13,997
+     - 1,172,736
+
+The ten macros add 1,190,155 um2 to both. Neither netlist has a clock gate (``sg13g2_slgcp_1``).
+Units that the release left unchanged move by up to 361 cells between the two netlists, because
+synthesis works on the flat design.
 
 Flip-flop arrays
 ~~~~~~~~~~~~~~~~
 
-The arrays below hold 10,288 of the 15,745 registers. Each FIFO, queue and ring is sized from
-the worst case that it must absorb, derived below from the RTL, the requirements and the
-interface note. Register counts are the storage groups of the route-07 netlist (``--registers``
-option of the same script) and leave out pointers, counters and the output word of a show-ahead
-FIFO. Depths count entries, and for a show-ahead FIFO they include its output word. The measured
-peak is the highest fill seen by the testbench's peak-fill probe in seven top-level runs (run
-bench-04), counted in stored words, so that a show-ahead FIFO adds its output word to it.
+The arrays below hold 8,480 of the 13,997 registers of release 1.2. Each FIFO, queue and ring is
+sized from the worst case that it must absorb, derived below from the RTL, the requirements and
+the interface note. Register counts are the storage groups of the release 1.2 netlist
+(``--registers`` option of the same script) and leave out pointers, counters and the output word
+of a show-ahead FIFO. Depths and peaks count storage entries. A show-ahead FIFO holds one more
+word in its output register, and its storage refuses a push when full, even in a cycle that
+pops. The measured peak is the highest fill seen by
+the testbench's peak-fill probe (``make bench-fill``) in its seven top-level runs on release 1.2
+(run synth-03).
 
 .. list-table::
    :header-rows: 1
@@ -554,21 +607,21 @@ bench-04), counted in stored words, so that a show-ahead FIFO adds its output wo
      - measured peak
    * - payload FIFO
      - ``u_bufmgr.u_payload_fifo``
-     - 70 x 32, and an output word
-     - 2,240
-     - words of one packet waiting 14 core cycles for its decision, plus 5 cycles of writer stalls
-     - 19
-     - 33
-     - 13 and the output word (workload, overload)
+     - 70 x 16, and an output word
+     - 1,120
+     - 12 words stored when the decision reaches the writer, then 3 MPT tail writes
+     - 16
+     - 16
+     - 13 (workload, overload)
 
    * - decision FIFO
      - ``u_bufmgr.u_decision_fifo``
-     - 14 x 8, and an output word
-     - 112
-     - decisions made while the writer finishes a packet 19 core cycles behind the ingress
-     - 3
-     - 9
-     - 0 and the output word
+     - 14 x 1, and an output word
+     - 14
+     - the next decision while the writer finishes a packet
+     - 1
+     - 1
+     - 0
 
    * - ordered descriptor queue
      - ``u_reorder.order_entry``
@@ -608,11 +661,11 @@ bench-04), counted in stored words, so that a show-ahead FIFO adds its output wo
 
    * - SC-QAM pacing ring
      - ``u_scq_release`` ``rate``, ``accumulator``, ``underflows``
-     - (24 + 19 + 16) x 32
-     - 1,888
-     - one entry for each SC-QAM channel visited in the 32-cycle lap
+     - (24 + 19 + 16) x 22
+     - 1,298
+     - one entry for each SC-QAM channel
      - 22
-     - 32
+     - 22
      - 22 (workload, overload, config)
 
    * - SC-QAM release FIFO
@@ -632,45 +685,81 @@ bench-04), counted in stored words, so that a show-ahead FIFO adds its output wo
      - request loop of 8 ``clk_d2`` cycles at one word per cycle
      - 8
      - 8
-     - 8 (backpressure)
+     - 8 (backpressure, admission)
 
    * - OFDM word FIFO
      - ``u_queue.u_ofdm_data``
      - 64 x 4, and an output word
      - 256
-     - words between bank read and ``d2_load``, one every 2 core cycles
+     - 5 responses that the response guard admits
      - 4
-     - 5
-     - 2 and the output word (config)
+     - 4
+     - 2 (backpressure, config)
 
    * - SC-QAM word FIFO
      - ``u_queue.u_scq_data``
      - 64 x 2, and an output word
      - 128
-     - words between bank read and ``d4_load``, one every 4 core cycles
-     - 3
-     - 3
-     - 0 and the output word
+     - 3 responses that the response guard admits
+     - 2
+     - 2
+     - 0
 
-Derivations, in cycles of ``clk_core`` unless another clock is named:
+Derivations, in cycles of ``clk_core`` unless another clock is named. For the payload and
+decision FIFOs, cycle ``h`` is the one in which the parser gives ``header_valid``, and the RTL
+takes the header to the cell writer in these steps (the room check from ``q`` is that of Room
+check and reservation):
 
-- Payload FIFO. The ingress never stalls, so payload words arrive at up to one per cycle and
-  wait here for their packet's decision. A decision reaches the cell writer at most 14 cycles
-  after its header: 5 in the lookup, 1 in the lookup FIFO of the reorder unit, at most 3 waiting
-  at entry (reorder protocol models, pipeline model), 4 to the decision register and 1 in the
-  decision FIFO. The first payload word comes one cycle after the header, so at most 14 words of
-  the packet are held when the decision arrives. From then on the writer takes one word per
-  cycle. It falls behind only for the tail writes of an MPT packet (24 x 7 - 165 = 3 for 7 TS
-  packets) and for returning the cells of a truncated packet (2 cycles). Spare cells come from
-  the free list at one in 4 cycles, faster than the writer takes them (one in 8 words, or one in
-  a 6-cycle frame), so they cost no stall once the spare slots are full. The header beats of the
-  next frame leave at least 5 cycles without a payload word (42 header bytes), so these stalls do
-  not add up from packet to packet. Derived depth 14 + 3 + 2 = 19 words.
-- Decision FIFO. One decision is pushed for each header, at most one in 6 cycles, and at least 10
-  cycles after its header. The writer finishes a packet at most 19 cycles after its last word
-  arrives (payload FIFO above), and the next header comes at least 5 cycles after that word. Only
-  one more decision can be made in that time, so the FIFO holds at most the packet being written,
-  one decided packet and one arriving decision. Derived depth 3.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60
+
+   * - cycle
+     - step
+   * - ``h``
+     - ``header_valid`` from the parser
+   * - ``h+1``
+     - first payload word into the payload FIFO, then at most one word per cycle
+   * - ``h+5``
+     - ``lookup_valid`` (four lookup stages and the output register)
+   * - ``h+6+w``
+     - the header leaves the lookup FIFO of the reorder unit and enters the pipeline, after
+       waiting ``w`` cycles, at most 3
+   * - ``q = h+8+w``
+     - ``room_query`` (stage 2)
+   * - ``q+1``
+     - ``room_ok`` and the update stage
+   * - ``q+2 = h+10+w``
+     - ``decision_valid`` at the buffer manager
+   * - ``h+11+w``
+     - the decision is in the output word of the decision FIFO, and the writer takes the
+       first payload word in this cycle
+
+The pipeline entry is closed only while stage 3 holds an entry that writes the channel-state
+SRAM, which entered 3 cycles before. A closed cycle lets nothing enter, so at most 3 cycles in a
+row are closed, and the decision reaches the writer at most 14 cycles after its header.
+
+- Payload FIFO. The ingress never stalls, so words arrive at up to one per cycle. When the
+  writer takes the first word of a packet at ``h+14`` at the latest, the words of ``h+2`` to
+  ``h+13`` are stored, 12 entries, and the word of ``h+1`` is in the output word. From then on the
+  writer takes one word per cycle and falls behind only for the tail writes of an MPT packet,
+  one for each pair of TS packets. The lookup admits MPT payloads of 1 to 7 TS packets, so a
+  packet has at most 3 (24 x 7 - 165 words), and all of them come while its words still arrive.
+  A truncated packet returns its unused cells for 1 or 2 cycles after its last word, before the
+  writer may start the next packet. The last word of a frame comes at least 5 cycles before the
+  next header, because the next frame's header takes at least 6 beats, so the 3 tail writes and
+  2 return cycles of one packet are made up before the next packet's decision is due and never
+  add up from packet to packet. The writer takes a spare cell at the first word of a packet and
+  after every 8 words. The counter of never-used cells refills the two spare slots every cycle
+  and the free list one cell in 4 cycles, which keeps ahead of the writer, because packets start
+  at the writer no closer than 3 cycles and on average no closer than 6. We count no stall for
+  spare cells, which is reasoned from the RTL, not proved. At most 12 + 3 = 15 words are stored,
+  and a word arrives in the cycle after the storage reaches 15. Derived depth 16.
+- Decision FIFO. The output word holds the decision of the packet being written until its last
+  step. That step comes at most 16 cycles after the packet's last word (12 stored words, the
+  output word and 3 tail writes), while the next header's decision comes at least 15 cycles
+  after that word and the one after it at least 21. One decision is stored at a time, and the
+  next push finds the storage empty. Derived depth 1.
 - Ordered descriptor queue. A release of a full window (16 slots) holds the consumer for 16
   handovers, which took the queue unit 70 cycles in the admission run (see Slot descriptor
   order). In-order headers of other channels push one entry each, at most one in 6 cycles, so
@@ -692,11 +781,11 @@ Derivations, in cycles of ``clk_core`` unless another clock is named:
   cycles to execute, so one reply leaving and one being written need 4 words. The requirements
   set no stall of ``rsp_tready``, so the 12 further words serve only a host that leaves replies
   unread. Derived depth 4 at full rate, 16 by the interface rule.
-- SC-QAM pacing ring. The pacing engine visits each SC-QAM channel once in 32 ``clk_d4`` cycles
-  and keeps its rate, accumulator and underflow count in the ring entry of that visit slot. At 24
-  channels only channels 0 to 21 exist, and the 10 entries of channel numbers 22 to 31 are never
-  written (rate 0, no slot due). A ring of 22 entries that turns only in the 22 visiting cycles
-  of each lap keeps the same order and rates. Derived depth 22.
+- SC-QAM pacing ring. The pacing engine visits channel ``v`` in visit ``v`` of each lap of 32
+  ``clk_d4`` cycles and keeps its rate, accumulator and underflow count in the ring. At 24
+  channels only channels 0 to 21 exist and visits 22 to 31 are idle, so the ring has one entry
+  for each of the 22 channels. Derived depth 22. The ring is built as described under SC-QAM
+  pacing ring below.
 - SC-QAM release FIFO. A request is registered for 1 ``clk_d4`` cycle, its data returns within 4
   ``clk_d4`` cycles (requirements, known risks) and is registered again at the boundary, so a
   credit returns 6 cycles after it was used. The port takes one word per ``clk_d4`` cycle while
@@ -709,12 +798,14 @@ Derivations, in cycles of ``clk_core`` unless another clock is named:
 - OFDM word FIFO. Requests are sampled and responses leave the queue unit only at ``d2_load``,
   one per 2 cycles. A response is in flight from the engine's read to its emission for up to 7
   cycles (a bank read of 5 cycles and the wait for ``d2_load``), so 4 are in flight at that rate.
-  Derived depth 4, which the power-of-two storage of the word FIFO builds as 4 entries and an
-  output word.
+  The response guard lets a request through while the responses queued and the one being pushed
+  number at most 4, and the request pushes its own response a cycle later, so up to 5 responses
+  and their words can wait. Derived depth 4 and the output word. A guard of 4 would let the FIFO
+  hold 3 and its output word, which the power-of-two word FIFO does not build, so we left it.
 - SC-QAM word FIFO. Requests are sampled and responses leave only at ``d4_load``, one per 4
   cycles. A response is in flight from the engine's read to its emission for up to 12 cycles
-  (about 9 to the read data, then the wait for ``d4_load``), so 3 are in flight at that rate.
-  Derived depth 3.
+  (about 9 to the read data, then the wait for ``d4_load``), so 3 are in flight at that rate, and
+  the response guard admits 3. Derived depth 2 and the output word.
 
 The per-channel arrays hold one entry for each built channel, so their depth follows the channel
 count alone:
@@ -738,6 +829,40 @@ count alone:
      - 6 x 22
      - 132
 
-The payload FIFO, the decision FIFO and the SC-QAM pacing ring are built deeper than their
-derived depths. The frozen RTL keeps the built depths, and the difference is area to recover
-after release 1.0.
+SC-QAM pacing ring
+~~~~~~~~~~~~~~~~~~
+
+The ``rate``, ``accumulator`` and ``underflows`` entries form one ring of 22 entries that turns by
+one entry in every ``clk_d4`` cycle, idle visits included. The ring phase ``p`` counts the cycles
+since reset modulo 22, and entry ``k`` holds channel ``(p + k) mod 22``. A lap of 32 cycles turns
+the ring 10 entries beyond a whole turn, so the visited channel sits at one even entry, the tap,
+for a whole lap. The tap is entry 0 in the first lap after reset and moves back by 10 entries,
+modulo 22, at the end of each lap. The pacing engine reads the visited channel at the tap, and
+its new accumulator and underflow count are written to the entry below the tap, which holds
+that channel after the edge. In an idle visit nothing is written back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60
+
+   * - event
+     - rule
+   * - ``RATE`` write
+     - captured with the bridge's write at a ``clk_d4`` edge, and written at the next edge into
+       the entry that holds its channel after that edge, at any of the 32 visit phases. Every
+       entry has this write path. The channel's next visit uses the new rate.
+   * - ``RATE`` or ``UNDERFLOWS`` read
+     - the entry ``(channel - p) mod 22`` is registered beside the address at the edge that
+       captures the read, and the read data is combinational from that entry. A channel number
+       from 22 to 31 reads 0, and a write to it is ignored.
+   * - underflow
+     - counted into the entry below the tap at the channel's visit, as in release 1.1
+
+The read data is taken by ``u_config.reply_data`` one core cycle after a coincident edge, so
+no register on that path (ring entries, read entry, address) is clock-gated. Every entry changes
+in every cycle, so the ring has no hold condition that a clock gate could use. The order of
+visits, the slot timing and the values read back are those of release 1.1. Release 1.1 wrote a
+``RATE`` of an odd entry one cycle late, which neither a visit nor a read could see, because the
+configuration side leaves at least one idle ``clk_d4`` cycle between accesses. ``NUM_CHANNELS``
+must be even, which keeps the tap on even entries. Of three builds of the ring compared in run
+synth-03, this one is the smallest, at 7,539 cells and 148,269 um2 for ``u_scq_release``.
