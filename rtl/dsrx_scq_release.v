@@ -70,10 +70,10 @@ module dsrx_scq_release #(
 
     // VISIT COUNTER AND RING PHASE
     // The rings turn by one entry every cycle, so entry k holds channel phase + k (modulo
-    // ENTRIES). A lap of 32 visits turns them LAP_EXTRA entries more than a whole turn, so the
-    // visited channel sits at one entry, the tap, for a whole lap, and the tap steps back by
-    // LAP_EXTRA at the end of each lap. With an even ring the tap is always an even entry, which
-    // halves the tap muxes, so NUM_CHANNELS must be even. Counter, phase and tap ignore
+    // ENTRIES). A lap of 32 visits turns them 32 - ENTRIES entries more than a whole turn, so the
+    // visited channel sits at one entry, the tap, for a whole lap, and the tap steps back by as
+    // many entries at the end of each lap. With an even ring the tap is always an even entry,
+    // which halves the tap muxes, so NUM_CHANNELS must be even. Counter, phase and tap ignore
     // domain_reset.
     localparam [3:0] TAP_STEP = (32 - ENTRIES) / 2;
     localparam [3:0] TAP_BACK = ENTRIES / 2 - TAP_STEP;
@@ -184,7 +184,7 @@ module dsrx_scq_release #(
     // PACING
     // Each step is a multiple of 32, so the accumulators keep only bits 23:5.
     reg [18:0] accumulator [0:ENTRIES-1];
-    reg        clear_active;             // accumulators read as zero at entry 0
+    reg        clear_active;             // accumulators read as zero at the tap
     reg [4:0]  clear_count;              // cycles of clearing left after a domain reset
 
     wire        clearing = domain_reset || clear_active;
@@ -232,7 +232,7 @@ module dsrx_scq_release #(
         end
     end
 
-    // Accumulators read as zero at entry 0 during a domain reset and for the whole lap after
+    // Accumulators read as zero at the tap during a domain reset and for the whole lap after
     // it, so that every channel starts again from zero at its first visit after the release.
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -248,7 +248,7 @@ module dsrx_scq_release #(
     end
 
     // UNDERFLOW RING
-    // An underflow waits in one of two holding slots until its channel reaches entry 0. Between
+    // An underflow waits in one of two holding slots until its channel reaches the tap. Between
     // two start responses come the other 23 responses of a TS, and a slot empties within 32
     // cycles, so no third underflow can arrive while both slots are held.
     reg [1:0] underflow_held;
