@@ -744,21 +744,22 @@ row are closed, and the decision reaches the writer at most 14 cycles after its 
   ``h+13`` are stored, 12 entries, and the word of ``h+1`` is in the output word. From then on the
   writer takes one word per cycle and falls behind only for the tail writes of an MPT packet,
   one for each pair of TS packets. The lookup admits MPT payloads of 1 to 7 TS packets, so a
-  packet has at most 3 (24 x 7 - 165 words), and all of them come while its words still arrive.
-  A truncated packet returns its unused cells for 1 or 2 cycles after its last word, before the
-  writer may start the next packet. The last word of a frame comes at least 5 cycles before the
-  next header, because the next frame's header takes at least 6 beats, so the 3 tail writes and
-  2 return cycles of one packet are made up before the next packet's decision is due and never
-  add up from packet to packet. The writer takes a spare cell at the first word of a packet and
+  packet has at most 3 (24 x 7 - 165 words), and in a 7-TS packet all of them come while its
+  words still arrive. A truncated packet returns its unused cells for 1 or 2 cycles after its
+  last step, before the writer may start the next packet. The last word of a frame comes at
+  least 5 cycles before the next header, because the next frame's header takes at least 6 beats.
+  After the 3 tail writes and 2 return cycles of one packet the writer therefore still starts
+  the next packet by 14 cycles after its header, and the stalls never add up from packet to
+  packet. The writer takes a spare cell at the first word of a packet and
   after every 8 words. The counter of never-used cells refills the two spare slots every cycle
   and the free list one cell in 4 cycles, which keeps ahead of the writer, because packets start
   at the writer no closer than 3 cycles and on average no closer than 6. We count no stall for
   spare cells, which is reasoned from the RTL, not proved. At most 12 + 3 = 15 words are stored,
   and a word arrives in the cycle after the storage reaches 15. Derived depth 16.
 - Decision FIFO. The output word holds the decision of the packet being written until its last
-  step. That step comes at most 16 cycles after the packet's last word (12 stored words, the
-  output word and 3 tail writes), while the next header's decision comes at least 15 cycles
-  after that word and the one after it at least 21. One decision is stored at a time, and the
+  step. That step comes at most 16 cycles after the packet's last word arrives, because the
+  writer starts at most 13 cycles after the first word and adds at most 3 tail writes. The next
+  header's decision comes at least 15 cycles after that word and the one after it at least 21. One decision is stored at a time, and the
   next push finds the storage empty. Derived depth 1.
 - Ordered descriptor queue. A release of a full window (16 slots) holds the consumer for 16
   handovers, which took the queue unit 70 cycles in the admission run (see Slot descriptor
