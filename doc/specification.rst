@@ -754,7 +754,8 @@ row are closed, and the decision reaches the writer at most 14 cycles after its 
   after every 8 words. The counter of never-used cells refills the two spare slots every cycle
   and the free list one cell in 4 cycles, which keeps ahead of the writer, because packets start
   at the writer no closer than 3 cycles and on average no closer than 6. We count no stall for
-  spare cells, which is reasoned from the RTL, not proved. At most 12 + 3 = 15 words are stored,
+  spare cells, which is reasoned from the RTL, not proved, and no top-level run saw the writer
+  wait for one (run synth-03). At most 12 + 3 = 15 words are stored,
   and a word arrives in the cycle after the storage reaches 15. Derived depth 16.
 - Decision FIFO. The output word holds the decision of the packet being written until its last
   step. That step comes at most 16 cycles after the packet's last word arrives, because the

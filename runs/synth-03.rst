@@ -208,8 +208,26 @@ Peak fill
      - unchanged
      - unchanged from 1.1
 
-A throwaway probe beside the top-level testbench in the workload, overload, admission and reorder
-runs saw ``decision_valid`` at most 11 cycles after ``header_valid``, against the derived 13.
+A second probe, beside the top-level testbench and not committed, watched the buffer manager in
+the seven runs. ``decision_valid`` came at most 11 cycles after ``header_valid``, against the
+derived 13, and the writer never waited for a spare cell, also in the four runs where it was
+counted that the free list handed out cells (369 to 1,744 of them)::
+
+    SPARE waits 0, list refills 1744, header to decision_valid worst 11, payload stored peak 13   (workload)
+    SPARE waits 0, list refills 538, header to decision_valid worst 11, payload stored peak 13    (overload)
+
+Read path
+---------
+
+The configuration read from the ring into ``u_config.reply_data`` must arrive within one core
+cycle of a coincident edge. OpenSTA on the two synthesized netlists, with ideal clocks and no
+wires, gives its latest arrival against 7.69 ns required::
+
+    1.1  u_scq_release.visit[0] to u_config.reply_data[0]             arrival 3.691 ns, slack 4.00
+    1.2  u_scq_release.config_address[3] to u_config.reply_data[11]   arrival 2.866 ns, slack 4.82
+
+The registered read entry takes the subtraction off the path, which is 0.8 ns shorter than in
+1.1.
 
 Tests
 -----
@@ -260,8 +278,8 @@ The mutant needs such a case in a bench that the check runs.
 Not checked
 -----------
 
-- No equivalence check, placement or timing beyond the synthesis estimate was run on the 1.2
-  netlist.
+- No equivalence check, placement or layout timing was run on the 1.2 netlist, only the
+  synthesis estimate and the read path above.
 - That the writer never waits for a spare cell is reasoned from the RTL and not proved.
 - ``make test-fill-overflow`` and ``make test-unit-overflow`` do not pass until their payload
   and decision FIFO patches are made again for the new depths.
