@@ -180,8 +180,8 @@ this unit by about 1% from one tree to the next, less than the tap build's gain.
 A fourth build, the tap build with rate writes at the even entries alone and a write for an odd
 entry held one cycle until the ring has turned it even (the scheme of 1.1), gave 6,860 cells and
 143,446 um2. It loses no write in a ring that turns every cycle, but it gives 11 entries no write
-path and relies on the configuration side's idle cycle between accesses, so it does not meet
-the rule that every entry has a write path, and we did not build it.
+path and relies on the configuration side's idle cycle between accesses. It does not meet the
+rule that every entry has a write path, so it was not committed.
 
 Peak fill
 ---------
@@ -210,8 +210,8 @@ Peak fill
 
 A second probe, beside the top-level testbench and not committed, watched the buffer manager in
 the seven runs. ``decision_valid`` came at most 11 cycles after ``header_valid``, against the
-derived 13, and the writer never waited for a spare cell, also in the four runs where it was
-counted that the free list handed out cells (369 to 1,744 of them)::
+derived 13, and the writer never waited for a spare cell. In the four runs where we also counted
+free-list refills, the free list handed out 369 to 1,744 cells::
 
     SPARE waits 0, list refills 1744, header to decision_valid worst 11, payload stored peak 13   (workload)
     SPARE waits 0, list refills 538, header to decision_valid worst 11, payload stored peak 13    (overload)
