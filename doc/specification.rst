@@ -836,7 +836,8 @@ SC-QAM pacing ring
 
 The ``rate``, ``accumulator`` and ``underflows`` entries form one ring of 22 entries that turns by
 one entry in every ``clk_d4`` cycle, idle visits included. The ring phase ``p`` counts the cycles
-since reset modulo 22, and entry ``k`` holds channel ``(p + k) mod 22``. A lap of 32 cycles turns
+since the unit's reset modulo 22, and entry ``k`` holds channel ``(p + k) mod 22``. A domain reset
+leaves the visit counter, the phase and the tap alone. A lap of 32 cycles turns
 the ring 10 entries beyond a whole turn, so the visited channel sits at one even entry, the tap,
 for a whole lap. The tap is entry 0 in the first lap after reset and moves back by 10 entries,
 modulo 22, at the end of each lap. The pacing engine reads the visited channel at the tap, and
