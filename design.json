@@ -6,6 +6,7 @@
     "rtl/dsrx_clock_mux.v",
     "rtl/dsrx_clock_delay.v",
     "rtl/dsrx_clock_gate.v",
+    "rtl/dsrx_gated_register.v",
     "rtl/dsrx_sram_512x64.v",
     "rtl/dsrx_sram_512x32.v",
     "rtl/dsrx_sram_256x48.v",

@@ -264,6 +264,7 @@ module dsrx #(
     ) u_config (
         .clk                  (clk),
         .reset_n              (core_reset_n),
+        .scan_en              (scan_en),
         .command_valid        (command_valid),
         .command_data         (command_data),
         .rsp_tdata            (rsp_tdata),
@@ -304,6 +305,7 @@ module dsrx #(
     ) u_reorder (
         .clk                 (clk),
         .reset_n             (core_reset_n),
+        .scan_en             (scan_en),
         .lookup_valid        (lookup_valid),
         .lookup_kind         (lookup_kind),
         .lookup_channel      (lookup_channel),

@@ -2,10 +2,12 @@
 `default_nettype none
 
 module dsrx_config #(
-    parameter NUM_CHANNELS = 32
+    parameter NUM_CHANNELS = 32,
+    parameter GATE_BITS    = 4             // queue and reply registers clocked by one gate
 ) (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
 
     // COMMANDS
     input  wire        command_valid,
@@ -94,7 +96,7 @@ module dsrx_config #(
     end
 
     // COMMAND QUEUE
-    reg [58:0] queue_entry [0:15];
+    wire [58:0] queue_entry [0:15];
     reg [3:0]  queue_write_pointer;
     reg [3:0]  queue_read_pointer;
     reg [4:0]  queue_count;
@@ -109,14 +111,29 @@ module dsrx_config #(
     reg  [3:0] exec_state;
     wire queue_pop = (exec_state == EXEC_IDLE) & (queue_count != 5'd0);
 
-    always @(posedge clk) begin
-        if (command_accept) begin
-            queue_entry[queue_write_pointer] <= {command_op, command_tag, command_address, command_value};
+    genvar queue_index;
+    generate
+        for (queue_index = 0; queue_index < 16; queue_index = queue_index + 1) begin : g_queue
+            wire [58:0] entry_value;
+
+            dsrx_gated_register #(
+                .WIDTH     (59),
+                .GATE_BITS (GATE_BITS)
+            ) u_entry (
+                .clk         (clk),
+                .reset_n     (reset_n),
+                .test_enable (scan_en),
+                .load        (command_accept && (queue_write_pointer == queue_index)),
+                .load_data   ({command_op, command_tag, command_address, command_value}),
+                .value       (entry_value)
+            );
+
+            assign queue_entry[queue_index] = entry_value;
         end
-    end
+    endgenerate
 
     // REPLY BUFFER
-    reg [31:0] reply_word [0:15];
+    wire [31:0] reply_word [0:15];
     reg [3:0]  reply_write_pointer;
     reg [3:0]  reply_read_pointer;
     reg [4:0]  reply_count;
@@ -180,12 +197,30 @@ module dsrx_config #(
         end
     end
 
-    always @(posedge clk) begin
-        if (reply_push) begin
-            reply_word[reply_write_pointer] <= {exec_tag, 8'h00, exec_address};
-            reply_word[reply_write_pointer + 4'd1] <= reply_data;
-        end
+    genvar reply_index;
+    generate
+        for (reply_index = 0; reply_index < 16; reply_index = reply_index + 1) begin : g_reply
+            wire        header = reply_write_pointer == reply_index;
+            wire        data = (reply_write_pointer + 4'd1) == reply_index;
+            wire [31:0] word_value;
 
+            dsrx_gated_register #(
+                .WIDTH     (32),
+                .GATE_BITS (GATE_BITS)
+            ) u_word (
+                .clk         (clk),
+                .reset_n     (reset_n),
+                .test_enable (scan_en),
+                .load        (reply_push && (header || data)),
+                .load_data   (header ? {exec_tag, 8'h00, exec_address} : reply_data),
+                .value       (word_value)
+            );
+
+            assign reply_word[reply_index] = word_value;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
         if (queue_pop) begin
             {exec_op, exec_tag, exec_address, exec_data} <= queue_entry[queue_read_pointer];
         end

@@ -4,10 +4,12 @@
 module dsrx_payload_fifo #(
     parameter WIDTH        = 70,
     parameter DEPTH        = 24,
-    parameter ADDRESS_BITS = 5   // enough for DEPTH
+    parameter ADDRESS_BITS = 5,  // enough for DEPTH
+    parameter GATE_BITS    = 0   // storage registers clocked by one gate; 0: no gates, a load multiplexer
 ) (
     input  wire                    clk,
     input  wire                    reset_n,
+    input  wire                    test_enable,
     input  wire                    push,
     input  wire [WIDTH-1:0]        push_data,
     input  wire                    pop,
@@ -19,7 +21,7 @@ module dsrx_payload_fifo #(
     localparam [ADDRESS_BITS-1:0] LAST = DEPTH - 1;
     localparam [ADDRESS_BITS:0]   FULL = DEPTH;
 
-    reg [WIDTH-1:0]        storage [0:DEPTH-1];
+    wire [WIDTH-1:0]       storage [0:DEPTH-1];
     reg [ADDRESS_BITS-1:0] write_pointer;
     reg [ADDRESS_BITS-1:0] read_pointer;
     reg [ADDRESS_BITS:0]   stored;
@@ -33,11 +35,40 @@ module dsrx_payload_fifo #(
     assign level = stored + {{ADDRESS_BITS{1'b0}}, out_valid};
 
     // STORAGE
-    always @(posedge clk) begin
-        if (into_storage) begin
-            storage[write_pointer] <= push_data;
+    genvar entry;
+    generate
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_storage
+            wire load = into_storage && (write_pointer == entry);
+
+            if (GATE_BITS > 0) begin : g_gated
+                wire [WIDTH-1:0] word;
+
+                dsrx_gated_register #(
+                    .WIDTH     (WIDTH),
+                    .GATE_BITS (GATE_BITS)
+                ) u_word (
+                    .clk         (clk),
+                    .reset_n     (reset_n),
+                    .test_enable (test_enable),
+                    .load        (load),
+                    .load_data   (push_data),
+                    .value       (word)
+                );
+
+                assign storage[entry] = word;
+            end else begin : g_loaded
+                reg [WIDTH-1:0] word;
+
+                always @(posedge clk) begin
+                    if (load) begin
+                        word <= push_data;
+                    end
+                end
+
+                assign storage[entry] = word;
+            end
         end
-    end
+    endgenerate
 
     // POINTERS
     always @(posedge clk or negedge reset_n) begin

@@ -2,10 +2,12 @@
 `default_nettype none
 
 module dsrx_reorder #(
-    parameter NUM_CHANNELS = 32
+    parameter NUM_CHANNELS = 32,
+    parameter GATE_BITS    = 4             // ordered queue registers clocked by one gate
 ) (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
 
     // LOOKUP RESULTS
     input  wire        lookup_valid,
@@ -675,7 +677,7 @@ module dsrx_reorder #(
     // entry, and the write then reads its own slot back as a one-slot release. In-order headers
     // take one entry each that way, because a long release can hold the queue for several times
     // 16 cycles while the queue unit takes its handovers.
-    reg  [41:0] order_entry [0:15];
+    wire [41:0] order_entry [0:15];
     reg  [3:0]  order_read;
     reg  [3:0]  order_write;
     reg  [4:0]  order_count;
@@ -724,6 +726,67 @@ module dsrx_reorder #(
     reg         consume_active;
     wire        order_pop       = !consume_active && (order_count != 5'd0) && (head_release || head_filled);
 
+    // An entry is two gated groups. The head fields {send, kind, channel, slot} change only at a push,
+    // and the fill fields {filled, payload} also when the stored report fills a write entry.
+    genvar entry;
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : g_order
+            wire        hit_release = s4_push_release && (order_write == entry);
+            wire        hit_write   = s4_push_write && (push_write_at == entry);
+            wire        hit_advance = push_advance && (push_advance_at == entry);
+            wire        hit_fill    = stored_valid && (fill_at == entry);
+            wire        hit_push    = hit_release || hit_write || hit_advance;
+            reg  [10:0] head_data;
+            reg  [30:0] fill_data;
+            wire [10:0] head_value;
+            wire [30:0] fill_value;
+
+            always @(*) begin
+                if (hit_release) begin
+                    head_data = {1'b0, ORDER_RELEASE, s4_channel, s4_release_start};
+                    fill_data = {1'b0, 14'd0, s4_release_mask};
+                end else if (hit_write) begin
+                    head_data = {push_send, ORDER_WRITE, s4_channel, s4_slot};
+                    fill_data = {1'b0, 30'd0};
+                end else if (hit_advance) begin
+                    head_data = {1'b0, ORDER_RELEASE, s4_channel, s4_advance_start};
+                    fill_data = {1'b0, 14'd0, s4_advance_mask};
+                end else begin
+                    head_data = {push_send, ORDER_WRITE, s4_channel, s4_slot};
+                    fill_data = {1'b1, stored_word};
+                end
+            end
+
+            dsrx_gated_register #(
+                .WIDTH     (11),
+                .GATE_BITS (GATE_BITS),
+                .RESET     (1)
+            ) u_head (
+                .clk         (clk),
+                .reset_n     (reset_n),
+                .test_enable (scan_en),
+                .load        (hit_push),
+                .load_data   (head_data),
+                .value       (head_value)
+            );
+
+            dsrx_gated_register #(
+                .WIDTH     (31),
+                .GATE_BITS (GATE_BITS),
+                .RESET     (1)
+            ) u_fill (
+                .clk         (clk),
+                .reset_n     (reset_n),
+                .test_enable (scan_en),
+                .load        (hit_push || hit_fill),
+                .load_data   (fill_data),
+                .value       (fill_value)
+            );
+
+            assign order_entry[entry] = {head_value[10:9], fill_value[30], head_value[8:0], fill_value[29:0]};
+        end
+    endgenerate
+
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             order_read <= 4'd0;
@@ -731,22 +794,9 @@ module dsrx_reorder #(
             order_count <= 5'd0;
             fill_read <= 4'd0;
             fill_write <= 4'd0;
-            for (order_index = 0; order_index < 16; order_index = order_index + 1) begin
-                order_entry[order_index] <= 42'd0;
+            for (order_index = 0; order_index < 16; order_index = order_index + 1)
                 fill_index[order_index] <= 4'd0;
-            end
         end else begin
-            for (order_index = 0; order_index < 16; order_index = order_index + 1) begin
-                if (s4_push_release && order_write == order_index[3:0])
-                    order_entry[order_index] <= {1'b0, ORDER_RELEASE, 1'b0, s4_channel, s4_release_start, 14'd0, s4_release_mask};
-                else if (s4_push_write && push_write_at == order_index[3:0])
-                    order_entry[order_index] <= {push_send, ORDER_WRITE, 1'b0, s4_channel, s4_slot, 30'd0};
-                else if (push_advance && push_advance_at == order_index[3:0])
-                    order_entry[order_index] <= {1'b0, ORDER_RELEASE, 1'b0, s4_channel, s4_advance_start, 14'd0, s4_advance_mask};
-                else if (stored_valid && fill_at == order_index[3:0])
-                    order_entry[order_index] <= {order_entry[order_index][41:40], 1'b1, order_entry[order_index][38:30], stored_word};
-            end
-
             order_write <= order_write + {2'd0, push_count};
             order_count <= order_count + {3'd0, push_count} - {4'd0, order_pop};
             if (order_pop)

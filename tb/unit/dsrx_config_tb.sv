@@ -50,6 +50,7 @@ module dsrx_config_tb;
     dsrx_config #(.NUM_CHANNELS(NUM_CHANNELS)) dut (
         .clk                  (clk),
         .reset_n              (reset_n),
+        .scan_en              (1'b0),
         .command_valid        (command_valid),
         .command_data         (command_data),
         .rsp_tdata            (rsp_tdata),

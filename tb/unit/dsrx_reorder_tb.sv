@@ -55,6 +55,7 @@ module dsrx_reorder_tb;
     dsrx_reorder #(.NUM_CHANNELS(NUM_CHANNELS)) dut (
         .clk                 (clk),
         .reset_n             (reset_n),
+        .scan_en             (1'b0),
         .lookup_valid        (lookup_valid),
         .lookup_kind         (lookup_kind),
         .lookup_channel      (lookup_channel),
