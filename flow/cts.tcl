@@ -47,7 +47,7 @@ foreach port $forwarded_clocks {
 # no tree, so that the dividers stay at the root. Left to itself the builder
 # balances the dividers against the core leaves, which delays both divided
 # trees by the whole core insertion. Trees are built behind the matched
-# delay, behind each divided clock's mux and behind each clock gate.
+# delay and behind each divided clock's mux.
 proc root_net {clock} {
     global clock_roots
     set pin [get_pins -hierarchical [dict get $clock_roots $clock]]
@@ -55,11 +55,24 @@ proc root_net {clock} {
     return [get_nets -of_objects $pin]
 }
 
-set tree_nets [lmap clock {clk_core clk_d2 clk_d4} {get_full_name [root_net $clock]}]
-foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
-    lappend tree_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
-}
 set cts_tool_options [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
+
+# A clock gate of a few registers drives them without a buffer and is a leaf of the tree above it. A
+# larger gate gets a tree of its own, built first, so that the build above sees the delay behind it.
+set gated_nets {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
+    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] > $gate_leaf_registers} {
+        lappend gated_nets [get_full_name $net]
+    }
+}
+puts "tree gates: [llength $gated_nets] with a tree of their own"
+if {[llength $gated_nets]} {
+    clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster_size \
+        -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_tool_options
+}
+
+set tree_nets [lmap clock {clk_core clk_d2 clk_d4} {get_full_name [root_net $clock]}]
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_tool_options
 
