@@ -739,7 +739,8 @@ test-scan-shift: scan-copy $(SCAN_DIR)/files.f
 # reset_x_run FOLDER NETLIST
 define reset_x_run
 	@mkdir -p $(1)
-	@start=$$(date +%s); $(GATE_SIM) $(SCAN_DIR)/files.f $(2) tb/scan/reset_x_tb.sv --top reset_x_tb \
+	python3 scripts/scan_shift.py gate-enables --netlist $(2) --output $(1)/gate_enables.svh
+	@start=$$(date +%s); $(GATE_SIM) $(SCAN_DIR)/files.f +incdir+$(1) $(2) tb/scan/reset_x_tb.sv --top reset_x_tb \
 	    > $(1)/reset_x.log 2>&1; status=$$?; \
 	    echo "reset x simulation $$(( $$(date +%s) - start )) s, exit $$status" > $(1)/reset_x.status; \
 	    grep -E '^(reset asserted|[a-z_]+ +(clean|X first)|RESET X)' $(1)/reset_x.log; cat $(1)/reset_x.status
@@ -750,6 +751,7 @@ reset-x: scan-copy $(SCAN_DIR)/files.f
 	grep -q 'exit 0$$' $(SCAN_DIR)/reset/reset_x.status && grep -qx 'RESET X PASS' $(SCAN_DIR)/reset/reset_x.log
 
 # The register behind RESET_X_PORT loses its reset, so that port must be reported X, and clean on the netlist as it is.
+# A copy with one clock gate enabled from an undriven net must be reported X on the gate enables alone.
 test-reset-x: scan-copy $(SCAN_DIR)/files.f
 	$(call reset_x_run,$(SCAN_DIR)/reset,$(SCAN_DIR)/netlist.v)
 	grep -qx '$(RESET_X_PORT) clean' $(SCAN_DIR)/reset/reset_x.log
@@ -760,7 +762,15 @@ test-reset-x: scan-copy $(SCAN_DIR)/files.f
 	grep -q 'exit [1-9]' $(SCAN_DIR)/unreset/reset_x.status
 	grep -qx 'RESET X FAIL' $(SCAN_DIR)/unreset/reset_x.log
 	grep -q '^$(RESET_X_PORT) X first' $(SCAN_DIR)/unreset/reset_x.log
-	@echo "test-reset-x: $(RESET_X_PORT) was reported X as expected"
+	grep -qx 'gate_enables clean.*' $(SCAN_DIR)/unreset/reset_x.log
+	@mkdir -p $(SCAN_DIR)/gate_cut
+	python3 scripts/scan_shift.py cut-gate-enable --netlist $(SCAN_DIR)/netlist.v --output $(SCAN_DIR)/gate_cut/netlist.v
+	$(call reset_x_run,$(SCAN_DIR)/gate_cut,$(SCAN_DIR)/gate_cut/netlist.v)
+	grep -q 'exit [1-9]' $(SCAN_DIR)/gate_cut/reset_x.status
+	grep -qx 'RESET X FAIL' $(SCAN_DIR)/gate_cut/reset_x.log
+	grep -q '^gate_enables X first .* 1 of [0-9]* gates' $(SCAN_DIR)/gate_cut/reset_x.log
+	test $$(grep -c '^[a-z_]* X first' $(SCAN_DIR)/gate_cut/reset_x.log) -eq 1
+	@echo "test-reset-x: $(RESET_X_PORT) and the cut gate enable were reported X as expected"
 
 # TIMED PHASE SIMULATION
 # The divided clocks are checked against clk_core at the tree leaves of the final netlist, with the delays of

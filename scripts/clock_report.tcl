@@ -49,9 +49,10 @@ if {$parasitics ne ""} {
 # SINKS AND ARRIVALS
 
 # The leaves of a tree are the register and SRAM clock pins reached from its
-# root pin. The walk goes on through buffers, delay cells and clock gates. A
-# clk_core register that the walk does not reach is clocked ahead of the
-# matched delay (the dividers and their stop control) and is reported apart.
+# root pin. The walk goes on through buffers, delay cells and clock gates, and
+# notes the leaves behind a gate. A clk_core register that the walk does not
+# reach is clocked ahead of the matched delay (the dividers and their stop
+# control) and is reported apart.
 proc drives_clock {cell} {
     foreach out [get_pins -of_objects $cell -filter "direction == output"] {
         if {[get_property $out clocks] ne ""} { return 1 }
@@ -69,9 +70,10 @@ proc leaves {clock} {
     if {[llength $root] != 1} { error "root of $clock matches [llength $root] pins" }
     set found {}
     set visited {}
-    set pending [list $root]
+    set pending [list [list $root ""]]
+    set ::gated($clock) {}
     while {[llength $pending]} {
-        set pin [lindex $pending end]
+        lassign [lindex $pending end] pin gate
         set pending [lrange $pending 0 end-1]
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq "" || [dict exists $visited [get_full_name $net]]} continue
@@ -80,9 +82,14 @@ proc leaves {clock} {
             set cell [get_cells -of_objects $load]
             if {[dict exists $registers [get_full_name $load]] && ![drives_clock $cell]} {
                 lappend found $load
+                if {$gate ne ""} { dict set ::gated($clock) [get_full_name $load] $gate }
                 continue
             }
-            lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+            set behind $gate
+            if {[string match sg13g2_*lgcp_* [get_property $cell ref_name]]} { set behind $load }
+            foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend pending [list $out $behind]
+            }
         }
     }
     if {![llength $found]} { error "clock $clock reaches no register from its root" }
@@ -129,6 +136,7 @@ say ""
 say [format "%-9s %6s %8s %8s %8s %8s %9s" clock sinks min mean max skew "late max"]
 foreach clock {clk_core clk_d2 clk_d4} {
     set arrivals [rise_arrivals $clock [leaves $clock]]
+    set leaf_arrivals($clock) $arrivals
     set times [lmap {pin pair} $arrivals {expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}}]
     set late [lmap {pin pair} $arrivals {lindex $pair 1}]
     set low($clock) [tcl::mathfunc::min {*}$times]
@@ -146,6 +154,44 @@ foreach clock {clk_core clk_d2 clk_d4} {
     set times [lmap {pin pair} [rise_arrivals $clock $ahead($clock)] {expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}}]
     say [format "%s: %d registers ahead of the tree root, %.3f to %.3f ns, not counted above" $clock \
         [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+say ""
+
+# GATED LEAVES
+
+# A gate drives its registers directly, so the tree must start it earlier by
+# its own delay. The slew at the gated clock pins is that of the gate's output.
+foreach clock {clk_core clk_d2 clk_d4} {
+    set gate_count [llength [lsort -unique [dict values $gated($clock)]]]
+    if {!$gate_count} continue
+    set gated_times {}
+    set free_times {}
+    set gated_slews {}
+    dict for {pin pair} $leaf_arrivals($clock) {
+        set time [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
+        if {[dict exists $gated($clock) $pin]} {
+            lappend gated_times $time
+            lappend gated_slews [get_property [get_pins $pin] slew_max]
+        } else {
+            lappend free_times $time
+        }
+    }
+    set gate_delays {}
+    foreach gate_pin [lsort -unique [dict values $gated($clock)]] {
+        set gate [get_cells -of_objects $gate_pin]
+        set output [get_pins -of_objects $gate -filter "direction == output"]
+        set arrivals [rise_arrivals $clock [list $gate_pin $output]]
+        lassign [dict values $arrivals] input_pair output_pair
+        lappend gate_delays [expr {([lindex $output_pair 0] + [lindex $output_pair 1] - [lindex $input_pair 0] \
+            - [lindex $input_pair 1]) / 2.0}]
+    }
+    say [format "%s: %d gates, gate delay %.3f to %.3f ns, gated clock-pin slew up to %.3f ns" $clock $gate_count \
+        [tcl::mathfunc::min {*}$gate_delays] [tcl::mathfunc::max {*}$gate_delays] [tcl::mathfunc::max {*}$gated_slews]]
+    foreach label {gated ungated} times [list $gated_times $free_times] {
+        say [format "  %-8s %6d leaves  min %.3f  mean %.3f  max %.3f ns" $label [llength $times] \
+            [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] \
+            [tcl::mathfunc::max {*}$times]]
+    }
 }
 say ""
 

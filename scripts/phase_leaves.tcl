@@ -46,6 +46,41 @@ foreach clock {clk_core clk_d2 clk_d4} {
     puts "LEAVES $clock: $total leaves, [llength $picked] picked"
 }
 
+# GATED LEAVES
+# A register behind a clock gate sees an edge only in the cycles that load it, while the bench expects
+# one at every edge. Its probe is the gate's clock input, delayed in the bench by the static delay from
+# there to the register at this corner, so the gate's own delay is taken from timing, not simulated.
+proc clock_gate_of {pin} {
+    set net [get_nets -of_objects [get_pins $pin]]
+    while {1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} { return "" }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_*lgcp_* $master]} { return $cell }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] && \
+            ![string match sg13g2_dlygate* $master]} { return "" }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+}
+
+set gated_count 0
+set probes {}
+foreach leaf $leaves {
+    lassign $leaf clock pin arrival
+    set gate [clock_gate_of $pin]
+    if {$gate eq ""} {
+        lappend probes [list $pin 0.0]
+        continue
+    }
+    set gate_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    set delay [expr {$arrival - [rise_arrival $gate_pin $clock]}]
+    if {$delay <= 0.0} { error "[get_full_name $gate_pin] is not ahead of $pin" }
+    lappend probes [list [get_full_name $gate_pin] $delay]
+    incr gated_count
+}
+puts "LEAVES [llength $leaves] picked, $gated_count of them behind clock gates"
+
 # BENCH INCLUDE
 set domains {clk_core 0 clk_d2 1 clk_d4 2}
 set output [open $output_file w]
@@ -58,11 +93,15 @@ puts $output "localparam string LEAF_NAME \[LEAF_COUNT\] = '{"
 puts $output "    [join [lmap leaf $leaves {format {"%s"} [lindex $leaf 1]}] ",\n    "]};"
 puts $output "wire \[LEAF_COUNT-1:0\] leaf;"
 set index 0
-foreach leaf $leaves {
-    set pin [lindex $leaf 1]
+foreach probe $probes {
+    lassign $probe pin delay
     set instance [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set port [string range $pin [expr {[string last / $pin] + 1}] end]
-    puts $output "assign leaf\[$index\] = dut.\\$instance .$port;"
+    if {$delay > 0.0} {
+        puts $output [format "assign #%.4f leaf\[%d\] = dut.\\%s .%s;" $delay $index $instance $port]
+    } else {
+        puts $output "assign leaf\[$index\] = dut.\\$instance .$port;"
+    }
     incr index
 }
 close $output

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Scan chain parameters for the shift bench, and broken copies of the placed netlist for the bench tests."""
+"""Scan chain parameters for the shift bench, clock gate enables for the reset bench, and broken copies of the
+placed netlist for the bench tests."""
 
 import argparse
 import re
 import sys
 
 FLOP_PREFIX = "sg13g2_sdfrbpq_"
+CLOCK_GATE_CELL = re.compile(r"sg13g2_s?lgcp_\d+$")
 BUFFER_CELL = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
@@ -179,6 +181,42 @@ def untie_reset(arguments):
         handle.write(replace_pin(netlist, found, "RESET_B", tie + " "))
 
 
+# CLOCK GATE ENABLES
+def clock_gates(netlist):
+    return sorted(name for name, (cell, _) in netlist.cells.items() if CLOCK_GATE_CELL.match(cell))
+
+
+def write_gate_enables(arguments):
+    netlist = Netlist(arguments.netlist)
+    gates = clock_gates(netlist)
+    print(f"{len(gates)} clock gates")
+    with open(arguments.output, "w") as handle:
+        handle.write(f"// Written by scripts/scan_shift.py from {arguments.netlist}.\n")
+        handle.write(f"localparam int GATE_COUNT = {len(gates)};\n")
+        if not gates:
+            handle.write("wire [0:0] gate_enable = 1'b0;\n")
+            handle.write("localparam string GATE_NAME [1] = '{\"none\"};\n")
+            return
+        handle.write("wire [GATE_COUNT-1:0] gate_enable;\n")
+        handle.write("localparam string GATE_NAME [GATE_COUNT] = '{\n    ")
+        handle.write(",\n    ".join(f'"{name}"' for name in gates))
+        handle.write("};\n")
+        for index, name in enumerate(gates):
+            handle.write(f"assign gate_enable[{index}] = dut.\\{name} .GATE;\n")
+
+
+# GATE ENABLE CUT
+def cut_gate_enable(arguments):
+    netlist = Netlist(arguments.netlist)
+    gates = clock_gates(netlist)
+    if not gates:
+        sys.exit("error: no clock gate in the netlist")
+    victim = gates[len(gates) // 2]
+    print(f"enable of {victim} moved to the undriven net {arguments.net}")
+    with open(arguments.output, "w") as handle:
+        handle.write(replace_pin(netlist, victim, "GATE", arguments.net + " "))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -198,6 +236,15 @@ def main():
     reset.add_argument("--port", required=True)
     reset.add_argument("--output", required=True)
     reset.set_defaults(run=untie_reset)
+    enables = commands.add_parser("gate-enables", help="enable pins of every clock gate as a bench include")
+    enables.add_argument("--netlist", required=True)
+    enables.add_argument("--output", required=True)
+    enables.set_defaults(run=write_gate_enables)
+    cut = commands.add_parser("cut-gate-enable", help="copy with one clock gate enabled from an undriven net")
+    cut.add_argument("--netlist", required=True)
+    cut.add_argument("--net", default="gate_enable_cut")
+    cut.add_argument("--output", required=True)
+    cut.set_defaults(run=cut_gate_enable)
     arguments = parser.parse_args()
     arguments.run(arguments)
 

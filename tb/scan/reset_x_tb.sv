@@ -84,6 +84,35 @@ initial begin
     report();
 end
 
+// CLOCK GATE ENABLES
+// The enable pin of every clock gate in the netlist, written by scripts/scan_shift.py.
+`include "gate_enables.svh"
+
+int gate_first_x = -1;
+int gate_last_x = -1;
+int gate_x_samples = 0;
+int gate_first_index = -1;
+bit gate_seen_x [GATE_COUNT];
+int gate_x_count = 0;
+
+always @(clk_core) begin
+    #1.0;
+    if (cycle >= CHECK_FROM)
+        for (int index = 0; index < GATE_COUNT; index++)
+            if ($isunknown(gate_enable[index])) begin
+                if (gate_first_x < 0) begin
+                    gate_first_x = cycle;
+                    gate_first_index = index;
+                end
+                gate_last_x = cycle;
+                gate_x_samples++;
+                if (!gate_seen_x[index]) begin
+                    gate_seen_x[index] = 1'b1;
+                    gate_x_count++;
+                end
+            end
+end
+
 // X MONITOR
 // Outputs are sampled 1 ns after both clock edges, when the zero-delay netlist has settled.
 string names [OUTPUT_COUNT] = '{"s_axis_tready", "rsp_tvalid", "rsp_tlast", "scq_valid", "scq_sop", "scq_eop",
@@ -130,11 +159,18 @@ task automatic report();
             failed++;
         end
     end
+    if (gate_first_x < 0)
+        $display("gate_enables clean (%0d clock gates)", GATE_COUNT);
+    else begin
+        $display("gate_enables X first in cycle %0d at %s, last in cycle %0d, %0d of %0d gates, %0d samples",
+                 gate_first_x, GATE_NAME[gate_first_index], gate_last_x, gate_x_count, GATE_COUNT, gate_x_samples);
+        failed++;
+    end
     if (failed == 0)
         $display("RESET X PASS");
     else begin
         $display("RESET X FAIL");
-        $error("%0d outputs were X after reset", failed);
+        $error("%0d outputs or enable groups were X after reset", failed);
     end
     $finish;
 endtask
