@@ -3,7 +3,7 @@
 
 module dsrx_config #(
     parameter NUM_CHANNELS = 32,
-    parameter GATE_BITS    = 4             // queue and reply registers clocked by one gate
+    parameter GATE_BITS    = 4             // registers clocked by one gate
 ) (
     input  wire        clk,
     input  wire        reset_n,
@@ -179,10 +179,10 @@ module dsrx_config #(
     end
 
     // EXECUTION REGISTERS
-    reg [2:0]  exec_op;
-    reg [7:0]  exec_tag;
-    reg [15:0] exec_address;
-    reg [31:0] exec_data;
+    wire [2:0]  exec_op;
+    wire [7:0]  exec_tag;
+    wire [15:0] exec_address;
+    wire [31:0] exec_data;
     reg [31:0] reply_data;
     reg [3:0]  wait_count;
     reg        resync_old_pending;
@@ -220,11 +220,17 @@ module dsrx_config #(
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (queue_pop) begin
-            {exec_op, exec_tag, exec_address, exec_data} <= queue_entry[queue_read_pointer];
-        end
-    end
+    dsrx_gated_register #(
+        .WIDTH     (59),
+        .GATE_BITS (GATE_BITS)
+    ) u_exec (
+        .clk         (clk),
+        .reset_n     (reset_n),
+        .test_enable (scan_en),
+        .load        (queue_pop),
+        .load_data   (queue_entry[queue_read_pointer]),
+        .value       ({exec_op, exec_tag, exec_address, exec_data})
+    );
 
     // ADDRESS DECODE
     wire [4:0] address_channel = exec_address[8:4];

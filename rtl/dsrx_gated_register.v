@@ -17,6 +17,11 @@ module dsrx_gated_register #(
 
     localparam GATES = (WIDTH + GATE_BITS - 1) / GATE_BITS;
 
+    // A group with a reset also takes clock edges while in reset. The simulator applies an
+    // asynchronous reset only at an edge of reset_n or of the clock, and a reset that is low from
+    // the first instant has no edge of its own.
+    wire enable = RESET ? (load || !reset_n) : load;
+
     genvar gate_index;
     generate
         for (gate_index = 0; gate_index < GATES; gate_index = gate_index + 1) begin : g_gate
@@ -28,7 +33,7 @@ module dsrx_gated_register #(
 
             dsrx_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (load),
+                .enable      (enable),
                 .test_enable (test_enable),
                 .gated_clk   (gated_clk)
             );

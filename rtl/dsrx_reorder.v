@@ -3,7 +3,7 @@
 
 module dsrx_reorder #(
     parameter NUM_CHANNELS = 32,
-    parameter GATE_BITS    = 4             // ordered queue registers clocked by one gate
+    parameter GATE_BITS    = 4             // registers clocked by one gate
 ) (
     input  wire        clk,
     input  wire        reset_n,
@@ -152,31 +152,39 @@ module dsrx_reorder #(
     generate
         for (channel_number = 0; channel_number < 32; channel_number = channel_number + 1) begin : g_channel
             if ((channel_number < NUM_CHANNELS - 2) || (channel_number >= 30)) begin : g_built
-                reg [11:0] timeout;
-                reg [15:0] drops;
-                reg [15:0] lost;
+                wire [11:0] timeout;
+                wire [31:0] counters;    // {drops, lost}
 
-                always @(posedge clk or negedge reset_n) begin
-                    if (!reset_n) begin
-                        timeout <= 12'd64;
-                    end else if (register_write && address_timeout && (bus_channel == channel_number)) begin
-                        timeout <= register_write_data[11:0];
-                    end
-                end
+                dsrx_gated_register #(
+                    .WIDTH       (12),
+                    .GATE_BITS   (GATE_BITS),
+                    .RESET       (1),
+                    .RESET_VALUE (12'd64)
+                ) u_timeout (
+                    .clk         (clk),
+                    .reset_n     (reset_n),
+                    .test_enable (scan_en),
+                    .load        (register_write && address_timeout && (bus_channel == channel_number)),
+                    .load_data   (register_write_data[11:0]),
+                    .value       (timeout)
+                );
 
-                always @(posedge clk or negedge reset_n) begin
-                    if (!reset_n) begin
-                        drops <= 16'd0;
-                        lost <= 16'd0;
-                    end else if (c6_valid && (c6_channel == channel_number)) begin
-                        drops <= c6_drops_new;
-                        lost <= c6_lost_new;
-                    end
-                end
+                dsrx_gated_register #(
+                    .WIDTH     (32),
+                    .GATE_BITS (GATE_BITS),
+                    .RESET     (1)
+                ) u_counters (
+                    .clk         (clk),
+                    .reset_n     (reset_n),
+                    .test_enable (scan_en),
+                    .load        (c6_valid && (c6_channel == channel_number)),
+                    .load_data   ({c6_drops_new, c6_lost_new}),
+                    .value       (counters)
+                );
 
                 assign timeout_setting[channel_number] = timeout;
-                assign drops_counter[channel_number] = drops;
-                assign lost_counter[channel_number] = lost;
+                assign drops_counter[channel_number] = counters[31:16];
+                assign lost_counter[channel_number] = counters[15:0];
             end else begin : g_absent
                 assign timeout_setting[channel_number] = 12'd64;
                 assign drops_counter[channel_number] = 16'd0;
