@@ -57,6 +57,41 @@ proc root_net {clock} {
 
 set cts_tool_options [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
 
+# LEAF GATES
+
+# The placer does not weigh clock nets, so a clock gate lies where its enable
+# pulls it, in the trial up to 290 um from its registers. That wire slowed the
+# gate's edge past the slew limit and made the whole tree later to match it.
+# Each gate of a few registers is moved to the middle of its registers first.
+proc gated_registers {gate} {
+    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+}
+
+set block [ord::get_db_block]
+set moved_gates 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
+    set registers [gated_registers $gate]
+    if {[llength $registers] > $gate_leaf_registers} continue
+    set x 0.0
+    set y 0.0
+    foreach register $registers {
+        set box [[$block findInst [get_full_name $register]] getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+    }
+    set inst [$block findInst [get_full_name $gate]]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x / [llength $registers] - [$master getWidth] / 2.0)}] \
+        [expr {round($y / [llength $registers] - [$master getHeight] / 2.0)}]
+    incr moved_gates
+}
+if {$moved_gates} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "tree gates: $moved_gates moved to their registers"
+
 # A clock gate of a few registers drives them without a buffer and is a leaf of the tree above it. A
 # larger gate gets a tree of its own, built first, so that the build above sees the delay behind it.
 set gated_nets {}
