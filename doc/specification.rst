@@ -426,9 +426,81 @@ resets.
 The two modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``scan_mode`` =
 1, ``scan_en`` = 1, dividers bypassed, every register on ``scan_clk`` at 25 MHz). There are
 eight scan chains, each inside one functional clock domain and balanced in length, stitched by
-location after the first global placement. Clock gates are ``sg13g2_slgcp_1`` with the test
-enable on ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low until
-stitching.
+location after the first global placement. The scan ports stand in the RTL with ``scan_out``
+tied low until stitching.
+
+Clock gating
+~~~~~~~~~~~~
+
+The kit has no flip-flop with a load enable, so a register that holds its value otherwise needs a
+multiplexer in front of it. Wide register groups that load under one enable take their clock
+from clock gates instead and lose that multiplexer. A gated group is a ``dsrx_gated_register``:
+one ``sg13g2_slgcp_1`` for every 4 bits, all with the group's enable, each driving its 4
+registers directly with no buffer behind it. The gate's test enable is ``scan_en``, so every gate
+is open in ``shift`` mode and the gated registers shift like the others. The enable comes from a
+register or a short decode of registers in ``clk_core``, and the gate's latch holds it while the
+clock is high. A group with a reset also opens its gates while the core reset is asserted.
+
+A gate with a buffer level behind it delayed its registers by 0.7 ns on average at the slow
+corner in the trial, which the clock tree cannot absorb within the insertion limit. A gate of 4
+registers, placed in the middle of them, keeps their clock-pin slew under the limit without a
+buffer. The clock tree takes the gate as one of its leaves and starts it earlier by the gate's
+own delay, so the gated registers arrive with the ungated ones (run gate-trial-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - gates
+     - enable
+   * - request queue entries (``u_config.g_queue``)
+     - 16 x 59
+     - 16 x 15
+     - a command is accepted into that entry
+   * - reply buffer words (``u_config.g_reply``)
+     - 16 x 32
+     - 16 x 8
+     - a reply is written into that word
+   * - ordered descriptor queue, head fields (``u_reorder.g_order.u_head``)
+     - 16 x 11
+     - 16 x 3
+     - a push into that entry
+   * - ordered descriptor queue, fill fields (``u_reorder.g_order.u_fill``)
+     - 16 x 31
+     - 16 x 8
+     - a push into that entry, or its fill from a stored report
+   * - command being executed (``u_config.u_exec``)
+     - 59
+     - 15
+     - a command is taken from the request queue
+   * - per-channel timeout setting (``u_reorder.g_channel.g_built.u_timeout``)
+     - 24 x 12
+     - 24 x 3
+     - a register write to that channel's timeout
+   * - per-channel drop and loss counters (``u_reorder.g_channel.g_built.u_counters``)
+     - 24 x 32
+     - 24 x 8
+     - a counter update of that channel
+   * - payload FIFO storage (``u_bufmgr.u_payload_fifo``)
+     - depth x 70
+     - depth x 18
+     - a word is written into that entry
+
+The payload FIFO is gated when the buffer manager sets its ``GATE_BITS`` parameter to 4 and
+connects ``scan_en`` to it. With ``GATE_BITS`` at 0 its storage keeps the load multiplexer.
+
+These registers are never gated:
+
+- the divider flops and their stop control, the reset synchronizers, and the scan and clock
+  multiplexers, which make or select the clocks themselves
+- the SRAM clocks and the SRAM output registers beside them, which are among the latest leaves
+  of the tree, so that a gate there would set the insertion delay
+- the forwarded clocks and the port registers, which must stay at the mean clock arrival
+- every register that launches or captures a path between ``clk_core`` and a divided clock, such
+  as the pacing ring's ``RATE`` and ``UNDERFLOWS`` entries read by the configuration unit, and the
+  configuration unit's bridge registers and ``reply_data``, because the coincident-edge skew
+  budget counts those pairs
 
 Memories
 --------
