@@ -225,6 +225,15 @@ and ideal clocks. Cell counts are from synthesis at the slow corner, macros incl
      - 0
      - 0 (sign-off deck)
      - 72,846 cells, die 6,336,358 um2
+   * - gate-trial-01
+     - e314bfe and 5bacb18, buffer manager connection in a copy, derived outline
+     - routed, hand-off extraction
+     - +0.259 (router's extraction)
+     - 0
+     - +0.076
+     - 0
+     - 0 (router)
+     - 62,504 cells, die 2,626.08 x 2,373.84 um
 
 Records
 -------
@@ -276,6 +285,8 @@ Records
   its ECO and signing off both, SIGNOFF PASS for each.
 - `release-1.1 <release-1.1.rst>`_: the release run of release 1.1, SIGNOFF PASS at the release
   bars, with the hand-off views of the ECO layout.
+- `gate-trial-01 <gate-trial-01.rst>`_: clock gates of 4 registers as leaves of the tree against
+  one gate a group with its own tree, on trial placements, and the gated groups of release 1.2.
 
 RTL freeze
 ----------
@@ -304,3 +315,9 @@ Changes after the freeze at 9175558:
   takes 2,612 cells off (74,817 to 72,205). One mutant of the 24-channel draw (32, a stuck bit in
   the loss counter of channel number 29) sat in that dead state and could not be caught at the
   ports; with the state gone it is no longer drawn there.
+
+Changes for release 1.2:
+
+- de49d9c and e314bfe, ``dsrx_config``, ``dsrx_reorder``, ``dsrx_payload_fifo`` and the new
+  ``dsrx_gated_register``: clock gates in place of load multiplexers. Reason: the area plan of
+  release 1.2, with the gate level budgeted on trial layouts first (gate-trial-01).
