@@ -324,6 +324,8 @@ Checks run
 On the committed RTL (commit e314bfe), where the payload FIFO keeps its multiplexer:
 
 - ``make unit`` and ``make test-unit-overflow``: pass
+- ``make bench-fill test-bench-fill``: pass, with the request queue and reply buffer overflow
+  cases rewritten for the gated arrays
 - ``signoff run signoff/dsrx.toml --only lock,design,bench``: pass, 16 of 16 bench runs
 
 On the same RTL with the buffer manager's connection (the release netlist above):
@@ -345,8 +347,10 @@ Not checked
   and on the maximum-RC extraction, not on sign-off's typical one.
 - The trial has neither the depth cuts nor the release's outline. A shorter payload FIFO gives
   fewer gates, and the tree result above does not depend on the gate count.
-- The equivalence check proves the gated RTL against its netlists. The function against release
-  1.1 rests on the unit benches and the locked bench.
+- The equivalence check proves the gated RTL against its netlists. A proof of release 1.1's
+  ungated RTL against the release netlist (``tools/eqcheck.sh rtl`` with that netlist's synthesis
+  stages as hints) ran out of its 900 s budget with no answer (exit 2). The function against
+  release 1.1 rests on the unit benches and the locked bench.
 - The locked bench's twelve runs took 70 to 79 s in all on the gated RTL, against 34 s on release
   1.1's RTL on the same machine, and sign-off notes that over 40 s slows gatesim and mutants.
 - Coverage, mutants and gatesim were not run.
