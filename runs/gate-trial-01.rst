@@ -321,8 +321,10 @@ release 1.1 has.
 Checks run
 ----------
 
-On the committed RTL (commit e314bfe), where the payload FIFO keeps its multiplexer:
+On the committed RTL (commit e314bfe), where the payload FIFO keeps its multiplexer, ``make
+synth`` gives 67,474 cells with 823 gates and 1,257,755 um2 of cells, and:
 
+- ``make equivalence`` (the synthesized netlist against the RTL): exit 0
 - ``make unit`` and ``make test-unit-overflow``: pass
 - ``make bench-fill test-bench-fill``: pass, with the request queue and reply buffer overflow
   cases rewritten for the gated arrays
