@@ -350,6 +350,7 @@ module dsrx #(
     ) u_bufmgr (
         .clk                  (clk),
         .reset_n              (core_reset_n),
+        .scan_en              (scan_en),
         .payload_valid        (payload_valid),
         .payload_data         (payload_data),
         .payload_bytes        (payload_bytes),

@@ -6,6 +6,7 @@ module dsrx_bufmgr #(
 ) (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
 
     // PAYLOAD FROM PARSER
     input  wire        payload_valid,
@@ -170,10 +171,12 @@ module dsrx_bufmgr #(
     dsrx_payload_fifo #(
         .WIDTH        (70),
         .DEPTH        (PAYLOAD_DEPTH),
-        .ADDRESS_BITS (4)
+        .ADDRESS_BITS (4),
+        .GATE_BITS    (4)
     ) u_payload_fifo (
-        .clk       (clk),
-        .reset_n   (reset_n),
+        .clk         (clk),
+        .reset_n     (reset_n),
+        .test_enable (scan_en),
         .push      (payload_valid),
         .push_data ({payload_short, payload_last, payload_bytes, payload_data}),
         .pop       (payload_pop),
@@ -199,8 +202,9 @@ module dsrx_bufmgr #(
         .DEPTH        (1),
         .ADDRESS_BITS (1)
     ) u_decision_fifo (
-        .clk       (clk),
-        .reset_n   (reset_n),
+        .clk         (clk),
+        .reset_n     (reset_n),
+        .test_enable (scan_en),
         .push      (decision_valid),
         .push_data ({decision_mpt, decision_cells, decision_channel, decision_kind}),
         .pop       (decision_pop),

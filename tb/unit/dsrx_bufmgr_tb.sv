@@ -65,6 +65,8 @@ module dsrx_bufmgr_tb;
     wire         register_ack;
     wire [31:0]  register_read_data;
 
+    logic        scan_en = 1'b0;
+
     dsrx_bufmgr #(.NUM_CHANNELS(NUM_CHANNELS)) dut (.*);
 
     always #4 clk = ~clk;

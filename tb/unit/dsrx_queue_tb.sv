@@ -102,7 +102,7 @@ module dsrx_queue_tb;
     wire [31:0]  queue_read_data;
 
     dsrx_bufmgr #(.NUM_CHANNELS(NUM_CHANNELS)) u_bufmgr (
-        .clk(clk), .reset_n(reset_n),
+        .clk(clk), .reset_n(reset_n), .scan_en(1'b0),
         .payload_valid(payload_valid), .payload_data(payload_data), .payload_bytes(payload_bytes),
         .payload_last(payload_last), .payload_short(payload_short),
         .room_query(1'b0), .room_channel(5'd0), .room_cells(6'd0), .room_ok(room_ok),
