@@ -77,24 +77,45 @@ $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan
 $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/3_place.stamp ;
 
 # CHECKS
+# The outline and the starting utilization are checked on the floorplan, and everything on the placed design.
+CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
 check-floorplan: $(FLOW_DIR)/3_place.stamp
-	CHECK_DEF=$(FLOW_DIR)/3_place.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
-	    > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
+	CHECK_SCOPE=outline CHECK_DEF=$(FLOW_DIR)/2_floorplan.def $(CHECK_FLOORPLAN) \
+	    > $(FLOW_DIR)/logs/check_outline.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|NOTE|CHECK_FLOORPLAN)' $(FLOW_DIR)/logs/check_outline.log; test $$status -eq 0
+	CHECK_DEF=$(FLOW_DIR)/3_place.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
 	    grep -E '^(FAIL|NOTE|CHECK_FLOORPLAN)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
 
-# The bad case holds a macro turned R90, a cell in the notch and an outline other than the fixed one, and the
-# check must reject all three.
-test-check-floorplan:
-	@mkdir -p $(FLOW_DIR)/logs
-	CHECK_DEF=tests/cases/check_floorplan_bad.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
-	    > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; status=$$?; \
+# The bad case holds a macro turned R90, a cell in the notch and an outline other than the fixed one (release
+# 1.1's, fixed by a copy of the settings) of the wrong aspect, and the check must reject all of them. The outline
+# case puts the floorplan of the current netlist into release 1.1's outline, which must fail on utilization
+# alone. Until the 1.2 netlist is final, the case keeps OUTLINE_CASE_KEEP of its standard-cell area, the share
+# that brings the width derived at 53% down to the 2,500 um that the area plan expects for release 1.2.
+OUTLINE_1_1 := 2648.16 2392.74 1059.36 1077.30
+OUTLINE_CASE_KEEP ?= 0.80
+CASE_LEFS := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+
+test-check-floorplan: $(FLOW_DIR)/2_floorplan.stamp
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/cases
+	CHECK_DEF=tests/cases/check_floorplan_bad.def CHECK_SETTINGS=tests/cases/check_floorplan_fixed.tcl \
+	    $(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; status=$$?; \
 	    grep -E '^(FAIL|CHECK_FLOORPLAN)' $(FLOW_DIR)/logs/check_floorplan_bad.log; \
 	    test $$status -ne 0 \
 	    && grep -q '^FAIL macro u_bufmgr.u_bank0.u_macro is turned R90' $(FLOW_DIR)/logs/check_floorplan_bad.log \
 	    && grep -q '^FAIL instance notch_cell lies in the notch' $(FLOW_DIR)/logs/check_floorplan_bad.log \
 	    && grep -q '^FAIL die width 2000.00 um differs from the fixed outline' $(FLOW_DIR)/logs/check_floorplan_bad.log \
 	    && grep -q '^FAIL notch height 900.00 um differs from the fixed outline' $(FLOW_DIR)/logs/check_floorplan_bad.log \
-	    && echo "test-check-floorplan: the bad case was rejected as expected"
+	    && grep -q '^FAIL die height 2000.00 um is not 0.894 W' $(FLOW_DIR)/logs/check_floorplan_bad.log
+	python3 tests/cases/outline_case.py $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/cases/outline_1_1.def \
+	    --outline $(OUTLINE_1_1) --keep $(OUTLINE_CASE_KEEP) $(addprefix --lef ,$(CASE_LEFS))
+	CHECK_SCOPE=outline CHECK_DEF=$(FLOW_DIR)/cases/outline_1_1.def $(CHECK_FLOORPLAN) \
+	    > $(FLOW_DIR)/logs/check_outline_1_1.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|NOTE utilization|CHECK_FLOORPLAN)' $(FLOW_DIR)/logs/check_outline_1_1.log; \
+	    test $$status -ne 0 \
+	    && grep -q '^FAIL utilization [0-9.]*% is more than 3 points from 53%' $(FLOW_DIR)/logs/check_outline_1_1.log \
+	    && grep -qx 'CHECK_FLOORPLAN: FAIL (1 faults)' $(FLOW_DIR)/logs/check_outline_1_1.log
+	@echo "test-check-floorplan: the bad case and release 1.1's outline were rejected as expected"
 
 # PICTURE
 flow-picture: $(FLOW_DIR)/3_place.png

@@ -58,11 +58,11 @@ lassign [macro_size rstate] rstate_width rstate_height
 lassign [macro_size rdesc] rdesc_width rdesc_height
 set rstate_y [snap_down [expr {$core_y1 - $rstate_height}] $macro_y_step]
 put_macro rstate $west_x $rstate_y R0
-set rdesc_x [snap_up [expr {$west_x + $rstate_width + 2 * $macro_halo}] $macro_x_step]
+# u_rdesc ends the row of the outline derivation (north_row_width, halo included), two halos east of u_rstate.
+set rdesc_x [expr {$north_row_width - $macro_halo - $rdesc_width}]
 put_macro rdesc $rdesc_x [snap_down [expr {$core_y1 - $rdesc_height}] $macro_y_step] R0
-if {$rdesc_x + $rdesc_width + $macro_halo > $notch_x0 + 1e-6} {
-    error [format "u_rdesc with its halo reaches %.2f um, past the notch at %.2f um" \
-        [expr {$rdesc_x + $rdesc_width + $macro_halo}] $notch_x0]
+if {$north_row_width > $notch_x0 + 1e-6} {
+    error [format "u_rdesc with its halo reaches %.2f um, past the notch at %.2f um" $north_row_width $notch_x0]
 }
 
 # SESSION TABLE

@@ -36,13 +36,9 @@ set aspect_ratio 0.894          ;# height over width of the bounding box
 set notch_width_fraction 0.40
 set notch_height_fraction 0.45
 set core_margin 9.6             ;# die edge to core edge, 20 sites
-set north_row_fraction 0.60     ;# share of the width left to the north-west leg
-# The outline is fixed for the frozen netlist: the die and notch that 53% starting utilization gave in run
-# route-07 (the floorplan note keeps the derivation). The floorplan prints the derivation beside them.
-set fixed_die_width 2648.16
-set fixed_die_height 2392.74
-set fixed_notch_width 1059.36
-set fixed_notch_height 1077.30
+# Die width, die height, notch width and notch height in um, fixed once the netlist is final, or empty while it
+# changes, which lays out the outline derived at the target utilization. The floorplan prints both.
+set fixed_outline {}
 
 # MACROS
 set macro_halo 40.0

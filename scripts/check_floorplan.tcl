@@ -1,5 +1,6 @@
-# Usage: CHECK_DEF=placed.def [CHECK_SETTINGS=flow/settings.tcl] openroad -exit -no_init scripts/check_floorplan.tcl
+# Usage: CHECK_DEF=placed.def [CHECK_SCOPE=outline] [CHECK_SETTINGS=flow/settings.tcl] openroad -exit -no_init scripts/check_floorplan.tcl
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
+set scope [expr {[info exists ::env(CHECK_SCOPE)] ? $::env(CHECK_SCOPE) : "all"}]
 set faults {}
 set notes {}
 
@@ -78,28 +79,49 @@ set die_height [expr {[$die dy]}]
 set notch_width [expr {[$die xMax] - $notch_x}]
 set notch_height [expr {[$die yMax] - $notch_y}]
 lappend notes "die [um $die_width] x [um $die_height] um, notch [um $notch_width] x [um $notch_height] um at ([um $notch_x], [um $notch_y])"
-# The outline is fixed for the frozen netlist (settings: fixed_die_*, fixed_notch_*), to the database unit.
-set fixed [list $fixed_die_width $fixed_die_height $fixed_notch_width $fixed_notch_height]
-set found [list $die_width $die_height $notch_width $notch_height]
-foreach name {"die width" "die height" "notch width" "notch height"} want $fixed got $found {
-    if {round($want * $dbu) != $got} {
-        fault "$name [um $got] um differs from the fixed outline's [format %.2f $want] um"
+# A fixed outline (settings: fixed_outline) must be laid out to the database unit.
+if {[llength $fixed_outline]} {
+    set found [list $die_width $die_height $notch_width $notch_height]
+    foreach name {"die width" "die height" "notch width" "notch height"} want $fixed_outline got $found {
+        if {round($want * $dbu) != $got} {
+            fault "$name [um $got] um differs from the fixed outline's [format %.2f $want] um"
+        }
     }
+} else {
+    lappend notes "outline not fixed in the settings: derived from the netlist"
 }
 if {[$die xMin] != 0 || [$die yMin] != 0} {
     fault "die does not start at the origin: ([um [$die xMin]], [um [$die yMin]])"
 }
-if {$notch_width < $notch_width_fraction * $die_width - 1 || $notch_height < $notch_height_fraction * $die_height - 1} {
-    fault "notch [um $notch_width] x [um $notch_height] um is below [expr {$notch_width_fraction}] W by [expr {$notch_height_fraction}] H"
+
+# PROPORTIONS
+# The height is the aspect times the width, rounded up to whole rows, plus both margins. The notch corner is
+# snapped outwards, so each side of the notch lies within one site or one row above its share.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set margin_x [expr {round($core_margin * $dbu)}]
+set margin_y [expr {int(ceil($margin_x / double($row_height) - 1e-9)) * $row_height}]
+set rows_height [expr {int(ceil($aspect_ratio * $die_width / double($row_height) - 1e-6)) * $row_height}]
+if {$die_height != $rows_height + 2 * $margin_y} {
+    fault [format "die height %s um is not %.3f W in whole rows plus margins (%s um)" [um $die_height] \
+        $aspect_ratio [um [expr {$rows_height + 2 * $margin_y}]]]
+}
+set notch_sides [list width $notch_width [expr {$notch_width_fraction * $die_width}] $site_width \
+    height $notch_height [expr {$notch_height_fraction * $die_height}] $row_height]
+foreach {side got share step} $notch_sides {
+    if {$got < $share - 1 || $got >= $share + $step} {
+        fault [format "notch %s %s um is not its share of the bounding box, %s um rounded up to the grid" \
+            $side [um $got] [um $share]]
+    }
 }
 
 # UTILIZATION
-set core [$block getCoreArea]
-set margin_x [expr {[$core xMin] - [$die xMin]}]
-set margin_y [expr {[$core yMin] - [$die yMin]}]
+# The L core is the die less the margins of the settings, so an outline is judged whatever rows it holds.
 set core_notch_x [expr {$notch_x - $margin_x}]
 set core_notch_y [expr {$notch_y - $margin_y}]
-set core_area [expr {double([$core dx]) * [$core dy] - double([$core xMax] - $core_notch_x) * ([$core yMax] - $core_notch_y)}]
+set core_area [expr {double($die_width - 2 * $margin_x) * ($core_notch_y - $margin_y) \
+    + double($core_notch_x - $margin_x) * ($die_height - $notch_y)}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -117,6 +139,11 @@ lappend notes [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, L co
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     fault [format "utilization %.1f%% is more than %.0f points from %.0f%%" [expr {100 * $utilization}] \
         [expr {100 * $utilization_tolerance}] [expr {100 * $target_utilization}]]
+}
+
+# The floorplan database holds the outline and the starting netlist only, so the check ends here for it.
+if {$scope eq "outline"} {
+    finish
 }
 
 # NOTCH
