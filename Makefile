@@ -164,14 +164,14 @@ define backend_stage
 	@start=$$(date +%s); $(BACKEND_ENV) $(BACKEND_RUN) flow/$(1).tcl > $(BACKEND_DIR)/logs/$(2).log 2>&1 \
 	    || { tail -30 $(BACKEND_DIR)/logs/$(2).log; exit 1; }; \
 	    echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BACKEND_DIR)/times.txt
-	grep -E '^(tree|SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|GLOBAL|DETAILED|FINAL)' $(BACKEND_DIR)/logs/$(2).log || true
+	grep -E '^(tree|SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|GLOBAL|DECAP|DETAILED|FINAL)' $(BACKEND_DIR)/logs/$(2).log || true
 	cp $< $@
 endef
 
 $(eval $(call backend_inputs,4_1_cts,$(BACKEND_LIBRARY) tools/tools.mk flow/cts.tcl $(FLOW_DIR)/3_place.odb))
 $(eval $(call backend_inputs,4_cts,$(BACKEND_LIBRARY) flow/cts_repair.tcl $(FLOW_DIR)/4_1_cts.odb))
 $(eval $(call backend_inputs,4_2_shift,$(BACKEND_LIBRARY) $(SDC_SHIFT) flow/shift_hold.tcl $(FLOW_DIR)/4_cts.odb))
-$(eval $(call backend_inputs,5_1_grt,$(BACKEND_LIBRARY) flow/global_route.tcl $(FLOW_DIR)/4_2_shift.odb))
+$(eval $(call backend_inputs,5_1_grt,$(BACKEND_LIBRARY) flow/global_route.tcl flow/decap.tcl $(FLOW_DIR)/4_2_shift.odb))
 $(eval $(call backend_inputs,5_route,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/route.tcl $(FLOW_DIR)/5_1_grt.odb))
 $(eval $(call backend_inputs,5_2_eco,$(BACKEND_LIBRARY) $(SDC_SHIFT) tools/route_repair.tcl flow/shift_eco.tcl $(FLOW_DIR)/5_route.odb))
 $(eval $(call backend_inputs,5_3_eco,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/func_eco.tcl $(FLOW_DIR)/5_2_eco.odb))
@@ -248,6 +248,42 @@ test-clock-report: $(FLOW_DIR)/4_cts.stamp
 	    && grep -q '^CLOCK REPORT FAIL' $(BACKEND_DIR)/clock_bad.txt \
 	    && echo "test-clock-report: the report failed on the tight limit as expected"
 
+# DECAP CELLS
+# The decap cells inserted at global route must all reach the final DEF, and no stage log may report a failed
+# legalization (DPL-0036) or filler cells in the way (DPL-0037).
+BACKEND_STAGE_LOGS := $(foreach stage,4_1_cts 4_cts 4_2_shift 5_1_grt 5_route 5_2_eco 5_3_eco 6_final,$(BACKEND_DIR)/logs/$(stage).log)
+DECAP_CHECK = python3 scripts/check_decap.py --inserted $(BACKEND_DIR)/logs/5_1_grt.log
+
+.PHONY: check-decap test-check-decap decap-capacitance
+
+# Capacitance of each decap cell from the kit's models, at 1.2 V and 27 C, for the settings and the integration
+# notes. The simulator reads the kit's start-up file from the working folder, so a copy goes there.
+decap-capacitance:
+	@mkdir -p build/decap
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit build/decap/
+	cp scripts/decap_capacitance.sp build/decap/
+	cd build/decap && PDK=ihp-sg13g2 ngspice -b decap_capacitance.sp > decap_capacitance.log 2>&1 \
+	    || { tail -20 decap_capacitance.log; exit 1; }
+	grep -E '^decap_[48]_ff = ' build/decap/decap_capacitance.log
+	test $$(grep -cE '^decap_[48]_ff = [0-9.]+e[+-][0-9]+$$' build/decap/decap_capacitance.log) -eq 2
+
+check-decap: $(FLOW_DIR)/6_final.stamp
+	$(DECAP_CHECK) --def $(FLOW_DIR)/6_final.def --netlist $(FLOW_DIR)/6_final_lvs.v --logs $(BACKEND_STAGE_LOGS)
+
+# The check must fail on a final DEF that lost one decap cell and on a routing log that reports DPL-0036.
+test-check-decap: $(FLOW_DIR)/6_final.stamp
+	@mkdir -p $(BACKEND_DIR)/cases
+	sed '0,/^ *- \S* sg13g2_decap_/{/^ *- \S* sg13g2_decap_/d}' $(FLOW_DIR)/6_final.def > $(BACKEND_DIR)/cases/lost_decap.def
+	! $(DECAP_CHECK) --def $(BACKEND_DIR)/cases/lost_decap.def --logs $(BACKEND_STAGE_LOGS) \
+	    > $(BACKEND_DIR)/cases/lost_decap.txt
+	grep -q '^FAIL final DEF holds [0-9]* decap cells, [0-9]* were inserted' $(BACKEND_DIR)/cases/lost_decap.txt
+	{ cat $(BACKEND_DIR)/logs/5_route.log; echo '[ERROR DPL-0036] Detailed placement failed.'; } \
+	    > $(BACKEND_DIR)/cases/5_route.log
+	! $(DECAP_CHECK) --def $(FLOW_DIR)/6_final.def --logs $(BACKEND_DIR)/cases/5_route.log \
+	    > $(BACKEND_DIR)/cases/legalization.txt
+	grep -q '^FAIL .*5_route.log:[0-9]*: \[ERROR DPL-0036\]' $(BACKEND_DIR)/cases/legalization.txt
+	@echo "test-check-decap: the lost decap cell and the failed legalization were rejected as expected"
+
 # HAND-OFF VIEWS
 # Views of the final layout for the chip, in build/handoff. Each timing session holds one mode and one corner, with
 # the parasitics of that corner's sign-off extraction (maximum RC at slow, minimum RC at fast).
@@ -262,7 +298,7 @@ VIEW_CORNERS := slow fast
 VIEW_SPEF_slow := $(HANDOFF_DIR)/dsrx_slow_rcmax.spef
 VIEW_SPEF_fast := $(HANDOFF_DIR)/dsrx_fast_rcmin.spef
 VIEW_SESSIONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
-HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_lvs.v \
                  $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
                  $(foreach session,$(VIEW_SESSIONS),$(HANDOFF_DIR)/$(TOP)_$(session).lib)
 HANDOFF_SOURCE = commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo " with local changes"), \
@@ -291,7 +327,8 @@ views: $(foreach session,$(VIEW_SESSIONS),$(HANDOFF_DIR)/$(TOP)_$(session).lib)
 
 handoff-clocks: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
 
-# GDS and netlist. The final netlist is written without fill, and the layout has no decap cells.
+# GDS and netlists. The timing netlist is written without fill and decap cells, the LVS netlist with both and
+# with the supply connections.
 $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -300,6 +337,12 @@ $(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.stamp
 	@mkdir -p $(@D)
 	python3 scripts/check_netlist.py $(LAYOUT_DIR)/6_final.v --top $(TOP) --refuse 'sg13g2_fill_*' 'sg13g2_decap_*'
 	cp $(LAYOUT_DIR)/6_final.v $@
+
+$(HANDOFF_DIR)/$(TOP)_lvs.v: $(LAYOUT_DIR)/6_final.stamp scripts/check_decap.py
+	@mkdir -p $(@D)
+	python3 scripts/check_decap.py --def $(LAYOUT_DIR)/6_final.def --netlist $(LAYOUT_DIR)/6_final_lvs.v
+	grep -q '^ *sg13g2_fill_[0-9]* ' $(LAYOUT_DIR)/6_final_lvs.v
+	cp $(LAYOUT_DIR)/6_final_lvs.v $@
 
 # Parasitics. Sign-off's extraction reads the DEF in OpenROAD, whose extractor counts the kit's via resistance.
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/6_final.stamp flow/parasitics.tcl

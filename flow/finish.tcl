@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] backend.tcl]
 open_stage $build_dir/5_3_eco.odb
 
 # FILL
+# The decap cells placed before detailed routing stay, and fill cells take the gaps left between them.
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -21,7 +22,8 @@ puts "FINAL antenna nets [check_antennas -report_file $build_dir/6_final_antenna
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 save_stage 6_final
-write_verilog -remove_cells [get_lib_cells */sg13g2_fill_*] $build_dir/6_final.v
+write_verilog -remove_cells [get_lib_cells {*/sg13g2_fill_* */sg13g2_decap_*}] $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_lvs.v
 write_abstract_lef $build_dir/6_final.lef
 
 extract_parasitics -ext_model_file $rcx_rules

@@ -61,4 +61,9 @@ puts "GLOBAL ROUTE antenna nets left [check_antennas]"
 estimate_parasitics -global_routing
 report_clock_slack "antennas repaired" {slow fast}
 
+# DECAP CELLS
+# The last placement step before detailed routing. Every later step keeps them.
+source [file join [file dirname [info script]] decap.tcl]
+check_placement
+
 save_stage 5_1_grt

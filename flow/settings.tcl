@@ -149,6 +149,13 @@ set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 
+# DECAP CELLS
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}  ;# pF at 1.2 V and 25 C
+set decap_target_cap 10400      ;# pF, one clk_core cycle of the workload current within a 60 mV droop
+set decap_reserve_cell sg13g2_buf_4 ;# placeholder of 8 sites, unconnected; insert_decap refuses to run beside filler
+set decap_reserve_sites 16      ;# sites of each free stretch kept for the later repairs
+set decap_reserve_pitch 660.0   ;# um of row for each stretch, at least one in every row
+
 # DETAILED ROUTE
 set route_end_iteration 64
 set routed_hold_slack_margin 0.05
