@@ -249,8 +249,9 @@ test-clock-report: $(FLOW_DIR)/4_cts.stamp
 	    && echo "test-clock-report: the report failed on the tight limit as expected"
 
 # DECAP CELLS
-# The decap cells inserted at global route must all reach the final DEF, and no stage log may report a failed
-# legalization (DPL-0036) or filler cells in the way (DPL-0037).
+# The decap cells inserted at global route must all reach the final DEF and the LVS netlist, and no stage log may
+# report a failed legalization (DPL-0036), filler cells in the way (DPL-0037) or a gap that no filler fits
+# (DPL-0002).
 BACKEND_STAGE_LOGS := $(foreach stage,4_1_cts 4_cts 4_2_shift 5_1_grt 5_route 5_2_eco 5_3_eco 6_final,$(BACKEND_DIR)/logs/$(stage).log)
 DECAP_CHECK = python3 scripts/check_decap.py --inserted $(BACKEND_DIR)/logs/5_1_grt.log
 

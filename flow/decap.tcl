@@ -93,10 +93,32 @@ puts "DECAP reserve [llength $placeholders] placeholders in $row_index rows, $sh
 set free_before [free_sites]
 analyze_power_grid -net $power_net
 insert_decap -target_cap $decap_target_cap -cells $decap_cells
+
+# FILL OF THE SMALL GAPS
+# The routed repair checks that every gap it leaves can be filled, with the spacer cells that the design already
+# holds. With decap cells alone, gaps of 1 to 3, 5 or 6 sites fail that check (DPL-0002) and the repair round is
+# undone, as a probe with 3,067 hold buffers showed. The gaps too small for a decap cell therefore take fill cells
+# now, while the placeholders still hold the reserve free.
+filler_placement $fill_cells
 foreach inst $placeholders {
     odb::dbInst_destroy $inst
 }
 global_connect
+
+# KEEP
+# The later repairs take the sites of spacer cells as free: they place their cells over decap cells, delete
+# those, and fill the gaps again, even with the decap cells fixed or held untouched. The decap masters are
+# therefore made core cells in this database and the decap cells fixed, so that the repairs use the reserve and
+# the sites of fill cells instead.
+foreach name [dict keys $decap_cells] {
+    [[ord::get_db] findMaster $name] setType CORE
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $decap_cells [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 set decap_count 0
 set decap_sites 0
 foreach inst [$block getInsts] {

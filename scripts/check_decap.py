@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Check that the decap cells inserted before detailed routing all reach the final layout, and that no stage
-log reports a failed legalization or filler cells in the way."""
+log reports a failed legalization, filler cells in the way or a gap that no filler fits."""
 import argparse
 import re
 import sys
 
-MESSAGES = ("DPL-0036", "DPL-0037")
+# Failed legalization, filler cells in the way, and a gap that no filler fits
+MESSAGES = ("DPL-0036", "DPL-0037", "DPL-0002")
 
 
 def def_count(path, pattern):
