@@ -6,12 +6,13 @@ is left to the OFDM modulator, which abuts the notch edges. The die itself is th
 polygon), so the notch edges are die edges and carry the OFDM pins. Nothing of ours lies in the notch: no row,
 cell, pin, wire or strap.
 
-The outline is fixed for the frozen netlist. It is the die and notch that the derivation below gave in run
-route-07, the full design at ``NUM_CHANNELS`` = 24 (72,195 cells after synthesis): a die of 2,648.16 x
-2,392.74 um (6,336,358 um2 for the bounding box) with a notch of 1,059.36 x 1,077.30 um. These numbers stand in
-``flow/settings.tcl``, and the floorplan takes them as given. It still runs the derivation and prints it beside
-the fixed outline, so a changed netlist shows at once how far its own 53% outline would lie from the fixed one.
-The floorplan check fails on a die or notch that differs from the fixed outline by one database unit.
+The outline is derived from the netlist at 53% starting utilization. While the netlist of release 1.2
+still changes, the floorplan lays out the outline that the derivation below gives for the netlist at hand.
+Once the netlist is final, its four figures go into ``fixed_outline`` in ``flow/settings.tcl`` (the
+floorplan log prints that line as ``FLOORPLAN fixed_outline {W H notch_W notch_H}``). From then on the
+floorplan lays out the fixed outline and still prints the derivation beside it, so a changed netlist shows at
+once how far its own 53% outline would lie from the fixed one. A fixed outline must be laid out to the
+database unit.
 
 Outline
 -------
@@ -24,51 +25,75 @@ utilization of 53%:
 ``A_scan`` is measured, not estimated. For every register with a scan twin the script adds the difference of the
 two masters' areas (``sg13g2_dfrbpq_1`` is 48.99 um2 and ``sg13g2_sdfrbpq_1`` 63.50 um2).
 
-The core is the die less a margin (9.6 um in x, 11.34 um in y, whole sites and rows). With H = 0.894 W (the
-aspect of the architecture estimate of 2,260 by 2,020 um), a notch corner at x_n = 0.6 W and y_n = 0.55 H
-(snapped outwards so the notch is never smaller), the L core is
+The core is the die less a margin (9.6 um in x, 11.34 um in y, whole sites and rows). The height is 0.894 W
+(the aspect of the architecture estimate of 2,260 by 2,020 um) rounded up to whole rows, plus both margins.
+The notch corner lies at x_n = 0.6 W and y_n = 0.55 H, snapped outwards to whole sites and rows so that the
+notch is never smaller than 0.4 W by 0.45 H. The L core is then
 
     A_L(W) = (W - 2 m_x) (y_n - 2 m_y) + (x_n - 2 m_x) (H - y_n)
 
-and the script finds the smallest W with A_L(W) >= A_core by bisection.
+and the script finds the smallest W on the site grid with A_L(W) >= A_core by bisection.
 
-The north-west leg must also take ``u_rstate`` and ``u_rdesc`` side by side with their 40 um halos, which
-gives a second lower bound on W:
+The north-west leg must also take ``u_rstate`` and ``u_rdesc`` side by side along its north edge.
+``u_rstate`` stands at the west core edge, ``u_rdesc`` two halos further east on the 0.48 um macro grid, and
+the halo of ``u_rdesc`` must end west of the notch corner:
 
-    0.6 W >= 784.48 + 416.64 + 4 x 40 = 1361.12 um, so W >= 2268.53 um
+    x_n >= 9.60 + 784.48 + 2 x 40 + 416.64 + 40 = 1,330.72 um
 
-The larger of the two widths is used.
+With x_n rounded down to whole sites this needs W >= 2,218.56 um. This is the one figure of the north macro
+row. The floorplan derives it from the macros' LEF sizes and the settings (``north_row_width``) and bounds the
+width with it, and the macro placement ends the halo of ``u_rdesc`` exactly there and stops if the notch
+corner lies west of it. It replaces the 2,268.53 um of release 1.1, which counted a halo at each end of the
+row and no core margin. The larger of the two widths is used.
 
-.. list-table:: Outline of run route-07
+.. list-table:: Outline of release 1.1 (run route-07) and of the current netlist (run decap-01)
    :header-rows: 1
 
    * - quantity
-     - value
+     - route-07
+     - decap-01
    * - standard cells (A_cells)
      - 1,278,744 um2
-   * - scan growth (A_scan, 15,745 registers)
-     - 228,542 um2
+     - 1,287,143 um2
+   * - scan growth (A_scan)
+     - 228,542 um2 (15,745 registers)
+     - 229,427 um2 (15,806 registers)
    * - macros (A_macros)
+     - 1,190,155 um2
      - 1,190,155 um2
    * - L core needed (A_core)
      - 5,089,510 um2
+     - 5,107,028 um2
    * - W from area
      - 2,647.93 um
+     - 2,654.40 um
    * - W from the north macro row
-     - 2,268.53 um
+     - 2,268.53 um (old rule)
+     - 2,218.56 um
    * - die W x H
      - 2,648.16 x 2,392.74 um
+     - 2,654.40 x 2,396.52 um
    * - notch corner (x_n, y_n)
      - (1,588.80, 1,315.44) um
+     - (1,592.64, 1,315.44) um
    * - notch
      - 1,059.36 x 1,077.30 um
+     - 1,061.76 x 1,081.08 um
    * - L core
      - 5,089,544 um2
+     - 5,107,696 um2
+   * - bounding box
+     - 6,336,358 um2
+     - 6,361,325 um2
    * - utilization after placement, scan and repair
      - 55.1%
+     - 55.1%
 
-Area sets the width, with 380 um to spare over the macro row. The bounding box of 6,336,358 um2 lies inside the
-outline goal of 6,300,000 to 6,340,000 um2 that the sign-off limits carry.
+Area sets the width, with over 400 um to spare over the macro row. The current netlist (release 1.1's RTL)
+needs a slightly larger outline than release 1.1's, and release 1.2's smaller arrays will shrink it; the area
+plan expects a width of about 2,500 um. The outline goal of the sign-off limits (6,300,000 to 6,340,000 um2
+for the bounding box) is release 1.0's outline, so a layout derived at 53% from another netlist misses it by
+design. The pending list of the sign-off configuration carries that miss with its figure.
 
 Keep-out of the notch
 ---------------------
@@ -272,8 +297,20 @@ Checks
 
 The placement stage fails on an unconstrained endpoint, on any warning while the constraints are read, on an
 illegal macro (off grid, outside the core, in the notch, turned, or within two halos of another macro), on an
-unconnected supply pin and on a supply net that is not connected throughout. ``make check-floorplan`` then holds
-the placed DEF to the floorplan and scan rules: the fixed outline, utilization within 3 points of 53%, the
-notch empty, halos clear, pins on the edge of their interface, macros in R0 or MX, eight single-domain chains
-balanced within each domain, and no wire above Metal5 except the grid on TopMetal1. ``make test-check-floorplan`` runs the same check on a
-bad case in ``tests/cases`` and expects it to fail.
+unconnected supply pin and on a supply net that is not connected throughout. ``make check-floorplan`` then
+checks the outline on the floorplan database, where the scan twins are in place and no placement cell is yet:
+the fixed outline where one is set, the height of 0.894 W in whole rows plus the margins, each side of the notch
+within one site or one row above its share, and the starting utilization within 3 points of 53%. It then holds
+the placed DEF to the same rules and to the floorplan and scan rules: the notch empty, halos clear, pins on the
+edge of their interface, macros in R0 or MX, eight single-domain chains balanced within each domain, and no wire
+above Metal5 except the grid on TopMetal1.
+
+``make test-check-floorplan`` runs the check on two bad cases and expects each to fail. The first, a small DEF
+in ``tests/cases``, holds a turned macro, a cell in the notch and a die of the wrong aspect that differs from a
+fixed outline. The second puts release 1.1's outline (2,648.16 x 2,392.74 um) around the floorplan of the
+current netlist, and must fail on utilization alone. The netlist of release 1.2 is not final yet, and the
+current one is release 1.1's, which fills that outline to 53.2% and passes. Until the 1.2 netlist is final the
+case therefore keeps 80% of the standard-cell area (``OUTLINE_CASE_KEEP``), the share that brings the width
+derived at 53% to the 2,500 um that the area plan expects, and gives 47.2% (run decap-01). With the final 1.2
+netlist the case runs uncut, and it fails as long as that netlist with its scan twins and macros takes at least
+6% less area than the current one (2,544,772 um2 against 2,706,725 um2).
