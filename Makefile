@@ -443,8 +443,9 @@ check-pin-table: $(LAYOUT_DIR)/6_final.stamp
 
 # Every check of the hand-off must fail on a bad input: the router's own abstract (a box with obstructions in the
 # notch), the hand-off LEF with a Metal2 obstruction moved into the notch, a way to the notch pins wider than the
-# exact shapes leave, a netlist with a fill cell, two SPEF files of one corner, a constraint that the hand-off SDC
-# cannot carry, latencies 0.1 ns late, a model checked without its known outputs, and a changed pin table.
+# exact shapes leave, a netlist with a fill cell, an LVS netlist short of one decap cell, two SPEF files of one
+# corner, a constraint that the hand-off SDC cannot carry, latencies 0.1 ns late, a model checked without its
+# known outputs, and a changed pin table.
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 
 test-handoff: handoff
@@ -465,6 +466,10 @@ test-handoff: handoff
 	! python3 scripts/check_netlist.py $(HANDOFF_CASES)/fill.v --top $(TOP) --refuse 'sg13g2_fill_*' 'sg13g2_decap_*' \
 	    > $(HANDOFF_CASES)/fill.txt
 	grep -qx 'FAIL 1 instances of sg13g2_fill_2' $(HANDOFF_CASES)/fill.txt
+	sed '0,/^ *sg13g2_decap_[0-9]* /{/^ *sg13g2_decap_[0-9]* /d}' $(HANDOFF_DIR)/$(TOP)_lvs.v > $(HANDOFF_CASES)/lvs.v
+	! python3 scripts/check_decap.py --def $(LAYOUT_DIR)/6_final.def --netlist $(HANDOFF_CASES)/lvs.v \
+	    > $(HANDOFF_CASES)/lvs.txt
+	grep -q '^FAIL netlist .* holds [0-9]* decap cells, [0-9]* were inserted' $(HANDOFF_CASES)/lvs.txt
 	! python3 scripts/spef_totals.py $(VIEW_SPEF_slow) $(VIEW_SPEF_slow) --ratio $$(python3 -c 'print(0.88 / 1.12)') \
 	    > $(HANDOFF_CASES)/spef.txt
 	grep -q '^SPEF RATIO FAIL' $(HANDOFF_CASES)/spef.txt

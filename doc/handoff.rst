@@ -10,6 +10,15 @@ below come from run handoff-01, on release 1.0; the integration notes give what 
 
 Every pin's layer, edge and position is in the Pin table note, generated from the final DEF.
 
+Netlists
+--------
+
+Two netlists of the final layout are handed over. The timing netlist ``dsrx.v`` holds the logic only,
+without fill and decap cells, and ``make handoff`` refuses it if one of them is in it. It goes with the
+SPEF files and the timing models. The LVS netlist ``dsrx_lvs.v`` holds every cell of the layout, the
+decap and fill cells included, with the supply connections of every cell, and goes with the GDS. Its
+decap cells must number exactly those of the final DEF.
+
 Corners and parasitics
 ----------------------
 
