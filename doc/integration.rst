@@ -210,14 +210,85 @@ of the final netlist, without cell delays, so glitch power is left out.
 Decoupling
 ~~~~~~~~~~
 
-The block holds no decoupling cells. Its filler list has only ``sg13g2_fill_1`` and
-``sg13g2_fill_2``, because decap cells placed as filler after routing break the kit's rule M1.b.
-At the workload's 92.4 mW the block draws 77 mA on average from its 1.2 V supply, of which the
-clock trees draw 17.5 mA in pulses at each core edge. The chip must provide the decoupling
-capacitance for this current, in its own fill or next to the block. The sign-off command's
-notes on closing report that decap cells inserted before detailed routing left M1.b clean on
-this kit, so the next layout revision can insert them. Release 1.1 keeps the released layout
-and adds none.
+At the workload's 92.9 mW (release 1.1) the block draws 77 mA on average from its 1.2 V supply, of
+which the clock trees draw 17.5 mA in pulses at each core edge. Over one ``clk_core`` cycle of
+8.138 ns that is a charge of 627 pC. If the decoupling alone is to deliver one cycle's charge while
+the supply droops by no more than 5% (60 mV), the block needs
+
+    C = I T / dV = 77 mA x 8.138 ns / 60 mV = 10.4 nF
+
+The specification gives only the static drop of 2.5% per rail, so the 5% dynamic droop is our
+assumption for the chip's budget.
+
+From release 1.2 on, the block holds decap cells. They are inserted at global route, the last
+placement step before detailed routing, after the antenna repair and ordered by IR drop. Decap cells
+placed as filler after routing break the kit's rule M1.b, and the sign-off command's notes on closing
+report that cells inserted before detailed routing leave it clean. The fill step after routing still
+places only ``sg13g2_fill_1`` and ``sg13g2_fill_2``.
+
+The capacitance of each cell was simulated on the kit's typical models at 1.2 V and 27 C (``make
+decap-capacitance``). Even if every free site at global route held ``sg13g2_decap_8``, the block
+would get 913,630 / 7 x 35.5 fF = 4.63 nF, well under the 10.4 nF needed. Every free stretch of four
+sites or more therefore takes a decap cell, except a reserve in every row for the cells that the
+routed repair and the two ECO stages place later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - sites
+     - capacitance
+   * - ``sg13g2_decap_8``
+     - 7
+     - 35.5 fF
+   * - ``sg13g2_decap_4``
+     - 4
+     - 17.9 fF
+
+The reserve comes from what those stages added in release 1.1's build. The routed repair added 93
+hold buffers and resized 12 cells, at most 16 sites in one row and 12 within 100 um of one row. The
+two ECO stages of the functional ECO added 24 cells and resized 70, at most 32 sites (eight cells) in
+one row. The widest cell that they place is ``sg13g2_dlygate4sd3_1`` of 9 sites. Every row therefore
+keeps one free stretch of 16 sites for each 660 um of its length, at least one, staggered from row to
+row. A full-width row keeps four stretches, 64 sites, twice the largest addition to one row. The gaps
+too small for a decap cell take fill cells at once, and fill cells take what is left of the reserve at
+the end.
+
+The repairs after routing take the sites of spacer cells as free, and the decap cells are spacer cells
+in the kit's LEF. In a probe that raised the routed hold margin to force 630 hold buffers, the repair
+placed them over decap cells, deleted 674 of them and filled the gaps again with fill and decap cells
+(459 fewer in all), whether the decap cells were fixed, held untouched or given a reserve four times as
+dense. Once inserted, the decap cells are therefore made core cells in the layout database and fixed.
+The repairs then place their cells in the reserve and on the sites of fill cells. A second probe with
+428 hold buffers kept every decap cell through the two ECO stages and the fill step (run decap-01).
+
+On the current netlist with its derived outline (run decap-01) the decap cells give the block
+4.15 nF, so the chip must still provide about 6.3 nF next to the block or in its own fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run decap-01)
+     - value
+   * - free sites at global route
+     - 913,630
+   * - reserve, 1,259 stretches in 731 rows
+     - 20,144 sites
+   * - ``sg13g2_decap_8`` / ``sg13g2_decap_4`` inserted
+     - 107,610 / 18,846
+   * - sites taken by decap cells
+     - 828,654
+   * - decap cells in the final DEF
+     - 126,456, all of those inserted
+   * - decap capacitance
+     - 4.15 nF
+   * - left to the chip
+     - 6.3 nF
+
+``make check-decap`` compares the count of the final DEF and of the LVS netlist with the count
+inserted, and fails if a stage log reports a failed legalization (DPL-0036), filler cells in the way
+(DPL-0037) or a gap that no filler fits (DPL-0002). The LVS netlist (``dsrx_lvs.v``) holds the decap and fill cells with their supply
+connections. The timing netlist (``dsrx.v``) holds neither, since they carry no timing.
 
 Fill and density
 ----------------
@@ -323,7 +394,9 @@ Each timing view models one corner and one mode:
      - ``clock_slow.txt``
      - ``clock_fast.txt``
 
-The GDS, the LEF and the netlist serve every corner and mode. The shift models are needed because
+The GDS, the LEF and the netlists serve every corner and mode. The timing netlist ``dsrx.v`` holds
+neither fill nor decap cells. The LVS netlist ``dsrx_lvs.v`` holds both, with the supply connections
+of every cell. The shift models are needed because
 the chip times its scan chains through the block, and only in ``shift`` do the forwarded clock
 ports carry ``scan_clk`` to the neighbours. The Hand-off views note gives how each view was made
 and its known limits.
@@ -396,7 +469,8 @@ Open items
   tighter than the committed constraints, since a fixed reference latency carries no credit for
   the clock path that an output's launch register shares with the reference.
 - The block draws no fill, and its densities are under the kit's minimums (see Fill and density).
-- The block holds no decoupling cells, so the chip provides decoupling for its 77 mA (see
-  Decoupling). The next layout revision can insert decap cells before detailed routing.
+- The block's decap cells give 4.15 nF of the 10.4 nF that its 77 mA needs, so the chip provides
+  the other 6.3 nF (see Decoupling). The droop budget behind that figure is assumed, and no dynamic
+  drop was computed.
 - The IR figures are static and assume the feed of an assumed chip mesh.
 - The scan chain order is not a hand-off view.
