@@ -148,7 +148,7 @@ eco: $(FLOW_DIR)/5_3_eco.stamp
 finish: $(FLOW_DIR)/6_final.stamp
 gds: $(FLOW_DIR)/6_final.gds
 backend-picture: $(FLOW_DIR)/6_final.png
-backend: gds backend-picture clock-report
+backend: gds backend-picture clock-report check-decap
 
 # Each stage hashes its inputs like the placement stages, and logs its run time.
 define backend_inputs
@@ -671,12 +671,14 @@ ci-early: place
 
 # SIGN-OFF
 # The whole sign-off of the release. The project's own checks of the final netlist run first: the IR feed points,
-# scan shift, reset X, the clock report on the sign-off extraction, and the timed clock phase. The whole run takes
+# scan shift, reset X, the clock report on the sign-off extraction, the timed clock phase and the failing cases of
+# the decap check (the check itself runs with the back end). The whole run takes
 # about an hour, mostly in the DRC deck. SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv after a change
 # that moves the main figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x phase-timed test-phase-timed handoff-clocks
+SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x phase-timed test-phase-timed handoff-clocks \
+                      test-check-decap
 
 .PHONY: signoff
 
