@@ -672,9 +672,8 @@ ci-early: place
 # SIGN-OFF
 # The whole sign-off of the release. The project's own checks of the final netlist run first: the IR feed points,
 # scan shift, reset X, the clock report on the sign-off extraction, the timed clock phase and the failing cases of
-# the decap check (the check itself runs with the back end). The whole run takes
-# about an hour, mostly in the DRC deck. SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv after a change
-# that moves the main figures.
+# the decap check (the check itself runs with the back end). The whole run takes about an hour, mostly in the
+# DRC deck. SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x phase-timed test-phase-timed handoff-clocks \
