@@ -77,24 +77,45 @@ $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan
 $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/3_place.stamp ;
 
 # CHECKS
+# The outline and the starting utilization are checked on the floorplan, and everything on the placed design.
+CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
 check-floorplan: $(FLOW_DIR)/3_place.stamp
-	CHECK_DEF=$(FLOW_DIR)/3_place.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
-	    > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
+	CHECK_SCOPE=outline CHECK_DEF=$(FLOW_DIR)/2_floorplan.def $(CHECK_FLOORPLAN) \
+	    > $(FLOW_DIR)/logs/check_outline.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|NOTE|CHECK_FLOORPLAN)' $(FLOW_DIR)/logs/check_outline.log; test $$status -eq 0
+	CHECK_DEF=$(FLOW_DIR)/3_place.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
 	    grep -E '^(FAIL|NOTE|CHECK_FLOORPLAN)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
 
-# The bad case holds a macro turned R90, a cell in the notch and an outline other than the fixed one, and the
-# check must reject all three.
-test-check-floorplan:
-	@mkdir -p $(FLOW_DIR)/logs
-	CHECK_DEF=tests/cases/check_floorplan_bad.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
-	    > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; status=$$?; \
+# The bad case holds a macro turned R90, a cell in the notch and an outline other than the fixed one (release
+# 1.1's, fixed by a copy of the settings) of the wrong aspect, and the check must reject all of them. The outline
+# case puts the floorplan of the current netlist into release 1.1's outline, which must fail on utilization
+# alone. Until the 1.2 netlist is final, the case keeps OUTLINE_CASE_KEEP of its standard-cell area, the share
+# that brings the width derived at 53% down to the 2,500 um that the area plan expects for release 1.2.
+OUTLINE_1_1 := 2648.16 2392.74 1059.36 1077.30
+OUTLINE_CASE_KEEP ?= 0.80
+CASE_LEFS := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+
+test-check-floorplan: $(FLOW_DIR)/2_floorplan.stamp
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/cases
+	CHECK_DEF=tests/cases/check_floorplan_bad.def CHECK_SETTINGS=tests/cases/check_floorplan_fixed.tcl \
+	    $(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; status=$$?; \
 	    grep -E '^(FAIL|CHECK_FLOORPLAN)' $(FLOW_DIR)/logs/check_floorplan_bad.log; \
 	    test $$status -ne 0 \
 	    && grep -q '^FAIL macro u_bufmgr.u_bank0.u_macro is turned R90' $(FLOW_DIR)/logs/check_floorplan_bad.log \
 	    && grep -q '^FAIL instance notch_cell lies in the notch' $(FLOW_DIR)/logs/check_floorplan_bad.log \
 	    && grep -q '^FAIL die width 2000.00 um differs from the fixed outline' $(FLOW_DIR)/logs/check_floorplan_bad.log \
 	    && grep -q '^FAIL notch height 900.00 um differs from the fixed outline' $(FLOW_DIR)/logs/check_floorplan_bad.log \
-	    && echo "test-check-floorplan: the bad case was rejected as expected"
+	    && grep -q '^FAIL die height 2000.00 um is not 0.894 W' $(FLOW_DIR)/logs/check_floorplan_bad.log
+	python3 tests/cases/outline_case.py $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/cases/outline_1_1.def \
+	    --outline $(OUTLINE_1_1) --keep $(OUTLINE_CASE_KEEP) $(addprefix --lef ,$(CASE_LEFS))
+	CHECK_SCOPE=outline CHECK_DEF=$(FLOW_DIR)/cases/outline_1_1.def $(CHECK_FLOORPLAN) \
+	    > $(FLOW_DIR)/logs/check_outline_1_1.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|NOTE utilization|CHECK_FLOORPLAN)' $(FLOW_DIR)/logs/check_outline_1_1.log; \
+	    test $$status -ne 0 \
+	    && grep -q '^FAIL utilization [0-9.]*% is more than 3 points from 53%' $(FLOW_DIR)/logs/check_outline_1_1.log \
+	    && grep -qx 'CHECK_FLOORPLAN: FAIL (1 faults)' $(FLOW_DIR)/logs/check_outline_1_1.log
+	@echo "test-check-floorplan: the bad case and release 1.1's outline were rejected as expected"
 
 # PICTURE
 flow-picture: $(FLOW_DIR)/3_place.png
@@ -127,7 +148,7 @@ eco: $(FLOW_DIR)/5_3_eco.stamp
 finish: $(FLOW_DIR)/6_final.stamp
 gds: $(FLOW_DIR)/6_final.gds
 backend-picture: $(FLOW_DIR)/6_final.png
-backend: gds backend-picture clock-report
+backend: gds backend-picture clock-report check-decap
 
 # Each stage hashes its inputs like the placement stages, and logs its run time.
 define backend_inputs
@@ -143,14 +164,14 @@ define backend_stage
 	@start=$$(date +%s); $(BACKEND_ENV) $(BACKEND_RUN) flow/$(1).tcl > $(BACKEND_DIR)/logs/$(2).log 2>&1 \
 	    || { tail -30 $(BACKEND_DIR)/logs/$(2).log; exit 1; }; \
 	    echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BACKEND_DIR)/times.txt
-	grep -E '^(tree|SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|GLOBAL|DETAILED|FINAL)' $(BACKEND_DIR)/logs/$(2).log || true
+	grep -E '^(tree|SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|GLOBAL|DECAP|DETAILED|FINAL)' $(BACKEND_DIR)/logs/$(2).log || true
 	cp $< $@
 endef
 
 $(eval $(call backend_inputs,4_1_cts,$(BACKEND_LIBRARY) tools/tools.mk flow/cts.tcl $(FLOW_DIR)/3_place.odb))
 $(eval $(call backend_inputs,4_cts,$(BACKEND_LIBRARY) flow/cts_repair.tcl $(FLOW_DIR)/4_1_cts.odb))
 $(eval $(call backend_inputs,4_2_shift,$(BACKEND_LIBRARY) $(SDC_SHIFT) flow/shift_hold.tcl $(FLOW_DIR)/4_cts.odb))
-$(eval $(call backend_inputs,5_1_grt,$(BACKEND_LIBRARY) flow/global_route.tcl $(FLOW_DIR)/4_2_shift.odb))
+$(eval $(call backend_inputs,5_1_grt,$(BACKEND_LIBRARY) flow/global_route.tcl flow/decap.tcl $(FLOW_DIR)/4_2_shift.odb))
 $(eval $(call backend_inputs,5_route,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/route.tcl $(FLOW_DIR)/5_1_grt.odb))
 $(eval $(call backend_inputs,5_2_eco,$(BACKEND_LIBRARY) $(SDC_SHIFT) tools/route_repair.tcl flow/shift_eco.tcl $(FLOW_DIR)/5_route.odb))
 $(eval $(call backend_inputs,5_3_eco,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/func_eco.tcl $(FLOW_DIR)/5_2_eco.odb))
@@ -227,6 +248,43 @@ test-clock-report: $(FLOW_DIR)/4_cts.stamp
 	    && grep -q '^CLOCK REPORT FAIL' $(BACKEND_DIR)/clock_bad.txt \
 	    && echo "test-clock-report: the report failed on the tight limit as expected"
 
+# DECAP CELLS
+# The decap cells inserted at global route must all reach the final DEF and the LVS netlist, and no stage log may
+# report a failed legalization (DPL-0036), filler cells in the way (DPL-0037) or a gap that no filler fits
+# (DPL-0002).
+BACKEND_STAGE_LOGS := $(foreach stage,4_1_cts 4_cts 4_2_shift 5_1_grt 5_route 5_2_eco 5_3_eco 6_final,$(BACKEND_DIR)/logs/$(stage).log)
+DECAP_CHECK = python3 scripts/check_decap.py --inserted $(BACKEND_DIR)/logs/5_1_grt.log
+
+.PHONY: check-decap test-check-decap decap-capacitance
+
+# Capacitance of each decap cell from the kit's models, at 1.2 V and 27 C, for the settings and the integration
+# notes. The simulator reads the kit's start-up file from the working folder, so a copy goes there.
+decap-capacitance:
+	@mkdir -p build/decap
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit build/decap/
+	cp scripts/decap_capacitance.sp build/decap/
+	cd build/decap && PDK=ihp-sg13g2 ngspice -b decap_capacitance.sp > decap_capacitance.log 2>&1 \
+	    || { tail -20 decap_capacitance.log; exit 1; }
+	grep -E '^decap_[48]_ff = ' build/decap/decap_capacitance.log
+	test $$(grep -cE '^decap_[48]_ff = [0-9.]+e[+-][0-9]+$$' build/decap/decap_capacitance.log) -eq 2
+
+check-decap: $(FLOW_DIR)/6_final.stamp
+	$(DECAP_CHECK) --def $(FLOW_DIR)/6_final.def --netlist $(FLOW_DIR)/6_final_lvs.v --logs $(BACKEND_STAGE_LOGS)
+
+# The check must fail on a final DEF that lost one decap cell and on a routing log that reports DPL-0036.
+test-check-decap: $(FLOW_DIR)/6_final.stamp
+	@mkdir -p $(BACKEND_DIR)/cases
+	sed '0,/^ *- \S* sg13g2_decap_/{/^ *- \S* sg13g2_decap_/d}' $(FLOW_DIR)/6_final.def > $(BACKEND_DIR)/cases/lost_decap.def
+	! $(DECAP_CHECK) --def $(BACKEND_DIR)/cases/lost_decap.def --logs $(BACKEND_STAGE_LOGS) \
+	    > $(BACKEND_DIR)/cases/lost_decap.txt
+	grep -q '^FAIL final DEF holds [0-9]* decap cells, [0-9]* were inserted' $(BACKEND_DIR)/cases/lost_decap.txt
+	{ cat $(BACKEND_DIR)/logs/5_route.log; echo '[ERROR DPL-0036] Detailed placement failed.'; } \
+	    > $(BACKEND_DIR)/cases/5_route.log
+	! $(DECAP_CHECK) --def $(FLOW_DIR)/6_final.def --logs $(BACKEND_DIR)/cases/5_route.log \
+	    > $(BACKEND_DIR)/cases/legalization.txt
+	grep -q '^FAIL .*5_route.log:[0-9]*: \[ERROR DPL-0036\]' $(BACKEND_DIR)/cases/legalization.txt
+	@echo "test-check-decap: the lost decap cell and the failed legalization were rejected as expected"
+
 # HAND-OFF VIEWS
 # Views of the final layout for the chip, in build/handoff. Each timing session holds one mode and one corner, with
 # the parasitics of that corner's sign-off extraction (maximum RC at slow, minimum RC at fast).
@@ -241,7 +299,7 @@ VIEW_CORNERS := slow fast
 VIEW_SPEF_slow := $(HANDOFF_DIR)/dsrx_slow_rcmax.spef
 VIEW_SPEF_fast := $(HANDOFF_DIR)/dsrx_fast_rcmin.spef
 VIEW_SESSIONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
-HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_lvs.v \
                  $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
                  $(foreach session,$(VIEW_SESSIONS),$(HANDOFF_DIR)/$(TOP)_$(session).lib)
 HANDOFF_SOURCE = commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo " with local changes"), \
@@ -288,7 +346,8 @@ test-ring-read-slack: $(VIEW_SPEF_slow) $(LAYOUT_DIR)/6_final.stamp
 
 .PHONY: ring-read-slack test-ring-read-slack
 
-# GDS and netlist. The final netlist is written without fill, and the layout has no decap cells.
+# GDS and netlists. The timing netlist is written without fill and decap cells, the LVS netlist with both and
+# with the supply connections.
 $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -297,6 +356,12 @@ $(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.stamp
 	@mkdir -p $(@D)
 	python3 scripts/check_netlist.py $(LAYOUT_DIR)/6_final.v --top $(TOP) --refuse 'sg13g2_fill_*' 'sg13g2_decap_*'
 	cp $(LAYOUT_DIR)/6_final.v $@
+
+$(HANDOFF_DIR)/$(TOP)_lvs.v: $(LAYOUT_DIR)/6_final.stamp scripts/check_decap.py
+	@mkdir -p $(@D)
+	python3 scripts/check_decap.py --def $(LAYOUT_DIR)/6_final.def --netlist $(LAYOUT_DIR)/6_final_lvs.v
+	grep -q '^ *sg13g2_fill_[0-9]* ' $(LAYOUT_DIR)/6_final_lvs.v
+	cp $(LAYOUT_DIR)/6_final_lvs.v $@
 
 # Parasitics. Sign-off's extraction reads the DEF in OpenROAD, whose extractor counts the kit's via resistance.
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/6_final.stamp flow/parasitics.tcl
@@ -396,8 +461,9 @@ check-pin-table: $(LAYOUT_DIR)/6_final.stamp
 
 # Every check of the hand-off must fail on a bad input: the router's own abstract (a box with obstructions in the
 # notch), the hand-off LEF with a Metal2 obstruction moved into the notch, a way to the notch pins wider than the
-# exact shapes leave, a netlist with a fill cell, two SPEF files of one corner, a constraint that the hand-off SDC
-# cannot carry, latencies 0.1 ns late, a model checked without its known outputs, and a changed pin table.
+# exact shapes leave, a netlist with a fill cell, an LVS netlist short of one decap cell, two SPEF files of one
+# corner, a constraint that the hand-off SDC cannot carry, latencies 0.1 ns late, a model checked without its
+# known outputs, and a changed pin table.
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 
 test-handoff: handoff
@@ -418,6 +484,10 @@ test-handoff: handoff
 	! python3 scripts/check_netlist.py $(HANDOFF_CASES)/fill.v --top $(TOP) --refuse 'sg13g2_fill_*' 'sg13g2_decap_*' \
 	    > $(HANDOFF_CASES)/fill.txt
 	grep -qx 'FAIL 1 instances of sg13g2_fill_2' $(HANDOFF_CASES)/fill.txt
+	sed '0,/^ *sg13g2_decap_[0-9]* /{/^ *sg13g2_decap_[0-9]* /d}' $(HANDOFF_DIR)/$(TOP)_lvs.v > $(HANDOFF_CASES)/lvs.v
+	! python3 scripts/check_decap.py --def $(LAYOUT_DIR)/6_final.def --netlist $(HANDOFF_CASES)/lvs.v \
+	    > $(HANDOFF_CASES)/lvs.txt
+	grep -q '^FAIL netlist .* holds [0-9]* decap cells, [0-9]* were inserted' $(HANDOFF_CASES)/lvs.txt
 	! python3 scripts/spef_totals.py $(VIEW_SPEF_slow) $(VIEW_SPEF_slow) --ratio $$(python3 -c 'print(0.88 / 1.12)') \
 	    > $(HANDOFF_CASES)/spef.txt
 	grep -q '^SPEF RATIO FAIL' $(HANDOFF_CASES)/spef.txt
@@ -658,13 +728,13 @@ ci-early: place
 
 # SIGN-OFF
 # The whole sign-off of the release. The project's own checks of the final netlist run first: the IR feed points,
-# scan shift, reset X, the clock report on the sign-off extraction, and the timed clock phase. The whole run takes
-# about an hour, mostly in the DRC deck. SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv after a change
-# that moves the main figures.
+# scan shift, reset X, the clock report on the sign-off extraction, the timed clock phase and the failing cases of
+# the decap check (the check itself runs with the back end). The whole run takes about an hour, mostly in the
+# DRC deck. SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x phase-timed test-phase-timed handoff-clocks \
-                      ring-read-slack test-ring-read-slack
+                      ring-read-slack test-ring-read-slack test-check-decap
 
 .PHONY: signoff
 

@@ -36,13 +36,9 @@ set aspect_ratio 0.894          ;# height over width of the bounding box
 set notch_width_fraction 0.40
 set notch_height_fraction 0.45
 set core_margin 9.6             ;# die edge to core edge, 20 sites
-set north_row_fraction 0.60     ;# share of the width left to the north-west leg
-# The outline is fixed for the frozen netlist: the die and notch that 53% starting utilization gave in run
-# route-07 (the floorplan note keeps the derivation). The floorplan prints the derivation beside them.
-set fixed_die_width 2648.16
-set fixed_die_height 2392.74
-set fixed_notch_width 1059.36
-set fixed_notch_height 1077.30
+# Die width, die height, notch width and notch height in um, fixed once the netlist is final, or empty while it
+# changes, which lays out the outline derived at the target utilization. The floorplan prints both.
+set fixed_outline {}
 
 # MACROS
 set macro_halo 40.0
@@ -153,6 +149,13 @@ set track_pitch_y 0.42
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
+
+# DECAP CELLS
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}  ;# pF at 1.2 V and 25 C
+set decap_target_cap 10400      ;# pF, one clk_core cycle of the workload current within a 60 mV droop
+set decap_reserve_cell sg13g2_buf_4 ;# placeholder of 8 sites, unconnected; insert_decap refuses to run beside filler
+set decap_reserve_sites 16      ;# sites of each free stretch kept for the later repairs
+set decap_reserve_pitch 660.0   ;# um of row for each stretch, at least one in every row
 
 # DETAILED ROUTE
 set route_end_iteration 64
