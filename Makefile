@@ -89,11 +89,11 @@ check-floorplan: $(FLOW_DIR)/3_place.stamp
 
 # The bad case holds a macro turned R90, a cell in the notch and an outline other than the fixed one (release
 # 1.1's, fixed by a copy of the settings) of the wrong aspect, and the check must reject all of them. The outline
-# case puts the floorplan of the current netlist into release 1.1's outline, which must fail on utilization
-# alone. Until the 1.2 netlist is final, the case keeps OUTLINE_CASE_KEEP of its standard-cell area, the share
-# that brings the width derived at 53% down to the 2,500 um that the area plan expects for release 1.2.
+# case puts the floorplan of the current netlist into release 1.1's outline, fixed by the same copy of the
+# settings, which must then fail on utilization alone. OUTLINE_CASE_KEEP is the share of the standard-cell area
+# that the case keeps, all of it now that the 1.2 netlist is final.
 OUTLINE_1_1 := 2648.16 2392.74 1059.36 1077.30
-OUTLINE_CASE_KEEP ?= 0.80
+OUTLINE_CASE_KEEP ?= 1.00
 CASE_LEFS := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
 
 test-check-floorplan: $(FLOW_DIR)/2_floorplan.stamp
@@ -109,8 +109,8 @@ test-check-floorplan: $(FLOW_DIR)/2_floorplan.stamp
 	    && grep -q '^FAIL die height 2000.00 um is not 0.894 W' $(FLOW_DIR)/logs/check_floorplan_bad.log
 	python3 tests/cases/outline_case.py $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/cases/outline_1_1.def \
 	    --outline $(OUTLINE_1_1) --keep $(OUTLINE_CASE_KEEP) $(addprefix --lef ,$(CASE_LEFS))
-	CHECK_SCOPE=outline CHECK_DEF=$(FLOW_DIR)/cases/outline_1_1.def $(CHECK_FLOORPLAN) \
-	    > $(FLOW_DIR)/logs/check_outline_1_1.log 2>&1; status=$$?; \
+	CHECK_SCOPE=outline CHECK_DEF=$(FLOW_DIR)/cases/outline_1_1.def CHECK_SETTINGS=tests/cases/check_floorplan_fixed.tcl \
+	    $(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_outline_1_1.log 2>&1; status=$$?; \
 	    grep -E '^(FAIL|NOTE utilization|CHECK_FLOORPLAN)' $(FLOW_DIR)/logs/check_outline_1_1.log; \
 	    test $$status -ne 0 \
 	    && grep -q '^FAIL utilization [0-9.]*% is more than 3 points from 53%' $(FLOW_DIR)/logs/check_outline_1_1.log \

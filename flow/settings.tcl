@@ -38,7 +38,7 @@ set notch_height_fraction 0.45
 set core_margin 9.6             ;# die edge to core edge, 20 sites
 # Die width, die height, notch width and notch height in um, fixed once the netlist is final, or empty while it
 # changes, which lays out the outline derived at the target utilization. The floorplan prints both.
-set fixed_outline {}
+set fixed_outline {2562.72 2317.14 1025.28 1043.28}
 
 # MACROS
 set macro_halo 40.0
