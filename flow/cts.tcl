@@ -24,6 +24,33 @@ foreach clock {clk_d2 clk_d4} {
     }
 }
 
+# DIVIDERS AT THE ROOT
+
+# The placer pulls the dividers toward their data loads. In the first layout
+# of release 1.2 it put them 650 um from the root mux, whose wire gave their
+# clock pins 182 ps of slew at typical, over the 150 ps limit. The root net's
+# loads (the dividers and the matched delay) and the divided clocks' muxes are
+# therefore moved beside the root mux before any tree is built.
+set block [ord::get_db_block]
+set root_mux [get_cells -hierarchical [dict get $clock_domains clk_core]]
+if {[llength $root_mux] != 1} { error "root mux matches [llength $root_mux] cells" }
+set root_net [get_nets -of_objects [get_pins -of_objects $root_mux -filter "direction == output"]]
+set root_cells [get_cells -of_objects [get_pins -of_objects $root_net -filter "direction == input"]]
+foreach clock {clk_d2 clk_d4} {
+    lappend root_cells [get_cells -hierarchical [dict get $clock_domains $clock]]
+}
+set anchor [[$block findInst [get_full_name $root_mux]] getLocation]
+set step [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
+set offset $step
+foreach cell $root_cells {
+    set inst [$block findInst [get_full_name $cell]]
+    $inst setLocation [expr {[lindex $anchor 0] + $offset}] [lindex $anchor 1]
+    set offset [expr {$offset + $step}]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "root cells: [llength $root_cells] moved beside [get_full_name $root_mux]"
+
 # FORWARDED CLOCK PORTS
 
 # Each forwarded clock gets its own buffer beside its pin. The tree builder
@@ -68,29 +95,53 @@ proc gated_registers {gate} {
     return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
 }
 
+# A gate of drive strength 1 drives its registers without a buffer, and in the
+# first layout of release 1.2 one gate's four registers lay 150 um apart, which
+# gave them 182 ps of clock slew at typical. Registers of a gate that spread
+# further than gate_leaf_span are drawn to their middle as well.
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set moved_gates 0
+set gathered_gates 0
 foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
     set registers [gated_registers $gate]
     if {[llength $registers] > $gate_leaf_registers} continue
     set x 0.0
     set y 0.0
+    set xs {}
+    set ys {}
     foreach register $registers {
         set box [[$block findInst [get_full_name $register]] getBBox]
         set x [expr {$x + [$box xCenter]}]
         set y [expr {$y + [$box yCenter]}]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
     }
+    set x [expr {$x / [llength $registers]}]
+    set y [expr {$y / [llength $registers]}]
     set inst [$block findInst [get_full_name $gate]]
     set master [$inst getMaster]
-    $inst setLocation [expr {round($x / [llength $registers] - [$master getWidth] / 2.0)}] \
-        [expr {round($y / [llength $registers] - [$master getHeight] / 2.0)}]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
     incr moved_gates
+
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+    if {$span <= $gate_leaf_span} continue
+    set row 1
+    foreach register $registers {
+        set register_inst [$block findInst [get_full_name $register]]
+        set register_master [$register_inst getMaster]
+        $register_inst setLocation [expr {round($x - [$register_master getWidth] / 2.0)}] \
+            [expr {round($y + $row * [$register_master getHeight])}]
+        set row [expr {$row > 0 ? -$row : 1 - $row}]
+    }
+    incr gathered_gates
 }
 if {$moved_gates} {
     detailed_placement
     estimate_parasitics -placement
 }
-puts "tree gates: $moved_gates moved to their registers"
+puts "tree gates: $moved_gates moved to their registers, $gathered_gates with their registers drawn in"
 
 # A clock gate of a few registers drives them without a buffer and is a leaf of the tree above it. A
 # larger gate gets a tree of its own, built first, so that the build above sees the delay behind it.

@@ -124,6 +124,7 @@ set forwarded_clocks {ofdm_clk scq_clk}
 set cts_cluster_size 8          ;# the kit's fanout limit holds on clock nets too
 set cts_cluster_diameter 100
 set gate_leaf_registers 5       ;# a clock gate with at most this many registers drives them directly
+set gate_leaf_span 60.0          ;# um, half-perimeter of a leaf gate's registers beyond which they are drawn in
 set port_clock_buffer sg13g2_buf_8
 set divider_data_buffer sg13g2_buf_2
 set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
