@@ -187,8 +187,7 @@ Release 1.0 review
 The released RTL was read again against its accounting pipeline, and so was a plan to cut the
 depths of three flip-flop arrays for the next layout revision. The first row is fixed by the
 functional ECO of release 1.1 (Functional ECO note). Of the plan's faults, the probe's is fixed
-here, and the other three are closed in the area revision by rows DR-16, DR-17 and DR-19 below,
-whose tests are pending.
+here, and the other three are closed in the area revision by rows DR-16, DR-17 and DR-19 below.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +214,8 @@ whose tests are pending.
      - A pacing ring cut to 22 entries, held in its idle cycles, loses ``RATE`` writes to odd
        channels.
      - Closed in release 1.2 by DR-16: every entry of the ring has its own write path.
-     - Ring case of the SC-QAM release unit bench (DR-16), and the ``RATE`` and ``UNDERFLOWS``
-       reads of DR-21 (pending).
+     - Ring case of the SC-QAM release unit bench and ``make test-ring-fault`` (DR-16, run
+       bench-05), and the ``RATE`` and ``UNDERFLOWS`` reads of DR-21.
    * - RR-3
      - medium
      - The payload FIFO derivation counts 19 words where the RTL holds 18, and puts the
@@ -224,7 +223,7 @@ whose tests are pending.
      - Closed in release 1.2 by DR-17: the depth is derived again against the storage depth with
        the RTL's own cycle counts.
      - Buffer manager unit case at the new full depth with a push and a pop in one cycle (DR-17,
-       pending).
+       run bench-05).
    * - RR-4
      - medium
      - The peak-fill probe cannot see an overflow, so a depth cut below the peak would pass it.
@@ -235,13 +234,13 @@ whose tests are pending.
      - A ring held in its idle cycles costs about 1,300 hold multiplexers, which eats much of
        the area that the cut saves.
      - Closed in release 1.2 by DR-19: the ring that costs least is built.
-     - Cells and area by unit at synthesis (DR-19, pending).
+     - Cells and area by unit at synthesis (DR-19, runs synth-03 and gate-trial-01).
 
 Area revision review
 --------------------
 
-These are the findings on the plan of release 1.2. Each row names its test, marked pending
-until its run is recorded.
+These are the findings on the plan of release 1.2. Each row names its test and the run that
+recorded it.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +257,8 @@ until its run is recorded.
        channels at 10 of the 32 visit phases.
      - Every entry has a write path of its own, and reads use the same index as writes.
      - Ring case of the SC-QAM release unit bench: ``RATE`` of every SC-QAM channel written and
-       read back at every visit phase, seen to fail on a fault patch (pending).
+       read back at every visit phase, which fails on the fault patch of ``make test-ring-fault``
+       (run bench-05).
    * - DR-17
      - medium
      - The payload FIFO derivation is wrong as written: the FIFO holds 18 words, not 19, and the
@@ -266,12 +266,13 @@ until its run is recorded.
      - The depth is derived against the storage depth with the RTL's cycle counts, and the
        specification and the RTL carry one figure.
      - Buffer manager unit case at the new full depth with a push and a pop in one cycle
-       (pending).
+       (run bench-05).
    * - DR-19
      - low
      - Holding the ring costs about 1,300 multiplexers against 590 flip-flops removed.
      - The ring that costs least is built, and the outline is derived from what is built.
-     - Cells and area by unit at synthesis (pending).
+     - Cells and area by unit at synthesis, release 1.1 against 1.2 (runs synth-03 and
+       gate-trial-01, specification section Size).
    * - DR-20
      - high
      - A clock gate with its buffers adds 0.5 to 0.6 ns of insertion delay against 0.29 ns of
@@ -279,7 +280,8 @@ until its run is recorded.
      - The gate level is budgeted by a trial tree on a trial placement, which decides the groups
        that are gated.
      - Trial layout with clock reports at both corners, the sign-off clock group and the timed
-       phase simulation (pending).
+       phase simulation (run gate-trial-01), and the same checks on the final layout of release
+       1.2 (runs route-08 and signoff-08).
    * - DR-21
      - medium
      - The ring's ``RATE`` and ``UNDERFLOWS`` entries launch a path of one ``clk_core`` cycle into
@@ -287,7 +289,7 @@ until its run is recorded.
      - Registers on paths between ``clk_core`` and a divided clock stay ungated.
      - Setup slack at the slow corner from ``RATE`` and ``UNDERFLOWS`` into ``reply_data``
        (``make ring-read-slack``), and a ``RATE`` and ``UNDERFLOWS`` read of every channel at
-       every visit phase (pending).
+       every visit phase in the ring case (runs bench-05 and signoff-08).
    * - DR-22
      - medium
      - Decap cells placed as spacer cells leave no room for repair, and filler removal strips
@@ -295,9 +297,11 @@ until its run is recorded.
      - Decaps are inserted as the last placement step before detailed routing and kept by every
        later step, with a reserve of free sites in each row.
      - No ``DPL-0036`` or ``DPL-0037`` in the stage logs, the decap count of the final DEF equal to
-       the count inserted, and ``M1.b`` clean (pending).
+       the count inserted (``make check-decap``), and ``M1.b`` clean (runs route-08 and
+       signoff-08).
    * - DR-23
      - low
      - The north macro row's width is given as three different figures.
      - One figure, derived in the floorplan note and used by the macro script.
-     - Floorplan check on the outline of release 1.2 (pending).
+     - Floorplan check on the outline of release 1.2, which fails on release 1.1's outline
+       (``make test-check-floorplan``, run route-08).
