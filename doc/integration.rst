@@ -262,8 +262,11 @@ dense. Once inserted, the decap cells are therefore made core cells in the layou
 The repairs then place their cells in the reserve and on the sites of fill cells. A second probe with
 428 hold buffers kept every decap cell through the two ECO stages and the fill step (run decap-01).
 
-On the current netlist with its derived outline (run decap-01) the decap cells give the block
-4.15 nF, so the chip must still provide about 6.3 nF next to the block or in its own fill:
+On release 1.2 (run route-08) the block takes 64.9 mW at the workload (signoff-08), 54 mA
+on average, so the same rule asks for 54 mA x 8.138 ns / 60 mV = 7.3 nF. The decap cells give
+3.83 nF, and the chip must still provide about 3.5 nF next to the block or in its own fill. The
+table gives the figures of the earlier run decap-01 on release 1.1's netlist, where the block
+needed 10.4 nF:
 
 .. list-table::
    :header-rows: 1

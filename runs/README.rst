@@ -260,6 +260,26 @@ core.
      - 0 (router)
      - 62,504
      - 2,626.08 x 2,373.84 um
+   * - signoff-08a
+     - 42a5ce1, clean clone
+     - whole sign-off: SIGNOFF FAIL (clock-pin slew at typical, outline goal)
+     - +0.203
+     - 0
+     - +0.017
+     - 0
+     - 0 (sign-off deck)
+     - 60,512
+     - 2,562.72 x 2,317.14 um
+   * - route-08, signoff-08
+     - ce29fea, clean clone
+     - whole sign-off: SIGNOFF OPEN, outline goal only
+     - +0.196
+     - 0
+     - +0.059
+     - 0
+     - 0 (sign-off deck)
+     - 60,512
+     - 2,562.72 x 2,317.14 um, 53.0%
 
 Records
 -------
@@ -316,6 +336,12 @@ Records
   bars, with the hand-off views of the ECO layout.
 - `gate-trial-01 <gate-trial-01.rst>`_: clock gates of 4 registers as leaves of the tree against
   one gate a group with its own tree, on trial placements, and the gated groups of release 1.2.
+- `decap-01 <decap-01.rst>`_: the derived outline and decap cells on release 1.1's netlist, and
+  the repair probes that made the decap cells core cells.
+- `route-08 <route-08.rst>`_: release 1.2 on its derived outline, the clock-pin slew of its first
+  build and the tree-stage fix.
+- `signoff-08 <signoff-08.rst>`_: the whole sign-off of release 1.2 from a clean clone, SIGNOFF
+  OPEN with the outline goal as its only item not passed.
 
 RTL freeze
 ----------
