@@ -463,6 +463,28 @@ The later maximum insertion and the wider skews come from the new branch, whose 
 latest of the tree. Every figure stays inside its limit. The largest change of one port's slack is
 -0.235 ns on ``ofdm_data[20]`` at slow (8.513 ns left).
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 has the function and ports of release 1.1 on a smaller L. The rest of these notes
+still gives release 1.1's figures where this section does not replace them. The figures are from
+the layout of route-08 and its sign-off signoff-08.
+
+- Outline: a bounding box of 2,562.72 x 2,317.14 um (5,938,181 um2) with a notch of 1,025.28 x
+  1,043.28 um, derived at 53% starting utilization. The aspect, pin sides and pin order are
+  those of release 1.1. Pin positions follow the shorter edges, and the Pin table note gives
+  each.
+- Decap cells: 115,661 cells of 3.83 nF in the block, and about 3.5 nF left to the chip
+  (Decoupling above). The LVS netlist holds them, the timing netlist does not.
+- Timing at the boundary: every port budget passed (19 of 19 items) at both corners.
+- Clock latencies, hand-off extraction, mean at the registers: ``clk_core`` 2.417 ns, ``clk_d2``
+  2.502 ns and ``clk_d4`` 2.595 ns at slow, and 1.012, 1.040 and 1.039 ns at fast. The forwarded
+  clocks reach their pins 0.400 ns (``ofdm_clk``) and 0.294 ns (``scq_clk``) after their mean
+  leaf at slow.
+- Power at the workload: 64.9 mW at the typical corner, against 92.9 mW in release 1.1.
+- Clock gates: 1,111 gates of up to four registers as leaves of the ``clk_core`` tree, with
+  ``scan_en`` as their test enable (specification, section Clock gating).
+
 Open items
 ----------
 
