@@ -346,6 +346,27 @@ test-ring-read-slack: $(VIEW_SPEF_slow) $(LAYOUT_DIR)/6_final.stamp
 
 .PHONY: ring-read-slack test-ring-read-slack
 
+# Worst setup and hold paths into the clock gates' enable pins, at each corner on its sign-off extraction, one corner
+# a session. The bad case names a gate cell that the layout does not use, and must fail.
+GATE_SLACK_RUN = GATE_SLACK_DEF=$(LAYOUT_DIR)/6_final.def $(LAYOUT_ENV) $(CLOCK_REPORT_RUN) scripts/gate_enable_slack.tcl
+
+gate-enable-slack: $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(LAYOUT_DIR)/6_final.stamp
+	@mkdir -p $(HANDOFF_WORK)
+	status=0; for corner in $(VIEW_CORNERS); do \
+	    spef=$(HANDOFF_DIR)/dsrx_$${corner}_rc$$(test $$corner = slow && echo max || echo min).spef; \
+	    GATE_SLACK_CORNER=$$corner GATE_SLACK_SPEF=$$spef GATE_SLACK_FILE=$(HANDOFF_WORK)/gate_enable_$$corner.txt \
+	        $(GATE_SLACK_RUN) > $(HANDOFF_WORK)/gate_enable_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(GATES|SLACK|FAIL)|Error' $(HANDOFF_WORK)/gate_enable_$$corner.log; \
+	done; exit $$status
+
+test-gate-enable-slack: $(VIEW_SPEF_slow) $(LAYOUT_DIR)/6_final.stamp
+	status=0; GATE_SLACK_MASTER=sg13g2_lgcp_1 GATE_SLACK_SPEF=$(VIEW_SPEF_slow) GATE_SLACK_FILE=$(HANDOFF_WORK)/gate_enable_bad.txt \
+	    $(GATE_SLACK_RUN) > $(HANDOFF_WORK)/gate_enable_bad.log 2>&1 || status=$$?; test $$status -ne 0 \
+	    && grep -q '^FAIL no sg13g2_lgcp_1 instance' $(HANDOFF_WORK)/gate_enable_bad.log \
+	    && echo "test-gate-enable-slack: the unused gate cell was rejected as expected"
+
+.PHONY: gate-enable-slack test-gate-enable-slack
+
 # GDS and netlists. The timing netlist is written without fill and decap cells, the LVS netlist with both and
 # with the supply connections.
 $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
@@ -734,7 +755,7 @@ ci-early: place
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := scan-shift test-scan-shift reset-x test-reset-x phase-timed test-phase-timed handoff-clocks \
-                      ring-read-slack test-ring-read-slack test-check-decap
+                      ring-read-slack test-ring-read-slack gate-enable-slack test-gate-enable-slack test-check-decap
 
 .PHONY: signoff
 
