@@ -164,7 +164,7 @@ define backend_stage
 	@start=$$(date +%s); $(BACKEND_ENV) $(BACKEND_RUN) flow/$(1).tcl > $(BACKEND_DIR)/logs/$(2).log 2>&1 \
 	    || { tail -30 $(BACKEND_DIR)/logs/$(2).log; exit 1; }; \
 	    echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BACKEND_DIR)/times.txt
-	grep -E '^(tree|SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|GLOBAL|DECAP|DETAILED|FINAL)' $(BACKEND_DIR)/logs/$(2).log || true
+	grep -E '^(tree|SKEW|SLACK|group|clk_|ofdm_clk|scq_clk|asynchronous|all|GLOBAL|DECAP|DETAILED|FINAL)' $(BACKEND_DIR)/logs/$(2).log || true
 	cp $< $@
 endef
 

@@ -20,6 +20,27 @@ proc open_stage {database {tree_built 1}} {
     }
 }
 
+# The shift-mode constraints with scan_clk at the functional core period and the port budgets scaled with it,
+# for the hold repairs of shift mode. Shift mode's own period leaves every path tens of ns of setup slack, so hold
+# repair pads a flop's data pin where the padding also lies on a long functional path. At the functional period
+# the repair's setup guard puts the padding on the branch of the short path instead.
+proc shift_repair_sdc {} {
+    global shift_sdc_file shift_repair_period build_dir
+    set handle [open $shift_sdc_file]
+    set text [read $handle]
+    close $handle
+    set budget [format %.3f [expr {0.4 * $shift_repair_period}]]
+    if {[regsub -all {(create_clock -name scan_clk -period) 40\.0} $text "\\1 $shift_repair_period" text] != 1
+        || [regsub -all {(-max) 16\.0} $text "\\1 $budget" text] != 2} {
+        error "the shift-mode constraints no longer have the period and port budgets that shift_repair_sdc scales"
+    }
+    set file $build_dir/shift_repair.sdc
+    set handle [open $file w]
+    puts -nonewline $handle $text
+    close $handle
+    return $file
+}
+
 proc save_stage {name} {
     global build_dir
     write_db $build_dir/$name.odb

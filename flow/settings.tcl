@@ -126,6 +126,11 @@ set cts_cluster_diameter 100
 set gate_leaf_registers 5       ;# a clock gate with at most this many registers drives them directly
 set gate_leaf_span 60.0          ;# um, half-perimeter of a leaf gate's registers beyond which they are drawn in
 set port_clock_buffer sg13g2_buf_8
+# Useful skew. The buffer banks' read registers capture the SRAM's A_DOUT, whose access time at the slow corner
+# takes most of the cycle, and launch into paths with more than 3 ns to spare (route-08). The leaf net of each such
+# register group gets one more buffer, ahead of timing repair, which delays their clock by its delay.
+set skew_registers {u_bufmgr?u_bank??read_data*}
+set skew_buffer sg13g2_buf_2
 set divider_data_buffer sg13g2_buf_2
 set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
 set balance_tolerance 0.05      ;# ns between the mean arrivals of two trees
@@ -140,6 +145,8 @@ set hold_slack_margin 0.10      ;# hold into the SRAM inputs needs it
 set hold_buffer_percent 20
 set shift_sdc_file constraints/dsrx_shift.sdc
 set shift_hold_margin 0.05     ;# ns kept on shift-mode hold
+set shift_repair_period 8.138  ;# ns, scan_clk's period in the shift-mode hold repairs: the functional core period
+set shift_repair_setup_margin 0.30 ;# ns of setup slack at that period that shift-mode hold padding keeps where it can
 set backend_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_fill_* sg13g2_decap_*}
 
 # GLOBAL ROUTE
