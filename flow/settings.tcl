@@ -171,6 +171,7 @@ set routed_hold_slack_margin 0.05
 
 # SHIFT-MODE ECO
 set eco_shift_hold_margin 0.05  ;# ns kept on shift-mode hold on extracted wires
+set port_hold_margin 0.05       ;# ns more kept on the inputs' shift-mode hold in that ECO
 set eco_setup_slack_margin 0.05 ;# ns kept on functional setup after the shift-mode padding
 
 # FINISH

@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] backend.tcl]
 set sdc_file $shift_sdc_file
 open_stage $build_dir/5_route.odb
 
+# Port hold margin. The inputs' reference is the register at the mean scan_clk arrival, which this session finds
+# with both corners loaded; sign-off and the hand-off views find it one corner at a time, and put the inputs of
+# route-09's first build up to 0.073 ns earlier against the reset synchronizer's clock. The repair therefore
+# sees every input's earliest arrival port_hold_margin sooner.
+set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$port_hold_margin}] [all_inputs -no_clocks]
+
 # ECO
 # The hold misses here lie on functional paths with little setup slack, so only the ends that miss are padded,
 # with the smallest delay cells, and the functional ECO that follows repairs setup without removing the padding.
