@@ -486,6 +486,9 @@ check-pin-table: $(LAYOUT_DIR)/6_final.stamp
 # corner, a constraint that the hand-off SDC cannot carry, latencies 0.1 ns late, a model checked without its
 # known outputs, and a changed pin table.
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
+# The wide way's clearance. At 0.6 um the ways of route-08 crossed other metal, those of route-09 did not (the
+# check then failed only on the pins' opening); at 2 um 38 of route-09's 78 ways are crossed.
+WIDE_WAY_CLEARANCE := 2.0
 
 test-handoff: handoff
 	@mkdir -p $(HANDOFF_CASES)
@@ -498,7 +501,7 @@ test-handoff: handoff
 	    $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/into_notch.txt
 	grep -q '^FAIL obstructions Metal2: [0-9]* rectangles, 1 reaching into the notch' $(HANDOFF_CASES)/into_notch.txt
 	grep -qx 'LEF CHECK FAIL (1 faults)' $(HANDOFF_CASES)/into_notch.txt
-	! python3 scripts/check_lef.py --clearance 0.6 --exact $(HANDOFF_WORK)/abstract_exact.lef $(HANDOFF_DIR)/$(TOP).lef \
+	! python3 scripts/check_lef.py --clearance $(WIDE_WAY_CLEARANCE) --exact $(HANDOFF_WORK)/abstract_exact.lef $(HANDOFF_DIR)/$(TOP).lef \
 	    $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/wide_way.txt
 	grep -q '^FAIL ways to the notch pins free of other metal' $(HANDOFF_CASES)/wide_way.txt
 	sed 's/^endmodule/  sg13g2_fill_2 FILLER_CASE ();\nendmodule/' $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_CASES)/fill.v
@@ -749,7 +752,8 @@ ci-early: place
 
 # SIGN-OFF
 # The whole sign-off of the release. The project's own checks of the final netlist run first: the IR feed points,
-# scan shift, reset X, the clock report on the sign-off extraction, the timed clock phase and the failing cases of
+# scan shift, reset X, the clock report on the sign-off extraction, the timed clock phase, the ring read and
+# gate-enable slack, and the failing cases of
 # the decap check (the check itself runs with the back end). The whole run takes about an hour, mostly in the
 # DRC deck. SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_JOBS ?= 8
