@@ -80,9 +80,14 @@ Targets
      - setup slack at the slow corner of the pacing ring's ``RATE`` and ``UNDERFLOWS`` entries
        into the configuration unit's reply register on the hand-off extraction, and the check seen
        to fail on a register group that does not exist
+   * - ``gate-enable-slack``, ``test-gate-enable-slack``
+     - the worst setup and hold paths into the clock gates' enable pins at each corner on the
+       hand-off extraction, one corner a session, and the check seen to fail on a gate cell that
+       the layout does not use
    * - ``signoff``
      - the layout to GDS, our own checks of the final netlist (IR feed points, scan shift, reset
-       X, timed phase, clock reports and ring read slack on the sign-off extraction), then the
+       X, timed phase, clock reports, ring read slack and gate-enable slack on the sign-off
+       extraction), then the
        whole sign-off with ``signoff/dsrx.toml``; ``SIGNOFF_FLAGS=--record`` renews the rows of
        ``runs/signoff.csv``
    * - ``handoff``, ``test-handoff``

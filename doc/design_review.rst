@@ -280,8 +280,9 @@ recorded it.
      - The gate level is budgeted by a trial tree on a trial placement, which decides the groups
        that are gated.
      - Trial layout with clock reports at both corners, the sign-off clock group and the timed
-       phase simulation (run gate-trial-01), and the same checks on the final layout of release
-       1.2 (runs route-08 and signoff-08).
+       phase simulation (run gate-trial-01), and the same checks on the layouts of release 1.2
+       (runs route-08 and signoff-08, then route-09 and signoff-09 with the bank read registers'
+       later clock).
    * - DR-21
      - medium
      - The ring's ``RATE`` and ``UNDERFLOWS`` entries launch a path of one ``clk_core`` cycle into
@@ -289,7 +290,7 @@ recorded it.
      - Registers on paths between ``clk_core`` and a divided clock stay ungated.
      - Setup slack at the slow corner from ``RATE`` and ``UNDERFLOWS`` into ``reply_data``
        (``make ring-read-slack``), and a ``RATE`` and ``UNDERFLOWS`` read of every channel at
-       every visit phase in the ring case (runs bench-05 and signoff-08).
+       every visit phase in the ring case (runs bench-05, signoff-08 and signoff-09).
    * - DR-22
      - medium
      - Decap cells placed as spacer cells leave no room for repair, and filler removal strips
@@ -298,7 +299,7 @@ recorded it.
        later step, with a reserve of free sites in each row.
      - No ``DPL-0036`` or ``DPL-0037`` in the stage logs, the decap count of the final DEF equal to
        the count inserted (``make check-decap``), and ``M1.b`` clean (runs route-08 and
-       signoff-08).
+       signoff-08, route-09 and signoff-09).
    * - DR-23
      - low
      - The north macro row's width is given as three different figures.

@@ -262,9 +262,11 @@ dense. Once inserted, the decap cells are therefore made core cells in the layou
 The repairs then place their cells in the reserve and on the sites of fill cells. A second probe with
 428 hold buffers kept every decap cell through the two ECO stages and the fill step (run decap-01).
 
-On release 1.2 (run route-08) the block takes 64.9 mW at the workload (signoff-08), 54 mA
-on average, so the same rule asks for 54 mA x 8.138 ns / 60 mV = 7.3 nF. The decap cells give
-3.83 nF, and the chip must still provide about 3.5 nF next to the block or in its own fill. The
+On release 1.2 (run route-09) the block takes 65.1 mW at the workload (signoff-09), 54 mA
+on average, so the same rule asks for 54 mA x 8.138 ns / 60 mV = 7.4 nF. The decap cells give
+3.82 nF (99,814 ``sg13g2_decap_8`` and 15,681 ``sg13g2_decap_4``), and the chip must still
+provide about 3.5 nF next to the block or in its own fill. Route-08, the first layout of release
+1.2, held 115,661 decap cells of 3.83 nF. The
 table gives the figures of the earlier run decap-01 on release 1.1's netlist, where the block
 needed 10.4 nF:
 
@@ -468,20 +470,23 @@ Changes in release 1.2
 
 Release 1.2 has the function and ports of release 1.1 on a smaller L. The rest of these notes
 still gives release 1.1's figures where this section does not replace them. The figures are from
-the layout of route-08 and its sign-off signoff-08.
+the layout of route-09 (commit 81fef39) and its sign-off signoff-09.
 
 - Outline: a bounding box of 2,562.72 x 2,317.14 um (5,938,181 um2) with a notch of 1,025.28 x
   1,043.28 um, derived at 53% starting utilization. The aspect, pin sides and pin order are
   those of release 1.1. Pin positions follow the shorter edges, and the Pin table note gives
   each.
-- Decap cells: 115,661 cells of 3.83 nF in the block, and about 3.5 nF left to the chip
+- Decap cells: 115,495 cells of 3.82 nF in the block, and about 3.5 nF left to the chip
   (Decoupling above). The LVS netlist holds them, the timing netlist does not.
-- Timing at the boundary: every port budget passed (19 of 19 items) at both corners.
-- Clock latencies, hand-off extraction, mean at the registers: ``clk_core`` 2.417 ns, ``clk_d2``
-  2.502 ns and ``clk_d4`` 2.595 ns at slow, and 1.012, 1.040 and 1.039 ns at fast. The forwarded
-  clocks reach their pins 0.400 ns (``ofdm_clk``) and 0.294 ns (``scq_clk``) after their mean
-  leaf at slow.
-- Power at the workload: 64.9 mW at the typical corner, against 92.9 mW in release 1.1.
+- Timing at the boundary: every port budget passed (19 of 19 items) at both corners. At the fast
+  corner the ``rsp_tdata`` outputs meet hold by +0.003 ns under the hand-off constraints, and the
+  inputs in shift mode by +0.043 ns (run route-09).
+- Clock latencies, hand-off extraction, mean at the registers: ``clk_core`` 2.415 ns, ``clk_d2``
+  2.548 ns and ``clk_d4`` 2.432 ns at slow, and 1.012, 1.053 and 0.994 ns at fast. The latest
+  ``clk_core`` leaves (2.626 ns at slow) are the buffer banks' read registers, clocked one buffer
+  after the tree for setup (run route-09). The forwarded clocks reach their pins 0.406 ns
+  (``ofdm_clk``) and 0.294 ns (``scq_clk``) after their mean leaf at slow.
+- Power at the workload: 65.1 mW at the typical corner, against 92.9 mW in release 1.1.
 - Clock gates: 1,111 gates of up to four registers as leaves of the ``clk_core`` tree, with
   ``scan_en`` as their test enable (specification, section Clock gating).
 
@@ -494,8 +499,8 @@ Open items
   tighter than the committed constraints, since a fixed reference latency carries no credit for
   the clock path that an output's launch register shares with the reference.
 - The block draws no fill, and its densities are under the kit's minimums (see Fill and density).
-- The block's decap cells give 4.15 nF of the 10.4 nF that its 77 mA needs, so the chip provides
-  the other 6.3 nF (see Decoupling). The droop budget behind that figure is assumed, and no dynamic
+- The block's decap cells give 3.82 nF of the 7.4 nF that its 54 mA needs in release 1.2, so the
+  chip provides the other 3.5 nF (see Decoupling). The droop budget behind that figure is assumed, and no dynamic
   drop was computed.
 - The IR figures are static and assume the feed of an assumed chip mesh.
 - The scan chain order is not a hand-off view.

@@ -2,33 +2,42 @@ Open items
 ==========
 
 Release 1.1 passed the whole sign-off from a clean clone (run signoff-07) and its release run at
-the release bars (run release-1.1). The items below are what those runs leave open or did not
-check, first for the area revision that the main tree is building as release 1.2, then for
+the release bars (run release-1.1). Release 1.2, the area revision on the main tree, gives SIGNOFF
+OPEN from a clean clone with the outline goal as its only item not passed (run signoff-09). The
+items below are what those runs leave open or did not check, first for release 1.2, then for
 release 1.1 as released. Each item names the run or note that found it.
 
 Release 1.2, area revision
 --------------------------
 
-- Three flip-flop arrays are built deeper than the depth that the specification derives from
-  their worst case (section Size): the payload FIFO (32 words and an output word against 19),
-  the SC-QAM pacing ring (32 entries against 22) and the decision FIFO (8 words and an output
-  word against 3). Together they hold about 1,650 registers with their multiplexers. The probe of
-  run bench-04 saw at most 13, 22 and 0 of them filled. Release 1.2 cuts them to their derived
-  depth. The plan's faults are design review rows DR-16, DR-17 and DR-19 (the ring's lost
-  ``RATE`` writes, the payload FIFO's derivation, the ring's hold multiplexers), which close
-  RR-2, RR-3 and RR-5 once their tests have run.
-- Clock gates replace load multiplexers only where a trial tree on a trial placement shows that
-  the gated groups still meet the clock targets (DR-20). The trial may gate no group. Registers on
-  paths between ``clk_core`` and a divided clock stay ungated (DR-21).
-- The block holds no decoupling cells, so the chip must provide decoupling for the block's 77 mA
-  at the workload (integration notes, section Decoupling). Release 1.2 inserts decap cells as the
-  last placement step before detailed routing (DR-22).
-- The smaller L outline is derived at 53% starting utilization. Its bounding box misses the
-  locked outline goal ``die_area_um2`` (6,300,000 to 6,340,000 um2, the outline of release 1.0)
-  by design, so the goal is to be listed in ``signoff/pending`` with the figure of the new
-  outline. On main the pending list is still empty. The north macro row's width is to be derived
-  once in the floorplan note (DR-23).
-- The figures of release 1.2 are pending in the README's table until its sign-off run.
+- The outline goal ``die_area_um2`` (6,300,000 to 6,340,000 um2) is release 1.0's outline. Release
+  1.2 derives its L from its own netlist at 53% starting utilization, and its bounding box of
+  5,938,181 um2 misses the goal by design (route-08). The goal stands in ``signoff/pending`` with
+  that figure. The window of the new outline joins the limits, and the release run of 1.2 follows,
+  in a later release.
+- The kit's extra DRC rules on the final layout of release 1.2 run for about four hours (run
+  drc-03). The density rules were not run on release 1.2; the block draws no fill.
+- The decap cells give 3.82 nF of the 7.4 nF that the rule of the integration notes asks at 65.1 mW
+  (signoff-09), so the chip provides about 3.5 nF (integration notes, section Decoupling). The
+  5% droop budget behind that rule is assumed, and no dynamic drop was computed.
+- Setup binds on the buffer banks' SRAM read paths (+0.357 ns at slow in signoff-09), whose read
+  registers now take their clock one buffer later than the tree's leaves (route-09). A later
+  clock again would need the read registers' own paths and hold rechecked; it was not tried.
+- Hold margins at the boundary are thin at the fast corner: ``rsp_tdata`` outputs meet hold by
+  +0.003 ns under the hand-off constraints (+0.078 ns under the committed ones), and the inputs in
+  shift mode by +0.043 ns (route-09). The flow finds the ports' reference register with both
+  corners loaded, and read up to 0.073 ns more hold on ``rst_core_n`` than the one-corner hand-off
+  session; the routed shift-mode ECO keeps 0.05 ns more on inputs for that, and nothing more on
+  outputs.
+- Four mutants survive the mutant check in the SRAM wrappers (9, 12, 20 and 21 in signoff-08 and
+  signoff-09): a read data bit of the session SRAM stuck at 0, the read-pending flag of a buffer
+  bank and of the reorder descriptor SRAM set on writes too, and that of the reorder state SRAM
+  always set. No port-level test was
+  found for them.
+- The Liberty models of the scan flops give the data pin's setup and hold checks no condition on
+  the scan enable, so shift mode times the functional data paths as scan capture. Their hold
+  padding is placed by a repair that reads the shift-mode constraints at the functional period
+  (route-09); no run measured how much of it a capture cycle needs.
 
 Release 1.1
 -----------

@@ -280,6 +280,36 @@ core.
      - 0 (sign-off deck)
      - 60,512
      - 2,562.72 x 2,317.14 um, 53.0%
+   * - route-09a
+     - 34939d9 without its shift-mode repair change
+     - routed, flow's extraction (useful skew alone)
+     - +0.160 (flow)
+     - 0
+     - +0.060 (flow)
+     - 0
+     - 0 (router)
+     - 60,512
+     - 2,562.72 x 2,317.14 um
+   * - signoff-09a
+     - 34939d9, clean clone
+     - whole sign-off: SIGNOFF OPEN, outline goal only; hand-off port check failed after it
+     - +0.357
+     - 0
+     - +0.0365
+     - 0
+     - 0 (sign-off deck)
+     - 60,512
+     - 2,562.72 x 2,317.14 um, 53.0%
+   * - route-09, signoff-09
+     - 81fef39, clean clone
+     - whole sign-off: SIGNOFF OPEN, outline goal only
+     - +0.357
+     - 0
+     - +0.065
+     - 0
+     - 0 (sign-off deck)
+     - 60,512
+     - 2,562.72 x 2,317.14 um, 53.0%
 
 Records
 -------
@@ -342,6 +372,10 @@ Records
   build and the tree-stage fix.
 - `signoff-08 <signoff-08.rst>`_: the whole sign-off of release 1.2 from a clean clone, SIGNOFF
   OPEN with the outline goal as its only item not passed.
+- `route-09 <route-09.rst>`_: what bound release 1.2's setup, useful skew on the buffer banks' read
+  registers (trial route-09a), and shift-mode hold repair that keeps functional setup.
+- `signoff-09 <signoff-09.rst>`_: the whole sign-off of route-09 from a clean clone, SIGNOFF OPEN
+  with the outline goal only, setup +0.357 ns; the gate-enable slack and the strict antenna deck.
 
 RTL freeze
 ----------

@@ -72,7 +72,7 @@ Second build (route-08, commit ce29fea)
      - 2.746 / 2.604 / 2.596 ns
      - 2.519 / 2.509 / 2.617 ns
 
-Setup stays below release 1.0's +0.319 ns. The worst paths of signoff-08a and signoff-08 both
+Setup stays below release 1.0's +0.319 ns (route-09 then raised it to +0.357 ns). The worst paths of signoff-08a and signoff-08 both
 run from the read port of a buffer bank (``u_bufmgr.u_bank2.u_macro``) into its read register,
 where the SRAM's access time at the slow corner takes most of the cycle. Release 1.1 met
 +0.193 ns on the same paths. Delaying the read registers' clocks would move that slack, and was
