@@ -15,8 +15,8 @@ Release 1.2, area revision
   5,938,181 um2 misses the goal by design (route-08). The goal stands in ``signoff/pending`` with
   that figure. The window of the new outline joins the limits, and the release run of 1.2 follows,
   in a later release.
-- The kit's extra DRC rules on the final layout of release 1.2 run for about four hours (run
-  drc-03). The density rules were not run on release 1.2; the block draws no fill.
+- The density rules were not run on release 1.2; the block draws no fill. The kit's extra DRC
+  rules passed on its final layout (drc-03).
 - The decap cells give 3.82 nF of the 7.4 nF that the rule of the integration notes asks at 65.1 mW
   (signoff-09), so the chip provides about 3.5 nF (integration notes, section Decoupling). The
   5% droop budget behind that rule is assumed, and no dynamic drop was computed.

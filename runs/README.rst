@@ -310,6 +310,16 @@ core.
      - 0 (sign-off deck)
      - 60,512
      - 2,562.72 x 2,317.14 um, 53.0%
+   * - drc-03
+     - 81fef39 (layout of route-09)
+     - the sign-off command's DRC with the kit's extra rules, time-outs doubled: 0 markers
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     - unchanged
+     - unchanged
 
 Records
 -------
@@ -374,6 +384,8 @@ Records
   OPEN with the outline goal as its only item not passed.
 - `route-09 <route-09.rst>`_: what bound release 1.2's setup, useful skew on the buffer banks' read
   registers (trial route-09a), and shift-mode hold repair that keeps functional setup.
+- `drc-03 <drc-03.rst>`_: the kit's extra DRC rules on the final layout of release 1.2, 862 rules
+  without a marker.
 - `signoff-09 <signoff-09.rst>`_: the whole sign-off of route-09 from a clean clone, SIGNOFF OPEN
   with the outline goal only, setup +0.357 ns; the gate-enable slack and the strict antenna deck.
 

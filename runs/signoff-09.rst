@@ -141,5 +141,5 @@ stage. Every figure of our own checks above but hold was the same. ``make handof
 layout then failed its port check on the same input (-0.0126 ns, route-09), which 81fef39 cured.
 The strict antenna deck passed on that layout too (31 rules, 0 markers).
 
-Not run here: the kit's extra DRC rules (drc-03, started on the same layout beside this run) and
-the density rules, and the ``--release`` run, which follows in a later release.
+Not run here: the kit's extra DRC rules, which passed on the same layout in drc-03 beside this
+run, and the density rules, and the ``--release`` run, which follows in a later release.
