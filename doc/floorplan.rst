@@ -6,9 +6,9 @@ is left to the OFDM modulator, which abuts the notch edges. The die itself is th
 polygon), so the notch edges are die edges and carry the OFDM pins. Nothing of ours lies in the notch: no row,
 cell, pin, wire or strap.
 
-The outline is derived from the netlist at 53% starting utilization. While the netlist of release 1.2
-still changes, the floorplan lays out the outline that the derivation below gives for the netlist at hand.
-Once the netlist is final, its four figures go into ``fixed_outline`` in ``flow/settings.tcl`` (the
+The outline is derived from the netlist at 53% starting utilization. While a netlist still changes, the
+floorplan lays out the outline that the derivation below gives for the netlist at hand. Once the netlist is
+final, its four figures go into ``fixed_outline`` in ``flow/settings.tcl`` (the
 floorplan log prints that line as ``FLOORPLAN fixed_outline {W H notch_W notch_H}``). From then on the
 floorplan lays out the fixed outline and still prints the derivation beside it, so a changed netlist shows at
 once how far its own 53% outline would lie from the fixed one. A fixed outline must be laid out to the
@@ -46,53 +46,66 @@ width with it, and the macro placement ends the halo of ``u_rdesc`` exactly ther
 corner lies west of it. It replaces the 2,268.53 um of release 1.1, which counted a halo at each end of the
 row and no core margin. The larger of the two widths is used.
 
-.. list-table:: Outline of release 1.1 (run route-07) and of the current netlist (run decap-01)
+.. list-table:: Outline of release 1.1 (run route-07), of release 1.1's netlist on the derivation (run decap-01) and of
+   release 1.2 (runs route-08 and route-09)
    :header-rows: 1
 
    * - quantity
      - route-07
      - decap-01
+     - release 1.2
    * - standard cells (A_cells)
      - 1,278,744 um2
      - 1,287,143 um2
+     - 1,130,930 um2
    * - scan growth (A_scan)
      - 228,542 um2 (15,745 registers)
      - 229,427 um2 (15,806 registers)
+     - 203,169 um2 (13,997 registers)
    * - macros (A_macros)
+     - 1,190,155 um2
      - 1,190,155 um2
      - 1,190,155 um2
    * - L core needed (A_core)
      - 5,089,510 um2
      - 5,107,028 um2
+     - 4,762,744 um2
    * - W from area
      - 2,647.93 um
      - 2,654.40 um
+     - 2,562.72 um
    * - W from the north macro row
      - 2,268.53 um (old rule)
+     - 2,218.56 um
      - 2,218.56 um
    * - die W x H
      - 2,648.16 x 2,392.74 um
      - 2,654.40 x 2,396.52 um
+     - 2,562.72 x 2,317.14 um
    * - notch corner (x_n, y_n)
      - (1,588.80, 1,315.44) um
      - (1,592.64, 1,315.44) um
+     - (1,537.44, 1,273.86) um
    * - notch
      - 1,059.36 x 1,077.30 um
      - 1,061.76 x 1,081.08 um
+     - 1,025.28 x 1,043.28 um
    * - L core
      - 5,089,544 um2
      - 5,107,696 um2
+     - 4,766,351 um2
    * - bounding box
      - 6,336,358 um2
      - 6,361,325 um2
+     - 5,938,181 um2
    * - utilization after placement, scan and repair
      - 55.1%
      - 55.1%
+     - 55.1%
 
-Area sets the width, with over 400 um to spare over the macro row. The current netlist (release 1.1's RTL)
-needs a slightly larger outline than release 1.1's, and release 1.2's smaller arrays will shrink it; the area
-plan expects a width of about 2,500 um. The outline goal of the sign-off limits (6,300,000 to 6,340,000 um2
-for the bounding box) is release 1.0's outline, so a layout derived at 53% from another netlist misses it by
+Area sets the width, with over 340 um to spare over the macro row on release 1.2 and over 400 um on release
+1.1. Release 1.2's figures stand in ``fixed_outline``. The outline goal of the sign-off limits (6,300,000 to
+6,340,000 um2 for the bounding box) is release 1.0's outline, so a layout derived at 53% from another netlist misses it by
 design. The pending list of the sign-off configuration carries that miss with its figure.
 
 Keep-out of the notch
@@ -308,9 +321,5 @@ above Metal5 except the grid on TopMetal1.
 ``make test-check-floorplan`` runs the check on two bad cases and expects each to fail. The first, a small DEF
 in ``tests/cases``, holds a turned macro, a cell in the notch and a die of the wrong aspect that differs from a
 fixed outline. The second puts release 1.1's outline (2,648.16 x 2,392.74 um) around the floorplan of the
-current netlist, and must fail on utilization alone. The netlist of release 1.2 is not final yet, and the
-current one is release 1.1's, which fills that outline to 53.2% and passes. Until the 1.2 netlist is final the
-case therefore keeps 80% of the standard-cell area (``OUTLINE_CASE_KEEP``), the share that brings the width
-derived at 53% to the 2,500 um that the area plan expects, and gives 47.2% (run decap-01). With the final 1.2
-netlist the case runs uncut, and it fails as long as that netlist with its scan twins and macros takes at least
-6% less area than the current one (2,544,772 um2 against 2,706,725 um2).
+current netlist, and must fail on utilization alone. With the whole 1.2 netlist (``OUTLINE_CASE_KEEP`` of 1.00)
+that outline starts at 49.6% (run route-08).
