@@ -30,10 +30,15 @@ Release 1.2, area revision
   session; the routed shift-mode ECO keeps 0.05 ns more on inputs for that, and nothing more on
   outputs.
 - Four mutants survive the mutant check in the SRAM wrappers (9, 12, 20 and 21 in signoff-08 and
-  signoff-09): a read data bit of the session SRAM stuck at 0, the read-pending flag of a buffer
-  bank and of the reorder descriptor SRAM set on writes too, and that of the reorder state SRAM
-  always set. No port-level test was
-  found for them.
+  signoff-09): the session SRAM's read register clearing bit 15 in every cycle without a read,
+  the read-pending flag of a buffer bank and of the reorder descriptor SRAM set on writes too, and
+  that of the reorder state SRAM always set. No test was found for them, and reading the RTL and
+  the kit's SRAM model gives a reason, which no proof or run has confirmed: the model changes
+  ``A_DOUT`` only on a read, so capturing it again after a write or in an idle cycle (12, 20, 21)
+  stores the value already held; and the lookup unit uses the session SRAM's read register only in
+  the cycle after it captures a read (its header and table pipelines), so a bit lost one cycle
+  later (9) is never read. The mutant check cuts the SRAM models out of its proofs, which run
+  under a 20-second CPU limit; in signoff-09 their logs are empty for all four.
 - The Liberty models of the scan flops give the data pin's setup and hold checks no condition on
   the scan enable, so shift mode times the functional data paths as scan capture. Their hold
   padding is placed by a repair that reads the shift-mode constraints at the functional period
