@@ -89,5 +89,5 @@ min = 7.86
 
 [[goal]]                       # outline from 53% starting utilization, bounding box of the L
 figure = "die_area_um2"
-min = 6300000
-max = 6340000
+min = 5900000
+max = 5950000
