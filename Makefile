@@ -173,8 +173,8 @@ $(eval $(call backend_inputs,4_cts,$(BACKEND_LIBRARY) flow/cts_repair.tcl $(FLOW
 $(eval $(call backend_inputs,4_2_shift,$(BACKEND_LIBRARY) $(SDC_SHIFT) flow/shift_hold.tcl $(FLOW_DIR)/4_cts.odb))
 $(eval $(call backend_inputs,5_1_grt,$(BACKEND_LIBRARY) flow/global_route.tcl flow/decap.tcl $(FLOW_DIR)/4_2_shift.odb))
 $(eval $(call backend_inputs,5_route,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/route.tcl $(FLOW_DIR)/5_1_grt.odb))
-$(eval $(call backend_inputs,5_2_eco,$(BACKEND_LIBRARY) $(SDC_SHIFT) tools/route_repair.tcl flow/shift_eco.tcl $(FLOW_DIR)/5_route.odb))
-$(eval $(call backend_inputs,5_3_eco,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/func_eco.tcl $(FLOW_DIR)/5_2_eco.odb))
+$(eval $(call backend_inputs,5_2_eco,$(BACKEND_LIBRARY) $(SDC_SHIFT) tools/route_repair.tcl flow/handoff_budgets.tcl flow/shift_eco.tcl $(FLOW_DIR)/5_route.odb))
+$(eval $(call backend_inputs,5_3_eco,$(BACKEND_LIBRARY) tools/route_repair.tcl flow/handoff_budgets.tcl flow/func_eco.tcl $(FLOW_DIR)/5_2_eco.odb))
 $(eval $(call backend_inputs,6_final,$(BACKEND_LIBRARY) flow/finish.tcl $(FLOW_DIR)/5_3_eco.odb))
 
 $(FLOW_DIR)/4_1_cts.stamp: $(FLOW_DIR)/4_1_cts.inputs

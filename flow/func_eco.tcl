@@ -1,8 +1,21 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-# Setup repair under the functional constraints on the routed database after the shift-mode ECO. It takes out
-# no buffer and makes no cell smaller, so the shift-mode hold padding stays.
+# Port hold and setup repair under the functional constraints on the routed database after the shift-mode ECO.
+# The setup round takes out no buffer and makes no cell smaller, so the hold padding stays.
 open_stage $build_dir/5_2_eco.odb
+
+# PORT HOLD
+# The outputs' hold under the hand-off constraints at fast, which give no credit for the clock path that a launch
+# shares with the reference register. Only the ends that miss are padded, with the smallest delay cells.
+source [file join [file dirname [info script]] handoff_budgets.tcl]
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+add_handoff_output_budgets fast $handoff_port_allowance
+set_dont_use [get_lib_cells {*/sg13g2_dlygate4sd2_1 */sg13g2_dlygate4sd3_1}]
+set routed_repair_kind hold
+set setup_slack_margin $eco_setup_slack_margin
+if {[info exists ::env(ROUTE_REPAIR_HOOK)]} {
+    source $::env(ROUTE_REPAIR_HOOK)
+}
 
 # ECO
 set routed_repair_kind setup

@@ -173,6 +173,7 @@ set routed_hold_slack_margin 0.05
 set eco_shift_hold_margin 0.05  ;# ns kept on shift-mode hold on extracted wires
 set port_hold_margin 0.05       ;# ns more kept on the inputs' shift-mode hold in that ECO
 set eco_setup_slack_margin 0.05 ;# ns kept on functional setup after the shift-mode padding
+set handoff_port_allowance 0.02 ;# ns, sign-off's minimum-RC extraction against the repair's, 0.014 on rsp_tdata (route-09)
 
 # FINISH
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}    ;# no decap cells, which break M1.b

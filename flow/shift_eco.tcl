@@ -12,6 +12,12 @@ open_stage $build_dir/5_route.odb
 # sees every input's earliest arrival port_hold_margin sooner.
 set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$port_hold_margin}] [all_inputs -no_clocks]
 
+# The outputs also get the hand-off constraints' hold budgets at fast, which give no credit for the clock path that
+# a launch shares with the reference register.
+source [file join [file dirname [info script]] handoff_budgets.tcl]
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+add_handoff_output_budgets fast $handoff_port_allowance
+
 # ECO
 # The hold misses here lie on functional paths with little setup slack, so only the ends that miss are padded,
 # with the smallest delay cells, and the functional ECO that follows repairs setup without removing the padding.
