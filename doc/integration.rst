@@ -472,15 +472,16 @@ Release 1.2 has the function and ports of release 1.1 on a smaller L. The rest o
 still gives release 1.1's figures where this section does not replace them. The figures are from
 the layout of route-09 (commit 81fef39) and its sign-off signoff-09.
 
-- Outline: a bounding box of 2,562.72 x 2,317.14 um (5,938,181 um2) with a notch of 1,025.28 x
-  1,043.28 um, derived at 53% starting utilization. The aspect, pin sides and pin order are
-  those of release 1.1. Pin positions follow the shorter edges, and the Pin table note gives
-  each.
+- Outline: a bounding box of 2,562.72 x 2,317.14 um (5,938,181 um2, inside the outline goal of
+  5,900,000 to 5,950,000 um2) with a notch of 1,025.28 x 1,043.28 um, derived at 53% starting
+  utilization. The aspect, pin sides and pin order are those of release 1.1. Pin positions
+  follow the shorter edges, and the Pin table note gives each.
 - Decap cells: 115,495 cells of 3.82 nF in the block, and about 3.5 nF left to the chip
   (Decoupling above). The LVS netlist holds them, the timing netlist does not.
-- Timing at the boundary: every port budget passed (19 of 19 items) at both corners. At the fast
-  corner the ``rsp_tdata`` outputs meet hold by +0.003 ns under the hand-off constraints, and the
-  inputs in shift mode by +0.043 ns (run route-09).
+- Timing at the boundary: every port budget passed (19 of 19 items) at both corners. Under the
+  hand-off constraints every port meets hold at the fast corner by +0.059 ns or more in both
+  modes (``scan_in[1]`` in ``shift``; the outputs +0.064 ns), since the routed repair pads the
+  ports against the hand-off budgets (run route-10).
 - Clock latencies, hand-off extraction, mean at the registers: ``clk_core`` 2.415 ns, ``clk_d2``
   2.548 ns and ``clk_d4`` 2.432 ns at slow, and 1.012, 1.053 and 0.994 ns at fast. The latest
   ``clk_core`` leaves (2.626 ns at slow) are the buffer banks' read registers, clocked one buffer
@@ -497,7 +498,8 @@ Open items
   as generated clocks with the latencies of the clock reports.
 - The hand-off constraints time the outputs up to 0.171 ns (``func``) and 0.335 ns (``shift``)
   tighter than the committed constraints, since a fixed reference latency carries no credit for
-  the clock path that an output's launch register shares with the reference.
+  the clock path that an output's launch register shares with the reference. From release 1.2
+  on, the routed repair meets the hand-off budgets at the fast corner (run route-10).
 - The block draws no fill, and its densities are under the kit's minimums (see Fill and density).
 - The block's decap cells give 3.82 nF of the 7.4 nF that its 54 mA needs in release 1.2, so the
   chip provides the other 3.5 nF (see Decoupling). The droop budget behind that figure is assumed, and no dynamic

@@ -10,11 +10,10 @@ release 1.1 as released. Each item names the run or note that found it.
 Release 1.2, area revision
 --------------------------
 
-- The outline goal ``die_area_um2`` (6,300,000 to 6,340,000 um2) is release 1.0's outline. Release
-  1.2 derives its L from its own netlist at 53% starting utilization, and its bounding box of
-  5,938,181 um2 misses the goal by design (route-08). The goal stands in ``signoff/pending`` with
-  that figure. The window of the new outline joins the limits, and the release run of 1.2 follows,
-  in a later release.
+- The outline goal ``die_area_um2`` is, from release 1.2 on, the window of the derived outline
+  (5,900,000 to 5,950,000 um2), and release 1.2's bounding box of 5,938,181 um2 lies in it
+  (route-08). Releases 1.0 and 1.1 keep their own goal (6,300,000 to 6,340,000 um2) in the
+  limits of their commits; this was read in those commits, and neither was rebuilt.
 - The density rules were not run on release 1.2; the block draws no fill. The kit's extra DRC
   rules passed on its final layout (drc-03).
 - The decap cells give 3.82 nF of the 7.4 nF that the rule of the integration notes asks at 65.1 mW
@@ -23,12 +22,11 @@ Release 1.2, area revision
 - Setup binds on the buffer banks' SRAM read paths (+0.357 ns at slow in signoff-09), whose read
   registers now take their clock one buffer later than the tree's leaves (route-09). A later
   clock again would need the read registers' own paths and hold rechecked; it was not tried.
-- Hold margins at the boundary are thin at the fast corner: ``rsp_tdata`` outputs meet hold by
-  +0.003 ns under the hand-off constraints (+0.078 ns under the committed ones), and the inputs in
-  shift mode by +0.043 ns (route-09). The flow finds the ports' reference register with both
-  corners loaded, and read up to 0.073 ns more hold on ``rst_core_n`` than the one-corner hand-off
-  session; the routed shift-mode ECO keeps 0.05 ns more on inputs for that, and nothing more on
-  outputs.
+- Port hold at the fast corner under the hand-off constraints is +0.059 ns or more (route-10),
+  since the routed repair now adds the hand-off output budgets, 0.02 ns tighter for the
+  difference between the flow's extraction and sign-off's. That allowance was measured on one
+  path of one layout (0.014 ns). Inputs get no added budget; ``scan_in[1]`` in ``shift`` keeps
+  +0.059 ns.
 - Four mutants survive the mutant check in the SRAM wrappers (9, 12, 20 and 21 in signoff-08 and
   signoff-09): the session SRAM's read register clearing bit 15 in every cycle without a read,
   the read-pending flag of a buffer bank and of the reorder descriptor SRAM set on writes too, and

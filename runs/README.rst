@@ -310,6 +310,16 @@ core.
      - 0 (sign-off deck)
      - 60,512
      - 2,562.72 x 2,317.14 um, 53.0%
+   * - route-10
+     - 26a494f
+     - routed, ``--only slack,electrical``: 61 of 61 items; hand-off port hold at fast +0.059 ns
+     - +0.357
+     - 0
+     - +0.065
+     - 0
+     - 0 (router)
+     - 60,512
+     - 2,562.72 x 2,317.14 um, 53.0%
    * - drc-03
      - 81fef39 (layout of route-09)
      - the sign-off command's DRC with the kit's extra rules, time-outs doubled: 0 markers
@@ -388,6 +398,8 @@ Records
   without a marker.
 - `signoff-09 <signoff-09.rst>`_: the whole sign-off of route-09 from a clean clone, SIGNOFF OPEN
   with the outline goal only, setup +0.357 ns; the gate-enable slack and the strict antenna deck.
+- `route-10 <route-10.rst>`_: port hold under the hand-off constraints, repaired in the routed ECO
+  stages against the hand-off budgets at fast (+0.003 to +0.064 ns on the response outputs).
 
 RTL freeze
 ----------
