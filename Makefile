@@ -1021,3 +1021,32 @@ test-phase-timed: $(PHASE_DIR)/files.f $(PHASE_SPEF_slow) $(PHASE_SPEF_fast)
 	grep -qx 'FAIL not found: 1' $(PHASE_BAD_DIR)/lost_cell/annotation.txt
 	grep -qx 'TIMED RUN FAIL' $(PHASE_BAD_DIR)/lost_cell/annotation.txt
 	@echo "test-phase-timed: the late leaf, the tight limit, the late restart and the lost cell failed as expected"
+
+# MUTANT PROOFS
+# Survivors of the mutant check in the SRAM wrappers, each proved equivalent to the RTL in the unit that reads
+# the wrapper (formal/proofs.toml). A proof that fails, times out or ends undecided fails the target.
+MUTANT_PROOF_DIR := build/mutant_proofs
+MUTANT_PROOFS := mutant_09 mutant_12 mutant_20 mutant_21
+
+.PHONY: mutant-proofs test-mutant-proofs
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@rm -f $(MUTANT_PROOF_DIR)/summary.txt
+	@status=0; for proof in $(MUTANT_PROOFS); do \
+	    python3 formal/mutant_proof.py $$proof --work $(MUTANT_PROOF_DIR) || status=1; \
+	    cat $(MUTANT_PROOF_DIR)/$$proof/summary.txt >> $(MUTANT_PROOF_DIR)/summary.txt 2>/dev/null \
+	        || echo "$$proof: no result" >> $(MUTANT_PROOF_DIR)/summary.txt; \
+	done; exit $$status
+
+# The bank case must end in a counterexample from reset. The session case also changes what the lookup
+# reports, but only after the 256-cycle table initialization, far beyond the base case, so it can only end
+# undecided. It is run to show that the target does not pass it.
+test-mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	! python3 formal/mutant_proof.py bad_bank_pending --work $(MUTANT_PROOF_DIR)
+	grep -q '^bad_bank_pending: FAIL ' $(MUTANT_PROOF_DIR)/bad_bank_pending/summary.txt
+	grep -q 'returned FAIL for basecase' $(MUTANT_PROOF_DIR)/bad_bank_pending/sby.out
+	! python3 formal/mutant_proof.py bad_session_capture --work $(MUTANT_PROOF_DIR)
+	grep -qE '^bad_session_capture: (FAIL|UNKNOWN) ' $(MUTANT_PROOF_DIR)/bad_session_capture/summary.txt
+	@echo "test-mutant-proofs: the bank case failed with a counterexample and the session case did not pass"
