@@ -301,10 +301,10 @@ Fill and density
 The block draws no fill: its GDS holds the cells, macros, wires and grid of the layout only. The
 kit's density rules are chip rules, a global minimum for each layer and a minimum coverage in
 every 800 x 800 um window of the chip, and the block alone does not meet their minimums. Run
-drc-01 (the sign-off command's DRC with the density rules on, on the layout of route-07) measured
-them over the block's bounding box of 6,336,358 um2, the empty notch included. Over the L alone
-(5,195,110 um2, the box less the notch) each figure is 1.22 times as high, since nothing of the
-block lies in the notch:
+drc-04 (the sign-off command's DRC with the density rules on, on the final layout of release 1.2)
+measured them over the block's bounding box of 5,938,181 um2, the empty notch included. Over the
+L alone (4,868,527 um2, the box less the notch) each figure is 1.22 times as high, since nothing
+of the block lies in the notch:
 
 .. list-table::
    :header-rows: 1
@@ -314,28 +314,28 @@ block lies in the notch:
      - over the L (computed)
      - the kit's global minimum
    * - Activ
-     - 23.5%
-     - 28.7%
+     - 28.0%
+     - 34.2%
      - 35%
    * - GatPoly
-     - 14.0%
-     - 17.0%
+     - 17.6%
+     - 21.5%
      - 15%
    * - Metal1
-     - 21.2%
-     - 25.8%
+     - 28.9%
+     - 35.3%
      - 35%
    * - Metal2 / Metal3 / Metal4
-     - 11.7% / 13.4% / 13.1%
-     - 14.3% / 16.3% / 16.0%
+     - 11.9% / 13.7% / 13.3%
+     - 14.6% / 16.7% / 16.2%
      - 35%
    * - Metal5
-     - 6.1%
-     - 7.4%
+     - 5.8%
+     - 7.1%
      - 35%
    * - TopMetal1
      - 4.7%
-     - 5.8%
+     - 5.7%
      - 25%
 
 No maximum was exceeded, and TopMetal2, which is the chip's, is empty. The windows are laid
@@ -355,21 +355,22 @@ over the block's bounding box, the notch included, which the block leaves empty:
      - 6
      - 0
    * - Metal1 (M1Fil.h)
-     - 12
+     - 8
      - 2
-     - 7
-     - 3
+     - 6
+     - 0
    * - Metal2 / Metal3 / Metal4 / Metal5
-     - 28 / 28 / 27 / 30
+     - 28 / 27 / 27 / 30
      - 2 each
      - 10 each
-     - 16 / 16 / 15 / 18
+     - 16 / 15 / 15 / 18
 
-GatPoly failed only its global minimum over the box, and meets it over the L. The chip's fill
-has to bring Metal1 to TopMetal1 over the block's area into the kit's limits, keeping the fill
-rules' spacing to the block's wires, straps and SRAMs. The rows of the block are full of cells,
-so its Activ cannot rise by fill inside them; no Activ window wholly over the L failed, and the
-global Activ minimum is met, or not, over the whole chip.
+GatPoly meets its global minimum. The chip's fill has to bring Metal2 to TopMetal1 over the
+block's area into the kit's limits, and Metal1 and Activ over the chip as a whole, keeping the
+fill rules' spacing to the block's wires, straps and SRAMs. The rows of the block are full of
+cells and decap cells, so its Activ and Metal1 cannot rise by fill inside them; no Activ or
+Metal1 window wholly over the L failed. Release 1.0's layout, measured the same way in drc-01,
+had Activ 23.5% and Metal1 21.2% over its box, before decap cells were added.
 
 Views
 -----

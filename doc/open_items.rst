@@ -14,8 +14,11 @@ Release 1.2, area revision
   (5,900,000 to 5,950,000 um2), and release 1.2's bounding box of 5,938,181 um2 lies in it
   (route-08). Releases 1.0 and 1.1 keep their own goal (6,300,000 to 6,340,000 um2) in the
   limits of their commits; this was read in those commits, and neither was rebuilt.
-- The density rules were not run on release 1.2; the block draws no fill. The kit's extra DRC
-  rules passed on its final layout (drc-03).
+- The block draws no fill. On release 1.2's final layout the density rules fail their minimums
+  for Activ, Metal1 to Metal5 and TopMetal1, globally and in 8 to 30 windows of 800 um (drc-04),
+  and the chip's fill must raise them (integration notes, section Fill and density). GatPoly
+  passes. The kit's extra DRC rules passed on route-09's layout (drc-03); they were not run again
+  on route-10's, which differs by 31 delay cells and their wires.
 - The decap cells give 3.82 nF of the 7.4 nF that the rule of the integration notes asks at 65.1 mW
   (signoff-09), so the chip provides about 3.5 nF (integration notes, section Decoupling). The
   5% droop budget behind that rule is assumed, and no dynamic drop was computed.
@@ -27,16 +30,15 @@ Release 1.2, area revision
   difference between the flow's extraction and sign-off's. That allowance was measured on one
   path of one layout (0.014 ns). Inputs get no added budget; ``scan_in[1]`` in ``shift`` keeps
   +0.059 ns.
-- Four mutants survive the mutant check in the SRAM wrappers (9, 12, 20 and 21 in signoff-08 and
-  signoff-09): the session SRAM's read register clearing bit 15 in every cycle without a read,
-  the read-pending flag of a buffer bank and of the reorder descriptor SRAM set on writes too, and
-  that of the reorder state SRAM always set. No test was found for them, and reading the RTL and
-  the kit's SRAM model gives a reason, which no proof or run has confirmed: the model changes
-  ``A_DOUT`` only on a read, so capturing it again after a write or in an idle cycle (12, 20, 21)
-  stores the value already held; and the lookup unit uses the session SRAM's read register only in
-  the cycle after it captures a read (its header and table pipelines), so a bit lost one cycle
-  later (9) is never read. The mutant check cuts the SRAM models out of its proofs, which run
-  under a 20-second CPU limit; in signoff-09 their logs are empty for all four.
+- Four mutants survive the sign-off mutant check in the SRAM wrappers (9, 12, 20 and 21): the
+  session SRAM's read register losing bit 15 between captures, the read-pending flag of buffer
+  bank 0 and of the reorder descriptor SRAM set on writes too, and that of the reorder state SRAM
+  always set. Each is proved equivalent to the RTL in the unit that reads the wrapper, by
+  k-induction (k of 4 to 9), with an SRAM model that changes its output only on a read, as the
+  kit's model does (``make mutant-proofs``, run mutants-01). No top-level test can therefore
+  catch them. The wrapper's unit bench catches mutant 9, but the mutant check does not count unit
+  benches. The proofs cut out the gated register groups and scan mode, set undefined values to 0
+  in both copies, and rest on our reading of the kit's model.
 - The Liberty models of the scan flops give the data pin's setup and hold checks no condition on
   the scan enable, so shift mode times the functional data paths as scan capture. Their hold
   padding is placed by a repair that reads the shift-mode constraints at the functional period

@@ -320,6 +320,16 @@ core.
      - 0 (router)
      - 60,512
      - 2,562.72 x 2,317.14 um, 53.0%
+   * - drc-04
+     - 26a494f (layout of route-10)
+     - the sign-off command's DRC with the density rules: minimum densities fail as expected
+     -
+     -
+     -
+     -
+     - 14 density rules, no other
+     - unchanged
+     - unchanged
    * - drc-03
      - 81fef39 (layout of route-09)
      - the sign-off command's DRC with the kit's extra rules, time-outs doubled: 0 markers
@@ -398,6 +408,8 @@ Records
   without a marker.
 - `signoff-09 <signoff-09.rst>`_: the whole sign-off of route-09 from a clean clone, SIGNOFF OPEN
   with the outline goal only, setup +0.357 ns; the gate-enable slack and the strict antenna deck.
+- `drc-04 <drc-04.rst>`_: the kit's density rules on release 1.2's final layout, the per-layer
+  figures and failing windows that the chip's fill must raise.
 - `route-10 <route-10.rst>`_: port hold under the hand-off constraints, repaired in the routed ECO
   stages against the hand-off budgets at fast (+0.003 to +0.064 ns on the response outputs).
 
