@@ -92,3 +92,7 @@ TIMED_SIM = $(SIM) sim --seed 1 --threads $(PHASE_THREADS) --timescale-override 
 # written to REPORT
 timed_sim_delays = -sdf $(1):$(2)=$(3) -tchk_report $(4)
 TIMED_SIM_CHECK = python3 tools/timed_sim_check.py
+
+# MUTANT EQUIVALENCE
+# One survivor of the mutant check against the RTL in its consumer context of formal/proofs.toml.
+MUTANT_EQ_RUN = python3 tools/mutant_eqcheck.py --threads $(THREADS) --budget 600
