@@ -1050,3 +1050,13 @@ test-mutant-proofs:
 	! python3 formal/mutant_proof.py bad_session_capture --work $(MUTANT_PROOF_DIR)
 	grep -qE '^bad_session_capture: (FAIL|UNKNOWN) ' $(MUTANT_PROOF_DIR)/bad_session_capture/summary.txt
 	@echo "test-mutant-proofs: the bank case failed with a counterexample and the session case did not pass"
+
+# MUTANT EQUIVALENCE
+# Mutant 21 is proved by the equivalence checker as well. The other three survivors stay with the miter
+# proofs above (tools/README.rst).
+MUTANT_EQ_DIR := build/mutant_eqcheck
+
+.PHONY: mutant-equivalence
+
+mutant-equivalence:
+	$(MUTANT_EQ_RUN) mutant_21 --work $(MUTANT_EQ_DIR)

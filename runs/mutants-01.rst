@@ -244,4 +244,8 @@ Not checked
 - The sign-off command still counts the four as survivors. Its own proof cuts instances out, so
   ``A_DOUT`` is free in every cycle there. Its verdicts and the draw were not changed, and these
   proofs do not enter its count.
-- The project's equivalence checker was not tried on these miters.
+- The equivalence checker was tried on the four mutants afterwards, with the SRAM outputs free in
+  every cycle (section Mutant proofs of the tool layer notes, ``tools/README.rst``). It proved mutant
+  21 equivalent, gave no answer within 600 s on mutants 12 and 20, and reported a difference at a
+  session macro input on mutant 9 whose cause was not traced. The proofs of 9, 12 and 20 therefore
+  run on SymbiYosys.
