@@ -1056,7 +1056,12 @@ test-mutant-proofs:
 # proofs above (tools/README.rst).
 MUTANT_EQ_DIR := build/mutant_eqcheck
 
-.PHONY: mutant-equivalence
+.PHONY: mutant-equivalence test-mutant-equivalence
 
 mutant-equivalence:
 	$(MUTANT_EQ_RUN) mutant_21 --work $(MUTANT_EQ_DIR)
+
+# The bank failing case of the miter proofs must come out as not equivalent (exit 1), not as no answer.
+test-mutant-equivalence:
+	status=0; $(MUTANT_EQ_RUN) bad_bank_pending --work $(MUTANT_EQ_DIR) || status=$$?; test $$status -eq 1
+	@echo "test-mutant-equivalence: the bank failing case was found not equivalent as expected"
