@@ -52,7 +52,8 @@ Targets
      - picture of the placement
    * - ``cts``, ``global-route``, ``route``, ``eco``, ``finish``, ``gds``
      - clock trees, routing, the scripted repair stages on the routed database (shift-mode hold,
-       then functional setup), fill and the merged GDS
+       then functional port hold and setup, both with the hand-off output budgets at fast), fill
+       and the merged GDS
    * - ``backend``
      - the layout to GDS, with its picture and clock reports
    * - ``clock-report``, ``clock-report-cts``, ``test-clock-report``
@@ -111,6 +112,13 @@ Targets
        case
    * - ``model``
      - the Murphi models of the reorder protocol (outside CI, needs the Debian package ``rumur``)
+   * - ``mutant-proofs``, ``test-mutant-proofs``
+     - the proofs that the four surviving mutants of the SRAM wrappers change nothing in the units
+       that read them (outside CI, SymbiYosys with Yices), and the proof setup seen to fail on a
+       mutation that changes the read data
+   * - ``mutant-equivalence``, ``test-mutant-equivalence``
+     - mutant 21's proof by the equivalence checker, and the same job seen to fail on the bank
+       failing case (outside CI)
 
 Common settings are ``THREADS`` for synthesis and equivalence, ``FLOW_THREADS`` and
 ``BACKEND_THREADS`` for the layout, ``SIGNOFF_JOBS`` for the sign-off command, ``NETLIST`` for the
@@ -195,5 +203,6 @@ of the functional ECO stand only at release 1.1's commit:
      - the hand-off views of release 1.1 in ``build/handoff``, and those of release 1.0 in
        ``build/handoff_1.0``
 
-At release 1.0's commit, ``make signoff`` builds the one layout of ``build/flow`` and signs it
-off with ``signoff/dsrx.toml``, and ``make handoff`` writes its views.
+At release 1.2's commit (d2e231e) and at release 1.0's, ``make signoff`` builds the one layout of
+``build/flow`` and signs it off with ``signoff/dsrx.toml``, and ``make handoff`` writes its views.
+The mutant proof targets stand only after release 1.2's commit.

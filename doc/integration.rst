@@ -471,7 +471,8 @@ Changes in release 1.2
 
 Release 1.2 has the function and ports of release 1.1 on a smaller L. The rest of these notes
 still gives release 1.1's figures where this section does not replace them. The figures are from
-the layout of route-09 (commit 81fef39) and its sign-off signoff-09.
+the layout of route-10, its release run release-1.2 (release commit d2e231e) and the hand-off
+views of the same build.
 
 - Outline: a bounding box of 2,562.72 x 2,317.14 um (5,938,181 um2, inside the outline goal of
   5,900,000 to 5,950,000 um2) with a notch of 1,025.28 x 1,043.28 um, derived at 53% starting
@@ -483,9 +484,9 @@ the layout of route-09 (commit 81fef39) and its sign-off signoff-09.
   hand-off constraints every port meets hold at the fast corner by +0.059 ns or more in both
   modes (``scan_in[1]`` in ``shift``; the outputs +0.064 ns), since the routed repair pads the
   ports against the hand-off budgets (run route-10).
-- Clock latencies, hand-off extraction, mean at the registers: ``clk_core`` 2.415 ns, ``clk_d2``
-  2.548 ns and ``clk_d4`` 2.432 ns at slow, and 1.012, 1.053 and 0.994 ns at fast. The latest
-  ``clk_core`` leaves (2.626 ns at slow) are the buffer banks' read registers, clocked one buffer
+- Clock latencies, hand-off extraction, mean at the registers: ``clk_core`` 2.416 ns, ``clk_d2``
+  2.549 ns and ``clk_d4`` 2.432 ns at slow, and 1.012, 1.053 and 0.994 ns at fast. The latest
+  ``clk_core`` leaves (2.627 ns at slow) are the buffer banks' read registers, clocked one buffer
   after the tree for setup (run route-09). The forwarded clocks reach their pins 0.406 ns
   (``ofdm_clk``) and 0.294 ns (``scq_clk``) after their mean leaf at slow.
 - Power at the workload: 65.1 mW at the typical corner, against 92.9 mW in release 1.1.

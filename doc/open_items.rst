@@ -1,15 +1,19 @@
 Open items
 ==========
 
-Release 1.1 passed the whole sign-off from a clean clone (run signoff-07) and its release run at
-the release bars (run release-1.1). Release 1.2, the area revision on the main tree, gives SIGNOFF
-OPEN from a clean clone with the outline goal as its only item not passed (run signoff-09). The
-items below are what those runs leave open or did not check, first for release 1.2, then for
-release 1.1 as released. Each item names the run or note that found it.
+Release 1.2 passed the whole sign-off from a clean clone (run signoff-10) and its release run at
+the release bars (run release-1.2), as release 1.1 did before it (runs signoff-07 and
+release-1.1). The items below are what those runs leave open or did not check, first for release
+1.2, then for release 1.1 as released. Each item names the run or note that found it.
 
-Release 1.2, area revision
---------------------------
+Release 1.2
+-----------
 
+- The sign-off rtl check rests 5 of 44,698 compare points of release 1.2 (``u_bufmgr.room_ok``,
+  ``u_reorder.c5_lost[1:2]``, ``u_scq_release.accumulator[21][10]`` and
+  ``u_scq_release.pending[0]``) on 20,000 random cycles rather than proof (release-1.2). The tool
+  layer's equivalence proofs of the same final netlist through its synthesis passed, with scan
+  held off and no search for glitches.
 - The outline goal ``die_area_um2`` is, from release 1.2 on, the window of the derived outline
   (5,900,000 to 5,950,000 um2), and release 1.2's bounding box of 5,938,181 um2 lies in it
   (route-08). Releases 1.0 and 1.1 keep their own goal (6,300,000 to 6,340,000 um2) in the

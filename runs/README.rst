@@ -310,6 +310,16 @@ core.
      - 0 (sign-off deck)
      - 60,512
      - 2,562.72 x 2,317.14 um, 53.0%
+   * - drc-03
+     - 81fef39 (layout of route-09)
+     - the sign-off command's DRC with the kit's extra rules, time-outs doubled: 0 markers
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     - unchanged
+     - unchanged
    * - route-10
      - 26a494f
      - routed, ``--only slack,electrical``: 61 of 61 items; hand-off port hold at fast +0.059 ns
@@ -330,16 +340,36 @@ core.
      - 14 density rules, no other
      - unchanged
      - unchanged
-   * - drc-03
-     - 81fef39 (layout of route-09)
-     - the sign-off command's DRC with the kit's extra rules, time-outs doubled: 0 markers
+   * - signoff-10
+     - 8e917d2, clean clone
+     - whole sign-off (``make signoff``): SIGNOFF PASS, every project check passed
+     - +0.357
+     - 0
+     - +0.065
+     - 0
+     - 0 (sign-off deck)
+     - 60,512
+     - 2,562.72 x 2,317.14 um, 53.0%
+   * - release-1.2
+     - d2e231e (release 1.2), same clone
+     - the ``--release`` run of release 1.2: SIGNOFF PASS; ``make handoff`` and ``make test-handoff`` pass
+     - +0.357
+     - 0
+     - +0.065
+     - 0
+     - 0 (sign-off deck)
+     - 60,512
+     - 2,562.72 x 2,317.14 um, 53.0%
+   * - mutants-01
+     - a437e27 (RTL of release 1.2)
+     - the four surviving mutants proved equivalent in their units (k-induction)
      -
      -
      -
      -
-     - 0 (862 rules)
-     - unchanged
-     - unchanged
+     -
+     -
+     -
 
 Records
 -------
@@ -412,6 +442,11 @@ Records
   figures and failing windows that the chip's fill must raise.
 - `route-10 <route-10.rst>`_: port hold under the hand-off constraints, repaired in the routed ECO
   stages against the hand-off budgets at fast (+0.003 to +0.064 ns on the response outputs).
+- `mutants-01 <mutants-01.rst>`_: the four surviving mutants of the SRAM wrappers, the search for a
+  test, and their proofs of equivalence in the units that read the wrappers.
+- `release-1.2 <release-1.2.rst>`_: ``make signoff`` from a clean clone (signoff-10), the recorded
+  figures and the release run of release 1.2, SIGNOFF PASS at the release bars, with the hand-off
+  views of the same build.
 
 RTL freeze
 ----------
