@@ -42,7 +42,10 @@ Release 1.2
   kit's model does (``make mutant-proofs``, run mutants-01). No top-level test can therefore
   catch them. The wrapper's unit bench catches mutant 9, but the mutant check does not count unit
   benches. The proofs cut out the gated register groups and scan mode, set undefined values to 0
-  in both copies, and rest on our reading of the kit's model.
+  in both copies, and rest on our reading of the kit's model. The equivalence checker of the tool
+  layer proves mutant 21 as well (``make mutant-equivalence``), gave no answer on 12 and 20 in
+  600 s, and reported a difference on 9 that its trace places in the power-up frame of register
+  bits without reset, not in the mutated bit; that reading is not proved (Tool layer notes).
 - The Liberty models of the scan flops give the data pin's setup and hold checks no condition on
   the scan enable, so shift mode times the functional data paths as scan capture. Their hold
   padding is placed by a repair that reads the shift-mode constraints at the functional period
