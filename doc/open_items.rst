@@ -21,8 +21,8 @@ Release 1.2
 - The block draws no fill. On release 1.2's final layout the density rules fail their minimums
   for Activ, Metal1 to Metal5 and TopMetal1, globally and in 8 to 30 windows of 800 um (drc-04),
   and the chip's fill must raise them (integration notes, section Fill and density). GatPoly
-  passes. The kit's extra DRC rules passed on route-09's layout (drc-03); they were not run again
-  on route-10's, which differs by 31 delay cells and their wires.
+  passes. The kit's extra DRC rules and the strict antenna deck passed on the released layout
+  (drc-05). The sparse IR feed was not run on release 1.2.
 - The decap cells give 3.82 nF of the 7.4 nF that the rule of the integration notes asks at 65.1 mW
   (signoff-09), so the chip provides about 3.5 nF (integration notes, section Decoupling). The
   5% droop budget behind that rule is assumed, and no dynamic drop was computed.

@@ -340,6 +340,16 @@ core.
      - 14 density rules, no other
      - unchanged
      - unchanged
+   * - drc-05
+     - 26a494f (layout of route-10, released)
+     - the kit's extra DRC rules (862, 0 markers) and the strict antenna deck (0 markers)
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     - unchanged
+     - unchanged
    * - signoff-10
      - 8e917d2, clean clone
      - whole sign-off (``make signoff``): SIGNOFF PASS, every project check passed
@@ -442,6 +452,8 @@ Records
   figures and failing windows that the chip's fill must raise.
 - `route-10 <route-10.rst>`_: port hold under the hand-off constraints, repaired in the routed ECO
   stages against the hand-off budgets at fast (+0.003 to +0.064 ns on the response outputs).
+- `drc-05 <drc-05.rst>`_: the kit's extra DRC rules and the strict antenna deck on the released
+  layout of release 1.2, both without a marker.
 - `mutants-01 <mutants-01.rst>`_: the four surviving mutants of the SRAM wrappers, the search for a
   test, and their proofs of equivalence in the units that read the wrappers.
 - `release-1.2 <release-1.2.rst>`_: ``make signoff`` from a clean clone (signoff-10), the recorded

@@ -112,6 +112,5 @@ Not run for this release
 ------------------------
 
 The kit's density rules ran on the same layout in drc-04 and fail their minimums, as the block
-draws no fill. The kit's extra DRC rules and the strict antenna deck ran on route-09's layout
-(drc-03, signoff-09), not on this one, which has 31 more delay cells. The sparse IR feed was not
-run.
+draws no fill. The kit's extra DRC rules and the strict antenna deck ran on it after the release
+run, both without a marker (drc-05). The sparse IR feed was not run.
