@@ -202,10 +202,11 @@ module dsrx_parser (
         endcase
     end
 
-    // The first payload byte shares its beat with the sequence number, so a frame that ends
-    // before it is dropped as malformed instead of giving an empty payload.
-    wire first_byte_present = ~beat_last | (shift6 ? beat_keep[6] : beat_keep[2]);
-    wire header_pass = ~header_bad & ~check_bad & keep_good & length_good & first_byte_present
+    // The sequence number ends in the decision beat, so a frame whose last beat stops inside it
+    // is malformed. One that stops after it, with no payload byte, is a truncated packet with an
+    // empty payload.
+    wire sequence_present = ~beat_last | (shift6 ? beat_keep[5] : beat_keep[1]);
+    wire header_pass = ~header_bad & ~check_bad & keep_good & length_good & sequence_present
                        & (session_next != 32'd0);
 
     // PAYLOAD STATE

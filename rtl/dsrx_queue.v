@@ -244,6 +244,7 @@ module dsrx_queue #(
     wire [7:0]               scq_push_keep;
     wire                     scq_room;
     wire [SCQ_SLOTS*9-1:0]   scq_ready_counts;
+    wire [SCQ_SLOTS-1:0]     scq_purging;
     wire [SCQ_SLOTS*5-1:0]   scq_positions;
     wire [SCQ_SLOTS*12-1:0]  scq_depths;
 
@@ -265,6 +266,7 @@ module dsrx_queue #(
     wire [7:0]               ofdm_push_keep;
     wire                     ofdm_room;
     wire [17:0]              ofdm_ready_counts;
+    wire [1:0]               ofdm_purging;
     wire [9:0]               ofdm_positions;
     wire [23:0]              ofdm_depths;
 
@@ -373,7 +375,8 @@ module dsrx_queue #(
         .response_room     (scq_room),
         .ready_counts      (scq_ready_counts),
         .positions         (scq_positions),
-        .depths            (scq_depths)
+        .depths            (scq_depths),
+        .purging           (scq_purging)
     );
 
     dsrx_queue_engine #(
@@ -419,7 +422,8 @@ module dsrx_queue #(
         .response_room     (ofdm_room),
         .ready_counts      (ofdm_ready_counts),
         .positions         (ofdm_positions),
-        .depths            (ofdm_depths)
+        .depths            (ofdm_depths),
+        .purging           (ofdm_purging)
     );
 
     // ------------------------------------------------------------------
@@ -492,6 +496,10 @@ module dsrx_queue #(
     // of the SC-QAM state. The scan compares one channel per core cycle and
     // waits while a register read holds the view, so scq_level lags a change
     // by up to about SCQ_SLOTS core cycles, which the pacing engine tolerates.
+    // The ready count of a channel still purging a discarded packet holds the
+    // TS to purge, so such a channel is not at its level. The levels are
+    // cleared while the domain is reset and found again by the scan, which
+    // then sees the purges that the reset began.
     reg                 answer_valid;
     reg [4:0]           answer_channel;
     reg [4:0]           level_slot;
@@ -500,6 +508,7 @@ module dsrx_queue #(
     reg [8:0]           view_ready;
     reg [4:0]           view_position;  // phase and word of the head cell
     reg [5:0]           view_target;
+    reg                 view_purging;
     reg [SCQ_SLOTS-1:0] scq_level_now;
 
     wire [4:0] answer_slot = ({27'd0, answer_channel} < SCQ_SLOTS) ? answer_channel : 5'd0;
@@ -513,6 +522,7 @@ module dsrx_queue #(
             view_ready    <= 9'd0;
             view_position <= 5'd0;
             view_target   <= 6'd0;
+            view_purging  <= 1'b0;
             scq_level_now <= {SCQ_SLOTS{1'b0}};
         end else begin
             if (!answer_valid) begin
@@ -524,9 +534,13 @@ module dsrx_queue #(
             view_ready    <= scq_ready_counts[9*view_select +: 9];
             view_position <= scq_positions[5*view_select +: 5];
             view_target   <= target_scq[view_select];
+            view_purging  <= scq_purging[view_select];
 
-            if (view_scan) begin
-                scq_level_now[view_slot] <= (view_ready >= {3'd0, view_target}) && (view_ready != 9'd0);
+            if (d4_reset_core) begin
+                scq_level_now <= {SCQ_SLOTS{1'b0}};
+            end else if (view_scan) begin
+                scq_level_now[view_slot] <= (view_ready >= {3'd0, view_target}) && (view_ready != 9'd0)
+                                            && !view_purging;
             end
         end
     end
@@ -644,8 +658,9 @@ module dsrx_queue #(
                 ofdm_response_first <= ofdm_emit && !ofdm_order_null && ofdm_order[1];
                 ofdm_response_last  <= ofdm_emit && !ofdm_order_null && ofdm_order[2];
                 ofdm_response_keep  <= (ofdm_emit && !ofdm_order_null) ? ofdm_order[10:3] : 8'd0;
-                ofdm_level[0]        <= !d2_reset_core && (ofdm_depths[11:0] >= target_ofdm[0]);
-                ofdm_level[1]        <= !d2_reset_core && (ofdm_depths[23:12] >= target_ofdm[1]);
+                // the depth of a channel still purging holds the words to purge
+                ofdm_level[0]        <= !d2_reset_core && !ofdm_purging[0] && (ofdm_depths[11:0] >= target_ofdm[0]);
+                ofdm_level[1]        <= !d2_reset_core && !ofdm_purging[1] && (ofdm_depths[23:12] >= target_ofdm[1]);
                 ofdm_ready_packet[0] <= !d2_reset_core && (ofdm_ready_counts[8:0] != 9'd0);
                 ofdm_ready_packet[1] <= !d2_reset_core && (ofdm_ready_counts[17:9] != 9'd0);
             end

@@ -58,7 +58,8 @@ module dsrx_queue_engine #(
     // STATUS
     output wire [SLOTS*9-1:0]  ready_counts,
     output wire [SLOTS*5-1:0]  positions,  // phase and word of the head cell
-    output wire [SLOTS*12-1:0] depths      // zero in the SC-QAM engine
+    output wire [SLOTS*12-1:0] depths,     // zero in the SC-QAM engine
+    output wire [SLOTS-1:0]    purging     // a discarded packet is still to purge
 );
 
     localparam       PIPELINED      = (OFDM == 0);
@@ -110,6 +111,7 @@ module dsrx_queue_engine #(
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_status
             assign ready_counts[9*slot +: 9] = ready_count[slot];
             assign positions[5*slot +: 5]    = {phase[slot], word[slot]};
+            assign purging[slot]             = abandon[slot];
             if (OFDM != 0) begin : g_ofdm
                 assign depths[12*slot +: 12] = depth[slot];
                 assign ahead_wanted[slot]    = nonempty[slot] && info_valid[slot] && next_known[slot]
