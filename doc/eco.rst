@@ -1,9 +1,10 @@
 Functional ECO of the room check
 ================================
 
-This note describes release 1.1. The ECO's patches, scripts, make targets and sign-off
-configuration named below stand only at release 1.1's commit, e564711, because the main tree
-now carries the room-check fix in its RTL.
+This note describes release 1.1. The main tree carries the room-check fix in its RTL, so no
+later layout needs the ECO. Its patches, scripts and sign-off configuration named below stay in
+the tree, outside the build and CI, and run with the make targets of release 1.1's commit,
+e564711.
 
 Release 1.1 is release 1.0 with the room-check fix of ``eco/rtl.patch``, built as a functional ECO on
 the routed database of release 1.0, which the chip has already placed. The fix changes the next
