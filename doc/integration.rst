@@ -46,7 +46,9 @@ Clocks
 ``clk_core`` (122.88 MHz) comes from the timing PLL. The block divides it by 2 and by 4 and
 forwards the results on ``ofdm_clk`` and ``scq_clk``. Data on the OFDM and SC-QAM buses is timed
 against these forwarded clocks at the block's pins (5.7 ns outside for OFDM, 14.6 ns for
-SC-QAM). The forwarded clocks are low while ``rst_core_n`` is asserted, and restart with a rising
+SC-QAM). The forwarded clocks stop low at the end of the ``scq_clk`` period in progress one
+``clk_core`` cycle after ``rst_core_n`` is asserted, so one period later when it falls in the
+last ``clk_core`` cycle of a period, and stay low until the restart. They restart with a rising
 edge that coincides with a rising edge of ``clk_core``, in the same phase after every reset.
 ``scan_clk`` (25 MHz) is used in scan shift only.
 
@@ -103,7 +105,9 @@ Resets and initialization
 
 ``rst_core_n`` resets the whole block, and ``rst_d2_n`` and ``rst_d4_n`` reset the OFDM and
 SC-QAM release units alone. All three may be asserted and released at any time, without
-relation to a clock. Each is released inside the block through a synchronizer, so ``clk_core``
+relation to a clock. ``rst_d2_n`` and ``rst_d4_n`` are sampled only at edges of their own clock
+and must be held low for at least two periods of it (32.6 ns and 65.1 ns). A shorter pulse may
+be ignored. Each reset is released inside the block through a synchronizer, so ``clk_core``
 must run for the release to take effect. After ``rst_core_n`` is released,
 ``s_axis_tready`` rises at most 300 ``clk_core`` cycles (2.44 us) after the first rising edge at
 which ``rst_core_n`` is seen high, while the initialization pass clears the session table and

@@ -166,12 +166,15 @@ Ports
      - ofdm_clk
      - OFDM handshake
 
-``scq_clk`` and ``ofdm_clk`` stop low at the end of the ``scq_clk`` period in progress when
-``rst_core_n`` is asserted, and stay low while it is asserted. The core outputs are low while
-``rst_core_n`` is asserted, and the outputs of a divided domain are low from the third rising
-edge of its forwarded clock after its own reset is asserted (the reset passes a two-flop
-synchronizer and then clears the port registers). A ``rst_core_n`` pulse of any width resets the
-block.
+``scq_clk`` and ``ofdm_clk`` stop low at the end of the ``scq_clk`` period in progress one
+``clk_core`` cycle after ``rst_core_n`` is asserted, so one period later when it falls in the
+last ``clk_core`` cycle of a period, and stay low until the restart. A pulse shorter than one
+``clk_core`` cycle at that point leaves them running, in the same phase as after any reset. The
+core outputs are low while ``rst_core_n`` is asserted, and the outputs of a divided domain are
+low from the third rising edge of its forwarded clock after its own reset is asserted (the reset
+passes a two-flop synchronizer and then clears the port registers). A ``rst_core_n`` pulse of
+any width resets the block. The domain resets have a minimum width, given under Reset and
+initialization.
 
 Ingress frames
 --------------
@@ -195,26 +198,33 @@ After the session ID comes the 4-byte DEPI sublayer. Its bytes 2 and 3 hold the 
 number, and bytes 0 and 1 are ignored. The payload follows it, at byte offset 42 (IPv4), 46
 (IPv4 with VLAN), 62 (IPv6) or 66 (IPv6 with VLAN).
 
-A frame whose ``tlast`` comes before the stated payload length is complete is truncated. It is
-counted in ``TRUNCATED``, it never reaches an output, and every cell reserved for it is
-returned. A truncated frame keeps its sequence number, so its slot leaves the reorder window
-in order and is not declared lost. The ingress never stalls: ``s_axis_tready`` is high in every
-cycle outside reset and initialization, whatever the load.
+A frame that ends before the last byte of its sequence number is counted in ``MALFORMED``. A
+frame whose ``tlast`` comes after that byte but before the stated payload length is complete is
+truncated. This includes a frame that ends right after the sequence number with no payload
+byte, which is not counted in ``MALFORMED``. An admitted truncated frame is counted in
+``TRUNCATED``, it never reaches an output, and every cell reserved for it is returned. It keeps
+its sequence number, so its slot leaves the reorder window in order and is not declared lost.
+
+The ingress never stalls. ``s_axis_tready`` is high in every cycle outside reset and
+initialization, whatever the load.
 
 A ``s_axis_tkeep`` fault on a beat after the one that holds the sequence number is seen only
 once the header has been passed on. Such a frame is counted in ``MALFORMED`` and ends at that
-beat as a truncated frame, so it is also counted in ``TRUNCATED`` and keeps its sequence number.
+beat as a truncated frame, so, if it was admitted, it is also counted in ``TRUNCATED`` and keeps
+its sequence number.
 
 Session IDs
 -----------
 
-The session ID 0xFFFFFFFF is the configuration session. It is recognized by comparison and is
-never stored. Every other session ID is looked up in the session table. A frame whose session
-is not in the table is dropped and counted in ``UNKNOWN``. A hit gives the channel. Channels 30
-and 31 carry packet streaming (PSP) and the others MPEG-TS (MPT).
+The session ID 0xFFFFFFFF is the configuration session. It is recognized by comparison, needs
+no entry, and must not be inserted (an insert would take a table entry). Every other session ID
+is looked up in the session table. A frame whose session is not in the table is dropped and
+counted in ``UNKNOWN``. A hit gives the channel. Channels 30 and 31 carry packet streaming (PSP)
+and the others MPEG-TS (MPT).
 
-An MPT payload must be a whole number of 188-byte TS packets, from 1 to 7. Other MPT lengths
-are dropped and counted in ``MALFORMED``. A PSP payload is one packet of 1 to 1,472 bytes.
+An MPT payload must be a whole number of 188-byte TS packets, from 1 to 7. A frame of a known
+session with another MPT length is dropped and counted in ``MALFORMED`` only, not in the
+channel's ``DROPS``. A PSP payload is one packet of 1 to 1,472 bytes.
 
 The session table has two ways of 128 entries. A session ID ``s`` may stand in way 0 at index
 ``h0(s)`` or in way 1 at index ``h1(s)``:
@@ -236,11 +246,11 @@ still waits for). For a packet with sequence ``S``, let ``D = (S - H) mod 65536`
 - ``16 <= D < 32768``: ahead of the window. The head moves to ``S - 15`` so that the packet
   fits. Held packets that leave the window are sent, in sequence order, and the empty slots
   that leave it are declared lost. The packet is then treated as in the window.
-- ``D >= 32768``: behind the window (late). It is dropped and counted. After ``RESYNC``
-  consecutive packets behind the window, the channel resynchronizes on the last one: every held
-  packet is sent in sequence order, and that packet becomes the new head. No empty slot is
-  declared lost. A packet in or ahead
-  of the window clears the count.
+- ``D >= 32768``: behind the window (late). After ``RESYNC`` consecutive packets behind the
+  window, the channel resynchronizes on the last one, which is not dropped. Every held packet is
+  sent in sequence order, that packet is taken as the first packet after resynchronization, and
+  no empty slot is declared lost. Every other late packet is dropped and counted in ``DROPS``. A
+  packet in or ahead of the window clears the count.
 - Whenever the head slot holds a packet, that packet and every contiguous held one behind it
   are sent in order and the head moves past them.
 - While any packet is held behind an empty head slot, the channel's gap timer runs. When it
@@ -250,9 +260,10 @@ still waits for). For a packet with sequence ``S``, let ``D = (S - H) mod 65536`
   no empty slot is declared lost, and the next packet sets the head.
 
 Packets are sent on the channel's output in sequence order. A packet that is lost is never
-sent, and is counted in ``LOST`` when its slot is declared lost. Drops of every kind for a
-channel are counted in its ``DROPS``. A packet dropped for lack of room leaves its slot empty,
-so its slot may later be declared lost too.
+sent, and is counted in ``LOST`` when its slot is declared lost. A packet dropped at admission
+(behind the window, duplicate, no room, or by the queue guard below) is counted in its channel's
+``DROPS``. An MPT payload of a bad length is counted in ``MALFORMED`` only. A packet dropped for
+lack of room leaves its slot empty, so its slot may later be declared lost too.
 
 Cell quotas and admission
 -------------------------
@@ -260,14 +271,17 @@ Cell quotas and admission
 The buffer holds 384 cells of 64 bytes. A PSP packet of ``L`` bytes takes ``ceil(L / 64)``
 cells. An MPT packet of ``n`` TS packets takes ``3n`` cells, because every TS is stored as 24
 words from a word boundary. A packet is admitted whole or dropped whole at its header. It is
-admitted when its window rules allow it and either
+admitted when its window rules allow it, its cells are free, and either
 
 - its channel holds at most ``QUOTA - n`` cells (the quota is a guaranteed minimum), or
 - the free cells, less the cells that other channels may still claim under their quotas, are
   at least ``n``.
 
-Software must keep the sum of the quotas at or below 384. Admitted cells count against the
-channel from admission until the last word of each cell is sent or the packet is discarded.
+Software must keep the sum of the quotas at or below 384. Software also keeps ``TARGET`` within
+what the channel's ``QUOTA`` holds (3 x ``TARGET`` cells on SC-QAM, the cells of ``TARGET`` words
+of its packets on OFDM). A channel that cannot hold ``TARGET`` never starts. Admitted cells count
+against the channel from admission until the release reads the last word of each cell (at most
+one TS ahead of the SC-QAM port, 9 words ahead of the OFDM port) or the packet is discarded.
 
 Each admission counts every packet admitted before it, however close their headers are. A
 packet's cells count against the next header's room check from the cycle after its own check,
@@ -297,26 +311,29 @@ Each SC-QAM channel is paced by its ``RATE``, the TS packets per ``clk_d4`` cycl
 is visited once in 32 cycles. At a visit the channel's 24-bit accumulator adds 32 times its
 ``RATE`` (trimmed as below), and a carry out of bit 23 makes one TS slot due. ``RATE`` must be
 below 2^19, which is one TS packet in 32 cycles and well above an SC-QAM channel's rate.
-A channel starts when its queue holds at least ``TARGET`` TS packets (``TARGET`` = 0 starts it
-at once). Before it starts, and whenever its queue is empty at a due slot, a null TS packet is
-sent in the slot (0x47, 0x1F, 0xFF, 0x10, then 184 bytes of 0xFF). An empty queue at a due slot
-is an underflow: it is counted in ``UNDERFLOWS`` and the channel waits for ``TARGET`` again.
-While started, the trimmed rate is ``RATE + floor(RATE/64)`` when the queue holds at least
-``TARGET`` TS packets and ``RATE - floor(RATE/64)`` when it holds fewer, so the depth stays near
-the target. ``RATE`` = 0 disables the channel (no slots, nothing sent). Due slots of different
-channels are served round robin, one TS at a time, at most one slot kept pending per channel.
+A channel starts when its queue holds at least ``TARGET`` TS packets and at least one. Before it
+starts, and whenever its queue is empty at a due slot, a null TS packet is sent in the slot
+(0x47, 0x1F, 0xFF, 0x10, then 184 bytes of 0xFF). An empty queue at a due slot of a started
+channel is an underflow. It is counted in ``UNDERFLOWS``, and the channel waits for ``TARGET``
+again. While started, the trimmed rate is ``RATE + floor(RATE/64)`` when the queue holds enough
+to start and ``RATE - floor(RATE/64)`` when it holds less, so the depth stays near the target.
+``RATE`` = 0 disables the channel (no slots, nothing sent). Due slots of different channels are
+served round robin, one TS at a time, at most one slot kept pending per channel.
 
 OFDM. Each packet leaves as ``ceil(L / 8)`` words on ``ofdm_data``, with ``ofdm_first`` on the
 first, ``ofdm_last`` and the partial ``ofdm_keep`` on the last. A channel starts when its queue
 holds at least ``TARGET`` words of whole packets. It then sends whole packets as ``ofdm_ready``
-allows, alternating between the two channels at packet boundaries. When a started channel has
-no whole packet queued at a packet boundary, it waits for ``TARGET`` again.
+allows, alternating between the two channels at packet boundaries. A packet boundary is judged
+when the release fetches the last word of a packet, up to 9 words ahead of the port. When a
+started channel has no whole packet queued at that point, it waits for ``TARGET`` again.
 
 Configuration
 -------------
 
 A frame of the configuration session carries commands as its payload, 8 bytes each, from
-payload byte 0. A partial command at the end is ignored. Bytes of a command:
+payload byte 0. A partial command at the end is ignored. A configuration frame that ends early
+executes the whole commands that arrived and is not counted in ``TRUNCATED``. Bytes of a
+command:
 
 .. list-table::
    :header-rows: 1
@@ -356,26 +373,28 @@ reply buffer (16 words) cannot take its reply besides the replies already owed. 
 has no reply.
 
 Commands arrive faster than they are executed: a frame delivers one command a cycle, and a write
-to an SC-QAM release register takes up to 10 cycles. A frame of more than 16 commands can
-therefore have some refused, as in a frame that writes ``RATE`` on all 22 SC-QAM channels. A
-host that needs every command executed sends at most 16 commands in a frame, or reads
-``REFUSED`` after each frame and sends the rest again.
+to an SC-QAM release register takes up to 10 cycles. Commands can therefore be refused when
+more than 16 wait at once, as in a frame that writes ``RATE`` on all 22 SC-QAM channels, or in a
+frame of 16 writes that arrives while those of the previous frame still wait. A host that needs
+every command executed sends at most 16 commands that the block has not yet executed, for
+example 16 in a frame, with the next frame sent after the reply to a read at the end of the
+previous one. It may instead read ``REFUSED`` after each frame and send the rest again.
 
 A reply is two words on ``rsp_tdata``: first ``{tag, status, address}`` with the tag in bits 31
 to 24, status in bits 23 to 16 (0) and the address in bits 15 to 0, then the 32-bit register
 value with ``rsp_tlast``. Replies leave in the order of their reads.
 
-An insert places the session in way 0 if that entry is free or holds the same session, else in
-way 1 on the same terms, and otherwise fails. A session that is already in the table moves to
-the new channel. Insert results are counted in ``INSERT``. An insert with a channel that does
-not exist fails. A delete clears the entry that holds the session, if any. Both resynchronize
-the channel concerned (for a move, the old and the new channel).
+An insert of a session that is in the table updates the entry that holds it, which moves the
+session to the new channel. Otherwise it places the session in way 0 if that entry is free, else
+in way 1 if free, and otherwise fails. Insert results are counted in ``INSERT``. An insert with a
+channel that does not exist fails. A delete clears the entry that holds the session, if any.
+Both resynchronize the channel concerned (for a move, the old and the new channel).
 
 Registers
 ---------
 
 Addresses are 16 bits. Unused addresses read as 0 and ignore writes. Counters are 16 bits,
-saturate at 0xFFFF and are cleared only by reset.
+saturate at 0xFFFF and are cleared only by ``rst_core_n``.
 
 .. list-table::
    :header-rows: 1
@@ -420,12 +439,14 @@ saturate at 0xFFFF and are cleared only by reset.
      - ``MALFORMED``
      - RO
      - 0
-     - frames dropped as malformed
+     - frames dropped as malformed, among them frames that end before the last byte of the
+       sequence number and MPT payloads of a bad length
    * - 0x0007
      - ``TRUNCATED``
      - RO
      - 0
-     - admitted frames that ended early
+     - admitted frames that ended after the sequence number and before the stated payload
+       length
 
 Channel ``c`` has its registers at ``0x1000 + 16c + r``:
 
@@ -451,7 +472,8 @@ Channel ``c`` has its registers at ``0x1000 + 16c + r``:
      - ``TARGET``
      - RW
      - 2 (SC-QAM), 64 (OFDM)
-     - start depth: bits 5:0 in TS packets (SC-QAM), bits 11:0 in words (OFDM)
+     - start depth: bits 5:0 in TS packets (SC-QAM), bits 11:0 in words (OFDM), within what
+       ``QUOTA`` holds
    * - 3
      - ``RATE``
      - RW
@@ -461,7 +483,7 @@ Channel ``c`` has its registers at ``0x1000 + 16c + r``:
      - ``DROPS``
      - RO
      - 0
-     - packets dropped at admission (behind, duplicate, no room)
+     - packets dropped at admission (behind, duplicate, no room, queue guard)
    * - 5
      - ``LOST``
      - RO
@@ -497,13 +519,25 @@ state. ``s_axis_tready`` rises at most 300 ``clk_core`` cycles after the first r
 accepted. Registers take their reset values. ``scq_clk`` and ``ofdm_clk`` restart with rising
 edges that coincide with a rising edge of ``clk_core``, in the same phase after every reset.
 
-``rst_d4_n`` resets the SC-QAM release alone, and ``rst_d2_n`` the OFDM release alone. While
-one of them is asserted, the port of that domain is idle (valid low), packets handed over to
-its channels during the reset are discarded and their cells freed, and a packet whose words the
-release had started to fetch is discarded, even where none of its words has left the port.
-Packets that were queued before the reset and not yet started stay queued, and are sent after
-the release. After its release each channel of the domain restarts at a packet boundary (SC-QAM:
-a DEPI packet boundary, and every TS is whole). The other domains carry on unaffected.
+``rst_d4_n`` resets the SC-QAM release alone, and ``rst_d2_n`` the OFDM release alone. Both are
+sampled only at edges of their own clock. ``rst_d2_n`` and ``rst_d4_n`` must be held low for at
+least two periods of their clock (32.6 ns and 65.1 ns). A shorter pulse may be ignored. The
+domain reset keeps the registers, ``RATE``, ``TARGET`` and ``UNDERFLOWS`` included. The other
+domains carry on unaffected.
+
+While a domain reset is asserted, the port of that domain is idle (valid low), and packets
+handed over to its channels during the reset are discarded and their cells freed. The release
+fetches at most one TS (SC-QAM) or 9 words (OFDM) ahead of its port, and a domain reset discards
+every packet with a fetched word, even where none of its words has left the port. Packets that
+were queued before the reset with no word fetched stay queued, and are sent after the release.
+After its release each channel of the domain restarts at a packet boundary (SC-QAM: a DEPI
+packet boundary, and every TS is whole) and waits for ``TARGET`` again, as after a core reset.
+
+A channel whose started packet was discarded does not count as holding ``TARGET`` until the
+cells of that packet have been freed. The queue unit purges them after the release at a low
+priority, which can take a microsecond or two. Until then the channel waits for ``TARGET`` like
+any channel that has not started, so its due slots carry null TS (SC-QAM) that are not
+underflows, and no ``UNDERFLOWS`` count comes from it.
 
 Where requests meet
 -------------------

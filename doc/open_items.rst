@@ -95,5 +95,5 @@ Function:
   was found in a trial of the ``guard-fill`` case with tighter quotas (bench-04).
 - No top-level run fills the configuration request queue beyond 7 of its 16 commands, so a
   command refused for a full queue is not reached from the ports. The interface note tells the
-  host to split batches of more than 16 commands, from a count of execution cycles, not from a
-  run.
+  host to keep at most 16 commands waiting for execution, from a count of execution cycles, not
+  from a run.

@@ -72,7 +72,8 @@ Packet flow
 1. The parser checks the frame and emits one header record (session, sequence, payload length,
    payload type unknown yet) and then the payload, realigned so that payload byte 0 is in lane
    0. Payload words go into the payload FIFO of the buffer manager (16 words and an output word). The parser
-   emits at most one header in any 6 cycles, because the shortest accepted frame is 43 bytes.
+   emits at most one header in any 6 cycles, because a frame that reaches the last byte of its
+   sequence number is at least 42 bytes.
 2. The lookup unit reads both ways of the session table and gives hit and channel, or marks
    the header as configuration. Every header, a miss or configuration too, goes on to the
    reorder unit in order.
@@ -280,7 +281,8 @@ Parser to lookup and buffer manager:
      - realigned payload word
    * - ``payload_bytes``
      - 4
-     - valid bytes in the word, 1 to 8, from lane 0
+     - valid bytes in the word, from lane 0, 1 to 8 (0 in the only word of a frame that ends right
+       after its sequence number)
    * - ``payload_last``
      - 1
      - last word of the payload (stated length reached, or frame ended early)
@@ -357,7 +359,8 @@ Queue and release units (boundary registers on both sides):
 - SC-QAM (``clk_d4`` side registered in ``u_scq_release``, core side in ``u_queue``):
   ``scq_request_valid``, ``scq_request_channel[4:0]``, ``scq_request_start``; back
   ``scq_response_valid``, ``scq_response_null``, ``scq_response_data[63:0]``, and the status
-  ``scq_level[31:0]`` (channel's queue holds at least ``TARGET`` TS packets). Each request gets
+  ``scq_level[31:0]`` (channel's queue holds at least ``TARGET`` TS packets and at least one, and
+  no packet of the channel discarded by a domain reset is left to purge). Each request gets
   one response, in order. A start request opens the channel's next TS and returns its first
   word, or ``null`` when no whole TS is queued. A later request returns the next word of the
   open TS, or ``null`` when none is open. The release unit asks for the 24 words of a TS and
@@ -366,9 +369,10 @@ Queue and release units (boundary registers on both sides):
   ``ofdm_request_channel``, ``ofdm_request_start``; back ``ofdm_response_valid``,
   ``ofdm_response_null``, ``ofdm_response_data[63:0]``, ``ofdm_response_keep[7:0]``,
   ``ofdm_response_first``, ``ofdm_response_last``, and status ``ofdm_level[1:0]`` (at least
-  ``TARGET`` words of whole packets queued) and ``ofdm_ready_packet[1:0]`` (a whole packet
-  queued). The same rules apply with a packet in place of a TS. Requests made after the last
-  word of a packet, before the release unit sees ``ofdm_response_last``, return ``null``.
+  ``TARGET`` words of whole packets queued, and no discarded packet left to purge) and
+  ``ofdm_ready_packet[1:0]`` (a whole packet queued). The same rules apply with a packet in place
+  of a TS. Requests made after the last word of a packet, before the release unit sees
+  ``ofdm_response_last``, return ``null``.
 - SC-QAM configuration (core side in ``u_config``, ``clk_d4`` side in ``u_scq_release``):
   ``scq_config_write``, ``scq_config_read``, ``scq_config_address[8:0]`` (channel and register),
   ``scq_config_data[31:0]``, back ``scq_config_read_data[31:0]``.
