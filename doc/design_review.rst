@@ -74,8 +74,10 @@ First review
        resumes without the sync byte, and a one-cycle reset delivers an unrequested word.
      - The queue sees divided resets on a coincident edge, drops partly sent packets and
        in-flight words, frees that domain's packets and restarts at packet and TS boundaries.
-     - Bench runs ``reset_d4`` and ``reset_d2``, with pulses of at least two periods of the
-       domain's clock and an access in the first cycle after release.
+     - Bench runs ``reset_d4`` and ``reset_d2``: a 1,000 ns pulse in mid-packet, well over the
+       two periods of the domain's clock that a reset needs, and an access in the first cycle
+       after release. Their pulses of one domain cycle and one core cycle are shorter than that
+       width and may be ignored, so for those the case shows only that no error follows.
    * - DR-08
      - high
      - After ``rst_core_n`` the link chain, state bitmaps and session valid bits hold old values,

@@ -287,9 +287,7 @@ Each admission counts every packet admitted before it, however close their heade
 packet's cells count against the next header's room check from the cycle after its own check,
 while ``FREE`` and ``CELLS`` show them about 7 and 5 core cycles after that check (specification, section
 "Room check and reservation"). A quota write reaches the room check of its channel about 5
-cycles after the write is accepted on the register bus. Release 1.0 could admit two packets on
-the same last free cells when their headers came within 6 cycles of each other, after which
-``FREE`` read 511 and the payload of later packets was corrupted; release 1.1 corrects this.
+cycles after the write is accepted on the register bus.
 
 A header is also dropped, whatever its cells, when the reorder unit's descriptor queue may not
 have room for what it could push (specification, section "Slot descriptor order"). This happens
