@@ -44,7 +44,7 @@ OPENROAD ?= openroad
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
 FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_INPUTS := $(FLOW_LIBRARY) flow/2_floorplan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-                    flow/scan_replace.tcl flow/pdn.tcl $(FLOW_NETLIST) $(FLOW_SDC)
+                    flow/scan_replace.tcl flow/pdn.tcl doc/pins.rst $(FLOW_NETLIST) $(FLOW_SDC)
 PLACE_INPUTS := $(FLOW_LIBRARY) flow/3_place.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) \
                 $(FLOW_DIR)/2_floorplan.odb
 

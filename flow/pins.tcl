@@ -77,5 +77,36 @@ foreach name [lrange $ofdm_ports $half end] {
 }
 
 # PLACE
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance $pin_min_distance -min_distance_in_tracks -corner_avoidance $pin_corner_avoidance
+# Once the chip has placed the block, a new layout keeps every signal pin where the pin table of the hand-off puts it,
+# shape and layer included, and a port that the table does not hold stops the floorplan.
+if {$fixed_pins eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -min_distance $pin_min_distance -min_distance_in_tracks -corner_avoidance $pin_corner_avoidance
+} else {
+    set handle [open $fixed_pins]
+    set pin_lines [split [read $handle] "\n"]
+    close $handle
+    set shapes [dict create]
+    set table [dict create]
+    set edges {west|south|north|east|notch floor|notch side}
+    set shape_row [string map [list EDGES $edges] {^(EDGES)\s+\d+\s+(\S+)\s+([\d.]+) x ([\d.]+)\s+[\d.]+\s*$}]
+    set pin_row [string map [list EDGES $edges] {^(\S+)\s+(input|output|inout)\s+(\S+)\s+(EDGES)\s+([\d,.]+)\s+([\d,.]+)\s*$}]
+    foreach line $pin_lines {
+        if {[regexp $shape_row $line -> edge layer width height]} {
+            dict set shapes $edge [list $width $height]
+        } elseif {[regexp $pin_row $line -> name direction layer edge x y]} {
+            dict set table $name [list $layer $edge [string map {, ""} $x] [string map {, ""} $y]]
+        }
+    }
+    set ports [port_names *]
+    if {[dict size $table] != [llength $ports]} {
+        error "$fixed_pins holds [dict size $table] signal pins for [llength $ports] ports"
+    }
+    foreach name $ports {
+        if {![dict exists $table $name]} { error "$name is not in $fixed_pins" }
+        lassign [dict get $table $name] layer edge x y
+        if {![dict exists $shapes $edge]} { error "$fixed_pins gives no pin shape for the $edge edge" }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [dict get $shapes $edge]
+    }
+    puts "PINS [llength $ports] placed from $fixed_pins"
+}

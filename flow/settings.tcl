@@ -66,6 +66,8 @@ set macro_patterns {
 # PINS
 set pin_min_distance 2          ;# tracks
 set pin_corner_avoidance 20.0
+# Pin table whose places every signal pin keeps, or empty to let the pin placer choose them
+set fixed_pins doc/pins.rst
 set ofdm_pin_tracks 4
 
 # POWER GRID
