@@ -117,6 +117,26 @@ test-check-floorplan: $(FLOW_DIR)/2_floorplan.stamp
 	    && grep -qx 'CHECK_FLOORPLAN: FAIL (1 faults)' $(FLOW_DIR)/logs/check_outline_1_1.log
 	@echo "test-check-floorplan: the bad case and release 1.1's outline were rejected as expected"
 
+# FIXED PINS
+# The floorplan must stop on a pin table that lacks a port, and on one whose edge table lacks the shape of an edge.
+PINS_CASE_DIR := $(FLOW_DIR)/cases/pins
+
+test-fixed-pins: $(FLOW_DIR)/2_floorplan.stamp
+	rm -rf $(PINS_CASE_DIR) && mkdir -p $(PINS_CASE_DIR)
+	grep -v '^rsp_tdata\[4\] ' doc/pins.rst > $(PINS_CASE_DIR)/missing.rst
+	grep -v '^south  ' doc/pins.rst > $(PINS_CASE_DIR)/shape.rst
+	! cmp -s doc/pins.rst $(PINS_CASE_DIR)/missing.rst && ! cmp -s doc/pins.rst $(PINS_CASE_DIR)/shape.rst
+	for case in missing shape; do \
+	    FIXED_PINS=$(PINS_CASE_DIR)/$$case.rst $(FLOW_ENV) FLOW_BUILD=$(PINS_CASE_DIR)/$$case $(FLOW_RUN) \
+	        flow/2_floorplan.tcl > $(PINS_CASE_DIR)/$$case.log 2>&1 && exit 1; \
+	    grep -m1 '^Error:' $(PINS_CASE_DIR)/$$case.log; \
+	done; true
+	grep -q 'missing.rst holds 284 signal pins for 285 ports' $(PINS_CASE_DIR)/missing.log
+	grep -q 'shape.rst gives no pin shape for the south edge' $(PINS_CASE_DIR)/shape.log
+	@echo "test-fixed-pins: the floorplan stopped on both bad pin tables as expected"
+
+.PHONY: test-fixed-pins
+
 # PICTURE
 flow-picture: $(FLOW_DIR)/3_place.png
 
@@ -735,7 +755,7 @@ SIGNOFF_CONFIG := signoff/dsrx.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
-ci: ci-function unit test-unit-overflow test-ring-fault place check-floorplan test-check-floorplan ci-equivalence \
+ci: ci-function unit test-unit-overflow test-ring-fault place check-floorplan test-check-floorplan test-fixed-pins ci-equivalence \
     ci-early test-antenna-strict bench-fill test-bench-fill test-queue-guard
 	@echo "CI PASS"
 

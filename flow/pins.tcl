@@ -79,6 +79,9 @@ foreach name [lrange $ofdm_ports $half end] {
 # PLACE
 # Once the chip has placed the block, a new layout keeps every signal pin where the pin table of the hand-off puts it,
 # shape and layer included, and a port that the table does not hold stops the floorplan.
+if {[info exists ::env(FIXED_PINS)]} {
+    set fixed_pins $::env(FIXED_PINS)
+}
 if {$fixed_pins eq ""} {
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
         -min_distance $pin_min_distance -min_distance_in_tracks -corner_avoidance $pin_corner_avoidance
