@@ -21,7 +21,7 @@ CI runs ``bash .ci/run``, which installs the Debian packages that the checks use
   FIFO or decision FIFO overflows;
 - the flow through global placement with its own checks (unconstrained endpoints, constraints
   that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing
-  case;
+  case, and the floorplan seen to stop on two bad pin tables;
 - the equivalence proof of the placed netlist against the RTL, and the sign-off command's early
   constraint check on the placed design;
 - the failing case of the strict antenna check;
@@ -48,6 +48,9 @@ Targets
      - L floorplan with macros, pins, grid and scan swap; placement with scan chains stitched
    * - ``check-floorplan``, ``test-check-floorplan``
      - floorplan and scan check of the placed design, and its bad case in ``tests/cases``
+   * - ``test-fixed-pins``
+     - the floorplan seen to stop on a pin table that lacks a port and on one that lacks an edge's
+       pin shape
    * - ``flow-picture``
      - picture of the placement
    * - ``cts``, ``global-route``, ``route``, ``eco``, ``finish``, ``gds``
@@ -179,8 +182,9 @@ limits.
 Released layouts
 ----------------
 
-A release is rebuilt from its own commit, in a clone with an empty build folder. The make targets
-of the functional ECO stand only at release 1.1's commit:
+A release is rebuilt from its own commit, in a clone with an empty build folder. The functional
+ECO's patches and scripts stay in the main tree, outside the build and CI, and its make targets
+stand at release 1.1's commit:
 
 .. list-table::
    :header-rows: 1

@@ -238,6 +238,12 @@ south edge and the notch floor. The west notch side uses Metal3.
      - 78
      - from 20 um off the inner corner, four tracks apart, half on each edge
 
+The regions above were laid out by the pin placer for release 1.2. Since the chip has placed the block, a new
+layout keeps each signal pin at the place, layer and shape that the Pin table gives it (``fixed_pins`` in
+``flow/settings.tcl``), so the block's pins do not move when its netlist changes. The floorplan stops on a table
+that lacks a port or an edge's pin shape, and ``make handoff`` fails while the final layout differs from the
+table. Clearing ``fixed_pins`` lets the pin placer choose the places again within the regions.
+
 Power grid
 ----------
 
