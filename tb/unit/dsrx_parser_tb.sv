@@ -67,6 +67,7 @@ module dsrx_parser_tb;
     int frames_malformed = 0;
     int frames_short = 0;
     int frames_late_fault = 0;
+    int frames_empty = 0;
 
     // FRAME BUILDER
     byte unsigned frame [$];
@@ -87,9 +88,54 @@ module dsrx_parser_tb;
         push16(value & 16'hFFFF);
     endtask
 
+    // headers of one frame, with the header faults 1 to 5
+    task automatic push_headers(int fault, bit vlan, bit ipv6, int stated, int session, int sequence_number);
+        // Ethernet
+        for (int i = 0; i < 12; i++) begin
+            frame.push_back(byte'($urandom));
+        end
+        if (vlan) begin
+            push16(fault == 1 ? 16'h9100 : 16'h8100);
+            push16($urandom % 4096);
+            push16(fault == 2 ? 16'h0806 : (ipv6 ? 16'h86DD : 16'h0800));
+        end else begin
+            push16(fault == 1 ? 16'h0806 : (ipv6 ? 16'h86DD : 16'h0800));
+        end
+
+        // IP
+        if (ipv6) begin
+            frame.push_back(fault == 3 ? 8'h45 : 8'h60 | ($urandom % 16));
+            frame.push_back(byte'($urandom));
+            push16($urandom);
+            push16(stated + 8);
+            frame.push_back(fault == 4 ? 8'd17 : 8'd115);
+            frame.push_back(byte'($urandom));
+            for (int i = 0; i < 32; i++) begin
+                frame.push_back(byte'($urandom));
+            end
+        end else begin
+            frame.push_back(fault == 3 ? (($urandom % 2) ? 8'h46 : 8'h65) : 8'h45);
+            frame.push_back(byte'($urandom));
+            push16(stated + 28);
+            push32($urandom);
+            frame.push_back(byte'($urandom));
+            frame.push_back(fault == 4 ? 8'd6 : 8'd115);
+            push16($urandom);
+            push32($urandom);
+            push32($urandom);
+        end
+
+        // L2TPv3 and DEPI
+        push32(session);
+        push16($urandom);
+        push16(sequence_number);
+        payload_offset = frame.size();
+    endtask
+
     // Fault codes: 0 none, 1 EtherType, 2 inner EtherType, 3 version or IHL, 4 protocol,
     // 5 session 0, 6 length 0, 7 length over 1,472, 8 byte enable hole in the header,
-    // 9 frame ends before the payload, 10 byte enable fault in the payload, 11 truncated.
+    // 9 frame cut at or before the end of the sequence number, 10 byte enable fault in the
+    // payload, 11 truncated.
     task automatic make_frame(int fault);
         bit vlan;
         bit ipv6;
@@ -132,46 +178,7 @@ module dsrx_parser_tb;
             stated = random_range(1473, 1600);
         end
 
-        // Ethernet
-        for (int i = 0; i < 12; i++) begin
-            frame.push_back(byte'($urandom));
-        end
-        if (vlan) begin
-            push16(fault == 1 ? 16'h9100 : 16'h8100);
-            push16($urandom % 4096);
-            push16(fault == 2 ? 16'h0806 : (ipv6 ? 16'h86DD : 16'h0800));
-        end else begin
-            push16(fault == 1 ? 16'h0806 : (ipv6 ? 16'h86DD : 16'h0800));
-        end
-
-        // IP
-        if (ipv6) begin
-            frame.push_back(fault == 3 ? 8'h45 : 8'h60 | ($urandom % 16));
-            frame.push_back(byte'($urandom));
-            push16($urandom);
-            push16(stated + 8);
-            frame.push_back(fault == 4 ? 8'd17 : 8'd115);
-            frame.push_back(byte'($urandom));
-            for (int i = 0; i < 32; i++) begin
-                frame.push_back(byte'($urandom));
-            end
-        end else begin
-            frame.push_back(fault == 3 ? (($urandom % 2) ? 8'h46 : 8'h65) : 8'h45);
-            frame.push_back(byte'($urandom));
-            push16(stated + 28);
-            push32($urandom);
-            frame.push_back(byte'($urandom));
-            frame.push_back(fault == 4 ? 8'd6 : 8'd115);
-            push16($urandom);
-            push32($urandom);
-            push32($urandom);
-        end
-
-        // L2TPv3 and DEPI
-        push32(session);
-        push16($urandom);
-        push16(sequence_number);
-        payload_offset = frame.size();
+        push_headers(fault, vlan, ipv6, stated, session, sequence_number);
 
         for (int i = 0; i < length; i++) begin
             frame.push_back(byte'($urandom));
@@ -185,12 +192,16 @@ module dsrx_parser_tb;
         end
 
         // Truncation
+        // A frame cut right after its sequence number is truncated with an empty payload, and one
+        // cut inside the sequence number or earlier is malformed.
         present = length;
+        cut = frame.size();
         if (fault == 9) begin
             cut = payload_offset - random_range(0, 6);
             while (frame.size() > cut) begin
                 void'(frame.pop_back());
             end
+            present = 0;
         end
         if (fault == 11 && length > 1) begin
             present = random_range(1, length - 1);
@@ -225,7 +236,7 @@ module dsrx_parser_tb;
         end
 
         // Expected outcome
-        if ((fault >= 1 && fault <= 9 && !(fault == 8 && fault_beat < 0)) ) begin
+        if ((fault >= 1 && fault <= 8 && !(fault == 8 && fault_beat < 0)) || (fault == 9 && cut < payload_offset)) begin
             expect_kind.push_back(1);
             frames_malformed++;
         end else begin
@@ -240,6 +251,8 @@ module dsrx_parser_tb;
             end
             if (fault == 10 && fault_beat >= 0) begin
                 frames_late_fault++;
+            end else if (delivered == 0) begin
+                frames_empty++;
             end else if (delivered < length) begin
                 frames_short++;
             end else begin
@@ -287,6 +300,9 @@ module dsrx_parser_tb;
     int received;
     int cycle = 0;
     int last_payload_cycle = -10;
+    int headers_seen = 0;
+    int malformed_seen = 0;
+    int empty_payloads = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -297,9 +313,13 @@ module dsrx_parser_tb;
                     $display("ERROR cycle %0d: payload word with no open header", cycle);
                     errors++;
                 end else begin
-                    if (payload_bytes < 1 || payload_bytes > 8) begin
+                    // An empty payload is a single last, short word with no byte.
+                    if (payload_bytes > 8 || (payload_bytes == 0 && !(payload_last && payload_short))) begin
                         $display("ERROR cycle %0d: payload_bytes %0d", cycle, payload_bytes);
                         errors++;
+                    end
+                    if (payload_bytes == 0 && payload_last && payload_short) begin
+                        empty_payloads++;
                     end
                     for (int lane = 0; lane < 8; lane++) begin
                         if (lane < payload_bytes) begin
@@ -352,6 +372,7 @@ module dsrx_parser_tb;
             end
 
             if (header_valid) begin
+                headers_seen++;
                 if (payload_open) begin
                     $display("ERROR cycle %0d: header while a payload is open", cycle);
                     errors++;
@@ -381,6 +402,9 @@ module dsrx_parser_tb;
                 end
             end
 
+            if (parser_malformed) begin
+                malformed_seen++;
+            end
             if (parser_malformed && !(payload_valid && payload_last && open_kind == 2)) begin
                 if (expect_kind.size() == 0 || expect_kind[0] != 1) begin
                     $display("ERROR cycle %0d: unexpected malformed pulse", cycle);
@@ -391,6 +415,94 @@ module dsrx_parser_tb;
             end
         end
     end
+
+    // SEQUENCE CUT CASE
+    // Frames of stated length 100 cut right after the sequence number, which must pass on their
+    // header with an empty, short payload, or one byte earlier, which must be malformed.
+    int cut_truncated = 0;
+    int cut_malformed = 0;
+    int cut_missed = 0;
+
+    task automatic send_cut_frame(bit vlan, bit ipv6, int back, int cut_beat, int cut_keep);
+        int session;
+        int sequence_number;
+        int last_beat;
+        int last_keep;
+        int headers_before;
+        int malformed_before;
+        int empty_before;
+        int errors_before;
+        bit missed;
+        string variant;
+
+        variant = $sformatf("%s%s, cut %0d byte%s before the payload", ipv6 ? "IPv6" : "IPv4",
+                            vlan ? " with VLAN" : "", back, (back == 1) ? "" : "s");
+        frame.delete();
+        fault_beat = -1;
+        session = 1 + ($urandom % 32'h7FFF_FFFF);
+        sequence_number = $urandom % 65536;
+        push_headers(0, vlan, ipv6, 100, session, sequence_number);
+        for (int i = 0; i < 100; i++) begin
+            frame.push_back(byte'($urandom));
+        end
+        while (frame.size() > payload_offset - back) begin
+            void'(frame.pop_back());
+        end
+
+        last_beat = (frame.size() - 1) / 8;
+        last_keep = (1 << (frame.size() - 8 * last_beat)) - 1;
+        if (last_beat != cut_beat || last_keep != cut_keep) begin
+            $display("ERROR %s: frame ends on beat %0d with tkeep %h, expected beat %0d with %h",
+                     variant, last_beat, last_keep, cut_beat, cut_keep);
+            errors++;
+        end
+
+        if (back == 0) begin
+            expect_kind.push_back(0);
+            expect_session.push_back(session);
+            expect_sequence.push_back(sequence_number);
+            expect_length.push_back(100);
+            expect_count.push_back(0);
+            expect_short.push_back(1);
+        end else begin
+            expect_kind.push_back(1);
+        end
+
+        headers_before = headers_seen;
+        malformed_before = malformed_seen;
+        empty_before = empty_payloads;
+        errors_before = errors;
+        send_frame();
+        repeat (12) @(negedge clk);
+
+        missed = (errors != errors_before) || (expect_kind.size() != 0) || payload_open;
+        if (back == 0) begin
+            missed |= (headers_seen != headers_before + 1) || (empty_payloads != empty_before + 1)
+                      || (malformed_seen != malformed_before);
+        end else begin
+            missed |= (malformed_seen != malformed_before + 1) || (headers_seen != headers_before)
+                      || (empty_payloads != empty_before);
+        end
+
+        if (missed) begin
+            $display("ERROR %s: %0d headers, %0d empty payloads, %0d malformed pulses", variant,
+                     headers_seen - headers_before, empty_payloads - empty_before, malformed_seen - malformed_before);
+            errors++;
+            cut_missed++;
+            expect_kind.delete();
+            expect_session.delete();
+            expect_sequence.delete();
+            expect_length.delete();
+            expect_count.delete();
+            expect_short.delete();
+            expect_bytes.delete();
+            payload_open = 1'b0;
+        end else if (back == 0) begin
+            cut_truncated++;
+        end else begin
+            cut_malformed++;
+        end
+    endtask
 
     // WATCHDOG
     initial begin
@@ -423,6 +535,17 @@ module dsrx_parser_tb;
             errors++;
         end
 
+        // each header variant with the last beat and byte enables of its cut after the sequence number
+        idle_percent = 0;
+        for (int back = 0; back < 2; back++) begin
+            send_cut_frame(1'b0, 1'b0, back, 5, back ? 8'h01 : 8'h03);
+            send_cut_frame(1'b1, 1'b0, back, 5, back ? 8'h1F : 8'h3F);
+            send_cut_frame(1'b0, 1'b1, back, 7, back ? 8'h1F : 8'h3F);
+            send_cut_frame(1'b1, 1'b1, back, 8, back ? 8'h01 : 8'h03);
+        end
+        $display("CASE sequence-cut: %0d frames, %0d truncated with an empty payload, %0d malformed, %0d missed",
+                 cut_truncated + cut_malformed + cut_missed, cut_truncated, cut_malformed, cut_missed);
+
         for (int n = 0; n < FRAMES; n++) begin
             idle_percent = (n < FRAMES / 2) ? 0 : 20;
             if (n < 200) begin
@@ -437,6 +560,11 @@ module dsrx_parser_tb;
                 $display("ERROR s_axis_tready dropped during traffic");
                 errors++;
             end
+            // A missed frame leaves the expected events out of step, so the run stops early.
+            if (errors > 100) begin
+                $display("ERROR stopped after frame %0d of %0d", n + 1, FRAMES);
+                break;
+            end
         end
 
         repeat (20) @(negedge clk);
@@ -444,8 +572,8 @@ module dsrx_parser_tb;
             $display("ERROR %0d events and %0d bytes still expected at the end", expect_kind.size(), expect_bytes.size());
             errors++;
         end
-        $display("frames: %0d good, %0d truncated, %0d payload fault, %0d malformed",
-                 frames_good, frames_short, frames_late_fault, frames_malformed);
+        $display("frames: %0d good, %0d truncated, %0d truncated with an empty payload, %0d payload fault, %0d malformed",
+                 frames_good, frames_short, frames_empty, frames_late_fault, frames_malformed);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
