@@ -155,10 +155,12 @@ module dsrx_queue_tb;
 
     // load strobes of the divided clocks, which rise together every fourth core edge
     int phase = 0;
+    int core_cycle = 0;
     always @(posedge clk) begin
-        phase   <= (phase + 1) % 4;
-        d4_load <= ((phase + 1) % 4 == 0);
-        d2_load <= ((phase + 1) % 2 == 0);
+        phase      <= (phase + 1) % 4;
+        d4_load    <= ((phase + 1) % 4 == 0);
+        d2_load    <= ((phase + 1) % 2 == 0);
+        core_cycle <= core_cycle + 1;
     end
 
     int errors = 0;
@@ -212,6 +214,9 @@ module dsrx_queue_tb;
         int delivered;
         int seed;
         int number;
+        int first_cell;
+        int last_cell;
+        int handed;     // core cycle of the handover
     } packet_t;
 
     function automatic byte payload_byte(input int seed, input int position);
@@ -292,6 +297,7 @@ module dsrx_queue_tb;
     bit handover_hold = 1'b0;
     int handovers = 0;
     int handover_tickets = 0;
+    int handed_over[32];
 
     initial begin
         forever begin
@@ -321,6 +327,10 @@ module dsrx_queue_tb;
                         @(negedge clk);
                         handover_valid <= 1'b0;
                         handovers++;
+                        handed_over[held.channel]++;
+                        held.first_cell = first;
+                        held.last_cell  = last;
+                        held.handed     = core_cycle;
                         if (!truncated && !(held.channel < OFDM_CHANNEL && handover_discard_scq)) begin
                             if (held.channel >= OFDM_CHANNEL) queued_ofdm[held.channel - OFDM_CHANNEL].push_back(held);
                             else queued_scq[held.channel].push_back(held);
@@ -334,6 +344,9 @@ module dsrx_queue_tb;
     // ------------------------------------------------------------------
     // SC-QAM RELEASE MODEL
     // ------------------------------------------------------------------
+
+    // The models below stand still while the domain reset case runs its own.
+    bit release_case = 1'b0;
 
     // A start is sent alone. When it opens a TS, 23 more requests follow,
     // one per clk_d4 cycle, and every response is checked in order.
@@ -359,7 +372,7 @@ module dsrx_queue_tb;
     int  scq_abandoned = 0;
 
     always @(negedge clk) begin
-        if (d4_load) begin
+        if (d4_load && !release_case) begin
             d4_cycle++;
 
             if (scq_response_valid) begin
@@ -476,7 +489,7 @@ module dsrx_queue_tb;
     int  ofdm_abandoned = 0;
 
     always @(negedge clk) begin
-        if (d2_load) begin
+        if (d2_load && !release_case) begin
             if (ofdm_response_valid) begin
                 if (ofdm_expected.size() == 0) begin
                     fail("OFDM response without a request");
@@ -564,6 +577,457 @@ module dsrx_queue_tb;
                     if ($test$plusargs("trace")) $display("%0t OFDM request word %0d", $time, ofdm_next);
                     ofdm_next++;
                 end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // DOMAIN RESET CASE MODELS
+    // ------------------------------------------------------------------
+
+    // Both models act as the release units do. A channel that is not started is opened only once
+    // its level bit is set, a started one at its turn, and a null start answer stops it. A packet
+    // leaves its channel's list when its last cell is freed, whether it was sent or purged.
+    localparam int HANDOVER_SETTLE = 64;   // core cycles before a handed-over packet counts as queued
+
+    int case_scq[3] = '{4, 6, 7};
+    int units_opened[int];      // TS or packets opened, by packet number
+    bit packet_purged[int];     // in the middle of its packet at a domain reset
+    bit packet_undecided[int];  // its start met a domain reset unanswered
+
+    typedef struct {
+        bit start;
+        int channel;
+        int index;
+        int cycle;
+    } case_request_t;
+
+    function automatic int opened_of(input int number);
+        return units_opened.exists(number) ? units_opened[number] : 0;
+    endfunction
+
+    function automatic int units_of(input packet_t packet);
+        return (packet.channel >= OFDM_CHANNEL) ? 1 : packet.stated / 188;
+    endfunction
+
+    function automatic bit not_kept(input int number);
+        return packet_purged.exists(number) || packet_undecided.exists(number);
+    endfunction
+
+    // queue of an SC-QAM channel or of an OFDM channel (30 or 31)
+    function automatic int list_size(input int channel);
+        return (channel >= OFDM_CHANNEL) ? queued_ofdm[channel - OFDM_CHANNEL].size() : queued_scq[channel].size();
+    endfunction
+
+    function automatic packet_t list_entry(input int channel, input int index);
+        return (channel >= OFDM_CHANNEL) ? queued_ofdm[channel - OFDM_CHANNEL][index] : queued_scq[channel][index];
+    endfunction
+
+    // whole TS or packets that no reset can have discarded, handed over before the given cycle
+    function automatic int kept_units(input int channel, input int handed_before);
+        int units;
+        units = 0;
+        for (int index = 0; index < list_size(channel); index++) begin
+            packet_t packet;
+            packet = list_entry(channel, index);
+            if (packet.handed < handed_before && !not_kept(packet.number)) units += units_of(packet) - opened_of(packet.number);
+        end
+        return units;
+    endfunction
+
+    // the packet that the next start opens
+    function automatic int next_packet(input int channel);
+        for (int index = 0; index < list_size(channel); index++) begin
+            packet_t packet;
+            packet = list_entry(channel, index);
+            if (!packet_purged.exists(packet.number) && opened_of(packet.number) < units_of(packet)) return index;
+        end
+        return -1;
+    endfunction
+
+    // At the first sample of a reset, a head packet with a unit opened and its last word not yet
+    // requested is purging. One whose start was still unanswered may or may not be, and the frees
+    // tell which.
+    function automatic void mark_reset(input int channel, input bit start_unanswered, input bit last_requested);
+        packet_t head;
+        int index;
+        if (list_size(channel) != 0) begin
+            head = list_entry(channel, 0);
+            if (opened_of(head.number) > 0 && (opened_of(head.number) < units_of(head) || !last_requested)) begin
+                packet_purged[head.number] = 1'b1;
+            end
+        end
+        index = next_packet(channel);
+        if (start_unanswered && index >= 0) begin
+            head = list_entry(channel, index);
+            if (opened_of(head.number) == 0) packet_undecided[head.number] = 1'b1;
+        end
+    endfunction
+
+    // SC-QAM
+    case_request_t case_scq_requests[$];
+    bit      case_scq_run = 1'b0;
+    bit      case_scq_started[32];
+    bit      case_scq_busy = 1'b0;
+    bit      case_scq_in_reset = 1'b0;
+    int      case_scq_channel = 0;
+    int      case_scq_issued = 0;
+    int      case_scq_turn = 0;
+    bit      case_scq_open = 1'b0;      // the TS being requested had a whole start answer
+    packet_t case_scq_packet;           // packet of the TS being answered
+    int      case_scq_ts = 0;
+    bit      case_scq_null = 1'b0;      // the TS being answered had a null start
+    int      case_scq_began = 0;        // core cycle of the last start request
+    int      case_scq_began_channel = -1;
+    int      case_scq_starts = 0;
+    int      case_scq_null_kept = 0;
+    int      case_scq_served = 0;
+    bit      case_scq_level_seen[32];
+    bit      case_scq_level_flagged[32];
+    int      case_scq_level_purging = 0;
+    int      case_scq_discarded = 0;
+    int      case_scq_kept_freed = 0;
+
+    always @(negedge clk) begin
+        if (d4_load && release_case) begin
+            if (d4_reset_core) begin
+                if (!case_scq_in_reset) begin
+                    foreach (case_scq[index]) begin
+                        automatic int channel = case_scq[index];
+                        automatic bit start_unanswered = 1'b0;
+                        foreach (case_scq_requests[entry])
+                            if (case_scq_requests[entry].start && case_scq_requests[entry].channel == channel)
+                                start_unanswered = 1'b1;
+                        mark_reset(channel, start_unanswered,
+                                   !(case_scq_busy && case_scq_open && case_scq_channel == channel));
+                        case_scq_level_seen[channel]    = 1'b0;
+                        case_scq_level_flagged[channel] = 1'b0;
+                    end
+                end
+                case_scq_requests.delete();
+                case_scq_busy = 1'b0;
+                case_scq_open = 1'b0;
+                foreach (case_scq_started[channel]) case_scq_started[channel] = 1'b0;
+                scq_request_valid <= 1'b0;
+            end else begin
+                // ANSWERS
+                if (scq_response_valid) begin
+                    if (case_scq_requests.size() == 0) begin
+                        fail("SC-QAM response without a request");
+                    end else begin
+                        case_request_t request;
+                        request = case_scq_requests.pop_front();
+                        if (request.start && scq_response_null) begin
+                            int kept;
+                            case_scq_null = 1'b1;
+                            case_scq_started[request.channel] = 1'b0;
+                            kept = kept_units(request.channel, request.cycle - HANDOVER_SETTLE);
+                            if (kept > 0) begin
+                                case_scq_null_kept++;
+                                if (case_scq_null_kept <= 8) begin
+                                    fail($sformatf("null start of SC-QAM channel %0d requested at cycle %0d with %0d kept TS queued, %0d packets, ready count %0d, purging %b",
+                                                   request.channel, request.cycle, kept, queued_scq[request.channel].size(),
+                                                   u_queue.u_scq_engine.ready_count[request.channel],
+                                                   u_queue.u_scq_engine.abandon[request.channel]));
+                                end else begin
+                                    errors++;
+                                end
+                            end
+                        end else if (request.start) begin
+                            int index;
+                            index = next_packet(request.channel);
+                            case_scq_null = 1'b0;
+                            if (index < 0) begin
+                                fail($sformatf("SC-QAM TS on channel %0d, nothing queued", request.channel));
+                                case_scq_null = 1'b1;
+                            end else begin
+                                case_scq_packet = queued_scq[request.channel][index];
+                                case_scq_ts     = opened_of(case_scq_packet.number);
+                                units_opened[case_scq_packet.number] = case_scq_ts + 1;
+                                packet_undecided.delete(case_scq_packet.number);
+                                case_scq_open = case_scq_busy;
+                            end
+                        end else if (case_scq_null) begin
+                            if (!scq_response_null) fail($sformatf("SC-QAM word on channel %0d after a null start", request.channel));
+                        end else if (scq_response_null) begin
+                            fail($sformatf("SC-QAM null inside a TS of channel %0d", request.channel));
+                        end
+                        if (!case_scq_null && !scq_response_null) begin
+                            logic [63:0] expected;
+                            expected = ts_word(case_scq_packet, case_scq_ts, request.index);
+                            if (scq_response_data !== expected) begin
+                                fail($sformatf("SC-QAM word %0d of TS %0d of packet %0d on channel %0d is %h, expected %h",
+                                               request.index, case_scq_ts, case_scq_packet.number, request.channel,
+                                               scq_response_data, expected));
+                            end
+                            if (request.index == 23) case_scq_served++;
+                        end
+                    end
+                end
+
+                // LEVEL WHILE PURGING
+                foreach (case_scq[index]) begin
+                    automatic int channel = case_scq[index];
+                    if (queued_scq[channel].size() != 0 && scq_level[channel]) begin
+                        automatic int number = queued_scq[channel][0].number;
+                        if (packet_undecided.exists(number)) case_scq_level_seen[channel] = 1'b1;
+                        if (packet_purged.exists(number) && !case_scq_level_flagged[channel]) begin
+                            case_scq_level_flagged[channel] = 1'b1;
+                            case_scq_level_purging++;
+                            fail($sformatf("scq_level of channel %0d set while packet %0d is purged", channel, number));
+                        end
+                    end
+                end
+
+                // REQUESTS
+                scq_request_valid <= 1'b0;
+                if (!case_scq_busy && case_scq_run) begin
+                    for (int step = 0; step < 3; step++) begin
+                        automatic int channel = case_scq[(case_scq_turn + step) % 3];
+                        if (!case_scq_busy && (case_scq_started[channel] || scq_level[channel])) begin
+                            case_scq_busy    = 1'b1;
+                            case_scq_open    = 1'b0;
+                            case_scq_channel = channel;
+                            case_scq_issued  = 0;
+                            case_scq_turn    = (case_scq_turn + step + 1) % 3;
+                            case_scq_started[channel] = 1'b1;
+                        end
+                    end
+                end
+                if (case_scq_busy && case_scq_requests.size() < 6) begin
+                    case_request_t request;
+                    request.start   = (case_scq_issued == 0);
+                    request.channel = case_scq_channel;
+                    request.index   = case_scq_issued;
+                    request.cycle   = core_cycle;
+                    case_scq_requests.push_back(request);
+                    scq_request_valid   <= 1'b1;
+                    scq_request_channel <= 5'(case_scq_channel);
+                    scq_request_start   <= request.start;
+                    if (request.start) begin
+                        case_scq_began         = core_cycle;
+                        case_scq_began_channel = case_scq_channel;
+                        case_scq_starts++;
+                    end
+                    case_scq_issued++;
+                    if (case_scq_issued == 24) case_scq_busy = 1'b0;
+                end
+            end
+            case_scq_in_reset = d4_reset_core;
+        end
+    end
+
+    // OFDM
+    case_request_t case_ofdm_requests[$];
+    bit      case_ofdm_run = 1'b0;
+    bit      case_ofdm_started[2];
+    bit      case_ofdm_running = 1'b0;
+    bit      case_ofdm_in_reset = 1'b0;
+    int      case_ofdm_channel = 0;     // 0 or 1
+    int      case_ofdm_last = 1;
+    int      case_ofdm_issued = 0;
+    bit      case_ofdm_open = 1'b0;     // the packet being requested had a whole start answer
+    bit      case_ofdm_in_packet = 1'b0;
+    packet_t case_ofdm_packet;
+    int      case_ofdm_began = 0;
+    int      case_ofdm_began_channel = -1;
+    int      case_ofdm_starts = 0;
+    int      case_ofdm_null_kept = 0;
+    int      case_ofdm_served = 0;
+    bit      case_ofdm_level_seen[2];
+    bit      case_ofdm_level_flagged[2];
+    int      case_ofdm_level_purging = 0;
+    int      case_ofdm_discarded = 0;
+    int      case_ofdm_kept_freed = 0;
+
+    always @(negedge clk) begin
+        if (d2_load && release_case) begin
+            if (d2_reset_core) begin
+                if (!case_ofdm_in_reset) begin
+                    for (int slot = 0; slot < 2; slot++) begin
+                        automatic bit start_unanswered = 1'b0;
+                        automatic int words = (case_ofdm_packet.delivered + 7) / 8;
+                        foreach (case_ofdm_requests[entry])
+                            if (case_ofdm_requests[entry].start && case_ofdm_requests[entry].channel == slot)
+                                start_unanswered = 1'b1;
+                        mark_reset(OFDM_CHANNEL + slot, start_unanswered,
+                                   !(case_ofdm_running && case_ofdm_open && case_ofdm_channel == slot
+                                     && case_ofdm_issued < words));
+                        case_ofdm_level_seen[slot]    = 1'b0;
+                        case_ofdm_level_flagged[slot] = 1'b0;
+                    end
+                end
+                case_ofdm_requests.delete();
+                case_ofdm_running   = 1'b0;
+                case_ofdm_open      = 1'b0;
+                case_ofdm_in_packet = 1'b0;
+                case_ofdm_started   = '{1'b0, 1'b0};
+                case_ofdm_last      = 1;
+                ofdm_request_valid <= 1'b0;
+            end else begin
+                // ANSWERS
+                if (ofdm_response_valid) begin
+                    if (case_ofdm_requests.size() == 0) begin
+                        fail("OFDM response without a request");
+                    end else begin
+                        case_request_t request;
+                        request = case_ofdm_requests.pop_front();
+                        if (request.start && ofdm_response_null) begin
+                            int kept;
+                            case_ofdm_in_packet = 1'b0;
+                            case_ofdm_started[request.channel] = 1'b0;
+                            if (case_ofdm_running && case_ofdm_channel == request.channel) case_ofdm_running = 1'b0;
+                            kept = kept_units(OFDM_CHANNEL + request.channel, request.cycle - HANDOVER_SETTLE);
+                            if (kept > 0) begin
+                                case_ofdm_null_kept++;
+                                if (case_ofdm_null_kept <= 8) begin
+                                    fail($sformatf("null start of OFDM channel %0d requested at cycle %0d with %0d kept packets queued, depth %0d, purging %b",
+                                                   OFDM_CHANNEL + request.channel, request.cycle, kept,
+                                                   u_queue.u_ofdm_engine.depth[request.channel],
+                                                   u_queue.u_ofdm_engine.abandon[request.channel]));
+                                end else begin
+                                    errors++;
+                                end
+                            end
+                        end else if (request.start) begin
+                            int index;
+                            index = next_packet(OFDM_CHANNEL + request.channel);
+                            if (index < 0) begin
+                                fail($sformatf("OFDM packet on channel %0d, nothing queued", OFDM_CHANNEL + request.channel));
+                            end else begin
+                                case_ofdm_packet = queued_ofdm[request.channel][index];
+                                case_ofdm_in_packet = 1'b1;
+                                units_opened[case_ofdm_packet.number] = 1;
+                                packet_undecided.delete(case_ofdm_packet.number);
+                                case_ofdm_open = case_ofdm_running;
+                            end
+                        end else if (ofdm_response_null) begin
+                            if (case_ofdm_in_packet) fail("OFDM null inside a packet");
+                        end else if (!case_ofdm_in_packet) begin
+                            fail($sformatf("OFDM word on channel %0d outside a packet", OFDM_CHANNEL + request.channel));
+                        end
+                        if (case_ofdm_in_packet && !ofdm_response_null) begin
+                            int words;
+                            logic [7:0] keep;
+                            words = (case_ofdm_packet.delivered + 7) / 8;
+                            keep  = (request.index == words - 1) ? 8'((16'd1 << (case_ofdm_packet.delivered - 8 * request.index)) - 1)
+                                                                : 8'hFF;
+                            if (ofdm_response_data !== psp_word(case_ofdm_packet, request.index)
+                                || ofdm_response_keep !== keep || ofdm_response_first !== (request.index == 0)
+                                || ofdm_response_last !== (request.index == words - 1)) begin
+                                fail($sformatf("OFDM word %0d of packet %0d on channel %0d is %h keep %h first %b last %b",
+                                               request.index, case_ofdm_packet.number, OFDM_CHANNEL + request.channel,
+                                               ofdm_response_data, ofdm_response_keep, ofdm_response_first, ofdm_response_last));
+                            end
+                            if (ofdm_response_last) begin
+                                case_ofdm_in_packet = 1'b0;
+                                case_ofdm_served++;
+                                if (case_ofdm_running && case_ofdm_channel == request.channel) case_ofdm_running = 1'b0;
+                            end
+                        end
+                    end
+                end
+
+                // LEVEL WHILE PURGING
+                for (int slot = 0; slot < 2; slot++) begin
+                    if (queued_ofdm[slot].size() != 0 && ofdm_level[slot]) begin
+                        automatic int number = queued_ofdm[slot][0].number;
+                        if (packet_undecided.exists(number)) case_ofdm_level_seen[slot] = 1'b1;
+                        if (packet_purged.exists(number) && !case_ofdm_level_flagged[slot]) begin
+                            case_ofdm_level_flagged[slot] = 1'b1;
+                            case_ofdm_level_purging++;
+                            fail($sformatf("ofdm_level of channel %0d set while packet %0d is purged", OFDM_CHANNEL + slot, number));
+                        end
+                    end
+                end
+
+                // REQUESTS
+                ofdm_request_valid <= 1'b0;
+                if (!case_ofdm_running && case_ofdm_run) begin
+                    bit [1:0] eligible;
+                    for (int slot = 0; slot < 2; slot++) begin
+                        eligible[slot] = case_ofdm_started[slot] ? ofdm_ready_packet[slot] : ofdm_level[slot];
+                        case_ofdm_started[slot] = eligible[slot];
+                    end
+                    if (eligible != 2'b00) begin
+                        case_ofdm_channel = (eligible == 2'b11) ? 1 - case_ofdm_last : (eligible[1] ? 1 : 0);
+                        case_ofdm_last    = case_ofdm_channel;
+                        case_ofdm_running = 1'b1;
+                        case_ofdm_open    = 1'b0;
+                        case_ofdm_issued  = 0;
+                    end
+                end
+                if (case_ofdm_running && case_ofdm_requests.size() < 8) begin
+                    case_request_t request;
+                    request.start   = (case_ofdm_issued == 0);
+                    request.channel = case_ofdm_channel;
+                    request.index   = case_ofdm_issued;
+                    request.cycle   = core_cycle;
+                    case_ofdm_requests.push_back(request);
+                    ofdm_request_valid   <= 1'b1;
+                    ofdm_request_channel <= case_ofdm_channel[0];
+                    ofdm_request_start   <= request.start;
+                    if (request.start) begin
+                        case_ofdm_began         = core_cycle;
+                        case_ofdm_began_channel = case_ofdm_channel;
+                        case_ofdm_starts++;
+                    end
+                    case_ofdm_issued++;
+                end
+            end
+            case_ofdm_in_reset = d2_reset_core;
+        end
+    end
+
+    // FREES
+    // The queue frees a whole chain at once only for a packet handed over during a reset, and no
+    // case packet is. One freed so leaves its list all the same, to keep the models in step.
+    always @(negedge clk) begin
+        if (release_case && reset_n && free_valid && free_ready && free_count > 6'd1) begin
+            automatic int channel = free_channel;
+            for (int index = 0; index < list_size(channel); index++) begin
+                automatic packet_t packet = list_entry(channel, index);
+                if (free_first == packet.first_cell && free_last == packet.last_cell) begin
+                    if (channel >= OFDM_CHANNEL) begin
+                        queued_ofdm[channel - OFDM_CHANNEL].delete(index);
+                        case_ofdm_kept_freed++;
+                    end else begin
+                        queued_scq[channel].delete(index);
+                        case_scq_kept_freed++;
+                    end
+                    fail($sformatf("packet %0d of channel %0d, handed over at cycle %0d as entry %0d of its queue, freed whole at cycle %0d",
+                                   packet.number, channel, packet.handed, index, core_cycle));
+                    break;
+                end
+            end
+        end
+        if (release_case && reset_n && free_valid && free_ready && free_count == 6'd1) begin
+            automatic int channel = free_channel;
+            if (list_size(channel) != 0 && free_first == list_entry(channel, 0).last_cell) begin
+                automatic packet_t head = list_entry(channel, 0);
+                automatic bit purged = packet_purged.exists(head.number)
+                                       || (packet_undecided.exists(head.number) && opened_of(head.number) == 0);
+                if (channel >= OFDM_CHANNEL) begin
+                    automatic int slot = channel - OFDM_CHANNEL;
+                    void'(queued_ofdm[slot].pop_front());
+                    if (purged) case_ofdm_discarded++;
+                    if (packet_undecided.exists(head.number) && purged && case_ofdm_level_seen[slot] && !case_ofdm_level_flagged[slot]) begin
+                        case_ofdm_level_flagged[slot] = 1'b1;
+                        case_ofdm_level_purging++;
+                        fail($sformatf("ofdm_level of channel %0d was set while packet %0d was purged", channel, head.number));
+                    end
+                end else begin
+                    void'(queued_scq[channel].pop_front());
+                    if (purged) case_scq_discarded++;
+                    if (packet_undecided.exists(head.number) && purged && case_scq_level_seen[channel] && !case_scq_level_flagged[channel]) begin
+                        case_scq_level_flagged[channel] = 1'b1;
+                        case_scq_level_purging++;
+                        fail($sformatf("scq_level of channel %0d was set while packet %0d was purged", channel, head.number));
+                    end
+                end
+                packet_purged.delete(head.number);
+                packet_undecided.delete(head.number);
+                units_opened.delete(head.number);
             end
         end
     end
@@ -667,6 +1131,207 @@ module dsrx_queue_tb;
             fail($sformatf("DEPTH of channel %0d is %0d in a TS, expected %0d", channel, value, expected));
         end
         scq_hold = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // DOMAIN RESET CASE
+    // ------------------------------------------------------------------
+
+    // Each channel of the case keeps four packets stored or queued: 7-TS packets on the SC-QAM
+    // channels, packets of 200 to 700 bytes on the OFDM channels.
+    localparam int CASE_RESETS = 64;
+    bit case_topup = 1'b0;
+    int case_stored[32];
+    int case_sizes = 0;
+
+    task automatic case_top_up();
+        forever begin
+            bit stored;
+            stored = 1'b0;
+            if (case_topup && case_scq_run) begin
+                foreach (case_scq[index]) begin
+                    automatic int channel = case_scq[index];
+                    if (case_stored[channel] - handed_over[channel] + queued_scq[channel].size() < 4) begin
+                        case_stored[channel]++;
+                        store_packet(make_packet(channel, 1'b1, 1316, 1316));
+                        stored = 1'b1;
+                    end
+                end
+            end
+            if (case_topup && case_ofdm_run) begin
+                for (int channel = OFDM_CHANNEL; channel < OFDM_CHANNEL + 2; channel++) begin
+                    if (case_stored[channel] - handed_over[channel] + queued_ofdm[channel - OFDM_CHANNEL].size() < 4) begin
+                        automatic int length = 200 + (case_sizes * 137) % 501;
+                        case_sizes++;
+                        case_stored[channel]++;
+                        store_packet(make_packet(channel, 1'b0, length, length));
+                        stored = 1'b1;
+                    end
+                end
+            end
+            if (!stored) @(negedge clk);
+        end
+    endtask
+
+    // every channel of the domain started again, nothing left to purge, and kept units queued
+    task automatic case_settle(input bit ofdm, output bit settled);
+        settled = 1'b0;
+        for (int waited = 0; waited < 200_000; waited++) begin
+            bit ready;
+            ready = 1'b1;
+            for (int index = 0; index < (ofdm ? 2 : 3); index++) begin
+                automatic int channel = ofdm ? OFDM_CHANNEL + index : case_scq[index];
+                if (!(ofdm ? case_ofdm_started[index] : case_scq_started[channel]) || list_size(channel) < 2) ready = 1'b0;
+                for (int entry = 0; entry < list_size(channel); entry++)
+                    if (not_kept(list_entry(channel, entry).number)) ready = 1'b0;
+            end
+            if (ready) begin
+                settled = 1'b1;
+                break;
+            end
+            @(negedge clk);
+        end
+    endtask
+
+    // A reset that begins OFFSET core cycles after the next start request of CHANNEL and lasts HOLD
+    // cycles, both rounded up to the domain's load cycles. Handovers wait around it, since one that
+    // meets the reset is discarded.
+    task automatic case_reset(input bit ofdm, input int channel, input int offset, input int hold,
+                              output int actual_offset, output int actual_hold);
+        int count;
+        int began;
+        int asserted;
+
+        handover_hold = 1'b1;
+        while (handover_valid) @(negedge clk);
+        repeat (12) @(negedge clk);
+
+        count = ofdm ? case_ofdm_starts : case_scq_starts;
+        forever begin
+            @(negedge clk);
+            #1;
+            if ((ofdm ? case_ofdm_starts : case_scq_starts) != count) begin
+                count = ofdm ? case_ofdm_starts : case_scq_starts;
+                if ((ofdm ? case_ofdm_began_channel : case_scq_began_channel) == channel) break;
+            end
+        end
+        began = ofdm ? case_ofdm_began : case_scq_began;
+
+        while (core_cycle + 1 < began + offset || !(ofdm ? d2_load : d4_load)) begin
+            @(negedge clk);
+            #1;
+        end
+        @(posedge clk);
+        if (ofdm) d2_reset_core <= 1'b1;
+        else d4_reset_core <= 1'b1;
+        @(negedge clk);
+        asserted = core_cycle;
+        actual_offset = core_cycle - began;
+
+        while (core_cycle + 1 < asserted + hold || !(ofdm ? d2_load : d4_load)) begin
+            @(negedge clk);
+            #1;
+        end
+        @(posedge clk);
+        if (ofdm) d2_reset_core <= 1'b0;
+        else d4_reset_core <= 1'b0;
+        @(negedge clk);
+        actual_hold = core_cycle - asserted;
+
+        repeat (8) @(negedge clk);
+        handover_hold = 1'b0;
+    endtask
+
+    task automatic run_reset_case(input bit ofdm);
+        int resets;
+        int offset_low;
+        int offset_high;
+        int hold_low;
+        int hold_high;
+        int waited;
+        int value;
+        bit acked;
+        bit settled;
+        string domain;
+
+        domain = ofdm ? "OFDM" : "SC-QAM";
+        resets = 0;
+        offset_low = 1_000_000;
+        offset_high = 0;
+        hold_low = 1_000_000;
+        hold_high = 0;
+
+        for (int index = 0; index < (ofdm ? 2 : 3); index++) begin
+            automatic int channel = ofdm ? OFDM_CHANNEL + index : case_scq[index];
+            write_register(16'(16'h1002 + 16 * channel), 32'd1);
+            case_stored[channel] = handed_over[channel];
+        end
+        if (ofdm) case_ofdm_run = 1'b1;
+        else case_scq_run = 1'b1;
+        case_topup = 1'b1;
+
+        for (int round = 0; round < CASE_RESETS; round++) begin
+            int actual_offset;
+            int actual_hold;
+            case_settle(ofdm, settled);
+            if (!settled) begin
+                fail($sformatf("%s channels not all started again before reset %0d", domain, round));
+                break;
+            end
+            // a varied run before the reset, so that it finds packets at every stage
+            repeat ((round % 6) * 500) @(negedge clk);
+            case_reset(ofdm, ofdm ? round % 2 : case_scq[round % 3], (round * 53) % 131, 8 + (round * 29) % 53,
+                       actual_offset, actual_hold);
+            resets++;
+            if (actual_offset < offset_low) offset_low = actual_offset;
+            if (actual_offset > offset_high) offset_high = actual_offset;
+            if (actual_hold < hold_low) hold_low = actual_hold;
+            if (actual_hold > hold_high) hold_high = actual_hold;
+        end
+        case_settle(ofdm, settled);
+        if (!settled) fail($sformatf("%s channels not all started again after the last reset", domain));
+
+        // drain what is left
+        case_topup = 1'b0;
+        for (waited = 0; waited < 400_000; waited++) begin
+            bit empty;
+            empty = (sent.size() == 0) && (handovers == handover_tickets) && !handover_valid;
+            for (int index = 0; index < (ofdm ? 2 : 3); index++)
+                if (list_size(ofdm ? OFDM_CHANNEL + index : case_scq[index]) != 0) empty = 1'b0;
+            if (ofdm) empty &= !case_ofdm_running && case_ofdm_requests.size() == 0;
+            else empty &= !case_scq_busy && case_scq_requests.size() == 0;
+            if (empty) break;
+            @(negedge clk);
+        end
+        if (waited == 400_000) fail($sformatf("%s queues of the reset case did not drain", domain));
+        if (ofdm) case_ofdm_run = 1'b0;
+        else case_scq_run = 1'b0;
+
+        repeat (40) @(negedge clk);
+        read_register(16'h0001, value, acked);
+        if (!acked || value != 384) fail($sformatf("FREE %0d after the %s reset case", value, domain));
+        for (int index = 0; index < (ofdm ? 2 : 3); index++) begin
+            automatic int channel = ofdm ? OFDM_CHANNEL + index : case_scq[index];
+            read_register(16'(16'h1009 + 16 * channel), value, acked);
+            if (!acked || value != 0) fail($sformatf("DEPTH of channel %0d is %0d after the reset case", channel, value));
+            read_register(16'(16'h1007 + 16 * channel), value, acked);
+            if (!acked || value != 0) fail($sformatf("CELLS of channel %0d is %0d after the reset case", channel, value));
+            write_register(16'(16'h1002 + 16 * channel), ofdm ? 32'd64 : 32'd2);
+        end
+
+        $display("%s resets %0d to %0d core cycles after a start request, held %0d to %0d cycles",
+                 domain, offset_low, offset_high, hold_low, hold_high);
+        if (ofdm) begin
+            $display("CASE purge-level OFDM: %0d resets, %0d packets discarded, %0d start requests, %0d null starts with packets queued, %0d level reports while purging, %0d kept packets freed, %0d packets served",
+                     resets, case_ofdm_discarded, case_ofdm_starts, case_ofdm_null_kept, case_ofdm_level_purging, case_ofdm_kept_freed, case_ofdm_served);
+        end else begin
+            $display("CASE purge-level SC-QAM: %0d resets, %0d packets discarded, %0d start requests, %0d null starts with TS queued, %0d level reports while purging, %0d kept packets freed, %0d TS served",
+                     resets, case_scq_discarded, case_scq_starts, case_scq_null_kept, case_scq_level_purging, case_scq_kept_freed, case_scq_served);
+        end
+        if (resets != CASE_RESETS) fail($sformatf("%s reset case ran %0d of %0d resets", domain, resets, CASE_RESETS));
+        if ((ofdm ? case_ofdm_discarded : case_scq_discarded) < CASE_RESETS / 2) begin
+            fail($sformatf("%s reset case discarded fewer packets than half its resets", domain));
+        end
     endtask
 
     // progress trace with +verbose
@@ -843,6 +1508,21 @@ module dsrx_queue_tb;
         check_free("after OFDM requests ahead of the start response");
         $display("OFDM requests waiting in the engine: peak %0d", ofdm_request_peak);
         if (ofdm_request_peak <= 5) fail("OFDM request burst never held more than 5 requests");
+
+        // Domain resets while the release fetches a packet, with kept packets queued behind it
+        scq_hold  = 1'b1;
+        ofdm_hold = 1'b1;
+        while (scq_expected.size() != 0 || ofdm_expected.size() != 0) @(negedge clk);
+        repeat (8) @(negedge clk);
+        release_case = 1'b1;
+        fork
+            case_top_up();
+        join_none
+        run_reset_case(1'b0);
+        run_reset_case(1'b1);
+        release_case = 1'b0;
+        scq_state  = 0;
+        ofdm_state = 0;
 
         $display("abandoned DEPI packets: SC-QAM %0d, OFDM %0d", scq_abandoned, ofdm_abandoned);
         if (scq_abandoned != 2 || ofdm_abandoned != 1) fail("a reset did not catch a packet in the middle");
