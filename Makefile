@@ -619,6 +619,49 @@ test-ring-fault: $(UNIT_DIR)/files.f
 
 .PHONY: test-ring-fault
 
+# FIX CASES
+# Each tests/cases/fault_CASE.patch puts back the release 1.2 code of a mended fault: the parser that
+# dropped a frame cut right after its sequence number as malformed (sequence_cut), and the queue whose
+# channels reached their level while still purging a packet discarded by a domain reset (purge_level).
+# The case must miss on the copy and pass on the RTL: the sequence-cut case of the parser bench and the
+# purge-level case of the queue bench.
+FIX_DIR := build/fix_cases
+FIX_SCQ_CLEAN := packets discarded, [0-9]+ start requests, 0 null starts with TS queued, 0 level reports while purging, 0 kept packets freed
+FIX_OFDM_CLEAN := packets discarded, [0-9]+ start requests, 0 null starts with packets queued, 0 level reports while purging, 0 kept packets freed
+
+test-fix-cases: $(UNIT_DIR)/files.f
+	rm -rf $(FIX_DIR)
+	for case in sequence_cut purge_level; do \
+	    mkdir -p $(FIX_DIR)/$$case && cp -r rtl $(FIX_DIR)/$$case/ \
+	    && patch -s -p1 -d $(FIX_DIR)/$$case < tests/cases/fault_$$case.patch \
+	    && ! diff -rq rtl $(FIX_DIR)/$$case/rtl > /dev/null \
+	    && sed "s#^rtl/#$(FIX_DIR)/$$case/rtl/#" $(UNIT_DIR)/files.f > $(FIX_DIR)/$$case/files.f || exit 1; \
+	done
+	$(UNIT_SIM) $(FIX_DIR)/sequence_cut/files.f tb/unit/dsrx_parser_tb.sv --top dsrx_parser_tb \
+	    > $(FIX_DIR)/sequence_cut/fault.log 2>&1; grep -E '^(CASE sequence-cut|BENCH)' $(FIX_DIR)/sequence_cut/fault.log
+	$(UNIT_SIM) $(UNIT_DIR)/files.f tb/unit/dsrx_parser_tb.sv --top dsrx_parser_tb \
+	    > $(FIX_DIR)/sequence_cut/rtl.log 2>&1; grep -E '^(CASE sequence-cut|BENCH)' $(FIX_DIR)/sequence_cut/rtl.log
+	$(UNIT_SIM) $(FIX_DIR)/purge_level/files.f tb/unit/dsrx_queue_tb.sv --top dsrx_queue_tb \
+	    > $(FIX_DIR)/purge_level/fault.log 2>&1; grep -E '^(CASE purge-level|BENCH)' $(FIX_DIR)/purge_level/fault.log
+	$(UNIT_SIM) $(UNIT_DIR)/files.f tb/unit/dsrx_queue_tb.sv --top dsrx_queue_tb \
+	    > $(FIX_DIR)/purge_level/rtl.log 2>&1; grep -E '^(CASE purge-level|BENCH)' $(FIX_DIR)/purge_level/rtl.log
+	! grep -q '^BENCH PASS' $(FIX_DIR)/sequence_cut/fault.log
+	grep -Eq '^CASE sequence-cut: 8 frames, .*, [1-9][0-9]* missed$$' $(FIX_DIR)/sequence_cut/fault.log
+	grep -qx 'BENCH PASS' $(FIX_DIR)/sequence_cut/rtl.log
+	grep -qx 'CASE sequence-cut: 8 frames, 4 truncated with an empty payload, 4 malformed, 0 missed' \
+	    $(FIX_DIR)/sequence_cut/rtl.log
+	! grep -q '^BENCH PASS' $(FIX_DIR)/purge_level/fault.log
+	grep -Eq '^CASE purge-level SC-QAM: 64 resets, [0-9]+ packets discarded, [0-9]+ start requests, [1-9][0-9]* null starts' \
+	    $(FIX_DIR)/purge_level/fault.log
+	grep -Eq '^CASE purge-level OFDM: 64 resets, [0-9]+ packets discarded, [0-9]+ start requests, [1-9][0-9]* null starts' \
+	    $(FIX_DIR)/purge_level/fault.log
+	grep -qx 'BENCH PASS' $(FIX_DIR)/purge_level/rtl.log
+	grep -Eq '^CASE purge-level SC-QAM: 64 resets, [0-9]+ $(FIX_SCQ_CLEAN), [0-9]+ TS served$$' $(FIX_DIR)/purge_level/rtl.log
+	grep -Eq '^CASE purge-level OFDM: 64 resets, [0-9]+ $(FIX_OFDM_CLEAN), [0-9]+ packets served$$' $(FIX_DIR)/purge_level/rtl.log
+	@echo "test-fix-cases: both cases missed on the release 1.2 copies and passed on the RTL"
+
+.PHONY: test-fix-cases
+
 # PEAK FILL
 # The probe reads the fill of the largest flip-flop arrays through the RTL hierarchy. It is compiled
 # here beside the top-level bench, never in the sign-off bench, which also runs on the netlists.
@@ -728,15 +771,15 @@ test-queue-guard: $(UNIT_DIR)/files.f
 .PHONY: test-queue-guard
 
 # CONTINUOUS INTEGRATION
-# Function checks of the sign-off command, the unit benches, the flow through global placement with its
-# own checks, the early constraint check, the floorplan check, and the failing cases of the strict antenna
-# check, the peak-fill probe and the queue-guard case.
+# Function checks of the sign-off command, the unit benches and their cases on faulty copies of the RTL,
+# the flow through global placement with its own checks, the early constraint check, the floorplan check,
+# and the failing cases of the strict antenna check, the peak-fill probe and the queue-guard case.
 SIGNOFF_CONFIG := signoff/dsrx.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
-ci: ci-function unit test-unit-overflow test-ring-fault place check-floorplan test-check-floorplan ci-equivalence \
-    ci-early test-antenna-strict bench-fill test-bench-fill test-queue-guard
+ci: ci-function unit test-unit-overflow test-ring-fault test-fix-cases place check-floorplan test-check-floorplan \
+    ci-equivalence ci-early test-antenna-strict bench-fill test-bench-fill test-queue-guard
 	@echo "CI PASS"
 
 ci-function:
