@@ -100,6 +100,7 @@ module dsrx_queue #(
     reg [8:0]  intake_last;
     reg [10:0] intake_length;
     reg        intake_truncated;
+    reg        intake_reset;   // handed over while its domain was reset
     reg [2:0]  intake_ts;      // whole TS packets, length div 188
 
     reg        place_valid;
@@ -146,7 +147,7 @@ module dsrx_queue #(
     wire [11:0] psp_round     = {1'b0, intake_length} + 12'd63;
     wire [5:0]  psp_cells     = psp_round[11:6];
     wire [11:0] psp_words     = ({1'b0, intake_length} + 12'd7) >> 3;
-    wire        domain_reset  = intake_ofdm ? d2_reset_core : d4_reset_core;
+    wire        handover_reset = (handover_channel >= 5'd30) ? d2_reset_core : d4_reset_core;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -156,6 +157,7 @@ module dsrx_queue #(
             intake_last      <= 9'd0;
             intake_length    <= 11'd0;
             intake_truncated <= 1'b0;
+            intake_reset     <= 1'b0;
             intake_ts        <= 3'd0;
             place_valid      <= 1'b0;
             place_ofdm       <= 1'b0;
@@ -179,6 +181,7 @@ module dsrx_queue #(
                 intake_last      <= handover_last;
                 intake_length    <= handover_length;
                 intake_truncated <= handover_truncated;
+                intake_reset     <= handover_reset;
                 intake_ts        <= length_ts;
             end else if (place_load) begin
                 intake_valid <= 1'b0;
@@ -187,8 +190,8 @@ module dsrx_queue #(
             if (place_load) begin
                 place_valid   <= 1'b1;
                 place_ofdm    <= intake_ofdm;
-                place_free    <= intake_truncated || domain_reset || !intake_exists;
-                place_channel <= (intake_ofdm && !(intake_truncated || domain_reset)) ? intake_channel - 5'd30
+                place_free    <= intake_truncated || intake_reset || !intake_exists;
+                place_channel <= (intake_ofdm && !(intake_truncated || intake_reset)) ? intake_channel - 5'd30
                                                                                     : intake_channel;
                 place_first   <= intake_first;
                 place_last    <= intake_last;
