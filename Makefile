@@ -641,17 +641,18 @@ test-ring-fault: $(UNIT_DIR)/files.f
 
 # FIX CASES
 # Each tests/cases/fault_CASE.patch puts back the release 1.2 code of a mended fault: the parser that
-# dropped a frame cut right after its sequence number as malformed (sequence_cut), and the queue whose
-# channels reached their level while still purging a packet discarded by a domain reset (purge_level).
-# The case must miss on the copy and pass on the RTL: the sequence-cut case of the parser bench and the
-# purge-level case of the queue bench.
+# dropped a frame cut right after its sequence number as malformed (sequence_cut), the queue whose
+# channels reached their level while still purging a packet discarded by a domain reset (purge_level),
+# and the queue that freed a packet handed over before a domain reset when it left the intake during
+# the reset (intake_reset). The case must miss on the copy and pass on the RTL: the sequence-cut case of
+# the parser bench and the purge-level case of the queue bench.
 FIX_DIR := build/fix_cases
 FIX_SCQ_CLEAN := packets discarded, [0-9]+ start requests, 0 null starts with TS queued, 0 level reports while purging, 0 kept packets freed
 FIX_OFDM_CLEAN := packets discarded, [0-9]+ start requests, 0 null starts with packets queued, 0 level reports while purging, 0 kept packets freed
 
 test-fix-cases: $(UNIT_DIR)/files.f
 	rm -rf $(FIX_DIR)
-	for case in sequence_cut purge_level; do \
+	for case in sequence_cut purge_level intake_reset; do \
 	    mkdir -p $(FIX_DIR)/$$case && cp -r rtl $(FIX_DIR)/$$case/ \
 	    && patch -s -p1 -d $(FIX_DIR)/$$case < tests/cases/fault_$$case.patch \
 	    && ! diff -rq rtl $(FIX_DIR)/$$case/rtl > /dev/null \
@@ -665,6 +666,8 @@ test-fix-cases: $(UNIT_DIR)/files.f
 	    > $(FIX_DIR)/purge_level/fault.log 2>&1; grep -E '^(CASE purge-level|BENCH)' $(FIX_DIR)/purge_level/fault.log
 	$(UNIT_SIM) $(UNIT_DIR)/files.f tb/unit/dsrx_queue_tb.sv --top dsrx_queue_tb \
 	    > $(FIX_DIR)/purge_level/rtl.log 2>&1; grep -E '^(CASE purge-level|BENCH)' $(FIX_DIR)/purge_level/rtl.log
+	$(UNIT_SIM) $(FIX_DIR)/intake_reset/files.f tb/unit/dsrx_queue_tb.sv --top dsrx_queue_tb \
+	    > $(FIX_DIR)/intake_reset/fault.log 2>&1; grep -E '^(CASE purge-level|BENCH)' $(FIX_DIR)/intake_reset/fault.log
 	! grep -q '^BENCH PASS' $(FIX_DIR)/sequence_cut/fault.log
 	grep -Eq '^CASE sequence-cut: 8 frames, .*, [1-9][0-9]* missed$$' $(FIX_DIR)/sequence_cut/fault.log
 	grep -qx 'BENCH PASS' $(FIX_DIR)/sequence_cut/rtl.log
@@ -678,7 +681,9 @@ test-fix-cases: $(UNIT_DIR)/files.f
 	grep -qx 'BENCH PASS' $(FIX_DIR)/purge_level/rtl.log
 	grep -Eq '^CASE purge-level SC-QAM: 64 resets, [0-9]+ $(FIX_SCQ_CLEAN), [0-9]+ TS served$$' $(FIX_DIR)/purge_level/rtl.log
 	grep -Eq '^CASE purge-level OFDM: 64 resets, [0-9]+ $(FIX_OFDM_CLEAN), [0-9]+ packets served$$' $(FIX_DIR)/purge_level/rtl.log
-	@echo "test-fix-cases: both cases missed on the release 1.2 copies and passed on the RTL"
+	! grep -q '^BENCH PASS' $(FIX_DIR)/intake_reset/fault.log
+	grep -Eq '^CASE purge-level OFDM: .*, [1-9][0-9]* kept packets freed, ' $(FIX_DIR)/intake_reset/fault.log
+	@echo "test-fix-cases: every case missed on its release 1.2 copy and passed on the RTL"
 
 .PHONY: test-fix-cases
 
