@@ -523,8 +523,10 @@ least two periods of their clock (32.6 ns and 65.1 ns). A shorter pulse may be i
 domain reset keeps the registers, ``RATE``, ``TARGET`` and ``UNDERFLOWS`` included. The other
 domains carry on unaffected.
 
-While a domain reset is asserted, the port of that domain is idle (valid low), and packets
-handed over to its channels during the reset are discarded and their cells freed. The release
+While a domain reset is asserted, the port of that domain is idle (valid low), and packets that
+the reorder window releases to its channels during the reset are discarded and their cells
+freed. A packet released before the reset is queued, even where the queue unit takes it in
+during the reset. The release
 fetches at most one TS (SC-QAM) or 9 words (OFDM) ahead of its port, and a domain reset discards
 every packet with a fetched word, even where none of its words has left the port. Packets that
 were queued before the reset with no word fetched stay queued, and are sent after the release.

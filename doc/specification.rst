@@ -92,7 +92,8 @@ Packet flow
    slot reads of ``u_rdesc``. Each descriptor read out is handed over to the queue unit in
    sequence order.
 7. The queue unit appends the packet's cell chain to its channel, or frees it at once when the
-   packet is truncated or its domain is in reset. Release units request words of a channel,
+   packet is truncated or was handed over while its domain was in reset. A packet handed over
+   before a domain reset is appended even when it reaches the engine during the reset. Release units request words of a channel,
    the queue reads them from the banks, and frees each cell after its last word is read.
 
 Room check and reservation
