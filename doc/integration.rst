@@ -497,6 +497,28 @@ views of the same build.
 - Clock gates: 1,111 gates of up to four registers as leaves of the ``clk_core`` tree, with
   ``scan_en`` as their test enable (specification, section Clock gating).
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is release 1.2 with three RTL faults mended (a frame cut right after its sequence
+number, the level of a channel still purging after a domain reset, and a packet in the queue's
+intake at a domain reset), laid out again. The figures are from the layout of route-11 and the
+hand-off views of the same build (signoff-11).
+
+- Outline, pins and LEF: the outline of release 1.2, and every signal pin at the place, layer and
+  shape of release 1.2's Pin table. The LEF's pins differ from release 1.2's only in their antenna
+  figures. The obstructions and the views' timing are new, so the chip takes every view again.
+- Decap cells: 114,719, whose capacitance was not measured.
+- Timing at the boundary: every port budget passed (19 of 19 items). Under the hand-off
+  constraints every port meets hold at the fast corner by +0.051 ns or more (``rsp_tlast`` in
+  ``func``, ``s_axis_tvalid`` +0.059 ns in ``shift``).
+- Clock latencies, hand-off extraction, mean at the registers: ``clk_core`` 2.680 ns, ``clk_d2``
+  2.879 ns and ``clk_d4`` 2.891 ns at slow, and 1.152, 1.087 and 1.108 ns at fast, about 0.26 ns
+  later at slow than release 1.2's. The latest leaf is 2.912 ns (``clk_d4``) at slow. The
+  forwarded clocks reach their pins 0.404 ns (``ofdm_clk``) and 0.246 ns (``scq_clk``) after their
+  mean leaf at slow.
+- Power at the workload: 65.7 mW at the typical corner.
+
 Open items
 ----------
 

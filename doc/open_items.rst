@@ -1,51 +1,60 @@
 Open items
 ==========
 
-Release 1.2 passed the whole sign-off from a clean clone (run signoff-10) and its release run at
-the release bars (run release-1.2), as release 1.1 did before it (runs signoff-07 and
-release-1.1). The items below are what those runs leave open or did not check, first for release
-1.2, then for release 1.1 as released. Each item names the run or note that found it.
+Release 1.3 is release 1.2 with three RTL faults mended and laid out again on the same outline and
+pins. It passed the whole sign-off in the main build (run signoff-11); the release runs are in its
+release record. The items below are what those runs leave open or did not check, first for release
+1.3, then for release 1.1 as released. Release 1.2 as released has the items of release 1.3 with
+its own figures (release-1.2), and the three faults (bench-06). Each item names the run or note
+that found it.
 
-Release 1.2
+Release 1.3
 -----------
 
-- The sign-off rtl check rests 5 of 44,698 compare points of release 1.2 (``u_bufmgr.room_ok``,
+- The sign-off rtl check rests 6 of 44,704 compare points (``u_bufmgr.room_ok``,
   ``u_reorder.c5_lost[1:2]``, ``u_scq_release.accumulator[21][10]`` and
-  ``u_scq_release.pending[0]``) on 20,000 random cycles rather than proof (release-1.2). The tool
-  layer's equivalence proofs of the same final netlist through its synthesis passed, with scan
-  held off and no search for glitches.
-- The outline goal ``die_area_um2`` is, from release 1.2 on, the window of the derived outline
-  (5,900,000 to 5,950,000 um2), and release 1.2's bounding box of 5,938,181 um2 lies in it
-  (route-08). Releases 1.0 and 1.1 keep their own goal (6,300,000 to 6,340,000 um2) in the
-  limits of their commits; this was read in those commits, and neither was rebuilt.
+  ``u_scq_release.pending[0]`` and ``[10]``) on 20,000 random cycles rather than proof
+  (signoff-11). The tool layer's equivalence proof of the same final netlist through its synthesis
+  passed, with scan held off and no search for glitches.
+- The clock tree of route-11 is about 0.24 ns longer than release 1.2's, since the tree stage
+  padded ``clk_core`` to the divided clocks rather than the reverse. The hand-off clock report
+  gives 2.912 ns of insertion for ``clk_d4`` at slow, 0.088 ns under the limit (signoff-11). Why
+  the divided trees came out later was not examined.
 - The block draws no fill. On release 1.2's final layout the density rules fail their minimums
   for Activ, Metal1 to Metal5 and TopMetal1, globally and in 8 to 30 windows of 800 um (drc-04),
   and the chip's fill must raise them (integration notes, section Fill and density). GatPoly
-  passes. The kit's extra DRC rules and the strict antenna deck passed on the released layout
-  (drc-05). The sparse IR feed was not run on release 1.2.
-- The decap cells give 3.82 nF of the 7.4 nF that the rule of the integration notes asks at 65.1 mW
-  (signoff-09), so the chip provides about 3.5 nF (integration notes, section Decoupling). The
-  5% droop budget behind that rule is assumed, and no dynamic drop was computed.
-- Setup binds on the buffer banks' SRAM read paths (+0.357 ns at slow in signoff-09), whose read
-  registers now take their clock one buffer later than the tree's leaves (route-09). A later
-  clock again would need the read registers' own paths and hold rechecked; it was not tried.
-- Port hold at the fast corner under the hand-off constraints is +0.059 ns or more (route-10),
-  since the routed repair now adds the hand-off output budgets, 0.02 ns tighter for the
-  difference between the flow's extraction and sign-off's. That allowance was measured on one
-  path of one layout (0.014 ns). Inputs get no added budget; ``scan_in[1]`` in ``shift`` keeps
-  +0.059 ns.
-- Four mutants survive the sign-off mutant check in the SRAM wrappers (9, 12, 20 and 21): the
-  session SRAM's read register losing bit 15 between captures, the read-pending flag of buffer
-  bank 0 and of the reorder descriptor SRAM set on writes too, and that of the reorder state SRAM
-  always set. Each is proved equivalent to the RTL in the unit that reads the wrapper, by
-  k-induction (k of 4 to 9), with an SRAM model that changes its output only on a read, as the
-  kit's model does (``make mutant-proofs``, run mutants-01). No top-level test can therefore
-  catch them. The wrapper's unit bench catches mutant 9, but the mutant check does not count unit
-  benches. The proofs cut out the gated register groups and scan mode, set undefined values to 0
-  in both copies, and rest on our reading of the kit's model. The equivalence checker of the tool
-  layer proves mutant 21 as well (``make mutant-equivalence``), gave no answer on 12 and 20 in
-  600 s, and reported a difference on 9 that its trace places in the power-up frame of register
-  bits without reset, not in the mutated bit; that reading is not proved (Tool layer notes).
+  passes. The density rules, the kit's extra DRC rules, the strict antenna deck and the sparse IR
+  feed were not run on release 1.3's layout. On release 1.2's the extra rules and the strict deck
+  found no marker (drc-05).
+- The decap cells of release 1.2 gave 3.82 nF of the 7.4 nF that the rule of the integration
+  notes asks at 65.1 mW (signoff-09), so the chip provides about 3.5 nF (integration notes,
+  section Decoupling). Release 1.3 has 776 decap cells fewer (114,719) at 65.7 mW, and its
+  capacitance was not measured. The 5% droop budget behind that rule is assumed, and no dynamic
+  drop was computed.
+- Port hold at the fast corner under the hand-off constraints is +0.051 ns in ``func``
+  (``rsp_tlast``) and +0.059 ns in ``shift`` (signoff-11), since the routed repair adds the
+  hand-off output budgets, 0.02 ns tighter for the difference between the flow's extraction and
+  sign-off's. That allowance was measured on one path of one layout (0.014 ns, route-10).
+- Three mutants survive the sign-off mutant check in the SRAM wrappers (12, 20 and 21): the
+  read-pending flag of buffer bank 0 and of the reorder descriptor SRAM set on writes too, and
+  that of the reorder state SRAM always set. The check proves mutant 9 equivalent by itself on
+  release 1.3. Each of the three is proved equivalent to the RTL in the unit that reads the
+  wrapper, by k-induction, with an SRAM model that changes its output only on a read, as the
+  kit's model does (``make mutant-proofs``, run mutants-01 on release 1.2's RTL, whose wrappers
+  and reading units 1.3 keeps). No top-level test can therefore catch them. The proofs cut out
+  the gated register groups and scan mode, set undefined values to 0 in both copies, and rest on
+  our reading of the kit's model. The equivalence checker of the tool layer proves mutant 21 as
+  well (``make mutant-equivalence``) and gave no answer on 12 and 20 in 600 s.
+- The three faults mended after release 1.2 are reached only by unit cases (bench-06). The locked
+  top-level bench passed on release 1.2 as on 1.3. The queue case models the release units (one
+  ``clk_d4`` cycle sooner, no pacing, ``UNDERFLOWS`` not read), resets the two domains one at a
+  time, and ran at seed 1, at ``NUM_CHANNELS`` 24 and 32. The parser case stops at the parser's
+  ports.
+- The SC-QAM release bench fails at ``NUM_CHANNELS`` 30 and 32, on faults of the bench found by
+  a probe: at 32 it checks the disabled channels 600 cycles after their ``RATE`` write, before the
+  engine has served the slots already pending (30 take about 750), and at 30 its saturation step
+  finds channel 15's ring entry by its value, which channel 16 shares. Its ring case also writes
+  rates over 2^19 from 26 channels on. It passes at 24, 26 and 28. The bench was not changed.
 - The Liberty models of the scan flops give the data pin's setup and hold checks no condition on
   the scan enable, so shift mode times the functional data paths as scan capture. Their hold
   padding is placed by a repair that reads the shift-mode constraints at the functional period

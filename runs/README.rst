@@ -380,6 +380,38 @@ core.
      -
      -
      -
+   * - bench-06
+     - 2b03bee
+     - unit cases of the sequence cut, the purge level and the intake at a domain reset, each seen
+       to miss on release 1.2's code
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - route-11
+     - 0dfa2a4 (RTL), a88d2c0 (pins)
+     - GDS of the mended RTL with release 1.2's pins; flow checks clean
+     - +0.430 (flow, extracted)
+     - 0
+     -
+     - 0
+     - 0 (router)
+     - 60,547
+     - 2,562.72 x 2,317.14 um
+   * - signoff-11
+     - 0dfa2a4, main build
+     - whole sign-off (``make signoff``): SIGNOFF PASS, every project check passed; ``make
+       handoff`` and ``make test-handoff`` pass
+     - +0.440
+     - 0
+     - +0.075
+     - 0
+     - 0 (sign-off deck)
+     - 60,547
+     - 2,562.72 x 2,317.14 um
 
 Records
 -------
@@ -459,6 +491,12 @@ Records
 - `release-1.2 <release-1.2.rst>`_: ``make signoff`` from a clean clone (signoff-10), the recorded
   figures and the release run of release 1.2, SIGNOFF PASS at the release bars, with the hand-off
   views of the same build.
+- `bench-06 <bench-06.rst>`_: the unit cases of the three faults mended after release 1.2, on the
+  RTL and on copies with each fault put back.
+- `route-11 <route-11.rst>`_: the layout of the mended RTL, and the pins fixed to release 1.2's pin
+  table after the first run moved them.
+- `signoff-11 <signoff-11.rst>`_: the whole sign-off of route-11, SIGNOFF PASS, with the hand-off
+  figures of the same build.
 
 RTL freeze
 ----------
@@ -493,3 +531,12 @@ Changes for release 1.2:
 - de49d9c and e314bfe, ``dsrx_config``, ``dsrx_reorder``, ``dsrx_payload_fifo`` and the new
   ``dsrx_gated_register``: clock gates in place of load multiplexers. Reason: the area plan of
   release 1.2, with the gate level budgeted on trial layouts first (gate-trial-01).
+
+Changes after release 1.2, each from a failing unit case (bench-06):
+
+- a1cb646, ``dsrx_parser``: a frame that ends right after its sequence number is passed on as a
+  truncated packet with an empty payload, not dropped as malformed.
+- a1cb646, ``dsrx_queue_engine`` and ``dsrx_queue``: a channel still purging a packet discarded by
+  a domain reset does not reach its level, and the SC-QAM levels are cleared during the reset.
+- 0dfa2a4, ``dsrx_queue``: the intake frees a packet as discarded only when it was released to
+  the queue while its domain was reset.

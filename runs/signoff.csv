@@ -1,19 +1,19 @@
 name,figure,value
 dsrx,bench_cycles,65906
 dsrx,bench_ingress_gbps,7.862
-dsrx,cell_area_um2,1.47869e+06
+dsrx,cell_area_um2,1.48835e+06
 dsrx,core_area_um2,5.836e+06
 dsrx,die_area_um2,5.93818e+06
-dsrx,excepted_endpoints,16
+dsrx,excepted_endpoints,18
 dsrx,exceptions,5
-dsrx,hold_slack_ns,0.072525
+dsrx,hold_slack_ns,0.075236
 dsrx,max_delays_ns,8.138
 dsrx,period_ns,8.138
-dsrx,power_mw,64.773
-dsrx,setup_slack_ns,0.427977
-dsrx,synth_cells,60596
-dsrx,timed_endpoints,75677
-dsrx,wire_length_um,4.76421e+06
+dsrx,power_mw,65.7214
+dsrx,setup_slack_ns,0.440414
+dsrx,synth_cells,60547
+dsrx,timed_endpoints,75684
+dsrx,wire_length_um,4.74493e+06
 dsrx-eco,bench_cycles,65906
 dsrx-eco,bench_ingress_gbps,7.862
 dsrx-eco,cell_area_um2,1.67461e+06
