@@ -2,8 +2,8 @@ Open items
 ==========
 
 Release 1.3 is release 1.2 with three RTL faults mended and laid out again on the same outline and
-pins. It passed the whole sign-off in the main build (run signoff-11); the release runs are in its
-release record. The items below are what those runs leave open or did not check, first for release
+pins. It passed the whole sign-off from a clean clone (run signoff-12) and its release run at the
+release bars (run release-1.3). The items below are what those runs leave open or did not check, first for release
 1.3, then for release 1.1 as released. Release 1.2 as released has the items of release 1.3 with
 its own figures (release-1.2), and the three faults (bench-06). Each item names the run or note
 that found it.
@@ -23,9 +23,9 @@ Release 1.3
 - The block draws no fill. On release 1.2's final layout the density rules fail their minimums
   for Activ, Metal1 to Metal5 and TopMetal1, globally and in 8 to 30 windows of 800 um (drc-04),
   and the chip's fill must raise them (integration notes, section Fill and density). GatPoly
-  passes. The density rules, the kit's extra DRC rules, the strict antenna deck and the sparse IR
-  feed were not run on release 1.3's layout. On release 1.2's the extra rules and the strict deck
-  found no marker (drc-05).
+  passes. The strict antenna deck found no marker on release 1.3's layout (release-1.3). The
+  density rules, the kit's extra DRC rules and the sparse IR feed were not run on it. On release
+  1.2's layout the extra rules found no marker (drc-05).
 - The decap cells of release 1.2 gave 3.82 nF of the 7.4 nF that the rule of the integration
   notes asks at 65.1 mW (signoff-09), so the chip provides about 3.5 nF (integration notes,
   section Decoupling). Release 1.3 has 776 decap cells fewer (114,719) at 65.7 mW, and its
@@ -40,8 +40,8 @@ Release 1.3
   that of the reorder state SRAM always set. The check proves mutant 9 equivalent by itself on
   release 1.3. Each of the three is proved equivalent to the RTL in the unit that reads the
   wrapper, by k-induction, with an SRAM model that changes its output only on a read, as the
-  kit's model does (``make mutant-proofs``, run mutants-01 on release 1.2's RTL, whose wrappers
-  and reading units 1.3 keeps). No top-level test can therefore catch them. The proofs cut out
+  kit's model does (``make mutant-proofs``, run mutants-01, repeated on release 1.3's RTL in
+  release-1.3). No top-level test can therefore catch them. The proofs cut out
   the gated register groups and scan mode, set undefined values to 0 in both copies, and rest on
   our reading of the kit's model. The equivalence checker of the tool layer proves mutant 21 as
   well (``make mutant-equivalence``) and gave no answer on 12 and 20 in 600 s.

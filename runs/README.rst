@@ -412,6 +412,26 @@ core.
      - 0 (sign-off deck)
      - 60,547
      - 2,562.72 x 2,317.14 um
+   * - signoff-12
+     - 3c95ab6 (release 1.3), clean clone
+     - whole sign-off (``make signoff``): SIGNOFF PASS, record 17 of 17, every project check passed
+     - +0.440
+     - 0
+     - +0.075
+     - 0
+     - 0 (sign-off deck)
+     - 60,547
+     - 2,562.72 x 2,317.14 um
+   * - release-1.3
+     - 3c95ab6 (release 1.3), same clone
+     - the ``--release`` run of release 1.3: SIGNOFF PASS; ``make handoff`` and ``make test-handoff`` pass
+     - +0.440
+     - 0
+     - +0.075
+     - 0
+     - 0 (sign-off deck)
+     - 60,547
+     - 2,562.72 x 2,317.14 um
 
 Records
 -------
@@ -497,6 +517,9 @@ Records
   table after the first run moved them.
 - `signoff-11 <signoff-11.rst>`_: the whole sign-off of route-11, SIGNOFF PASS, with the hand-off
   figures of the same build.
+- `release-1.3 <release-1.3.rst>`_: ``make signoff`` from a clean clone of the release commit
+  (signoff-12) and the release run of release 1.3, SIGNOFF PASS at the release bars, with the
+  hand-off views, the mutant proofs and the strict antenna deck on the same layout.
 
 RTL freeze
 ----------
