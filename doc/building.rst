@@ -19,6 +19,8 @@ CI runs ``bash .ci/run``, which installs the Debian packages that the checks use
 - the sign-off command's lock, design, bench, coverage and mutant checks;
 - the unit benches, and the buffer manager bench seen to fail on copies of the RTL whose payload
   FIFO or decision FIFO overflows;
+- the sequence-cut and purge-level unit cases seen to miss on copies of the RTL with release 1.2's
+  code of each mended fault;
 - the flow through global placement with its own checks (unconstrained endpoints, constraints
   that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing
   case, and the floorplan seen to stop on two bad pin tables;
@@ -73,6 +75,10 @@ Targets
    * - ``unit``, ``test-unit-overflow``
      - unit benches in ``tb/unit``, and the buffer manager bench seen to fail on overflowing copies
        of the RTL
+   * - ``test-fix-cases``
+     - the sequence-cut case of the parser bench and the purge-level case of the queue bench, each
+       seen to miss on a copy of the RTL with release 1.2's parser, level or intake code
+       (``tests/cases/fault_*.patch``), and to pass on the RTL
    * - ``bench-fill``, ``test-bench-fill``, ``test-fill-overflow``
      - peak fill and refused pushes of the flip-flop arrays in seven top-level runs, the probe seen
        to fail on bad probes, and on one overflowing copy of the RTL for each FIFO and queue
