@@ -20,12 +20,11 @@ Release 1.3
   padded ``clk_core`` to the divided clocks rather than the reverse. The hand-off clock report
   gives 2.912 ns of insertion for ``clk_d4`` at slow, 0.088 ns under the limit (signoff-11). Why
   the divided trees came out later was not examined.
-- The block draws no fill. On release 1.2's final layout the density rules fail their minimums
-  for Activ, Metal1 to Metal5 and TopMetal1, globally and in 8 to 30 windows of 800 um (drc-04),
-  and the chip's fill must raise them (integration notes, section Fill and density). GatPoly
-  passes. The strict antenna deck found no marker on release 1.3's layout (release-1.3). The
-  density rules, the kit's extra DRC rules and the sparse IR feed were not run on it. On release
-  1.2's layout the extra rules found no marker (drc-05).
+- The block draws no fill. On release 1.3's final layout the density rules fail their minimums
+  for Activ, Metal1 to Metal5 and TopMetal1, globally and in 8 to 30 windows of 800 um, as on
+  release 1.2 (drc-06, drc-04), and the chip's fill must raise them (integration notes, section
+  Fill and density). GatPoly passes. The kit's extra DRC rules (drc-06) and the strict antenna
+  deck (release-1.3) found no marker on it. The sparse IR feed was not run.
 - The decap cells of release 1.2 gave 3.82 nF of the 7.4 nF that the rule of the integration
   notes asks at 65.1 mW (signoff-09), so the chip provides about 3.5 nF (integration notes,
   section Decoupling). Release 1.3 has 776 decap cells fewer (114,719) at 65.7 mW, and its

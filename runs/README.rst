@@ -432,6 +432,16 @@ core.
      - 0 (sign-off deck)
      - 60,547
      - 2,562.72 x 2,317.14 um
+   * - drc-06
+     - 2179706 (layout of route-11, released)
+     - the kit's extra DRC rules (862, 0 markers); the density rules: minimum densities fail as expected
+     -
+     -
+     -
+     -
+     - 0 (862 rules); 14 density rules
+     - unchanged
+     - unchanged
 
 Records
 -------
@@ -517,6 +527,8 @@ Records
   table after the first run moved them.
 - `signoff-11 <signoff-11.rst>`_: the whole sign-off of route-11, SIGNOFF PASS, with the hand-off
   figures of the same build.
+- `drc-06 <drc-06.rst>`_: the kit's extra DRC rules and its density rules on release 1.3's
+  layout: no marker, and the minimum densities of drc-04 within 0.25 points.
 - `release-1.3 <release-1.3.rst>`_: ``make signoff`` from a clean clone of the release commit
   (signoff-12) and the release run of release 1.3, SIGNOFF PASS at the release bars, with the
   hand-off views, the mutant proofs and the strict antenna deck on the same layout.

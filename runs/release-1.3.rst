@@ -54,6 +54,6 @@ Also on this layout
 Not run for this release
 ------------------------
 
-The kit's extra DRC rules, its density rules and the sparse IR feed were not run on this layout.
-On release 1.2's layout the extra rules found no marker (drc-05) and the density rules failed
-their minimums as expected without fill (drc-04).
+The release run leaves out the kit's extra DRC rules and its density rules. Both ran on the same
+layout after it (drc-06): the extra rules found no marker, and the density minimums fail as
+expected without fill. The sparse IR feed was not run.
