@@ -433,7 +433,7 @@ core.
      - 60,547
      - 2,562.72 x 2,317.14 um
    * - drc-06
-     - 2179706 (layout of route-11, released)
+     - 0dfa2a4 (layout of route-11, released)
      - the kit's extra DRC rules (862, 0 markers); the density rules: minimum densities fail as expected
      -
      -
